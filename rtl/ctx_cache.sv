@@ -1,0 +1,111 @@
+// Connection context cache: eight banks, request and response crossbars, miss queue, AXI4 master and AHB-Lite registers.
+module ctx_cache
+  import ctx_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         fclk,
+  input  logic         frst_n,
+
+  // STAGE PORT RX
+  input  logic         rx_req_valid,
+  output logic         rx_req_ready,
+  input  logic [2:0]   rx_req_op,
+  input  logic [19:0]  rx_req_handle,
+  input  logic [127:0] rx_req_data,
+  input  logic         rx_req_last,
+  output logic         rx_rsp_valid,
+  output logic [19:0]  rx_rsp_handle,
+  output logic [1:0]   rx_rsp_status,
+  output logic [1:0]   rx_rsp_beat,
+  output logic [127:0] rx_rsp_data,
+
+  // STAGE PORT ACK
+  input  logic         ack_req_valid,
+  output logic         ack_req_ready,
+  input  logic [2:0]   ack_req_op,
+  input  logic [19:0]  ack_req_handle,
+  input  logic [127:0] ack_req_data,
+  input  logic         ack_req_last,
+  output logic         ack_rsp_valid,
+  output logic [19:0]  ack_rsp_handle,
+  output logic [1:0]   ack_rsp_status,
+  output logic [1:0]   ack_rsp_beat,
+  output logic [127:0] ack_rsp_data,
+
+  // STAGE PORT TX
+  input  logic         tx_req_valid,
+  output logic         tx_req_ready,
+  input  logic [2:0]   tx_req_op,
+  input  logic [19:0]  tx_req_handle,
+  input  logic [127:0] tx_req_data,
+  input  logic         tx_req_last,
+  output logic         tx_rsp_valid,
+  output logic [19:0]  tx_rsp_handle,
+  output logic [1:0]   tx_rsp_status,
+  output logic [1:0]   tx_rsp_beat,
+  output logic [127:0] tx_rsp_data,
+
+  // STAGE PORT CMD
+  input  logic         cmd_req_valid,
+  output logic         cmd_req_ready,
+  input  logic [2:0]   cmd_req_op,
+  input  logic [19:0]  cmd_req_handle,
+  input  logic [127:0] cmd_req_data,
+  input  logic         cmd_req_last,
+  output logic         cmd_rsp_valid,
+  output logic [19:0]  cmd_rsp_handle,
+  output logic [1:0]   cmd_rsp_status,
+  output logic [1:0]   cmd_rsp_beat,
+  output logic [127:0] cmd_rsp_data,
+  // AXI4 MASTER
+  output logic         axi_awvalid,
+  input  logic         axi_awready,
+  output logic [3:0]   axi_awid,
+  output logic [39:0]  axi_awaddr,
+  output logic [7:0]   axi_awlen,
+  output logic [2:0]   axi_awsize,
+  output logic [1:0]   axi_awburst,
+  output logic         axi_wvalid,
+  input  logic         axi_wready,
+  output logic [255:0] axi_wdata,
+  output logic [31:0]  axi_wstrb,
+  output logic         axi_wlast,
+  input  logic         axi_bvalid,
+  output logic         axi_bready,
+  input  logic [3:0]   axi_bid,
+  input  logic [1:0]   axi_bresp,
+  output logic         axi_arvalid,
+  input  logic         axi_arready,
+  output logic [3:0]   axi_arid,
+  output logic [39:0]  axi_araddr,
+  output logic [7:0]   axi_arlen,
+  output logic [2:0]   axi_arsize,
+  output logic [1:0]   axi_arburst,
+  input  logic         axi_rvalid,
+  output logic         axi_rready,
+  input  logic [3:0]   axi_rid,
+  input  logic [255:0] axi_rdata,
+  input  logic [1:0]   axi_rresp,
+  input  logic         axi_rlast,
+
+  // AHB-LITE SLAVE
+  input  logic         ahb_hsel,
+  input  logic [11:0]  ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic [31:0]  ahb_hwdata,
+  input  logic         ahb_hready,
+  output logic         ahb_hreadyout,
+  output logic         ahb_hresp,
+  output logic [31:0]  ahb_hrdata,
+
+  // SCAN
+  input  logic         scan_en,
+  input  logic         scan_mode,
+  input  logic [39:0]  scan_in,
+  output logic [39:0]  scan_out
+);
+
+endmodule
