@@ -1,0 +1,93 @@
+{
+  "top": "ctx_cache",
+  "files": [
+    "rtl/ctx_pkg.sv",
+    "rtl/data_ram.sv",
+    "rtl/tag_ram.sv",
+    "rtl/clock_gate.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_sync.sv",
+    "rtl/ctx_bank.sv",
+    "rtl/ctx_port.sv",
+    "rtl/ctx_column.sv",
+    "rtl/ctx_miss_queue.sv",
+    "rtl/ctx_writeback.sv",
+    "rtl/ctx_regs.sv",
+    "rtl/ctx_ahb_slave.sv",
+    "rtl/ctx_cache.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "fclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "frst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ctx_cache_tb",
+    "files": [
+      "tb/ctx_cache_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=contention",
+      "+test=refusals",
+      "+test=misses",
+      "+test=axi_errors",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=backpressure",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/ctx_ref_model.sv",
+  "macros": [
+    "ctx_bank",
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ctx_cache/config.mk",
+    "sdc": [
+      "constraints/ctx_cache_func.sdc",
+      "constraints/ctx_cache_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_contexts_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,196 @@
+=============
+Design review
+=============
+
+Before any design work, the plan (the first version of the specification) was reviewed by reviewers who had no
+part in writing it and were given only the requirements and the plan. They worked in three independent passes, one
+for ordinary operation, one for limits, errors and mode changes, and one for budgets. Each pass worked concrete
+cases through the plan step by step, recomputed its budgets, and reported only faults it could show with a failing
+case. Findings reached by two passes were merged. The plan was then fixed, and the specification carries every fix
+below.
+
+Changes made later, while the unit interfaces were fixed, that alter the architecture follow the findings as rows
+CH-1 to CH-6. Each was worked through the failing cases of the findings it touches, in the same way, and is listed
+with the case that motivates it. CH-5 is a fault found that way, which has no fix in the design yet.
+
+Bench runs are named by their ``+test=`` argument. ``make model`` runs the pipeline and message models. No test or
+run in this table has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - READ_LOCK(0x00808) is granted and entered in the lock table, then refused BUSY a cycle later because every way
+       of set 1 is pinned or FILLING. Its entry stays, ACK's READ_LOCK parks behind it, and the handle is locked until
+       reset.
+     - serious
+     - A refused provisional grant is a release in the cycle it is decided, seen by the lock compare of that cycle.
+       Every refusal condition is bank-local, miss and writeback credits included.
+     - Pipeline model (one set, five handles, two lock entries, one miss credit): a BUSY leaves every table
+       unchanged. ``refusals``: each BUSY cause, a second stage's READ_LOCK on the handle one cycle later, then the
+       retry. Not run yet.
+   * - DR-2
+     - ACK's READ_LOCK parks behind RX's miss and is also merged into the miss entry. Its replay after the fill either
+       grants ACK while RX holds the lock or parks ACK twice, so ACK gets a context it never asked for and the handle
+       leaks.
+     - serious
+     - READ_LOCK takes the lock in the lock stage, hit or miss. A parked READ_LOCK never reaches the miss queue, and
+       merges carry only READs and the holder's READ_LOCK. The lock table alone keeps the grant order.
+     - Message model with four stages on one uncached handle. ``contention``: four READ_LOCKs to one uncached handle
+       within four cycles, each followed by WRITE_UNLOCK, one holder at a time and the final value checked. Not run
+       yet.
+   * - DR-3
+     - Beat 0 of a WRITE_UNLOCK to bank 2 is written to SRAM 0, fill beats for another line cut in, and the fill's
+       replay reads SRAMs 1 to 3 in the cycles that write the remaining beats. A single-port SRAM loses an access.
+     - serious
+     - WRITE_UNLOCK and fill beats are collected in four-beat buffers and written as one slot. One slot starts a
+       cycle and reaches SRAM ``b`` in cycle ``t + b``. A WRITE_UNLOCK keeps its bank until its last beat.
+     - Assertion of one access per SRAM per cycle in every RTL run and in the pipeline model. ``misses``: fills
+       returned at every offset of a WRITE_UNLOCK to the same bank. Not run yet.
+   * - DR-4
+     - A dirty victim of 0x00040 is still in the bank's response buffer when READ_LOCK(0x00040) misses. The miss
+       queue finds no writeback and returns the context from before the last write, with OK. A third dirty eviction
+       finds both writeback entries busy with no rule.
+     - serious
+     - The bank sends the victim's handle on its in-order miss path in the cycle it chooses the victim. The top keeps
+       the record until B and holds reads of that handle. Banks hold writeback credits and answer BUSY without one.
+     - Message model with victims in flight. ``misses``: EVICT_UNLOCK then READ_LOCK of the handle 1 to 30 cycles
+       apart, B held 200 cycles, AR served before an earlier AW, and three dirty evictions from three banks in
+       consecutive cycles. Not run yet.
+   * - DR-5
+     - Software programs ``CTX_BASE`` and then resets the core alone. The core's copy returns to zero while the fabric
+       side still shows the old value, and the first miss reads the wrong address. A ``CTX_BASE`` with low bits set
+       makes a burst cross 4 KB.
+     - serious
+     - Configuration lives only in the core domain and is read back through the handshake. After a core reset the
+       cache is disabled and every ready stays low until software enables it. ``CTX_BASE`` is written only while
+       disabled and empty, and bits 5:0 read zero.
+     - ``core_reset``: core reset in mid-traffic, then the first AHB read and the first stage access.
+       ``fabric_reset``: fabric reset in mid-traffic, then the first AHB read and the next miss address.
+       ``registers``: ``CTX_BASE`` write while enabled gets ERROR. Not run yet.
+   * - DR-6
+     - A fill returns SLVERR. The holder gets ERROR, but its lock, the FILLING way and a parked waiter stay, and after
+       four such errors in a set every handle of the set is BUSY for good. A B error frees its record, and the next
+       read returns stale data with OK.
+     - serious
+     - A failed fill invalidates the way, answers ERROR to every merged request and releases the holder's lock. A B
+       error is counted and its handle recorded, and misses on it return ERROR until software clears the record.
+     - ``axi_errors``: SLVERR and DECERR on R with a merged READ and a parked waiter, and on B followed by a read.
+       Each request gets exactly one answer, and four fresh handles of the set are then granted. Not run yet.
+   * - DR-7
+     - Three hits to one bank each see four free beats in an eight-beat response buffer before the earlier beats land,
+       so twelve beats go into eight. A BUSY beat into a full buffer is lost, and a waiter granted at a release has no
+       slot to start its read.
+     - moderate
+     - Response room is counted at issue (four beats for a read or writeback, one for BUSY or ERROR), and every
+       producer waits for its room. A waiter granted without room waits as a pending replay ahead of stage transfers.
+     - Pipeline model with the real buffer size. ``backpressure``: one stage's response bus blocked by other banks'
+       traffic while hits, BUSY and ERROR requests go to one bank. Not run yet.
+   * - DR-8
+     - ``rx_req_ready`` falls in the cycle column 3 decides. About 950 um of wire and the arbiter give 720 to
+       870 ps, and with the 430 ps budget and 35 ps uncertainty the path needs 1,185 to 1,335 ps against 1,111 ps.
+     - serious
+     - The port registers are two-entry skid buffers and ``*_req_ready`` comes from a flop. A refusal reaches the
+       port in the next cycle.
+     - Sign-off timing of ``*_req_ready`` in ``func`` at SS, at 900 and 935 MHz. ``contention``: fills and replays
+       to one bank while the other stages stream. Not run yet.
+   * - DR-9
+     - A 76 um spine gives about 1,550 through signals 80% of its usable M4 and M6 tracks, leaving little for the
+       column logic and the pins into the partitions. The top's own registers and repeaters put it at 21,000 to
+       25,000 cells against 16,000.
+     - serious
+     - The spine is sized from track counts at no more than 60%, about 100 um, and the die grows to about
+       795 x 318 um with the port logic at the spine's ends. The first synthesis settles the top's cell count.
+     - Top trial global route on the partition abstracts, with overflow and M4 and M6 use per spine section in the
+       runs table. The top's cell count after synthesis. Not run yet.
+   * - DR-10
+     - The first beat from the farthest bank was counted as nine cycles, but the stage takes it on the tenth edge,
+       which left no margin against the limit of ten.
+     - moderate
+     - The request segment register is dropped, one hop reaching any column, and latency is counted in edges from
+       the request's transfer. The farthest bank answers in nine.
+     - ``latency``: idle hits from every port to the nearest and farthest bank, printing
+       ``FIGURE hit_latency_cycles``. Not run yet.
+   * - DR-11
+     - A clock budget of 300 + 250 ps left out the 5% late derate: 577.5 ps against 595 ps, and an ECO's 20 ps
+       would reach 597.5 ps. Opposite ends of the spine share only the trunk, so the derate alone takes about 45 ps
+       of the 100 ps skew.
+     - moderate
+     - 280 ps to the partition pins and 240 ps inside, 546 ps derated. Skew split as 45 ps derate, 30 ps in a
+       partition and 25 ps at the top. Gated branches are balanced explicitly.
+     - Flat timing script, insertion delay and skew at SS on both revisions, and sign-off clock figures of each
+       level. Not run yet.
+   * - DR-12
+     - The tag SRAM (8.36 x 28 um, pins on one 28 um edge on M4) does not fit upright in the 20 um band under the
+       data SRAMs, and rotated its M4 pins would run parallel to their edge.
+     - moderate
+     - The tag SRAM stands upright at the spine end of the first channel, pins toward the lock table. Macros are R0
+       or MY only.
+     - CI floorplan check of macro orientation and placement, on the partition placement. Partition detailed route
+       with no pin-access errors. Not run yet.
+   * - CH-1
+     - With fill beats in the column arbiter, a fill for bank 2 queues in its input queue behind READs that wait for
+       response room while the stages' response buses are full. The miss queue holds R meanwhile, and misses of every
+       other bank stall behind bank 2.
+     - change
+     - Fill beats have their own lane into the bank, with one fill buffer and one fill credit a bank. A complete fill
+       takes the pipeline first and needs no response room. Replays follow on the request lane, one register behind.
+     - Pipeline model: a replay never reaches the lock stage before its fill. ``backpressure``: fills to one bank
+       while its stages' response buses are full, and misses in other banks. Not run yet.
+   * - CH-2
+     - RX's WRITE_UNLOCK beat 1 to bank 2 is refused for want of a bank credit while beat 2 is already on the bus.
+       Column 2 gets its credit back in that cycle and takes beat 2 ahead of beat 1. Holding refused transfers in
+       each column instead needs a register per stage in every column.
+     - change
+     - One global block bit per stage: a column that refuses a stage's transfer makes every column refuse that stage
+       in the next cycle, and the port sends the refused transfer again. A refusal costs two bus cycles.
+     - ``contention`` and ``backpressure``: refusals in the middle of WRITE_UNLOCKs and of streams to several banks,
+       with the final values checked. ``random``, seeds 1 and 2. Not run yet.
+   * - CH-3
+     - Column 3 loads a transfer in the cycle that bank 3's first stage stalls for response room. Both sides of the
+       boundary are registered, so the stall reaches the column two edges later, and two transfers arrive with
+       nowhere to go. The same holds for response beats toward a full merge slot.
+     - change
+     - Credits at the partition boundary: a four-entry bank input queue with four column credits, and a two-entry
+       response hold in each column with two bank credits.
+     - ``backpressure`` (input queue and hold entries full), ``workload`` (throughput at one context per cycle).
+       Not run yet.
+   * - CH-4
+     - Eight banks share two writeback entries. Bank 0 takes a credit for one dirty eviction at start-up and then sees
+       only hits, and bank 5's dirty victims are refused BUSY for as long as bank 0 keeps it.
+     - change
+     - A bank holds at most one credit. The writeback unit grants free entries in round robin to banks that hold
+       none, and a bank returns a credit unused for 64 cycles.
+     - ``misses``: three dirty evictions from three banks in consecutive cycles, then a dirty eviction in a bank
+       that has had none. ``workload`` with dirty evictions. Not run yet.
+   * - CH-5
+     - Three writebacks fail before software clears a record. With both error records full the third is counted
+       only, its entry is freed, and the next miss on its handle reads the stale context with OK.
+     - serious, open
+     - None yet. The Interface specification states the limit, and software treats both records full as a lost
+       context. Holding the failed entry, which already holds misses on its handle, until a record is cleared would
+       close it.
+     - ``axi_errors``: three B errors before a clear, then a miss on the third handle. Not run yet.
+   * - CH-6
+     - The memory interleaves R beats of entries 4 and 5, both for bank 2. Bank 2's one fill buffer holds beats 0 and
+       1 of entry 4 when beat 0 of entry 5 arrives, the beat cannot be taken, and R stalls for good.
+     - change
+     - Integration rule: the memory side returns each burst's two R beats together (read interleaving depth of one).
+       Bursts of different IDs may still return in any order.
+     - The bench's memory model returns reads out of order by ID, in whole bursts, in ``misses`` and ``random``.
+       Not run yet.
+
+The review also recorded points that were not faults:
+
+- Scan shift showed no failing case, with clock gates held open through their test enable, synchronous resets and one
+  clock per chain. The flow must leave ``scan_mode`` free while it repairs, because OpenSTA passes no edge through an
+  ICG whose test enable is held at 1.
+- The port budgets hold at 935 MHz. Stage outputs keep about 600 ps inside the block and AXI about 450 ps.
+- A workload of only reads and unlocks cannot reach one context per cycle, so the ``workload`` run writes what it
+  locks.

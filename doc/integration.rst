@@ -1,0 +1,151 @@
+=================
+Integration notes
+=================
+
+``ctx_cache`` is a hard block of about 795 x 318 um on ASAP7, with eight hardened ``ctx_bank`` partitions inside. It
+comes in two revisions from one frozen netlist: the base revision at 900 MHz, and the B0 revision at 935 MHz, made by
+timing ECO rounds on the routed base database. Both keep the same pins, outline, macros, power grid and clock tree.
+
+Views
+=====
+
+We hand over, for each revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - the full layout, partitions and SRAMs merged
+   * - LEF
+     - the abstract: outline, pins and their layers, obstructions, power pins
+   * - Liberty
+     - one timing model per corner (slow, fast and typical), each written in a session of its own
+   * - Netlist
+     - the final Verilog netlist of the top and of ``ctx_bank``, with scan inserted
+   * - SPEF
+     - parasitics per corner, the top and each partition instance
+   * - SDC
+     - one per mode, ``func`` and ``shift``
+   * - ECO scripts
+     - the rounds that turn the base database into the B0 revision
+
+The Makefile builds them from a clean checkout.
+
+Clocks
+======
+
+- ``clk`` and ``fclk`` enter near the centre of the south edge. They are asynchronous to each other.
+- The insertion delay of ``clk`` from its pin to every register and SRAM of the block is at most 595 ps at SS with
+  the 5% derate (546 ps planned). An ECO round moves it by at most 20 ps.
+- The stages' own clocks must be balanced against this insertion delay, so that the stage registers on the other side
+  of a stage port are clocked within the block's skew of its port registers. The Liberty views carry the figure.
+- ``fclk`` serves only the AHB slave. Its insertion is small and is not balanced against ``clk``.
+- In ``shift`` mode both clocks run at 100 MHz.
+
+Port timing
+===========
+
+The block's port budgets are the specification's, fixed in ps in both revisions. The chip's side of each port gets
+what is left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Outside the block
+     - Clock
+   * - ``rx_*``, ``ack_*``, ``tx_*``, ``cmd_*``
+     - 430 ps, in and out
+     - ``clk``
+   * - ``axi_*``
+     - 580 ps, in and out
+     - ``clk``
+   * - ``ahb_*``
+     - 1.1 ns, in and out
+     - ``fclk``
+
+The block is timed with each input driven by a ``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 60 25
+
+   * - Edge
+     - Ports
+     - Layers
+   * - West
+     - receive and ACK/timer stage ports (``rx_*``, ``ack_*``)
+     - M4, M6
+   * - East
+     - transmit and host command stage ports (``tx_*``, ``cmd_*``)
+     - M4, M6
+   * - South
+     - ``axi_*``, ``ahb_*``, ``clk``, ``rst_n``, ``fclk``, ``frst_n``, ``scan_*``
+     - M5, M7
+   * - North
+     - none
+     -
+
+Resets
+======
+
+- ``rst_n`` resets the core domain. It must be applied together with the reset of the memory side of the AXI port,
+  since AXI transactions in flight are dropped on both sides.
+- A core reset alone loses every dirty context. The chip flushes what it needs (the stages' EVICT_UNLOCKs) before.
+- ``frst_n`` resets the fabric side alone and should come with the reset of the AHB master. Stage and AXI traffic
+  go on through it, and no register changes.
+- Both are asynchronous at the pins and synchronised inside. The fabric side serves transfers from the second
+  ``fclk`` edge after ``frst_n`` rises.
+
+After a core reset, software brings the cache up in this order:
+
+1. Read ``STATUS`` until the access ends with OKAY (it gets ERROR until the fabric side sees the core out of reset).
+2. Write ``CTX_BASE_HI`` and ``CTX_BASE_LO``, which is allowed only while the cache is disabled and empty.
+3. Set ``CONTROL.ENABLE``.
+4. Read ``STATUS`` until ``READY`` is set. The stages' ready signals rise with it.
+
+AXI4 port
+=========
+
+- Read data interleaving must be off toward the block: the two R beats of a burst come together. Bursts with
+  different IDs may return in any order.
+- The block issues up to sixteen reads (IDs 0 to 15) and two writes (IDs 0 and 1), each a 64-byte INCR burst of two
+  256-bit beats, aligned, on a 40-bit address.
+- AxLOCK, AxCACHE, AxPROT and AxQOS are not ports. The interconnect drives the values that context memory needs.
+
+Power
+=====
+
+- The block's grid runs to M9. It is fed at bump points on its M9 straps on a regular pitch, as modelled for the
+  drop analysis, and the chip's bumps must land on them.
+- The specification allows 3% static drop per rail inside the block, from those points down: 1.0% inside a
+  partition and 2.0% in the top's grid, since the drops add. Any drop in the chip above the bump points is the
+  chip's.
+- The analysis takes 3 mW for each ``fakeram_256x128`` and 1 mW for each ``fakeregfile_64x64``, and the standard
+  cells' power from the workload run's activity.
+
+Scan
+====
+
+- Forty chains on ``scan_in[39:0]`` and ``scan_out[39:0]``, each on one clock: four in each partition (bits
+  [4k+3:4k] for bank ``k``), seven on ``clk`` at the top (bits [38:32]) and one on ``fclk`` (bit 39).
+- Each chain holds at most 1,500 flops. A chain may invert, because ASAP7's scan flop has only an inverted output.
+- ``scan_mode`` high holds every clock gate open and every reset inactive. ``scan_en`` selects shift, at 100 MHz.
+
+What is not signed off
+======================
+
+The first sign-off run has not been made, so neither revision is signed off, and no view has been built yet.
+
+- The sizes, budgets and floorplan figures in the specification are planned figures. The first synthesis sets the
+  measured cell counts and the lock table size, and the top's placement sets the partitions' port budgets.
+- The SRAMs have only a typical timing view. Timing and power figures that rest on them are estimates.
+- Timing the top on the partitions' Liberty views leaves out the paths and registers inside the partitions, so the
+  block's insertion delay and skew come from the project's flat timing script.

@@ -1,0 +1,748 @@
+=================================
+Connection context cache
+=================================
+
+``ctx_cache`` caches the 512-bit TCP connection contexts of a 400G full-offload NIC for its four pipeline stages
+(receive, ACK/timer, transmit and host command). Contexts live in memory at ``CTX_BASE + handle * 64`` and are
+reached over a 256-bit AXI4 master. Software sets the cache up over AHB-Lite on the fabric clock.
+
+We build it on ASAP7 as one top level holding eight instances of one hardened partition, ``ctx_bank``
+(``u_bank0`` to ``u_bank7``). The netlist is frozen at 900 MHz, and the B0 revision reaches 935 MHz by timing ECO on
+the frozen database. The design is about 192,000 cells and 40 SRAM macros as placed.
+
+Everything seen at the ports and registers, with the outcome of every operation, is specified in the Interface
+specification. This document covers how the block is built.
+
+Design
+======
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Names
+   * - Levels
+     - ``ctx_cache`` (top), ``ctx_bank`` (partition, eight copies)
+   * - Clocks (SDC name is the port)
+     - ``clk`` core, 900 MHz (1.111 ns), 935 MHz in the B0 revision. ``fclk`` fabric, 400 MHz (2.5 ns),
+       asynchronous to ``clk``
+   * - Resets
+     - ``rst_n`` for ``clk``, ``frst_n`` for ``fclk``. Active low, asynchronous at the port, synchronised inside
+   * - Modes
+     - ``func``, and ``shift`` (scan shift, both clocks at 100 MHz)
+   * - Top port prefixes
+     - ``rx_``, ``ack_``, ``tx_``, ``cmd_`` (each with ``*_req_*`` and ``*_rsp_*``), ``axi_``, ``ahb_``, ``scan_``
+   * - Partition port prefixes
+     - ``req_``, ``rsp_``, ``miss_``, ``scan_``, with ``clk`` and ``rst_n``
+   * - Macros
+     - ``fakeram_256x128`` (context data, behind ``data_ram``), ``fakeregfile_64x64`` (tags, two ports, behind
+       ``tag_ram``)
+   * - Wrappers
+     - ``data_ram``, ``tag_ram``, ``clock_gate``, ``synchronizer``, ``reset_sync``
+   * - Shared codes
+     - package ``ctx_pkg``
+
+Handles and lines
+-----------------
+
+A 20-bit connection handle selects the bank with bits [2:0], the set with bits [8:3] and the tag with bits [19:9], so
+consecutive handles spread over the banks. Each bank holds 64 sets of four ways, 256 lines in all.
+
+A context is four 128-bit beats. Data SRAM ``b`` of a bank holds beat ``b`` (context bits [128b+127:128b]) of every
+line, at address ``{set, way}``. On AXI, beat 0 of a burst carries context beats 0 and 1, and beat 1 carries beats 2
+and 3.
+
+Units
+-----
+
+The top, about 16,000 cells before the first synthesis settles it:
+
+- ``ctx_port`` (four). The stage port register at the west or east end of the spine. A two-entry skid buffer on the
+  stage side lets ``*_req_ready`` come from a flop. The port broadcasts one transfer a cycle on its request bus.
+- ``ctx_column`` (eight, one for each bank). It arbitrates the request buses and the bank's replays into the column
+  register that drives the bank, passes fill beats to the bank on their own lane, and holds the bank's response beats
+  for the merge buses.
+- Response merge buses, one for each destination: the four stages and the writeback buffer.
+- ``ctx_miss_queue``. Sixteen entries, two owned by each bank, with merged requests, the AXI read channels and the
+  fill bus back to the columns.
+- ``ctx_writeback``. Two entries held until their write response, the AXI write channels, and two writeback error
+  records.
+- ``ctx_regs`` (core side) and ``ctx_ahb_slave`` (fabric side). Configuration, status and event counters live in the
+  core domain only, and the fabric side reaches them by a request and acknowledge handshake.
+- Reset synchronisers and the reset distribution.
+
+The partition, ``ctx_bank``, about 22,000 cells:
+
+- Input queue, lock table, tag lookup, line state, write and fill buffers, the data path, the response buffer and the
+  miss path register.
+- Tag SRAM (``fakeregfile_64x64``). One word a set holds four ways of {valid, tag[10:0]}, and the spare bits are zero.
+  Dirty, FILLING, pin and tree-PLRU bits are flops.
+- Four data SRAMs (``fakeram_256x128``), one for each beat.
+- Write buffer and fill buffer, four beats each. The beats of a WRITE_UNLOCK and of a fill are collected there and
+  written as one slot.
+- Lock table of ``LOCK_ENTRIES`` entries (32 planned, 24 to 48 allowed).
+- Response buffer of eight beats.
+
+The bank does not know its own index. The top adds handle bits [2:0] on everything that leaves a bank.
+
+Request path
+============
+
+Stage ports
+-----------
+
+A stage's request transfers into the port's skid buffer. The port keeps every transfer until it is known to be taken,
+so that it can send it again. It holds two skid entries and a send window of the two transfers not yet confirmed.
+``*_req_ready`` is a flop. It is low while the port's entries are full, while the cache is disabled or its banks are
+still sweeping, and while the core is in reset.
+
+Every cycle the port drives its oldest unsent transfer onto its request bus, a register at the port that runs the
+length of the spine. A transfer that finds no older one unsent goes straight into the bus register on the edge it
+transfers. The bus carries valid, op, handle, data, last and a one-hot bank select decoded at the port.
+
+Columns and the order rule
+--------------------------
+
+Each column picks at most one transfer a cycle for its bank. A replay from the column's two-entry replay FIFO goes
+ahead of the stages, and the four stages share what is left in round robin. A stage transfer is a candidate when it is
+valid and for this bank, its stage is not blocked (below), a bank credit is free, and the column is not kept by
+another stage. The winner is loaded into the column register (edge 1) and drives the bank's ``req_*`` port.
+
+A WRITE_UNLOCK transfer with ``last`` low keeps the column for its stage, against other stages and against replays,
+until its last beat. Fill beats do not use the column register, so they are never held up by it.
+
+A valid transfer for this bank from a stage that is not blocked is refused when the column does not take it, for
+want of a credit, because the column is kept or has taken a replay, or because another stage won. The column
+records a refusal in a registered bit for the stage, and ``block[s]`` is the OR over the eight columns of these bits.
+In a cycle with ``block[s]`` high, every column refuses stage ``s`` without recording it. The port follows one rule
+at each edge:
+
+- ``block[s]`` high: send the transfer of two cycles ago again, and treat the one of the last cycle as void.
+- ``block[s]`` low: the non-void transfer of two cycles ago was taken, so it leaves the window.
+
+A refusal therefore costs the stage two bus cycles, and the transfer behind a refused one is void everywhere, so a
+stage's transfers reach each bank in the order the stage sent them. A refusal by one bank holds the stage's transfers
+to other banks too, which keeps the port a plain in-order queue.
+
+The bus from a port to the farthest column is about 700 um. It must close in one cycle with the arbiter, and it is the
+first path we read after placement.
+
+Credits at the partition boundary
+---------------------------------
+
+Every partition port is registered on both sides of the boundary, so a bank's stall reaches the column two edges late.
+The boundary therefore runs on credits:
+
+- The bank input queue has four entries (``BANK_QUEUE_DEPTH``). The column starts with no credit and sends only with
+  one. The bank pulses ``req_credit`` when an entry frees. After reset the bank sweeps its tags and then pulses
+  ``req_credit`` four times, which hands the column its four credits.
+- Each column holds two response entries (``RSP_HOLD_DEPTH``). The bank sends a beat only with a credit, and the
+  column pulses ``rsp_credit`` when an entry leaves for its merge bus.
+- The bank's fill buffer is one credit held by the miss queue, returned by ``miss_fill_done``.
+- Each column's replay FIFO gives the miss queue two credits, returned when the column's arbiter takes a replay.
+
+With four request credits the round trip of four cycles keeps a bank's input at one transfer a cycle.
+
+Bank pipeline
+=============
+
+Stages
+------
+
+Edges are counted as in the latency table below, from the edge on which a request transfers at its stage port.
+
+- Edge 2. The request lands in the input queue. The queue shifts, and its head sits in a fixed register that the lock
+  compare reads directly.
+- Cycle [2,3), stage S0. S0 holds the queue head or an injected item. The lock compare runs against all entries,
+  with this cycle's release from S1 applied (bypass). The tag SRAM is read at edge 3 with the set of S0.
+- Edge 3, stage S1. The lock result is registered and the lock table written: a grant makes a holder entry, a park a
+  waiter entry, and a full table a refusal. In cycle [3,4) the tag compare runs on the SRAM word with a bypass of the
+  last two tag writes. Refusals are formed early in the cycle from flops, and hit or miss selects among them late.
+  Every release happens in S1.
+- Edge 4, stage S2. A slot starts: a read slot (hit, victim writeback or dirty EVICT_UNLOCK), a write slot
+  (WRITE_UNLOCK from the write buffer, fill from the fill buffer), or none. SRAM ``b`` is accessed at edge ``4 + b``.
+  Each item has at most one slot and one item enters S2 a cycle, so two slots never meet in an SRAM.
+- Edge 5. Beat 0 enters the response buffer, or the bank output register directly when the buffer is empty.
+
+S1 registers its tag write (allocation, or invalidation by EVICT_UNLOCK or a failed fill) at edge 4, and the tag
+SRAM word changes at edge 5. The lookups in S1 in the two following cycles read the old word, which is why the
+compare bypasses the last two tag writes. Line state flops (dirty, FILLING, pin, PLRU) are written at edge 4 and are
+read directly by the next S1.
+
+S0 takes, in this order, a complete fill, a granted waiter (pending replay) and the queue head. It advances only when
+the response buffer has room for its worst case (see Response room). When the first candidate lacks room, S0 stalls,
+and nothing behind it goes around it.
+
+Latency
+-------
+
+Latency is counted in clock edges, from the edge on which the request transfers (edge 0) to the edge on which the
+stage takes the first response beat. The table follows an idle hit to the farthest bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Edge
+     - Place
+     - Register loaded
+   * - 0
+     - port
+     - request bus register at the port
+   * - 1
+     - spine, bank column
+     - column register, after arbitration
+   * - 2
+     - partition edge
+     - input queue
+   * - 3
+     - partition
+     - S1: lock result, lock table update, tag SRAM read
+   * - 4
+     - partition
+     - S2: tag compare done, refusals, hit way, SRAM 0 read
+   * - 5
+     - partition
+     - beat 0 into the bank output register
+   * - 6
+     - spine, bank column
+     - column response hold register
+   * - 7
+     - spine
+     - mid merge register, about 350 um from the port
+   * - 8
+     - port
+     - port output register
+   * - 9
+     - stage
+     - first beat taken
+
+Banks at spine positions 0 and 1 skip the mid register on the way to the west ports (positions 2 and 3 on the way to
+the east ports), so their idle hit takes eight edges. The limit is ten.
+
+Lock loop
+---------
+
+A lock entry holds {valid, holder, handle[19:3], stage[1:0], way[1:0], position[1:0], issue}. Position counts the
+entries of the same handle ahead of it, so 0 is the holder. A stage holds or waits for a handle at most once, so at
+most four entries share a handle and a waiter is granted after at most three releases.
+
+The loop closes in one cycle, S0:
+
+- The handle of S0 is compared against every entry.
+- The release of the item in S1 is applied in the same cycle (bypass). Entries of the released handle move one place
+  up, and the one that reaches position 0 becomes holder with ``issue`` set.
+- S0 is granted (no entry of its handle is left), parked (position is the number of entries ahead) or refused (no
+  free entry), and the entry is written at edge 3.
+
+A request in the next cycle therefore sees the entry, and no request ever parks behind a grant that S1 refuses in the
+same cycle. A READ_LOCK is granted provisionally. The refusals that depend on the lookup are decided in S1 from bank
+state, and a refused provisional grant is released in that same cycle. Apart from hit or miss, every refusal
+condition comes from flops (pin, FILLING, dirty and PLRU bits, miss and writeback credits, merge counts), so the
+release is ready early in S1 and hit or miss only selects it.
+
+Releases are the last beat of a WRITE_UNLOCK, an UNLOCK, an EVICT_UNLOCK, a refusal, and a replay that carries a
+failed fill. Every release happens in S1, so there is at most one a cycle.
+
+An entry with ``issue`` set is a pending replay. It is injected into S0 ahead of the queue head when the response
+buffer has room for four beats, clears ``issue``, and passes S1 as the holder's lookup. With several pending, their
+order is free. While a handle is held, the holder's line is pinned from its lookup to its release. Pinned and FILLING
+lines are never chosen as victims.
+
+Lookups
+-------
+
+S1 handles each item from its S0 result and the line state. The outcome that a stage sees is given case by case in the
+Interface specification, section Operations. The bank's part is:
+
+- A lookup that hits a valid line that is not FILLING starts a read slot of four beats and pulses ``rsp_hit`` (except
+  for a miss queue replay). A READ_LOCK pins the line and stores the way in its entry.
+- A lookup that finds its line FILLING sends ``MISS_MERGE`` with the bank's miss entry covering that line. The bank
+  keeps {valid, set, way, merge count} for each of its two entries and refuses a fifth request on one entry.
+- A miss chooses a victim among the ways neither pinned nor FILLING, an invalid way first, then by PLRU. Every hit
+  and every allocation updates the set's PLRU bits. The way an allocation one slot ahead has taken is already
+  FILLING, because S1 writes the FILLING flop at edge 4. The bank writes the tag, sets FILLING (and pin for a
+  READ_LOCK), and sends ``MISS_FETCH`` with a free miss entry. A dirty victim adds ``miss_wb_valid`` and its
+  handle to the same message and starts a read slot of the victim to destination 4.
+- A WRITE_UNLOCK's beats 0 to 2 go into the write buffer. On its last beat S1 checks the holder, the beat count and
+  FILLING, and a success starts a write slot at the way stored in the entry, sets dirty and releases the lock.
+- UNLOCK and EVICT_UNLOCK use the way stored in the holder's entry. A successful EVICT_UNLOCK with no waiter
+  invalidates the line (tag write). A dirty line also sends ``MISS_NONE`` with ``miss_wb_valid`` and reads out to
+  destination 4.
+- A complete fill starts a write slot and clears FILLING. A fill with ``miss_fill_error`` on any beat invalidates the
+  way and clears FILLING instead, and the pin stays as the lock says until the replay with the error releases it.
+
+Stated stalls and bypasses
+--------------------------
+
+The pipeline model holds exactly these, and the RTL has no others:
+
+- Bypass: a release in S1 is seen by the lock compare in S0 in the same cycle.
+- Bypass: a tag write is seen by the lookups of the two following cycles before the SRAM holds it. Line state flops
+  need no bypass.
+- Stall: complete fills and granted waiters take S0 ahead of the queue head.
+- Stall: a WRITE_UNLOCK keeps its column against other stages and replays until its last beat.
+- Stall: S0 advances only with response room for its worst case.
+- Stall: the column sends only with a bank credit, the bank only with a column credit, the miss queue only with a
+  fill or replay credit.
+
+Response room
+-------------
+
+The response buffer holds eight beats. Room is reserved when S0 advances and the unused part is given back in S1,
+once the outcome is known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item in S0
+     - Beats reserved
+   * - READ_LOCK, READ (from a stage or a replay), granted waiter, EVICT_UNLOCK
+     - 4
+   * - UNLOCK, last beat of a WRITE_UNLOCK, illegal op
+     - 1
+   * - WRITE_UNLOCK beats 0 to 2, complete fill
+     - 0
+
+A read or writeback keeps four beats, a BUSY or ERROR keeps one, and every other outcome keeps none. The buffer sends
+responses out first in, first out, so a bank never interleaves the beats of two responses. A slot that starts in
+cycle ``t`` delivers beat ``b`` at edge ``5 + t + b``, so the beats of two back-to-back slots arrive together and
+wait in the buffer.
+
+Miss and writeback protocol
+===========================
+
+Miss path
+---------
+
+Each bank owns miss queue entries ``2k`` and ``2k + 1`` and chooses the entry itself. It sends at most one message a
+cycle on its miss path, registered on both sides of the boundary, so the messages of one bank reach the top in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``miss_kind``
+     - Meaning
+   * - ``MISS_FETCH``
+     - First miss on a line. Allocates the bank's entry ``miss_entry``. Carries the requesting stage and
+       ``miss_lock`` (1 for READ_LOCK, 0 for READ)
+   * - ``MISS_MERGE``
+     - A request that found its line FILLING joins entry ``miss_entry``
+   * - ``MISS_NONE``
+     - No miss. Used with ``miss_wb_valid`` alone for a dirty EVICT_UNLOCK
+
+``miss_wb_valid`` and ``miss_wb_handle`` may come with any kind and announce a dirty line leaving the bank. Its four
+beats follow on the response lane with destination 4.
+
+Miss queue
+----------
+
+On ``MISS_FETCH`` the miss queue fills entry ``2k + e`` with the handle and the first request, then checks the
+writeback unit:
+
+- The handle matches a writeback record (a write not yet answered by B). The entry waits for that B and then makes
+  these checks again.
+- The handle matches a writeback error record. The entry sends a failed fill (four beats with ``fill_error``) and
+  error replays, and issues no AR.
+- Otherwise the entry issues one AR, with ``arid`` equal to the entry and the address ``CTX_BASE + handle * 64``.
+
+A record is visible to a ``MISS_FETCH`` that arrives in the cycle after the record's own message. A later miss on a
+written-back handle comes from the same bank over the same in-order path, so it always finds the record.
+
+``MISS_MERGE`` appends the request to the entry, up to four requests with the first. A merge that finds its entry
+already freed (the fill went out while the message was on its way) is replayed at once. The entry cannot have been
+taken again by then, because the bank reuses an entry only after ``miss_done``, and the bank's later messages arrive
+behind the merge.
+
+As the two R beats of an entry arrive, the queue sends four fill beats on the fill bus to the bank's fill lane, beats
+0 to 3 in order. An R beat with SLVERR or DECERR sets ``fill_error`` on its fill beats, which fails the whole fill.
+The queue needs the bank's fill credit before the first beat, and holds R (``axi_rready`` low) while it has none. It
+then sends the entry's requests in arrival order as replays to the column's replay FIFO, each with the error flag of
+the fill. After the last replay it frees the entry and pulses ``miss_done`` for it.
+
+A fill beat passes two registers between the fill bus and the bank (the column's fill register and the bank's edge
+register), and a replay passes three (the replay FIFO, the column register and the input queue). The first replay
+leaves the fill bus at least one cycle after the fill's last beat, and a complete fill takes S0 first, so a replay
+always reaches S0 after its fill.
+
+The fill bus carries one fill beat or one replay a cycle for any bank. ``fill_bank`` selects the column.
+
+Writeback
+---------
+
+The writeback buffer has two entries. A bank holds at most one writeback credit:
+
+- The writeback unit grants a free, unassigned entry to a bank that holds no credit, in round robin over the banks,
+  by ``miss_wb_grant``.
+- A bank that needs a credit and has none answers BUSY. It does not ask, and waits for the round robin to reach it.
+  While unused credits circulate (each comes back after 64 cycles) that can take a few hundred cycles.
+- A bank gives back a credit that it has held for 64 cycles without using it, by ``miss_wb_return``.
+
+A used credit ties its entry to the bank. The record handle comes with the bank's ``miss_wb_valid``, and the four
+data beats arrive on the writeback merge bus with the bank's number, in beat order, filling that bank's entries in the
+order of their records. The entry issues AW (``awid`` is the entry) and two W beats (beats 1:0, then 3:2), and stays
+until its B. Then the entry and its credit are free.
+
+A B with SLVERR or DECERR is counted, and the handle moves into a free writeback error record, the lowest first.
+Misses on that handle are answered ERROR until software clears the record. A third error while both records are full
+is only counted, and the entry is freed as usual. That case is open (see the Design review, CH-5).
+
+Response crossbar
+=================
+
+Each destination has a pipelined merge bus. Spine position ``p`` (0 to 3, west to east) holds bank ``p`` in the
+north row and bank ``p + 4`` in the south row.
+
+- West-bound buses (``rx``, ``ack``): banks at positions 2 and 3 (banks 2, 6, 3, 7) merge into a mid register near
+  x = 350 um (edge 7). Banks at positions 0 and 1 and the mid register merge into the port output register (edge 8).
+- East-bound buses (``tx``, ``cmd``): mirrored, with the mid register near x = 445 um.
+- Writeback bus: the two halves merge at the centre into the writeback buffer. Beats carry the source bank.
+
+At a merge point the upstream slot has priority, so a slot that arrives occupied passes. The local banks insert into
+free slots in round robin. There is no handshake on the merge buses, since the stages always accept and each writeback
+entry is reserved for its bank. Each bank's beats reach a destination in the order the bank sent them.
+
+Registers and the clock crossing
+================================
+
+The register map, reset values and access rules are in the Interface specification, section Registers.
+
+The configuration registers (``CONTROL``, ``CTX_BASE``) exist in the core domain only, so the two domains never hold
+two copies. ``ctx_ahb_slave`` answers ``ID`` itself and passes every other access to ``ctx_regs`` by a four-phase
+handshake:
+
+- The fabric side raises ``hs_req`` (a level) with ``hs_write``, ``hs_word`` (``haddr[7:2]``) and ``hs_wdata``
+  stable.
+- ``ctx_regs`` synchronises ``hs_req``, performs the access, presents ``hs_rdata`` and ``hs_error``, and raises
+  ``hs_ack``.
+- The fabric side synchronises ``hs_ack``, ends the AHB transfer and drops ``hs_req``. ``ctx_regs`` drops ``hs_ack``
+  when it sees ``hs_req`` low. The fabric side starts a new handshake only when it sees ``hs_ack`` low.
+
+Only ``hs_req``, ``hs_ack`` and ``core_alive`` pass through synchronizers. The data fields are held stable while their
+request or acknowledge is high, so they cross as a qualified crossing without synchronizers.
+
+``core_alive`` is a core flop, low in reset. After the reset it rises only once ``ctx_regs`` has seen ``hs_req`` low,
+so a request raised before the reset is never performed. While the fabric side's synchronised copy reads low, every
+access other than ``ID`` gets an AHB ERROR without a handshake, and an access waiting for an acknowledge is ended
+with ERROR, which drops ``hs_req``.
+
+The fabric side answers by itself ``ID``, offsets from 0x100 up (read as zero) and transfers that are not whole words
+(ERROR).
+
+The event counters add every bit of their event inputs in a cycle: ``event_hit[k]`` from each bank's ``rsp_hit``,
+``event_busy[s]`` when a BUSY beat leaves stage port ``s``, ``event_miss`` when the miss queue sends the replay of
+an entry's first request, ``event_merge`` when it sends the replay of a later one, and ``event_read_error`` and
+``event_write_error`` once for each failed burst. The miss queue raises its one-bit events only at points that
+occur at most once a cycle.
+
+Clocking
+========
+
+``clk`` enters at the centre of the south edge and climbs the centre channel to the spine. From there an H-tree
+feeds the eight partition clock pins and the top's own leaves. Each partition's tree starts at its pin on the spine
+edge. ``fclk`` also enters on the south edge and serves only the AHB slave and its half of the crossing, at the
+centre of the spine. It is not balanced against ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Budget at SS, 0.63 V, 100 C
+     - Figure
+   * - Insertion, ``clk`` pin to partition clock pins
+     - 280 ps
+   * - Insertion, partition clock pin to its registers and SRAMs
+     - 240 ps
+   * - Insertion, total before derate, and with 5% late derate
+     - 520 ps, 546 ps (limit 595 ps)
+   * - Skew over all registers of both levels
+     - 100 ps: 45 ps derate on unshared branches, 30 ps inside a partition, 25 ps at the top
+   * - Uncertainty
+     - 35 ps setup, 8 ps hold
+   * - Derate
+     - 5% early and late on cells and nets, 10% on the SRAMs, whose timing view is typical only
+   * - ECO revision
+     - insertion within 20 ps of the frozen figure
+
+Clock gates (an ICG behind ``clock_gate``) are used on wide registers, such as the write, fill and response buffers.
+Gated branches are balanced against free ones explicitly. The stages' own clocks are balanced against our insertion
+delay, which is why it is capped.
+
+The SRAMs have only a typical timing view, so every figure that rests on their arcs is an estimate.
+
+Resets and modes
+================
+
+Each reset enters a ``reset_sync``: it asserts at once, releases on the second edge of its clock, and is forced
+inactive by ``scan_mode``. Every other flop has a synchronous reset, because ASAP7 scan flops have no asynchronous
+one. The reset synchronisers are the only plain flops with an asynchronous clear.
+
+- The core reset's synchroniser sits at the centre of the spine and resets the centre units.
+- The top registers the synchronised core reset once per bank (eight flops, one in each column). Each copy resets its
+  column and drives the bank's ``rst_n``, which the bank registers once more. The banks leave reset two edges after
+  the
+  centre units, then sweep their tag SRAMs (64 writes of zero) and hand their credits to the columns.
+- Each stage port ANDs its ready flop with the synchronised core reset. The synchroniser asserts at once, so
+  ``*_req_ready`` falls with ``rst_n`` and no stage transfer lands on the edge that starts the reset. The other
+  outputs, the response ports and AXI included, fall at the first edge of the reset.
+- The fabric reset's synchroniser sits by the AHB slave. While it is active the slave drives ``ahb_hreadyout`` high
+  and ``ahb_hresp`` OKAY and ignores every transfer, as AHB-Lite asks of a slave in reset.
+
+What each reset alone does is specified in the Interface specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 30 30
+
+   * - Mode
+     - Clocks
+     - ``scan_mode``, ``scan_en``
+     - Timed
+   * - ``func``
+     - ``clk`` 900 MHz (935 MHz in B0), ``fclk`` 400 MHz
+     - 0, 0
+     - setup at SS, hold at SS and FF, port budgets
+   * - ``shift``
+     - both at 100 MHz
+     - 1, 1
+     - the scan chains
+
+Scan
+====
+
+- Each partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. At the top, bank ``k`` uses
+  ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``.
+- The top adds seven ``clk`` chains on bits [38:32] and one ``fclk`` chain on bit 39.
+- A chain holds at most 1,500 flops and has one clock.
+- ``scan_mode`` holds every clock gate open through its test enable and holds every reset inactive.
+- The reset synchronisers' flops stay off the chains, and no chain ends on a synchronizer's first stage.
+- The RTL ties ``scan_out`` low. Scan insertion in the flow swaps the flops and stitches the chains by location.
+  ASAP7's scan flop has only an inverted output, so a chain may invert.
+
+The flow leaves ``scan_mode`` free while it repairs timing, because OpenSTA passes no edge through an ICG whose test
+enable is held at 1. Sign-off's modes then hold it by case analysis.
+
+Floorplan
+=========
+
+Partition
+---------
+
+First estimate, to be set again from the first synthesis: 170 x 104 um, rounded to the placement grid. In the
+partition's own frame the spine edge is the north long edge.
+
+- All signal pins are on the spine edge, on M5, grouped by lane (request, fill, response, miss path), with ``clk`` at
+  the middle of the edge. VDD and VSS come out as M6 pins.
+- The four data SRAMs stand along the far (south) edge, 84 um tall, leaving a 20 um band along the spine edge.
+  SRAM 0 stands at the west edge in MY, SRAM 1 faces it in R0 across the first channel, SRAM 2 stands back to back
+  with SRAM 1 in MY, and SRAM 3 stands at the east edge in R0, facing SRAM 2 across the second channel. The two
+  channels share the remaining 103 um, about 51.5 um each, and every SRAM's M4 pin edge faces a channel.
+- Macros are upright only (R0 or MY), because their pins are on M4 along one vertical edge.
+- The tag SRAM stands upright (R0) in the middle of the first channel, its top on the band, with about 21 um of rows
+  on each side. Its pins face the lock table and tag compare, which sit in the channel beside it and in the band.
+- The band along the spine edge holds the input queue, the lock table's entries and the output registers.
+- Rows beside a macro are either flush with it or at least 14 um wide, so that every row gets taps.
+
+Spine and top
+-------------
+
+The die is about 795 x 318 um (2.5:1).
+
+- Banks 0 to 3 form the north row and banks 4 to 7 the south row, west to east, 170 um wide with 12 um channels.
+  The south row stands in R0 with its spine edge up. The north row is mirrored (MX) so that it also faces the spine.
+- The spine between the rows is 100 um high. About 1,550 signals cross each of its sections on M4 and M6 (four
+  request buses, the fill bus, four stage response buses and the writeback bus).
+- The top may use only M7 over the partitions, and M7 is vertical.
+- The extra width, about 40 um at each end, holds the stage port registers and skid buffers.
+- The miss queue, writeback buffer, AXI master, AHB slave and the reset synchronisers sit at the centre of the spine.
+- Each column sits in the spine against its partition's pin edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+   * - West
+     - ``rx_*``, ``ack_*``, within the spine's height
+     - M4, M6
+     - 614
+   * - East
+     - ``tx_*``, ``cmd_*``, within the spine's height
+     - M4, M6
+     - 614
+   * - South
+     - ``axi_*``, ``ahb_*``, ``clk``, ``rst_n``, ``fclk``, ``frst_n``, ``scan_*``, centred on the centre channel.
+       They reach the spine by M7 over the south row
+     - M5, M7
+     - 854
+   * - North
+     - none
+     -
+     -
+
+Power
+=====
+
+- Partitions route and strap up to M6 and bring VDD and VSS out as M6 pins.
+- The top adds M7, M8 and M9 straps and feeds them at modelled bump points on M9 on a regular pitch, given as
+  ``power.sources``.
+- Macro power for the drop analysis is 3 mW for each ``fakeram_256x128`` and 1 mW for each ``fakeregfile_64x64``,
+  13 mW a partition and 104 mW for the 40 macros. Cell power comes from the workload run's activity.
+- The specification's static drop of 3% per rail is shared as 1.0% inside a partition and 2.0% at the top, since the
+  drops add.
+
+Sizes and margins
+=================
+
+Partition area
+--------------
+
+22,000 cells at about 0.16 um\ :sup:`2` each are 3,520 um\ :sup:`2`. The macros are 4 x 16.72 x 84 um plus
+8.36 x 28 um, 5,852 um\ :sup:`2`. At 53% (cells and macros over the core) the core is 9,372 / 0.53 =
+17,683 um\ :sup:`2`, taken as 170 x 104 um = 17,680 um\ :sup:`2`.
+
+The shape follows the macros. Four SRAMs are 66.9 um wide, which leaves two channels of about 51.5 um in 170 um. They
+are 84 um tall, which leaves a 20 um band in 104 um.
+
+The 501 signal pins take 14% of the 3,540 M5 tracks along the 170 um edge.
+
+Spine width
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Crossing each section
+     - Signals
+   * - Four request buses (valid, op, handle, data, last, bank select: 161 bits)
+     - 644
+   * - Fill bus
+     - 155
+   * - Four stage response buses (153 bits)
+     - 612
+   * - Writeback bus (valid, bank, beat, data)
+     - 134
+   * - Total, with the refusal bits about
+     - 1,550
+
+M4 (pitch 48 nm) and M6 (pitch 64 nm) give 20.8 + 15.6 = 36.5 horizontal tracks per um. We count 70% of them as
+usable, 25.5 per um, because the M6 straps and the via landings of the spine's own cells take the rest. At no more
+than
+60% of the usable tracks, 1,550 signals need 1,550 / (0.6 x 25.5) = 101 um, so the spine is 100 um. The trial global
+route of the top on the partition abstracts checks this, section by section.
+
+The spine is sized by its wires, and its cells use only a few percent of its area.
+
+Die
+---
+
+- Width: 4 x 170 + 3 x 12 = 716 um of partitions, and about 40 um at each end, 795 um.
+- Height: 2 x 104 + 100 = 308 um, and about 5 um at the north and south edges, 318 um.
+
+Clock
+-----
+
+280 ps to the partition pins and 240 ps inside give 520 ps, which becomes 546 ps with the 5% late derate against the
+specification's 595 ps. That leaves 49 ps, of which an ECO may use its 20 ps.
+
+Two registers at opposite ends of the spine share only the trunk from the south pin to the spine, about 70 ps. The
+other 450 ps or so are unshared, and a 5% late derate on one branch against a 5% early derate on the other opens
+0.10 x 450 = 45 ps. The remaining 55 ps of the 100 ps skew are split as 30 ps inside a partition and 25 ps at the top.
+
+Port budgets
+------------
+
+The specification's budgets stay fixed in ps when the core clock rises, so the block's share shrinks by 41.5 ps at
+935 MHz. Port budgets count from the mean clock arrival at the registers, so insertion delay does not enter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - Ports
+     - Outside
+     - Clock period
+     - Inside at 900 MHz
+     - Inside at 935 MHz
+   * - Stage ports, in and out
+     - 430 ps
+     - ``clk``
+     - 1,111 - 430 - 35 = 646 ps
+     - 1,069.5 - 430 - 35 = 604.5 ps
+   * - AXI4
+     - 580 ps
+     - ``clk``
+     - 496 ps
+     - 454.5 ps
+   * - AHB-Lite
+     - 1.1 ns
+     - ``fclk``, 2.5 ns
+     - 1,365 ps
+     - 1,365 ps
+
+Inside, every stage port path ends at a register at the end of the spine. The port's bus register and skid buffer
+take the inputs, and ``*_req_ready`` and the response outputs come from flops. The AXI ports run from the master at
+the centre of the spine to the south edge, about 110 um on M7 over the south row. The AHB ports run from the slave
+to the south edge. The 5% derate on the inside path and the port registers' spread around the mean arrival come out of
+the inside figure.
+
+Latency and throughput
+----------------------
+
+- An idle hit returns its first beat nine edges after its request from the farthest bank, against the limit of ten.
+- The four stage response buses carry four beats a cycle, and the four request ports take four transfers a cycle. A
+  workload that writes what it locks moves half its contexts as reads (two beats a cycle at one context a cycle) and
+  half as writes (two transfers a cycle, plus the READ_LOCKs). A workload of reads and unlocks alone cannot reach one
+  context per cycle.
+- A bank takes one transfer a cycle, since its four request credits come back four cycles after use.
+- A bank's response lane is held to half a beat a cycle by its two column credits, which also come back four cycles
+  after use. One bank therefore returns at most one context every eight cycles, and eight banks one a cycle, twice
+  the two beats a cycle that the workload's reads need when they are spread over the banks.
+
+Measured sizes
+==============
+
+The cell and flop counts of both levels measured at the first synthesis, and the ``LOCK_ENTRIES`` value chosen from
+them (32 planned, 24 to 48 allowed, with no effect on throughput), will be entered in this section, and the floorplan
+sizes above set again from them. The lock table is 26 bits an entry, 832 flops at 32 entries.
+
+Partition port budgets
+======================
+
+The partition's port budgets follow from the top's timing. Every partition port is registered on both sides of
+the boundary, by the column register in the spine and by the bank at its edge, so each port path is one wire between
+two registers.
+
+- An input port gets, as its input delay, the clock-to-output of the top's column register plus the wire from the
+  column to the partition pin.
+- An output port gets, as its output delay, the wire from the partition pin to the column register plus that
+  register's setup.
+- Both count from the clock at the column's registers. The skew between those and the bank's registers is part of
+  the 100 ps budget, and the partition's constraints carry it in the port delays.
+
+The constraints give the figures for each port group (request lane, fill lane, response lane, miss path, credits and
+``rst_n``) from the top's placement, and this section will list them.
+
+Protocol models
+===============
+
+The lock and miss protocol is model-checked before its RTL, by two models that ``make model`` runs:
+
+- A model of the messages between stages, bank, miss queue, writeback buffer and memory, with victims and errors in
+  flight, in which a message that a state does not expect is an error.
+- A model of the bank pipeline cycle by cycle, with all its tables and only the stalls and bypasses stated above, at
+  one set, five handles, two lock entries and one miss credit, with the response buffer at its real size.
+
+They check one holder per handle, data, the grant order, one access per SRAM per cycle, and that every request gets
+exactly one answer. They have not run yet. What they find, what their writer had to decide, and what a model leaves
+out to stay under five minutes will be recorded in this section, and each counterexample becomes a bench test.

@@ -1,0 +1,32 @@
+include = "signoff/ctx_cache.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/ctx_cache/1_synth.v"
+odb = "build/ctx_cache/6_final.odb"
+gds = "build/ctx_cache/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "ctx_bank"
+lef = "build/ctx_bank/views/ctx_bank.lef"
+gds = "build/ctx_bank/6_final.gds"
+lib = { slow = "build/ctx_bank/views/ctx_bank_SS.lib", typical = "build/ctx_bank/views/ctx_bank_TT.lib", fast = "build/ctx_bank/views/ctx_bank_FF.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ctx_cache_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ctx_cache_shift.sdc"]
