@@ -4,6 +4,7 @@ module ctx_miss_queue
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_mode,
   input  logic [39:6]           ctx_base,
 
   // MISS PATHS OF THE BANKS, AFTER THE TOP-SIDE REGISTER
@@ -54,5 +55,596 @@ module ctx_miss_queue
   output logic                  event_merge,
   output logic                  event_read_error
 );
+
+  localparam int ENTRIES = BANKS * MISS_ENTRIES_PER_BANK;
+  localparam int LATE_SLOTS = MERGE_SLOTS - 1;
+
+  // ENTRY STATES
+  localparam logic [2:0] ENTRY_FREE   = 3'd0;
+  localparam logic [2:0] ENTRY_WAIT   = 3'd1;   // a writeback of the same handle awaits its response
+  localparam logic [2:0] ENTRY_READY  = 3'd2;   // waits for its bank's fill path
+  localparam logic [2:0] ENTRY_ISSUE  = 3'd3;   // picked, compared with the records in the next cycle
+  localparam logic [2:0] ENTRY_READ   = 3'd4;   // read issued, last data beat not yet in
+  localparam logic [2:0] ENTRY_FILL   = 3'd5;   // fill beats still leaving
+  localparam logic [2:0] ENTRY_ERROR  = 3'd6;   // error fill without a read
+  localparam logic [2:0] ENTRY_REPLAY = 3'd7;
+
+  // ENTRY STORAGE
+  logic [ENTRIES-1:0][2:0]  state;
+  logic [19:3]              handle [ENTRIES];
+  logic [1:0]               first_stage [ENTRIES];
+  logic                     first_lock [ENTRIES];
+  logic [1:0]               merged_stage [ENTRIES][LATE_SLOTS];
+  logic                     merged_lock [ENTRIES][LATE_SLOTS];
+  logic [ENTRIES-1:0][1:0]  last;          // index of the newest request
+  logic [ENTRIES-1:0][1:0]  step;          // error fill beat, then replay index
+  logic [ENTRIES-1:0]       failed;
+  logic [ENTRIES-1:0]       wait_record;
+
+  // Merges that arrive after their entry was freed, kept apart because the bank may reuse the entry
+  logic [19:3]              late_handle [ENTRIES];
+  logic                     late_failed [ENTRIES];
+  logic [1:0]               late_stage [ENTRIES][LATE_SLOTS];
+  logic                     late_lock [ENTRIES][LATE_SLOTS];
+  logic [ENTRIES-1:0][1:0]  late_in;
+  logic [ENTRIES-1:0][1:0]  late_out;
+
+  // CREDITS
+  logic [BANKS-1:0]      fill_credit;
+  logic [BANKS-1:0][1:0] replay_credit;
+
+  // MESSAGE DECODE
+  logic [ENTRIES-1:0] fetch;
+  logic [ENTRIES-1:0] merge;
+  logic [ENTRIES-1:0] merge_late;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_message
+    localparam int K = e / 2;
+    logic to_entry;
+
+    assign to_entry = bank_miss_valid[K] & (bank_miss_entry[K] == 1'(e % 2));
+    assign fetch[e] = to_entry & (bank_miss_kind[K] == MISS_FETCH) & (state[e] == ENTRY_FREE);
+    assign merge[e] = to_entry & (bank_miss_kind[K] == MISS_MERGE) & (state[e] != ENTRY_FREE) & (last[e] != 2'd3);
+    assign merge_late[e] = to_entry & (bank_miss_kind[K] == MISS_MERGE) & (state[e] == ENTRY_FREE) & (late_in[e] != 2'd3);
+  end
+
+  // FILL PATH OWNERSHIP
+  // One entry a bank owns the fill path from its read until its last data beat is in, so R beats
+  // of two fills for one bank never meet in the single data slot.
+  logic [BANKS-1:0] path_busy;
+
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      path_busy[k] = 1'b0;
+      for (int e = 2 * k; e < 2 * k + 2; e++) begin
+        if (state[e] == ENTRY_ISSUE || state[e] == ENTRY_READ || state[e] == ENTRY_ERROR) begin
+          path_busy[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // READ ISSUE
+  // Two steps: an entry is picked and its handle registered, then in the next cycle it is compared
+  // with the writeback records and the error records and, if neither holds it, its read is issued.
+  // A new pick overlaps the compare, so one read every two cycles matches the two R beats of each.
+  logic [ENTRIES-1:0] pick_candidate;
+  logic [3:0]         pick_pointer;
+  logic               pick_found;
+  logic [3:0]         pick_entry;
+  logic               issue_valid;
+  logic [3:0]         issue_entry;
+  logic [19:0]        issue_handle;
+  logic [1:0]         record_match;
+  logic               error_match;
+  logic               issue_wait;
+  logic               issue_error;
+  logic               issue_read;
+  logic               issue_done;
+  logic [39:6]        read_address;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_pick
+    assign pick_candidate[e] = (state[e] == ENTRY_READY) & ~path_busy[e/2];
+  end
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick_entry = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (pick_candidate[4'(pick_pointer + 4'(i))]) begin
+        pick_found = 1'b1;
+        pick_entry = 4'(pick_pointer + 4'(i));
+      end
+    end
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_match
+    assign record_match[r] = wb_record_valid[r] & (wb_record_handle[r] == issue_handle);
+  end
+
+  assign error_match = (wb_error_valid[0] & (wb_error_handle[0] == issue_handle))
+                     | (wb_error_valid[1] & (wb_error_handle[1] == issue_handle));
+  assign issue_wait = issue_valid & (|record_match);
+  assign issue_error = issue_valid & ~(|record_match) & error_match;
+  assign issue_read = issue_valid & ~(|record_match) & ~error_match & ~axi_arvalid;
+  assign issue_done = issue_wait | issue_error | issue_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_pointer <= '0;
+      issue_valid <= 1'b0;
+      axi_arvalid <= 1'b0;
+    end else begin
+      if (pick_found && (!issue_valid || issue_done)) begin
+        pick_pointer <= pick_entry + 4'd1;
+        issue_valid <= 1'b1;
+      end else if (issue_done) begin
+        issue_valid <= 1'b0;
+      end
+
+      if (issue_read) begin
+        axi_arvalid <= 1'b1;
+      end else if (axi_arready) begin
+        axi_arvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_found && (!issue_valid || issue_done)) begin
+      issue_entry <= pick_entry;
+      issue_handle <= {handle[pick_entry], pick_entry[3:1]};
+    end
+
+    if (issue_read) begin
+      axi_arid <= issue_entry;
+      read_address <= ctx_base + 34'(issue_handle);
+    end
+  end
+
+  assign axi_araddr = {read_address, 6'd0};
+  assign axi_arlen = 8'd1;
+  assign axi_arsize = 3'd5;
+  assign axi_arburst = 2'b01;
+
+  // DATA SLOT
+  // One R beat waits here and leaves as two fill beats. The second half always leaves in the next
+  // cycle, so the slot can take a new beat in that cycle and rready comes from a flop.
+  logic         slot_full;
+  logic         slot_high;      // low half has left
+  logic [3:0]   slot_entry;
+  logic         slot_last;
+  logic         slot_failed;
+  logic [255:0] slot_data;
+  logic [2:0]   slot_bank;
+  logic         read_beat;
+  logic         read_error;
+  logic         slot_clk;
+
+  assign slot_bank = slot_entry[3:1];
+  assign read_beat = axi_rvalid & axi_rready;
+  assign read_error = axi_rresp[1];
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (read_beat),
+    .test_enable (scan_mode),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_data <= axi_rdata;
+  end
+
+  // FILL BUS ARBITRATION
+  logic               send_high;
+  logic               low_ready;
+  logic               send_low;
+  logic [ENTRIES-1:0] error_ready;
+  logic               error_found;
+  logic [3:0]         error_entry;
+  logic               send_error;
+  logic [ENTRIES-1:0] late_pending;
+  logic [BANKS-1:0]   replay_ready;
+  logic [2:0]         replay_pointer;
+  logic               replay_found;
+  logic [2:0]         replay_bank;
+  logic [3:0]         replay_source;   // entry index, from the late store or the entry
+  logic               replay_late;
+  logic               send_replay;
+  logic               fill_wanted;
+  logic               prefer_replay;
+
+  assign send_high = slot_full & slot_high;
+  assign low_ready = slot_full & ~slot_high & (slot_last | fill_credit[slot_bank]);
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_ready
+    assign error_ready[e] = (state[e] == ENTRY_ERROR) & ((step[e] != 2'd0) | fill_credit[e/2]);
+    assign late_pending[e] = late_out[e] != late_in[e];
+  end
+
+  for (genvar k = 0; k < BANKS; k++) begin : g_replay_ready
+    assign replay_ready[k] = (replay_credit[k] != 2'd0)
+                           & (late_pending[2*k] | late_pending[2*k+1]
+                              | (state[2*k] == ENTRY_REPLAY) | (state[2*k+1] == ENTRY_REPLAY));
+  end
+
+  always_comb begin
+    error_found = 1'b0;
+    error_entry = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (error_ready[e]) begin
+        error_found = 1'b1;
+        error_entry = 4'(e);
+      end
+    end
+
+    replay_found = 1'b0;
+    replay_bank = '0;
+    for (int i = BANKS - 1; i >= 0; i--) begin
+      if (replay_ready[3'(replay_pointer + 3'(i))]) begin
+        replay_found = 1'b1;
+        replay_bank = 3'(replay_pointer + 3'(i));
+      end
+    end
+  end
+
+  // REPLAY CANDIDATE OF EACH BANK
+  // Each bank's next replay is formed from its own state in parallel with the arbiter, which then
+  // only selects a bank. Late merges of a bank go first, so an entry frees only with its late store empty.
+  logic [BANKS-1:0]       bank_late;
+  logic [BANKS-1:0]       bank_source;     // which of the bank's two entries
+  logic [BANKS-1:0][1:0]  bank_step;
+  logic [BANKS-1:0][1:0]  bank_stage;
+  logic [BANKS-1:0]       bank_lock;
+  logic [BANKS-1:0][19:3] bank_handle;
+  logic [BANKS-1:0]       bank_failed;
+
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      int e;
+
+      bank_late[k] = late_pending[2*k] | late_pending[2*k+1];
+      if (bank_late[k]) begin
+        bank_source[k] = ~late_pending[2*k];
+      end else begin
+        bank_source[k] = state[2*k] != ENTRY_REPLAY;
+      end
+
+      e = 2 * k + int'(bank_source[k]);
+      bank_step[k] = step[e];
+
+      if (bank_late[k]) begin
+        bank_stage[k] = late_stage[e][late_out[e]];
+        bank_lock[k] = late_lock[e][late_out[e]];
+        bank_handle[k] = late_handle[e];
+        bank_failed[k] = late_failed[e];
+      end else if (step[e] == 2'd0) begin
+        bank_stage[k] = first_stage[e];
+        bank_lock[k] = first_lock[e];
+        bank_handle[k] = handle[e];
+        bank_failed[k] = failed[e];
+      end else begin
+        bank_stage[k] = merged_stage[e][step[e] - 2'd1];
+        bank_lock[k] = merged_lock[e][step[e] - 2'd1];
+        bank_handle[k] = handle[e];
+        bank_failed[k] = failed[e];
+      end
+    end
+  end
+
+  assign replay_late = bank_late[replay_bank];
+  assign replay_source = {replay_bank, bank_source[replay_bank]};
+
+  // Fills and replays take turns when both wait; the second half of a slot beat always goes first
+  assign fill_wanted = low_ready | error_found;
+  assign send_low = ~send_high & low_ready & (~replay_found | ~prefer_replay);
+  assign send_error = ~send_high & ~low_ready & error_found & (~replay_found | ~prefer_replay);
+  assign send_replay = ~send_high & ~send_low & ~send_error & replay_found;
+
+  // ENTRY RELEASE
+  logic [ENTRIES-1:0] replay_from_entry;
+  logic [ENTRIES-1:0] release_entry;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_release
+    assign replay_from_entry[e] = send_replay & ~replay_late & (replay_source == 4'(e));
+    assign release_entry[e] = replay_from_entry[e] & (step[e] == last[e]) & ~merge[e];
+  end
+
+  // SLOT UPDATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_full <= 1'b0;
+      slot_high <= 1'b0;
+      axi_rready <= 1'b0;
+      event_read_error <= 1'b0;
+    end else begin
+      if (read_beat) begin
+        slot_full <= 1'b1;
+        slot_high <= 1'b0;
+      end else if (send_high) begin
+        slot_full <= 1'b0;
+        slot_high <= 1'b0;
+      end else if (send_low) begin
+        slot_high <= 1'b1;
+      end
+
+      axi_rready <= ~read_beat & (~slot_full | send_high | send_low);
+      event_read_error <= read_beat & read_error & ~failed[axi_rid];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_beat) begin
+      slot_entry <= axi_rid;
+      slot_last <= axi_rlast;
+      slot_failed <= read_error | failed[axi_rid];
+    end
+  end
+
+  // REPLAY FIELDS
+  logic [1:0]  replay_stage;
+  logic        replay_lock;
+  logic [19:3] replay_handle;
+  logic        replay_failed;
+  logic [1:0]  replay_step;
+
+  assign replay_step = bank_step[replay_bank];
+  assign replay_stage = bank_stage[replay_bank];
+  assign replay_lock = bank_lock[replay_bank];
+  assign replay_handle = bank_handle[replay_bank];
+  assign replay_failed = bank_failed[replay_bank];
+
+  // FILL BUS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+      fill_replay <= 1'b0;
+      prefer_replay <= 1'b0;
+      replay_pointer <= '0;
+      event_miss <= 1'b0;
+      event_merge <= 1'b0;
+    end else begin
+      fill_valid <= send_high | send_low | send_error | send_replay;
+      fill_replay <= send_replay;
+
+      if (send_replay && fill_wanted) begin
+        prefer_replay <= 1'b0;
+      end else if ((send_low || send_error) && replay_found) begin
+        prefer_replay <= 1'b1;
+      end
+
+      if (send_replay) begin
+        replay_pointer <= replay_bank + 3'd1;
+      end
+
+      event_miss <= send_replay & ~replay_late & (replay_step == 2'd0);
+      event_merge <= send_replay & (replay_late | (replay_step != 2'd0));
+    end
+  end
+
+  // Replay fields follow the arbiter every cycle; they count only with fill_replay
+  always_ff @(posedge clk) begin
+    fill_stage <= replay_stage;
+    fill_lock <= replay_lock;
+    fill_handle <= replay_handle;
+
+    if (send_high || send_low) begin
+      fill_bank <= slot_bank;
+      fill_entry <= slot_entry[0];
+      fill_error <= slot_failed;
+    end else if (send_error) begin
+      fill_bank <= error_entry[3:1];
+      fill_entry <= error_entry[0];
+      fill_error <= 1'b1;
+    end else if (send_replay) begin
+      fill_bank <= replay_bank;
+      fill_entry <= replay_source[0];
+      fill_error <= replay_failed;
+    end
+  end
+
+  // An error fill carries no data, so the data register loads only from the slot
+  logic fill_data_clk;
+
+  clock_gate u_fill_data_gate (
+    .clk         (clk),
+    .enable      (send_high | send_low),
+    .test_enable (scan_mode),
+    .gated_clk   (fill_data_clk)
+  );
+
+  always_ff @(posedge fill_data_clk) begin
+    fill_data <= send_high ? slot_data[255:128] : slot_data[127:0];
+  end
+
+  // CREDIT UPDATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_credit <= '1;
+      for (int k = 0; k < BANKS; k++) begin
+        replay_credit[k] <= 2'd2;
+      end
+    end else begin
+      for (int k = 0; k < BANKS; k++) begin
+        logic used;
+        logic replay_used;
+
+        used = (send_low & ~slot_last & (slot_bank == 3'(k)))
+             | (send_error & (step[error_entry] == 2'd0) & (error_entry[3:1] == 3'(k)));
+        replay_used = send_replay & (replay_bank == 3'(k));
+
+        if (bank_fill_done[k]) begin
+          fill_credit[k] <= 1'b1;
+        end else if (used) begin
+          fill_credit[k] <= 1'b0;
+        end
+
+        replay_credit[k] <= replay_credit[k] - 2'(replay_used) + 2'(column_replay_taken[k]);
+      end
+    end
+  end
+
+  // ENTRY UPDATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= '0;
+      failed <= '0;
+      late_in <= '0;
+      late_out <= '0;
+      bank_miss_done <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        case (state[e])
+          ENTRY_FREE: begin
+            if (fetch[e]) begin
+              state[e] <= ENTRY_READY;
+              failed[e] <= 1'b0;
+            end
+          end
+
+          ENTRY_WAIT: begin
+            if (!wb_record_valid[wait_record[e]]) begin
+              state[e] <= ENTRY_READY;
+            end
+          end
+
+          ENTRY_READY: begin
+            if (pick_found && pick_entry == 4'(e) && (!issue_valid || issue_done)) begin
+              state[e] <= ENTRY_ISSUE;
+            end
+          end
+
+          ENTRY_ISSUE: begin
+            if (issue_entry == 4'(e)) begin
+              if (issue_wait) begin
+                state[e] <= ENTRY_WAIT;
+              end else if (issue_error) begin
+                state[e] <= ENTRY_ERROR;
+                failed[e] <= 1'b1;
+              end else if (issue_read) begin
+                state[e] <= ENTRY_READ;
+              end
+            end
+          end
+
+          ENTRY_READ: begin
+            if (read_beat && axi_rid == 4'(e)) begin
+              failed[e] <= failed[e] | read_error;
+              if (axi_rlast) begin
+                state[e] <= ENTRY_FILL;
+              end
+            end
+          end
+
+          ENTRY_FILL: begin
+            if (send_high && slot_last && slot_entry == 4'(e)) begin
+              state[e] <= ENTRY_REPLAY;
+            end
+          end
+
+          ENTRY_ERROR: begin
+            if (send_error && error_entry == 4'(e) && step[e] == 2'd3) begin
+              state[e] <= ENTRY_REPLAY;
+            end
+          end
+
+          default: begin
+            if (release_entry[e]) begin
+              state[e] <= ENTRY_FREE;
+            end
+          end
+        endcase
+
+        if (merge_late[e]) begin
+          late_in[e] <= late_in[e] + 2'd1;
+        end
+
+        if (send_replay && replay_late && replay_source == 4'(e)) begin
+          late_out[e] <= late_out[e] + 2'd1;
+        end
+
+        // Both late indices restart with each release; the late store is empty then
+        if (release_entry[e]) begin
+          late_in[e] <= '0;
+          late_out[e] <= '0;
+        end
+
+        bank_miss_done[e/2][e%2] <= release_entry[e];
+      end
+    end
+  end
+
+  // ENTRY CONTENTS
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (fetch[e]) begin
+        last[e] <= '0;
+        step[e] <= '0;
+      end
+
+      if (merge[e]) begin
+        merged_stage[e][last[e]] <= bank_miss_stage[e/2];
+        merged_lock[e][last[e]] <= bank_miss_lock[e/2];
+        last[e] <= last[e] + 2'd1;
+      end
+
+      if (issue_wait && issue_entry == 4'(e)) begin
+        wait_record[e] <= ~record_match[0];
+      end
+
+      if ((send_error && error_entry == 4'(e)) || replay_from_entry[e]) begin
+        step[e] <= step[e] + 2'd1;
+      end
+
+      if (merge_late[e]) begin
+        late_stage[e][late_in[e]] <= bank_miss_stage[e/2];
+        late_lock[e][late_in[e]] <= bank_miss_lock[e/2];
+      end
+    end
+  end
+
+  // Handles and first requests load through one clock gate per entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_store
+    localparam int K = e / 2;
+    logic        entry_clk;
+    logic        late_clk;
+    logic [19:3] entry_handle;
+    logic [1:0]  entry_stage;
+    logic        entry_lock;
+    logic [19:3] entry_late_handle;
+    logic        entry_late_failed;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (fetch[e]),
+      .test_enable (scan_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_handle <= bank_miss_handle[K];
+      entry_stage <= bank_miss_stage[K];
+      entry_lock <= bank_miss_lock[K];
+    end
+
+    clock_gate u_late_gate (
+      .clk         (clk),
+      .enable      (merge_late[e]),
+      .test_enable (scan_mode),
+      .gated_clk   (late_clk)
+    );
+
+    always_ff @(posedge late_clk) begin
+      entry_late_handle <= bank_miss_handle[K];
+      entry_late_failed <= failed[e];
+    end
+
+    assign handle[e] = entry_handle;
+    assign first_stage[e] = entry_stage;
+    assign first_lock[e] = entry_lock;
+    assign late_handle[e] = entry_late_handle;
+    assign late_failed[e] = entry_late_failed;
+  end
 
 endmodule

@@ -4,6 +4,7 @@ module ctx_writeback
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_mode,
   input  logic [39:6]           ctx_base,
 
   // WRITEBACK HANDLES FROM THE BANKS' MISS PATHS
@@ -46,5 +47,333 @@ module ctx_writeback
   // EVENTS
   output logic                  event_write_error
 );
+
+  localparam int ENTRIES = WRITEBACK_ENTRIES;
+
+  // ENTRY STATE
+  logic [ENTRIES-1:0]                     assigned;      // credit given to a bank, record or not
+  logic [ENTRIES-1:0][2:0]                owner;
+  logic [39:6]                            address [ENTRIES];
+  logic [BEAT_BITS-1:0]                   line [ENTRIES][4];
+  logic [ENTRIES-1:0]                     low_ready;     // beats 0 and 1 are in
+  logic [ENTRIES-1:0]                     line_ready;    // all four beats are in
+  logic [ENTRIES-1:0]                     address_sent;
+  logic [ENTRIES-1:0]                     low_sent;
+  logic [ENTRIES-1:0]                     data_sent;
+  logic [ENTRIES-1:0]                     younger;       // the other entry's record is older
+
+  // STARTUP DELAY
+  // Grants wait 16 cycles after reset, so that none reaches a bank whose reset,
+  // registered twice more on its way, is still applied.
+  logic [3:0] settle;
+  logic       settled;
+
+  assign settled = &settle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else if (!settled) begin
+      settle <= settle + 4'd1;
+    end
+  end
+
+  // CREDITS HELD BY BANKS
+  logic [7:0] holds;
+
+  always_comb begin
+    holds = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (assigned[i] && !record_valid[i]) begin
+        holds[owner[i]] = 1'b1;
+      end
+    end
+  end
+
+  // GRANT ARBITER
+  logic [2:0] grant_pointer;
+  logic       grant_found;
+  logic [2:0] grant_bank;
+  logic       free_found;
+  logic       free_entry;
+
+  always_comb begin
+    grant_found = 1'b0;
+    grant_bank = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (!holds[3'(grant_pointer + 3'(i))]) begin
+        grant_found = 1'b1;
+        grant_bank = 3'(grant_pointer + 3'(i));
+      end
+    end
+
+    free_found = 1'b0;
+    free_entry = 1'b0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (!assigned[i]) begin
+        free_found = 1'b1;
+        free_entry = 1'(i);
+      end
+    end
+  end
+
+  logic grant;
+
+  assign grant = settled & grant_found & free_found;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_pointer <= '0;
+      bank_wb_grant <= '0;
+    end else begin
+      bank_wb_grant <= '0;
+      if (grant) begin
+        bank_wb_grant[grant_bank] <= 1'b1;
+        grant_pointer <= grant_bank + 3'd1;
+      end
+    end
+  end
+
+  // RECORD ARRIVAL
+  logic [ENTRIES-1:0]        record_arrives;
+  logic [ENTRIES-1:0]        credit_returns;
+  logic [ENTRIES-1:0][19:0]  arriving_handle;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_arrival
+    assign record_arrives[i] = assigned[i] & ~record_valid[i] & bank_wb_valid[owner[i]];
+    assign credit_returns[i] = assigned[i] & ~record_valid[i] & bank_wb_return[owner[i]];
+    assign arriving_handle[i] = {bank_wb_handle[owner[i]], owner[i]};
+  end
+
+  // WRITE RESPONSE
+  logic      response;
+  logic      response_entry;
+  logic      response_error;
+
+  assign response = axi_bvalid & axi_bready;
+  assign response_entry = axi_bid[0];
+  assign response_error = axi_bresp[1];
+
+  logic [ENTRIES-1:0] completes;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_complete
+    assign completes[i] = response & (response_entry == 1'(i));
+  end
+
+  // DATA ROUTING
+  // Beats of one bank arrive in the order of its records, so they fill the older open entry first.
+  logic [ENTRIES-1:0] open_for_data;
+  logic [ENTRIES-1:0] takes_data;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_open
+    assign open_for_data[i] = record_valid[i] & ~line_ready[i] & (owner[i] == data_bank);
+  end
+
+  assign takes_data[0] = data_valid & open_for_data[0] & (~open_for_data[1] | ~younger[0]);
+  assign takes_data[1] = data_valid & open_for_data[1] & (~open_for_data[0] | ~younger[1]);
+
+  // Each beat of each entry loads through its own clock gate
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_line
+    for (genvar b = 0; b < 4; b++) begin : g_beat
+      logic                 beat_clk;
+      logic [BEAT_BITS-1:0] beat;
+
+      clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (takes_data[i] & (data_beat == 2'(b))),
+        .test_enable (scan_mode),
+        .gated_clk   (beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        beat <= data;
+      end
+
+      assign line[i][b] = beat;
+    end
+  end
+
+  // ENTRY UPDATE
+  logic [ENTRIES-1:0] address_load;
+  logic [ENTRIES-1:0] data_load;
+  logic [ENTRIES-1:0] data_load_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assigned <= '0;
+      owner <= '0;
+      record_valid <= '0;
+      low_ready <= '0;
+      line_ready <= '0;
+      address_sent <= '0;
+      low_sent <= '0;
+      data_sent <= '0;
+      younger <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (grant && free_entry == 1'(i)) begin
+          assigned[i] <= 1'b1;
+          owner[i] <= grant_bank;
+        end
+
+        if (credit_returns[i] || completes[i]) begin
+          assigned[i] <= 1'b0;
+          record_valid[i] <= 1'b0;
+        end
+
+        if (record_arrives[i]) begin
+          record_valid[i] <= 1'b1;
+          low_ready[i] <= 1'b0;
+          line_ready[i] <= 1'b0;
+          address_sent[i] <= 1'b0;
+          low_sent[i] <= 1'b0;
+          data_sent[i] <= 1'b0;
+          younger[i] <= (record_valid[1-i] & ~completes[1-i]) | (record_arrives[1-i] & (i == 1));
+        end else if (completes[1-i]) begin
+          younger[i] <= 1'b0;
+        end
+
+        if (takes_data[i] && data_beat == 2'd1) begin
+          low_ready[i] <= 1'b1;
+        end
+
+        if (takes_data[i] && data_beat == 2'd3) begin
+          line_ready[i] <= 1'b1;
+        end
+
+        if (address_load[i]) begin
+          address_sent[i] <= 1'b1;
+        end
+
+        if (data_load[i] && !data_load_high[i]) begin
+          low_sent[i] <= 1'b1;
+        end
+
+        if (data_load[i] && data_load_high[i]) begin
+          data_sent[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // RECORD FIELDS
+  // The address is formed at record time, so a later CTX_BASE cannot move a write already taken
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_record
+    logic        record_clk;
+    logic [19:0] handle;
+    logic [39:6] base_address;
+
+    clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_arrives[i]),
+      .test_enable (scan_mode),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      handle <= arriving_handle[i];
+      base_address <= ctx_base + 34'(arriving_handle[i]);
+    end
+
+    assign record_handle[i] = handle;
+    assign address[i] = base_address;
+  end
+
+  // WRITE ADDRESS CHANNEL
+  // Addresses and data leave in record order, as AXI4 needs the data in address order.
+  logic [ENTRIES-1:0] address_due;
+  logic               address_free;
+  logic               address_entry;
+
+  assign address_free = ~axi_awvalid | axi_awready;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_address_due
+    assign address_due[i] = record_valid[i] & ~address_sent[i] & (~younger[i] | address_sent[1-i]);
+    assign address_load[i] = address_free & address_due[i];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_awvalid <= 1'b0;
+      address_entry <= 1'b0;
+    end else if (address_free) begin
+      axi_awvalid <= |address_due;
+      address_entry <= address_due[1];
+    end
+  end
+
+  assign axi_awid = {3'd0, address_entry};
+  assign axi_awaddr = {address[address_entry], 6'd0};
+  assign axi_awlen = 8'd1;
+  assign axi_awsize = 3'd5;
+  assign axi_awburst = 2'b01;
+
+  // WRITE DATA CHANNEL
+  logic [ENTRIES-1:0] data_due;
+  logic               data_free;
+  logic               data_entry;
+  logic               data_high;
+
+  assign data_free = ~axi_wvalid | axi_wready;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_data_due
+    assign data_load_high[i] = low_sent[i];
+    assign data_due[i] = record_valid[i] & ~data_sent[i] & (~younger[i] | data_sent[1-i])
+                       & (low_sent[i] ? line_ready[i] : low_ready[i]);
+    assign data_load[i] = data_free & data_due[i];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_wvalid <= 1'b0;
+      data_entry <= 1'b0;
+      data_high <= 1'b0;
+    end else if (data_free) begin
+      axi_wvalid <= |data_due;
+      data_entry <= data_due[1];
+      data_high <= data_due[1] ? low_sent[1] : low_sent[0];
+    end
+  end
+
+  assign axi_wdata = data_high ? {line[data_entry][3], line[data_entry][2]} : {line[data_entry][1], line[data_entry][0]};
+  assign axi_wstrb = '1;
+  assign axi_wlast = data_high;
+
+  // WRITE RESPONSE CHANNEL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_bready <= 1'b0;
+    end else begin
+      axi_bready <= 1'b1;
+    end
+  end
+
+  // ERROR RECORDS
+  // A record cleared in the same cycle is free for a new error.
+  logic [1:0] error_free;
+  logic [1:0] error_take;
+
+  assign error_free = ~error_valid | error_clear;
+  assign error_take[0] = response & response_error & error_free[0];
+  assign error_take[1] = response & response_error & ~error_free[0] & error_free[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_valid <= '0;
+      error_handle <= '0;
+      event_write_error <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (error_take[i]) begin
+          error_valid[i] <= 1'b1;
+          error_handle[i] <= record_handle[response_entry];
+        end else if (error_clear[i]) begin
+          error_valid[i] <= 1'b0;
+        end
+      end
+
+      event_write_error <= response & response_error;
+    end
+  end
 
 endmodule

@@ -1,0 +1,415 @@
+// Bank column: request arbiter and register, replay queue, fill beat lane, response hold queue and miss path registers.
+module ctx_column
+  import ctx_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_mode,
+  output logic                 ready,         // first request credit seen since reset
+
+  // REQUEST BUSES OF THE STAGES
+  input  logic [3:0]           bus_valid,
+  input  logic [3:0]           bus_here,      // bus_bank bit of this column
+  input  logic [3:0][2:0]      bus_op,
+  input  logic [3:0][19:3]     bus_handle,
+  input  logic [3:0][127:0]    bus_data,
+  input  logic [3:0]           bus_last,
+  input  logic [3:0]           block,
+  output logic [3:0]           refused,
+
+  // FILL BUS
+  input  logic                 fill_valid,
+  input  logic [2:0]           fill_bank,
+  input  logic                 fill_replay,
+  input  logic                 fill_entry,
+  input  logic                 fill_error,
+  input  logic                 fill_lock,
+  input  logic [1:0]           fill_stage,
+  input  logic [19:3]          fill_handle,
+  output logic                 replay_taken,
+
+  // RESPONSE HOLD HEAD
+  output logic                 head_valid,
+  output logic [2:0]           head_dest,
+  output logic [19:3]          head_handle,
+  output logic [1:0]           head_status,
+  output logic [1:0]           head_beat,
+  output logic [127:0]         head_data,
+  input  logic                 head_taken,
+
+  // MISS PATH, TOP SIDE
+  output logic                 miss_valid,
+  output logic [1:0]           miss_kind,
+  output logic                 miss_entry,
+  output logic [19:3]          miss_handle,
+  output logic [1:0]           miss_stage,
+  output logic                 miss_lock,
+  output logic                 wb_valid,
+  output logic [19:3]          wb_handle,
+  output logic                 wb_return,
+  input  logic [1:0]           miss_done,
+  input  logic                 wb_grant,
+  output logic                 fill_done,
+  output logic                 any_valid,
+  output logic                 hit,
+
+  // BANK
+  output logic                 bank_rst_n,
+  output logic                 bank_req_valid,
+  output logic [2:0]           bank_req_op,
+  output logic [1:0]           bank_req_stage,
+  output logic [19:3]          bank_req_handle,
+  output logic [127:0]         bank_req_data,
+  output logic                 bank_req_last,
+  output logic                 bank_req_replay,
+  output logic                 bank_req_error,
+  input  logic                 bank_req_credit,
+  input  logic                 bank_rsp_valid,
+  input  logic [2:0]           bank_rsp_dest,
+  input  logic [19:3]          bank_rsp_handle,
+  input  logic [1:0]           bank_rsp_status,
+  input  logic [1:0]           bank_rsp_beat,
+  input  logic [127:0]         bank_rsp_data,
+  output logic                 bank_rsp_credit,
+  input  logic                 bank_rsp_hit,
+  input  logic                 bank_miss_valid,
+  input  logic [1:0]           bank_miss_kind,
+  input  logic                 bank_miss_entry,
+  input  logic [19:3]          bank_miss_handle,
+  input  logic [1:0]           bank_miss_stage,
+  input  logic                 bank_miss_lock,
+  input  logic                 bank_miss_wb_valid,
+  input  logic [19:3]          bank_miss_wb_handle,
+  output logic [1:0]           bank_miss_done,
+  output logic                 bank_miss_wb_grant,
+  input  logic                 bank_miss_wb_return,
+  output logic                 bank_miss_fill_valid,
+  output logic                 bank_miss_fill_entry,
+  output logic                 bank_miss_fill_error,
+  input  logic                 bank_miss_fill_done,
+  input  logic                 bank_miss_any_valid
+);
+
+  typedef struct packed {
+    logic         lock;
+    logic [1:0]   stage;
+    logic [19:3]  handle;
+    logic         error;
+  } replay_t;
+
+  typedef struct packed {
+    logic [2:0]   dest;
+    logic [19:3]  handle;
+    logic [1:0]   status;
+    logic [1:0]   beat;
+    logic [127:0] data;
+  } response_t;
+
+  logic [2:0]  credits;
+  logic        credit_ok;
+  logic        keep_valid;
+  logic [1:0]  keep_stage;
+  logic [3:0]  offered;
+  logic [3:0]  candidate;
+  logic [3:0]  above_last;
+  logic [3:0]  candidate_above;
+  logic [3:0]  pick;
+  logic [3:0]  take_stage;
+  logic        take_any_stage;
+  logic        take_replay;
+  logic        take;
+  logic [1:0]  taken_stage;
+  logic [2:0]  taken_op;
+  logic [19:3] taken_handle;
+  logic [127:0] taken_data;
+  logic        taken_last;
+  logic        request_clk;
+  logic        request_data_clk;
+
+  replay_t     replay_incoming;
+  replay_t     replay0;
+  replay_t     replay1;
+  logic        replay0_valid;
+  logic        replay1_valid;
+  logic        replay_push;
+  logic        replay0_load;
+  logic        replay1_load;
+  logic        replay0_clk;
+  logic        replay1_clk;
+
+  response_t   response_incoming;
+  response_t   hold0;
+  response_t   hold1;
+  logic        hold1_valid;
+  logic        hold0_load;
+  logic        hold1_load;
+  logic        hold0_clk;
+  logic        hold1_clk;
+
+  logic        miss_clk;
+  logic        column_rst_n;
+
+  // BANK RESET
+  // The column stays in reset until the bank's own reset register has cleared the bank outputs, so that a short
+  // reset pulse leaves no stale credit or beat behind
+  always_ff @(posedge clk) begin
+    bank_rst_n <= rst_n;
+  end
+
+  assign column_rst_n = rst_n & bank_rst_n;
+
+  // REQUEST CREDITS
+  assign credit_ok = credits != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!column_rst_n) begin
+      credits <= 3'd0;
+      ready <= 1'b0;
+    end else begin
+      credits <= credits + {2'd0, bank_req_credit} - {2'd0, take};
+      ready <= ready | bank_req_credit;
+    end
+  end
+
+  // ARBITER
+  // A stage blocked in this cycle is refused without a record, since its port resends the refused transfer first
+  assign offered = bus_valid & bus_here & ~block;
+
+  always_comb begin
+    for (int s = 0; s < STAGES; s++) begin
+      candidate[s] = offered[s] & credit_ok & (~keep_valid | (keep_stage == 2'(s)));
+    end
+  end
+
+  assign take_replay = replay0_valid & credit_ok & ~keep_valid;
+
+  // Round robin among the stages, starting above the last stage taken
+  assign candidate_above = candidate & above_last;
+  assign pick = (candidate_above != 4'd0) ? (candidate_above & (~candidate_above + 4'd1))
+                                          : (candidate & (~candidate + 4'd1));
+
+  assign take_stage = take_replay ? 4'd0 : pick;
+  assign take_any_stage = |take_stage;
+  assign take = take_replay | take_any_stage;
+
+  always_comb begin
+    taken_stage = 2'd0;
+    taken_op = 3'd0;
+    taken_handle = '0;
+    taken_data = '0;
+    taken_last = 1'b0;
+    for (int s = 0; s < STAGES; s++) begin
+      taken_stage = taken_stage | ({2{take_stage[s]}} & 2'(s));
+      taken_op = taken_op | ({3{take_stage[s]}} & bus_op[s]);
+      taken_handle = taken_handle | ({17{take_stage[s]}} & bus_handle[s]);
+      taken_data = taken_data | ({128{take_stage[s]}} & bus_data[s]);
+      taken_last = taken_last | (take_stage[s] & bus_last[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!column_rst_n) begin
+      above_last <= 4'b1110;
+      keep_valid <= 1'b0;
+      keep_stage <= 2'd0;
+      refused <= 4'd0;
+      bank_req_valid <= 1'b0;
+      replay_taken <= 1'b0;
+    end else begin
+      if (take_any_stage) begin
+        above_last <= ~((take_stage << 1) - 4'd1);
+        keep_valid <= (taken_op == OP_WRITE_UNLOCK) & ~taken_last;
+        keep_stage <= taken_stage;
+      end
+      refused <= offered & ~take_stage;
+      bank_req_valid <= take;
+      replay_taken <= take_replay;
+    end
+  end
+
+  // COLUMN REGISTER
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_mode),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (take_replay) begin
+      bank_req_op <= replay0.lock ? OP_READ_LOCK : OP_READ;
+      bank_req_stage <= replay0.stage;
+      bank_req_handle <= replay0.handle;
+      bank_req_last <= 1'b1;
+      bank_req_replay <= 1'b1;
+      bank_req_error <= replay0.error;
+    end else begin
+      bank_req_op <= taken_op;
+      bank_req_stage <= taken_stage;
+      bank_req_handle <= taken_handle;
+      bank_req_last <= taken_last;
+      bank_req_replay <= 1'b0;
+      bank_req_error <= 1'b0;
+    end
+  end
+
+  clock_gate u_request_data_gate (
+    .clk         (clk),
+    .enable      (take_any_stage),
+    .test_enable (scan_mode),
+    .gated_clk   (request_data_clk)
+  );
+
+  always_ff @(posedge request_data_clk) begin
+    bank_req_data <= taken_data;
+  end
+
+  // REPLAY QUEUE
+  assign replay_incoming.lock = fill_lock;
+  assign replay_incoming.stage = fill_stage;
+  assign replay_incoming.handle = fill_handle;
+  assign replay_incoming.error = fill_error;
+
+  assign replay_push = fill_valid & fill_replay & (fill_bank == 3'(BANK));
+  assign replay0_load = take_replay ? (replay1_valid | replay_push) : (~replay0_valid & replay_push);
+  assign replay1_load = replay_push & replay0_valid & (~take_replay | replay1_valid);
+
+  always_ff @(posedge clk) begin
+    if (!column_rst_n) begin
+      replay0_valid <= 1'b0;
+      replay1_valid <= 1'b0;
+    end else begin
+      replay0_valid <= replay0_load | (replay0_valid & ~take_replay);
+      replay1_valid <= replay1_load | (replay1_valid & ~take_replay);
+    end
+  end
+
+  clock_gate u_replay0_gate (
+    .clk         (clk),
+    .enable      (replay0_load),
+    .test_enable (scan_mode),
+    .gated_clk   (replay0_clk)
+  );
+
+  always_ff @(posedge replay0_clk) begin
+    replay0 <= replay1_valid ? replay1 : replay_incoming;
+  end
+
+  clock_gate u_replay1_gate (
+    .clk         (clk),
+    .enable      (replay1_load),
+    .test_enable (scan_mode),
+    .gated_clk   (replay1_clk)
+  );
+
+  always_ff @(posedge replay1_clk) begin
+    replay1 <= replay_incoming;
+  end
+
+  // FILL BEAT LANE
+  always_ff @(posedge clk) begin
+    if (!column_rst_n) begin
+      bank_miss_fill_valid <= 1'b0;
+    end else begin
+      bank_miss_fill_valid <= fill_valid & ~fill_replay & (fill_bank == 3'(BANK));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_miss_fill_entry <= fill_entry;
+    bank_miss_fill_error <= fill_error;
+  end
+
+  // RESPONSE HOLD QUEUE
+  // The bank sends only with a credit, so a beat never arrives while both entries are full
+  assign response_incoming.dest = bank_rsp_dest;
+  assign response_incoming.handle = bank_rsp_handle;
+  assign response_incoming.status = bank_rsp_status;
+  assign response_incoming.beat = bank_rsp_beat;
+  assign response_incoming.data = bank_rsp_data;
+
+  assign hold0_load = head_taken ? (hold1_valid | bank_rsp_valid) : (~head_valid & bank_rsp_valid);
+  assign hold1_load = bank_rsp_valid & head_valid & (~head_taken | hold1_valid);
+
+  always_ff @(posedge clk) begin
+    if (!column_rst_n) begin
+      head_valid <= 1'b0;
+      hold1_valid <= 1'b0;
+      bank_rsp_credit <= 1'b0;
+    end else begin
+      head_valid <= hold0_load | (head_valid & ~head_taken);
+      hold1_valid <= hold1_load | (hold1_valid & ~head_taken);
+      bank_rsp_credit <= head_taken;
+    end
+  end
+
+  clock_gate u_hold0_gate (
+    .clk         (clk),
+    .enable      (hold0_load),
+    .test_enable (scan_mode),
+    .gated_clk   (hold0_clk)
+  );
+
+  always_ff @(posedge hold0_clk) begin
+    hold0 <= hold1_valid ? hold1 : response_incoming;
+  end
+
+  clock_gate u_hold1_gate (
+    .clk         (clk),
+    .enable      (hold1_load),
+    .test_enable (scan_mode),
+    .gated_clk   (hold1_clk)
+  );
+
+  always_ff @(posedge hold1_clk) begin
+    hold1 <= response_incoming;
+  end
+
+  assign head_dest = hold0.dest;
+  assign head_handle = hold0.handle;
+  assign head_status = hold0.status;
+  assign head_beat = hold0.beat;
+  assign head_data = hold0.data;
+
+  // MISS PATH AND EVENT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!column_rst_n) begin
+      miss_valid <= 1'b0;
+      wb_valid <= 1'b0;
+      wb_return <= 1'b0;
+      fill_done <= 1'b0;
+      any_valid <= 1'b0;
+      hit <= 1'b0;
+      bank_miss_done <= 2'd0;
+      bank_miss_wb_grant <= 1'b0;
+    end else begin
+      miss_valid <= bank_miss_valid;
+      wb_valid <= bank_miss_wb_valid;
+      wb_return <= bank_miss_wb_return;
+      fill_done <= bank_miss_fill_done;
+      any_valid <= bank_miss_any_valid;
+      hit <= bank_rsp_hit;
+      bank_miss_done <= miss_done;
+      bank_miss_wb_grant <= wb_grant;
+    end
+  end
+
+  clock_gate u_miss_gate (
+    .clk         (clk),
+    .enable      (bank_miss_valid | bank_miss_wb_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (miss_clk)
+  );
+
+  always_ff @(posedge miss_clk) begin
+    miss_kind <= bank_miss_kind;
+    miss_entry <= bank_miss_entry;
+    miss_handle <= bank_miss_handle;
+    miss_stage <= bank_miss_stage;
+    miss_lock <= bank_miss_lock;
+    wb_handle <= bank_miss_wb_handle;
+  end
+
+endmodule
