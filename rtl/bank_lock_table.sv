@@ -10,6 +10,7 @@ module bank_lock_table
   // LOCK STAGE
   input  logic [19:3]  s0_handle,
   input  logic [1:0]   s0_stage,
+  input  logic [5:0]   s0_set,
   input  logic         s0_advance,
   input  logic         s0_lock_new,           // a stage's READ_LOCK, not a replay
   input  logic         s0_pending,            // the granted waiter below is injected
@@ -26,7 +27,6 @@ module bank_lock_table
   input  logic         release_lock,          // arrives late in the cycle
   input  logic         accept,
   input  logic [1:0]   accept_way,
-  input  logic [5:0]   s1_set,
   input  logic         unpin,
   input  logic [1:0]   unpin_way,
   output logic [3:0]   pinned_ways,
@@ -44,6 +44,8 @@ module bank_lock_table
   logic [ENTRIES-1:0]        s1_entry;            // entry of the lookup-stage item
   logic [ENTRIES-1:0]        s1_group;            // entries of its handle
   logic [ENTRIES-1:0]        pending_entry;       // granted waiter held for injection
+  logic [ENTRIES-1:0]        s1_set_match;        // entries in the set of the lookup-stage item
+  logic [ENTRIES-1:0]        handle_load;
 
   logic [ENTRIES-1:0]        handle_match;
   logic [ENTRIES-1:0]        own;
@@ -172,6 +174,13 @@ module bank_lock_table
     s1_group <= (release_lock ? handle_match & ~s1_entry : handle_match) | (alloc_pick & {ENTRIES{alloc}});
   end
 
+  // The set compare for the pinned ways is made a cycle early, on the handles as they will stand.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      s1_set_match[i] <= handle_load[i] || handle[i][8:3] == s0_set;
+    end
+  end
+
   always_comb begin
     entry_way = '0;
     for (int i = 0; i < ENTRIES; i++) begin
@@ -185,7 +194,7 @@ module bank_lock_table
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       for (int w = 0; w < WAYS; w++) begin
-        pinned_at[w][i] = pinned[i] & (handle[i][8:3] == s1_set) & (way[i] == w[1:0]);
+        pinned_at[w][i] = pinned[i] & s1_set_match[i] & (way[i] == w[1:0]);
       end
     end
 
@@ -206,7 +215,7 @@ module bank_lock_table
     assign free = release_lock && s1_entry[i];
     assign step = release_lock && s1_group[i] && !s1_entry[i];
     assign promote = release_lock && successor[i];
-    assign unpin_here = unpin && pinned[i] && handle[i][8:3] == s1_set && way[i] == unpin_way;
+    assign unpin_here = unpin && pinned[i] && s1_set_match[i] && way[i] == unpin_way;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -231,8 +240,10 @@ module bank_lock_table
     end
 
     // A free entry takes the handle before the grant is known, so only valid and position wait for the release.
+    assign handle_load[i] = s0_lock_new && alloc_pick[i] && (free_any || release_lock);
+
     always_ff @(posedge clk) begin
-      if (s0_lock_new && alloc_pick[i] && (free_any || release_lock)) begin
+      if (handle_load[i]) begin
         handle[i] <= s0_handle;
         stage[i] <= s0_stage;
       end

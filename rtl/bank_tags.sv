@@ -69,6 +69,14 @@ module bank_tags
   logic [1:0]   touch_way;
   logic [2:0]   plru [SETS];
   logic [3:0]   dirty [SETS];
+  logic [3:0]   dirty_read;           // dirty bits of the lookup set, read at the lock stage
+  logic [2:0]   plru_read;
+  logic         dirty_changed;        // the item ahead changed one dirty bit
+  logic [1:0]   dirty_changed_way;
+  logic         dirty_changed_value;
+  logic         plru_changed;         // the item ahead touched a way
+  logic [1:0]   plru_changed_way;
+  logic [1:0]   dirty_way;
   logic [8:0]   valid_lines;
   logic [8:0]   valid_lines_next;
 
@@ -112,12 +120,40 @@ module bank_tags
   assign hit = |hit_ways;
   assign hit_way = {hit_ways[3] | hit_ways[2], hit_ways[3] | hit_ways[1]};
 
+  // LINE STATE OF THE LOOKUP SET
+  // Dirty and PLRU bits are read at the lock stage, and the change made by the item ahead is laid over them when
+  // it wrote the same set, so the victim choice starts from flops early in the lookup stage.
+  always_ff @(posedge clk) begin
+    dirty_read <= dirty[read_set];
+    plru_read <= plru[read_set];
+    dirty_changed <= allocate || invalidate || mark_dirty;
+    dirty_changed_way <= dirty_way;
+    dirty_changed_value <= !allocate && !invalidate;
+    plru_changed <= allocate || touch;
+    plru_changed_way <= touch_way;
+  end
+
+  always_comb begin
+    dirty_ways = dirty_read;
+    plru_bits = plru_read;
+    if (dirty_changed && same_as_write) begin
+      dirty_ways[dirty_changed_way] = dirty_changed_value;
+    end
+    if (plru_changed && same_as_write) begin
+      plru_bits[0] = !plru_changed_way[1];
+      if (plru_changed_way[1]) begin
+        plru_bits[2] = !plru_changed_way[0];
+      end else begin
+        plru_bits[1] = !plru_changed_way[0];
+      end
+    end
+  end
+
   // VICTIM CHOICE
   // An invalid way goes first, otherwise tree PLRU among the ways that are neither pinned nor filling.
   assign eligible = ~pinned_ways & ~filling_ways;
   assign open_ways = eligible & ~valid_ways;
   assign open_way = open_ways[0] ? 2'd0 : open_ways[1] ? 2'd1 : open_ways[2] ? 2'd2 : 2'd3;
-  assign plru_bits = plru[s1_set];
   assign go_right = (plru_bits[0] && (eligible[2] || eligible[3])) || !(eligible[0] || eligible[1]);
   assign left_pick = (plru_bits[1] && eligible[1]) || !eligible[0];
   assign right_pick = (plru_bits[2] && eligible[3]) || !eligible[2];
@@ -125,7 +161,6 @@ module bank_tags
   assign victim_exists = |eligible;
   assign victim_valid = !(|open_ways);
   assign victim_way = victim_valid ? plru_way : open_way;
-  assign dirty_ways = dirty[s1_set];
   assign victim_dirty = victim_valid && dirty_ways[plru_way];
   assign victim_tag = word[victim_way].tag;
 
@@ -180,13 +215,11 @@ module bank_tags
 
   // DIRTY
   // No reset: dirty is cleared whenever a way is allocated, and only allocated ways are read.
+  assign dirty_way = allocate ? victim_way : invalidate ? invalidate_way : mark_way;
+
   always_ff @(posedge clk) begin
-    if (allocate) begin
-      dirty[s1_set][victim_way] <= 1'b0;
-    end else if (invalidate) begin
-      dirty[s1_set][invalidate_way] <= 1'b0;
-    end else if (mark_dirty) begin
-      dirty[s1_set][mark_way] <= 1'b1;
+    if (allocate || invalidate || mark_dirty) begin
+      dirty[s1_set][dirty_way] <= !allocate && !invalidate;
     end
   end
 
