@@ -116,8 +116,8 @@ module ctx_miss_queue
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
       path_busy[k] = 1'b0;
-      for (int e = 2 * k; e < 2 * k + 2; e++) begin
-        if (state[e] == ENTRY_ISSUE || state[e] == ENTRY_READ || state[e] == ENTRY_ERROR) begin
+      for (int j = 0; j < 2; j++) begin
+        if (state[2*k+j] == ENTRY_ISSUE || state[2*k+j] == ENTRY_READ || state[2*k+j] == ENTRY_ERROR) begin
           path_busy[k] = 1'b1;
         end
       end
@@ -127,10 +127,14 @@ module ctx_miss_queue
   // READ ISSUE
   // Two steps: an entry is picked and its handle registered, then in the next cycle it is compared
   // with the writeback records and the error records and, if neither holds it, its read is issued.
-  // A new pick overlaps the compare, so one read every two cycles matches the two R beats of each.
-  logic [ENTRIES-1:0] pick_candidate;
-  logic [3:0]         pick_pointer;
+  // A read waits until the last one has been taken, which keeps arready off this path. With the pick
+  // overlapping the compare, one read every two cycles still matches the two R beats of each.
+  logic [BANKS-1:0]   pick_candidate;
+  logic [BANKS-1:0]   pick_second;     // the bank's second entry is the one ready
+  logic [19:3]        pick_handle [BANKS];
+  logic [2:0]         pick_pointer;
   logic               pick_found;
+  logic [2:0]         pick_bank;
   logic [3:0]         pick_entry;
   logic               issue_valid;
   logic [3:0]         issue_entry;
@@ -141,22 +145,29 @@ module ctx_miss_queue
   logic               issue_error;
   logic               issue_read;
   logic               issue_done;
+  logic               pick;
   logic [39:6]        read_address;
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_pick
-    assign pick_candidate[e] = (state[e] == ENTRY_READY) & ~path_busy[e/2];
+  // A bank's first entry goes ahead of its second, and banks take turns
+  for (genvar k = 0; k < BANKS; k++) begin : g_pick
+    assign pick_second[k] = state[2*k] != ENTRY_READY;
+    assign pick_candidate[k] = ((state[2*k] == ENTRY_READY) | (state[2*k+1] == ENTRY_READY)) & ~path_busy[k];
+    assign pick_handle[k] = pick_second[k] ? handle[2*k+1] : handle[2*k];
   end
 
   always_comb begin
     pick_found = 1'b0;
-    pick_entry = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (pick_candidate[4'(pick_pointer + 4'(i))]) begin
+    pick_bank = '0;
+    for (int i = BANKS - 1; i >= 0; i--) begin
+      if (pick_candidate[3'(pick_pointer + 3'(i))]) begin
         pick_found = 1'b1;
-        pick_entry = 4'(pick_pointer + 4'(i));
+        pick_bank = 3'(pick_pointer + 3'(i));
       end
     end
   end
+
+  assign pick_entry = {pick_bank, pick_second[pick_bank]};
+  assign pick = pick_found & (~issue_valid | issue_done);
 
   for (genvar r = 0; r < 2; r++) begin : g_match
     assign record_match[r] = wb_record_valid[r] & (wb_record_handle[r] == issue_handle);
@@ -174,9 +185,10 @@ module ctx_miss_queue
       pick_pointer <= '0;
       issue_valid <= 1'b0;
       axi_arvalid <= 1'b0;
+      axi_arid <= '0;
     end else begin
-      if (pick_found && (!issue_valid || issue_done)) begin
-        pick_pointer <= pick_entry + 4'd1;
+      if (pick) begin
+        pick_pointer <= pick_bank + 3'd1;
         issue_valid <= 1'b1;
       end else if (issue_done) begin
         issue_valid <= 1'b0;
@@ -184,6 +196,7 @@ module ctx_miss_queue
 
       if (issue_read) begin
         axi_arvalid <= 1'b1;
+        axi_arid <= issue_entry;
       end else if (axi_arready) begin
         axi_arvalid <= 1'b0;
       end
@@ -191,13 +204,12 @@ module ctx_miss_queue
   end
 
   always_ff @(posedge clk) begin
-    if (pick_found && (!issue_valid || issue_done)) begin
+    if (pick) begin
       issue_entry <= pick_entry;
-      issue_handle <= {handle[pick_entry], pick_entry[3:1]};
+      issue_handle <= {pick_handle[pick_bank], pick_bank};
     end
 
     if (issue_read) begin
-      axi_arid <= issue_entry;
       read_address <= ctx_base + 34'(issue_handle);
     end
   end
@@ -209,21 +221,23 @@ module ctx_miss_queue
 
   // DATA SLOT
   // One R beat waits here and leaves as two fill beats. The second half always leaves in the next
-  // cycle, so the slot can take a new beat in that cycle and rready comes from a flop.
+  // cycle, so the slot can take a new beat in that cycle and rready comes from a flop. The entry
+  // learns of the beat from the slot in the next cycle, which keeps the R inputs off its logic.
   logic         slot_full;
   logic         slot_high;      // low half has left
+  logic         slot_new;       // beat taken in the last cycle
   logic [3:0]   slot_entry;
   logic         slot_last;
+  logic         slot_error;     // this beat's response
   logic         slot_failed;
   logic [255:0] slot_data;
   logic [2:0]   slot_bank;
   logic         read_beat;
-  logic         read_error;
   logic         slot_clk;
 
   assign slot_bank = slot_entry[3:1];
   assign read_beat = axi_rvalid & axi_rready;
-  assign read_error = axi_rresp[1];
+  assign slot_failed = slot_error | failed[slot_entry];
 
   clock_gate u_slot_gate (
     .clk         (clk),
@@ -336,7 +350,7 @@ module ctx_miss_queue
   assign replay_late = bank_late[replay_bank];
   assign replay_source = {replay_bank, bank_source[replay_bank]};
 
-  // Fills and replays take turns when both wait; the second half of a slot beat always goes first
+  // Fills and replays take turns when both wait. The second half of a slot beat always goes first.
   assign fill_wanted = low_ready | error_found;
   assign send_low = ~send_high & low_ready & (~replay_found | ~prefer_replay);
   assign send_error = ~send_high & ~low_ready & error_found & (~replay_found | ~prefer_replay);
@@ -356,9 +370,12 @@ module ctx_miss_queue
     if (!rst_n) begin
       slot_full <= 1'b0;
       slot_high <= 1'b0;
+      slot_new <= 1'b0;
       axi_rready <= 1'b0;
       event_read_error <= 1'b0;
     end else begin
+      slot_new <= read_beat;
+
       if (read_beat) begin
         slot_full <= 1'b1;
         slot_high <= 1'b0;
@@ -370,7 +387,7 @@ module ctx_miss_queue
       end
 
       axi_rready <= ~read_beat & (~slot_full | send_high | send_low);
-      event_read_error <= read_beat & read_error & ~failed[axi_rid];
+      event_read_error <= slot_new & slot_error & ~failed[slot_entry];
     end
   end
 
@@ -378,7 +395,7 @@ module ctx_miss_queue
     if (read_beat) begin
       slot_entry <= axi_rid;
       slot_last <= axi_rlast;
-      slot_failed <= read_error | failed[axi_rid];
+      slot_error <= axi_rresp[1];
     end
   end
 
@@ -423,7 +440,7 @@ module ctx_miss_queue
     end
   end
 
-  // Replay fields follow the arbiter every cycle; they count only with fill_replay
+  // Replay fields follow the arbiter every cycle and count only with fill_replay
   always_ff @(posedge clk) begin
     fill_stage <= replay_stage;
     fill_lock <= replay_lock;
@@ -510,7 +527,7 @@ module ctx_miss_queue
           end
 
           ENTRY_READY: begin
-            if (pick_found && pick_entry == 4'(e) && (!issue_valid || issue_done)) begin
+            if (pick && pick_entry == 4'(e)) begin
               state[e] <= ENTRY_ISSUE;
             end
           end
@@ -529,9 +546,9 @@ module ctx_miss_queue
           end
 
           ENTRY_READ: begin
-            if (read_beat && axi_rid == 4'(e)) begin
-              failed[e] <= failed[e] | read_error;
-              if (axi_rlast) begin
+            if (slot_new && slot_entry == 4'(e)) begin
+              failed[e] <= failed[e] | slot_error;
+              if (slot_last) begin
                 state[e] <= ENTRY_FILL;
               end
             end
@@ -564,14 +581,14 @@ module ctx_miss_queue
           late_out[e] <= late_out[e] + 2'd1;
         end
 
-        // Both late indices restart with each release; the late store is empty then
+        // Both late indices restart at each release, when the late store is empty
         if (release_entry[e]) begin
           late_in[e] <= '0;
           late_out[e] <= '0;
         end
-
-        bank_miss_done[e/2][e%2] <= release_entry[e];
       end
+
+      bank_miss_done <= release_entry;
     end
   end
 

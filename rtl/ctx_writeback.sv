@@ -257,9 +257,21 @@ module ctx_writeback
   end
 
   // RECORD FIELDS
-  // The address is formed at record time, so a later CTX_BASE cannot move a write already taken
+  // The address is formed in the cycle after the record arrives, before the write address can
+  // leave, and stays fixed, so a later CTX_BASE cannot move a write already taken.
+  logic [ENTRIES-1:0] address_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_pending <= '0;
+    end else begin
+      address_pending <= record_arrives;
+    end
+  end
+
   for (genvar i = 0; i < ENTRIES; i++) begin : g_record
     logic        record_clk;
+    logic        address_clk;
     logic [19:0] handle;
     logic [39:6] base_address;
 
@@ -272,7 +284,17 @@ module ctx_writeback
 
     always_ff @(posedge record_clk) begin
       handle <= arriving_handle[i];
-      base_address <= ctx_base + 34'(arriving_handle[i]);
+    end
+
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (address_pending[i]),
+      .test_enable (scan_mode),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      base_address <= ctx_base + 34'(handle);
     end
 
     assign record_handle[i] = handle;
@@ -311,10 +333,12 @@ module ctx_writeback
   // WRITE DATA CHANNEL
   logic [ENTRIES-1:0] data_due;
   logic               data_free;
-  logic               data_entry;
   logic               data_high;
+  logic               next_high;
+  logic               data_clk;
 
   assign data_free = ~axi_wvalid | axi_wready;
+  assign next_high = data_due[1] ? low_sent[1] : low_sent[0];
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_data_due
     assign data_load_high[i] = low_sent[i];
@@ -326,16 +350,29 @@ module ctx_writeback
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_wvalid <= 1'b0;
-      data_entry <= 1'b0;
       data_high <= 1'b0;
     end else if (data_free) begin
       axi_wvalid <= |data_due;
-      data_entry <= data_due[1];
-      data_high <= data_due[1] ? low_sent[1] : low_sent[0];
+      data_high <= next_high;
     end
   end
 
-  assign axi_wdata = data_high ? {line[data_entry][3], line[data_entry][2]} : {line[data_entry][1], line[data_entry][0]};
+  // Write data leaves from a register, as the port budget leaves no time for the beat select
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_free & (|data_due)),
+    .test_enable (scan_mode),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (next_high) begin
+      axi_wdata <= {line[data_due[1]][3], line[data_due[1]][2]};
+    end else begin
+      axi_wdata <= {line[data_due[1]][1], line[data_due[1]][0]};
+    end
+  end
+
   assign axi_wstrb = '1;
   assign axi_wlast = data_high;
 
