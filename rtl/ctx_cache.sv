@@ -104,8 +104,8 @@ module ctx_cache
   // SCAN
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out
+  input  logic [41:0]  scan_in,
+  output logic [41:0]  scan_out
 );
 
   // RESETS
@@ -1044,6 +1044,6 @@ module ctx_cache
 
   // TOP SCAN CHAINS
   // Scan insertion stitches the top chains and drives these outputs
-  assign scan_out[39:32] = 8'd0;
+  assign scan_out[41:32] = 10'd0;
 
 endmodule
