@@ -91,8 +91,7 @@
   "flow": {
     "config": "flow/ctx_cache/config.mk",
     "sdc": [
-      "constraints/ctx_cache_func.sdc",
-      "constraints/ctx_cache_shift.sdc"
+      "constraints/ctx_cache_func.sdc"
     ]
   },
   "goal": {

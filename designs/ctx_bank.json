@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/ctx_bank/config.mk",
     "sdc": [
-      "constraints/ctx_bank_func.sdc",
-      "constraints/ctx_bank_shift.sdc"
+      "constraints/ctx_bank_func.sdc"
     ]
   },
   "goal": {

@@ -24,3 +24,20 @@ sdc = ["constraints/ctx_bank_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ctx_bank_shift.sdc"]
+
+# PORT BUDGETS
+# Every partition port is registered on both sides of the boundary; the derivation is in the specification.
+[[timing.port]]
+name = ["rst_n", "req_*", "rsp_*", "miss_*"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

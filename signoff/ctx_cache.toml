@@ -30,3 +30,27 @@ sdc = ["constraints/ctx_cache_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ctx_cache_shift.sdc"]
+
+# PORT BUDGETS IN SHIFT AND OF THE SCAN PORTS
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["rx_*", "ack_*", "tx_*", "cmd_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.580]
+output_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]

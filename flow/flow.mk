@@ -1,0 +1,154 @@
+THREADS ?= 4
+LOCK_ENTRIES ?= 32
+CLK_PERIOD_PS ?= 1111
+STAGE_TIMEOUT ?= 3h
+
+BANK := build/ctx_bank
+TOP := build/ctx_cache
+FLOW_SCRIPTS := flow/scripts
+BANK_RTL := $(strip $(file < flow/ctx_bank/rtl.f))
+TOP_RTL := $(strip $(file < flow/ctx_cache/rtl.f))
+BANK_VIEWS := $(BANK)/views/ctx_bank.lef $(BANK)/views/ctx_bank_SS.lib $(BANK)/views/ctx_bank_TT.lib $(BANK)/views/ctx_bank_FF.lib
+
+LEVEL_DIRS := $(BANK)/logs $(BANK)/reports $(TOP)/logs $(TOP)/reports
+OPENROAD_RUN = timeout $(STAGE_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
+
+.PHONY: bank-synth bank-floorplan bank-pdn bank-gpl bank-place bank-abstract bank-check-floorplan
+.PHONY: top-synth top-floorplan top-pdn top-gpl top-place
+
+# STAGE RUNNER
+# $(call stage,OUTPUT,INPUTS,SETTINGS,COMMAND) runs COMMAND unless OUTPUT exists and OUTPUT.sha256 holds the
+# digest of the inputs' content and the settings. Dates play no part.
+define stage
+	@set -e -o pipefail; \
+	digest=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(1) ] && [ "$$(cat $(1).sha256 2>/dev/null)" = "$$digest" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(1) $(1).sha256; \
+	    mkdir -p $(dir $(1)) $(LEVEL_DIRS); \
+	    ( $(4) ); \
+	    test -f $(1); \
+	    echo "$$digest" > $(1).sha256; \
+	fi
+endef
+
+# What every Tcl stage reads: $(call stage_env,LEVEL,INPUT,OUTPUT)
+stage_env = FLOW_LEVEL=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_REPORTS=$(dir $(3))reports CLK_PERIOD_PS=$(CLK_PERIOD_PS)
+
+# SYNTHESIS
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line.
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS_RUN = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  NUM_CORES=$(THREADS) CLK_PERIOD_PS=$(CLK_PERIOD_PS) "DONT_USE_CELLS=$(ORFS_DONT_USE)"
+
+BANK_ORFS = $(CURDIR)/$(BANK)/orfs
+BANK_ORFS_RESULTS = $(BANK_ORFS)/results/asap7/ctx_bank/base
+BANK_SYNTH_INPUTS = $(BANK_RTL) flow/ctx_bank/rtl.f flow/ctx_bank/config.mk constraints/ctx_bank_func.sdc \
+  $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/report.tcl
+BANK_SYNTH = rm -rf $(BANK_ORFS) && \
+  $(ORFS_RUN) DESIGN_CONFIG=$(CURDIR)/flow/ctx_bank/config.mk WORK_HOME=$(BANK_ORFS) LOCK_ENTRIES=$(LOCK_ENTRIES) synth \
+    2>&1 | tee $(BANK)/logs/1_synth.log && \
+  cp $(BANK_ORFS_RESULTS)/1_synth.odb $(BANK)/1_synth.odb && \
+  cp $(BANK_ORFS)/reports/asap7/ctx_bank/base/synth_stat.txt $(BANK)/reports/1_synth_stat.txt && \
+  cp $(BANK_ORFS_RESULTS)/1_2_yosys.v $(BANK)/1_synth.v && \
+  $(call stage_env,ctx_bank,$(BANK)/1_synth.v,$(BANK)/1_synth.v) FLOW_STAGE=1_synth \
+    $(OPENROAD_RUN) $(FLOW_SCRIPTS)/report.tcl 2>&1 | tee $(BANK)/logs/1_synth_report.log
+
+bank-synth:
+	$(call stage,$(BANK)/1_synth.v,$(BANK_SYNTH_INPUTS),LOCK_ENTRIES=$(LOCK_ENTRIES) CLK_PERIOD_PS=$(CLK_PERIOD_PS),$(BANK_SYNTH))
+
+# ctx_bank is a black box in synthesis. Once bank-abstract has written its views, they time the netlist.
+TOP_ORFS = $(CURDIR)/$(TOP)/orfs
+TOP_ORFS_RESULTS = $(TOP_ORFS)/results/asap7/ctx_cache/base
+TOP_SYNTH_VIEWS = $(wildcard $(BANK_VIEWS))
+TOP_SYNTH_INPUTS = $(TOP_RTL) flow/ctx_cache/rtl.f flow/ctx_cache/config.mk flow/ctx_cache/synth_canonicalize.tcl \
+  constraints/ctx_cache_func.sdc $(if $(TOP_SYNTH_VIEWS),$(TOP_SYNTH_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/report.tcl)
+TOP_SYNTH = rm -rf $(TOP_ORFS) && \
+  $(ORFS_RUN) DESIGN_CONFIG=$(CURDIR)/flow/ctx_cache/config.mk WORK_HOME=$(TOP_ORFS) $(TOP_ORFS_RESULTS)/1_2_yosys.v \
+    2>&1 | tee $(TOP)/logs/1_synth.log && \
+  cp $(TOP_ORFS)/reports/asap7/ctx_cache/base/synth_stat.txt $(TOP)/reports/1_synth_stat.txt && \
+  cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP)/1_synth.v \
+  $(if $(TOP_SYNTH_VIEWS),&& $(TOP_SYNTH_REPORT))
+TOP_SYNTH_REPORT = $(call stage_env,ctx_cache,$(TOP)/1_synth.v,$(TOP)/1_synth.v) FLOW_STAGE=1_synth \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/report.tcl 2>&1 | tee $(TOP)/logs/1_synth_report.log
+
+top-synth:
+	$(call stage,$(TOP)/1_synth.v,$(TOP_SYNTH_INPUTS),CLK_PERIOD_PS=$(CLK_PERIOD_PS),$(TOP_SYNTH))
+
+# FLOORPLAN AND POWER GRID
+# stage.tcl loads the design, sources the level's script named by FLOW_SCRIPT and writes FLOW_OUTPUT.
+BANK_UTILIZATION ?= 53
+FLOORPLAN_SCRIPTS = $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/stage.tcl $(wildcard $(FLOW_SCRIPTS)/floorplan_*.tcl)
+PDN_SCRIPTS = $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/stage.tcl $(wildcard $(FLOW_SCRIPTS)/pdn_*.tcl)
+
+BANK_FLOORPLAN = $(call stage_env,ctx_bank,$(BANK)/1_synth.v,$(BANK)/2_1_floorplan.odb) \
+  FLOW_SCRIPT=floorplan_bank.tcl UTILIZATION=$(BANK_UTILIZATION) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/stage.tcl 2>&1 | tee $(BANK)/logs/2_1_floorplan.log
+
+bank-floorplan: bank-synth
+	$(call stage,$(BANK)/2_1_floorplan.odb,$(BANK)/1_synth.v $(FLOORPLAN_SCRIPTS) constraints/ctx_bank_func.sdc,\
+	  UTILIZATION=$(BANK_UTILIZATION),$(BANK_FLOORPLAN))
+
+BANK_PDN = $(call stage_env,ctx_bank,$(BANK)/2_1_floorplan.odb,$(BANK)/2_2_pdn.odb) \
+  FLOW_SCRIPT=pdn_bank.tcl $(OPENROAD_RUN) $(FLOW_SCRIPTS)/stage.tcl 2>&1 | tee $(BANK)/logs/2_2_pdn.log
+
+bank-pdn: bank-floorplan
+	$(call stage,$(BANK)/2_2_pdn.odb,$(BANK)/2_1_floorplan.odb $(PDN_SCRIPTS) constraints/ctx_bank_func.sdc,,$(BANK_PDN))
+
+TOP_FLOORPLAN = $(call stage_env,ctx_cache,$(TOP)/1_synth.v,$(TOP)/2_1_floorplan.odb) \
+  FLOW_SCRIPT=floorplan_top.tcl $(OPENROAD_RUN) $(FLOW_SCRIPTS)/stage.tcl 2>&1 | tee $(TOP)/logs/2_1_floorplan.log
+
+top-floorplan: top-synth bank-abstract
+	$(call stage,$(TOP)/2_1_floorplan.odb,$(TOP)/1_synth.v $(BANK_VIEWS) $(FLOORPLAN_SCRIPTS) constraints/ctx_cache_func.sdc,,$(TOP_FLOORPLAN))
+
+TOP_PDN = $(call stage_env,ctx_cache,$(TOP)/2_1_floorplan.odb,$(TOP)/2_2_pdn.odb) \
+  FLOW_SCRIPT=pdn_top.tcl $(OPENROAD_RUN) $(FLOW_SCRIPTS)/stage.tcl 2>&1 | tee $(TOP)/logs/2_2_pdn.log
+
+top-pdn: top-floorplan
+	$(call stage,$(TOP)/2_2_pdn.odb,$(TOP)/2_1_floorplan.odb $(BANK_VIEWS) $(PDN_SCRIPTS) constraints/ctx_cache_func.sdc,,$(TOP_PDN))
+
+bank-check-floorplan: bank-gpl
+	$(PYTHON_EXE) scripts/check_floorplan.py ctx_bank $(BANK)/3_3_gpl.odb
+
+# PLACEMENT
+# The gpl targets stop after global placement, scan stitching and port buffers. The place targets run the
+# whole script.
+PLACE_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,setup.tcl place.tcl report.tcl scan_swap.tcl scan_stitch.tcl)
+
+BANK_GPL = $(call stage_env,ctx_bank,$(BANK)/2_2_pdn.odb,$(BANK)/3_3_gpl.odb) PLACE_UNTIL=gpl \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/place.tcl 2>&1 | tee $(BANK)/logs/3_3_gpl.log
+BANK_PLACE = $(call stage_env,ctx_bank,$(BANK)/2_2_pdn.odb,$(BANK)/3_place.odb) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/place.tcl 2>&1 | tee $(BANK)/logs/3_place.log
+
+bank-gpl: bank-pdn
+	$(call stage,$(BANK)/3_3_gpl.odb,$(BANK)/2_2_pdn.odb $(PLACE_SCRIPTS) constraints/ctx_bank_func.sdc,,$(BANK_GPL))
+
+bank-place: bank-pdn
+	$(call stage,$(BANK)/3_place.odb,$(BANK)/2_2_pdn.odb $(PLACE_SCRIPTS) constraints/ctx_bank_func.sdc,,$(BANK_PLACE))
+
+TOP_GPL = $(call stage_env,ctx_cache,$(TOP)/2_2_pdn.odb,$(TOP)/3_3_gpl.odb) PLACE_UNTIL=gpl \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/place.tcl 2>&1 | tee $(TOP)/logs/3_3_gpl.log
+TOP_PLACE = $(call stage_env,ctx_cache,$(TOP)/2_2_pdn.odb,$(TOP)/3_place.odb) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
+
+top-gpl: top-pdn
+	$(call stage,$(TOP)/3_3_gpl.odb,$(TOP)/2_2_pdn.odb $(BANK_VIEWS) $(PLACE_SCRIPTS) constraints/ctx_cache_func.sdc,,$(TOP_GPL))
+
+top-place: top-pdn
+	$(call stage,$(TOP)/3_place.odb,$(TOP)/2_2_pdn.odb $(BANK_VIEWS) $(PLACE_SCRIPTS) constraints/ctx_cache_func.sdc,,$(TOP_PLACE))
+
+# PARTITION ABSTRACT
+# One session a corner, since with several corners loaded every view gets the slow clock-to-output.
+# The placed partition serves until the routed one exists: set BANK_ABSTRACT_FROM to it then.
+BANK_ABSTRACT_FROM ?= $(BANK)/3_place.odb
+BANK_ABSTRACT = rm -f $(BANK_VIEWS) && \
+  for corner in SS TT FF; do \
+    $(call stage_env,ctx_bank,$(BANK_ABSTRACT_FROM),$(BANK)/views/ctx_bank.lef) FLOW_CORNERS=$$corner \
+      $(OPENROAD_RUN) $(FLOW_SCRIPTS)/abstract.tcl 2>&1 | tee $(BANK)/logs/abstract_$$corner.log; \
+  done && \
+  ls $(BANK_VIEWS)
+
+bank-abstract: bank-place
+	$(call stage,$(BANK)/views/ctx_bank.lef,$(BANK_ABSTRACT_FROM) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/abstract.tcl \
+	  constraints/ctx_bank_func.sdc,CLK_PERIOD_PS=$(CLK_PERIOD_PS),$(BANK_ABSTRACT))

@@ -1,0 +1,4 @@
+set scripts [file dirname [info script]]
+source $scripts/setup.tcl
+source $scripts/$::env(FLOW_SCRIPT)
+write_db $::env(FLOW_OUTPUT)
