@@ -1,0 +1,1826 @@
+module ctx_cache_tb;
+
+  import ctx_bench_pkg::*;
+  import ctx_ref_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int AGENT_OFF = 0;
+  localparam int AGENT_WORKLOAD = 1;
+  localparam int AGENT_RANDOM = 2;
+  localparam int AHB_OKAY = 0;
+  localparam int AHB_ERROR = 1;
+  localparam int AHB_ABORTED = 2;
+  localparam longint unsigned BASE_MAIN = 40'h8_1234_5000;
+  localparam longint unsigned BASE_OTHER = 40'h3_0000_4000;
+
+  // CLOCKS AND RESETS
+  logic clk;
+  logic fclk;
+  logic rst_n;
+  logic frst_n;
+  longint cycle;
+  int period_ps;
+  longint watchdog_cycles;
+
+  // STAGE PORTS
+  logic         rx_req_valid, ack_req_valid, tx_req_valid, cmd_req_valid;
+  logic         rx_req_ready, ack_req_ready, tx_req_ready, cmd_req_ready;
+  logic [2:0]   rx_req_op, ack_req_op, tx_req_op, cmd_req_op;
+  logic [19:0]  rx_req_handle, ack_req_handle, tx_req_handle, cmd_req_handle;
+  logic [127:0] rx_req_data, ack_req_data, tx_req_data, cmd_req_data;
+  logic         rx_req_last, ack_req_last, tx_req_last, cmd_req_last;
+  logic         rx_rsp_valid, ack_rsp_valid, tx_rsp_valid, cmd_rsp_valid;
+  logic [19:0]  rx_rsp_handle, ack_rsp_handle, tx_rsp_handle, cmd_rsp_handle;
+  logic [1:0]   rx_rsp_status, ack_rsp_status, tx_rsp_status, cmd_rsp_status;
+  logic [1:0]   rx_rsp_beat, ack_rsp_beat, tx_rsp_beat, cmd_rsp_beat;
+  logic [127:0] rx_rsp_data, ack_rsp_data, tx_rsp_data, cmd_rsp_data;
+
+  // AXI4
+  logic         axi_awvalid, axi_awready;
+  logic [3:0]   axi_awid;
+  logic [39:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_wvalid, axi_wready;
+  logic [255:0] axi_wdata;
+  logic [31:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid, axi_bready;
+  logic [3:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid, axi_arready;
+  logic [3:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid, axi_rready;
+  logic [3:0]   axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+
+  // AHB-LITE AND SCAN
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         scan_en;
+  logic         scan_mode;
+
+  assign ahb_hready = ahb_hreadyout;
+  assign scan_en = 1'b0;
+  assign scan_mode = 1'b0;
+
+  // DESIGN
+  ctx_cache dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fclk           (fclk),
+    .frst_n         (frst_n),
+    .rx_req_valid   (rx_req_valid),
+    .rx_req_ready   (rx_req_ready),
+    .rx_req_op      (rx_req_op),
+    .rx_req_handle  (rx_req_handle),
+    .rx_req_data    (rx_req_data),
+    .rx_req_last    (rx_req_last),
+    .rx_rsp_valid   (rx_rsp_valid),
+    .rx_rsp_handle  (rx_rsp_handle),
+    .rx_rsp_status  (rx_rsp_status),
+    .rx_rsp_beat    (rx_rsp_beat),
+    .rx_rsp_data    (rx_rsp_data),
+    .ack_req_valid  (ack_req_valid),
+    .ack_req_ready  (ack_req_ready),
+    .ack_req_op     (ack_req_op),
+    .ack_req_handle (ack_req_handle),
+    .ack_req_data   (ack_req_data),
+    .ack_req_last   (ack_req_last),
+    .ack_rsp_valid  (ack_rsp_valid),
+    .ack_rsp_handle (ack_rsp_handle),
+    .ack_rsp_status (ack_rsp_status),
+    .ack_rsp_beat   (ack_rsp_beat),
+    .ack_rsp_data   (ack_rsp_data),
+    .tx_req_valid   (tx_req_valid),
+    .tx_req_ready   (tx_req_ready),
+    .tx_req_op      (tx_req_op),
+    .tx_req_handle  (tx_req_handle),
+    .tx_req_data    (tx_req_data),
+    .tx_req_last    (tx_req_last),
+    .tx_rsp_valid   (tx_rsp_valid),
+    .tx_rsp_handle  (tx_rsp_handle),
+    .tx_rsp_status  (tx_rsp_status),
+    .tx_rsp_beat    (tx_rsp_beat),
+    .tx_rsp_data    (tx_rsp_data),
+    .cmd_req_valid  (cmd_req_valid),
+    .cmd_req_ready  (cmd_req_ready),
+    .cmd_req_op     (cmd_req_op),
+    .cmd_req_handle (cmd_req_handle),
+    .cmd_req_data   (cmd_req_data),
+    .cmd_req_last   (cmd_req_last),
+    .cmd_rsp_valid  (cmd_rsp_valid),
+    .cmd_rsp_handle (cmd_rsp_handle),
+    .cmd_rsp_status (cmd_rsp_status),
+    .cmd_rsp_beat   (cmd_rsp_beat),
+    .cmd_rsp_data   (cmd_rsp_data),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awid       (axi_awid),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awlen      (axi_awlen),
+    .axi_awsize     (axi_awsize),
+    .axi_awburst    (axi_awburst),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wlast      (axi_wlast),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bid        (axi_bid),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_arid       (axi_arid),
+    .axi_araddr     (axi_araddr),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rid        (axi_rid),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_hrdata     (ahb_hrdata),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        ('0),
+    .scan_out       ()
+  );
+
+  // STAGES, MEMORY AND REGISTER MASTER
+  ctx_stage_driver u_rx (
+    .stage      (0),
+    .clk        (clk),
+    .cycle      (cycle),
+    .req_valid  (rx_req_valid),
+    .req_ready  (rx_req_ready),
+    .req_op     (rx_req_op),
+    .req_handle (rx_req_handle),
+    .req_data   (rx_req_data),
+    .req_last   (rx_req_last),
+    .rsp_valid  (rx_rsp_valid),
+    .rsp_handle (rx_rsp_handle),
+    .rsp_status (rx_rsp_status),
+    .rsp_beat   (rx_rsp_beat),
+    .rsp_data   (rx_rsp_data)
+  );
+
+  ctx_stage_driver u_ack (
+    .stage      (1),
+    .clk        (clk),
+    .cycle      (cycle),
+    .req_valid  (ack_req_valid),
+    .req_ready  (ack_req_ready),
+    .req_op     (ack_req_op),
+    .req_handle (ack_req_handle),
+    .req_data   (ack_req_data),
+    .req_last   (ack_req_last),
+    .rsp_valid  (ack_rsp_valid),
+    .rsp_handle (ack_rsp_handle),
+    .rsp_status (ack_rsp_status),
+    .rsp_beat   (ack_rsp_beat),
+    .rsp_data   (ack_rsp_data)
+  );
+
+  ctx_stage_driver u_tx (
+    .stage      (2),
+    .clk        (clk),
+    .cycle      (cycle),
+    .req_valid  (tx_req_valid),
+    .req_ready  (tx_req_ready),
+    .req_op     (tx_req_op),
+    .req_handle (tx_req_handle),
+    .req_data   (tx_req_data),
+    .req_last   (tx_req_last),
+    .rsp_valid  (tx_rsp_valid),
+    .rsp_handle (tx_rsp_handle),
+    .rsp_status (tx_rsp_status),
+    .rsp_beat   (tx_rsp_beat),
+    .rsp_data   (tx_rsp_data)
+  );
+
+  ctx_stage_driver u_cmd (
+    .stage      (3),
+    .clk        (clk),
+    .cycle      (cycle),
+    .req_valid  (cmd_req_valid),
+    .req_ready  (cmd_req_ready),
+    .req_op     (cmd_req_op),
+    .req_handle (cmd_req_handle),
+    .req_data   (cmd_req_data),
+    .req_last   (cmd_req_last),
+    .rsp_valid  (cmd_rsp_valid),
+    .rsp_handle (cmd_rsp_handle),
+    .rsp_status (cmd_rsp_status),
+    .rsp_beat   (cmd_rsp_beat),
+    .rsp_data   (cmd_rsp_data)
+  );
+
+  ctx_axi_memory u_axi (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .cycle   (cycle),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  ctx_ahb_master u_ahb (
+    .fclk   (fclk),
+    .frst_n (frst_n),
+    .hsel   (ahb_hsel),
+    .haddr  (ahb_haddr),
+    .htrans (ahb_htrans),
+    .hwrite (ahb_hwrite),
+    .hsize  (ahb_hsize),
+    .hwdata (ahb_hwdata),
+    .hready (ahb_hready),
+    .hresp  (ahb_hresp),
+    .hrdata (ahb_hrdata)
+  );
+
+  // CLOCK GENERATION
+  initial begin
+    real period_ns;
+    int high_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    clk = 1'b0;
+    forever begin
+      #((period_ps - high_ps) * 1ps) clk = 1'b1;
+      #(high_ps * 1ps) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    fclk = 1'b0;
+    #0.4ns;
+    forever begin
+      #1.25ns fclk = 1'b1;
+      #1.25ns fclk = 1'b0;
+    end
+  end
+
+  initial cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    last_cycle = cycle;
+    model_tick(cycle);
+  end
+
+  // PORT MONITORS
+  logic [3:0] req_ready_all;
+  logic [3:0] rsp_valid_all;
+  bit ready_allowed;
+  bit reset_acted;
+  int core_reset_edges;
+  longint ready_block_cycles;
+
+  assign req_ready_all = {cmd_req_ready, tx_req_ready, ack_req_ready, rx_req_ready};
+  assign rsp_valid_all = {cmd_rsp_valid, tx_rsp_valid, ack_rsp_valid, rx_rsp_valid};
+
+  initial begin
+    ready_allowed = 0;
+    reset_acted = 0;
+    core_reset_edges = 0;
+    ready_block_cycles = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_edges++;
+    end else begin
+      core_reset_edges = 0;
+    end
+    if (core_reset_edges > 4 && !reset_acted) begin
+      reset_acted = 1;
+      ignore_responses(0);
+    end
+    if (reset_acted && core_reset_edges >= 1 && req_ready_all != 0) begin
+      fail($sformatf("stage ready %b during the core reset", req_ready_all));
+    end
+    if (reset_acted && core_reset_edges >= 2) begin
+      if (rsp_valid_all != 0) fail($sformatf("stage response valid %b during the core reset", rsp_valid_all));
+      if (axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready) begin
+        fail("an AXI valid or ready output is high during the core reset");
+      end
+    end
+    if (reset_acted && !ready_allowed && req_ready_all != 0) begin
+      fail($sformatf("stage ready %b while the cache is disabled", req_ready_all));
+    end
+    if (rx_req_valid && !rx_req_ready && ready_allowed) ready_block_cycles++;
+  end
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
+      report_unanswered();
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // HELPERS FOR STAGES
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target) @(posedge clk);
+  endtask
+
+  function automatic void flush_drivers();
+    u_rx.flush();
+    u_ack.flush();
+    u_tx.flush();
+    u_cmd.flush();
+  endfunction
+
+  function automatic bit drivers_idle();
+    return u_rx.idle() && u_ack.idle() && u_tx.idle() && u_cmd.idle();
+  endfunction
+
+  function automatic void set_agent(int stage, int mode);
+    case (stage)
+      0: u_rx.set_agent(mode);
+      1: u_ack.set_agent(mode);
+      2: u_tx.set_agent(mode);
+      default: u_cmd.set_agent(mode);
+    endcase
+  endfunction
+
+  function automatic void set_all_agents(int mode);
+    for (int s = 0; s < STAGES; s++) set_agent(s, mode);
+  endfunction
+
+  function automatic void set_gaps(int stage, int percent);
+    case (stage)
+      0: u_rx.gap_percent = percent;
+      1: u_ack.gap_percent = percent;
+      2: u_tx.gap_percent = percent;
+      default: u_cmd.gap_percent = percent;
+    endcase
+  endfunction
+
+  function automatic void ignore_responses(bit value);
+    u_rx.ignore_responses = value;
+    u_ack.ignore_responses = value;
+    u_tx.ignore_responses = value;
+    u_cmd.ignore_responses = value;
+  endfunction
+
+  function automatic void configure_agent(int stage, int own_first, int own_count, int shared_first, int shared_count,
+                                          int shared_stride, int inflight, int lock_pct, int shared_pct, int write_pct,
+                                          int evict_pct, int error_pct, int hold);
+    int own [$];
+    int shared [$];
+    for (int i = 0; i < own_count; i++) own.push_back(own_first + i);
+    for (int i = 0; i < shared_count; i++) shared.push_back(shared_first + i * shared_stride);
+    case (stage)
+      0: begin
+        u_rx.own_handles = own;
+        u_rx.shared_handles = shared;
+        u_rx.max_inflight = inflight;
+        u_rx.lock_percent = lock_pct;
+        u_rx.shared_percent = shared_pct;
+        u_rx.write_percent = write_pct;
+        u_rx.evict_percent = evict_pct;
+        u_rx.error_percent = error_pct;
+        u_rx.hold_max = hold;
+      end
+      1: begin
+        u_ack.own_handles = own;
+        u_ack.shared_handles = shared;
+        u_ack.max_inflight = inflight;
+        u_ack.lock_percent = lock_pct;
+        u_ack.shared_percent = shared_pct;
+        u_ack.write_percent = write_pct;
+        u_ack.evict_percent = evict_pct;
+        u_ack.error_percent = error_pct;
+        u_ack.hold_max = hold;
+      end
+      2: begin
+        u_tx.own_handles = own;
+        u_tx.shared_handles = shared;
+        u_tx.max_inflight = inflight;
+        u_tx.lock_percent = lock_pct;
+        u_tx.shared_percent = shared_pct;
+        u_tx.write_percent = write_pct;
+        u_tx.evict_percent = evict_pct;
+        u_tx.error_percent = error_pct;
+        u_tx.hold_max = hold;
+      end
+      default: begin
+        u_cmd.own_handles = own;
+        u_cmd.shared_handles = shared;
+        u_cmd.max_inflight = inflight;
+        u_cmd.lock_percent = lock_pct;
+        u_cmd.shared_percent = shared_pct;
+        u_cmd.write_percent = write_pct;
+        u_cmd.evict_percent = evict_pct;
+        u_cmd.error_percent = error_pct;
+        u_cmd.hold_max = hold;
+      end
+    endcase
+  endfunction
+
+  function automatic int lock(int stage, int handle, int then_action = THEN_NONE, int then_delay = 0,
+                              int expect_mask = 0, bit retry = 1, longint at = 0);
+    return issue(stage, OP_READ_LOCK, handle, '0, 1, expect_mask, retry, at, then_action, then_delay);
+  endfunction
+
+  function automatic int read(int stage, int handle, int expect_mask = 0, bit retry = 1, longint at = 0);
+    return issue(stage, OP_READ, handle, '0, 1, expect_mask, retry, at);
+  endfunction
+
+  function automatic int unlock(int stage, int handle, int expect_mask = 0, longint at = 0);
+    return issue(stage, OP_UNLOCK, handle, '0, 1, expect_mask, 1, at);
+  endfunction
+
+  function automatic int evict(int stage, int handle, int expect_mask = 0, bit retry = 1, longint at = 0);
+    return issue(stage, OP_EVICT_UNLOCK, handle, '0, 1, expect_mask, retry, at);
+  endfunction
+
+  function automatic int write(int stage, int handle, context_t data, int beats = 4, int expect_mask = 0,
+                               longint at = 0);
+    return issue(stage, OP_WRITE_UNLOCK, handle, data, beats, expect_mask, 1, at);
+  endfunction
+
+  task automatic wait_tag(int tag, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!outcome_final(tag) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!outcome_final(tag)) fail($sformatf("tag %0d not finished within %0d cycles", tag, limit));
+  endtask
+
+  task automatic wait_chain(int tag, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!chain_final(tag) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!chain_final(tag)) fail($sformatf("chain of tag %0d not finished within %0d cycles", tag, limit));
+  endtask
+
+  task automatic wait_chains(int tags [$], int limit = 20000);
+    foreach (tags[i]) wait_chain(tags[i], limit);
+  endtask
+
+  task automatic expect_outcome(int tag, int status, string what);
+    wait_tag(tag);
+    if (outcome_status[tag] != status) begin
+      fail($sformatf("%s: answered %s, expected %s", what, status_name(outcome_status[tag]), status_name(status)));
+    end
+  endtask
+
+  task automatic wait_quiet(int limit = 30000);
+    int waited;
+    waited = 0;
+    while (!(drivers_idle() && idle() && u_axi.idle()) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!(drivers_idle() && idle() && u_axi.idle())) begin
+      fail($sformatf("traffic did not drain within %0d cycles", limit));
+    end
+  endtask
+
+  task automatic wait_reads_seen(longint count, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (u_axi.total_reads < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_axi.total_reads < count) fail($sformatf("only %0d of %0d AXI reads were issued", u_axi.total_reads, count));
+  endtask
+
+  function automatic int axi_reads_of(int handle);
+    longint unsigned line;
+    line = line_of(handle);
+    return u_axi.read_count.exists(line) ? u_axi.read_count[line] : 0;
+  endfunction
+
+  function automatic int axi_writes_of(int handle);
+    longint unsigned line;
+    line = line_of(handle);
+    return u_axi.write_count.exists(line) ? u_axi.write_count[line] : 0;
+  endfunction
+
+  // Warms handles with READs and waits for every answer
+  task automatic warm(int handles [$]);
+    int tags [$];
+    foreach (handles[i]) tags.push_back(read(i % STAGES, handles[i]));
+    wait_chains(tags);
+  endtask
+
+  // Locks each handle from one stage and waits for every grant
+  task automatic hold_all(int stage, int handles [$]);
+    int tags [$];
+    foreach (handles[i]) tags.push_back(lock(stage, handles[i]));
+    wait_chains(tags);
+    foreach (tags[i]) begin
+      if (outcome_status[tags[i]] != ST_OK) begin
+        fail($sformatf("%s could not lock handle 0x%05h", stage_name(stage), handles[i]));
+      end
+    end
+  endtask
+
+  task automatic release_all(int stage, int handles [$]);
+    int tags [$];
+    foreach (handles[i]) tags.push_back(unlock(stage, handles[i]));
+    wait_chains(tags);
+  endtask
+
+  // Locks, writes a changed value and waits, so that the line is dirty
+  task automatic make_dirty(int stage, int handles [$]);
+    int tags [$];
+    foreach (handles[i]) tags.push_back(lock(stage, handles[i], THEN_WRITE));
+    wait_chains(tags);
+  endtask
+
+  // HELPERS FOR REGISTERS
+  task automatic reg_access(bit write, int address, bit [31:0] write_data, output bit [31:0] read_data,
+                            output int response);
+    int ticket;
+    ticket = post_register_access(write, address, write_data);
+    while (!register_access_done(ticket)) @(posedge fclk);
+    read_data = register_data[ticket];
+    response = register_response[ticket];
+  endtask
+
+  // Releases a reset just before a falling edge of fclk, so that a posted access starts in the first cycle
+  task automatic release_before_fabric_edge(bit core);
+    @(posedge fclk);
+    #1ns;
+    if (core) rst_n = 1'b1;
+    else frst_n = 1'b1;
+  endtask
+
+  task automatic reg_read(int address, output bit [31:0] value, input int expect_response = AHB_OKAY);
+    int response;
+    reg_access(0, address, '0, value, response);
+    if (response != expect_response) begin
+      fail($sformatf("AHB read of %03h answered %0d, expected %0d", address, response, expect_response));
+    end
+  endtask
+
+  task automatic reg_write(int address, bit [31:0] value, int expect_response = AHB_OKAY);
+    int response;
+    bit [31:0] unused;
+    reg_access(1, address, value, unused, response);
+    if (response != expect_response) begin
+      fail($sformatf("AHB write of %08h to %03h answered %0d, expected %0d", value, address, response,
+                     expect_response));
+    end
+  endtask
+
+  task automatic reg_expect(int address, bit [31:0] expected, bit [31:0] mask = '1);
+    bit [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic set_base(longint unsigned base);
+    reg_write(REG_BASE_LO, base[31:0]);
+    reg_write(REG_BASE_HI, 32'(base[39:32]));
+    ctx_base = base & 40'hFF_FFFF_FFC0;
+    rebuild_from_memory();
+    reg_expect(REG_BASE_LO, ctx_base[31:0]);
+    reg_expect(REG_BASE_HI, 32'(ctx_base[39:32]));
+  endtask
+
+  task automatic enable_cache();
+    bit [31:0] status;
+    int polls;
+    ready_allowed = 1;
+    reg_write(REG_CONTROL, 32'h1);
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[1] == 1'b0 && polls < 400);
+    if (status[1:0] != 2'b11) fail($sformatf("STATUS %08h after enabling, expected enabled and ready", status));
+  endtask
+
+  task automatic disable_cache();
+    reg_write(REG_CONTROL, 32'h0);
+    ready_allowed = 0;
+    reg_expect(REG_STATUS, 32'h0, 32'h3);
+  endtask
+
+  // START OF EVERY RUN
+  task automatic start_up(longint unsigned base = BASE_MAIN);
+    bit [31:0] value;
+    int response;
+    int first_tag;
+    int tries;
+    int ticket;
+    note($sformatf("run %s, seed %0d, clock period %0d ps", test_name, seed, period_ps));
+
+    rst_n = 1'b0;
+    frst_n = 1'b0;
+    ctx_base = 0;
+    repeat (12) @(posedge fclk);
+
+    // fabric reset ends first, with an access in its first cycle, which the fabric side ignores
+    ticket = post_register_access(0, REG_ID, '0);
+    release_before_fabric_edge(0);
+    while (!register_access_done(ticket)) @(posedge fclk);
+    if (register_response[ticket] != AHB_OKAY || register_data[ticket] != 0) begin
+      fail($sformatf("ID read in the first cycle after the fabric reset gave %08h with response %0d, not ignored",
+                     register_data[ticket], register_response[ticket]));
+    end
+    reg_expect(REG_ID, ID_VALUE);
+    reg_read(REG_STATUS, value, AHB_ERROR);
+    reg_write(REG_CONTROL, 32'h1, AHB_ERROR);
+
+    // core reset ends with a stage request already waiting
+    first_tag = read(0, make_handle(1, 1, 0), ALLOW_OK);
+    repeat (8) @(posedge clk);
+    release_before_fabric_edge(1);
+    reg_access(0, REG_STATUS, '0, value, response);
+    tries = 0;
+    while (response == AHB_ERROR && tries < 20) begin
+      reg_access(0, REG_STATUS, '0, value, response);
+      tries++;
+    end
+    if (response != AHB_OKAY || value != 32'h4) begin
+      fail($sformatf("STATUS after the core reset reads %08h with response %0d, expected 00000004", value, response));
+    end
+    reg_expect(REG_CONTROL, 32'h0);
+    reg_expect(REG_BASE_LO, 32'h0);
+    reg_expect(REG_BASE_HI, 32'h0);
+    reg_expect(REG_ID, ID_VALUE);
+    wait_cycles(100);
+    if (outcome_final(first_tag) || sent_cycle.exists(first_tag)) begin
+      fail("a stage request was taken while the cache was disabled");
+    end
+
+    set_base(base);
+    enable_cache();
+    expect_outcome(first_tag, ST_OK, "READ waiting since the end of the core reset");
+    reg_expect(REG_STATUS, 32'h3, 32'h7);
+  endtask
+
+  // END OF EVERY RUN
+  task automatic evict_all();
+    int keys [$];
+    int tags [$];
+    foreach (handles[h]) keys.push_back(h);
+    foreach (keys[i]) begin
+      tags.push_back(lock(keys[i] % STAGES, keys[i], THEN_EVICT));
+      if (tags.size() >= 24) begin
+        wait_chains(tags);
+        tags.delete();
+      end
+    end
+    wait_chains(tags);
+  endtask
+
+  task automatic finish_run(bit check_memory_contents = 1);
+    bit [31:0] status;
+    set_all_agents(AGENT_OFF);
+    wait_quiet();
+    if (check_memory_contents) begin
+      evict_all();
+      wait_quiet();
+      check_memory();
+      reg_read(REG_STATUS, status);
+      if (status[2] != 1'b1) fail($sformatf("STATUS %08h after evicting every handle, expected empty", status));
+    end
+    report_unanswered();
+    note($sformatf("grants %0d, data answers %0d, BUSY %0d, ERROR %0d, AXI reads %0d, AXI writes %0d", grants, reads_ok,
+                   refusals_busy, refusals_error, u_axi.total_reads, u_axi.total_writes));
+    note($sformatf("longest AHB access %0d wait states", u_ahb.longest_wait));
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+  endtask
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    realtime start_ns;
+    longint contexts;
+    int figure;
+    int working_set [$];
+    watchdog_cycles = 20000;
+    start_up();
+
+    // warm-up
+    for (int h = 0; h < 128; h++) working_set.push_back(h);
+    for (int i = 0; i < 16; i++) working_set.push_back(make_handle(8, 0, 0) + i);
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 6;
+    warm(working_set);
+
+    // measured traffic
+    u_axi.read_latency_min = 20;
+    u_axi.read_latency_max = 40;
+    u_axi.write_latency_min = 10;
+    u_axi.write_latency_max = 30;
+    for (int s = 0; s < STAGES; s++) begin
+      configure_agent(s, s * 32, 32, make_handle(8, 0, 0), 16, 1, 8, 90, 8, 90, 0, 0, 2);
+    end
+    set_all_agents(AGENT_WORKLOAD);
+    wait_cycles(300);
+    window_start = cycle + 1;
+    window_end = window_start + 3000;
+    window_reads = 0;
+    window_writes = 0;
+    start_ns = $realtime;
+    wait_until_cycle(window_end + 1);
+    $display("FIGURE workload_start_ns %0d", longint'(start_ns));
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    contexts = window_reads + window_writes;
+    figure = int'(contexts * 1000 / (window_end - window_start));
+    note($sformatf("window of %0d cycles: %0d reads returned, %0d writes accepted", window_end - window_start,
+                   window_reads, window_writes));
+    $display("FIGURE contexts_per_kcycle %0d", figure);
+    finish_run(0);
+  endtask
+
+  // RUN: LATENCY
+  task automatic run_latency();
+    int hits [$];
+    int worst;
+    watchdog_cycles = 12000;
+    start_up();
+    for (int b = 0; b < BANKS; b++) hits.push_back(make_handle(3, 5, b));
+    warm(hits);
+    worst = 0;
+    for (int s = 0; s < STAGES; s++) begin
+      string line;
+      line = $sformatf("%-4s", stage_name(s));
+      for (int b = 0; b < BANKS; b++) begin
+        int tag;
+        int latency;
+        for (int kind = 0; kind < 2; kind++) begin
+          wait_quiet();
+          wait_cycles(4);
+          tag = kind == 0 ? read(s, hits[b], ALLOW_OK) : lock(s, hits[b], THEN_UNLOCK, 0, ALLOW_OK);
+          wait_tag(tag);
+          latency = int'(first_beat_cycle[tag] - sent_cycle[tag]);
+          if (latency > worst) worst = latency;
+          if (kind == 0) line = {line, $sformatf(" bank%0d %0d", b, latency)};
+          else line = {line, $sformatf("/%0d", latency)};
+        end
+      end
+      note({"hit latency READ/READ_LOCK by port: ", line});
+    end
+    wait_quiet();
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    finish_run();
+  endtask
+
+  // RUN: CONTENTION
+  task automatic four_lockers(int handle, bit spread, string what);
+    int tags [$];
+    int writes_before;
+    longint start;
+    context_t old_value;
+    old_value = last_value(handle);
+    start = cycle + 6;
+    for (int s = 0; s < STAGES; s++) begin
+      tags.push_back(lock(s, handle, THEN_WRITE, 3, ALLOW_OK, 0, spread ? start + s : start));
+    end
+    wait_chains(tags);
+    foreach (tags[i]) begin
+      if (outcome_status[tags[i]] != ST_OK) fail($sformatf("%s: %s was not granted", what, stage_name(i)));
+    end
+    if (last_value(handle) == old_value) fail($sformatf("%s: the handle kept its value", what));
+    note($sformatf("%s: grants at cycles %0d %0d %0d %0d", what, outcome_cycle[tags[0]], outcome_cycle[tags[1]],
+                   outcome_cycle[tags[2]], outcome_cycle[tags[3]]));
+  endtask
+
+  task automatic run_contention();
+    int reads_before;
+    int writes_before;
+    int a;
+    int b;
+    int c;
+    int d;
+    int tags [$];
+    int first;
+    int second;
+    watchdog_cycles = 20000;
+    start_up();
+    u_axi.read_latency_min = 30;
+    u_axi.read_latency_max = 30;
+
+    // four READ_LOCKs within four cycles, strict order
+    order_slack = 0;
+    a = make_handle(5, 10, 2);
+    four_lockers(a, 1, "uncached handle, one cycle apart");
+    if (axi_reads_of(a) != 1) begin
+      fail($sformatf("four lockers of one uncached handle made %0d AXI reads", axi_reads_of(a)));
+    end
+    four_lockers(a, 1, "cached handle, one cycle apart");
+    b = make_handle(6, 11, 5);
+    four_lockers(b, 0, "uncached handle, same cycle");
+    order_slack = 64;
+
+    // the next holder sees the fourth write
+    first = lock(1, a, THEN_UNLOCK, 0, ALLOW_OK);
+    wait_chain(first);
+
+    // back-to-back READ_LOCKs see the lock
+    c = make_handle(7, 12, 6);
+    warm('{c});
+    first = lock(0, c, THEN_WRITE, 30, ALLOW_OK, 0, cycle + 4);
+    second = lock(1, c, THEN_UNLOCK, 0, ALLOW_OK, 0, cycle + 5);
+    wait_chains('{first, second});
+    if (outcome_cycle[second] <= sent_cycle[followup_tag[first]]) begin
+      fail("the second READ_LOCK was granted before the first holder wrote");
+    end
+
+    // a second READ_LOCK from a waiting stage is refused, and EVICT_UNLOCK with a waiter acts as UNLOCK
+    d = make_handle(8, 12, 6);
+    make_dirty(0, '{d});
+    first = lock(0, d, THEN_NONE, 0, ALLOW_OK);
+    wait_tag(first);
+    second = lock(1, d, THEN_UNLOCK, 0, ALLOW_OK);
+    wait_cycles(20);
+    tags = '{lock(1, d, THEN_NONE, 0, ALLOW_ERROR)};
+    wait_chains(tags);
+    reads_before = axi_reads_of(d);
+    writes_before = axi_writes_of(d);
+    tags = '{evict(0, d, ALLOW_SILENT, 0)};
+    wait_chains('{tags[0], second});
+    if (axi_reads_of(d) != reads_before || axi_writes_of(d) != writes_before) begin
+      fail("EVICT_UNLOCK with a waiter parked moved the line");
+    end
+
+    // a second READ_LOCK from the holder's own stage is refused
+    for (int cached = 0; cached < 2; cached++) begin
+      d = make_handle(9 + cached, 13, 1);
+      if (cached == 1) warm('{d});
+      first = lock(2, d, THEN_WRITE, 8, ALLOW_OK, 0, cycle + 4);
+      second = lock(2, d, THEN_NONE, 0, ALLOW_ERROR, 0, cycle + 5);
+      wait_chains('{first, second});
+    end
+
+    // releases from a stage that is not the holder
+    first = lock(0, c, THEN_NONE, 0, ALLOW_OK);
+    wait_tag(first);
+    tags = '{unlock(1, c), write(2, c, '1), evict(3, c, ALLOW_ERROR, 0)};
+    wait_chains(tags);
+    foreach (tags[i]) begin
+      if (outcome_status[tags[i]] != ST_ERROR) fail("a release from a stage that is not the holder was not refused");
+    end
+    tags.delete();
+    tags.push_back(write(0, c, '0, 2));
+    tags.push_back(write(0, c, '0, 5));
+    tags.push_back(write(0, c, changed_context(outcome_data[first], 0, cycle, 77)));
+    wait_chains(tags);
+
+    // writes and releases while the holder's context is still filling
+    u_axi.read_latency_min = 150;
+    u_axi.read_latency_max = 150;
+    d = make_handle(11, 14, 3);
+    first = lock(3, d, THEN_NONE, 0, ALLOW_OK);
+    tags = '{write(3, d, '1, 4, ALLOW_ERROR, cycle + 30), unlock(3, d, ALLOW_ERROR, cycle + 32),
+             evict(3, d, ALLOW_ERROR, 0, cycle + 34)};
+    wait_chains(tags);
+    wait_tag(first);
+    second = write(3, d, changed_context(outcome_data[first], 3, cycle, 5));
+    wait_chain(second);
+    u_axi.read_latency_min = 8;
+    u_axi.read_latency_max = 16;
+
+    // operation codes 5 to 7
+    tags = '{issue(0, 5, a), issue(1, 6, b), issue(2, 7, c)};
+    wait_chains(tags);
+    finish_run();
+  endtask
+
+  // RUN: REFUSALS
+  task automatic busy_pair(int handle, string cause);
+    int first;
+    int second;
+    first = lock(2, handle, THEN_NONE, 0, ALLOW_BUSY, 0, cycle + 4);
+    second = lock(1, handle, THEN_NONE, 0, ALLOW_BUSY, 0, cycle + 5);
+    wait_chains('{first, second});
+    if (outcome_status[first] != ST_BUSY || outcome_status[second] != ST_BUSY) begin
+      fail($sformatf("%s: the two READ_LOCKs were not both refused", cause));
+    end
+  endtask
+
+  task automatic retry_pair(int handle, string cause, int expect_mask = ALLOW_OK);
+    int first;
+    int second;
+    first = lock(2, handle, THEN_WRITE, 12, expect_mask, 1, cycle + 4);
+    second = lock(1, handle, THEN_UNLOCK, 0, expect_mask, 1, cycle + 5);
+    wait_chains('{first, second});
+    if (outcome_status[first] != ST_OK || outcome_status[second] != ST_OK) begin
+      fail($sformatf("%s: the retried READ_LOCKs were not both granted", cause));
+    end
+    if (expect_mask == ALLOW_OK && outcome_data[second] != last_value(handle)) begin
+      fail($sformatf("%s: the waiter did not see the first holder's write", cause));
+    end
+  endtask
+
+  task automatic run_refusals();
+    int handles_list [$];
+    int pinned [$];
+    int tag;
+    int lock_tags [$];
+    int entries;
+    int extra;
+    int merged [$];
+    bit [31:0] busy_count;
+    int h;
+    watchdog_cycles = 40000;
+    start_up();
+    reg_write(REG_BUSY, 0);
+    u_axi.read_latency_min = 6;
+    u_axi.read_latency_max = 12;
+
+    // lock table full
+    for (int set = 0; set < 56; set++) handles_list.push_back(make_handle(1, set, 1));
+    warm(handles_list);
+    entries = 0;
+    for (int i = 0; i < 56; i++) begin
+      tag = lock(0, handles_list[i], THEN_NONE, 0, ALLOW_OK | ALLOW_BUSY, 0);
+      wait_tag(tag);
+      if (outcome_status[tag] != ST_OK) break;
+      lock_tags.push_back(tag);
+      entries++;
+    end
+    note($sformatf("lock table of bank 1 took %0d holders", entries));
+    if (entries < 24 || entries > 48) fail($sformatf("lock table holds %0d entries, expected 24 to 48", entries));
+    extra = handles_list[entries];
+    busy_pair(extra, "lock table full");
+    tag = read(3, extra, ALLOW_OK);
+    wait_chain(tag);
+    tag = unlock(0, handles_list[0]);
+    wait_chain(tag);
+    tag = lock(2, extra, THEN_NONE, 0, ALLOW_OK, 0, cycle + 4);
+    h = lock(1, extra, THEN_NONE, 0, ALLOW_BUSY, 0, cycle + 5);
+    wait_chains('{tag, h});
+    lock_tags = '{unlock(0, handles_list[1])};
+    wait_chains(lock_tags);
+    h = lock(1, extra, THEN_UNLOCK, 0, ALLOW_OK, 0);
+    wait_cycles(20);
+    lock_tags = '{write(2, extra, changed_context(outcome_data[tag], 2, cycle, 1))};
+    wait_chains('{h, lock_tags[0]});
+    if (outcome_data[h] != last_value(extra)) fail("lock table full: the waiter did not see the holder's write");
+    pinned.delete();
+    for (int i = 2; i < entries; i++) pinned.push_back(handles_list[i]);
+    release_all(0, pinned);
+
+    // no victim way
+    pinned = '{make_handle(1, 9, 2), make_handle(2, 9, 2), make_handle(3, 9, 2), make_handle(4, 9, 2)};
+    hold_all(0, pinned);
+    extra = make_handle(5, 9, 2);
+    busy_pair(extra, "no victim way");
+    tag = read(3, extra, ALLOW_BUSY, 0);
+    wait_chain(tag);
+    release_all(0, '{pinned[0]});
+    retry_pair(extra, "no victim way");
+    release_all(0, pinned[1:3]);
+
+    // no miss credit
+    u_axi.hold_reads = 1;
+    merged = '{read(0, make_handle(1, 20, 3), ALLOW_OK), read(0, make_handle(1, 21, 3), ALLOW_OK)};
+    wait_reads_seen(u_axi.total_reads + 1);
+    wait_cycles(12);
+    extra = make_handle(1, 22, 3);
+    busy_pair(extra, "no miss credit");
+    u_axi.hold_reads = 0;
+    wait_chains(merged);
+    retry_pair(extra, "no miss credit", ALLOW_OK | ALLOW_BUSY);
+
+    // no writeback credit
+    pinned = '{make_handle(1, 12, 4), make_handle(2, 12, 4), make_handle(3, 12, 4), make_handle(4, 12, 4)};
+    make_dirty(0, pinned);
+    handles_list = '{make_handle(1, 30, 6), make_handle(1, 30, 7)};
+    make_dirty(3, handles_list);
+    u_axi.write_latency_min = 600;
+    u_axi.write_latency_max = 600;
+    hold_all(3, handles_list);
+    lock_tags = '{evict(3, handles_list[0]), evict(3, handles_list[1])};
+    begin
+      int waited;
+      waited = 0;
+      while ((axi_writes_of(handles_list[0]) == 0 || axi_writes_of(handles_list[1]) == 0) && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 3000) fail("no writeback credit: the two evictions did not start");
+    end
+    extra = make_handle(5, 12, 4);
+    busy_pair(extra, "no writeback credit");
+    tag = lock(3, pinned[0]);
+    wait_chain(tag);
+    tag = evict(3, pinned[0], ALLOW_BUSY, 0);
+    wait_chain(tag);
+    tag = unlock(3, pinned[0]);
+    wait_chain(tag);
+    u_axi.write_latency_min = 4;
+    u_axi.write_latency_max = 4;
+    wait_chains(lock_tags);
+    retry_pair(extra, "no writeback credit", ALLOW_OK | ALLOW_BUSY);
+
+    // no merge slot
+    u_axi.hold_reads = 1;
+    h = make_handle(1, 40, 5);
+    merged = '{read(0, h, ALLOW_OK, 0, cycle + 4), read(1, h, ALLOW_OK, 0, cycle + 5),
+               read(2, h, ALLOW_OK, 0, cycle + 6),
+               read(3, h, ALLOW_OK, 0, cycle + 7)};
+    wait_cycles(30);
+    tag = lock(0, h, THEN_NONE, 0, ALLOW_BUSY, 0, cycle + 4);
+    extra = lock(1, h, THEN_NONE, 0, ALLOW_BUSY, 0, cycle + 5);
+    wait_chains('{tag, extra});
+    if (outcome_status[tag] != ST_BUSY || outcome_status[extra] != ST_BUSY) begin
+      fail("no merge slot: READ_LOCKs not refused");
+    end
+    tag = read(2, h, ALLOW_BUSY, 0);
+    wait_chain(tag);
+    u_axi.hold_reads = 0;
+    wait_chains(merged);
+    if (axi_reads_of(h) != 1) fail($sformatf("four merged READs made %0d AXI reads", axi_reads_of(h)));
+    tag = lock(0, h, THEN_WRITE, 12, ALLOW_OK, 1, cycle + 4);
+    extra = lock(1, h, THEN_UNLOCK, 0, ALLOW_OK, 1, cycle + 5);
+    wait_chains('{tag, extra});
+    if (outcome_data[extra] != last_value(h)) fail("no merge slot: the waiter did not see the holder's write");
+
+    // BUSY counter
+    wait_quiet();
+    reg_read(REG_BUSY, busy_count);
+    if (longint'(busy_count) != refusals_busy) begin
+      fail($sformatf("BUSY counter reads %0d, the ports saw %0d", busy_count, refusals_busy));
+    end
+    finish_run();
+  endtask
+
+  // RUN: MISSES
+  task automatic run_misses();
+    int h;
+    int tags [$];
+    int set_handles [$];
+    bit [31:0] misses_before;
+    bit [31:0] merges_before;
+    bit [31:0] value;
+    int holder;
+    int covered [31];
+    int remaining;
+    int rounds;
+    watchdog_cycles = 40000;
+    start_up();
+
+    // merges
+    u_axi.read_latency_min = 60;
+    u_axi.read_latency_max = 60;
+    reg_read(REG_MISSES, misses_before);
+    reg_read(REG_MERGES, merges_before);
+    h = make_handle(2, 3, 0);
+    tags = '{read(0, h, ALLOW_OK, 0, cycle + 4), read(1, h, ALLOW_OK, 0, cycle + 5), read(2, h, ALLOW_OK, 0, cycle + 6),
+             lock(3, h, THEN_WRITE, 0, ALLOW_OK, 0, cycle + 7)};
+    wait_chains(tags);
+    if (axi_reads_of(h) != 1) fail($sformatf("three READs and a READ_LOCK merged made %0d AXI reads", axi_reads_of(h)));
+    reg_read(REG_MISSES, value);
+    if (value != misses_before + 1) fail($sformatf("MISSES went from %0d to %0d for one miss", misses_before, value));
+    reg_read(REG_MERGES, value);
+    if (value != merges_before + 3) begin
+      fail($sformatf("MERGES went from %0d to %0d for three merges", merges_before, value));
+    end
+
+    // dirty victims, read back at once
+    u_axi.read_latency_min = 8;
+    u_axi.read_latency_max = 20;
+    u_axi.write_latency_min = 200;
+    u_axi.write_latency_max = 200;
+    u_axi.reorder = 1;
+    set_handles.delete();
+    for (int t = 1; t <= 6; t++) set_handles.push_back(make_handle(t, 7, 1));
+    make_dirty(0, set_handles[0:3]);
+    wait_cycles(120);
+    tags = '{lock(1, set_handles[4], THEN_WRITE, 0, ALLOW_OK | ALLOW_BUSY)};
+    wait_cycles(12);
+    for (int i = 0; i < 4; i++) tags.push_back(read(2, set_handles[i]));
+    wait_chains(tags);
+    tags = '{lock(3, set_handles[5], THEN_WRITE, 0, ALLOW_OK | ALLOW_BUSY)};
+    wait_chains(tags);
+    foreach (set_handles[i]) tags.push_back(lock(i % STAGES, set_handles[i], THEN_UNLOCK));
+    wait_chains(tags);
+
+    // fills at every offset of a WRITE_UNLOCK to the same bank
+    u_axi.write_latency_min = 4;
+    u_axi.write_latency_max = 4;
+    u_axi.read_latency_min = 1;
+    u_axi.read_latency_max = 1;
+    h = make_handle(3, 16, 2);
+    holder = lock(0, h, THEN_NONE, 0, ALLOW_OK);
+    wait_tag(holder);
+    for (int offset = -10; offset <= 10; offset++) begin
+      int fill_tag;
+      int write_tag;
+      longint start;
+      int fill_handle;
+      fill_handle = make_handle(30 + offset, (offset & 1) == 0 ? 16 : 17, 2);
+      u_axi.hold_reads = 1;
+      fill_tag = read(2, fill_handle, ALLOW_OK);
+      wait_reads_seen(u_axi.total_reads + 1);
+      start = cycle + 14;
+      write_tag = write(0, h, changed_context(outcome_data[holder], 0, cycle, offset + 100), 4, 0, start);
+      wait_until_cycle(start + offset);
+      u_axi.hold_reads = 0;
+      wait_chains('{fill_tag, write_tag});
+      holder = lock(0, h, THEN_NONE, 0, ALLOW_OK);
+      wait_tag(holder);
+    end
+    tags = '{unlock(0, h)};
+    wait_chains(tags);
+
+    // three dirty evictions from three banks in consecutive cycles
+    u_axi.write_latency_min = 40;
+    u_axi.write_latency_max = 40;
+    set_handles = '{make_handle(60, 2, 0), make_handle(60, 2, 1), make_handle(60, 2, 2)};
+    tags.delete();
+    for (int i = 0; i < 3; i++) tags.push_back(lock(i, set_handles[i], THEN_WRITE));
+    wait_chains(tags);
+    tags.delete();
+    for (int i = 0; i < 3; i++) tags.push_back(lock(i, set_handles[i]));
+    wait_chains(tags);
+    begin
+      longint start;
+      start = cycle + 4;
+      tags.delete();
+      for (int i = 0; i < 3; i++) tags.push_back(evict(i, set_handles[i], 0, 1, start + i));
+    end
+    wait_chains(tags);
+    wait_quiet();
+    for (int i = 0; i < 3; i++) begin
+      if (axi_writes_of(set_handles[i]) != 1) fail($sformatf("handle 0x%05h was written back %0d times", set_handles[i],
+                                                               axi_writes_of(set_handles[i])));
+    end
+
+    // then a dirty eviction in a bank that has had none
+    h = make_handle(61, 2, 5);
+    tags = '{lock(3, h, THEN_WRITE_EVICT)};
+    wait_chains(tags, 3000);
+    wait_quiet();
+    if (axi_writes_of(h) != 1) fail("the dirty eviction in bank 5 was not written back");
+
+    // EVICT_UNLOCK then READ_LOCK 1 to 30 cycles apart, B held 200 cycles
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 10;
+    u_axi.write_latency_min = 200;
+    u_axi.write_latency_max = 200;
+    for (int g = 0; g <= 30; g++) covered[g] = 0;
+    remaining = 30;
+    rounds = 0;
+    for (int round = 0; round < 40 && remaining > 0; round++) begin
+      int victims [BANKS];
+      int gaps [BANKS];
+      int holds [$];
+      int evicts [BANKS];
+      int lockers [BANKS];
+      int writes_before [BANKS];
+      int next_gap;
+      longint start;
+      rounds++;
+      next_gap = 1;
+      for (int b = 0; b < BANKS; b++) begin
+        while (next_gap <= 30 && covered[next_gap] != 0) next_gap++;
+        gaps[b] = next_gap <= 30 ? next_gap : 1 + (b * 7 + round) % 30;
+        next_gap++;
+        victims[b] = make_handle(40 + round, (round * 4 + b % 4 + 20) % 64, b);
+      end
+      holds.delete();
+      for (int b = 0; b < BANKS; b++) holds.push_back(lock(b < 4 ? 0 : 2, victims[b], THEN_WRITE));
+      wait_chains(holds);
+      holds.delete();
+      for (int b = 0; b < BANKS; b++) holds.push_back(lock(b < 4 ? 0 : 2, victims[b]));
+      wait_chains(holds);
+      for (int b = 0; b < BANKS; b++) writes_before[b] = axi_writes_of(victims[b]);
+      start = cycle + 6;
+      for (int b = 0; b < BANKS; b++) begin
+        evicts[b] = evict(b < 4 ? 0 : 2, victims[b], ALLOW_SILENT | ALLOW_BUSY, 0, start + (b % 4));
+      end
+      begin
+        int schedule [$];
+        for (int b = 0; b < BANKS; b++) schedule.push_back(b);
+        schedule.sort() with (start + (item % 4) + gaps[item]);
+        foreach (schedule[i]) begin
+          int b;
+          b = schedule[i];
+          lockers[b] = lock(b < 4 ? 1 : 3, victims[b], THEN_UNLOCK, 0, ALLOW_OK, 0, start + (b % 4) + gaps[b]);
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        wait_tag(evicts[b]);
+        if (outcome_status[evicts[b]] == ST_BUSY) begin
+          int release_tag;
+          release_tag = unlock(b < 4 ? 0 : 2, victims[b]);
+          wait_chain(release_tag);
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        wait_chain(lockers[b]);
+        if (axi_writes_of(victims[b]) > writes_before[b]) begin
+          int gap;
+          gap = int'(sent_cycle[lockers[b]] - sent_cycle[evicts[b]]);
+          if (gap >= 1 && gap <= 30 && covered[gap] == 0) begin
+            covered[gap] = 1;
+            remaining--;
+          end
+        end
+      end
+    end
+    if (remaining > 0) fail($sformatf("%0d gaps from EVICT_UNLOCK to READ_LOCK were not covered", remaining));
+    note($sformatf("gaps 1 to 30 from EVICT_UNLOCK to READ_LOCK covered with the writeback in flight, %0d rounds",
+                   rounds));
+
+    finish_run();
+  endtask
+
+  // RUN: AXI ERRORS
+  task automatic run_axi_errors();
+    int set_handles [5];
+    int tags [$];
+    bit [31:0] value;
+    bit [31:0] written;
+    bit [31:0] errors_before;
+    watchdog_cycles = 30000;
+    start_up();
+    reg_write(REG_AXI_ERRORS, 0);
+    for (int t = 1; t <= 4; t++) set_handles[t] = make_handle(t, 20, 3);
+
+    // SLVERR and DECERR on R with a merged READ and a parked waiter
+    for (int round = 0; round < 2; round++) begin
+      int handle;
+      int holder;
+      int merged;
+      int waiter;
+      handle = set_handles[round + 1];
+      u_axi.hold_reads = 1;
+      u_axi.read_error[line_of(handle)] = round == 0 ? 2 : 3;
+      holder = lock(round == 0 ? 0 : 2, handle, THEN_NONE, 0, ALLOW_ERROR, 0, cycle + 4);
+      merged = read(1, handle, ALLOW_ERROR, 0, cycle + 5);
+      waiter = lock(3, handle, THEN_WRITE, 0, ALLOW_OK, 0, cycle + 6);
+      wait_cycles(30);
+      u_axi.hold_reads = 0;
+      wait_chains('{holder, merged, waiter});
+      if (outcome_status[holder] != ST_ERROR || outcome_status[merged] != ST_ERROR ||
+          outcome_status[waiter] != ST_OK) begin
+        fail($sformatf("%s on R: answers %s %s %s", round == 0 ? "SLVERR" : "DECERR",
+                       status_name(outcome_status[holder]),
+                       status_name(outcome_status[merged]), status_name(outcome_status[waiter])));
+      end
+    end
+
+    // B errors fill both records, a third is only counted
+    for (int i = 0; i < 3; i++) begin
+      int handle;
+      handle = i < 2 ? set_handles[3 + i] : make_handle(5, 20, 3);
+      make_dirty(i, '{handle});
+      u_axi.write_error[line_of(handle)] = i == 1 ? 3 : 2;
+      tags = '{lock(i, handle, THEN_EVICT)};
+      wait_chains(tags);
+      wait_quiet();
+      reg_read(REG_STATUS, value);
+      if (i == 0 && value[4:3] != 2'b01 && value[4:3] != 2'b10) begin
+        fail($sformatf("STATUS %08h after one B error, expected one error record", value));
+      end
+      if (i > 0 && value[4:3] != 2'b11) begin
+        fail($sformatf("STATUS %08h after %0d B errors, expected two records", value, i + 1));
+      end
+    end
+    if (u_axi.write_errors_sent != 3) fail("the B errors were not all sent");
+    reg_read(REG_WB_ERROR0, value);
+    reg_read(REG_WB_ERROR1, written);
+    if (!((value == 32'(set_handles[3]) && written == 32'(set_handles[4])) ||
+          (value == 32'(set_handles[4]) && written == 32'(set_handles[3])))) begin
+      fail($sformatf("error records hold %05h and %05h", value, written));
+    end
+    tags = '{read(1, set_handles[3], ALLOW_ERROR | ALLOW_BUSY),
+             lock(2, set_handles[3], THEN_NONE, 0, ALLOW_ERROR | ALLOW_BUSY),
+             read(3, set_handles[4], ALLOW_ERROR | ALLOW_BUSY), read(0, make_handle(5, 20, 3), ALLOW_OK | ALLOW_BUSY)};
+    wait_chains(tags);
+
+    // records cleared one at a time
+    reg_write(REG_WB_ERROR_CLEAR, 32'h1);
+    reg_expect(REG_STATUS, 32'h10, 32'h18);
+    reg_write(REG_WB_ERROR_CLEAR, 32'h2);
+    reg_expect(REG_STATUS, 32'h0, 32'h18);
+    tags = '{read(1, set_handles[3], ALLOW_OK | ALLOW_BUSY),
+             lock(2, set_handles[3], THEN_UNLOCK, 0, ALLOW_OK | ALLOW_BUSY),
+             read(3, set_handles[4], ALLOW_OK | ALLOW_BUSY)};
+    wait_chains(tags);
+    reg_expect(REG_AXI_ERRORS, 32'd5);
+
+    // four fresh handles of the set are granted together
+    tags.delete();
+    for (int s = 0; s < STAGES; s++) tags.push_back(lock(s, make_handle(10 + s, 20, 3)));
+    wait_chains(tags, 4000);
+    foreach (tags[i]) begin
+      if (outcome_status[tags[i]] != ST_OK) fail("a fresh handle of the set was not granted after the errors");
+    end
+    for (int s = 0; s < STAGES; s++) tags[s] = unlock(s, make_handle(10 + s, 20, 3));
+    wait_chains(tags);
+    finish_run();
+  endtask
+
+  // RUN: REGISTERS
+  task automatic run_registers();
+    bit [31:0] value;
+    int tags [$];
+    int h;
+    int pinned [$];
+    int counter_offsets [5];
+    int unmapped_offsets [6];
+    counter_offsets = '{REG_HITS, REG_MISSES, REG_MERGES, REG_BUSY, REG_AXI_ERRORS};
+    unmapped_offsets = '{'h34, 'h3C, 'h80, 'hFC, 'h100, 'hFFC};
+    watchdog_cycles = 30000;
+    start_up();
+
+    // identification, control and base
+    reg_expect(REG_ID, ID_VALUE);
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CONTROL, 32'h1);
+    reg_expect(REG_STATUS, 32'h3, 32'h1B);
+    reg_write(REG_BASE_LO, 32'h0000_1000, AHB_ERROR);
+    reg_write(REG_BASE_HI, 32'h0000_0001, AHB_ERROR);
+    reg_expect(REG_BASE_LO, ctx_base[31:0]);
+    reg_expect(REG_BASE_HI, 32'(ctx_base[39:32]));
+
+    // disabled but holding a line
+    disable_cache();
+    reg_write(REG_BASE_LO, 32'h0000_1000, AHB_ERROR);
+    reg_expect(REG_BASE_LO, ctx_base[31:0]);
+    enable_cache();
+    evict_all();
+    wait_quiet();
+    disable_cache();
+    reg_expect(REG_STATUS, 32'h4, 32'h7);
+    reg_write(REG_BASE_LO, 32'h0000_407F);
+    reg_write(REG_BASE_HI, 32'h0000_0003);
+    reg_expect(REG_BASE_LO, 32'h0000_4040);
+    reg_expect(REG_BASE_HI, 32'h0000_0003);
+    ctx_base = 40'h3_0000_4040;
+    rebuild_from_memory();
+    enable_cache();
+    tags.delete();
+    tags.push_back(read(0, make_handle(0, 1, 4)));
+    tags.push_back(lock(1, make_handle(0, 2, 5), THEN_WRITE));
+    wait_chains(tags);
+    if (axi_reads_of(make_handle(0, 1, 4)) != 1 || axi_reads_of(make_handle(0, 2, 5)) != 1) begin
+      fail("the misses after the base change did not read CTX_BASE + handle * 64");
+    end
+
+    // counters
+    h = make_handle(4, 4, 4);
+    warm('{h});
+    wait_quiet();
+    foreach (counter_offsets[i]) begin
+      reg_write(counter_offsets[i], 32'h1234_5678);
+      reg_expect(counter_offsets[i], 32'h0);
+    end
+    tags.delete();
+    for (int i = 0; i < 5; i++) tags.push_back(read(i % STAGES, h, ALLOW_OK, 0, cycle + 4 + 12 * i));
+    wait_chains(tags);
+    reg_expect(REG_HITS, 32'd5);
+    reg_expect(REG_MISSES, 32'd0);
+    u_axi.hold_reads = 1;
+    h = make_handle(5, 4, 4);
+    tags = '{read(0, h, ALLOW_OK, 0, cycle + 4), read(1, h, ALLOW_OK, 0, cycle + 5),
+             read(2, h, ALLOW_OK, 0, cycle + 6)};
+    wait_cycles(30);
+    u_axi.hold_reads = 0;
+    wait_chains(tags);
+    reg_expect(REG_MISSES, 32'd1);
+    reg_expect(REG_MERGES, 32'd2);
+    pinned = '{make_handle(1, 6, 6), make_handle(2, 6, 6), make_handle(3, 6, 6), make_handle(4, 6, 6)};
+    hold_all(0, pinned);
+    reg_write(REG_BUSY, 0);
+    tags = '{read(1, make_handle(5, 6, 6), ALLOW_BUSY, 0), read(2, make_handle(5, 6, 6), ALLOW_BUSY, 0),
+             read(3, make_handle(5, 6, 6), ALLOW_BUSY, 0)};
+    wait_chains(tags);
+    reg_expect(REG_BUSY, 32'd3);
+    release_all(0, pinned);
+    u_axi.read_error[line_of(make_handle(6, 6, 6))] = 2;
+    tags = '{read(1, make_handle(6, 6, 6), ALLOW_ERROR)};
+    wait_chains(tags);
+    reg_expect(REG_AXI_ERRORS, 32'd1);
+    reg_write(REG_AXI_ERRORS, 32'hFFFF_FFFF);
+    reg_expect(REG_AXI_ERRORS, 32'd0);
+
+    // error records and unmapped offsets
+    reg_expect(REG_WB_ERROR0, 32'h0);
+    reg_expect(REG_WB_ERROR1, 32'h0);
+    reg_write(REG_WB_ERROR_CLEAR, 32'h3);
+    foreach (unmapped_offsets[i]) begin
+      reg_write(unmapped_offsets[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped_offsets[i], 32'h0);
+    end
+    reg_expect(REG_WB_ERROR_CLEAR, 32'h0);
+
+    // accesses that are not whole words
+    begin
+      int ticket;
+      ticket = post_register_access(1, REG_CONTROL, 32'h0, 0);
+      while (!register_access_done(ticket)) @(posedge fclk);
+      if (register_response[ticket] != AHB_ERROR) fail("byte write to CONTROL was not refused");
+      ticket = post_register_access(1, REG_CONTROL + 1, 32'h0);
+      while (!register_access_done(ticket)) @(posedge fclk);
+      if (register_response[ticket] != AHB_ERROR) fail("unaligned write to CONTROL was not refused");
+      ticket = post_register_access(0, REG_STATUS, 32'h0, 1);
+      while (!register_access_done(ticket)) @(posedge fclk);
+      if (register_response[ticket] != AHB_ERROR) fail("halfword read of STATUS was not refused");
+    end
+    reg_expect(REG_CONTROL, 32'h1);
+    finish_run();
+  endtask
+
+  // RUN: CORE RESET
+  task automatic core_reset_pulse(int waiting_handle, output int waiting_tag);
+    bit [31:0] value;
+    int response;
+    int tries;
+
+    @(posedge clk);
+    #300ps;
+    rst_n = 1'b0;
+    ready_allowed = 0;
+    ignore_responses(1);
+    flush_drivers();
+    set_all_agents(AGENT_OFF);
+    repeat (2) @(posedge clk);
+    model_reset_core();
+    ctx_base = 0;
+    rebuild_from_memory();
+    waiting_tag = read(0, waiting_handle, ALLOW_OK);
+    ignore_responses(0);
+
+    // accesses during the core reset
+    reg_read(REG_ID, value);
+    if (value != ID_VALUE) fail("ID read during the core reset");
+    reg_read(REG_STATUS, value, AHB_ERROR);
+    reg_write(REG_CONTROL, 32'h1, AHB_ERROR);
+    reg_read(REG_BASE_LO, value, AHB_ERROR);
+    repeat (4) @(posedge clk);
+
+    // first cycle after the core reset
+    release_before_fabric_edge(1);
+    reg_access(0, REG_STATUS, '0, value, response);
+    tries = 0;
+    while (response == AHB_ERROR && tries < 20) begin
+      reg_access(0, REG_STATUS, '0, value, response);
+      tries++;
+    end
+    if (response != AHB_OKAY || value != 32'h4) begin
+      fail($sformatf("first STATUS after the core reset reads %08h with response %0d", value, response));
+    end
+  endtask
+
+  task automatic run_core_reset();
+    int waiting;
+    int h;
+    int tags [$];
+    watchdog_cycles = 20000;
+    start_up();
+    reg_write(REG_HITS, 0);
+    u_axi.read_latency_min = 10;
+    u_axi.read_latency_max = 40;
+    u_axi.write_latency_min = 20;
+    u_axi.write_latency_max = 120;
+    for (int s = 0; s < STAGES; s++) begin
+      configure_agent(s, s * 16, 16, make_handle(8, 0, 0), 8, 1, 6, 85, 20, 80, 0, 0, 4);
+    end
+    set_all_agents(AGENT_WORKLOAD);
+    wait_cycles(300);
+    tags = '{lock(0, make_handle(3, 33, 1), THEN_WRITE_EVICT), lock(1, make_handle(3, 33, 2), THEN_WRITE_EVICT)};
+    wait_cycles(200);
+
+    core_reset_pulse(make_handle(2, 2, 2), waiting);
+    reg_expect(REG_CONTROL, 32'h0);
+    reg_expect(REG_BASE_LO, 32'h0);
+    reg_expect(REG_BASE_HI, 32'h0);
+    reg_expect(REG_HITS, 32'h0);
+    reg_expect(REG_WB_ERROR0, 32'h0);
+    wait_cycles(150);
+    reg_expect(REG_STATUS, 32'h4, 32'h7);
+    if (sent_cycle.exists(waiting)) begin
+      fail("a stage request was taken after the core reset before software enabled the cache");
+    end
+
+    set_base(BASE_OTHER);
+    enable_cache();
+    expect_outcome(waiting, ST_OK, "READ waiting since the core reset");
+    h = make_handle(2, 2, 2);
+    if (u_axi.last_read_address != longint'(BASE_OTHER) + longint'(h) * 64) begin
+      fail($sformatf("miss address %010h after the core reset", u_axi.last_read_address));
+    end
+    set_all_agents(AGENT_WORKLOAD);
+    wait_cycles(600);
+    finish_run();
+  endtask
+
+  // RUN: FABRIC RESET
+  task automatic run_fabric_reset();
+    int ticket;
+    bit aborted_done;
+    bit [31:0] value;
+    bit [31:0] hits_before;
+    int response;
+    int h;
+    int tags [$];
+    watchdog_cycles = 20000;
+    start_up();
+    u_axi.read_latency_min = 10;
+    u_axi.read_latency_max = 40;
+    for (int s = 0; s < STAGES; s++) begin
+      configure_agent(s, 512 + s * 16, 16, make_handle(9, 0, 0), 8, 1, 6, 85, 20, 80, 0, 0, 4);
+    end
+    set_all_agents(AGENT_WORKLOAD);
+    wait_cycles(300);
+    reg_read(REG_HITS, hits_before);
+
+    // fabric reset in the middle of a register read
+    ticket = post_register_access(0, REG_STATUS, '0);
+    while (!u_ahb.in_transfer) @(posedge fclk);
+    repeat (3) @(posedge fclk);
+    #0.3ns;
+    frst_n = 1'b0;
+    repeat (10) @(posedge fclk);
+    if (!register_access_done(ticket) || register_response[ticket] != AHB_ABORTED) begin
+      fail("the register read cut by the fabric reset did not end");
+    end
+
+    // first cycle after the fabric reset, whose write is ignored
+    ticket = post_register_access(1, REG_CONTROL, 32'h0);
+    release_before_fabric_edge(0);
+    while (!register_access_done(ticket)) @(posedge fclk);
+    if (register_response[ticket] != AHB_OKAY) begin
+      fail($sformatf("write in the first cycle after the fabric reset answered %0d", register_response[ticket]));
+    end
+    reg_expect(REG_BASE_LO, ctx_base[31:0]);
+    reg_expect(REG_BASE_HI, 32'(ctx_base[39:32]));
+    reg_expect(REG_CONTROL, 32'h1);
+    reg_expect(REG_STATUS, 32'h3, 32'h1B);
+    reg_read(REG_HITS, value);
+    if (value < hits_before) fail($sformatf("HITS fell from %0d to %0d over the fabric reset", hits_before, value));
+
+    // next miss address
+    h = make_handle(30, 40, 5);
+    tags = '{read(2, h)};
+    wait_chains(tags);
+    if (axi_reads_of(h) != 1) fail("the miss after the fabric reset did not read CTX_BASE + handle * 64");
+    wait_cycles(300);
+    finish_run();
+  endtask
+
+  // RUN: BACKPRESSURE
+  task automatic run_backpressure();
+    int pinned [$];
+    int others [$];
+    int hits [$];
+    int tags [$];
+    int busy_handle;
+    int error_handle;
+    int waiter;
+    longint blocked_before;
+    watchdog_cycles = 30000;
+    start_up();
+    u_axi.read_latency_min = 8;
+    u_axi.read_latency_max = 20;
+
+    // one bank answers hits, BUSY and ERROR while its stage's bus is full
+    pinned = '{make_handle(1, 3, 0), make_handle(2, 3, 0), make_handle(3, 3, 0), make_handle(4, 3, 0)};
+    hold_all(3, pinned);
+    busy_handle = make_handle(5, 3, 0);
+    error_handle = pinned[0];
+    for (int i = 0; i < 4; i++) hits.push_back(make_handle(1, 10 + i, 0));
+    for (int b = 1; b < BANKS; b++) begin
+      for (int i = 0; i < 3; i++) others.push_back(make_handle(2, 20 + i, b));
+    end
+    warm(hits);
+    warm(others);
+    wait_quiet();
+    blocked_before = ready_block_cycles;
+    for (int i = 0; i < 240; i++) begin
+      int choice;
+      choice = i % 8;
+      if (choice == 3) tags.push_back(read(0, hits[(i / 8) % 4], ALLOW_OK));
+      else if (choice == 5) tags.push_back(read(0, busy_handle, ALLOW_BUSY, 0));
+      else if (choice == 7) tags.push_back(unlock(0, error_handle, ALLOW_ERROR));
+      else if (i % 20 == 2) tags.push_back(read(0, make_handle(20 + i, 40 + i % 8, 0)));
+      else tags.push_back(read(0, others[i % others.size()], ALLOW_OK));
+      if (i % 3 == 0) tags.push_back(read(1 + i % 2, hits[i % 4], ALLOW_OK));
+      if (i % 16 == 4) tags.push_back(lock(3, make_handle(6, 30 + i / 16, 0), THEN_WRITE));
+      if (i % 24 == 9) tags.push_back(read(1, make_handle(30 + i, 50, 1 + i % 7)));
+      if (i == 40) waiter = lock(2, pinned[1], THEN_NONE, 0, ALLOW_OK);
+      if (i == 120) tags.push_back(unlock(3, pinned[1]));
+    end
+    wait_chains(tags);
+    wait_tag(waiter);
+    note($sformatf("rx port held for %0d cycles by a full response bus", ready_block_cycles - blocked_before));
+    if (ready_block_cycles - blocked_before < 100) fail("the response bus of rx was never full");
+    release_all(2, '{pinned[1]});
+    release_all(3, '{pinned[0], pinned[2], pinned[3]});
+
+    // fills and replays to one bank while the other stages stream
+    for (int s = 1; s < STAGES; s++) begin
+      configure_agent(s, 1024 + s * 24, 24, 0, 0, 1, 8, 80, 0, 80, 0, 0, 0);
+    end
+    for (int s = 1; s < STAGES; s++) set_agent(s, AGENT_WORKLOAD);
+    u_axi.read_latency_min = 4;
+    u_axi.read_latency_max = 30;
+    u_axi.reorder = 1;
+    wait_cycles(300);
+    tags.delete();
+    for (int i = 0; i < 48; i++) begin
+      int miss;
+      miss = make_handle(100 + i, i % 64, 3);
+      if (i % 3 == 0) tags.push_back(lock(0, miss, THEN_WRITE));
+      else tags.push_back(read(0, miss));
+    end
+    wait_chains(tags);
+    wait_cycles(100);
+    finish_run();
+  endtask
+
+  // RUN: RANDOM
+  task automatic run_random();
+    int pool [$];
+    watchdog_cycles = 30000;
+    start_up();
+    u_axi.ar_ready_percent = 70;
+    u_axi.aw_ready_percent = 80;
+    u_axi.w_ready_percent = 80;
+    u_axi.r_gap_percent = 20;
+    u_axi.read_latency_min = 3;
+    u_axi.read_latency_max = 40;
+    u_axi.write_latency_min = 3;
+    u_axi.write_latency_max = 60;
+    u_axi.reorder = 1;
+    for (int t = 0; t < 6; t++) pool.push_back(make_handle(t, 5, 1));
+    for (int t = 0; t < 5; t++) pool.push_back(make_handle(t, 9, 6));
+    pool.push_back(make_handle(0, 0, 2));
+    pool.push_back(make_handle(0, 1, 2));
+    pool.push_back(make_handle(7, 63, 0));
+    for (int s = 0; s < STAGES; s++) begin
+      configure_agent(s, 0, 0, 0, 0, 1, 4, 0, 100, 70, 25, 8, 20);
+      set_gaps(s, 10);
+      case (s)
+        0: u_rx.shared_handles = pool;
+        1: u_ack.shared_handles = pool;
+        2: u_tx.shared_handles = pool;
+        default: u_cmd.shared_handles = pool;
+      endcase
+    end
+    set_all_agents(AGENT_RANDOM);
+    wait_cycles(4000);
+    finish_run();
+  endtask
+
+  // RUN SELECTION
+  string test_name;
+  int seed;
+
+  initial begin
+    rst_n = 1'b0;
+    frst_n = 1'b0;
+    watchdog_cycles = 50000;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    seed_random(seed);
+    case (test_name)
+      "workload", "latency", "contention", "refusals", "misses", "axi_errors", "registers", "core_reset",
+      "fabric_reset", "backpressure", "random": begin
+      end
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+
+  // Each run is its own process, which keeps the generated code of every run apart
+  initial begin
+    #1ps;
+    if (test_name == "workload") run_workload();
+  end
+
+  initial begin
+    #1ps;
+    if (test_name == "latency") run_latency();
+  end
+
+  initial begin
+    #1ps;
+    if (test_name == "contention") run_contention();
+  end
+
+  initial begin
+    #1ps;
+    if (test_name == "refusals") run_refusals();
+  end
+
+  initial begin
+    #1ps;
+    if (test_name == "misses") run_misses();
+  end
+
+  initial begin
+    #1ps;
+    if (test_name == "axi_errors") run_axi_errors();
+  end
+
+  initial begin
+    #1ps;
+    if (test_name == "registers") run_registers();
+  end
+
+  initial begin
+    #1ps;
+    if (test_name == "core_reset") run_core_reset();
+  end
+
+  initial begin
+    #1ps;
+    if (test_name == "fabric_reset") run_fabric_reset();
+  end
+
+  initial begin
+    #1ps;
+    if (test_name == "backpressure") run_backpressure();
+  end
+
+  initial begin
+    #1ps;
+    if (test_name == "random") run_random();
+  end
+
+endmodule
