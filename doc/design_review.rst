@@ -11,7 +11,7 @@ below.
 
 Changes made later, while the unit interfaces were fixed, that alter the architecture follow the findings as rows
 CH-1 to CH-6. Each was worked through the failing cases of the findings it touches, in the same way, and is listed
-with the case that motivates it. CH-5 is a fault found that way, which has no fix in the design yet.
+with the case that motivates it. CH-5 is a fault found that way.
 
 Bench runs are named by their ``+test=`` argument. ``make model`` runs the pipeline and message models. No test or
 run in this table has run yet.
@@ -140,7 +140,8 @@ run in this table has run yet.
        other bank stall behind bank 2.
      - change
      - Fill beats have their own lane into the bank, with one fill buffer and one fill credit a bank. A complete fill
-       takes the pipeline first and needs no response room. Replays follow on the request lane, one register behind.
+       takes the pipeline first and needs no response room. Replays follow on the request lane once the bank has
+       written the fill.
      - Pipeline model: a replay never reaches the lock stage before its fill. ``backpressure``: fills to one bank
        while its stages' response buses are full, and misses in other banks. Not run yet.
    * - CH-2
@@ -172,11 +173,12 @@ run in this table has run yet.
    * - CH-5
      - Three writebacks fail before software clears a record. With both error records full the third is counted
        only, its entry is freed, and the next miss on its handle reads the stale context with OK.
-     - serious, open
-     - None yet. The Interface specification states the limit, and software treats both records full as a lost
-       context. Holding the failed entry, which already holds misses on its handle, until a record is cleared would
-       close it.
-     - ``axi_errors``: three B errors before a clear, then a miss on the third handle. Not run yet.
+     - serious
+     - The failed entry keeps its record, which already holds back misses on its handle, and its credit until an
+       error record is free, then moves into it. The banks meanwhile share one writeback credit fewer.
+     - ``axi_errors``: three B errors before a clear, then a miss on the third handle, held until a record is cleared
+       and then answered ERROR. The run still expects that miss answered OK before any clear, and fails until it
+       expects this outcome.
    * - CH-6
      - The memory interleaves R beats of entries 4 and 5, both for bank 2. Bank 2's one fill buffer holds beats 0 and
        1 of entry 4 when beat 0 of entry 5 arrives, the beat cannot be taken, and R stalls for good.

@@ -552,7 +552,8 @@ Where requests meet
    * - Misses on two handles of one set in consecutive cycles
      - They take different ways. A miss that finds no way is refused
    * - A miss on h while a writeback of h waits for its B
-     - The AXI read of h is issued after that B. If the B failed, the miss is answered ERROR
+     - The AXI read of h is issued after that B. If the B failed, the miss is answered ERROR, and if both write error
+       records were full, it waits until software clears one (see Write errors)
    * - A fill against a write of the same line
      - Cannot happen, because the holder's write is answered ERROR while the line is FILLING
    * - A fill against other traffic in the bank
@@ -574,7 +575,8 @@ Where requests meet
    * - A counter write and a counted event in one cycle
      - The counter restarts from 0 and the event is counted
    * - ``WB_ERROR_CLEAR`` and a new write error in one cycle
-     - The cleared record counts as free, so the new error is recorded
+     - The cleared record counts as free. A failed write that was waiting for a record takes it first, and otherwise
+       the new error is recorded
    * - A register read against core events
      - The value of one core cycle during the access
 
@@ -711,9 +713,14 @@ A writeback whose B is SLVERR or DECERR is counted and its handle is kept in err
 A record cleared in the same cycle counts as free. Every later miss on that handle is answered ERROR until software
 clears the record by ``WB_ERROR_CLEAR``.
 
-There are two records. A write error that finds both full is only counted in ``AXI_ERRORS``, and a later miss on its
-handle reads memory and is answered OK with the context from before the failed write. Software must therefore treat
-``WB_ERROR0_VALID`` and ``WB_ERROR1_VALID`` both set, together with a rising ``AXI_ERRORS``, as a lost context.
+There are two records. A write error that finds both full is counted in ``AXI_ERRORS`` at once, and its handle
+waits in the writeback buffer until software clears a record, then takes that record. Meanwhile every miss on the
+handle waits and gets no answer. Once the handle has its record, the miss is answered ERROR as above, or, if software
+has cleared that record too, it reads memory and gets OK with the context from before the failed write.
+
+A failed write that waits keeps its writeback entry, so the banks share one writeback credit fewer, and none while
+both entries wait. Dirty victims and dirty EVICT_UNLOCKs are then refused BUSY more often (see Refusals). Waiting
+writes take freed records ahead of a new write error, in a free order between themselves.
 
 Disabling
 ---------

@@ -69,8 +69,8 @@ The top, about 16,000 cells before the first synthesis settles it:
 - Response merge buses, one for each destination: the four stages and the writeback buffer.
 - ``ctx_miss_queue``. Sixteen entries, two owned by each bank, with merged requests, the AXI read channels and the
   fill bus back to the columns.
-- ``ctx_writeback``. Two entries held until their write response, the AXI write channels, and two writeback error
-  records.
+- ``ctx_writeback``. Two entries held until their write response (a failed one until an error record is free), the
+  AXI write channels, and two writeback error records.
 - ``ctx_regs`` (core side) and ``ctx_ahb_slave`` (fabric side). Configuration, status and event counters live in the
   core domain only, and the fabric side reaches them by a request and acknowledge handshake.
 - Reset synchronisers and the reset distribution.
@@ -346,8 +346,8 @@ Miss queue
 On ``MISS_FETCH`` the miss queue fills entry ``2k + e`` with the handle and the first request, then checks the
 writeback unit:
 
-- The handle matches a writeback record (a write not yet answered by B). The entry waits for that B and then makes
-  these checks again.
+- The handle matches a writeback record (a write not yet answered by B, or a failed write that waits for an error
+  record). The entry waits until that record is freed and then makes these checks again.
 - The handle matches a writeback error record. The entry sends a failed fill (four beats with ``fill_error``) and
   error replays, and issues no AR.
 - Otherwise the entry issues one AR, with ``arid`` equal to the entry and the address ``CTX_BASE + handle * 64``.
@@ -362,14 +362,14 @@ behind the merge.
 
 As the two R beats of an entry arrive, the queue sends four fill beats on the fill bus to the bank's fill lane, beats
 0 to 3 in order. An R beat with SLVERR or DECERR sets ``fill_error`` on its fill beats, which fails the whole fill.
-The queue needs the bank's fill credit before the first beat, and holds R (``axi_rready`` low) while it has none. It
-then sends the entry's requests in arrival order as replays to the column's replay FIFO, each with the error flag of
-the fill. After the last replay it frees the entry and pulses ``miss_done`` for it.
+The queue needs the bank's fill credit before the first beat, and holds R (``axi_rready`` low) while it has none.
+The bank returns the credit by ``miss_fill_done`` once SRAM 3 has written the fill, a failed fill included. The entry
+holds the bank's only fill credit, so that pulse is always for its own fill. Only then does the entry send its
+requests in arrival order as replays to the column's replay FIFO, each with the error flag of the fill. After the
+last replay it frees the entry and pulses ``miss_done`` for it.
 
-A fill beat passes two registers between the fill bus and the bank (the column's fill register and the bank's edge
-register), and a replay passes three (the replay FIFO, the column register and the input queue). The first replay
-leaves the fill bus at least one cycle after the fill's last beat, and a complete fill takes S0 first, so a replay
-always reaches S0 after its fill.
+A replay therefore reaches S0 only after its fill has passed S1, and ``miss_done`` reaches the bank only after
+FILLING is cleared, so the bank never takes an entry back while its line is still filling.
 
 The fill bus carries one fill beat or one replay a cycle for any bank. ``fill_bank`` selects the column.
 
@@ -389,9 +389,14 @@ data beats arrive on the writeback merge bus with the bank's number, in beat ord
 order of their records. The entry issues AW (``awid`` is the entry) and two W beats (beats 1:0, then 3:2), and stays
 until its B. Then the entry and its credit are free.
 
-A B with SLVERR or DECERR is counted, and the handle moves into a free writeback error record, the lowest first.
-Misses on that handle are answered ERROR until software clears the record. A third error while both records are full
-is only counted, and the entry is freed as usual. That case is open (see the Design review, CH-5).
+A B with SLVERR or DECERR is counted, and the handle moves into a free writeback error record, the lowest first,
+which frees the entry. Misses on that handle are answered ERROR until software clears the record.
+
+When both error records are full, the failed entry stays, with its record and its credit, until software clears one,
+and then moves into it. Its record holds back every miss on the handle meanwhile, as for a write that waits for its B.
+The banks share one writeback credit fewer while it waits, and none with both entries waiting, so dirty victims and
+dirty EVICT_UNLOCKs are refused BUSY more often. A waiting entry takes a freed record ahead of a new failure, the
+lower entry first.
 
 Response crossbar
 =================

@@ -65,7 +65,7 @@ module ctx_miss_queue
   localparam logic [2:0] ENTRY_READY  = 3'd2;   // waits for its bank's fill path
   localparam logic [2:0] ENTRY_ISSUE  = 3'd3;   // picked, compared with the records in the next cycle
   localparam logic [2:0] ENTRY_READ   = 3'd4;   // read issued, last data beat not yet in
-  localparam logic [2:0] ENTRY_FILL   = 3'd5;   // fill beats still leaving
+  localparam logic [2:0] ENTRY_FILL   = 3'd5;   // fill leaving, or not yet written in the bank
   localparam logic [2:0] ENTRY_ERROR  = 3'd6;   // error fill without a read
   localparam logic [2:0] ENTRY_REPLAY = 3'd7;
 
@@ -395,7 +395,7 @@ module ctx_miss_queue
     if (read_beat) begin
       slot_entry <= axi_rid;
       slot_last <= axi_rlast;
-      slot_error <= axi_rresp[1];
+      slot_error <= axi_rresp inside {2'b10, 2'b11};
     end
   end
 
@@ -554,15 +554,18 @@ module ctx_miss_queue
             end
           end
 
+          // Replays wait for the bank to write the fill, so that miss_done never frees the bank's
+          // entry while its line is FILLING. The entry holds the bank's one fill credit, so the
+          // bank's fill_done is for this fill.
           ENTRY_FILL: begin
-            if (send_high && slot_last && slot_entry == 4'(e)) begin
+            if (bank_fill_done[e/2]) begin
               state[e] <= ENTRY_REPLAY;
             end
           end
 
           ENTRY_ERROR: begin
             if (send_error && error_entry == 4'(e) && step[e] == 2'd3) begin
-              state[e] <= ENTRY_REPLAY;
+              state[e] <= ENTRY_FILL;
             end
           end
 

@@ -61,6 +61,7 @@ module ctx_writeback
   logic [ENTRIES-1:0]                     low_sent;
   logic [ENTRIES-1:0]                     data_sent;
   logic [ENTRIES-1:0]                     younger;       // the other entry's record is older
+  logic [ENTRIES-1:0]                     held;          // failed, waits for a free error record
 
   // STARTUP DELAY
   // Grants wait 16 cycles after reset, so that none reaches a bank whose reset,
@@ -152,12 +153,17 @@ module ctx_writeback
 
   assign response = axi_bvalid & axi_bready;
   assign response_entry = axi_bid[0];
-  assign response_error = axi_bresp[1];
+  assign response_error = axi_bresp inside {2'b10, 2'b11};
 
   logic [ENTRIES-1:0] completes;
+  logic [ENTRIES-1:0] fails;
+  logic [ENTRIES-1:0] moves;         // into an error record in this cycle
+  logic [ENTRIES-1:0] releases;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_complete
     assign completes[i] = response & (response_entry == 1'(i));
+    assign fails[i] = completes[i] & response_error;
+    assign releases[i] = (completes[i] & ~response_error) | moves[i];
   end
 
   // DATA ROUTING
@@ -209,6 +215,7 @@ module ctx_writeback
       low_sent <= '0;
       data_sent <= '0;
       younger <= '0;
+      held <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (grant && free_entry == 1'(i)) begin
@@ -216,10 +223,12 @@ module ctx_writeback
           owner[i] <= grant_bank;
         end
 
-        if (credit_returns[i] || completes[i]) begin
+        if (credit_returns[i] || releases[i]) begin
           assigned[i] <= 1'b0;
           record_valid[i] <= 1'b0;
         end
+
+        held[i] <= (held[i] | fails[i]) & ~moves[i];
 
         if (record_arrives[i]) begin
           record_valid[i] <= 1'b1;
@@ -228,7 +237,8 @@ module ctx_writeback
           address_sent[i] <= 1'b0;
           low_sent[i] <= 1'b0;
           data_sent[i] <= 1'b0;
-          younger[i] <= (record_valid[1-i] & ~completes[1-i]) | (record_arrives[1-i] & (i == 1));
+          // A held entry has sent its write, so a record arriving beside it must not wait for it
+          younger[i] <= (record_valid[1-i] & ~held[1-i] & ~completes[1-i]) | (record_arrives[1-i] & (i == 1));
         end else if (completes[1-i]) begin
           younger[i] <= 1'b0;
         end
@@ -386,13 +396,38 @@ module ctx_writeback
   end
 
   // ERROR RECORDS
-  // A record cleared in the same cycle is free for a new error.
-  logic [1:0] error_free;
-  logic [1:0] error_take;
+  // A failed entry keeps its record, and so holds back misses on its handle, until it moves into a free
+  // error record. A record cleared in the same cycle is free. Held entries go before a new failure.
+  logic [1:0]              error_open;
+  logic [ENTRIES-1:0][1:0] error_take;     // record taken by each entry
+  logic [1:0]              error_load;
+  logic [19:0]             error_source [2];
 
-  assign error_free = ~error_valid | error_clear;
-  assign error_take[0] = response & response_error & error_free[0];
-  assign error_take[1] = response & response_error & ~error_free[0] & error_free[1];
+  always_comb begin
+    error_open = ~error_valid | error_clear;
+    error_take = '0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (pass == 0 ? held[i] : fails[i]) begin
+          if (error_open[0]) begin
+            error_take[i] = 2'b01;
+          end else if (error_open[1]) begin
+            error_take[i] = 2'b10;
+          end
+          error_open = error_open & ~error_take[i];
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_move
+    assign moves[i] = |error_take[i];
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_error_load
+    assign error_load[r] = error_take[0][r] | error_take[1][r];
+    assign error_source[r] = error_take[1][r] ? record_handle[1] : record_handle[0];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -400,17 +435,21 @@ module ctx_writeback
       error_handle <= '0;
       event_write_error <= 1'b0;
     end else begin
-      for (int i = 0; i < 2; i++) begin
-        if (error_take[i]) begin
-          error_valid[i] <= 1'b1;
-          error_handle[i] <= record_handle[response_entry];
-        end else if (error_clear[i]) begin
-          error_valid[i] <= 1'b0;
+      for (int r = 0; r < 2; r++) begin
+        if (error_load[r]) begin
+          error_valid[r] <= 1'b1;
+          error_handle[r] <= error_source[r];
+        end else if (error_clear[r]) begin
+          error_valid[r] <= 1'b0;
         end
       end
 
       event_write_error <= response & response_error;
     end
   end
+
+  // ASSERTIONS
+  assert property (@(posedge clk) disable iff (!rst_n) !(axi_bvalid && axi_bid[3:1] != 3'd0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(completes != '0 && !assigned[response_entry]));
 
 endmodule

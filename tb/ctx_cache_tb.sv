@@ -1310,6 +1310,8 @@ module ctx_cache_tb;
     bit [31:0] value;
     bit [31:0] written;
     bit [31:0] errors_before;
+    int third;
+    int held_read;
     watchdog_cycles = 30000;
     start_up();
     reg_write(REG_AXI_ERRORS, 0);
@@ -1338,7 +1340,7 @@ module ctx_cache_tb;
       end
     end
 
-    // B errors fill both records, a third is only counted
+    // B errors fill both records, a third is held
     for (int i = 0; i < 3; i++) begin
       int handle;
       handle = i < 2 ? set_handles[3 + i] : make_handle(5, 20, 3);
@@ -1362,20 +1364,35 @@ module ctx_cache_tb;
           (value == 32'(set_handles[4]) && written == 32'(set_handles[3])))) begin
       fail($sformatf("error records hold %05h and %05h", value, written));
     end
+    // third failed writeback held until a record frees
+    third = make_handle(5, 20, 3);
+    held_read = read(0, third, ALLOW_ERROR | ALLOW_BUSY);
     tags = '{read(1, set_handles[3], ALLOW_ERROR | ALLOW_BUSY),
              lock(2, set_handles[3], THEN_NONE, 0, ALLOW_ERROR | ALLOW_BUSY),
-             read(3, set_handles[4], ALLOW_ERROR | ALLOW_BUSY), read(0, make_handle(5, 20, 3), ALLOW_OK | ALLOW_BUSY)};
+             read(3, set_handles[4], ALLOW_ERROR | ALLOW_BUSY)};
     wait_chains(tags);
+    wait_cycles(2000);
+    if (outcome_final(held_read)) fail("the third handle's miss was answered while both error records were full");
 
     // records cleared one at a time
     reg_write(REG_WB_ERROR_CLEAR, 32'h1);
-    reg_expect(REG_STATUS, 32'h10, 32'h18);
+    reg_expect(REG_STATUS, 32'h18, 32'h18);
+    reg_expect(REG_WB_ERROR0, 32'(third));
+    wait_chain(held_read);
+    if (outcome_status[held_read] != ST_ERROR) fail("the held miss was not answered ERROR once its handle was recorded");
     reg_write(REG_WB_ERROR_CLEAR, 32'h2);
-    reg_expect(REG_STATUS, 32'h0, 32'h18);
+    reg_expect(REG_STATUS, 32'h08, 32'h18);
     tags = '{read(1, set_handles[3], ALLOW_OK | ALLOW_BUSY),
              lock(2, set_handles[3], THEN_UNLOCK, 0, ALLOW_OK | ALLOW_BUSY),
-             read(3, set_handles[4], ALLOW_OK | ALLOW_BUSY)};
+             read(3, set_handles[4], ALLOW_OK | ALLOW_BUSY),
+             read(0, third, ALLOW_ERROR | ALLOW_BUSY)};
     wait_chains(tags);
+    if (outcome_status[tags[3]] != ST_ERROR) fail("the third handle was not ERROR while its record was valid");
+    reg_write(REG_WB_ERROR_CLEAR, 32'h1);
+    reg_expect(REG_STATUS, 32'h0, 32'h18);
+    tags = '{read(0, third, ALLOW_OK | ALLOW_BUSY)};
+    wait_chains(tags);
+    if (outcome_status[tags[0]] != ST_OK) fail("the third handle was not OK after its record was cleared");
     reg_expect(REG_AXI_ERRORS, 32'd5);
 
     // four fresh handles of the set are granted together
