@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
-PYTHON_EXE ?= /opt/eda/bin/python
+export PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 THREADS ?= 4
 
 .PHONY: ci model bench mutants early signoff views clean

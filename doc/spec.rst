@@ -717,26 +717,74 @@ Latency and throughput
 Measured sizes
 ==============
 
-The cell and flop counts of both levels measured at the first synthesis, and the ``LOCK_ENTRIES`` value chosen from
-them (32 planned, 24 to 48 allowed, with no effect on throughput), will be entered in this section, and the floorplan
-sizes above set again from them. The lock table is 26 bits an entry, 832 flops at 32 entries.
+We counted cells after ORFS synthesis at the slow corner (run ``bank_synth_01`` and ``top_synth_01`` in the runs
+table), with scan flops not yet swapped in and no placement buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``LOCK_ENTRIES``
+     - Cells
+     - Flops
+     - Estimate
+   * - ``ctx_bank``
+     - 32
+     - 21,941
+     - 4,759
+     - 22,000
+   * - ``ctx_bank``
+     - 28
+     - 21,052
+     - 4,639
+     - 22,000
+   * - ``ctx_cache`` (own cells)
+     - n/a
+     - 40,564
+     - 11,879
+     - 16,000
+
+- A lock entry costs about 222 cells, so 33 entries would give about 22,160 and 32 gives 21,941. We keep
+  ``LOCK_ENTRIES`` at 32, the value nearest the estimate. The lock table is 26 bits an entry, 832 flops at 32.
+- The top is about 2.5 times its estimate. Its own registers dominate: eight columns of about 570 flops each (request
+  register, two-entry response hold queue, replay queue), four ports of about 480, the merge registers, and about
+  3,100 flops in the miss queue and writeback buffer. The count is reported as measured. It stays under the synthesis
+  bar of 1.5 times the specification's planned 32,000.
+- With eight banks the block holds about 216,000 cells as synthesized, against about 192,000 planned. Placement
+  adds buffers at both levels.
 
 Partition port budgets
 ======================
 
-The partition's port budgets follow from the top's timing. Every partition port is registered on both sides of
-the boundary, by the column register in the spine and by the bank at its edge, so each port path is one wire between
-two registers.
+The partition's port budgets follow from the top's timing. Every partition port is registered on both sides of the
+boundary, by the column register in the spine and by the bank at its edge, so each port path is one wire between two
+registers. The figures below are for LVT cells at SS with the 5% derate, and the wire is about 100 um from the column
+to the partition pin with two BUFx4 repeaters.
 
-- An input port gets, as its input delay, the clock-to-output of the top's column register plus the wire from the
-  column to the partition pin.
-- An output port gets, as its output delay, the wire from the partition pin to the column register plus that
-  register's setup.
-- Both count from the clock at the column's registers. The skew between those and the bank's registers is part of
-  the 100 ps budget, and the partition's constraints carry it in the port delays.
+.. list-table::
+   :header-rows: 1
 
-The constraints give the figures for each port group (request lane, fill lane, response lane, miss path, credits and
-``rst_n``) from the top's placement, and this section will list them.
+   * - Direction
+     - Contributions
+     - Sum
+     - Budget
+   * - Input
+     - column register clock-to-output 100 ps, wire and repeaters 125 ps, skew between the levels 50 ps
+     - 275 ps
+     - 300 ps
+   * - Output
+     - wire and repeaters 125 ps, one multiplexer ahead of the column register 40 ps, its setup 25 ps, skew 50 ps
+     - 240 ps
+     - 300 ps
+   * - Scan in and out
+     - the top's scan budget 250 ps, and up to 450 ps of buffered wire from the south edge, since the top does not
+       register scan
+     - 700 ps
+     - 700 ps
+
+The budgets are fixed in ps. At 935 MHz they leave 734.5 ps inside the bank for the paths from a pin to a register
+and from a register to a pin. The wire and skew figures are estimates until the top is placed and its clock tree is
+built.
 
 Protocol models
 ===============

@@ -1,0 +1,89 @@
+====
+Runs
+====
+
+Every run of the flow that decided something is listed here, newest last, with a record where it changed the
+design or the flow. Slack is at SS with the 5% derate and the 35 ps setup uncertainty, from the flow's own reports.
+Before the clock tree the clocks are ideal, and hold at FF is not yet repaired, so negative hold there is expected.
+Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold FF WNS (ps)
+     - GR overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - bank_synth_01
+     - ctx_bank
+     - synthesis
+     - +244.2
+     - 0
+     - -19.1
+     - n/a
+     - n/a
+     - 21,941
+     - 8,764
+     - bank_sizing.rst
+   * - bank_synth_02
+     - ctx_bank
+     - synthesis, ``LOCK_ENTRIES`` 28
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21,052
+     - 8,647
+     - bank_sizing.rst
+   * - bank_place_01
+     - ctx_bank
+     - placement
+     - -5.0
+     - -88.0
+     - -12.0
+     - n/a
+     - n/a
+     - 23,910
+     - n/a
+     - bank_place.rst
+   * - bank_place_02
+     - ctx_bank
+     - placement
+     - +30.1
+     - 0
+     - -11.7
+     - n/a
+     - n/a
+     - 22,010
+     - n/a
+     - bank_place.rst
+   * - top_synth_01
+     - ctx_cache
+     - synthesis
+     - +215.0
+     - 0
+     - -15.6
+     - n/a
+     - n/a
+     - 40,564
+     - 6,306
+     - bank_sizing.rst
+   * - top_place_01
+     - ctx_cache
+     - placement, on the placed partition's views
+     - -17.8
+     - -47.0
+     - +9.9
+     - n/a
+     - n/a
+     - 49,018
+     - n/a
+     - top_place.rst

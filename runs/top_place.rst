@@ -1,0 +1,47 @@
+=============
+Top placement
+=============
+
+Run ``top_place_01``: the top's own logic from ``top_synth_01`` on a die of 803.5 x 321.6 um, the eight partitions
+placed by the floorplan script (north row mirrored), the grid with M7 to M9 straps, scan flops swapped in, timing-driven
+global placement, ten top chains stitched, detailed placement and repair at SS with 5% OCV, ideal clocks. The
+partitions are timed through the views written from ``bank_place_02``, so paths inside them are not in these figures.
+
+Results::
+
+    setup SS: WNS -17.8 ps, TNS -47.0 ps
+    hold SS: WNS 25.6 ps, TNS 0.0 ps
+    hold FF: WNS 9.9 ps, TNS 0.0 ps
+    unconstrained endpoints: 0
+    standard cells: 49018 (LVT 21636, RVT 25280, SLVT 2102, SLVT share 4.3%)
+    kinds: flops 11879, clock gates 128, buffers and inverters 16436, ties 2, other logic 20573
+
+The three failing endpoints are AXI read data bits into the miss queue's data slot::
+
+    580.0  580.0 ^ input external delay
+     69.1  649.1 ^ axi_rdata[121] (in)
+     39.6  688.7 ^ input28840/Y (BUFx12f_ASAP7_75t_SL)
+    284.8  973.5 ^ u_miss_queue.slot_data[121]$_DFF_P_/D      (slew 859.6 ps)
+                             -17.8   slack (VIOLATED)
+
+Diagnosis
+=========
+
+- The net from the port's input buffer to the slot register is left without repeaters, with a slew of 860 ps. The
+  last repair before the report did not see it as a slew violation to fix, and the flop's setup time grows with that
+  slew (120 ps). This is a repair step missing after detailed placement, not a logic depth problem.
+- The miss queue sits at the centre of the spine, as planned, and its read data slot is pulled between the AXI pins
+  on the south edge and the fill bus. The picture shows the top's logic packed around the centre, with little at the
+  ends of the spine.
+- The top is at 49,018 cells after placement, of which 16,436 are buffers and inverters: the spine's buses are long.
+
+What follows
+============
+
+- A repair of slew and capacitance after detailed placement, before timing repair, in the placement stage.
+- A region for the AXI read data register near the south edge if the slot stays far from its pins.
+
+Both come with the clock tree stage, since the port budgets are then measured from the mean clock arrival. Placed
+WNS is within 2% of the period, which meets the trial netlist's target of about 5%.
+
+Not run: global route of the top, so no overflow figure yet.
