@@ -25,3 +25,8 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# SUPPLY CONNECTIONS
+# An unconnected supply stops the stage here.
+check_power_grid -net VDD
+check_power_grid -net VSS

@@ -93,3 +93,8 @@ foreach net_name {VDD VSS} {
 close $stream
 utl::info FLW 51 "power sources: [dict get $bump_count VDD] VDD and [dict get $bump_count VSS] VSS bumps,\
     [llength [dict get $sources VDD]] and [llength [dict get $sources VSS]] points, in $source_file"
+
+# SUPPLY CONNECTIONS
+# An unconnected supply stops the stage here.
+check_power_grid -net VDD
+check_power_grid -net VSS

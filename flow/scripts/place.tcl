@@ -51,6 +51,8 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 write_db $::env(FLOW_OUTPUT)
 estimate_parasitics -placement
