@@ -26,6 +26,7 @@ step bench signoff run signoff/ctx_cache.toml --only lock,design,bench,mutants -
 # PARTITION THROUGH GLOBAL PLACEMENT
 step bank_place make bank-gpl THREADS="$THREADS"
 step bank_floorplan_check make bank-check-floorplan
+step floorplan_check_bad_input bash tests/cases/check_floorplan_r90.sh build/ctx_bank/3_3_gpl.odb
 
 # CONSTRAINTS BEFORE ROUTING
 step bank_early signoff run signoff/ctx_bank.toml --early build/ctx_bank/3_3_gpl.odb -j "$THREADS" --out build/signoff/ci_bank_early
