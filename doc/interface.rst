@@ -418,7 +418,7 @@ WRITE_UNLOCK
      - Outcome
    * - The stage is not the holder (a waiter, or no lock)
      - ERROR. Nothing changes
-   * - The holder, line FILLING
+   * - The holder, before its context has returned
      - ERROR. Nothing is written and the lock stays
    * - The holder, a transfer count other than four
      - ERROR. Nothing is written and the lock stays
@@ -438,7 +438,7 @@ UNLOCK
      - Outcome
    * - Not the holder
      - ERROR. Nothing changes
-   * - The holder, line FILLING
+   * - The holder, before its context has returned
      - ERROR. The lock stays
    * - The holder
      - Released, the line stays as it is. No answer. The oldest waiter is granted
@@ -454,7 +454,7 @@ EVICT_UNLOCK
      - Outcome
    * - Not the holder
      - ERROR. Nothing changes
-   * - The holder, line FILLING
+   * - The holder, before its context has returned
      - ERROR. The lock stays
    * - The holder, waiters parked
      - Acts as UNLOCK. The line stays and the oldest waiter is granted
@@ -468,9 +468,16 @@ EVICT_UNLOCK
 Releases out of order
 ---------------------
 
-A stage that releases a handle before its READ_LOCK's beats have arrived breaks the request rules. While the line
-is FILLING, such a release is answered ERROR and the lock stays. A release that succeeds after the fill but
-before the READ_LOCK's own lookup leaves that READ_LOCK without a lock, and it is answered ERROR.
+A holder's context has *returned* once the bank has looked up its READ_LOCK and found the line, which is when the
+bank starts its four OK beats. It has not returned while the holder is a granted waiter not yet looked up, while its
+line is FILLING, after the fill is written but before the READ_LOCK's replay, and while a failed fill's ERROR is on
+its way.
+
+A stage that releases a handle before its READ_LOCK's beats have arrived breaks the request rules. A release that
+reaches the bank before the context has returned is answered ERROR, nothing is written and the lock stays. The
+READ_LOCK is still answered as usual, so it is never left without its lock. A release sent after the first OK beat
+has arrived always finds the context returned. For one sent while the READ_LOCK is unanswered, either outcome is
+allowed.
 
 Refusals
 --------
@@ -494,13 +501,12 @@ An ERROR beat answers:
 
 - An illegal op (5 to 7).
 - A READ_LOCK from a stage that already holds or waits on the handle.
-- A WRITE_UNLOCK, UNLOCK or EVICT_UNLOCK from a stage that is not the holder, or from the holder while its line is
-  FILLING, and a WRITE_UNLOCK of other than four transfers.
+- A WRITE_UNLOCK, UNLOCK or EVICT_UNLOCK from a stage that is not the holder, or from the holder before its context
+  has returned, and a WRITE_UNLOCK of other than four transfers.
 - Every READ and READ_LOCK merged on a fill whose AXI read returned SLVERR or DECERR on either beat. The line is
   invalidated, and a READ_LOCK's lock is released.
 - Every READ and READ_LOCK merged on a miss of a handle held in a writeback error record (see Write errors). These
   are answered as if their fill had failed, and no AXI read is issued.
-- A READ_LOCK left without its lock by a release out of order.
 
 Ordering
 ========
@@ -555,7 +561,8 @@ Where requests meet
      - The AXI read of h is issued after that B. If the B failed, the miss is answered ERROR, and if both write error
        records were full, it waits until software clears one (see Write errors)
    * - A fill against a write of the same line
-     - Cannot happen, because the holder's write is answered ERROR while the line is FILLING
+     - Cannot happen, because the holder's write is answered ERROR until its context has returned, which needs the
+       fill written
    * - A fill against other traffic in the bank
      - The fill goes first, and stages see only latency
    * - A fill fails with requests merged and READ_LOCKs parked

@@ -357,7 +357,9 @@ Fix: the lock entry has a bit that is set when the holder's context is returned 
 replay's hit). UNLOCK, WRITE_UNLOCK and EVICT_UNLOCK from a holder whose bit is clear get ERROR and
 change nothing. This covers FILLING, a pending waiter, a fill that is applied but not yet replayed,
 and a failed fill whose ERROR replay is still on its way (where the old rule would write into an
-invalid way).
+invalid way). The RTL keeps the bit as ``returned`` in each lock entry, set when the holder's lookup
+hits, and checks releases against it in S0. Every other answer to a holder's lookup (BUSY, or ERROR
+after a failed fill) releases the lock, so only the hit needs to set it.
 
 **2. ``miss_done`` before the fill is applied** (``FILLED_MESSAGE``).
 
@@ -387,6 +389,11 @@ sent by the fill item at S1. The miss queue frees an entry only after its last r
 MISS_FILLED. Every MERGE of an entry comes before its MISS_FILLED on the in-order path, so a merge
 never finds its entry freed, every merged request gets the fill's error flag, and ``miss_done``
 always follows the fill.
+
+The RTL keeps the same order with ``miss_fill_done`` in place of MISS_FILLED. The miss queue
+starts an entry's replays only after that pulse, and a MERGE reaches the queue at least four cycles
+before it (Connection context cache, section Miss queue). An assertion in the miss queue checks
+that a MERGE never finds its entry free, and the queue keeps no store for late merges.
 
 **4. A failed writeback with both error records full** (``ERROR_HOLD``; the model has one record).
 

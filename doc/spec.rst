@@ -227,9 +227,9 @@ the east ports), so their idle hit takes eight edges. The limit is ten.
 Lock loop
 ---------
 
-A lock entry holds {valid, holder, handle[19:3], stage[1:0], way[1:0], position[1:0], issue}. Position counts the
-entries of the same handle ahead of it, so 0 is the holder. A stage holds or waits for a handle at most once, so at
-most four entries share a handle and a waiter is granted after at most three releases.
+A lock entry holds {valid, holder, handle[19:3], stage[1:0], way[1:0], position[1:0], issue, returned}. Position
+counts the entries of the same handle ahead of it, so 0 is the holder. A stage holds or waits for a handle at most
+once, so at most four entries share a handle and a waiter is granted after at most three releases.
 
 The loop closes in one cycle, S0:
 
@@ -253,6 +253,14 @@ buffer has room for four beats, clears ``issue``, and passes S1 as the holder's 
 order is free. While a handle is held, the holder's line is pinned from its lookup to its release. Pinned and FILLING
 lines are never chosen as victims.
 
+``returned`` is set when the holder's lookup hits and starts its read slot, and cleared when the entry is freed. S0
+takes a release (WRITE_UNLOCK's last beat, UNLOCK, EVICT_UNLOCK) only from a stage whose entry has ``returned`` set,
+with the release of S1 applied as for the grant. Any other release is answered ERROR and the lock stays. This one rule
+covers a waiter, a granted waiter not yet looked up, a line still FILLING, a fill written but not yet replayed, and a
+failed fill whose ERROR replay is on its way. We check it in S0 from a flop per entry, so the lock compare still reads
+flops only. The bit also implies that the line is pinned and not FILLING, so S1 does not look at the line state to
+accept a release.
+
 Lookups
 -------
 
@@ -268,8 +276,9 @@ Interface specification, section Operations. The bank's part is:
   FILLING, because S1 writes the FILLING flop at edge 4. The bank writes the tag, sets FILLING (and pin for a
   READ_LOCK), and sends ``MISS_FETCH`` with a free miss entry. A dirty victim adds ``miss_wb_valid`` and its
   handle to the same message and starts a read slot of the victim to destination 4.
-- A WRITE_UNLOCK's beats 0 to 2 go into the write buffer. On its last beat S1 checks the holder, the beat count and
-  FILLING, and a success starts a write slot at the way stored in the entry, sets dirty and releases the lock.
+- A WRITE_UNLOCK's beats 0 to 2 go into the write buffer. On its last beat S0 checks that the stage is the holder
+  with ``returned`` set and S1 checks the beat count. A success starts a write slot at the way stored in the entry,
+  sets dirty and releases the lock.
 - UNLOCK and EVICT_UNLOCK use the way stored in the holder's entry. A successful EVICT_UNLOCK with no waiter
   invalidates the line (tag write). A dirty line also sends ``MISS_NONE`` with ``miss_wb_valid`` and reads out to
   destination 4.
@@ -355,10 +364,12 @@ writeback unit:
 A record is visible to a ``MISS_FETCH`` that arrives in the cycle after the record's own message. A later miss on a
 written-back handle comes from the same bank over the same in-order path, so it always finds the record.
 
-``MISS_MERGE`` appends the request to the entry, up to four requests with the first. A merge that finds its entry
-already freed (the fill went out while the message was on its way) is replayed at once. The entry cannot have been
-taken again by then, because the bank reuses an entry only after ``miss_done``, and the bank's later messages arrive
-behind the merge.
+``MISS_MERGE`` appends the request to the entry, up to four requests with the first. A merge always finds its entry
+still filling, and an assertion in the miss queue checks it. The bank sends a merge only while the line is FILLING,
+so the merge passes S1 at least one cycle before the fill does. The merge is on the bank's miss path port in the
+next cycle, and ``miss_fill_done`` four cycles after the fill's S1 cycle, once SRAM 3 is written. Both cross one
+register in the column, so the merge reaches the miss queue at least four cycles ahead of ``miss_fill_done``, and
+the entry replays and frees only after that pulse.
 
 As the two R beats of an entry arrive, the queue sends four fill beats on the fill bus to the bank's fill lane, beats
 0 to 3 in order. An R beat with SLVERR or DECERR sets ``fill_error`` on its fill beats, which fails the whole fill.

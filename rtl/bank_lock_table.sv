@@ -21,22 +21,24 @@ module bank_lock_table
   output logic         lock_busy,             // no free entry
   output logic         lock_grant,            // nobody holds or waits
   output logic         holder,                // the stage holds the handle
+  output logic         holder_returned,       // the stage holds the handle and has had its context
   output logic         waiters,               // somebody waits behind the holder
 
   // LOOKUP STAGE
   input  logic         release_lock,          // arrives late in the cycle
   input  logic         accept,
+  input  logic         returned_here,         // the holder's lookup hit
   input  logic [1:0]   accept_way,
   input  logic         unpin,
   input  logic [1:0]   unpin_way,
   output logic [3:0]   pinned_ways,
-  output logic [1:0]   entry_way,
-  output logic         entry_pinned
+  output logic [1:0]   entry_way
 );
 
   logic [ENTRIES-1:0]        valid;
   logic [ENTRIES-1:0]        issue;               // granted waiter whose replay has not started
   logic [ENTRIES-1:0]        pinned;              // holder whose line sits at its way
+  logic [ENTRIES-1:0]        returned;            // holder whose lookup has hit
   logic [19:3]               handle   [ENTRIES];
   logic [1:0]                stage    [ENTRIES];
   logic [1:0]                position [ENTRIES];  // entries of the handle ahead of this one
@@ -50,6 +52,7 @@ module bank_lock_table
   logic [ENTRIES-1:0]        handle_match;
   logic [ENTRIES-1:0]        own;
   logic [ENTRIES-1:0]        own_holder;
+  logic [ENTRIES-1:0]        own_returned;
   logic [ENTRIES-1:0]        at_position [4];
   logic [3:0]                occupied;            // positions in use, always a thermometer code
   logic [3:0]                occupied_kept;       // the same after the release of the lookup stage
@@ -68,6 +71,7 @@ module bank_lock_table
   logic [19:3]               successor_handle;
   logic [1:0]                successor_stage;
   logic [ENTRIES-1:0]        pinned_at   [WAYS];
+  logic                      entry_pinned;
 
   // Lowest set bit, through a prefix OR of logarithmic depth
   function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] vector);
@@ -85,6 +89,7 @@ module bank_lock_table
       handle_match[i] = valid[i] & (handle[i] == s0_handle);
       own[i] = handle_match[i] & (stage[i] == s0_stage);
       own_holder[i] = own[i] & (position[i] == 2'd0) & !issue[i];
+      own_returned[i] = own[i] & returned[i];
       for (int k = 0; k < 4; k++) begin
         at_position[k][i] = handle_match[i] & (position[i] == k[1:0]);
       end
@@ -105,6 +110,7 @@ module bank_lock_table
   assign shift = release_lock && released_in_group;
   assign lock_error = release_lock ? |(own & ~s1_entry) : |own;
   assign holder = release_lock ? |(own_holder & ~s1_entry) : |own_holder;
+  assign holder_returned = release_lock ? |(own_returned & ~s1_entry) : |own_returned;
   assign lock_busy = !free_any && !release_lock;
   assign lock_grant = shift ? !occupied_kept[0] : !occupied[0];
   assign new_position = shift ? {occupied_kept[1], occupied_kept[0] ^ occupied_kept[1] ^ occupied_kept[2]}
@@ -222,20 +228,24 @@ module bank_lock_table
         valid[i] <= 1'b0;
         issue[i] <= 1'b0;
         pinned[i] <= 1'b0;
+        returned[i] <= 1'b0;
       end else if (load) begin
         valid[i] <= 1'b1;
         issue[i] <= 1'b0;
         pinned[i] <= 1'b0;
+        returned[i] <= 1'b0;
       end else if (free) begin
         valid[i] <= 1'b0;
         issue[i] <= 1'b0;
         pinned[i] <= 1'b0;
+        returned[i] <= 1'b0;
       end else if (promote) begin
         issue[i] <= 1'b1;
         pinned[i] <= entry_pinned;
       end else begin
         issue[i] <= issue[i] && !(s0_advance && s0_pending && pending_entry[i]);
         pinned[i] <= (pinned[i] || (accept && s1_entry[i])) && !unpin_here;
+        returned[i] <= returned[i] || (returned_here && s1_entry[i]);
       end
     end
 
@@ -289,6 +299,8 @@ module bank_lock_table
   assert property (@(posedge clk) disable iff (reset) !(alloc && occupied[3] && !shift));
   assert property (@(posedge clk) disable iff (reset) (issue & ~valid) == '0);
   assert property (@(posedge clk) disable iff (reset) (pinned & ~valid) == '0);
+  assert property (@(posedge clk) disable iff (reset) (returned & ~pinned) == '0);
+  assert property (@(posedge clk) disable iff (reset) (returned & issue) == '0);
   assert property (@(posedge clk) disable iff (reset) (pending_entry & ~issue) == '0);
   assert property (@(posedge clk) disable iff (reset) pending_valid == |pending_entry);
 

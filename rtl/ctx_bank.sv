@@ -156,6 +156,7 @@ module ctx_bank
   logic         lock_busy;
   logic         lock_grant;
   logic         holder;
+  logic         holder_returned;
   logic         waiters;
   logic [2:0]   write_index;         // beats of the current WRITE_UNLOCK, 4 means too many
   logic         write_load;
@@ -196,7 +197,6 @@ module ctx_bank
   logic         miss_credit;
   logic         wb_credit;
   logic [1:0]   entry_way;
-  logic         entry_pinned;
 
   // LOOKUP OUTCOME SIGNALS
   logic         hit_filling;
@@ -207,7 +207,6 @@ module ctx_bank
   logic         lookup_fetch;
   logic         lookup_refused;
   logic         victim_writeback;
-  logic         line_ready;
   logic         unlock_ready;
   logic         unlock_done;
   logic         unlock_failed;
@@ -266,30 +265,31 @@ module ctx_bank
   assign lock_replay = head_select && head_read_lock && head_replay;
 
   bank_lock_table #(.ENTRIES(LOCK_ENTRIES)) u_lock_table (
-    .clk            (clk),
-    .reset          (reset),
-    .s0_handle      (s0_handle),
-    .s0_stage       (s0_stage),
-    .s0_set         (s0_set),
-    .s0_advance     (s0_advance),
-    .s0_lock_new    (lock_new),
-    .s0_pending     (pending_select),
-    .pending_valid  (pending_valid),
-    .pending_handle (pending_handle),
-    .pending_stage  (pending_stage),
-    .lock_error     (lock_error),
-    .lock_busy      (lock_busy),
-    .lock_grant     (lock_grant),
-    .holder         (holder),
-    .waiters        (waiters),
-    .release_lock   (release_lock),
-    .accept         (accept),
-    .accept_way     (accept_way),
-    .unpin          (s1_fill && s1_fill_error),
-    .unpin_way      (fill_way),
-    .pinned_ways    (pinned_ways),
-    .entry_way      (entry_way),
-    .entry_pinned   (entry_pinned)
+    .clk             (clk),
+    .reset           (reset),
+    .s0_handle       (s0_handle),
+    .s0_stage        (s0_stage),
+    .s0_set          (s0_set),
+    .s0_advance      (s0_advance),
+    .s0_lock_new     (lock_new),
+    .s0_pending      (pending_select),
+    .pending_valid   (pending_valid),
+    .pending_handle  (pending_handle),
+    .pending_stage   (pending_stage),
+    .lock_error      (lock_error),
+    .lock_busy       (lock_busy),
+    .lock_grant      (lock_grant),
+    .holder          (holder),
+    .holder_returned (holder_returned),
+    .waiters         (waiters),
+    .release_lock    (release_lock),
+    .accept          (accept),
+    .returned_here   (s1_lock && lookup_ready),
+    .accept_way      (accept_way),
+    .unpin           (s1_fill && s1_fill_error),
+    .unpin_way       (fill_way),
+    .pinned_ways     (pinned_ways),
+    .entry_way       (entry_way)
   );
 
   // WRITE BEATS
@@ -323,11 +323,11 @@ module ctx_bank
       s1_fill <= s0_advance && fill_select;
       s1_lock <= s0_advance && lock_lookup;
       s1_lookup <= s0_advance && (lock_lookup || (head_select && head_read && !(head_replay && head_error)));
-      s1_unlock <= s0_advance && head_select && head_release && holder;
+      s1_unlock <= s0_advance && head_select && head_release && holder_returned;
       s1_error_release <= s0_advance && lock_replay && holder && head_error;
       s1_answer_error <= s0_advance && ((lock_new && lock_error) || (lock_replay && !holder)
                                         || (head_select && head_read && head_replay && head_error)
-                                        || (head_select && head_release && !holder)
+                                        || (head_select && head_release && !holder_returned)
                                         || (head_select && head_illegal));
       s1_answer_busy <= s0_advance && lock_new && !lock_error && lock_busy;
       s1_reserved <= s0_advance ? need : 3'd0;
@@ -359,8 +359,7 @@ module ctx_bank
   assign lookup_refused = s1_lookup && !lookup_ready && !lookup_merge && !lookup_fetch;
   assign victim_writeback = lookup_fetch && victim_dirty;
 
-  assign line_ready = entry_pinned && !filling_ways[entry_way];
-  assign unlock_ready = line_ready && (!s1_write || s1_write_complete);
+  assign unlock_ready = !s1_write || s1_write_complete;
   assign unlock_failed = s1_unlock && !unlock_ready;
   assign evict_line = s1_unlock && unlock_ready && s1_evict && !s1_waiters;
   assign evict_dirty = dirty_ways[entry_way];

@@ -57,7 +57,7 @@ module ctx_miss_queue
 );
 
   localparam int ENTRIES = BANKS * MISS_ENTRIES_PER_BANK;
-  localparam int LATE_SLOTS = MERGE_SLOTS - 1;
+  localparam int MERGED_SLOTS = MERGE_SLOTS - 1;
 
   // ENTRY STATES
   localparam logic [2:0] ENTRY_FREE   = 3'd0;
@@ -74,20 +74,12 @@ module ctx_miss_queue
   logic [19:3]              handle [ENTRIES];
   logic [1:0]               first_stage [ENTRIES];
   logic                     first_lock [ENTRIES];
-  logic [1:0]               merged_stage [ENTRIES][LATE_SLOTS];
-  logic                     merged_lock [ENTRIES][LATE_SLOTS];
+  logic [1:0]               merged_stage [ENTRIES][MERGED_SLOTS];
+  logic                     merged_lock [ENTRIES][MERGED_SLOTS];
   logic [ENTRIES-1:0][1:0]  last;          // index of the newest request
   logic [ENTRIES-1:0][1:0]  step;          // error fill beat, then replay index
   logic [ENTRIES-1:0]       failed;
   logic [ENTRIES-1:0]       wait_record;
-
-  // Merges that arrive after their entry was freed, kept apart because the bank may reuse the entry
-  logic [19:3]              late_handle [ENTRIES];
-  logic                     late_failed [ENTRIES];
-  logic [1:0]               late_stage [ENTRIES][LATE_SLOTS];
-  logic                     late_lock [ENTRIES][LATE_SLOTS];
-  logic [ENTRIES-1:0][1:0]  late_in;
-  logic [ENTRIES-1:0][1:0]  late_out;
 
   // CREDITS
   logic [BANKS-1:0]      fill_credit;
@@ -96,7 +88,6 @@ module ctx_miss_queue
   // MESSAGE DECODE
   logic [ENTRIES-1:0] fetch;
   logic [ENTRIES-1:0] merge;
-  logic [ENTRIES-1:0] merge_late;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_message
     localparam int K = e / 2;
@@ -104,8 +95,7 @@ module ctx_miss_queue
 
     assign to_entry = bank_miss_valid[K] & (bank_miss_entry[K] == 1'(e % 2));
     assign fetch[e] = to_entry & (bank_miss_kind[K] == MISS_FETCH) & (state[e] == ENTRY_FREE);
-    assign merge[e] = to_entry & (bank_miss_kind[K] == MISS_MERGE) & (state[e] != ENTRY_FREE) & (last[e] != 2'd3);
-    assign merge_late[e] = to_entry & (bank_miss_kind[K] == MISS_MERGE) & (state[e] == ENTRY_FREE) & (late_in[e] != 2'd3);
+    assign merge[e] = to_entry & (bank_miss_kind[K] == MISS_MERGE);
   end
 
   // FILL PATH OWNERSHIP
@@ -258,13 +248,11 @@ module ctx_miss_queue
   logic               error_found;
   logic [3:0]         error_entry;
   logic               send_error;
-  logic [ENTRIES-1:0] late_pending;
   logic [BANKS-1:0]   replay_ready;
   logic [2:0]         replay_pointer;
   logic               replay_found;
   logic [2:0]         replay_bank;
-  logic [3:0]         replay_source;   // entry index, from the late store or the entry
-  logic               replay_late;
+  logic [3:0]         replay_source;
   logic               send_replay;
   logic               fill_wanted;
   logic               prefer_replay;
@@ -274,13 +262,11 @@ module ctx_miss_queue
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_ready
     assign error_ready[e] = (state[e] == ENTRY_ERROR) & ((step[e] != 2'd0) | fill_credit[e/2]);
-    assign late_pending[e] = late_out[e] != late_in[e];
   end
 
   for (genvar k = 0; k < BANKS; k++) begin : g_replay_ready
     assign replay_ready[k] = (replay_credit[k] != 2'd0)
-                           & (late_pending[2*k] | late_pending[2*k+1]
-                              | (state[2*k] == ENTRY_REPLAY) | (state[2*k+1] == ENTRY_REPLAY));
+                           & ((state[2*k] == ENTRY_REPLAY) | (state[2*k+1] == ENTRY_REPLAY));
   end
 
   always_comb begin
@@ -305,8 +291,7 @@ module ctx_miss_queue
 
   // REPLAY CANDIDATE OF EACH BANK
   // Each bank's next replay is formed from its own state in parallel with the arbiter, which then
-  // only selects a bank. Late merges of a bank go first, so an entry frees only with its late store empty.
-  logic [BANKS-1:0]       bank_late;
+  // only selects a bank.
   logic [BANKS-1:0]       bank_source;     // which of the bank's two entries
   logic [BANKS-1:0][1:0]  bank_step;
   logic [BANKS-1:0][1:0]  bank_stage;
@@ -318,36 +303,22 @@ module ctx_miss_queue
     for (int k = 0; k < BANKS; k++) begin
       int e;
 
-      bank_late[k] = late_pending[2*k] | late_pending[2*k+1];
-      if (bank_late[k]) begin
-        bank_source[k] = ~late_pending[2*k];
-      end else begin
-        bank_source[k] = state[2*k] != ENTRY_REPLAY;
-      end
-
+      bank_source[k] = state[2*k] != ENTRY_REPLAY;
       e = 2 * k + int'(bank_source[k]);
       bank_step[k] = step[e];
+      bank_handle[k] = handle[e];
+      bank_failed[k] = failed[e];
 
-      if (bank_late[k]) begin
-        bank_stage[k] = late_stage[e][late_out[e]];
-        bank_lock[k] = late_lock[e][late_out[e]];
-        bank_handle[k] = late_handle[e];
-        bank_failed[k] = late_failed[e];
-      end else if (step[e] == 2'd0) begin
+      if (step[e] == 2'd0) begin
         bank_stage[k] = first_stage[e];
         bank_lock[k] = first_lock[e];
-        bank_handle[k] = handle[e];
-        bank_failed[k] = failed[e];
       end else begin
         bank_stage[k] = merged_stage[e][step[e] - 2'd1];
         bank_lock[k] = merged_lock[e][step[e] - 2'd1];
-        bank_handle[k] = handle[e];
-        bank_failed[k] = failed[e];
       end
     end
   end
 
-  assign replay_late = bank_late[replay_bank];
   assign replay_source = {replay_bank, bank_source[replay_bank]};
 
   // Fills and replays take turns when both wait. The second half of a slot beat always goes first.
@@ -361,8 +332,8 @@ module ctx_miss_queue
   logic [ENTRIES-1:0] release_entry;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_release
-    assign replay_from_entry[e] = send_replay & ~replay_late & (replay_source == 4'(e));
-    assign release_entry[e] = replay_from_entry[e] & (step[e] == last[e]) & ~merge[e];
+    assign replay_from_entry[e] = send_replay & (replay_source == 4'(e));
+    assign release_entry[e] = replay_from_entry[e] & (step[e] == last[e]);
   end
 
   // SLOT UPDATE
@@ -435,8 +406,8 @@ module ctx_miss_queue
         replay_pointer <= replay_bank + 3'd1;
       end
 
-      event_miss <= send_replay & ~replay_late & (replay_step == 2'd0);
-      event_merge <= send_replay & (replay_late | (replay_step != 2'd0));
+      event_miss <= send_replay & (replay_step == 2'd0);
+      event_merge <= send_replay & (replay_step != 2'd0);
     end
   end
 
@@ -507,8 +478,6 @@ module ctx_miss_queue
     if (!rst_n) begin
       state <= '0;
       failed <= '0;
-      late_in <= '0;
-      late_out <= '0;
       bank_miss_done <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -575,20 +544,6 @@ module ctx_miss_queue
             end
           end
         endcase
-
-        if (merge_late[e]) begin
-          late_in[e] <= late_in[e] + 2'd1;
-        end
-
-        if (send_replay && replay_late && replay_source == 4'(e)) begin
-          late_out[e] <= late_out[e] + 2'd1;
-        end
-
-        // Both late indices restart at each release, when the late store is empty
-        if (release_entry[e]) begin
-          late_in[e] <= '0;
-          late_out[e] <= '0;
-        end
       end
 
       bank_miss_done <= release_entry;
@@ -616,11 +571,6 @@ module ctx_miss_queue
       if ((send_error && error_entry == 4'(e)) || replay_from_entry[e]) begin
         step[e] <= step[e] + 2'd1;
       end
-
-      if (merge_late[e]) begin
-        late_stage[e][late_in[e]] <= bank_miss_stage[e/2];
-        late_lock[e][late_in[e]] <= bank_miss_lock[e/2];
-      end
     end
   end
 
@@ -628,12 +578,9 @@ module ctx_miss_queue
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_store
     localparam int K = e / 2;
     logic        entry_clk;
-    logic        late_clk;
     logic [19:3] entry_handle;
     logic [1:0]  entry_stage;
     logic        entry_lock;
-    logic [19:3] entry_late_handle;
-    logic        entry_late_failed;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -648,23 +595,20 @@ module ctx_miss_queue
       entry_lock <= bank_miss_lock[K];
     end
 
-    clock_gate u_late_gate (
-      .clk         (clk),
-      .enable      (merge_late[e]),
-      .test_enable (scan_mode),
-      .gated_clk   (late_clk)
-    );
-
-    always_ff @(posedge late_clk) begin
-      entry_late_handle <= bank_miss_handle[K];
-      entry_late_failed <= failed[e];
-    end
-
     assign handle[e] = entry_handle;
     assign first_stage[e] = entry_stage;
     assign first_lock[e] = entry_lock;
-    assign late_handle[e] = entry_late_handle;
-    assign late_failed[e] = entry_late_failed;
   end
+
+  // ASSERTIONS
+  // The bank merges only while the line is FILLING and the entry replays only after the bank has written the fill,
+  // so a MERGE reaches its entry at least five cycles before the entry's first replay, and never finds it free.
+  logic [ENTRIES-1:0] merge_misplaced;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_merge_check
+    assign merge_misplaced[e] = merge[e] & ((state[e] == ENTRY_FREE) | (state[e] == ENTRY_REPLAY) | (last[e] == 2'd3));
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) merge_misplaced == '0);
 
 endmodule
