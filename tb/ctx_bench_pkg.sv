@@ -53,6 +53,7 @@ package ctx_bench_pkg;
   localparam int THEN_LONG_WRITE = 5;
   localparam int THEN_DOUBLE_LOCK = 6;
   localparam int THEN_WRITE_EVICT = 7;
+  localparam int THEN_WRITE_RELOCK = 8;
 
   typedef bit [511:0] context_t;
 
@@ -67,6 +68,7 @@ package ctx_bench_pkg;
     longint at_cycle;
     int then_action;
     int then_delay;
+    int rounds;
   } item_t;
 
   // RUN STATE
@@ -240,7 +242,7 @@ package ctx_bench_pkg;
   // ISSUING REQUESTS
   function automatic int issue(int stage, int op, int handle, context_t data = '0, int beats = 4,
                                int expect_mask = 0, bit retry_busy = 1, longint at_cycle = 0,
-                               int then_action = THEN_NONE, int then_delay = 0);
+                               int then_action = THEN_NONE, int then_delay = 0, int rounds = 0);
     item_t item;
     item.tag = next_tag;
     next_tag++;
@@ -253,6 +255,7 @@ package ctx_bench_pkg;
     item.at_cycle = at_cycle;
     item.then_action = then_action;
     item.then_delay = then_delay;
+    item.rounds = rounds;
     outcome_status[item.tag] = OUT_PENDING;
     stage_queue[stage].push_back(item);
     return item.tag;

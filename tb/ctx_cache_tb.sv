@@ -860,6 +860,36 @@ module ctx_cache_tb;
                    outcome_cycle[tags[2]], outcome_cycle[tags[3]]));
   endtask
 
+  // Eight handles a bank, each with a holder and three waiters, fill every lock table. Each holder writes and locks
+  // again at once, so its new READ_LOCK meets its own release and queues behind the others.
+  task automatic lock_carousel(int rounds);
+    int queued [$];
+    int tags [$];
+    longint start;
+    for (int h = 0; h < 8; h++) begin
+      for (int b = 0; b < BANKS; b++) queued.push_back(make_handle(20 + h, 24 + h, b));
+    end
+    warm(queued);
+    start = cycle + 6;
+    foreach (queued[i]) begin
+      for (int p = 0; p < STAGES; p++) begin
+        tags.push_back(issue((p + i + i / BANKS) % STAGES, OP_READ_LOCK, queued[i], '0, 1, 0, 1, start, THEN_WRITE_RELOCK,
+                             (i + p) % 5, rounds));
+      end
+    end
+    wait_chains(tags, 40000);
+    foreach (tags[i]) begin
+      if (outcome_status[tags[i]] != ST_OK) fail($sformatf("lock queues: READ_LOCK tag %0d answered %s", tags[i],
+                                                           status_name(outcome_status[tags[i]])));
+    end
+    foreach (queued[i]) begin
+      if (last_value(queued[i]) == memory_read(line_of(queued[i]))) begin
+        fail($sformatf("lock queues: handle 0x%05h kept its value", queued[i]));
+      end
+    end
+    note($sformatf("lock queues: %0d handles in every bank, %0d holds each", queued.size() / BANKS, STAGES * (rounds + 1)));
+  endtask
+
   task automatic run_contention();
     int reads_before;
     int writes_before;
@@ -958,6 +988,9 @@ module ctx_cache_tb;
     // operation codes 5 to 7
     tags = '{issue(0, 5, a), issue(1, 6, b), issue(2, 7, c)};
     wait_chains(tags);
+
+    // lock queues in every bank
+    lock_carousel(3);
     finish_run();
   endtask
 
@@ -985,6 +1018,77 @@ module ctx_cache_tb;
     if (expect_mask == ALLOW_OK && outcome_data[second] != last_value(handle)) begin
       fail($sformatf("%s: the waiter did not see the first holder's write", cause));
     end
+  endtask
+
+  // In one set of every bank, three held lines leave one way to the misses, and four leave none. Each round holds
+  // three more locks in other sets first, so that the holders take the next entries of the lock table.
+  task automatic pins_every_bank(int rounds);
+    int fillers [$];
+    int tags [$];
+    int busy [$];
+    for (int r = 0; r < rounds; r++) begin
+      int set_handles [BANKS][7];
+      for (int b = 0; b < BANKS; b++) begin
+        for (int t = 1; t <= 6; t++) set_handles[b][t] = make_handle(10 + t, 56 + r, b);
+      end
+
+      // a clean line in the first way, then three ways held one at a time
+      tags.delete();
+      for (int b = 0; b < BANKS; b++) tags.push_back(read(b % STAGES, set_handles[b][4], ALLOW_OK, 0));
+      wait_chains(tags);
+      for (int t = 1; t <= 3; t++) begin
+        tags.delete();
+        for (int b = 0; b < BANKS; b++) begin
+          tags.push_back(lock((b + t) % STAGES, set_handles[b][t], THEN_NONE, 0, ALLOW_OK, 0));
+        end
+        wait_chains(tags);
+      end
+
+      // a miss can only replace the clean line, and its holder then takes the last way
+      tags.delete();
+      for (int b = 0; b < BANKS; b++) tags.push_back(read(b % STAGES, set_handles[b][5], ALLOW_OK, 0));
+      wait_chains(tags);
+      tags.delete();
+      for (int b = 0; b < BANKS; b++) tags.push_back(lock(b % STAGES, set_handles[b][5], THEN_NONE, 0, ALLOW_OK, 0));
+      wait_chains(tags);
+
+      // every way held
+      busy.delete();
+      for (int b = 0; b < BANKS; b++) begin
+        busy.push_back(read((b + 1) % STAGES, set_handles[b][6], ALLOW_BUSY, 0));
+        busy.push_back(lock((b + 2) % STAGES, set_handles[b][4], THEN_NONE, 0, ALLOW_BUSY, 0));
+      end
+      wait_chains(busy);
+      foreach (busy[i]) begin
+        if (outcome_status[busy[i]] != ST_BUSY) fail("a miss into a set with every way held was not refused");
+      end
+
+      // the holders write
+      tags.delete();
+      for (int b = 0; b < BANKS; b++) begin
+        for (int t = 1; t <= 5; t++) begin
+          int stage;
+          if (t == 4) continue;
+          stage = t == 5 ? b % STAGES : (b + t) % STAGES;
+          tags.push_back(write(stage, set_handles[b][t], changed_context(last_value(set_handles[b][t]), stage, cycle, t)));
+        end
+      end
+      wait_chains(tags);
+
+      tags.delete();
+      for (int f = 0; f < 3; f++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          int filler;
+          filler = make_handle(70 + r * 3 + f, 48 + (r * 3 + f) % 8, b);
+          fillers.push_back(filler);
+          tags.push_back(lock((b + f) % STAGES, filler));
+        end
+      end
+      wait_chains(tags);
+    end
+    tags.delete();
+    foreach (fillers[i]) tags.push_back(unlock((bank_of(fillers[i]) + i / BANKS % 3) % STAGES, fillers[i]));
+    wait_chains(tags);
   endtask
 
   task automatic run_refusals();
@@ -1112,6 +1216,9 @@ module ctx_cache_tb;
     wait_chains('{tag, extra});
     if (outcome_data[extra] != last_value(h)) fail("no merge slot: the waiter did not see the holder's write");
 
+    // held ways in every bank
+    pins_every_bank(8);
+
     // BUSY counter
     wait_quiet();
     reg_read(REG_BUSY, busy_count);
@@ -1119,6 +1226,52 @@ module ctx_cache_tb;
       fail($sformatf("BUSY counter reads %0d, the ports saw %0d", busy_count, refusals_busy));
     end
     finish_run();
+  endtask
+
+  // Both miss entries of every bank fill up with merges, the holder's READ_LOCK last on one and first on the other
+  task automatic merges_every_bank();
+    int tags [$];
+    int busy [$];
+    bit [31:0] misses_before;
+    bit [31:0] merges_before;
+    bit [31:0] value;
+    longint start;
+    reg_read(REG_MISSES, misses_before);
+    reg_read(REG_MERGES, merges_before);
+    u_axi.hold_reads = 1;
+    start = cycle + 6;
+    for (int q = 0; q < 10; q++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        int stage;
+        int first;
+        int second;
+        longint at;
+        stage = (b + q) % STAGES;
+        first = make_handle(120, 45, b);
+        second = make_handle(121, 46, b);
+        at = start + q * BANKS + b;
+        case (q)
+          0, 1, 2: tags.push_back(read(stage, first, ALLOW_OK, 0, at));
+          3: tags.push_back(lock(stage, first, THEN_WRITE, 0, ALLOW_OK, 0, at));
+          4, 6, 7: tags.push_back(read(stage, second, ALLOW_OK, 0, at));
+          5: tags.push_back(lock(stage, second, THEN_WRITE, 0, ALLOW_OK, 0, at));
+          8: busy.push_back(read(stage, first, ALLOW_BUSY, 0, at));
+          default: busy.push_back(read(stage, make_handle(122, 47, b), ALLOW_BUSY, 0, at));
+        endcase
+      end
+    end
+    wait_chains(busy);
+    u_axi.hold_reads = 0;
+    wait_chains(tags);
+    foreach (busy[i]) begin
+      if (outcome_status[busy[i]] != ST_BUSY) fail("a fifth request on a fill or a third miss in a bank was not refused");
+    end
+    reg_read(REG_MISSES, value);
+    if (value != misses_before + 2 * BANKS) fail($sformatf("MISSES went from %0d to %0d for %0d misses", misses_before,
+                                                           value, 2 * BANKS));
+    reg_read(REG_MERGES, value);
+    if (value != merges_before + 6 * BANKS) fail($sformatf("MERGES went from %0d to %0d for %0d merges", merges_before,
+                                                           value, 6 * BANKS));
   endtask
 
   // RUN: MISSES
@@ -1152,6 +1305,9 @@ module ctx_cache_tb;
     if (value != merges_before + 3) begin
       fail($sformatf("MERGES went from %0d to %0d for three merges", merges_before, value));
     end
+
+    // both miss entries of every bank
+    merges_every_bank();
 
     // dirty victims, read back at once
     u_axi.read_latency_min = 8;
@@ -1303,6 +1459,96 @@ module ctx_cache_tb;
     finish_run();
   endtask
 
+  // A holder's fill fails in every bank, with a READ merged and a waiter parked, while three other holders keep
+  // the other ways of the set, so that the waiter's own miss needs the way that the failed fill gave up. Each round
+  // holds one more lock in another set first, so that the holder takes the next entry of the lock table.
+  task automatic failed_fills_every_bank(int rounds);
+    int fillers [$];
+    int tags [$];
+    for (int r = 0; r < rounds; r++) begin
+      int holders [BANKS];
+      int merged [BANKS];
+      int waiters [BANKS];
+      int keepers [$];
+      longint start;
+      if (r > 0) begin
+        tags.delete();
+        for (int b = 0; b < BANKS; b++) begin
+          fillers.push_back(make_handle(100 + r, 50 + r, b));
+          tags.push_back(lock((b + 3) % STAGES, make_handle(100 + r, 50 + r, b)));
+        end
+        wait_chains(tags);
+      end
+      for (int t = 0; t < 3; t++) begin
+        tags.delete();
+        for (int b = 0; b < BANKS; b++) begin
+          keepers.push_back(make_handle(120 + t, 56 + r, b));
+          tags.push_back(lock((b + 3) % STAGES, make_handle(120 + t, 56 + r, b), THEN_NONE, 0, ALLOW_OK, 0));
+        end
+        wait_chains(tags);
+      end
+      u_axi.hold_reads = 1;
+      start = cycle + 6;
+      for (int b = 0; b < BANKS; b++) begin
+        int handle;
+        handle = make_handle(110 + r, 56 + r, b);
+        u_axi.read_error[line_of(handle)] = (b + r) % 2 == 0 ? 2 : 3;
+        holders[b] = lock(b % STAGES, handle, THEN_NONE, 0, ALLOW_ERROR, 0, start + b / 4);
+      end
+      for (int b = 0; b < BANKS; b++) merged[b] = read((b + 1) % STAGES, make_handle(110 + r, 56 + r, b), ALLOW_ERROR, 0,
+                                                    start + 8 + b / 4);
+      for (int b = 0; b < BANKS; b++) waiters[b] = lock((b + 2) % STAGES, make_handle(110 + r, 56 + r, b), THEN_WRITE, 0,
+                                                     ALLOW_OK, 0, start + 16 + b / 4);
+      wait_cycles(40);
+      u_axi.hold_reads = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        wait_chains('{holders[b], merged[b], waiters[b]});
+        if (outcome_status[holders[b]] != ST_ERROR || outcome_status[merged[b]] != ST_ERROR ||
+            outcome_status[waiters[b]] != ST_OK) begin
+          fail($sformatf("failed fill in bank %0d, round %0d: answers %s %s %s", b, r, status_name(outcome_status[holders[b]]),
+                         status_name(outcome_status[merged[b]]), status_name(outcome_status[waiters[b]])));
+        end
+      end
+      tags.delete();
+      foreach (keepers[i]) tags.push_back(unlock((bank_of(keepers[i]) + 3) % STAGES, keepers[i]));
+      wait_chains(tags);
+    end
+    tags.delete();
+    foreach (fillers[i]) tags.push_back(unlock((bank_of(fillers[i]) + 3) % STAGES, fillers[i]));
+    wait_chains(tags);
+  endtask
+
+  // Misses on handles held in the write error records of every bank are answered from the records, and each bank
+  // still fills its next miss
+  task automatic record_fills_every_bank();
+    int tags [$];
+    bit [31:0] errors_before;
+    bit [31:0] value;
+    reg_read(REG_AXI_ERRORS, errors_before);
+    for (int r = 0; r < BANKS / 2; r++) begin
+      int pair [$];
+      pair = '{make_handle(30 + r, 62, 2 * r), make_handle(30 + r, 62, 2 * r + 1)};
+      make_dirty(r % STAGES, pair);
+      u_axi.write_error[line_of(pair[0])] = 2;
+      u_axi.write_error[line_of(pair[1])] = 3;
+      tags = '{lock(0, pair[0], THEN_EVICT), lock(1, pair[1], THEN_EVICT)};
+      wait_chains(tags);
+      wait_quiet();
+      reg_expect(REG_STATUS, 32'h18, 32'h18);
+      tags = '{read(2, pair[0], ALLOW_ERROR, 0), lock(3, pair[1], THEN_NONE, 0, ALLOW_ERROR, 0)};
+      wait_chains(tags);
+      reg_write(REG_WB_ERROR_CLEAR, 32'h3);
+      reg_expect(REG_STATUS, 32'h0, 32'h18);
+    end
+    tags.delete();
+    for (int b = 0; b < BANKS; b++) tags.push_back(read(b % STAGES, make_handle(40, 63, b), ALLOW_OK, 0));
+    wait_chains(tags, 3000);
+    reg_read(REG_AXI_ERRORS, value);
+    if (value != errors_before + BANKS) begin
+      fail($sformatf("AXI_ERRORS went from %0d to %0d for %0d write errors", errors_before, value, BANKS));
+    end
+  endtask
+
   // RUN: AXI ERRORS
   task automatic run_axi_errors();
     int set_handles [5];
@@ -1404,6 +1650,10 @@ module ctx_cache_tb;
     end
     for (int s = 0; s < STAGES; s++) tags[s] = unlock(s, make_handle(10 + s, 20, 3));
     wait_chains(tags);
+
+    // failed fills and write error records in every bank
+    failed_fills_every_bank(6);
+    record_fills_every_bank();
     finish_run();
   endtask
 

@@ -122,6 +122,7 @@ module ctx_stage_driver
     item.at_cycle = at_cycle;
     item.then_action = then_action;
     item.then_delay = 0;
+    item.rounds = 0;
     outcome_status[item.tag] = OUT_PENDING;
     return item;
   endfunction
@@ -171,6 +172,18 @@ module ctx_stage_driver
         followups.push_back(item);
         followups.push_back(second);
       end
+      THEN_WRITE_RELOCK: begin
+        item = make_item(OP_WRITE_UNLOCK, granted.handle, changed, 4, 0, at, THEN_NONE);
+        chain(granted.tag, item);
+        if (granted.rounds > 0) begin
+          item_t again;
+          again = make_item(OP_READ_LOCK, granted.handle, '0, 1, 0, at, THEN_WRITE_RELOCK);
+          again.then_delay = granted.then_delay;
+          again.rounds = granted.rounds - 1;
+          followup_tag[item.tag] = again.tag;
+          followups.push_back(again);
+        end
+      end
       THEN_WRITE_EVICT: begin
         item_t second;
         item = make_item(OP_WRITE_UNLOCK, granted.handle, changed, 4, 0, at, THEN_NONE);
@@ -216,6 +229,19 @@ module ctx_stage_driver
     outcome_cycle[tag] = now;
   endfunction
 
+  // A READ_LOCK that follows its stage's own WRITE_UNLOCK goes next, so that it meets the release in the bank
+  function automatic void send_next(int tag);
+    for (int i = 0; i < followups.size(); i++) begin
+      if (followups[i].tag == tag && followups[i].then_action == THEN_WRITE_RELOCK) begin
+        item_t item;
+        item = followups[i];
+        followups.delete(i);
+        followups.push_front(item);
+        return;
+      end
+    end
+  endfunction
+
   function automatic void transferred(longint now);
     bit answer_expected;
     int id;
@@ -225,6 +251,7 @@ module ctx_stage_driver
     id = model_request(current.tag, stage, current.op, current.handle, current.data, current.beats, current.expect_mask,
                        now, answer_expected);
     sent_cycle[current.tag] = now;
+    if (current.op == OP_WRITE_UNLOCK && followup_tag.exists(current.tag)) send_next(followup_tag[current.tag]);
     if (answer_expected) begin
       items[current.tag] = current;
     end else begin
