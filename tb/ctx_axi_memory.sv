@@ -81,6 +81,7 @@ module ctx_axi_memory
   bit hold_reads;
   int read_error [longint unsigned];
   int write_error [longint unsigned];
+  int read_delay [longint unsigned];
 
   // STATISTICS
   int read_count [longint unsigned];
@@ -246,6 +247,10 @@ module ctx_axi_memory
     read_open[read.line] = read_open.exists(read.line) ? read_open[read.line] + 1 : 1;
     read.data = memory_read(read.line);
     read.ready_cycle = now + random_range(STREAM, read_latency_min, read_latency_max);
+    if (read_delay.exists(read.line)) begin
+      read.ready_cycle = now + read_delay[read.line];
+      read_delay.delete(read.line);
+    end
     read.resp[0] = RESP_OKAY;
     read.resp[1] = RESP_OKAY;
     if (read_error.exists(read.line)) begin

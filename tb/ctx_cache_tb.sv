@@ -840,6 +840,176 @@ module ctx_cache_tb;
     finish_run();
   endtask
 
+  // MODEL COUNTEREXAMPLES
+  // Every case runs on bank 2, set 1, and on sets 3 and 5 of bank 2 for the second and third miss.
+  function automatic int set_one(int tag);
+    return make_handle(tag, 1, 2);
+  endfunction
+
+  // The holder releases before its READ_LOCK is answered, and another stage locks right after
+  task automatic early_release(int op, int offset, bit fill_fails, output int gap);
+    int h;
+    int holder;
+    int early;
+    int waiter;
+    int late;
+    h = set_one(0);
+    if (fill_fails) u_axi.read_error[line_of(h)] = 2;
+    holder = lock(0, h, THEN_NONE, 0, fill_fails ? ALLOW_ERROR : ALLOW_OK, 0, cycle + 2);
+    early = issue(0, op, h, changed_context(last_value(h), 0, cycle, offset), 4,
+                  fill_fails ? ALLOW_ERROR : ALLOW_SILENT | ALLOW_ERROR, 0, cycle + 2 + offset);
+    waiter = lock(1, h, THEN_EVICT, 0, ALLOW_OK, 0, cycle + 3 + offset);
+    wait_tag(holder);
+    wait_tag(early);
+    gap = int'(first_beat_cycle[holder] - sent_cycle[holder]);
+    if (sent_cycle[early] >= first_beat_cycle[holder]) begin
+      fail($sformatf("bench sequence: the early %s at offset %0d was sent after the first beat", op_name(op), offset));
+    end
+
+    // the holder keeps its lock, and the waiter waits for its later release
+    if (!fill_fails && outcome_status[early] == ST_ERROR) begin
+      late = issue(0, op == OP_WRITE_UNLOCK ? OP_WRITE_UNLOCK : OP_UNLOCK, h,
+                   changed_context(outcome_data[holder], 0, cycle, offset + 100), 4, ALLOW_SILENT, 0);
+      wait_chain(waiter);
+      if (first_beat_cycle[waiter] <= sent_cycle[late]) begin
+        fail($sformatf("%s at offset %0d: the waiter was granted before the holder's later release", op_name(op),
+                       offset));
+      end
+    end
+    wait_chain(waiter);
+    if (first_beat_cycle[waiter] <= first_beat_cycle[holder]) begin
+      fail($sformatf("%s at offset %0d: the waiter was answered before the holder", op_name(op), offset));
+    end
+  endtask
+
+  // A granted waiter releases between the holder's release and its own beats
+  task automatic waiter_early_release(int op, int offset);
+    int h;
+    int holder;
+    int waiter;
+    int release_tag;
+    int early;
+    int third;
+    int late;
+    h = set_one(0);
+    holder = lock(0, h, THEN_NONE, 0, ALLOW_OK, 0, cycle + 2);
+    wait_tag(holder);
+    waiter = lock(1, h, THEN_NONE, 0, ALLOW_OK, 0, cycle + 2);
+    wait_cycles(16);
+    release_tag = unlock(0, h, ALLOW_SILENT, cycle + 2);
+    early = issue(1, op, h, changed_context(last_value(h), 1, cycle, offset), 4, ALLOW_SILENT | ALLOW_ERROR, 0,
+                  cycle + 2 + offset);
+    third = lock(2, h, THEN_EVICT, 0, ALLOW_OK, 0, cycle + 3 + offset);
+    wait_tag(waiter);
+    wait_tag(early);
+    if (sent_cycle[early] >= first_beat_cycle[waiter]) begin
+      fail($sformatf("bench sequence: the waiter's %s at offset %0d was sent after its first beat", op_name(op),
+                     offset));
+    end
+    if (outcome_status[early] == ST_ERROR) begin
+      late = unlock(1, h, ALLOW_SILENT);
+      wait_chain(third);
+      if (first_beat_cycle[third] <= sent_cycle[late]) begin
+        fail($sformatf("waiter's %s at offset %0d: the third stage was granted before the waiter released",
+                       op_name(op), offset));
+      end
+    end
+    wait_chain(third);
+  endtask
+
+  // Releases before the holder's context has returned, offsets 1 to 40 from the READ_LOCK
+  task automatic early_releases();
+    int gap;
+    int ops [3];
+    int offsets;
+    ops = '{OP_WRITE_UNLOCK, OP_UNLOCK, OP_EVICT_UNLOCK};
+    u_axi.read_latency_min = 24;
+    u_axi.read_latency_max = 24;
+    offsets = 0;
+    foreach (ops[i]) begin
+      for (int offset = 1; offset <= 40; offset++) begin
+        early_release(ops[i], offset, 0, gap);
+        offsets++;
+      end
+    end
+    note($sformatf("early releases: %0d offsets, READ_LOCK answered %0d cycles after its request", offsets, gap));
+    for (int offset = 1; offset <= 40; offset++) begin
+      early_release(OP_WRITE_UNLOCK, offset, 1, gap);
+    end
+    foreach (ops[i]) begin
+      for (int offset = 1; offset <= 7; offset++) waiter_early_release(ops[i], offset);
+    end
+  endtask
+
+  // The fill of entry 0 must be written before the entry is taken again by a miss on another set. Each round
+  // locks a new handle of set 1, so that a fill written to the wrong line leaves old data in the right one.
+  task automatic refill_after_fill(int offset);
+    int first;
+    int second;
+    int third;
+    int first_tag;
+    int second_tag;
+    int third_tag;
+    int reads_before;
+    int tags [$];
+    first = make_handle(offset, 1, 2);
+    second = make_handle(0, 3, 2);
+    third = make_handle(0, 5, 2);
+    reads_before = axi_reads_of(first);
+    u_axi.read_delay[line_of(first)] = 1;
+    u_axi.read_delay[line_of(second)] = 200;
+    first_tag = lock(0, first, THEN_WRITE, 0, ALLOW_OK, 0, cycle + 2);
+    second_tag = read(1, second, ALLOW_OK, 0, cycle + 3);
+    while (axi_reads_of(first) == reads_before) @(posedge clk);
+    third_tag = read(2, third, 0, 1, cycle + 2 + offset);
+    wait_chains('{first_tag, second_tag, third_tag});
+
+    // later lookups see the same contexts, then the three lines leave
+    tags = '{read(3, first, ALLOW_OK, 0), read(3, second, ALLOW_OK, 0), read(3, third, ALLOW_OK, 0)};
+    wait_chains(tags);
+    tags = '{lock(0, first, THEN_EVICT), lock(1, second, THEN_EVICT), lock(2, third, THEN_EVICT)};
+    wait_chains(tags);
+  endtask
+
+  // A READ_LOCK merges on a READ's fill that fails, four times in one set
+  task automatic merge_on_failed_fill(int offset);
+    int h;
+    int first;
+    int merged;
+    int tags [$];
+    h = set_one(0);
+    u_axi.read_error[line_of(h)] = 2;
+    u_axi.read_delay[line_of(h)] = 1;
+    first = read(0, h, ALLOW_ERROR, 0, cycle + 2);
+    merged = lock(1, h, THEN_EVICT, 0, ALLOW_ERROR | ALLOW_OK, 0, cycle + 2 + offset);
+    wait_chains('{first, merged});
+
+    // no way of the set is left pinned
+    warm('{set_one(1), set_one(2), set_one(3), set_one(4)});
+    tags.delete();
+    for (int s = 0; s < STAGES; s++) tags.push_back(lock(s, set_one(s + 1), THEN_EVICT, 0, ALLOW_OK, 0));
+    wait_chains(tags);
+  endtask
+
+  // A READ_LOCK reaches the bank as the holder's failed fill releases the lock (DR-1)
+  task automatic lock_at_error_release(int offset, output int gap);
+    int h;
+    int holder;
+    int next;
+    int reads_before;
+    h = set_one(0);
+    reads_before = axi_reads_of(h);
+    u_axi.read_error[line_of(h)] = 2;
+    holder = lock(0, h, THEN_NONE, 0, ALLOW_ERROR, 0, cycle + 2);
+    next = lock(1, h, THEN_EVICT, 0, ALLOW_OK, 0, cycle + 2 + offset);
+    wait_chains('{holder, next});
+    gap = int'(first_beat_cycle[holder] - sent_cycle[holder]);
+    if (axi_reads_of(h) != reads_before + 2) begin
+      fail($sformatf("READ_LOCK %0d cycles after a failed holder made %0d AXI reads, expected a new fetch", offset,
+                     axi_reads_of(h) - reads_before - 1));
+    end
+  endtask
+
   // RUN: CONTENTION
   task automatic four_lockers(int handle, bit spread, string what);
     int tags [$];
@@ -900,7 +1070,7 @@ module ctx_cache_tb;
     int tags [$];
     int first;
     int second;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 100000;
     start_up();
     u_axi.read_latency_min = 30;
     u_axi.read_latency_max = 30;
@@ -988,6 +1158,11 @@ module ctx_cache_tb;
     // operation codes 5 to 7
     tags = '{issue(0, 5, a), issue(1, 6, b), issue(2, 7, c)};
     wait_chains(tags);
+
+    // releases before the context has returned
+    early_releases();
+    u_axi.read_latency_min = 8;
+    u_axi.read_latency_max = 16;
 
     // lock queues in every bank
     lock_carousel(3);
@@ -1286,7 +1461,7 @@ module ctx_cache_tb;
     int covered [31];
     int remaining;
     int rounds;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     start_up();
 
     // merges
@@ -1456,6 +1631,9 @@ module ctx_cache_tb;
     note($sformatf("gaps 1 to 30 from EVICT_UNLOCK to READ_LOCK covered with the writeback in flight, %0d rounds",
                    rounds));
 
+    // a miss entry taken again right after its fill
+    for (int offset = 0; offset <= 20; offset++) refill_after_fill(offset);
+
     finish_run();
   endtask
 
@@ -1558,6 +1736,7 @@ module ctx_cache_tb;
     bit [31:0] errors_before;
     int third;
     int held_read;
+    int gap;
     watchdog_cycles = 30000;
     start_up();
     reg_write(REG_AXI_ERRORS, 0);
@@ -1587,6 +1766,7 @@ module ctx_cache_tb;
     end
 
     // B errors fill both records, a third is held
+    reg_write(REG_AXI_ERRORS, 0);
     for (int i = 0; i < 3; i++) begin
       int handle;
       handle = i < 2 ? set_handles[3 + i] : make_handle(5, 20, 3);
@@ -1604,6 +1784,7 @@ module ctx_cache_tb;
       end
     end
     if (u_axi.write_errors_sent != 3) fail("the B errors were not all sent");
+    reg_expect(REG_AXI_ERRORS, 32'd3);
     reg_read(REG_WB_ERROR0, value);
     reg_read(REG_WB_ERROR1, written);
     if (!((value == 32'(set_handles[3]) && written == 32'(set_handles[4])) ||
@@ -1626,6 +1807,9 @@ module ctx_cache_tb;
     reg_expect(REG_WB_ERROR0, 32'(third));
     wait_chain(held_read);
     if (outcome_status[held_read] != ST_ERROR) fail("the held miss was not answered ERROR once its handle was recorded");
+    tags = '{read(1, int'(value), ALLOW_OK | ALLOW_BUSY)};
+    wait_chains(tags);
+    if (outcome_status[tags[0]] != ST_OK) fail("the handle of the cleared record did not read its old context");
     reg_write(REG_WB_ERROR_CLEAR, 32'h2);
     reg_expect(REG_STATUS, 32'h08, 32'h18);
     tags = '{read(1, set_handles[3], ALLOW_OK | ALLOW_BUSY),
@@ -1639,7 +1823,7 @@ module ctx_cache_tb;
     tags = '{read(0, third, ALLOW_OK | ALLOW_BUSY)};
     wait_chains(tags);
     if (outcome_status[tags[0]] != ST_OK) fail("the third handle was not OK after its record was cleared");
-    reg_expect(REG_AXI_ERRORS, 32'd5);
+    reg_expect(REG_AXI_ERRORS, 32'd3);
 
     // four fresh handles of the set are granted together
     tags.delete();
@@ -1650,6 +1834,16 @@ module ctx_cache_tb;
     end
     for (int s = 0; s < STAGES; s++) tags[s] = unlock(s, make_handle(10 + s, 20, 3));
     wait_chains(tags);
+
+    // merges on failed fills, and READ_LOCKs meeting the failed holder's release
+    u_axi.read_latency_min = 10;
+    u_axi.read_latency_max = 10;
+    for (int round = 0; round < 2; round++) begin
+      for (int offset = 1; offset <= 8; offset++) merge_on_failed_fill(offset);
+    end
+    lock_at_error_release(80, gap);
+    for (int offset = gap - 20; offset <= gap; offset++) lock_at_error_release(offset, gap);
+    note($sformatf("READ_LOCKs 1 to 20 cycles before a failed holder's ERROR beat, which came %0d cycles after it", gap));
 
     // failed fills and write error records in every bank
     failed_fills_every_bank(6);
