@@ -15,6 +15,7 @@ OPENROAD_RUN = timeout $(STAGE_TIMEOUT) openroad -exit -no_init -threads $(THREA
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-gpl bank-place bank-abstract bank-check-floorplan
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place
+.PHONY: bank-cts bank-grt bank-route bank-final
 
 # STAGE RUNNER
 # $(call stage,OUTPUT,INPUTS,SETTINGS,COMMAND) runs COMMAND unless OUTPUT exists and OUTPUT.sha256 holds the
@@ -152,3 +153,33 @@ BANK_ABSTRACT = rm -f $(BANK_VIEWS) && \
 bank-abstract: bank-place
 	$(call stage,$(BANK)/views/ctx_bank.lef,$(BANK_ABSTRACT_FROM) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/abstract.tcl \
 	  constraints/ctx_bank_func.sdc,CLK_PERIOD_PS=$(CLK_PERIOD_PS),$(BANK_ABSTRACT))
+
+# CLOCK TREE, ROUTING AND FINAL LAYOUT
+# The grt target stops, without its database, when global routing overflows or misses setup.
+POST_PLACE_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,setup.tcl report.tcl clock_report.tcl)
+
+BANK_CTS = $(call stage_env,ctx_bank,$(BANK)/3_place.odb,$(BANK)/4_cts.odb) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/cts.tcl 2>&1 | tee $(BANK)/logs/4_cts.log
+BANK_GRT = $(call stage_env,ctx_bank,$(BANK)/4_cts.odb,$(BANK)/5_1_grt.odb) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee $(BANK)/logs/5_1_grt.log
+BANK_ROUTE = $(call stage_env,ctx_bank,$(BANK)/5_1_grt.odb,$(BANK)/5_route.odb) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(BANK)/logs/5_route.log
+BANK_FINAL = $(call stage_env,ctx_bank,$(BANK)/5_route.odb,$(BANK)/6_final.odb) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee $(BANK)/logs/6_final.log && \
+  GDS_ALLOW_EMPTY='fake.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=ctx_bank -rd in_def=$(BANK)/6_final.def \
+    -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+    -rd seal_file="" -rd out_file=$(BANK)/6_final.gds -rd tech_file=$(BANK)/6_final.lyt -rd layer_map="" \
+    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BANK)/logs/6_gds.log && \
+  test -s $(BANK)/6_final.gds
+
+bank-cts: bank-place
+	$(call stage,$(BANK)/4_cts.odb,$(BANK)/3_place.odb $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/cts.tcl constraints/ctx_bank_func.sdc,,$(BANK_CTS))
+
+bank-grt: bank-cts
+	$(call stage,$(BANK)/5_1_grt.odb,$(BANK)/4_cts.odb $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/global_route.tcl constraints/ctx_bank_func.sdc,,$(BANK_GRT))
+
+bank-route: bank-grt
+	$(call stage,$(BANK)/5_route.odb,$(BANK)/5_1_grt.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/route.tcl constraints/ctx_bank_func.sdc,,$(BANK_ROUTE))
+
+bank-final: bank-route
+	$(call stage,$(BANK)/6_final.odb,$(BANK)/5_route.odb $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_bank_func.sdc,,$(BANK_FINAL))
