@@ -87,3 +87,25 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 49,018
      - n/a
      - top_place.rst
+   * - bank_cts_01
+     - ctx_bank
+     - clock tree, hold repaired at every corner
+     - +10.3
+     - 0
+     - +1.5
+     - n/a
+     - n/a
+     - 26,409
+     - n/a
+     - bank_clock_route.rst
+   * - bank_grt_01
+     - ctx_bank
+     - global route (detailed route stopped unfinished)
+     - -2.2
+     - -2.2
+     - +1.2
+     - 0
+     - 6,384 after the second router pass, stopped
+     - 27,271
+     - n/a
+     - bank_clock_route.rst
