@@ -150,7 +150,9 @@ module ctx_cache
   logic [3:0][7:0]   bus_bank;
   logic [3:0][127:0] bus_data;
   logic [3:0]        bus_last;
-  logic [3:0]        block;
+  logic [3:0]        refused;
+  logic [3:0][7:0]   port_avoid;
+  logic [7:0][3:0]   column_avoid;
 
   // FILL BUS
   logic              fill_valid;
@@ -270,7 +272,8 @@ module ctx_cache
     .bus_bank   (bus_bank[STAGE_RX]),
     .bus_data   (bus_data[STAGE_RX]),
     .bus_last   (bus_last[STAGE_RX]),
-    .block      (block[STAGE_RX])
+    .refused    (refused[STAGE_RX]),
+    .avoid      (port_avoid[STAGE_RX])
   );
 
   ctx_port u_port_ack (
@@ -290,7 +293,8 @@ module ctx_cache
     .bus_bank   (bus_bank[STAGE_ACK]),
     .bus_data   (bus_data[STAGE_ACK]),
     .bus_last   (bus_last[STAGE_ACK]),
-    .block      (block[STAGE_ACK])
+    .refused    (refused[STAGE_ACK]),
+    .avoid      (port_avoid[STAGE_ACK])
   );
 
   ctx_port u_port_tx (
@@ -310,7 +314,8 @@ module ctx_cache
     .bus_bank   (bus_bank[STAGE_TX]),
     .bus_data   (bus_data[STAGE_TX]),
     .bus_last   (bus_last[STAGE_TX]),
-    .block      (block[STAGE_TX])
+    .refused    (refused[STAGE_TX]),
+    .avoid      (port_avoid[STAGE_TX])
   );
 
   ctx_port u_port_cmd (
@@ -330,15 +335,16 @@ module ctx_cache
     .bus_bank   (bus_bank[STAGE_CMD]),
     .bus_data   (bus_data[STAGE_CMD]),
     .bus_last   (bus_last[STAGE_CMD]),
-    .block      (block[STAGE_CMD])
+    .refused    (refused[STAGE_CMD]),
+    .avoid      (port_avoid[STAGE_CMD])
   );
 
   // REFUSAL FEEDBACK
-  // A refusal in any column blocks its stage everywhere in the next cycle, which keeps each stage in order
+  // A transfer goes to one column, so the OR of the columns' refusal bits is the fate of the stage's last transfer
   always_comb begin
-    block = 4'd0;
+    refused = 4'd0;
     for (int k = 0; k < BANKS; k++) begin
-      block = block | column_refused[k];
+      refused = refused | column_refused[k];
     end
   end
 
@@ -364,6 +370,7 @@ module ctx_cache
   for (genvar k = 0; k < BANKS; k++) begin : g_column
     for (genvar s = 0; s < STAGES; s++) begin : g_here
       assign column_here[k][s] = bus_bank[s][k];
+      assign port_avoid[s][k] = column_avoid[k][s];
     end
 
     ctx_column #(
@@ -379,8 +386,8 @@ module ctx_cache
       .bus_handle           (bus_handle),
       .bus_data             (bus_data),
       .bus_last             (bus_last),
-      .block                (block),
       .refused              (column_refused[k]),
+      .avoid                (column_avoid[k]),
       .fill_valid           (fill_valid),
       .fill_bank            (fill_bank),
       .fill_replay          (fill_replay),

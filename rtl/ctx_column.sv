@@ -16,8 +16,8 @@ module ctx_column
   input  logic [3:0][19:3]     bus_handle,
   input  logic [3:0][127:0]    bus_data,
   input  logic [3:0]           bus_last,
-  input  logic [3:0]           block,
-  output logic [3:0]           refused,
+  output logic [3:0]           refused,       // this column did not take the stage's transfer
+  output logic [3:0]           avoid,         // this column would refuse the stage now
 
   // FILL BUS
   input  logic                 fill_valid,
@@ -111,6 +111,14 @@ module ctx_column
   logic        credit_ok;
   logic        keep_valid;
   logic [1:0]  keep_stage;
+  logic [3:0]  block;         // refused the stage by its own decision in the previous cycle
+  logic [3:0]  waiting;       // refused the stage and has not taken it since
+  logic [3:0]  waiting_above;
+  logic [3:0]  turn;          // one-hot, the waiting stage served next
+  logic [3:0]  turn_taken;
+  logic        turn_kept;     // a free credit was kept for the turn in the previous cycle
+  logic        open_to_all;
+  logic [3:0]  round_robin;
   logic [3:0]  offered;
   logic [3:0]  candidate;
   logic [3:0]  above_last;
@@ -174,8 +182,16 @@ module ctx_column
   end
 
   // ARBITER
-  // A stage blocked in this cycle is refused without a record, since its port resends the refused transfer first
+  // After refusing a stage, the column refuses it once more without deciding, because the transfer behind the
+  // refused one may be for this bank too and must not pass it. The port sends the refused transfer again next.
   assign offered = bus_valid & bus_here & ~block;
+
+  // Refused stages are served in round robin before any other. The column keeps a free credit for one cycle for
+  // the stage whose turn it is, since a refused stage may offer only every other cycle while bank credits come back
+  // at a steady pace. Keeping it longer could wait on a port that sends older transfers to other banks first.
+  assign waiting_above = waiting & above_last;
+  assign turn = (waiting_above != 4'd0) ? (waiting_above & (~waiting_above + 4'd1))
+                                        : (waiting & (~waiting + 4'd1));
 
   always_comb begin
     for (int s = 0; s < STAGES; s++) begin
@@ -184,11 +200,14 @@ module ctx_column
   end
 
   assign take_replay = replay0_valid & credit_ok & ~keep_valid;
+  assign turn_taken = candidate & turn;
+  assign open_to_all = keep_valid | (waiting == 4'd0) | turn_kept;
 
   // Round robin among the stages, starting above the last stage taken
   assign candidate_above = candidate & above_last;
-  assign pick = (candidate_above != 4'd0) ? (candidate_above & (~candidate_above + 4'd1))
-                                          : (candidate & (~candidate + 4'd1));
+  assign round_robin = (candidate_above != 4'd0) ? (candidate_above & (~candidate_above + 4'd1))
+                                                 : (candidate & (~candidate + 4'd1));
+  assign pick = (turn_taken != 4'd0) ? turn_taken : (open_to_all ? round_robin : 4'd0);
 
   assign take_stage = take_replay ? 4'd0 : pick;
   assign take_any_stage = |take_stage;
@@ -214,6 +233,9 @@ module ctx_column
       above_last <= 4'b1110;
       keep_valid <= 1'b0;
       keep_stage <= 2'd0;
+      block <= 4'd0;
+      waiting <= 4'd0;
+      turn_kept <= 1'b0;
       refused <= 4'd0;
       bank_req_valid <= 1'b0;
       replay_taken <= 1'b0;
@@ -223,9 +245,21 @@ module ctx_column
         keep_valid <= (taken_op == OP_WRITE_UNLOCK) & ~taken_last;
         keep_stage <= taken_stage;
       end
-      refused <= offered & ~take_stage;
+      block <= offered & ~take_stage;
+      waiting <= (waiting | offered) & ~take_stage;
+      turn_kept <= credit_ok & ~take & ~open_to_all;
+      refused <= bus_valid & bus_here & ~take_stage;
       bank_req_valid <= take;
       replay_taken <= take_replay;
+    end
+  end
+
+  // HINTS TO THE PORTS
+  // A port sends nothing into a column that is kept by another stage or has no bank credit, and sends a younger
+  // transfer to another bank instead. The hint shows this cycle's state for the port's choice of the next one.
+  always_comb begin
+    for (int s = 0; s < STAGES; s++) begin
+      avoid[s] = (keep_valid & (keep_stage != 2'(s))) | ~credit_ok;
     end
   end
 
