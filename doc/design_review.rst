@@ -13,8 +13,9 @@ Changes made later, while the unit interfaces were fixed, that alter the archite
 CH-1 to CH-6. Each was worked through the failing cases of the findings it touches, in the same way, and is listed
 with the case that motivates it. CH-5 is a fault found that way.
 
-Bench runs are named by their ``+test=`` argument. ``make model`` runs the pipeline and message models. No test or
-run in this table has run yet.
+Bench runs are named by their ``+test=`` argument. ``make model`` runs the pipeline and message models. Each row
+says which of its tests passed on the landing commit and which have not run yet. Rows CH-7 to CH-9 are faults that
+the message model found in the protocol as first fixed, each with its trace in the model notes.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,7 @@ run in this table has run yet.
        Every refusal condition is bank-local, miss and writeback credits included.
      - Pipeline model (one set, five handles, two lock entries, one miss credit): a BUSY leaves every table
        unchanged. ``refusals``: each BUSY cause, a second stage's READ_LOCK on the handle one cycle later, then the
-       retry. Not run yet.
+       retry. Passed: pipeline model runs ``pipeline_locks`` and ``pipeline_victims``, and ``refusals``.
    * - DR-2
      - ACK's READ_LOCK parks behind RX's miss and is also merged into the miss entry. Its replay after the fill either
        grants ACK while RX holds the lock or parks ACK twice, so ACK gets a context it never asked for and the handle
@@ -43,8 +44,8 @@ run in this table has run yet.
      - READ_LOCK takes the lock in the lock stage, hit or miss. A parked READ_LOCK never reaches the miss queue, and
        merges carry only READs and the holder's READ_LOCK. The lock table alone keeps the grant order.
      - Message model with four stages on one uncached handle. ``contention``: four READ_LOCKs to one uncached handle
-       within four cycles, each followed by WRITE_UNLOCK, one holder at a time and the final value checked. Not run
-       yet.
+       within four cycles, each followed by WRITE_UNLOCK, one holder at a time and the final value checked. Passed:
+       message model run ``messages_order``, and ``contention``.
    * - DR-3
      - Beat 0 of a WRITE_UNLOCK to bank 2 is written to SRAM 0, fill beats for another line cut in, and the fill's
        replay reads SRAMs 1 to 3 in the cycles that write the remaining beats. A single-port SRAM loses an access.
@@ -52,7 +53,8 @@ run in this table has run yet.
      - WRITE_UNLOCK and fill beats are collected in four-beat buffers and written as one slot. One slot starts a
        cycle and reaches SRAM ``b`` in cycle ``t + b``. A WRITE_UNLOCK keeps its bank until its last beat.
      - Assertion of one access per SRAM per cycle in every RTL run and in the pipeline model. ``misses``: fills
-       returned at every offset of a WRITE_UNLOCK to the same bank. Not run yet.
+       returned at every offset of a WRITE_UNLOCK to the same bank. Passed: the assertion held in every bench run, the
+       pipeline model runs, and ``misses``.
    * - DR-4
      - A dirty victim of 0x00040 is still in the bank's response buffer when READ_LOCK(0x00040) misses. The miss
        queue finds no writeback and returns the context from before the last write, with OK. A third dirty eviction
@@ -62,7 +64,7 @@ run in this table has run yet.
        the record until B and holds reads of that handle. Banks hold writeback credits and answer BUSY without one.
      - Message model with victims in flight. ``misses``: EVICT_UNLOCK then READ_LOCK of the handle 1 to 30 cycles
        apart, B held 200 cycles, AR served before an earlier AW, and three dirty evictions from three banks in
-       consecutive cycles. Not run yet.
+       consecutive cycles. Passed: message model run ``messages_victims``, and ``misses``.
    * - DR-5
      - Software programs ``CTX_BASE`` and then resets the core alone. The core's copy returns to zero while the fabric
        side still shows the old value, and the first miss reads the wrong address. A ``CTX_BASE`` with low bits set
@@ -73,7 +75,8 @@ run in this table has run yet.
        disabled and empty, and bits 5:0 read zero.
      - ``core_reset``: core reset in mid-traffic, then the first AHB read and the first stage access.
        ``fabric_reset``: fabric reset in mid-traffic, then the first AHB read and the next miss address.
-       ``registers``: ``CTX_BASE`` write while enabled gets ERROR. Not run yet.
+       ``registers``: ``CTX_BASE`` write while enabled gets ERROR. Passed: ``registers``, ``core_reset`` and
+       ``fabric_reset``.
    * - DR-6
      - A fill returns SLVERR. The holder gets ERROR, but its lock, the FILLING way and a parked waiter stay, and after
        four such errors in a set every handle of the set is BUSY for good. A B error frees its record, and the next
@@ -82,7 +85,8 @@ run in this table has run yet.
      - A failed fill invalidates the way, answers ERROR to every merged request and releases the holder's lock. A B
        error is counted and its handle recorded, and misses on it return ERROR until software clears the record.
      - ``axi_errors``: SLVERR and DECERR on R with a merged READ and a parked waiter, and on B followed by a read.
-       Each request gets exactly one answer, and four fresh handles of the set are then granted. Not run yet.
+       Each request gets exactly one answer, and four fresh handles of the set are then granted. Passed:
+       ``axi_errors`` and the message model runs.
    * - DR-7
      - Three hits to one bank each see four free beats in an eight-beat response buffer before the earlier beats land,
        so twelve beats go into eight. A BUSY beat into a full buffer is lost, and a waiter granted at a release has no
@@ -91,15 +95,17 @@ run in this table has run yet.
      - Response room is counted at issue (four beats for a read or writeback, one for BUSY or ERROR), and every
        producer waits for its room. A waiter granted without room waits as a pending replay ahead of stage transfers.
      - Pipeline model with the real buffer size. ``backpressure``: one stage's response bus blocked by other banks'
-       traffic while hits, BUSY and ERROR requests go to one bank. Not run yet.
+       traffic while hits, BUSY and ERROR requests go to one bank. Passed: the pipeline model at eight beats, and
+       ``backpressure``.
    * - DR-8
      - ``rx_req_ready`` falls in the cycle column 3 decides. About 950 um of wire and the arbiter give 720 to
        870 ps, and with the 430 ps budget and 35 ps uncertainty the path needs 1,185 to 1,335 ps against 1,111 ps.
      - serious
      - The port registers are two-entry skid buffers and ``*_req_ready`` comes from a flop. A refusal reaches the
        port in the next cycle.
-     - Sign-off timing of ``*_req_ready`` in ``func`` at SS, at 900 and 935 MHz. ``contention``: fills and replays
-       to one bank while the other stages stream. Not run yet.
+     - Sign-off timing of ``*_req_ready`` in ``func`` at SS, at 900 and 935 MHz. ``backpressure``: fills and replays
+       to one bank while the other stages stream. ``backpressure`` passed. Sign-off timing has not run yet. In
+       placement (``top_place_01``, ideal clocks) the stage port paths met.
    * - DR-9
      - A 76 um spine gives about 1,550 through signals 80% of its usable M4 and M6 tracks, leaving little for the
        column logic and the pins into the partitions. The top's own registers and repeaters put it at 21,000 to
@@ -108,7 +114,8 @@ run in this table has run yet.
      - The spine is sized from track counts at no more than 60%, about 100 um, and the die grows to about
        795 x 318 um with the port logic at the spine's ends. The first synthesis settles the top's cell count.
      - Top trial global route on the partition abstracts, with overflow and M4 and M6 use per spine section in the
-       runs table. The top's cell count after synthesis. Not run yet.
+       runs table. The top's cell count after synthesis. The top is 40,564 cells after synthesis
+       (``top_synth_01``). The trial global route of the top has not run yet.
    * - DR-10
      - The first beat from the farthest bank was counted as nine cycles, but the stage takes it on the tenth edge,
        which left no margin against the limit of ten.
@@ -116,7 +123,7 @@ run in this table has run yet.
      - The request segment register is dropped, one hop reaching any column, and latency is counted in edges from
        the request's transfer. The farthest bank answers in nine.
      - ``latency``: idle hits from every port to the nearest and farthest bank, printing
-       ``FIGURE hit_latency_cycles``. Not run yet.
+       ``FIGURE hit_latency_cycles``. Passed: ``latency`` printed 9 edges.
    * - DR-11
      - A clock budget of 300 + 250 ps left out the 5% late derate: 577.5 ps against 595 ps, and an ECO's 20 ps
        would reach 597.5 ps. Opposite ends of the spine share only the trunk, so the derate alone takes about 45 ps
@@ -125,7 +132,8 @@ run in this table has run yet.
      - 280 ps to the partition pins and 240 ps inside, 546 ps derated. Skew split as 45 ps derate, 30 ps in a
        partition and 25 ps at the top. Gated branches are balanced explicitly.
      - Flat timing script, insertion delay and skew at SS on both revisions, and sign-off clock figures of each
-       level. Not run yet.
+       level. Not run yet: the flat script is not written. The partition's own tree (``bank_cts_01``) measured
+       288 ps of insertion and 75 ps of skew at SS, over its 240 ps and 30 ps shares.
    * - DR-12
      - The tag SRAM (8.36 x 28 um, pins on one 28 um edge on M4) does not fit upright in the 20 um band under the
        data SRAMs, and rotated its M4 pins would run parallel to their edge.
@@ -133,7 +141,8 @@ run in this table has run yet.
      - The tag SRAM stands upright at the spine end of the first channel, pins toward the lock table. Macros are R0
        or MY only.
      - CI floorplan check of macro orientation and placement, on the partition placement. Partition detailed route
-       with no pin-access errors. Not run yet.
+       with no pin-access errors. The floorplan check passes macro orientation and placement on the partition
+       placement (``bank_place_02``, and in CI). The partition's detailed route has not finished yet.
    * - CH-1
      - With fill beats in the column arbiter, a fill for bank 2 queues in its input queue behind READs that wait for
        response room while the stages' response buses are full. The miss queue holds R meanwhile, and misses of every
@@ -143,7 +152,7 @@ run in this table has run yet.
        takes the pipeline first and needs no response room. Replays follow on the request lane once the bank has
        written the fill.
      - Pipeline model: a replay never reaches the lock stage before its fill. ``backpressure``: fills to one bank
-       while its stages' response buses are full, and misses in other banks. Not run yet.
+       while its stages' response buses are full, and misses in other banks. Passed: ``backpressure`` and ``misses``.
    * - CH-2
      - RX's WRITE_UNLOCK beat 1 to bank 2 is refused for want of a bank credit while beat 2 is already on the bus.
        Column 2 gets its credit back in that cycle and takes beat 2 ahead of beat 1. Holding refused transfers in
@@ -152,7 +161,8 @@ run in this table has run yet.
      - One global block bit per stage: a column that refuses a stage's transfer makes every column refuse that stage
        in the next cycle, and the port sends the refused transfer again. A refusal costs two bus cycles.
      - ``contention`` and ``backpressure``: refusals in the middle of WRITE_UNLOCKs and of streams to several banks,
-       with the final values checked. ``random``, seeds 1 and 2. Not run yet.
+       with the final values checked. ``random``, seeds 1 and 2. Passed: ``contention``, ``backpressure`` and
+       ``random``.
    * - CH-3
      - Column 3 loads a transfer in the cycle that bank 3's first stage stalls for response room. Both sides of the
        boundary are registered, so the stall reaches the column two edges later, and two transfers arrive with
@@ -161,7 +171,7 @@ run in this table has run yet.
      - Credits at the partition boundary: a four-entry bank input queue with four column credits, and a two-entry
        response hold in each column with two bank credits.
      - ``backpressure`` (input queue and hold entries full), ``workload`` (throughput at one context per cycle).
-       Not run yet.
+       Passed: ``workload`` and ``backpressure``.
    * - CH-4
      - Eight banks share two writeback entries. Bank 0 takes a credit for one dirty eviction at start-up and then sees
        only hits, and bank 5's dirty victims are refused BUSY for as long as bank 0 keeps it.
@@ -169,7 +179,7 @@ run in this table has run yet.
      - A bank holds at most one credit. The writeback unit grants free entries in round robin to banks that hold
        none, and a bank returns a credit unused for 64 cycles.
      - ``misses``: three dirty evictions from three banks in consecutive cycles, then a dirty eviction in a bank
-       that has had none. ``workload`` with dirty evictions. Not run yet.
+       that has had none. ``workload`` with dirty evictions. Passed: ``misses``.
    * - CH-5
      - Three writebacks fail before software clears a record. With both error records full the third is counted
        only, its entry is freed, and the next miss on its handle reads the stale context with OK.
@@ -177,16 +187,43 @@ run in this table has run yet.
      - The failed entry keeps its record, which already holds back misses on its handle, and its credit until an
        error record is free, then moves into it. The banks meanwhile share one writeback credit fewer.
      - ``axi_errors``: three B errors before a clear, then a miss on the third handle, held until a record is cleared
-       and then answered ERROR. The run still expects that miss answered OK before any clear, and fails until it
-       expects this outcome.
+       and then answered ERROR. Passed: ``axi_errors``.
    * - CH-6
      - The memory interleaves R beats of entries 4 and 5, both for bank 2. Bank 2's one fill buffer holds beats 0 and
        1 of entry 4 when beat 0 of entry 5 arrives, the beat cannot be taken, and R stalls for good.
      - change
-     - Integration rule: the memory side returns each burst's two R beats together (read interleaving depth of one).
-       Bursts of different IDs may still return in any order.
+     - The miss queue keeps one read of each bank in flight from AR to its last R beat. The integration rule stays
+       until interleaving is tested: the memory side returns each burst's two R beats together. Bursts of different
+       IDs may still return in any order.
      - The bench's memory model returns reads out of order by ID, in whole bursts, in ``misses`` and ``random``.
-       Not run yet.
+       The bench returns whole bursts only, so interleaving across banks has not been run.
+   * - CH-7
+     - RX's READ_LOCK misses and its fill is written, and RX sends WRITE_UNLOCK before its replay arrives. The line is
+       no longer FILLING, so the write is taken and the lock released. ACK is then granted while RX's READ_LOCK is
+       unanswered, and RX's replay gets ERROR.
+     - serious
+     - Each lock entry has a bit set when the holder's context is returned. A release from a holder without it gets
+       ERROR, with the lock kept.
+     - Message model runs. ``contention``: RX releases 1 to 40 cycles after its READ_LOCK, with each release kind, a
+       granted waiter and a failed fill. Passed, and seen to fail on a bank without the bit.
+   * - CH-8
+     - The miss queue sends the fill, then the single replay, frees the entry and returns the bank's miss credit. The
+       bank reuses the entry before the fill reaches it, and the fill is written to the wrong way.
+     - serious
+     - The miss queue starts an entry's replays only after the bank reports the fill written, so the credit comes
+       back after the fill.
+     - Message model runs, and the bank's assertion that a credit never returns to a filling entry, in every bench
+       run. ``misses`` sweeps a third miss against the reused entry, but passes on the faulty design too, so the
+       assertion alone catches this fault.
+   * - CH-9
+     - RX's READ misses, ACK's READ_LOCK merges and pins the way, and the fill fails. The entry is freed before ACK's
+       merge arrives, the merge is replayed without the error, and ACK's replay pins a second way. The first stays
+       pinned with no holder until reset.
+     - serious
+     - With replays waiting for the fill (CH-8), a merge always reaches its entry before the entry can be freed. The
+       store for late merges is removed, and an assertion stands in its place.
+     - Message model runs. ``axi_errors``: 16 rounds of a merge on a failed fill, each followed by four locks in the
+       set. Passed.
 
 The review also recorded points that were not faults:
 
