@@ -10,8 +10,10 @@ It is built on ASAP7 for 900 MHz, and 935 MHz in the B0 revision by timing ECO.
 
 ![ctx_cache after placement: eight partitions in two rows around the spine](doc/images/ctx_cache_placed.png)
 
-**Status: not signed off.** The block has been synthesized and placed at both levels. Clock trees, routing, GDS and
-a whole `signoff` run have not been made yet. The open items are in `signoff/pending` and below.
+**Status: not signed off.** Both levels are synthesized and placed, and the partition has its clock tree and global
+route. Detailed routing, GDS, the top's clock tree and a whole `signoff` run have not been made yet. CI runs the
+function checks (bench and mutants), the partition's flow through global placement and the early constraint checks.
+The misses measured so far are listed below.
 
 ## Targets and measured results
 
@@ -20,20 +22,20 @@ on the SRAMs' typical-only timing view are estimates. Run names refer to `runs/i
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition WNS +30.1 ps, top WNS -17.8 ps (placed) | bank_place_02, top_place_01 |
+| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition WNS +30.1 ps placed, -2.2 ps after the tree at global route; top WNS -17.8 ps placed | bank_place_02, bank_grt_01, top_place_01 |
 | Core clock, B0 revision | 935 MHz by ECO | not run | |
 | Fabric clock | 400 MHz, asynchronous | top placed with every crossing bounded, no fclk path failing | top_place_01 |
 | Stage port budgets | 430 ps in and out | met in placement (ideal clocks) | top_place_01 |
 | AXI4 port budgets | 580 ps in and out | -17.8 ps on `axi_rdata` into the miss queue | top_place_01 |
 | AHB-Lite port budgets | 1.1 ns of fclk | met in placement (ideal clocks) | top_place_01 |
-| Insertion delay, skew | at most 595 ps, 100 ps | no clock tree yet | |
+| Insertion delay, skew | at most 595 ps, 100 ps | partition alone: 288 ps and 75 ps at SS, over its shares of 240 ps and 30 ps; top tree not built | bank_cts_01 |
 | SLVT share | at most 35% of cells | partition 11.8%, top 4.3% | bank_place_02, top_place_01 |
 | Partition starting utilization | 53% | 53.0% | bank_place_02 |
 | Channels between partitions | at most 12 um | 11.99 um | top_place_01 |
-| Routing layers | partition to M6, top to M7 | set in the flow, not routed yet | |
+| Routing layers | partition to M6, top to M7 | partition global route on M2 to M6 with no overflow; detailed route not finished | bank_grt_01 |
 | Static IR drop | 1.0% partition, 2.0% top | not run | |
 | Idle hit latency | at most 10 edges | 9 edges | bench `+test=latency` |
-| Throughput | 1000 contexts per 1000 cycles | 869 | bench `+test=workload` |
+| Throughput | 1000 contexts per 1000 cycles | 1039 | bench `+test=workload` |
 | Partition size | about 22,000 cells | 21,941 synthesized, 22,010 placed | bank_synth_01, bank_place_02 |
 | Top size | about 16,000 cells | 40,564 synthesized, 49,018 placed | top_synth_01, top_place_01 |
 | SRAM macros | 40 | 40 (32 of 256x128, 8 of 64x64) | bank_place_02 |
