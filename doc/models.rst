@@ -411,6 +411,15 @@ a record and the handle moves into it. While it stays, that entry gives no write
 
 The pipeline model found no fault in the protocol.
 
+Each counterexample is a bench test. ``contention`` sweeps releases before the holder's context
+returns (1), ``misses`` sweeps a third miss against the reused entry (2), and ``axi_errors`` runs
+merges on failed fills (3), a third failed writeback (4) and a READ_LOCK granted after a failed
+fetch. The test for fault 1 fails on a bank without the ``returned`` check. The test for fault 2
+still passes on a miss queue that does not wait for ``miss_fill_done`` once the RTL assertions are
+off, so for fault 2 only the bank's assertion that a credit never returns to a filling entry
+catches it. A sharper test, with READs of the set from several stages every cycle, is still to be
+written.
+
 Failing runs
 ------------
 
