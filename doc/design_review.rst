@@ -156,13 +156,19 @@ the message model found in the protocol as first fixed, each with its trace in t
    * - CH-2
      - RX's WRITE_UNLOCK beat 1 to bank 2 is refused for want of a bank credit while beat 2 is already on the bus.
        Column 2 gets its credit back in that cycle and takes beat 2 ahead of beat 1. Holding refused transfers in
-       each column instead needs a register per stage in every column.
+       each column instead needs a register per stage in every column. One global block bit a stage, the first fix,
+       costs two bus cycles on every bank for each refusal and holds the ``workload`` run at 869 contexts per
+       kilocycle against the specification's 1000.
      - change
-     - One global block bit per stage: a column that refuses a stage's transfer makes every column refuse that stage
-       in the next cycle, and the port sends the refused transfer again. A refusal costs two bus cycles.
+     - A column that decides to refuse a stage refuses it once more in the next cycle without deciding, so beat 2 is
+       refused with beat 1. One registered refusal bit a stage, ORed over the columns, tells the port a cycle later
+       whether its transfer was taken. The port sends its oldest waiting transfer for a bank that is neither kept by
+       another stage nor out of credit, which for any one bank is that bank's oldest, so a refusal costs only the
+       refused transfer. Refused stages are served first, with a free credit kept one cycle for the stage whose turn
+       it is.
      - ``contention`` and ``backpressure``: refusals in the middle of WRITE_UNLOCKs and of streams to several banks,
-       with the final values checked. ``random``, seeds 1 and 2. Passed: ``contention``, ``backpressure`` and
-       ``random``.
+       with the final values checked. ``random``, seeds 1 and 2. ``workload`` for the throughput. Passed:
+       ``contention``, ``backpressure``, ``random`` and ``workload``.
    * - CH-3
      - Column 3 loads a transfer in the cycle that bank 3's first stage stalls for response room. Both sides of the
        boundary are registered, so the stall reaches the column two edges later, and two transfers arrive with

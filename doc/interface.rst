@@ -540,7 +540,8 @@ Where requests meet
    * - READ_LOCK(h) meets the holder's release of h in the bank
      - Without waiters it is granted. With waiters it parks behind them
    * - Two stages send transfers to one bank in one cycle
-     - The column takes one, the other is sent again two cycles later. Which one goes first is free
+     - The column takes one. The other is sent again two or more cycles later, and its stage's transfers to other
+       banks may reach them first. Which one goes first is free
    * - A WRITE_UNLOCK is in progress in a bank
      - Other stages' transfers and replays to that bank wait until its last transfer
    * - READ(h) against the holder's WRITE_UNLOCK(h)

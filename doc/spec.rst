@@ -61,8 +61,9 @@ Units
 
 The top, about 16,000 cells before the first synthesis settles it:
 
-- ``ctx_port`` (four). The stage port register at the west or east end of the spine. A two-entry skid buffer on the
-  stage side lets ``*_req_ready`` come from a flop. The port broadcasts one transfer a cycle on its request bus.
+- ``ctx_port`` (four). The stage port registers at the west or east end of the spine. Seven entries hold each
+  transfer until a column takes it and let ``*_req_ready`` come from a flop. The port broadcasts one transfer a cycle
+  on its request bus.
 - ``ctx_column`` (eight, one for each bank). It arbitrates the request buses and the bank's replays into the column
   register that drives the bank, passes fill beats to the bank on their own lane, and holds the bank's response beats
   for the merge buses.
@@ -95,41 +96,123 @@ Request path
 Stage ports
 -----------
 
-A stage's request transfers into the port's skid buffer. The port keeps every transfer until it is known to be taken,
-so that it can send it again. It holds two skid entries and a send window of the two transfers not yet confirmed.
-``*_req_ready`` is a flop. It is low while the port's entries are full, while the cache is disabled or its banks are
-still sweeping, and while the core is in reset.
+A stage's request transfers into one of the port's seven entries. The port keeps every transfer until it knows that a
+column has taken it, so that it can send it again. ``*_req_ready`` is a flop. It is low while all seven entries are in
+use, while the cache is disabled or its banks are still sweeping, and while the core is in reset.
 
-Every cycle the port drives its oldest unsent transfer onto its request bus, a register at the port that runs the
-length of the spine. A transfer that finds no older one unsent goes straight into the bus register on the edge it
-transfers. The bus carries valid, op, handle, data, last and a one-hot bank select decoded at the port.
+Every cycle the port drives one waiting transfer onto its request bus, which runs the length of the spine. The entry
+is chosen at the edge by a registered select, so the bus leaves the entry flops through an AND-OR tree alone. A
+transfer that finds no other waiting, for a bank that would take it, goes onto the bus on the edge it transfers. The
+bus carries valid, op, handle, data, last and a one-hot bank select decoded at the port.
+
+At one transfer a cycle two entries are in flight, the one on the bus and the one whose fate is not known yet, and
+one takes the next transfer from the stage. The other four let the port go on with transfers for other banks while
+some wait for a busy bank.
+
+The bus from a port to the farthest column is about 700 um. It must close in one cycle with the arbiter, and it is the
+first path we read after placement.
 
 Columns and the order rule
 --------------------------
 
 Each column picks at most one transfer a cycle for its bank. A replay from the column's two-entry replay FIFO goes
-ahead of the stages, and the four stages share what is left in round robin. A stage transfer is a candidate when it is
-valid and for this bank, its stage is not blocked (below), a bank credit is free, and the column is not kept by
-another stage. The winner is loaded into the column register (edge 1) and drives the bank's ``req_*`` port.
+ahead of the stages, and the stages share what is left in round robin, refused ones first. A stage transfer is a
+candidate when it is valid and for this bank, the column did not refuse the stage in the previous cycle, a bank credit
+is free, and the column is not kept by another stage. The winner is loaded into the column register (edge 1) and
+drives the bank's ``req_*`` port.
 
 A WRITE_UNLOCK transfer with ``last`` low keeps the column for its stage, against other stages and against replays,
 until its last beat. Fill beats do not use the column register, so they are never held up by it.
 
-A valid transfer for this bank from a stage that is not blocked is refused when the column does not take it, for
-want of a credit, because the column is kept or has taken a replay, or because another stage won. The column
-records a refusal in a registered bit for the stage, and ``block[s]`` is the OR over the eight columns of these bits.
-In a cycle with ``block[s]`` high, every column refuses stage ``s`` without recording it. The port follows one rule
-at each edge:
+A valid transfer for this bank is refused when the column does not take it. The column decides a refusal for want of
+a credit, because it is kept or has taken a replay, or because another stage won or had its turn (below). A column
+that decides to refuse stage ``s`` also refuses ``s`` in the next cycle without deciding, because the transfer on the
+bus then was sent before the port knew of the refusal and may be a younger one for the same bank.
 
-- ``block[s]`` high: send the transfer of two cycles ago again, and treat the one of the last cycle as void.
-- ``block[s]`` low: the non-void transfer of two cycles ago was taken, so it leaves the window.
+Each column registers one refusal bit a stage for either kind of refusal, and the port ORs the eight columns' bits
+of its stage. A transfer goes to one column, so the bit tells the port in the next cycle whether the transfer it sent
+in the previous cycle was taken. At the edge the port frees a taken entry and puts a refused one back among the
+waiting entries with its age. It then sends the oldest waiting entry whose column does not refuse it now (see
+Hints), which for any one bank is always that bank's oldest.
 
-A refusal therefore costs the stage two bus cycles, and the transfer behind a refused one is void everywhere, so a
-stage's transfers reach each bank in the order the stage sent them. A refusal by one bank holds the stage's transfers
-to other banks too, which keeps the port a plain in-order queue.
+- A stage's transfers reach each bank in the order the stage sent them. A younger transfer for bank ``k`` is sent
+  only while the refused one's resend is in flight, and column ``k`` refuses it if it refused that resend.
+- A transfer for another bank may reach its bank ahead of a refused one, which the Interface specification allows.
+- The four beats of a WRITE_UNLOCK reach the bank consecutively, since no other transfer of the stage lies between
+  them and the column is kept against the others.
+- A refusal costs the refused transfer alone, and a second bus cycle when the next transfer is for the same bank.
 
-The bus from a port to the farthest column is about 700 um. It must close in one cycle with the arbiter, and it is the
-first path we read after placement.
+We worked the order through these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - Beat 1 of a receive WRITE_UNLOCK to bank 2 is refused for want of a credit while beat 2 is on the bus, and
+       column 2 gets a credit back in that cycle
+     - Column 2 refuses beat 2 without deciding. The port sends beat 1 again, then beat 2
+   * - Transfer A for bank 2 is refused, and the next, B for bank 5, is taken
+     - The port sends A again. B has reached bank 5 first
+   * - A for bank 2 is refused, its resend is in flight, and C for bank 2 is the next waiting transfer
+     - C is sent. If column 2 refused A again, it refuses C without deciding, and A goes before C
+   * - A for bank 2 and B for bank 5 are refused in turn
+     - The port sends A and B again in age order, and each column keeps its own order
+
+Hints
+-----
+
+Each column tells every port, from its own registers, whether it would refuse that stage now, because it is kept by
+another stage or has no bank credit. The port sends nothing to such a column and sends its oldest transfer for
+another bank instead. The hint gives the state of the current cycle for the choice of the next, so it is one cycle late
+when a keep or the last credit starts or ends. A late hint costs one refusal or one bus cycle, never order, since the
+order rule does not rely on it.
+
+The hint for a kept column is also needed for progress. Since a transfer may pass older ones that wait for a bank
+without credit, stage ``u`` can hold bank A, with its WRITE_UNLOCK's beat 0 taken, while its two oldest transfers
+wait for bank B, which stage ``v``'s write holds while its own oldest transfers wait for A. Offering those older
+transfers in turn would hold both writes for good. With the hint, ``u`` leaves B alone and sends its next beat to A.
+
+Refused stages go first
+-----------------------
+
+A refused stage can offer only every other cycle while a bank's credits come back at a steady pace, so it can miss
+every credit. With the refusal per column and no other rule, a transmit READ_LOCK in the ``backpressure`` run waited
+106 cycles at bank 0 while the receive stage took each credit. A column therefore remembers the stages it has refused
+and not taken since, and serves them in round robin before any other. It keeps a free credit for one cycle for the
+stage whose turn it is, and no longer, since that port may be busy with older transfers for other banks. A workload
+run with the turn held until taken, six port entries and no hint for kept columns stopped all four stages: column 4
+held its turn for the receive stage, whose oldest transfers were for bank 5, kept by the transmit stage, whose oldest
+transfers were for bank 4.
+
+The crossbar keeps these registers for its order rule and refusals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Register
+     - Bits
+     - Meaning
+   * - Column ``block``
+     - 4
+     - the column decided to refuse the stage in the previous cycle
+   * - Column ``waiting``
+     - 4
+     - the column refused the stage and has not taken it since
+   * - Column ``turn_kept``
+     - 1
+     - a free credit was kept for the turn in the previous cycle
+   * - Column ``refused``
+     - 4
+     - any refusal of the stage's transfer in the previous cycle, to the port
+   * - Port ``valid``, ``unsent``, ``read_select``
+     - 7 each
+     - entry in use, entry waiting to be sent, entry on the bus
+   * - Port age
+     - 21
+     - one bit for each pair of entries, which of the two arrived first
 
 Credits at the partition boundary
 ---------------------------------

@@ -26,8 +26,8 @@ module ctx_port
   input  logic [7:0]   avoid        // columns that would refuse this stage now
 );
 
-  // Two entries are in flight at one transfer a cycle and one takes the next push, so five more let the port go on
-  // past transfers that wait for a busy bank
+  // At one transfer a cycle two entries are in flight and one takes the next push, so the other four let the port
+  // go on past transfers that wait for a busy bank
   localparam int ENTRIES = 7;
 
   typedef struct packed {
@@ -177,7 +177,7 @@ module ctx_port
   assign bus_last = bus_entry.last;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(previous));
+  assert property (@(posedge clk) disable iff (!rst_n) (previous & (previous - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) (read_select != '0) == bus_valid);
   assert property (@(posedge clk) disable iff (!rst_n) (read_select & ~valid) == '0);
 
