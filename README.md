@@ -13,7 +13,18 @@ It is built on ASAP7 for 900 MHz, and 935 MHz in the B0 revision by timing ECO.
 **Status: not signed off.** Both levels are synthesized and placed, and the partition has its clock tree and global
 route. Detailed routing, GDS, the top's clock tree and a whole `signoff` run have not been made yet. CI runs the
 function checks (bench and mutants), the partition's flow through global placement and the early constraint checks.
-The misses measured so far are listed below.
+The misses measured so far are in the table below and in `signoff/pending`. The top's placement
+figures come from before the request crossbar change that raised throughput (seven entries a port, refusals per
+column); the top has not been placed again since.
+
+Known weaknesses, not yet settled:
+
+- An AHB transfer in the two fabric clock cycles after `frst_n` rises completes with OKAY and no effect, while the
+  slave is still in its synchronised reset.
+- R beats interleaved between banks are handled by the miss queue but not exercised by the bench, so the integration
+  notes ask for a read interleaving depth of one.
+- The bench test for a miss credit returned before the fill passes on the faulty design once the RTL assertions are
+  off; the bank's assertion is what catches that fault.
 
 ## Targets and measured results
 
