@@ -110,7 +110,8 @@ one takes the next transfer from the stage. The other four let the port go on wi
 some wait for a busy bank.
 
 The bus from a port to the farthest column is about 700 um. It must close in one cycle with the arbiter, and it is the
-first path we read after placement.
+first path we read after placement. The refusal bits and the hints (see Hints) cross the same distance back into the
+port's choice of its next transfer, with about as much logic, so we read that path with it.
 
 Columns and the order rule
 --------------------------
@@ -838,12 +839,18 @@ table), with scan flops not yet swapped in and no placement buffers.
      - 40,564
      - 11,879
      - 16,000
+   * - ``ctx_cache`` (own cells, seven-entry ports)
+     - n/a
+     - 44,804
+     - 14,101
+     - 16,000
 
 - A lock entry costs about 222 cells, so 33 entries would give about 22,160 and 32 gives 21,941. We keep
   ``LOCK_ENTRIES`` at 32, the value nearest the estimate. The lock table is 26 bits an entry, 832 flops at 32.
-- The top is about 2.5 times its estimate. Its own registers dominate: eight columns of about 570 flops each (request
-  register, two-entry response hold queue, replay queue), four ports of about 480, the merge registers, and about
-  3,100 flops in the miss queue and writeback buffer. The count is reported as measured. It stays under the synthesis
+- The top is about 2.8 times its estimate. Its own registers dominate: eight columns of about 580 flops each (request
+  register, two-entry response hold queue, replay queue), four ports of about 1,140 (seven entries each, which the
+  throughput needs), the merge registers, and about 2,600 flops in the miss queue and writeback buffer. The first
+  row is run ``top_synth_01`` with three-entry ports, the second ``top_synth_02``. The count is reported as measured. It stays under the synthesis
   bar of 1.5 times the specification's planned 32,000.
 - With eight banks the block holds about 216,000 cells as synthesized, against about 192,000 planned. Placement
   adds buffers at both levels.

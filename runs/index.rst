@@ -109,3 +109,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 27,271
      - n/a
      - bank_clock_route.rst
+   * - top_synth_02
+     - ctx_cache
+     - synthesis, seven-entry ports
+     - +145.1
+     - 0
+     - -15.6
+     - n/a
+     - n/a
+     - 44,804
+     - 7,133
+     - bank_sizing.rst

@@ -48,7 +48,7 @@ on the SRAMs' typical-only timing view are estimates. Run names refer to `runs/i
 | Idle hit latency | at most 10 edges | 9 edges | bench `+test=latency` |
 | Throughput | 1000 contexts per 1000 cycles | 1039 | bench `+test=workload` |
 | Partition size | about 22,000 cells | 21,941 synthesized, 22,010 placed | bank_synth_01, bank_place_02 |
-| Top size | about 16,000 cells | 40,564 synthesized, 49,018 placed | top_synth_01, top_place_01 |
+| Top size | about 16,000 cells | 44,804 synthesized with seven-entry ports (40,564 before), 49,018 placed before that change | top_synth_02, top_synth_01, top_place_01 |
 | SRAM macros | 40 | 40 (32 of 256x128, 8 of 64x64) | bank_place_02 |
 
 ## Tools
