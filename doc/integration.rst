@@ -134,8 +134,8 @@ Power
 Scan
 ====
 
-- Forty-two chains on ``scan_in[41:0]`` and ``scan_out[41:0]``, each on one clock: four in each partition (bits
-  [4k+3:4k] for bank ``k``), nine on ``clk`` at the top (bits [40:32]) and one on ``fclk`` (bit 41).
+- Forty-three chains on ``scan_in[42:0]`` and ``scan_out[42:0]``, each on one clock: four in each partition (bits
+  [4k+3:4k] for bank ``k``), ten on ``clk`` at the top (bits [41:32]) and one on ``fclk`` (bit 42).
 - Each chain holds at most 1,500 flops. A chain may invert, because ASAP7's scan flop has only an inverted output.
 - ``scan_mode`` high holds every clock gate open and every reset inactive. ``scan_en`` selects shift, at 100 MHz.
 

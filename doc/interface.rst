@@ -254,8 +254,8 @@ Scan ports
      - holds clock gates open and resets inactive, 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 42
-     - bits [4k+3:4k] are bank ``k``'s chains, [40:32] the top's ``clk`` chains, [41] the ``fclk`` chain
+     - 43
+     - bits [4k+3:4k] are bank ``k``'s chains, [41:32] the top's ``clk`` chains, [42] the ``fclk`` chain
 
 Codes
 =====
@@ -847,7 +847,7 @@ Scan
 Scan is used only with ``scan_mode`` high, and the functional state is lost. In functional use ``scan_mode`` and
 ``scan_en`` are 0.
 
-- Forty-two chains, each with one clock: four in each bank, nine on ``clk`` at the top and one on ``fclk``.
+- Forty-three chains, each with one clock: four in each bank, ten on ``clk`` at the top and one on ``fclk``.
 - A chain holds at most 1,500 flops. A chain may invert between ``scan_in`` and ``scan_out``.
 - ``scan_mode`` holds every clock gate open and every reset inactive. ``scan_en`` selects shift.
 - Shift runs at 100 MHz on both clocks.

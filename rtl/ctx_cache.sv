@@ -104,8 +104,8 @@ module ctx_cache
   // SCAN
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [41:0]  scan_in,
-  output logic [41:0]  scan_out
+  input  logic [42:0]  scan_in,
+  output logic [42:0]  scan_out
 );
 
   // RESETS
@@ -1051,6 +1051,6 @@ module ctx_cache
 
   // TOP SCAN CHAINS
   // Scan insertion stitches the top chains and drives these outputs
-  assign scan_out[41:32] = 10'd0;
+  assign scan_out[42:32] = 11'd0;
 
 endmodule

@@ -39,7 +39,7 @@ package ctx_pkg;
   localparam int MERGE_SLOTS = 4;
   localparam int WRITEBACK_ENTRIES = 2;
   localparam int SCAN_CHAINS_BANK = 4;
-  localparam int SCAN_CHAINS_TOP = 10;
+  localparam int SCAN_CHAINS_TOP = 11;
   localparam int BANK_RESPONSE_BEATS = 8;
   localparam int WRITEBACK_CREDIT_HOLD = 64;    // cycles a bank keeps an unused writeback credit
 
