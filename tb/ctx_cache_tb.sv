@@ -377,7 +377,7 @@ module ctx_cache_tb;
     end
   end
 
-  // HELPERS FOR STAGES
+  // STAGE TASKS
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -600,7 +600,7 @@ module ctx_cache_tb;
     wait_chains(tags);
   endtask
 
-  // HELPERS FOR REGISTERS
+  // REGISTER TASKS
   task automatic reg_access(bit write, int address, bit [31:0] write_data, output bit [31:0] read_data,
                             output int response);
     int ticket;
