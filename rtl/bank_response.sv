@@ -16,6 +16,7 @@ module bank_response
   input  logic               push_data,         // four beats follow from the SRAMs, else one status beat
   input  logic [2:0]         push_dest,
   input  logic [19:3]        push_handle,
+  input  logic [2:0]         push_op,           // operation answered
   input  logic [1:0]         push_status,
 
   // READ BEATS
@@ -26,6 +27,7 @@ module bank_response
   output logic               rsp_valid,
   output logic [2:0]         rsp_dest,
   output logic [19:3]        rsp_handle,
+  output logic [2:0]         rsp_op,
   output logic [1:0]         rsp_status,
   output logic [1:0]         rsp_beat,
   output logic [127:0]       rsp_data,
@@ -38,6 +40,7 @@ module bank_response
     logic        data;
     logic [2:0]  dest;
     logic [19:3] handle;
+    logic [2:0]  op;
     logic [1:0]  status;
   } response_t;
 
@@ -60,7 +63,7 @@ module bank_response
   // ISSUE ORDER
   always_ff @(posedge clk) begin
     if (push) begin
-      queue[write_pointer[POINTER_BITS-1:0]] <= {push_data, push_dest, push_handle, push_status};
+      queue[write_pointer[POINTER_BITS-1:0]] <= {push_data, push_dest, push_handle, push_op, push_status};
     end
   end
 
@@ -164,6 +167,7 @@ module bank_response
   always_ff @(posedge clk) begin
     if (send) begin
       rsp_handle <= head.handle;
+      rsp_op <= head.op;
     end
   end
 

@@ -22,6 +22,7 @@ module ctx_bank
   output logic         rsp_valid,
   output logic [2:0]   rsp_dest,
   output logic [19:3]  rsp_handle,
+  output logic [2:0]   rsp_op,
   output logic [1:0]   rsp_status,
   output logic [1:0]   rsp_beat,
   output logic [127:0] rsp_data,
@@ -138,6 +139,7 @@ module ctx_bank
   logic         s0_advance;
   logic [19:3]  s0_handle;
   logic [1:0]   s0_stage;
+  logic [2:0]   s0_op;
   logic [5:0]   s0_set;
   logic [5:0]   fill_set;
   logic [1:0]   fill_way;
@@ -178,6 +180,7 @@ module ctx_bank
   logic         s1_replay;
   logic [19:3]  s1_handle;
   logic [1:0]   s1_stage;
+  logic [2:0]   s1_op;
   logic [5:0]   s1_set;
   logic [2:0]   s1_reserved;
   logic         release_lock;
@@ -258,6 +261,7 @@ module ctx_bank
 
   assign s0_handle = pending_valid ? pending_handle : head_handle;
   assign s0_stage = pending_valid ? pending_stage : head_stage;
+  assign s0_op = pending_valid ? OP_READ_LOCK : head_op;
   assign s0_set = fill_select ? fill_set : s0_handle[8:3];
 
   // LOCK TABLE
@@ -344,6 +348,7 @@ module ctx_bank
     s1_replay <= head_replay && !pending_select;
     s1_handle <= s0_handle;
     s1_stage <= s0_stage;
+    s1_op <= s0_op;
     s1_set <= s0_set;
   end
 
@@ -504,12 +509,14 @@ module ctx_bank
     .push_data   (read_slot),
     .push_dest   (victim_writeback || evict_writeback ? DEST_WRITEBACK : {1'b0, s1_stage}),
     .push_handle (victim_writeback ? {victim_tag, s1_set} : s1_handle),
+    .push_op     (s1_op),
     .push_status (push_status),
     .capture     (capture),
     .read_data   (read_data),
     .rsp_valid   (rsp_valid),
     .rsp_dest    (rsp_dest),
     .rsp_handle  (rsp_handle),
+    .rsp_op      (rsp_op),
     .rsp_status  (rsp_status),
     .rsp_beat    (rsp_beat),
     .rsp_data    (rsp_data),
