@@ -59,7 +59,7 @@ set_output_delay {*}$outside -max $port_out [get_ports req_credit]
 set_output_delay {*}$outside -min 0 [get_ports req_credit]
 
 # RESPONSE LANE
-set response_outputs [get_ports {rsp_valid rsp_dest rsp_handle rsp_status rsp_beat rsp_data rsp_hit}]
+set response_outputs [get_ports {rsp_valid rsp_dest rsp_handle rsp_op rsp_status rsp_beat rsp_data rsp_hit}]
 set_output_delay {*}$outside -max $port_out $response_outputs
 set_output_delay {*}$outside -min 0 $response_outputs
 set_input_delay {*}$outside -max $port_in [get_ports rsp_credit]

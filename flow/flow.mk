@@ -15,7 +15,7 @@ OPENROAD_RUN = timeout $(STAGE_TIMEOUT) openroad -exit -no_init -threads $(THREA
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-gpl bank-place bank-abstract bank-check-floorplan
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place
-.PHONY: bank-cts bank-grt bank-route bank-final
+.PHONY: bank-cts bank-grt bank-route bank-final top-cts top-grt top-route top-final
 
 # STAGE RUNNER
 # $(call stage,OUTPUT,INPUTS,SETTINGS,COMMAND) runs COMMAND unless OUTPUT exists and OUTPUT.sha256 holds the
@@ -63,8 +63,9 @@ bank-synth:
 TOP_ORFS = $(CURDIR)/$(TOP)/orfs
 TOP_ORFS_RESULTS = $(TOP_ORFS)/results/asap7/ctx_cache/base
 TOP_SYNTH_VIEWS = $(wildcard $(BANK_VIEWS))
+# The views time the report only, so a new abstract does not call for a new synthesis.
 TOP_SYNTH_INPUTS = $(TOP_RTL) flow/ctx_cache/rtl.f flow/ctx_cache/config.mk flow/ctx_cache/synth_canonicalize.tcl \
-  constraints/ctx_cache_func.sdc $(if $(TOP_SYNTH_VIEWS),$(TOP_SYNTH_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/report.tcl)
+  constraints/ctx_cache_func.sdc
 TOP_SYNTH = rm -rf $(TOP_ORFS) && \
   $(ORFS_RUN) DESIGN_CONFIG=$(CURDIR)/flow/ctx_cache/config.mk WORK_HOME=$(TOP_ORFS) $(TOP_ORFS_RESULTS)/1_2_yosys.v \
     2>&1 | tee $(TOP)/logs/1_synth.log && \
@@ -75,7 +76,7 @@ TOP_SYNTH_REPORT = $(call stage_env,ctx_cache,$(TOP)/1_synth.v,$(TOP)/1_synth.v)
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/report.tcl 2>&1 | tee $(TOP)/logs/1_synth_report.log
 
 top-synth:
-	$(call stage,$(TOP)/1_synth.v,$(TOP_SYNTH_INPUTS),CLK_PERIOD_PS=$(CLK_PERIOD_PS),$(TOP_SYNTH))
+	$(call stage,$(TOP)/1_synth.v,$(TOP_SYNTH_INPUTS),CLK_PERIOD_PS=$(CLK_PERIOD_PS) REPORT=$(if $(TOP_SYNTH_VIEWS),yes,no),$(TOP_SYNTH))
 
 # FLOORPLAN AND POWER GRID
 # stage.tcl loads the design, sources the level's script named by FLOW_SCRIPT and writes FLOW_OUTPUT.
@@ -141,8 +142,10 @@ top-place: top-pdn
 
 # PARTITION ABSTRACT
 # One session a corner, since with several corners loaded every view gets the slow clock-to-output.
-# The placed partition serves until the routed one exists: set BANK_ABSTRACT_FROM to it then.
-BANK_ABSTRACT_FROM ?= $(BANK)/3_place.odb
+# They come from the routed partition. An earlier database can stand in for a trial of the top, with
+# BANK_ABSTRACT_FROM and BANK_ABSTRACT_STAGE set on the command line.
+BANK_ABSTRACT_FROM ?= $(BANK)/6_final.odb
+BANK_ABSTRACT_STAGE ?= bank-final
 BANK_ABSTRACT = rm -f $(BANK_VIEWS) && \
   for corner in SS TT FF; do \
     $(call stage_env,ctx_bank,$(BANK_ABSTRACT_FROM),$(BANK)/views/ctx_bank.lef) FLOW_CORNERS=$$corner \
@@ -150,7 +153,7 @@ BANK_ABSTRACT = rm -f $(BANK_VIEWS) && \
   done && \
   ls $(BANK_VIEWS)
 
-bank-abstract: bank-place
+bank-abstract: $(BANK_ABSTRACT_STAGE)
 	$(call stage,$(BANK)/views/ctx_bank.lef,$(BANK_ABSTRACT_FROM) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/abstract.tcl \
 	  constraints/ctx_bank_func.sdc,CLK_PERIOD_PS=$(CLK_PERIOD_PS),$(BANK_ABSTRACT))
 
@@ -159,7 +162,7 @@ bank-abstract: bank-place
 POST_PLACE_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,setup.tcl report.tcl clock_report.tcl)
 
 BANK_CTS = $(call stage_env,ctx_bank,$(BANK)/3_place.odb,$(BANK)/4_cts.odb) \
-  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/cts.tcl 2>&1 | tee $(BANK)/logs/4_cts.log
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/cts_bank.tcl 2>&1 | tee $(BANK)/logs/4_cts.log
 BANK_GRT = $(call stage_env,ctx_bank,$(BANK)/4_cts.odb,$(BANK)/5_1_grt.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee $(BANK)/logs/5_1_grt.log
 BANK_ROUTE = $(call stage_env,ctx_bank,$(BANK)/5_1_grt.odb,$(BANK)/5_route.odb) \
@@ -173,7 +176,7 @@ BANK_FINAL = $(call stage_env,ctx_bank,$(BANK)/5_route.odb,$(BANK)/6_final.odb) 
   test -s $(BANK)/6_final.gds
 
 bank-cts: bank-place
-	$(call stage,$(BANK)/4_cts.odb,$(BANK)/3_place.odb $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/cts.tcl constraints/ctx_bank_func.sdc,,$(BANK_CTS))
+	$(call stage,$(BANK)/4_cts.odb,$(BANK)/3_place.odb $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/cts_bank.tcl constraints/ctx_bank_func.sdc,,$(BANK_CTS))
 
 bank-grt: bank-cts
 	$(call stage,$(BANK)/5_1_grt.odb,$(BANK)/4_cts.odb $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/global_route.tcl constraints/ctx_bank_func.sdc,,$(BANK_GRT))
@@ -183,3 +186,29 @@ bank-route: bank-grt
 
 bank-final: bank-route
 	$(call stage,$(BANK)/6_final.odb,$(BANK)/5_route.odb $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_bank_func.sdc,,$(BANK_FINAL))
+
+TOP_CTS = $(call stage_env,ctx_cache,$(TOP)/3_place.odb,$(TOP)/4_cts.odb) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/cts_top.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
+TOP_GRT = $(call stage_env,ctx_cache,$(TOP)/4_cts.odb,$(TOP)/5_1_grt.odb) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
+TOP_ROUTE = $(call stage_env,ctx_cache,$(TOP)/5_1_grt.odb,$(TOP)/5_route.odb) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
+TOP_FINAL = $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/6_final.odb) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log && \
+  GDS_ALLOW_EMPTY='fake.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=ctx_cache -rd in_def=$(TOP)/6_final.def \
+    -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BANK)/6_final.gds" \
+    -rd seal_file="" -rd out_file=$(TOP)/6_final.gds -rd tech_file=$(TOP)/6_final.lyt -rd layer_map="" \
+    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/6_gds.log && \
+  test -s $(TOP)/6_final.gds
+
+top-cts: top-place
+	$(call stage,$(TOP)/4_cts.odb,$(TOP)/3_place.odb $(BANK_VIEWS) $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/cts_top.tcl constraints/ctx_cache_func.sdc,,$(TOP_CTS))
+
+top-grt: top-cts
+	$(call stage,$(TOP)/5_1_grt.odb,$(TOP)/4_cts.odb $(BANK_VIEWS) $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/global_route.tcl constraints/ctx_cache_func.sdc,,$(TOP_GRT))
+
+top-route: top-grt
+	$(call stage,$(TOP)/5_route.odb,$(TOP)/5_1_grt.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/route.tcl constraints/ctx_cache_func.sdc,,$(TOP_ROUTE))
+
+top-final: top-route bank-final
+	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(BANK)/6_final.gds $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_cache_func.sdc,,$(TOP_FINAL))

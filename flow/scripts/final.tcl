@@ -24,7 +24,11 @@ set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {L R SL} {
     lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-lappend lef_files $platform/lef/fakeram_256x128.lef $platform/lef/fakeregfile_64x64.lef
+if {$level eq "ctx_bank"} {
+    lappend lef_files $platform/lef/fakeram_256x128.lef $platform/lef/fakeregfile_64x64.lef
+} else {
+    lappend lef_files $bank_views/ctx_bank.lef
+}
 set template [open $platform/KLayout/asap7.lyt]
 set technology [read $template]
 close $template

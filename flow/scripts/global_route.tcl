@@ -8,9 +8,10 @@ set reports $::env(FLOW_REPORTS)
 file mkdir $reports
 
 # ROUTING LAYERS
-# Signals and clocks stay on M6 and below, so the top keeps M7 over the partition.
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+# A partition keeps to M6, so the top has M7 over it.
+set top_layer [expr {$level eq "ctx_bank" ? "M6" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # GLOBAL ROUTING
 # An overflow stops the stage here, with the congestion report written.

@@ -4,7 +4,8 @@ source $scripts/setup.tcl
 
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports
-set_routing_layers -signal M2-M6 -clock M4-M6
+set top_layer [expr {$level eq "ctx_bank" ? "M6" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules, so there is nothing to repair.

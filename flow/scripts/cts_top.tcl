@@ -1,0 +1,271 @@
+set scripts [file dirname [info script]]
+source $scripts/setup.tcl
+
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [$block findNet clk]
+
+# PARTITION CLOCK PINS
+# The partitions get a trunk of their own, balanced as a whole against the top's registers below.
+set bank_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend bank_pins $iterm
+    }
+}
+if {[llength $bank_pins] != 8} {
+    utl::error FLW 60 "expected eight partition clock pins on clk, found [llength $bank_pins]"
+}
+
+# ROOTS AND GATES
+# Three root buffers stand at the clock pin: one for the top's free registers, one for the partition
+# trunk and one for the clock gates, which get trees of their own and are hung on the free tree later.
+set root_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+
+set gates {}
+set free_pins {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    } else {
+        lappend free_pins $iterm
+    }
+}
+
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[$pin_box yMax] + 2 * $dbu}]
+
+proc root_buffer {name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $::root_master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [$block findNet clk]
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+set free_net [root_buffer clk_free_root [expr {$root_x - 3 * $dbu}] $root_y]
+set bank_net [root_buffer clk_bank_root $root_x $root_y]
+foreach iterm $free_pins {
+    $iterm disconnect
+    $iterm connect $free_net
+}
+foreach iterm $bank_pins {
+    $iterm disconnect
+    $iterm connect $bank_net
+}
+
+set gated_nets {}
+foreach gate $gates {
+    $gate swapMaster $gate_master
+    [$gate findITerm CLK] disconnect
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $gated_net rename clk_gated_[llength $gated_nets]
+    lappend gated_nets [$gated_net getName]
+}
+utl::info FLW 61 "[llength $free_pins] free clock pins, [llength $gates] clock gates, [llength $bank_pins] partitions"
+
+# FABRIC CLOCK
+set fabric_nets [list fclk]
+foreach iterm [[$block findNet fclk] getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend fabric_nets [[[$iterm getInst] findITerm GCLK] getNet]
+    }
+}
+
+# CLOCK TREES
+# SLVT BUFx12 throughout, with the wires estimated on M5 by setup.tcl.
+repair_clock_inverters
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
+    -clk_nets [concat [$free_net getName] [$bank_net getName] $gated_nets $fabric_nets] \
+    -sink_clustering_enable -balance_levels -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+    -repair_clock_nets
+
+# CONSTRAINTS WITH THE TREE
+# Port budgets now count from the registers' mean arrival, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+
+proc register_pins {net} {
+    set pins {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            } else {
+                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+set delay_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set delay_count 0
+proc add_delay {iterm} {
+    set block [ord::get_db_block]
+    set name clk_delay_$::delay_count
+    set delay [odb::dbInst_create $block $::delay_master $name]
+    lassign [[$iterm getInst] getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block ${name}_net]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect [$iterm getNet]
+    [$delay findITerm Y] connect $delayed
+    $iterm disconnect
+    $iterm connect $delayed
+    incr ::delay_count
+}
+
+# PARTITIONS AGAINST THE TOP
+# A partition's registers follow its pin by the clock tree path in its slow timing view.
+set view [open $bank_views/ctx_bank_SS.lib]
+set text [read $view]
+close $view
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> bank_latency]} {
+    utl::error FLW 62 "no max_clock_tree_path on clk in ctx_bank_SS.lib"
+}
+set bank_clock_pins {}
+foreach iterm $bank_pins {
+    lappend bank_clock_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+set free_register_pins [register_pins $free_net]
+
+proc partition_lead {} {
+    return [expr {[mean_arrival $::bank_clock_pins] + $::bank_latency - [mean_arrival $::free_register_pins]}]
+}
+set free_root_input [[$block findInst clk_free_root] findITerm A]
+set bank_root_input [[$block findInst clk_bank_root] findITerm A]
+set step 15.0
+set lead [partition_lead]
+utl::info FLW 63 [format "partition registers %+.1f ps from the top's free registers before balancing, %.1f ps inside" \
+    $lead $bank_latency]
+while {abs($lead) > $step / 2 && $delay_count < 16} {
+    add_delay [expr {$lead > 0 ? $free_root_input : $bank_root_input}]
+    estimate_parasitics -placement
+    set before $lead
+    set lead [partition_lead]
+    set step [expr {max(abs($before - $lead), 5.0)}]
+}
+set free_mean [mean_arrival $free_register_pins]
+utl::info FLW 64 [format "%d delay buffers at the roots, partition registers %+.1f ps, free mean %.1f ps" \
+    $delay_count $lead $free_mean]
+
+# GATES ON THE FREE TREE
+# Each gate takes the free tree's net, among those driven within 60 um of it, whose arrival leaves
+# its branch early by the least, counting 130 ps from the gate's clock pin to its registers. Delay
+# buffers in front of each gate then close what is left.
+set reach [expr {60 * $dbu}]
+set tree_nets {}
+set pending [list $free_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found x y
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    lappend tree_nets [list $net $x $y [get_property $driver_pin arrival_max_rise]]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend pending $output
+            }
+        }
+    }
+}
+set target [expr {$free_mean - 130.0}]
+foreach gate $gates {
+    lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+    set best ""
+    set best_cost 0
+    foreach entry $tree_nets {
+        lassign $entry net x y arrival
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        set cost [expr {$distance <= $reach ? abs($arrival - $target) : 1e6 + $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    [$gate findITerm CLK] connect $best
+}
+estimate_parasitics -placement
+
+set gate_pins {}
+foreach gate $gates {
+    lappend gate_pins [register_pins [[$gate findITerm GCLK] getNet]]
+}
+foreach round {1 2} {
+    foreach gate $gates pins $gate_pins {
+        set early [expr {$free_mean - [mean_arrival $pins]}]
+        set count [expr {$round == 1 ? int(round($early / 15.0)) : ($early > 7.5 ? 1 : 0)}]
+        for {set index 0} {$index < $count} {incr index} {
+            add_delay [$gate findITerm CLK]
+        }
+    }
+    estimate_parasitics -placement
+}
+set late 0
+foreach gate $gates pins $gate_pins {
+    set offset [expr {[mean_arrival $pins] - $free_mean}]
+    if {abs($offset) > 10.0} {
+        utl::info FLW 65 [format "%s: %+.1f ps from the free mean" [$gate getName] $offset]
+        incr late
+    }
+}
+utl::info FLW 66 "$delay_count delay buffers in all, $late gated branches more than 10 ps off"
+
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(FLOW_OUTPUT)
+
+estimate_parasitics -placement
+set report_stage 4_cts
+source $scripts/report.tcl
+source $scripts/clock_report.tcl
