@@ -5,7 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 THREADS ?= 4
 
-.PHONY: ci model bench mutants early signoff views clean
+.PHONY: ci model bench mutants signoff signoff-bank signoff-top handoff gds lef lib netlist spef sdc clean
 
 # CI ENTRY
 ci:
@@ -23,6 +23,60 @@ mutants:
 	signoff run signoff/ctx_cache.toml --only mutants --out build/signoff/mutants
 
 -include flow/flow.mk
+
+# SIGN-OFF
+# Every level is rebuilt to GDS, the partition is signed off before the top, and the project's own scripts
+# run last. Each step runs whatever the ones before it gave, and the target fails if any of them failed.
+SIGNOFF_STEPS = signoff-bank signoff-top scan-flush-bank scan-flush-top reset-x flat-timing figures
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-bank: bank-final
+	signoff run signoff/ctx_bank.toml -j $(THREADS)
+
+signoff-top: top-final
+	signoff run signoff/ctx_cache.toml -j $(THREADS)
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty for each corner, netlist, SPEF and constraints of both levels.
+HANDOFF := build/handoff
+HANDOFF_FILES = $(HANDOFF)/ctx_bank.gds $(HANDOFF)/ctx_cache.gds $(HANDOFF)/ctx_bank.lef $(HANDOFF)/ctx_cache.lef \
+  $(foreach corner,SS TT FF,$(HANDOFF)/ctx_bank_$(corner).lib $(HANDOFF)/ctx_cache_$(corner).lib) \
+  $(HANDOFF)/ctx_bank.v $(HANDOFF)/ctx_cache.v $(HANDOFF)/ctx_bank.spef $(HANDOFF)/ctx_cache.spef \
+  $(foreach level,ctx_bank ctx_cache,$(foreach mode,func shift,$(HANDOFF)/$(level)_$(mode).sdc))
+
+handoff: gds lef lib netlist spef sdc
+	ls -l $(HANDOFF)
+
+gds: bank-final top-final
+	mkdir -p $(HANDOFF)
+	cp $(BANK)/6_final.gds $(HANDOFF)/ctx_bank.gds
+	cp $(TOP)/6_final.gds $(HANDOFF)/ctx_cache.gds
+
+lef lib: bank-abstract top-abstract
+	mkdir -p $(HANDOFF)
+	cp $(BANK_VIEWS) $(TOP_VIEWS) $(HANDOFF)/
+
+netlist: bank-final top-final
+	mkdir -p $(HANDOFF)
+	cp $(BANK)/6_final.v $(HANDOFF)/ctx_bank.v
+	cp $(TOP)/6_final.v $(HANDOFF)/ctx_cache.v
+
+spef: bank-final top-final
+	mkdir -p $(HANDOFF)
+	cp $(BANK)/6_final.spef $(HANDOFF)/ctx_bank.spef
+	cp $(TOP)/6_final.spef $(HANDOFF)/ctx_cache.spef
+
+sdc:
+	mkdir -p $(HANDOFF)
+	cp constraints/ctx_bank_func.sdc constraints/ctx_bank_shift.sdc constraints/ctx_cache_func.sdc \
+	  constraints/ctx_cache_shift.sdc $(HANDOFF)/
 
 clean:
 	rm -rf build/ctx_bank build/ctx_cache build/signoff

@@ -15,7 +15,7 @@ OPENROAD_RUN = timeout $(STAGE_TIMEOUT) openroad -exit -no_init -threads $(THREA
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-gpl bank-place bank-abstract bank-check-floorplan
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place
-.PHONY: bank-cts bank-grt bank-route bank-final top-cts top-grt top-route top-final
+.PHONY: bank-cts bank-grt bank-route bank-final top-cts top-grt top-route top-final top-abstract
 
 # STAGE RUNNER
 # $(call stage,OUTPUT,INPUTS,SETTINGS,COMMAND) runs COMMAND unless OUTPUT exists and OUTPUT.sha256 holds the
@@ -146,9 +146,10 @@ top-place: top-pdn
 # BANK_ABSTRACT_FROM and BANK_ABSTRACT_STAGE set on the command line.
 BANK_ABSTRACT_FROM ?= $(BANK)/6_final.odb
 BANK_ABSTRACT_STAGE ?= bank-final
+BANK_ABSTRACT_SPEF = $(if $(filter %6_final.odb,$(BANK_ABSTRACT_FROM)),FLOW_SPEF=$(BANK)/6_final.spef)
 BANK_ABSTRACT = rm -f $(BANK_VIEWS) && \
   for corner in SS TT FF; do \
-    $(call stage_env,ctx_bank,$(BANK_ABSTRACT_FROM),$(BANK)/views/ctx_bank.lef) FLOW_CORNERS=$$corner \
+    $(call stage_env,ctx_bank,$(BANK_ABSTRACT_FROM),$(BANK)/views/ctx_bank.lef) FLOW_CORNERS=$$corner $(BANK_ABSTRACT_SPEF) \
       $(OPENROAD_RUN) $(FLOW_SCRIPTS)/abstract.tcl 2>&1 | tee $(BANK)/logs/abstract_$$corner.log; \
   done && \
   ls $(BANK_VIEWS)
@@ -190,7 +191,9 @@ bank-final: bank-route
 TOP_CTS = $(call stage_env,ctx_cache,$(TOP)/3_place.odb,$(TOP)/4_cts.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/cts_top.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
 TOP_GRT = $(call stage_env,ctx_cache,$(TOP)/4_cts.odb,$(TOP)/5_1_grt.odb) \
-  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log && \
+  $(call stage_env,ctx_cache,$(TOP)/5_1_grt.odb,$(TOP)/5_1_grt.odb) FLOW_SCRIPT=spine_usage.tcl \
+    $(OPENROAD_RUN) $(FLOW_SCRIPTS)/report_stage.tcl 2>&1 | tee $(TOP)/logs/5_1_grt_spine.log
 TOP_ROUTE = $(call stage_env,ctx_cache,$(TOP)/5_1_grt.odb,$(TOP)/5_route.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
 TOP_FINAL = $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/6_final.odb) \
@@ -205,10 +208,24 @@ top-cts: top-place
 	$(call stage,$(TOP)/4_cts.odb,$(TOP)/3_place.odb $(BANK_VIEWS) $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/cts_top.tcl constraints/ctx_cache_func.sdc,,$(TOP_CTS))
 
 top-grt: top-cts
-	$(call stage,$(TOP)/5_1_grt.odb,$(TOP)/4_cts.odb $(BANK_VIEWS) $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/global_route.tcl constraints/ctx_cache_func.sdc,,$(TOP_GRT))
+	$(call stage,$(TOP)/5_1_grt.odb,$(TOP)/4_cts.odb $(BANK_VIEWS) $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/spine_usage.tcl $(FLOW_SCRIPTS)/report_stage.tcl constraints/ctx_cache_func.sdc,,$(TOP_GRT))
 
 top-route: top-grt
 	$(call stage,$(TOP)/5_route.odb,$(TOP)/5_1_grt.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/route.tcl constraints/ctx_cache_func.sdc,,$(TOP_ROUTE))
 
 top-final: top-route bank-final
 	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(BANK)/6_final.gds $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_cache_func.sdc,,$(TOP_FINAL))
+
+# TOP ABSTRACT
+# The block's own views for the chip top, from the routed database and its parasitics.
+TOP_VIEWS := $(TOP)/views/ctx_cache.lef $(TOP)/views/ctx_cache_SS.lib $(TOP)/views/ctx_cache_TT.lib $(TOP)/views/ctx_cache_FF.lib
+TOP_ABSTRACT = rm -f $(TOP_VIEWS) && \
+  for corner in SS TT FF; do \
+    $(call stage_env,ctx_cache,$(TOP)/6_final.odb,$(TOP)/views/ctx_cache.lef) FLOW_CORNERS=$$corner FLOW_SPEF=$(TOP)/6_final.spef \
+      $(OPENROAD_RUN) $(FLOW_SCRIPTS)/abstract.tcl 2>&1 | tee $(TOP)/logs/abstract_$$corner.log; \
+  done && \
+  ls $(TOP_VIEWS)
+
+top-abstract: top-final
+	$(call stage,$(TOP)/views/ctx_cache.lef,$(TOP)/6_final.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/abstract.tcl \
+	  constraints/ctx_cache_func.sdc,CLK_PERIOD_PS=$(CLK_PERIOD_PS),$(TOP_ABSTRACT))

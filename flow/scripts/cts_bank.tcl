@@ -78,12 +78,12 @@ foreach gate $gates {
 utl::info FLW 43 "[llength $free_pins] free clock pins, [llength $gates] clock gates"
 
 # CLOCK TREES
-# SLVT BUFx12 throughout, with the wires estimated on M5 by setup.tcl. Leaf clusters of up to 30 sinks
-# within 50 um keep the free tree to four levels below the root.
+# SLVT BUFx12 throughout, with the wires estimated on M5 by setup.tcl. Leaf clusters of up to 20 sinks
+# within 30 um keep the spread at the leaves small.
 repair_clock_inverters
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
     -clk_nets [concat [$free_net getName] $gated_nets] \
-    -sink_clustering_enable -balance_levels -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+    -sink_clustering_enable -balance_levels -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
     -repair_clock_nets
 
 # GATE CLUSTERS
@@ -129,8 +129,8 @@ while {[llength $unassigned]} {
 utl::info FLW 46 "$cluster_count gate clusters"
 
 # SRAMS ON THE REGISTER TREE
-# Each pin joins the leaf net whose buffer stands nearest, among the leaves fed from its old net through
-# buffers alone.
+# Each SRAM gets a leaf buffer of its own, fed from the net that feeds the nearest register leaf, so that
+# its clock pins sit at the registers' level without loading their leaf.
 proc clock_leaves {net} {
     set leaves {}
     set pending [list $net]
@@ -159,30 +159,41 @@ proc clock_leaves {net} {
     return $leaves
 }
 
+set leaf_master [$db findMaster BUFx12_ASAP7_75t_SL]
+set leaves [clock_leaves $free_net]
+set sram_leaves [dict create]
 foreach entry $sram_clock_pins {
     lassign $entry iterm net
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance 0
-    foreach leaf [clock_leaves $free_net] {
-        foreach driver [$leaf getITerms] {
-            if {![$driver isOutputSignal]} {
-                continue
-            }
+    set sram [$iterm getInst]
+    if {![dict exists $sram_leaves [$sram getName]]} {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set best ""
+        set best_distance 0
+        foreach leaf $leaves {
+            set driver [$leaf getFirstOutput]
             lassign [$driver getAvgXY] found x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$best eq "" || $distance < $best_distance} {
-                set best $leaf
+                set best $driver
                 set best_distance $distance
             }
         }
+        if {$best eq ""} {
+            utl::error FLW 41 "no register leaf under [$free_net getName] for [$sram getName]"
+        }
+        set feed [[[$best getInst] findITerm A] getNet]
+        set buffer [odb::dbInst_create $block $leaf_master clk_sram_[dict size $sram_leaves]]
+        $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+        $buffer setPlacementStatus PLACED
+        set sram_net [odb::dbNet_create $block clk_sram_[dict size $sram_leaves]_net]
+        $sram_net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $sram_net
+        dict set sram_leaves [$sram getName] $sram_net
+        utl::info FLW 42 [format "%s on a leaf of its own, fed from %s, whose leaf stands %.1f um away" \
+            [$sram getName] [$feed getName] [expr {$best_distance / double($dbu)}]]
     }
-    if {$best eq ""} {
-        utl::error FLW 41 "no register leaf under [$net getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    $iterm connect $best
-    utl::info FLW 42 [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    $iterm connect [dict get $sram_leaves [$sram getName]]
 }
 
 # CONSTRAINTS WITH THE TREE
@@ -196,7 +207,8 @@ estimate_parasitics -placement
 
 # BALANCING THE GATED BRANCHES
 # Each gate's registers are brought to the free registers' mean arrival at SS by delay buffers in front
-# of the gate, added one at a time while the branch is early by more than half a buffer.
+# of the gate, added one at a time while the branch is early by more than half a buffer. BUFx2 steps by
+# about 10 ps.
 proc register_pins {net} {
     set pins {}
     set pending [list $net]
@@ -229,7 +241,7 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
-set delay_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set delay_master [$db findMaster BUFx2_ASAP7_75t_SL]
 set delay_count 0
 proc add_delay {iterm} {
     set block [ord::get_db_block]
@@ -263,7 +275,7 @@ proc latest_gate_mean {} {
     return $latest
 }
 set free_root_input [[$block findInst clk_free_root] findITerm A]
-set step 15.0
+set step 10.0
 set late [expr {[latest_gate_mean] - [mean_arrival $free_pins]}]
 while {$late > $step / 2 && $delay_count < 8} {
     add_delay $free_root_input
@@ -275,7 +287,7 @@ set free_mean [mean_arrival $free_pins]
 utl::info FLW 47 [format "%d delay buffers ahead of the free registers, free mean %.1f ps" $delay_count $free_mean]
 
 foreach gate $gates pins $gate_pins {
-    set step 15.0
+    set step 10.0
     set early [expr {$free_mean - [mean_arrival $pins]}]
     while {$early > $step / 2 && $delay_count < 8 + 4 * [llength $gates]} {
         add_delay [$gate findITerm CLK]

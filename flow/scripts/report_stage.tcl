@@ -1,0 +1,3 @@
+set scripts [file dirname [info script]]
+source $scripts/setup.tcl
+source $scripts/$::env(FLOW_SCRIPT)
