@@ -21,7 +21,7 @@ step() {
 }
 
 # FUNCTION
-step bench signoff run signoff/ctx_cache.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci_bench
+step bench signoff run signoff/ctx_cache.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff/ci_bench
 
 # PARTITION THROUGH GLOBAL PLACEMENT
 step bank_place make bank-gpl THREADS="$THREADS"
