@@ -5,6 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 THREADS ?= 4
 
+.PHONY: scan-flush-bank scan-flush-top reset-x
 .PHONY: ci model bench mutants signoff signoff-bank signoff-top handoff gds lef lib netlist spef sdc clean
 
 # CI ENTRY
@@ -42,6 +43,19 @@ signoff-bank: bank-final
 
 signoff-top: top-final
 	signoff run signoff/ctx_cache.toml -j $(THREADS)
+
+# SCAN SHIFT AND RESET SIMULATIONS
+# No prerequisites, so that a missing netlist fails rather than starting a build.
+scan-flush-bank:
+	bash scripts/scan_flush.sh ctx_bank build/ctx_bank/6_final.v build/ctx_bank/reports/scan_chains.txt
+	bash tests/cases/scan_flush_cut_chain.sh build/ctx_bank/6_final.v build/ctx_bank/reports/scan_chains.txt
+
+scan-flush-top:
+	bash scripts/scan_flush.sh ctx_cache build/ctx_cache/6_final.v build/ctx_cache/reports/scan_chains.txt \
+	  build/ctx_bank/6_final.v build/ctx_bank/reports/scan_chains.txt
+
+reset-x:
+	bash scripts/reset_x.sh flow/ctx_cache/rtl.f
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty for each corner, netlist, SPEF and constraints of both levels.

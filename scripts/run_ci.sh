@@ -23,6 +23,10 @@ step() {
 # FUNCTION
 step bench signoff run signoff/ctx_cache.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff/ci_bench
 
+# NO UNKNOWN CONTROL OUTPUT AFTER RESET
+step reset_x bash scripts/reset_x.sh
+step reset_x_bad_input bash tests/cases/reset_x_arvalid_reset.sh
+
 # PARTITION THROUGH GLOBAL PLACEMENT
 step bank_place make bank-gpl THREADS="$THREADS"
 step bank_floorplan_check make bank-check-floorplan

@@ -11,7 +11,8 @@ file mkdir $reports
 # A partition keeps to M6, so the top has M7 over it.
 set top_layer [expr {$level eq "ctx_bank" ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+# At 0.25 the partition overflowed by six tracks on M2 and M4 beside its densest pin row (bank_grt_02).
+set_global_routing_layer_adjustment M2-$top_layer 0.20
 
 # GLOBAL ROUTING
 # An overflow stops the stage here, with the congestion report written.

@@ -1,0 +1,3 @@
+/^    if (!rst_n) begin$/,/^    end else begin$/{
+/^      axi_arvalid <= 1'b0;$/d
+}
