@@ -78,6 +78,7 @@ module ctx_axi_memory
   int write_latency_min;
   int write_latency_max;
   bit reorder;
+  bit interleave;
   bit hold_reads;
   int read_error [longint unsigned];
   int write_error [longint unsigned];
@@ -91,6 +92,8 @@ module ctx_axi_memory
   longint read_errors_sent;
   longint write_errors_sent;
   longint last_read_address;
+  longint interleaved_bursts;
+  longint write_bursts_seen;
 
   // CHANNEL STATE
   read_t reads [$];
@@ -98,6 +101,7 @@ module ctx_axi_memory
   read_t r_current;
   int r_beat;
   bit r_gap;
+  read_t started [$];
   write_address_t write_addresses [$];
   context_t write_bursts [$];
   context_t w_partial;
@@ -145,11 +149,13 @@ module ctx_axi_memory
     write_latency_min = 4;
     write_latency_max = 4;
     reorder = 0;
+    interleave = 0;
     hold_reads = 0;
   endfunction
 
   function automatic void clear_channels();
     reads.delete();
+    started.delete();
     r_active = 0;
     r_beat = 0;
     r_gap = 0;
@@ -179,6 +185,8 @@ module ctx_axi_memory
     total_writes = 0;
     read_errors_sent = 0;
     write_errors_sent = 0;
+    interleaved_bursts = 0;
+    write_bursts_seen = 0;
     next_arready = 0;
     next_awready = 0;
     next_wready = 0;
@@ -202,7 +210,7 @@ module ctx_axi_memory
   end
 
   function automatic bit idle();
-    return reads.size() == 0 && !r_active && write_addresses.size() == 0 && write_bursts.size() == 0 && w_beats == 0 &&
+    return reads.size() == 0 && started.size() == 0 && !r_active && write_addresses.size() == 0 && write_bursts.size() == 0 && w_beats == 0 &&
            writes.size() == 0 && !b_active;
   endfunction
 
@@ -300,6 +308,7 @@ module ctx_axi_memory
     w_beats++;
     if (w_beats == 2) begin
       write_bursts.push_back(w_partial);
+      write_bursts_seen++;
       w_beats = 0;
     end
   endfunction
@@ -329,6 +338,46 @@ module ctx_axi_memory
       write_count[write.line] = write_count.exists(write.line) ? write_count[write.line] + 1 : 1;
       total_writes++;
     end
+  endfunction
+
+  // INTERLEAVED READ DATA
+  // A new burst of another ID starts whenever one is ready, ahead of the second beats of started bursts, so every
+  // burst is split while two or more reads are outstanding. IDs are picked at random, and a read waits while an
+  // older read of its own ID is outstanding, so each ID keeps its order and the beats of each burst stay in order.
+  function automatic bit id_outstanding_before(int index);
+    foreach (started[i]) begin
+      if (started[i].id == reads[index].id) return 1;
+    end
+    for (int i = 0; i < index; i++) begin
+      if (reads[i].id == reads[index].id) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void pick_interleaved();
+    int fresh [$];
+    int pick;
+    if (!hold_reads) begin
+      for (int i = 0; i < reads.size(); i++) begin
+        if (reads[i].ready_cycle <= cycle && !id_outstanding_before(i)) fresh.push_back(i);
+      end
+    end
+    if (fresh.size() > 0) begin
+      pick = fresh[random_range(STREAM, 0, fresh.size() - 1)];
+      r_current = reads[pick];
+      reads.delete(pick);
+      r_beat = 0;
+      if (started.size() > 0) interleaved_bursts++;
+    end else if (started.size() > 0) begin
+      pick = random_range(STREAM, 0, started.size() - 1);
+      r_current = started[pick];
+      started.delete(pick);
+      r_beat = 1;
+    end else begin
+      return;
+    end
+    r_active = 1;
+    r_gap = chance(STREAM, r_gap_percent);
   endfunction
 
   // CLOCKED BEHAVIOUR
@@ -381,6 +430,9 @@ module ctx_axi_memory
           read_id_busy[r_current.id] = 0;
           read_open[r_current.line]--;
           if (r_current.resp[0] != RESP_OKAY || r_current.resp[1] != RESP_OKAY) read_errors_sent++;
+        end else if (interleave) begin
+          r_active = 0;
+          started.push_back(r_current);
         end else begin
           r_beat = 1;
           r_gap = chance(STREAM, r_gap_percent);
@@ -388,7 +440,9 @@ module ctx_axi_memory
       end else if (r_gap) begin
         r_gap = 0;
       end
-      if (!r_active && !hold_reads) begin
+      if (!r_active && interleave) begin
+        pick_interleaved();
+      end else if (!r_active && !hold_reads) begin
         int pick;
         pick = -1;
         for (int i = 0; i < reads.size(); i++) begin

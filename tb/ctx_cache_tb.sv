@@ -1060,6 +1060,53 @@ module ctx_cache_tb;
     note($sformatf("lock queues: %0d handles in every bank, %0d holds each", queued.size() / BANKS, STAGES * (rounds + 1)));
   endtask
 
+  // A stage's READ and its parked READ_LOCK of one handle are both open, so the answers differ only in their
+  // operation. The READ hits while another stage holds the handle, and a later READ is refused on a full fill.
+  task automatic answers_on_one_handle();
+    int h;
+    int holder;
+    int parked;
+    int plain;
+    int merged [$];
+    int extra;
+    int release_tag;
+    h = make_handle(12, 15, 4);
+    warm('{h});
+    holder = lock(0, h, THEN_NONE, 0, ALLOW_OK, 0);
+    wait_tag(holder);
+    parked = lock(2, h, THEN_UNLOCK, 0, 0, 0, cycle + 4);
+    plain = read(2, h, 0, 0, cycle + 12);
+    wait_tag(plain);
+    wait_cycles(20);
+    if (outcome_status[plain] != ST_OK || outcome_final(parked)) begin
+      fail($sformatf("READ beside a parked READ_LOCK: READ answered %s, READ_LOCK %s", status_name(outcome_status[plain]),
+                     status_name(outcome_status[parked])));
+    end
+    release_tag = issue(0, OP_WRITE_UNLOCK, h, changed_context(outcome_data[holder], 0, cycle, 21));
+    wait_chain(parked);
+    if (outcome_status[parked] != ST_OK || outcome_data[parked] != last_value(h)) begin
+      fail("READ beside a parked READ_LOCK: the READ_LOCK was not granted with the holder's write");
+    end
+
+    // a fill with four requests refuses the fifth, a READ of the stage whose READ_LOCK is parked
+    h = make_handle(13, 15, 4);
+    u_axi.hold_reads = 1;
+    holder = lock(0, h, THEN_UNLOCK, 0, ALLOW_OK, 0, cycle + 4);
+    parked = lock(2, h, THEN_UNLOCK, 0, 0, 0, cycle + 5);
+    merged = '{read(1, h, 0, 0, cycle + 10), read(3, h, 0, 0, cycle + 11), read(0, h, 0, 0, cycle + 12)};
+    extra = read(2, h, 0, 0, cycle + 20);
+    wait_tag(extra, 2000);
+    u_axi.hold_reads = 0;
+    wait_chains('{holder, parked, merged[0], merged[1], merged[2]});
+    if (outcome_status[extra] != ST_BUSY || outcome_status[parked] != ST_OK) begin
+      fail($sformatf("fifth request on a fill: READ answered %s, parked READ_LOCK %s", status_name(outcome_status[extra]),
+                     status_name(outcome_status[parked])));
+    end
+    foreach (merged[i]) begin
+      if (outcome_status[merged[i]] != ST_OK) fail("a READ merged on the fill was not answered OK");
+    end
+  endtask
+
   task automatic run_contention();
     int reads_before;
     int writes_before;
@@ -1166,6 +1213,9 @@ module ctx_cache_tb;
 
     // lock queues in every bank
     lock_carousel(3);
+
+    // answers told apart by their operation
+    answers_on_one_handle();
     finish_run();
   endtask
 
@@ -1264,6 +1314,123 @@ module ctx_cache_tb;
     tags.delete();
     foreach (fillers[i]) tags.push_back(unlock((bank_of(fillers[i]) + i / BANKS % 3) % STAGES, fillers[i]));
     wait_chains(tags);
+  endtask
+
+  // AWREADY stays low while misses with dirty victims reach every bank, banks 0, 1 and 2 in one cycle. The two
+  // writeback entries take two victims, every other miss is refused BUSY until the memory takes the writes, and
+  // every context reads back as last written.
+  task automatic writebacks_held(int hold_cycles);
+    int dirty [$];
+    int misses [$];
+    int tags [$];
+    int answered;
+    int never_refused;
+    longint bursts_before;
+    longint start;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int t = 1; t <= 4; t++) dirty.push_back(make_handle(t, 33, b));
+    end
+    make_dirty(0, dirty);
+    wait_quiet();
+    bursts_before = u_axi.write_bursts_seen;
+    u_axi.aw_ready_percent = 0;
+    start = cycle + 6;
+    for (int b = 0; b < 3; b++) misses.push_back(read(b, make_handle(5, 33, b), 0, 1, start));
+    for (int b = 0; b < BANKS; b++) begin
+      misses.push_back(lock((b + 1) % STAGES, make_handle(6, 33, b), THEN_WRITE, 0, 0, 1, start + 1 + b));
+    end
+    wait_cycles(hold_cycles);
+
+    // two victims left the banks, and the other misses are still being refused
+    answered = 0;
+    never_refused = 0;
+    foreach (misses[i]) begin
+      if (outcome_final(misses[i])) answered++;
+      else if (!retry_count.exists(misses[i])) never_refused++;
+    end
+    note($sformatf("writebacks held %0d cycles: %0d of %0d misses with dirty victims answered, %0d write bursts taken",
+                   hold_cycles, answered, misses.size(), u_axi.write_bursts_seen - bursts_before));
+    if (answered != 2) fail($sformatf("writebacks held: %0d misses with dirty victims went on, expected two", answered));
+    if (u_axi.write_bursts_seen - bursts_before != 2) begin
+      fail($sformatf("writebacks held: %0d write bursts for two writeback entries",
+                     u_axi.write_bursts_seen - bursts_before));
+    end
+    if (never_refused != 0) fail($sformatf("writebacks held: %0d waiting misses were never refused", never_refused));
+
+    // the memory takes the writes, and every context reads back as last written
+    u_axi.aw_ready_percent = 100;
+    wait_chains(misses, 6000);
+    foreach (misses[i]) begin
+      if (outcome_status[misses[i]] != ST_OK) fail("writebacks held: a refused miss was not answered after the writes");
+    end
+    wait_quiet();
+    foreach (dirty[i]) tags.push_back(read(i % STAGES, dirty[i], ALLOW_OK | ALLOW_BUSY));
+    wait_chains(tags);
+  endtask
+
+  // A dirty EVICT_UNLOCK finds no writeback credit while another stage's READ_LOCK of the handle follows 0 to 4
+  // cycles later. A refused EVICT_UNLOCK keeps the lock, so the READ_LOCK waits for the holder's next release.
+  task automatic evict_without_credit();
+    int h;
+    int others [$];
+    int other_tags [$];
+    int busy_offsets;
+    int waited;
+    longint bursts_before;
+    h = make_handle(1, 34, 3);
+    others = '{make_handle(1, 34, 0), make_handle(1, 34, 1)};
+    make_dirty(0, '{h});
+    make_dirty(1, others);
+    hold_all(1, others);
+    wait_quiet();
+
+    // other banks' dirty evictions take both writeback entries, which the memory does not answer
+    bursts_before = u_axi.write_bursts_seen;
+    u_axi.aw_ready_percent = 0;
+    other_tags = '{evict(1, others[0]), evict(1, others[1])};
+    waited = 0;
+    while (u_axi.write_bursts_seen < bursts_before + 2 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 3000) fail("bench sequence: the other banks' evictions did not take both writeback entries");
+
+    busy_offsets = 0;
+    for (int offset = 0; offset <= 4; offset++) begin
+      int holder;
+      int release_tag;
+      int retry_tag;
+      int waiter;
+      longint start;
+      holder = lock(0, h, THEN_NONE, 0, ALLOW_OK, 0);
+      wait_tag(holder);
+      start = cycle + 6;
+      release_tag = evict(0, h, ALLOW_SILENT | ALLOW_BUSY, 0, start);
+      waiter = lock(2, h, THEN_UNLOCK, 0, ALLOW_OK, 0, start + offset);
+      wait_tag(release_tag);
+      if (outcome_status[release_tag] == ST_BUSY) begin
+        if (offset > 0) busy_offsets++;
+        wait_cycles(40);
+        if (first_beat_cycle.exists(waiter)) begin
+          fail($sformatf("EVICT_UNLOCK refused BUSY with a READ_LOCK %0d cycles later, which was granted", offset));
+        end
+        retry_tag = evict(0, h, ALLOW_SILENT | ALLOW_BUSY, 0);
+        wait_chain(waiter);
+        if (outcome_status[retry_tag] == ST_BUSY) begin
+          fail($sformatf("EVICT_UNLOCK with a waiter parked was refused at offset %0d", offset));
+        end
+        if (first_beat_cycle.exists(waiter) && first_beat_cycle[waiter] <= sent_cycle[retry_tag]) begin
+          fail($sformatf("READ_LOCK %0d cycles after a refused EVICT_UNLOCK was granted before the retry", offset));
+        end
+      end else begin
+        wait_chain(waiter);
+      end
+      if (outcome_status[waiter] != ST_OK) fail($sformatf("READ_LOCK at offset %0d was not granted", offset));
+    end
+    note($sformatf("EVICT_UNLOCK without a writeback credit: refused BUSY at %0d of offsets 1 to 4", busy_offsets));
+    if (busy_offsets < 4) fail("bench sequence: an EVICT_UNLOCK did not meet the missing credit");
+    u_axi.aw_ready_percent = 100;
+    wait_chains(other_tags);
   endtask
 
   task automatic run_refusals();
@@ -1394,6 +1561,10 @@ module ctx_cache_tb;
     // held ways in every bank
     pins_every_bank(8);
 
+    // writeback entries held by the memory
+    writebacks_held(1200);
+    evict_without_credit();
+
     // BUSY counter
     wait_quiet();
     reg_read(REG_BUSY, busy_count);
@@ -1447,6 +1618,43 @@ module ctx_cache_tb;
     reg_read(REG_MERGES, value);
     if (value != merges_before + 6 * BANKS) fail($sformatf("MERGES went from %0d to %0d for %0d merges", merges_before,
                                                            value, 6 * BANKS));
+  endtask
+
+  // Misses on handles 8 and 16 take both miss entries of bank 0 while every other bank misses too, with the
+  // memory interleaving the R beats of different IDs and returning IDs out of order
+  task automatic interleaved_fills(int rounds);
+    longint bursts_before;
+    u_axi.interleave = 1;
+    u_axi.reorder = 1;
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 12;
+    bursts_before = u_axi.interleaved_bursts;
+    for (int r = 0; r < rounds; r++) begin
+      int tags [$];
+      int pair [$];
+      int reads_before [$];
+      longint start;
+      pair = '{make_handle(200 + r, 1, 0), make_handle(200 + r, 2, 0)};
+      foreach (pair[i]) reads_before.push_back(axi_reads_of(pair[i]));
+      start = cycle + 6;
+      tags.push_back(read(0, pair[0], 0, 1, start));
+      tags.push_back(read(1, pair[1], 0, 1, start));
+      for (int b = 1; b < BANKS; b++) begin
+        if (b % 2 == 0) tags.push_back(lock(b % STAGES, make_handle(200 + r, 3, b), THEN_WRITE, 0, 0, 1, start + 1));
+        else tags.push_back(read(b % STAGES, make_handle(200 + r, 4, b), 0, 1, start + 1));
+      end
+      wait_chains(tags, 3000);
+      foreach (pair[i]) begin
+        if (axi_reads_of(pair[i]) != reads_before[i] + 1) begin
+          fail($sformatf("interleaved fills: handle 0x%05h made %0d AXI reads", pair[i],
+                         axi_reads_of(pair[i]) - reads_before[i]));
+        end
+      end
+    end
+    if (u_axi.interleaved_bursts == bursts_before) fail("bench sequence: no R burst was interleaved with another");
+    note($sformatf("interleaved fills: %0d rounds, %0d bursts split by another ID", rounds,
+                   u_axi.interleaved_bursts - bursts_before));
+    u_axi.interleave = 0;
   endtask
 
   // RUN: MISSES
@@ -1634,6 +1842,8 @@ module ctx_cache_tb;
     // a miss entry taken again right after its fill
     for (int offset = 0; offset <= 20; offset++) refill_after_fill(offset);
 
+    // interleaved R beats
+    interleaved_fills(12);
     finish_run();
   endtask
 
@@ -2047,6 +2257,103 @@ module ctx_cache_tb;
     finish_run();
   endtask
 
+  // A fabric reset falls a number of fabric cycles after a register write is sampled, at a phase against fclk, and
+  // an access follows in the first cycle after the reset. The write takes effect whole or not at all.
+  task automatic cut_register_write(int address, bit [31:0] value, int offset, int phase, int first_access);
+    int ticket;
+    int first;
+    ticket = post_register_access(1, address, value);
+    while (!u_ahb.in_transfer) @(posedge fclk);
+    repeat (offset) @(posedge fclk);
+    #((100 + phase * 600) * 1ps);
+    frst_n = 1'b0;
+    repeat (3) @(posedge fclk);
+    while (!register_access_done(ticket)) @(posedge fclk);
+
+    // first cycle after the reset: a read of CONTROL or a write of zero to it, both ignored
+    first = post_register_access(first_access == 0, REG_CONTROL, 32'h0);
+    release_before_fabric_edge(0);
+    while (!register_access_done(first)) @(posedge fclk);
+    if (register_response[first] != AHB_OKAY || register_data[first] != 0) begin
+      fail($sformatf("access in the first cycle after the fabric reset gave %08h with response %0d, not ignored",
+                     register_data[first], register_response[first]));
+    end
+  endtask
+
+  task automatic register_writes_cut(int offsets);
+    bit [31:0] value;
+    bit [31:0] current_low;
+    bit [31:0] current_high;
+    bit [31:0] other_low;
+    bit [31:0] other_high;
+    longint answers_before;
+    int performed;
+    int cuts;
+
+    // CONTROL, with stage traffic running on
+    answers_before = reads_ok;
+    performed = 0;
+    cuts = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int offset = 0; offset <= offsets; offset++) begin
+        cut_register_write(REG_CONTROL, (offset + phase) % 2 == 0 ? 32'hFFFF_FFFF : 32'h0000_0001, offset, phase,
+                           (offset + phase) % 2);
+        reg_expect(REG_CONTROL, 32'h1);
+        cuts++;
+      end
+    end
+    reg_expect(REG_STATUS, 32'h3, 32'h3);
+    if (reads_ok == answers_before) fail("stage traffic stopped while CONTROL writes were cut by fabric resets");
+    note($sformatf("%0d CONTROL writes cut by fabric resets, %0d stage answers meanwhile", cuts,
+                   reads_ok - answers_before));
+
+    // CTX_BASE, which takes writes only while the cache is disabled and empty
+    set_all_agents(AGENT_OFF);
+    wait_quiet();
+    evict_all();
+    wait_quiet();
+    disable_cache();
+    reg_expect(REG_STATUS, 32'h4, 32'h7);
+    current_low = ctx_base[31:0];
+    current_high = 32'(ctx_base[39:32]);
+    other_low = 32'h5A5A_5A40;
+    other_high = 32'h0000_00A5;
+    cuts = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int offset = 0; offset <= offsets; offset++) begin
+        int address;
+        bit [31:0] old_value;
+        bit [31:0] new_value;
+        address = (offset + phase) % 2 == 0 ? REG_BASE_LO : REG_BASE_HI;
+        old_value = address == REG_BASE_LO ? current_low : current_high;
+        new_value = address == REG_BASE_LO ? (current_low == other_low ? 32'(ctx_base[31:0]) : other_low)
+                                           : (current_high == other_high ? 32'(ctx_base[39:32]) : other_high);
+        cut_register_write(address, new_value, offset, phase, (offset + phase + 1) % 2);
+        reg_read(address, value);
+        if (value == new_value) begin
+          performed++;
+        end else if (value != old_value) begin
+          fail($sformatf("CTX_BASE word %03h reads %08h after a cut write of %08h over %08h", address, value,
+                         new_value, old_value));
+        end
+        if (address == REG_BASE_LO) current_low = value;
+        else current_high = value;
+        cuts++;
+      end
+    end
+    note($sformatf("%0d CTX_BASE writes cut by fabric resets, %0d of them performed", cuts, performed));
+    if (performed == 0 || performed == cuts) fail("bench sequence: the cut writes were all performed or all dropped");
+
+    // the base as before, and traffic again
+    reg_write(REG_BASE_LO, ctx_base[31:0]);
+    reg_write(REG_BASE_HI, 32'(ctx_base[39:32]));
+    reg_expect(REG_BASE_LO, ctx_base[31:0]);
+    reg_expect(REG_BASE_HI, 32'(ctx_base[39:32]));
+    enable_cache();
+    set_all_agents(AGENT_WORKLOAD);
+    wait_cycles(200);
+  endtask
+
   // RUN: FABRIC RESET
   task automatic run_fabric_reset();
     int ticket;
@@ -2056,7 +2363,7 @@ module ctx_cache_tb;
     int response;
     int h;
     int tags [$];
-    watchdog_cycles = 20000;
+    watchdog_cycles = 40000;
     start_up();
     u_axi.read_latency_min = 10;
     u_axi.read_latency_max = 40;
@@ -2098,6 +2405,9 @@ module ctx_cache_tb;
     wait_chains(tags);
     if (axi_reads_of(h) != 1) fail("the miss after the fabric reset did not read CTX_BASE + handle * 64");
     wait_cycles(300);
+
+    // register writes cut by fabric resets
+    register_writes_cut(12);
     finish_run();
   endtask
 
@@ -2185,6 +2495,7 @@ module ctx_cache_tb;
     u_axi.write_latency_min = 3;
     u_axi.write_latency_max = 60;
     u_axi.reorder = 1;
+    u_axi.interleave = seed % 2 == 0;
     for (int t = 0; t < 6; t++) pool.push_back(make_handle(t, 5, 1));
     for (int t = 0; t < 5; t++) pool.push_back(make_handle(t, 9, 6));
     pool.push_back(make_handle(0, 0, 2));
@@ -2205,6 +2516,30 @@ module ctx_cache_tb;
     finish_run();
   endtask
 
+  // RUN: ONE DIRECTED CASE
+  // Each case also runs inside one of the runs above. Alone it starts from a fresh cache.
+  task automatic run_directed();
+    watchdog_cycles = 40000;
+    start_up();
+    u_axi.read_latency_min = 8;
+    u_axi.read_latency_max = 16;
+    case (test_name)
+      "interleaved_fills": interleaved_fills(12);
+      "writebacks_held": writebacks_held(1200);
+      "evict_without_credit": evict_without_credit();
+      "answers_on_one_handle": answers_on_one_handle();
+      default: begin
+        for (int s = 0; s < STAGES; s++) begin
+          configure_agent(s, 512 + s * 16, 16, make_handle(9, 0, 0), 8, 1, 6, 85, 20, 80, 0, 0, 4);
+        end
+        set_all_agents(AGENT_WORKLOAD);
+        wait_cycles(300);
+        register_writes_cut(12);
+      end
+    endcase
+    finish_run();
+  endtask
+
   // RUN SELECTION
   string test_name;
   int seed;
@@ -2218,7 +2553,8 @@ module ctx_cache_tb;
     seed_random(seed);
     case (test_name)
       "workload", "latency", "contention", "refusals", "misses", "axi_errors", "registers", "core_reset",
-      "fabric_reset", "backpressure", "random": begin
+      "fabric_reset", "backpressure", "random", "interleaved_fills", "writebacks_held", "evict_without_credit",
+      "answers_on_one_handle", "register_writes_cut": begin
       end
       default: begin
         fail($sformatf("unknown run %s", test_name));
@@ -2282,6 +2618,14 @@ module ctx_cache_tb;
   initial begin
     #1ps;
     if (test_name == "random") run_random();
+  end
+
+  initial begin
+    #1ps;
+    if (test_name inside {"interleaved_fills", "writebacks_held", "evict_without_credit", "answers_on_one_handle",
+                          "register_writes_cut"}) begin
+      run_directed();
+    end
   end
 
 endmodule
