@@ -16,6 +16,7 @@ module ctx_cache
   input  logic         rx_req_last,
   output logic         rx_rsp_valid,
   output logic [19:0]  rx_rsp_handle,
+  output logic [2:0]   rx_rsp_op,
   output logic [1:0]   rx_rsp_status,
   output logic [1:0]   rx_rsp_beat,
   output logic [127:0] rx_rsp_data,
@@ -29,6 +30,7 @@ module ctx_cache
   input  logic         ack_req_last,
   output logic         ack_rsp_valid,
   output logic [19:0]  ack_rsp_handle,
+  output logic [2:0]   ack_rsp_op,
   output logic [1:0]   ack_rsp_status,
   output logic [1:0]   ack_rsp_beat,
   output logic [127:0] ack_rsp_data,
@@ -42,6 +44,7 @@ module ctx_cache
   input  logic         tx_req_last,
   output logic         tx_rsp_valid,
   output logic [19:0]  tx_rsp_handle,
+  output logic [2:0]   tx_rsp_op,
   output logic [1:0]   tx_rsp_status,
   output logic [1:0]   tx_rsp_beat,
   output logic [127:0] tx_rsp_data,
@@ -55,6 +58,7 @@ module ctx_cache
   input  logic         cmd_req_last,
   output logic         cmd_rsp_valid,
   output logic [19:0]  cmd_rsp_handle,
+  output logic [2:0]   cmd_rsp_op,
   output logic [1:0]   cmd_rsp_status,
   output logic [1:0]   cmd_rsp_beat,
   output logic [127:0] cmd_rsp_data,
@@ -174,6 +178,7 @@ module ctx_cache
   logic [7:0]        head_valid;
   logic [7:0][2:0]   head_dest;
   logic [7:0][19:3]  head_handle;
+  logic [7:0][2:0]   head_op;
   logic [7:0][1:0]   head_status;
   logic [7:0][1:0]   head_beat;
   logic [7:0][127:0] head_data;
@@ -207,6 +212,7 @@ module ctx_cache
   logic [7:0]        bank_rsp_valid;
   logic [7:0][2:0]   bank_rsp_dest;
   logic [7:0][19:3]  bank_rsp_handle;
+  logic [7:0][2:0]   bank_rsp_op;
   logic [7:0][1:0]   bank_rsp_status;
   logic [7:0][1:0]   bank_rsp_beat;
   logic [7:0][127:0] bank_rsp_data;
@@ -230,12 +236,12 @@ module ctx_cache
   logic [7:0]        bank_miss_any_valid;
 
   // RESPONSE MERGE
-  logic [7:0][151:0] stage_payload;
+  logic [7:0][154:0] stage_payload;
   logic [7:0][132:0] writeback_payload;
   logic [3:0][7:0]   stage_taken;
   logic [7:0]        writeback_taken;
   logic [3:0]        rsp_valid;
-  logic [3:0][151:0] rsp_payload;
+  logic [3:0][154:0] rsp_payload;
   logic [7:0]        writeback_request;
   logic              writeback_valid;
   logic [132:0]      writeback_data;
@@ -400,6 +406,7 @@ module ctx_cache
       .head_valid           (head_valid[k]),
       .head_dest            (head_dest[k]),
       .head_handle          (head_handle[k]),
+      .head_op              (head_op[k]),
       .head_status          (head_status[k]),
       .head_beat            (head_beat[k]),
       .head_data            (head_data[k]),
@@ -431,6 +438,7 @@ module ctx_cache
       .bank_rsp_valid       (bank_rsp_valid[k]),
       .bank_rsp_dest        (bank_rsp_dest[k]),
       .bank_rsp_handle      (bank_rsp_handle[k]),
+      .bank_rsp_op          (bank_rsp_op[k]),
       .bank_rsp_status      (bank_rsp_status[k]),
       .bank_rsp_beat        (bank_rsp_beat[k]),
       .bank_rsp_data        (bank_rsp_data[k]),
@@ -454,7 +462,7 @@ module ctx_cache
       .bank_miss_any_valid  (bank_miss_any_valid[k])
     );
 
-    assign stage_payload[k] = {head_handle[k], 3'(k), head_status[k], head_beat[k], head_data[k]};
+    assign stage_payload[k] = {head_handle[k], 3'(k), head_op[k], head_status[k], head_beat[k], head_data[k]};
     assign writeback_payload[k] = {3'(k), head_beat[k], head_data[k]};
     assign head_taken[k] = stage_taken[STAGE_RX][k] | stage_taken[STAGE_ACK][k] | stage_taken[STAGE_TX][k]
                          | stage_taken[STAGE_CMD][k] | writeback_taken[k];
@@ -478,6 +486,7 @@ module ctx_cache
     .rsp_valid        (bank_rsp_valid[0]),
     .rsp_dest         (bank_rsp_dest[0]),
     .rsp_handle       (bank_rsp_handle[0]),
+    .rsp_op           (bank_rsp_op[0]),
     .rsp_status       (bank_rsp_status[0]),
     .rsp_beat         (bank_rsp_beat[0]),
     .rsp_data         (bank_rsp_data[0]),
@@ -521,6 +530,7 @@ module ctx_cache
     .rsp_valid        (bank_rsp_valid[1]),
     .rsp_dest         (bank_rsp_dest[1]),
     .rsp_handle       (bank_rsp_handle[1]),
+    .rsp_op           (bank_rsp_op[1]),
     .rsp_status       (bank_rsp_status[1]),
     .rsp_beat         (bank_rsp_beat[1]),
     .rsp_data         (bank_rsp_data[1]),
@@ -564,6 +574,7 @@ module ctx_cache
     .rsp_valid        (bank_rsp_valid[2]),
     .rsp_dest         (bank_rsp_dest[2]),
     .rsp_handle       (bank_rsp_handle[2]),
+    .rsp_op           (bank_rsp_op[2]),
     .rsp_status       (bank_rsp_status[2]),
     .rsp_beat         (bank_rsp_beat[2]),
     .rsp_data         (bank_rsp_data[2]),
@@ -607,6 +618,7 @@ module ctx_cache
     .rsp_valid        (bank_rsp_valid[3]),
     .rsp_dest         (bank_rsp_dest[3]),
     .rsp_handle       (bank_rsp_handle[3]),
+    .rsp_op           (bank_rsp_op[3]),
     .rsp_status       (bank_rsp_status[3]),
     .rsp_beat         (bank_rsp_beat[3]),
     .rsp_data         (bank_rsp_data[3]),
@@ -650,6 +662,7 @@ module ctx_cache
     .rsp_valid        (bank_rsp_valid[4]),
     .rsp_dest         (bank_rsp_dest[4]),
     .rsp_handle       (bank_rsp_handle[4]),
+    .rsp_op           (bank_rsp_op[4]),
     .rsp_status       (bank_rsp_status[4]),
     .rsp_beat         (bank_rsp_beat[4]),
     .rsp_data         (bank_rsp_data[4]),
@@ -693,6 +706,7 @@ module ctx_cache
     .rsp_valid        (bank_rsp_valid[5]),
     .rsp_dest         (bank_rsp_dest[5]),
     .rsp_handle       (bank_rsp_handle[5]),
+    .rsp_op           (bank_rsp_op[5]),
     .rsp_status       (bank_rsp_status[5]),
     .rsp_beat         (bank_rsp_beat[5]),
     .rsp_data         (bank_rsp_data[5]),
@@ -736,6 +750,7 @@ module ctx_cache
     .rsp_valid        (bank_rsp_valid[6]),
     .rsp_dest         (bank_rsp_dest[6]),
     .rsp_handle       (bank_rsp_handle[6]),
+    .rsp_op           (bank_rsp_op[6]),
     .rsp_status       (bank_rsp_status[6]),
     .rsp_beat         (bank_rsp_beat[6]),
     .rsp_data         (bank_rsp_data[6]),
@@ -779,6 +794,7 @@ module ctx_cache
     .rsp_valid        (bank_rsp_valid[7]),
     .rsp_dest         (bank_rsp_dest[7]),
     .rsp_handle       (bank_rsp_handle[7]),
+    .rsp_op           (bank_rsp_op[7]),
     .rsp_status       (bank_rsp_status[7]),
     .rsp_beat         (bank_rsp_beat[7]),
     .rsp_data         (bank_rsp_data[7]),
@@ -813,13 +829,13 @@ module ctx_cache
   // banks of the near half fill the free slots. The west half holds spine positions 0 and 1 (banks 0, 1, 4, 5).
   for (genvar d = 0; d < STAGES; d++) begin : g_stage_merge
     logic [3:0]        far_valid;
-    logic [3:0][151:0] far_payload;
+    logic [3:0][154:0] far_payload;
     logic [3:0]        far_grant;
     logic [3:0]        near_valid;
-    logic [3:0][151:0] near_payload;
+    logic [3:0][154:0] near_payload;
     logic [3:0]        near_grant;
     logic              middle_valid;
-    logic [151:0]      middle_payload;
+    logic [154:0]      middle_payload;
 
     for (genvar i = 0; i < 4; i++) begin : g_local
       localparam int FAR_BANK = ((d < 2) ? 2 : 0) + (i % 2) + 4 * (i / 2);
@@ -835,7 +851,7 @@ module ctx_cache
 
     ctx_rsp_merge #(
       .LOCALS (4),
-      .WIDTH  (152)
+      .WIDTH  (155)
     ) u_middle (
       .clk              (clk),
       .rst_n            (core_rst_n),
@@ -851,7 +867,7 @@ module ctx_cache
 
     ctx_rsp_merge #(
       .LOCALS (4),
-      .WIDTH  (152)
+      .WIDTH  (155)
     ) u_port_output (
       .clk              (clk),
       .rst_n            (core_rst_n),
@@ -869,25 +885,29 @@ module ctx_cache
   end
 
   assign rx_rsp_valid = rsp_valid[STAGE_RX];
-  assign rx_rsp_handle = rsp_payload[STAGE_RX][151:132];
+  assign rx_rsp_handle = rsp_payload[STAGE_RX][154:135];
+  assign rx_rsp_op = rsp_payload[STAGE_RX][134:132];
   assign rx_rsp_status = rsp_payload[STAGE_RX][131:130];
   assign rx_rsp_beat = rsp_payload[STAGE_RX][129:128];
   assign rx_rsp_data = rsp_payload[STAGE_RX][127:0];
 
   assign ack_rsp_valid = rsp_valid[STAGE_ACK];
-  assign ack_rsp_handle = rsp_payload[STAGE_ACK][151:132];
+  assign ack_rsp_handle = rsp_payload[STAGE_ACK][154:135];
+  assign ack_rsp_op = rsp_payload[STAGE_ACK][134:132];
   assign ack_rsp_status = rsp_payload[STAGE_ACK][131:130];
   assign ack_rsp_beat = rsp_payload[STAGE_ACK][129:128];
   assign ack_rsp_data = rsp_payload[STAGE_ACK][127:0];
 
   assign tx_rsp_valid = rsp_valid[STAGE_TX];
-  assign tx_rsp_handle = rsp_payload[STAGE_TX][151:132];
+  assign tx_rsp_handle = rsp_payload[STAGE_TX][154:135];
+  assign tx_rsp_op = rsp_payload[STAGE_TX][134:132];
   assign tx_rsp_status = rsp_payload[STAGE_TX][131:130];
   assign tx_rsp_beat = rsp_payload[STAGE_TX][129:128];
   assign tx_rsp_data = rsp_payload[STAGE_TX][127:0];
 
   assign cmd_rsp_valid = rsp_valid[STAGE_CMD];
-  assign cmd_rsp_handle = rsp_payload[STAGE_CMD][151:132];
+  assign cmd_rsp_handle = rsp_payload[STAGE_CMD][154:135];
+  assign cmd_rsp_op = rsp_payload[STAGE_CMD][134:132];
   assign cmd_rsp_status = rsp_payload[STAGE_CMD][131:130];
   assign cmd_rsp_beat = rsp_payload[STAGE_CMD][129:128];
   assign cmd_rsp_data = rsp_payload[STAGE_CMD][127:0];

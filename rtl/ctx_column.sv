@@ -34,6 +34,7 @@ module ctx_column
   output logic                 head_valid,
   output logic [2:0]           head_dest,
   output logic [19:3]          head_handle,
+  output logic [2:0]           head_op,
   output logic [1:0]           head_status,
   output logic [1:0]           head_beat,
   output logic [127:0]         head_data,
@@ -69,6 +70,7 @@ module ctx_column
   input  logic                 bank_rsp_valid,
   input  logic [2:0]           bank_rsp_dest,
   input  logic [19:3]          bank_rsp_handle,
+  input  logic [2:0]           bank_rsp_op,
   input  logic [1:0]           bank_rsp_status,
   input  logic [1:0]           bank_rsp_beat,
   input  logic [127:0]         bank_rsp_data,
@@ -102,6 +104,7 @@ module ctx_column
   typedef struct packed {
     logic [2:0]   dest;
     logic [19:3]  handle;
+    logic [2:0]   op;
     logic [1:0]   status;
     logic [1:0]   beat;
     logic [127:0] data;
@@ -360,6 +363,7 @@ module ctx_column
   // The bank sends only with a credit, so a beat never arrives while both entries are full
   assign response_incoming.dest = bank_rsp_dest;
   assign response_incoming.handle = bank_rsp_handle;
+  assign response_incoming.op = bank_rsp_op;
   assign response_incoming.status = bank_rsp_status;
   assign response_incoming.beat = bank_rsp_beat;
   assign response_incoming.data = bank_rsp_data;
@@ -403,6 +407,7 @@ module ctx_column
 
   assign head_dest = hold0.dest;
   assign head_handle = hold0.handle;
+  assign head_op = hold0.op;
   assign head_status = hold0.status;
   assign head_beat = hold0.beat;
   assign head_data = hold0.data;

@@ -210,7 +210,8 @@ module ctx_axi_memory
   end
 
   function automatic bit idle();
-    return reads.size() == 0 && started.size() == 0 && !r_active && write_addresses.size() == 0 && write_bursts.size() == 0 && w_beats == 0 &&
+    return reads.size() == 0 && started.size() == 0 && !r_active && write_addresses.size() == 0 &&
+           write_bursts.size() == 0 && w_beats == 0 &&
            writes.size() == 0 && !b_active;
   endfunction
 

@@ -33,6 +33,7 @@ module ctx_cache_tb;
   logic         rx_req_last, ack_req_last, tx_req_last, cmd_req_last;
   logic         rx_rsp_valid, ack_rsp_valid, tx_rsp_valid, cmd_rsp_valid;
   logic [19:0]  rx_rsp_handle, ack_rsp_handle, tx_rsp_handle, cmd_rsp_handle;
+  logic [2:0]   rx_rsp_op, ack_rsp_op, tx_rsp_op, cmd_rsp_op;
   logic [1:0]   rx_rsp_status, ack_rsp_status, tx_rsp_status, cmd_rsp_status;
   logic [1:0]   rx_rsp_beat, ack_rsp_beat, tx_rsp_beat, cmd_rsp_beat;
   logic [127:0] rx_rsp_data, ack_rsp_data, tx_rsp_data, cmd_rsp_data;
@@ -95,6 +96,7 @@ module ctx_cache_tb;
     .rx_req_last    (rx_req_last),
     .rx_rsp_valid   (rx_rsp_valid),
     .rx_rsp_handle  (rx_rsp_handle),
+    .rx_rsp_op      (rx_rsp_op),
     .rx_rsp_status  (rx_rsp_status),
     .rx_rsp_beat    (rx_rsp_beat),
     .rx_rsp_data    (rx_rsp_data),
@@ -106,6 +108,7 @@ module ctx_cache_tb;
     .ack_req_last   (ack_req_last),
     .ack_rsp_valid  (ack_rsp_valid),
     .ack_rsp_handle (ack_rsp_handle),
+    .ack_rsp_op     (ack_rsp_op),
     .ack_rsp_status (ack_rsp_status),
     .ack_rsp_beat   (ack_rsp_beat),
     .ack_rsp_data   (ack_rsp_data),
@@ -117,6 +120,7 @@ module ctx_cache_tb;
     .tx_req_last    (tx_req_last),
     .tx_rsp_valid   (tx_rsp_valid),
     .tx_rsp_handle  (tx_rsp_handle),
+    .tx_rsp_op      (tx_rsp_op),
     .tx_rsp_status  (tx_rsp_status),
     .tx_rsp_beat    (tx_rsp_beat),
     .tx_rsp_data    (tx_rsp_data),
@@ -128,6 +132,7 @@ module ctx_cache_tb;
     .cmd_req_last   (cmd_req_last),
     .cmd_rsp_valid  (cmd_rsp_valid),
     .cmd_rsp_handle (cmd_rsp_handle),
+    .cmd_rsp_op     (cmd_rsp_op),
     .cmd_rsp_status (cmd_rsp_status),
     .cmd_rsp_beat   (cmd_rsp_beat),
     .cmd_rsp_data   (cmd_rsp_data),
@@ -189,6 +194,7 @@ module ctx_cache_tb;
     .req_last   (rx_req_last),
     .rsp_valid  (rx_rsp_valid),
     .rsp_handle (rx_rsp_handle),
+    .rsp_op     (rx_rsp_op),
     .rsp_status (rx_rsp_status),
     .rsp_beat   (rx_rsp_beat),
     .rsp_data   (rx_rsp_data)
@@ -206,6 +212,7 @@ module ctx_cache_tb;
     .req_last   (ack_req_last),
     .rsp_valid  (ack_rsp_valid),
     .rsp_handle (ack_rsp_handle),
+    .rsp_op     (ack_rsp_op),
     .rsp_status (ack_rsp_status),
     .rsp_beat   (ack_rsp_beat),
     .rsp_data   (ack_rsp_data)
@@ -223,6 +230,7 @@ module ctx_cache_tb;
     .req_last   (tx_req_last),
     .rsp_valid  (tx_rsp_valid),
     .rsp_handle (tx_rsp_handle),
+    .rsp_op     (tx_rsp_op),
     .rsp_status (tx_rsp_status),
     .rsp_beat   (tx_rsp_beat),
     .rsp_data   (tx_rsp_data)
@@ -240,6 +248,7 @@ module ctx_cache_tb;
     .req_last   (cmd_req_last),
     .rsp_valid  (cmd_rsp_valid),
     .rsp_handle (cmd_rsp_handle),
+    .rsp_op     (cmd_rsp_op),
     .rsp_status (cmd_rsp_status),
     .rsp_beat   (cmd_rsp_beat),
     .rsp_data   (cmd_rsp_data)
@@ -753,8 +762,9 @@ module ctx_cache_tb;
       if (status[2] != 1'b1) fail($sformatf("STATUS %08h after evicting every handle, expected empty", status));
     end
     report_unanswered();
-    note($sformatf("grants %0d, data answers %0d, BUSY %0d, ERROR %0d, AXI reads %0d, AXI writes %0d", grants, reads_ok,
-                   refusals_busy, refusals_error, u_axi.total_reads, u_axi.total_writes));
+    note($sformatf("grants %0d, data answers %0d, BUSY %0d, ERROR %0d, AXI reads %0d (%0d split by another ID)",
+                   grants, reads_ok, refusals_busy, refusals_error, u_axi.total_reads, u_axi.interleaved_bursts));
+    note($sformatf("AXI writes %0d", u_axi.total_writes));
     note($sformatf("longest AHB access %0d wait states", u_ahb.longest_wait));
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
@@ -1079,8 +1089,8 @@ module ctx_cache_tb;
     wait_tag(plain);
     wait_cycles(20);
     if (outcome_status[plain] != ST_OK || outcome_final(parked)) begin
-      fail($sformatf("READ beside a parked READ_LOCK: READ answered %s, READ_LOCK %s", status_name(outcome_status[plain]),
-                     status_name(outcome_status[parked])));
+      fail($sformatf("READ beside a parked READ_LOCK: READ answered %s, READ_LOCK %s",
+                     status_name(outcome_status[plain]), status_name(outcome_status[parked])));
     end
     release_tag = issue(0, OP_WRITE_UNLOCK, h, changed_context(outcome_data[holder], 0, cycle, 21));
     wait_chain(parked);
@@ -1099,8 +1109,8 @@ module ctx_cache_tb;
     u_axi.hold_reads = 0;
     wait_chains('{holder, parked, merged[0], merged[1], merged[2]});
     if (outcome_status[extra] != ST_BUSY || outcome_status[parked] != ST_OK) begin
-      fail($sformatf("fifth request on a fill: READ answered %s, parked READ_LOCK %s", status_name(outcome_status[extra]),
-                     status_name(outcome_status[parked])));
+      fail($sformatf("fifth request on a fill: READ answered %s, parked READ_LOCK %s",
+                     status_name(outcome_status[extra]), status_name(outcome_status[parked])));
     end
     foreach (merged[i]) begin
       if (outcome_status[merged[i]] != ST_OK) fail("a READ merged on the fill was not answered OK");
@@ -1350,7 +1360,9 @@ module ctx_cache_tb;
     end
     note($sformatf("writebacks held %0d cycles: %0d of %0d misses with dirty victims answered, %0d write bursts taken",
                    hold_cycles, answered, misses.size(), u_axi.write_bursts_seen - bursts_before));
-    if (answered != 2) fail($sformatf("writebacks held: %0d misses with dirty victims went on, expected two", answered));
+    if (answered != 2) begin
+      fail($sformatf("writebacks held: %0d misses with dirty victims went on, expected two", answered));
+    end
     if (u_axi.write_bursts_seen - bursts_before != 2) begin
       fail($sformatf("writebacks held: %0d write bursts for two writeback entries",
                      u_axi.write_bursts_seen - bursts_before));

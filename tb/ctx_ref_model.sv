@@ -367,8 +367,9 @@ package ctx_ref_model;
   endfunction
 
   // RESPONSES
-  function automatic void model_response(int stage, int handle, int status, int beat, bit [127:0] data, longint now,
-                                         output int done_tag, output int done_status, output int first_tag);
+  function automatic void model_response(int stage, int handle, int op, int status, int beat, bit [127:0] data,
+                                         longint now, output int done_tag, output int done_status,
+                                         output int first_tag);
     longint key;
     int id;
     int pick;
@@ -378,12 +379,13 @@ package ctx_ref_model;
     first_tag = -1;
     key = longint'(stage) * BANKS + longint'(bank_of(handle));
 
-    // A bank never interleaves two answers at one port
+    // A bank never interleaves two answers at one port, and every beat names the operation answered
     if (open_response.exists(key)) begin
       id = open_response[key];
-      if (status != ST_OK || handle != requests[id].handle || beat != requests[id].got_beats) begin
-        fail($sformatf("%s: %s beat %0d for handle 0x%05h arrived where its beat %0d was due", describe(id),
-                       status_name(status), beat, handle, requests[id].got_beats));
+      if (status != ST_OK || handle != requests[id].handle || op != requests[id].op ||
+          beat != requests[id].got_beats) begin
+        fail($sformatf("%s: %s beat %0d for %s of handle 0x%05h arrived where its beat %0d was due", describe(id),
+                       status_name(status), beat, op_name(op), handle, requests[id].got_beats));
         open_response.delete(key);
         return;
       end
@@ -415,7 +417,8 @@ package ctx_ref_model;
     foreach (outstanding[stage][i]) begin
       int candidate;
       candidate = outstanding[stage][i];
-      if (pick < 0 && requests[candidate].handle == handle && (requests[candidate].allow & mask) != 0) begin
+      if (pick < 0 && requests[candidate].handle == handle && requests[candidate].op == op &&
+          (requests[candidate].allow & mask) != 0) begin
         pick = candidate;
       end
     end
@@ -428,8 +431,8 @@ package ctx_ref_model;
                       $sformatf(" allows %0d;", requests[outstanding[stage][i]].allow)};
         end
       end
-      fail($sformatf("%s %s for handle 0x%05h answers no request:%s", stage_name(stage), status_name(status), handle,
-                     expected));
+      fail($sformatf("%s %s for %s of handle 0x%05h answers no request:%s", stage_name(stage), status_name(status),
+                     op_name(op), handle, expected));
       return;
     end
 

@@ -15,6 +15,7 @@ module ctx_stage_driver
 
   input  logic                rsp_valid,
   input  logic [19:0]         rsp_handle,
+  input  logic [2:0]          rsp_op,
   input  logic [1:0]          rsp_status,
   input  logic [1:0]          rsp_beat,
   input  logic [127:0]        rsp_data
@@ -389,8 +390,8 @@ module ctx_stage_driver
     end
 
     if (rsp_valid && !ignore_responses) begin
-      model_response(stage, int'(rsp_handle), int'(rsp_status), int'(rsp_beat), rsp_data, cycle, done_tag, done_status,
-                     first_tag);
+      model_response(stage, int'(rsp_handle), int'(rsp_op), int'(rsp_status), int'(rsp_beat), rsp_data, cycle,
+                     done_tag, done_status, first_tag);
       if (first_tag >= 0) first_beat_cycle[first_tag] = cycle;
       if (done_tag >= 0) begin
         finish(done_tag, done_status, cycle);
