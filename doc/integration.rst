@@ -114,10 +114,10 @@ After a core reset, software brings the cache up in this order:
 AXI4 port
 =========
 
-- Read data interleaving must be off toward the block: the two R beats of a burst come together. Bursts with
-  different IDs may return in any order.
-- The block issues up to sixteen reads (IDs 0 to 15) and two writes (IDs 0 and 1), each a 64-byte INCR burst of two
-  256-bit beats, aligned, on a 40-bit address.
+- Read data may be interleaved at any depth, and bursts with different IDs may return in any order. The block keeps
+  at most eight reads outstanding, one for each bank, each with its own ID.
+- The block issues reads with IDs 0 to 15 and writes with IDs 0 and 1, each a 64-byte INCR burst of two 256-bit
+  beats, aligned, on a 40-bit address.
 - AxLOCK, AxCACHE, AxPROT and AxQOS are not ports. The interconnect drives the values that context memory needs.
 
 Power

@@ -85,6 +85,10 @@ Each of the four stages has the same port, with the prefix ``rx_`` (receive), ``
      - out
      - 20
      - handle of the request answered
+   * - ``S_rsp_op``
+     - out
+     - 3
+     - operation answered, with the codes of ``S_req_op``
    * - ``S_rsp_status``
      - out
      - 2
@@ -343,7 +347,13 @@ Responses
 - A response beat is ``S_rsp_valid`` high at a rising edge of ``clk``. The stage takes every beat.
 - An OK answer is four beats, beats 0 to 3 in order, at most one a cycle, not necessarily in consecutive cycles.
 - A BUSY or ERROR answer is one beat with ``S_rsp_beat`` 0 and ``S_rsp_data`` 0.
-- Every answer carries the handle of its request. The stage matches answers to requests by handle.
+- Every beat of an answer carries the handle and the operation of its request. The stage matches answers to
+  requests by handle and operation. A granted waiter's answer and the answers after a fill carry the operation of
+  the request itself (READ_LOCK or READ).
+- A stage's READ(h) and its own parked READ_LOCK(h) can both be open, so the operation is what tells the READ's
+  answer from the grant, and a BUSY for the READ from a BUSY for the READ_LOCK.
+- Two open requests of one stage with the same operation and handle (two READs of h) are not told apart, and either
+  answer may come first.
 - A bank never interleaves two answers, but beats of answers from different banks may interleave at a port.
 - READ and READ_LOCK get exactly one answer. WRITE_UNLOCK, UNLOCK and EVICT_UNLOCK are answered only when they fail.
   An illegal op gets one ERROR.
@@ -570,7 +580,15 @@ Where requests meet
      - Every merged request gets ERROR, the holder's lock is released, and the next waiter is granted and makes its
        own lookup (a new miss)
    * - Dirty evictions in several banks together
-     - A bank with a writeback credit goes on, and one without is refused
+     - A bank with a writeback credit goes on, and one without is refused. While the memory holds AWREADY low, at most
+       two dirty lines leave the banks, and every other dirty victim or dirty EVICT_UNLOCK is refused until a write
+       is answered
+   * - Another stage's READ_LOCK(h) reaches the bank in a cycle after the holder's EVICT_UNLOCK(h) of a dirty line,
+       with no writeback credit
+     - The EVICT_UNLOCK is refused BUSY with the lock kept, and the READ_LOCK parks. The holder's next release of h
+       grants it. A READ_LOCK that reaches the bank first makes the EVICT_UNLOCK act as UNLOCK
+   * - A stage's READ(h) while its own READ_LOCK(h) is parked
+     - The READ is answered as usual, with operation READ, and the grant follows later with operation READ_LOCK
    * - Core reset against traffic
      - See Resets. Nothing in flight is answered
    * - Fabric reset against a register access
@@ -745,10 +763,11 @@ Reads
 
 - Each miss issues one AR: ``arid`` is its miss queue entry, ``araddr`` the context's address, two beats of 32 bytes,
   INCR. Bursts are 64-byte aligned and never cross 4 KB.
-- At most sixteen reads are outstanding, one per ID. The order of ARs from different banks in one cycle is free.
-- Reads with different IDs may be answered in any order. The two R beats of one burst must not be interleaved with
-  beats of another ID (a read interleaving depth of one). The burst ends on the beat with ``rlast``, which must be
-  its second.
+- At most eight reads are outstanding, one for each bank, since a bank's second miss entry issues its AR only after
+  the last R beat of the first. Outstanding reads have different IDs. The order of ARs from different banks in one
+  cycle is free.
+- Reads with different IDs may be answered in any order, and their R beats may be interleaved at any depth. The two
+  beats of one burst come in order, and the burst ends on the beat with ``rlast``, which must be its second.
 - ``axi_rready`` may be low for any number of cycles while a bank's fill lane is busy, and the memory holds its beat.
 - An AR for a handle is never issued while a writeback of that handle waits for its B.
 
