@@ -65,8 +65,8 @@ The top, about 16,000 cells before the first synthesis settles it:
   transfer until a column takes it and let ``*_req_ready`` come from a flop. The port broadcasts one transfer a cycle
   on its request bus.
 - ``ctx_column`` (eight, one for each bank). It arbitrates the request buses and the bank's replays into the column
-  register that drives the bank, passes fill beats to the bank on their own lane, and holds the bank's response beats
-  for the merge buses.
+  register that drives the bank, passes fill beats to the bank on their own lane, and holds the bank's response beats,
+  each with its operation, for the merge buses.
 - Response merge buses, one for each destination: the four stages and the writeback buffer.
 - ``ctx_miss_queue``. Sixteen entries, two owned by each bank, with merged requests, the AXI read channels and the
   fill bus back to the columns.
@@ -468,6 +468,13 @@ FILLING is cleared, so the bank never takes an entry back while its line is stil
 
 The fill bus carries one fill beat or one replay a cycle for any bank. ``fill_bank`` selects the column.
 
+A bank's two entries never have reads in flight together. An entry is picked for its AR only when the bank's other
+entry is neither issuing nor reading (nor sending an error fill), so the second AR waits for the last R beat of the
+first. A beat that waits for a fill credit in the queue's one-beat slot therefore waits only for the bank to write a
+fill whose beats have all arrived, and ``miss_fill_done`` needs no R beat. For this reason R beats of different
+banks may come interleaved and in any order. Two reads of one bank interleaved by the memory would stall R for
+good, since the first beat of one would wait for a credit that only the other's last beat can bring back.
+
 Writeback
 ---------
 
@@ -503,6 +510,9 @@ north row and bank ``p + 4`` in the south row.
   x = 350 um (edge 7). Banks at positions 0 and 1 and the mid register merge into the port output register (edge 8).
 - East-bound buses (``tx``, ``cmd``): mirrored, with the mid register near x = 445 um.
 - Writeback bus: the two halves merge at the centre into the writeback buffer. Beats carry the source bank.
+
+A stage beat carries the handle, the source bank, the operation answered (the bank's ``rsp_op``), status, beat number
+and data. The column's two hold entries keep the operation with the beat.
 
 At a merge point the upstream slot has priority, so a slot that arrives occupied passes. The local banks insert into
 free slots in round robin. There is no handshake on the merge buses, since the stages always accept and each writeback
@@ -657,7 +667,7 @@ The die is about 795 x 318 um (2.5:1).
 
 - Banks 0 to 3 form the north row and banks 4 to 7 the south row, west to east, 170 um wide with 12 um channels.
   The south row stands in R0 with its spine edge up. The north row is mirrored (MX) so that it also faces the spine.
-- The spine between the rows is 100 um high. About 1,550 signals cross each of its sections on M4 and M6 (four
+- The spine between the rows is 100 um high. About 1,560 signals cross each of its sections on M4 and M6 (four
   request buses, the fill bus, four stage response buses and the writeback bus).
 - The top may use only M7 over the partitions, and M7 is vertical.
 - The extra width, about 40 um at each end, holds the stage port registers and skid buffers.
@@ -675,11 +685,11 @@ The die is about 795 x 318 um (2.5:1).
    * - West
      - ``rx_*``, ``ack_*``, within the spine's height
      - M4, M6
-     - 614
+     - 620
    * - East
      - ``tx_*``, ``cmd_*``, within the spine's height
      - M4, M6
-     - 614
+     - 620
    * - South
      - ``axi_*``, ``ahb_*``, ``clk``, ``rst_n``, ``fclk``, ``frst_n``, ``scan_*``, centred on the centre channel.
        They reach the spine by M7 over the south row
@@ -714,7 +724,7 @@ Partition area
 The shape follows the macros. Four SRAMs are 66.9 um wide, which leaves two channels of about 51.5 um in 170 um. They
 are 84 um tall, which leaves a 20 um band in 104 um.
 
-The 501 signal pins take 14% of the 3,540 M5 tracks along the 170 um edge.
+The 504 signal pins take 14% of the 3,540 M5 tracks along the 170 um edge.
 
 Spine width
 -----------
@@ -729,17 +739,18 @@ Spine width
      - 644
    * - Fill bus
      - 155
-   * - Four stage response buses (153 bits)
-     - 612
+   * - Four stage response buses (valid, handle, bank, op, status, beat, data: 156 bits)
+     - 624
    * - Writeback bus (valid, bank, beat, data)
      - 134
    * - Total, with the refusal bits about
-     - 1,550
+     - 1,560
 
 M4 (pitch 48 nm) and M6 (pitch 64 nm) give 20.8 + 15.6 = 36.5 horizontal tracks per um. We count 70% of them as
 usable, 25.5 per um, because the M6 straps and the via landings of the spine's own cells take the rest. At no more
 than
-60% of the usable tracks, 1,550 signals need 1,550 / (0.6 x 25.5) = 101 um, so the spine is 100 um. The trial global
+60% of the usable tracks, 1,560 signals need 1,560 / (0.6 x 25.5) = 102 um. The spine stays at 100 um, where they
+take 61% of the usable tracks, since the operation on the response buses came after the floorplan. The trial global
 route of the top on the partition abstracts checks this, section by section.
 
 The spine is sized by its wires, and its cells use only a few percent of its area.
