@@ -17,6 +17,12 @@ Bench runs are named by their ``+test=`` argument. ``make model`` runs the pipel
 says which of its tests passed on the landing commit and which have not run yet. Rows CH-7 to CH-9 are faults that
 the message model found in the protocol as first fixed, each with its trace in the model notes.
 
+Rows CH-10 and CH-11 were found later by reading the plan again, case by case, against the RTL as it stood. Cases
+from that reading that the design already handled did not become rows. Their tests are listed with the rows they
+touch (CH-4 and DR-5), each run on the design as it stood, where it passed, and on a copy broken on purpose, where
+it failed. Some directed tests run inside a larger run, named in parentheses, since the bench holds at most twelve
+runs, and each can also be run alone by its own ``+test=`` name.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 9 28 23
@@ -75,8 +81,11 @@ the message model found in the protocol as first fixed, each with its trace in t
        disabled and empty, and bits 5:0 read zero.
      - ``core_reset``: core reset in mid-traffic, then the first AHB read and the first stage access.
        ``fabric_reset``: fabric reset in mid-traffic, then the first AHB read and the next miss address.
-       ``registers``: ``CTX_BASE`` write while enabled gets ERROR. Passed: ``registers``, ``core_reset`` and
-       ``fabric_reset``.
+       ``registers``: ``CTX_BASE`` write while enabled gets ERROR. ``register_writes_cut`` (``fabric_reset``): a
+       fabric reset 0 to 12 fabric cycles after a write of ``CONTROL`` (with stage traffic running) or ``CTX_BASE``,
+       at four phases, then an access in the first cycle after it. Passed: ``registers``, ``core_reset``,
+       ``fabric_reset`` and ``register_writes_cut``, which failed on a fabric side that clears its write data in
+       reset.
    * - DR-6
      - A fill returns SLVERR. The holder gets ERROR, but its lock, the FILLING way and a parked waiter stay, and after
        four such errors in a set every handle of the set is BUSY for good. A B error frees its record, and the next
@@ -185,7 +194,13 @@ the message model found in the protocol as first fixed, each with its trace in t
      - A bank holds at most one credit. The writeback unit grants free entries in round robin to banks that hold
        none, and a bank returns a credit unused for 64 cycles.
      - ``misses``: three dirty evictions from three banks in consecutive cycles, then a dirty eviction in a bank
-       that has had none. ``workload`` with dirty evictions. Passed: ``misses``.
+       that has had none. ``workload`` with dirty evictions. ``writebacks_held`` (``refusals``): AWREADY low for
+       1,200 cycles while misses with dirty victims reach every bank, banks 0, 1 and 2 in one cycle. Two go on, the
+       others are refused until the writes are taken, and every context reads back as written.
+       ``evict_without_credit`` (``refusals``): a dirty EVICT_UNLOCK with no credit and another stage's READ_LOCK 0
+       to 4 cycles later, which waits for the holder's next release. Passed: ``misses``, ``writebacks_held`` and
+       ``evict_without_credit``. They failed on a bank that sends dirty victims without a credit and on one that
+       releases the lock of a refused EVICT_UNLOCK.
    * - CH-5
      - Three writebacks fail before software clears a record. With both error records full the third is counted
        only, its entry is freed, and the next miss on its handle reads the stale context with OK.
@@ -198,11 +213,10 @@ the message model found in the protocol as first fixed, each with its trace in t
      - The memory interleaves R beats of entries 4 and 5, both for bank 2. Bank 2's one fill buffer holds beats 0 and
        1 of entry 4 when beat 0 of entry 5 arrives, the beat cannot be taken, and R stalls for good.
      - change
-     - The miss queue keeps one read of each bank in flight from AR to its last R beat. The integration rule stays
-       until interleaving is tested: the memory side returns each burst's two R beats together. Bursts of different
-       IDs may still return in any order.
-     - The bench's memory model returns reads out of order by ID, in whole bursts, in ``misses`` and ``random``.
-       The bench returns whole bursts only, so interleaving across banks has not been run.
+     - The miss queue keeps one read of each bank in flight from AR to its last R beat. Until interleaving was
+       tested the memory side had to return each burst's two R beats together (see CH-11).
+     - The bench's memory model returns reads out of order by ID in ``misses`` and ``random``, and interleaves them
+       in ``interleaved_fills`` (``misses``) and ``random`` seed 2. Passed.
    * - CH-7
      - RX's READ_LOCK misses and its fill is written, and RX sends WRITE_UNLOCK before its replay arrives. The line is
        no longer FILLING, so the write is taken and the lock released. ACK is then granted while RX's READ_LOCK is
@@ -230,6 +244,26 @@ the message model found in the protocol as first fixed, each with its trace in t
        store for late merges is removed, and an assertion stands in its place.
      - Message model runs. ``axi_errors``: 16 rounds of a merge on a failed fill, each followed by four locks in the
        set. Passed.
+   * - CH-10
+     - RX holds H. TX's READ_LOCK(H) parks, then TX's READ(H) hits and returns four OK beats with handle H. TX takes
+       them for its grant and sends UNLOCK(H), which is answered ERROR, and the grant that follows answers nothing.
+       A BUSY for a fifth request on a fill is as ambiguous while the stage's READ_LOCK of the handle is parked.
+     - serious
+     - Every response beat carries the operation answered (``S_rsp_op``, with the codes of ``S_req_op``), from the
+       bank's response buffer through the column hold entries and the merge buses. A granted waiter and a replay
+       after a fill answer with the request's own operation.
+     - ``answers_on_one_handle`` (``contention``): both cases. The scoreboard matches every beat of every run by
+       handle and operation. Failed before the fix (the READ's beats taken as the grant), passed after.
+   * - CH-11
+     - The integration notes ask the memory side for a read interleaving depth of one. An interconnect that
+       interleaves R beats of different IDs cannot serve the block, and the rule was kept only because interleaving
+       had not been run.
+     - moderate
+     - None needed in the RTL, since a bank has one read in flight (CH-6) and each bank has its own fill credit. The
+       rule is dropped: R beats may be interleaved at any depth.
+     - ``interleaved_fills`` (``misses``): misses on handles 8 and 16 of bank 0 and in every other bank, with R
+       beats of different IDs interleaved whenever two reads are outstanding and IDs returned out of order, and
+       ``random`` seed 2. Passed, and stalled R on a miss queue that lets both entries of a bank read at once.
 
 The review also recorded points that were not faults:
 
