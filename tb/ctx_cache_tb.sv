@@ -1117,6 +1117,41 @@ module ctx_cache_tb;
     end
   endtask
 
+  // In every bank one stage holds four handles with waiters parked on them, three of them queued on the first in
+  // a fixed order. The holder releases all four in consecutive cycles, so more waiters are granted than the response
+  // buffer has room for, and the later grants wait their turn.
+  task automatic released_together();
+    int saved_slack;
+    saved_slack = order_slack;
+    order_slack = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      int held [$];
+      int waiters [$];
+      int releases [$];
+      longint start;
+      held.delete();
+      for (int i = 0; i < 4; i++) held.push_back(make_handle(40 + i, 21, b));
+      warm(held);
+      hold_all(0, held);
+      start = cycle + 4;
+      waiters.push_back(lock(1, held[0], THEN_UNLOCK, 0, ALLOW_OK, 0, start));
+      waiters.push_back(lock(2, held[0], THEN_UNLOCK, 0, ALLOW_OK, 0, start + 4));
+      waiters.push_back(lock(3, held[0], THEN_UNLOCK, 0, ALLOW_OK, 0, start + 8));
+      waiters.push_back(lock(1, held[1], THEN_UNLOCK, 0, ALLOW_OK, 0, start + 1));
+      waiters.push_back(lock(2, held[2], THEN_UNLOCK, 0, ALLOW_OK, 0, start + 1));
+      waiters.push_back(lock(3, held[3], THEN_UNLOCK, 0, ALLOW_OK, 0, start + 1));
+      wait_cycles(30);
+      foreach (held[i]) releases.push_back(unlock(0, held[i], ALLOW_SILENT, cycle + 2));
+      wait_chains(waiters, 3000);
+      foreach (waiters[i]) begin
+        if (outcome_status[waiters[i]] != ST_OK) begin
+          fail($sformatf("releases in consecutive cycles: a waiter in bank %0d was not granted", b));
+        end
+      end
+    end
+    order_slack = saved_slack;
+  endtask
+
   task automatic run_contention();
     int reads_before;
     int writes_before;
@@ -1226,6 +1261,9 @@ module ctx_cache_tb;
 
     // answers told apart by their operation
     answers_on_one_handle();
+
+    // waiters granted together
+    released_together();
     finish_run();
   endtask
 
@@ -2540,6 +2578,7 @@ module ctx_cache_tb;
       "writebacks_held": writebacks_held(1200);
       "evict_without_credit": evict_without_credit();
       "answers_on_one_handle": answers_on_one_handle();
+      "released_together": released_together();
       default: begin
         for (int s = 0; s < STAGES; s++) begin
           configure_agent(s, 512 + s * 16, 16, make_handle(9, 0, 0), 8, 1, 6, 85, 20, 80, 0, 0, 4);
@@ -2566,7 +2605,7 @@ module ctx_cache_tb;
     case (test_name)
       "workload", "latency", "contention", "refusals", "misses", "axi_errors", "registers", "core_reset",
       "fabric_reset", "backpressure", "random", "interleaved_fills", "writebacks_held", "evict_without_credit",
-      "answers_on_one_handle", "register_writes_cut": begin
+      "answers_on_one_handle", "register_writes_cut", "released_together": begin
       end
       default: begin
         fail($sformatf("unknown run %s", test_name));
@@ -2635,7 +2674,7 @@ module ctx_cache_tb;
   initial begin
     #1ps;
     if (test_name inside {"interleaved_fills", "writebacks_held", "evict_without_credit", "answers_on_one_handle",
-                          "register_writes_cut"}) begin
+                          "register_writes_cut", "released_together"}) begin
       run_directed();
     end
   end
