@@ -104,8 +104,10 @@ runs, and each can also be run alone by its own ``+test=`` name.
      - Response room is counted at issue (four beats for a read or writeback, one for BUSY or ERROR), and every
        producer waits for its room. A waiter granted without room waits as a pending replay ahead of stage transfers.
      - Pipeline model with the real buffer size. ``backpressure``: one stage's response bus blocked by other banks'
-       traffic while hits, BUSY and ERROR requests go to one bank. Passed: the pipeline model at eight beats, and
-       ``backpressure``.
+       traffic while hits, BUSY and ERROR requests go to one bank. ``released_together`` (``contention``): four
+       releases in consecutive cycles in every bank grant more waiters than the buffer has room for. Passed: the
+       pipeline model at eight beats, ``backpressure`` and ``released_together``, which stalled a waiter on a lock
+       table that drops a second pending grant.
    * - DR-8
      - ``rx_req_ready`` falls in the cycle column 3 decides. About 950 um of wire and the arbiter give 720 to
        870 ps, and with the 430 ps budget and 35 ps uncertainty the path needs 1,185 to 1,335 ps against 1,111 ps.
