@@ -252,6 +252,9 @@ module ctx_axi_memory
     if (read_open.exists(read.line) && read_open[read.line] > 0) begin
       fail($sformatf("second AR for handle 0x%05h while the first is open", read.handle));
     end
+    if (read_id_busy[read.id ^ 1]) begin
+      fail($sformatf("AR id %0d while the other read of bank %0d is open", read.id, arid[3:1]));
+    end
     read_id_busy[read.id] = 1;
     read_open[read.line] = read_open.exists(read.line) ? read_open[read.line] + 1 : 1;
     read.data = memory_read(read.line);
