@@ -265,7 +265,8 @@ runs, and each can also be run alone by its own ``+test=`` name.
        rule is dropped: R beats may be interleaved at any depth.
      - ``interleaved_fills`` (``misses``): misses on handles 8 and 16 of bank 0 and in every other bank, with R
        beats of different IDs interleaved whenever two reads are outstanding and IDs returned out of order, and
-       ``random`` seed 2. Passed, and stalled R on a miss queue that lets both entries of a bank read at once.
+       ``random`` seed 2. The bench memory also fails an AR while the other read of its bank is open. Passed, and
+       stalled R on a miss queue that lets both entries of a bank read at once.
 
 The review also recorded points that were not faults:
 
