@@ -5,7 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 THREADS ?= 4
 
-.PHONY: scan-flush-bank scan-flush-top reset-x
+.PHONY: scan-flush-bank scan-flush-top reset-x flat-timing figure-slvt figure-utilization figure-channels figure-cases figures
 .PHONY: ci model bench mutants signoff signoff-bank signoff-top handoff gds lef lib netlist spef sdc clean
 
 # CI ENTRY
@@ -56,6 +56,35 @@ scan-flush-top:
 
 reset-x:
 	bash scripts/reset_x.sh flow/ctx_cache/rtl.f
+
+# FIGURES THAT SIGN-OFF DOES NOT MEASURE
+# Flat timing is one sta session a mode and corner, about 10 minutes and 7.6 GB each at 260,000 cells.
+FIGURE_RUN = openroad -no_init -no_splash -exit -threads 1
+
+flat-timing:
+	THREADS=$(THREADS) FLAT_REPORTS=build/flat_timing scripts/flat_timing.sh
+
+figure-slvt:
+	TOP_NETLIST=$(TOP)/6_final.v BANK_NETLIST=$(BANK)/6_final.v $(FIGURE_RUN) scripts/figure_slvt.tcl
+
+figure-utilization:
+	DATABASE=$(BANK)/2_1_floorplan.odb $(FIGURE_RUN) scripts/figure_utilization.tcl
+
+figure-channels:
+	DATABASE=$(TOP)/6_final.odb $(FIGURE_RUN) scripts/figure_channels.tcl
+
+figure-cases:
+	bash tests/cases/figure_slvt_all_slvt.sh $(TOP)/6_final.v $(BANK)/6_final.v
+	bash tests/cases/figure_utilization_wide.sh $(BANK)/2_1_floorplan.odb
+	bash tests/cases/figure_channels_moved.sh $(TOP)/6_final.odb $(BANK)/views/ctx_bank.lef
+	BANK_NETLIST=$(BANK)/6_final.v THREADS=$(THREADS) bash tests/cases/flat_timing_late_leaf.sh
+
+figures:
+	@failed=""; \
+	for step in figure-slvt figure-utilization figure-channels figure-cases; do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "figures: failed:$$failed"; exit 1; fi
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty for each corner, netlist, SPEF and constraints of both levels.

@@ -31,6 +31,8 @@ step reset_x_bad_input bash tests/cases/reset_x_arvalid_reset.sh
 step bank_place make bank-gpl THREADS="$THREADS"
 step bank_floorplan_check make bank-check-floorplan
 step floorplan_check_bad_input bash tests/cases/check_floorplan_r90.sh build/ctx_bank/3_3_gpl.odb
+step utilization make figure-utilization
+step utilization_bad_input bash tests/cases/figure_utilization_wide.sh build/ctx_bank/2_1_floorplan.odb
 
 # CONSTRAINTS BEFORE ROUTING
 step bank_early signoff run signoff/ctx_bank.toml --early build/ctx_bank/3_3_gpl.odb -j "$THREADS" --out build/signoff/ci_bank_early
