@@ -584,6 +584,22 @@ Clock gates (an ICG behind ``clock_gate``) are used on wide registers, such as t
 Gated branches are balanced against free ones explicitly. The stages' own clocks are balanced against our insertion
 delay, which is why it is capped.
 
+Both trees are built the same way. The tree builder alone put the clock gates several levels down and added delay
+buffers above the free registers to match them, which cost the partition 50 ps of insertion and left 75 ps of skew.
+So we build the top levels ourselves:
+
+- Root buffers stand at the clock pin. One drives the free registers, and the tree builder builds only below it and
+  below each clock gate.
+- The gates are fed from a second root buffer, through one buffer for each group of gates within 40 um in the
+  partition, and from the free tree's own nets at the top.
+- Each SRAM has a leaf buffer of its own, fed from the net that feeds the nearest register leaf, so its large clock
+  pins neither load a register leaf nor sit on a tree of their own.
+- Delay buffers then balance the branches by their mean arrival at SS: ahead of the free registers until the latest
+  gated branch is matched, then in front of each early gate.
+- At the top, the eight partition pins hang on a trunk of their own, and that trunk and the top's free tree are
+  balanced so that the partitions' registers, at their pin's arrival plus the clock tree path in the partition's slow
+  view, meet the top's registers.
+
 The SRAMs have only a typical timing view, so every figure that rests on their arcs is an estimate.
 
 Resets and modes

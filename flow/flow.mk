@@ -15,7 +15,7 @@ OPENROAD_RUN = timeout $(STAGE_TIMEOUT) openroad -exit -no_init -threads $(THREA
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-gpl bank-place bank-abstract bank-check-floorplan
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place
-.PHONY: bank-cts bank-grt bank-route bank-final top-cts top-grt top-route top-final top-abstract
+.PHONY: bank-cts bank-grt bank-route bank-eco bank-final top-cts top-grt top-route top-eco top-final top-abstract
 
 # STAGE RUNNER
 # $(call stage,OUTPUT,INPUTS,SETTINGS,COMMAND) runs COMMAND unless OUTPUT exists and OUTPUT.sha256 holds the
@@ -168,7 +168,9 @@ BANK_GRT = $(call stage_env,ctx_bank,$(BANK)/4_cts.odb,$(BANK)/5_1_grt.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee $(BANK)/logs/5_1_grt.log
 BANK_ROUTE = $(call stage_env,ctx_bank,$(BANK)/5_1_grt.odb,$(BANK)/5_route.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(BANK)/logs/5_route.log
-BANK_FINAL = $(call stage_env,ctx_bank,$(BANK)/5_route.odb,$(BANK)/6_final.odb) \
+BANK_ECO = $(call stage_env,ctx_bank,$(BANK)/5_route.odb,$(BANK)/5_3_eco.odb) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(BANK)/logs/5_3_eco.log
+BANK_FINAL = $(call stage_env,ctx_bank,$(BANK)/5_3_eco.odb,$(BANK)/6_final.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee $(BANK)/logs/6_final.log && \
   GDS_ALLOW_EMPTY='fake.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=ctx_bank -rd in_def=$(BANK)/6_final.def \
     -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
@@ -185,8 +187,12 @@ bank-grt: bank-cts
 bank-route: bank-grt
 	$(call stage,$(BANK)/5_route.odb,$(BANK)/5_1_grt.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/route.tcl constraints/ctx_bank_func.sdc,,$(BANK_ROUTE))
 
-bank-final: bank-route
-	$(call stage,$(BANK)/6_final.odb,$(BANK)/5_route.odb $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_bank_func.sdc,,$(BANK_FINAL))
+# The last timing misses are repaired on the routed database, with extracted parasitics.
+bank-eco: bank-route
+	$(call stage,$(BANK)/5_3_eco.odb,$(BANK)/5_route.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco.tcl constraints/ctx_bank_func.sdc,,$(BANK_ECO))
+
+bank-final: bank-eco
+	$(call stage,$(BANK)/6_final.odb,$(BANK)/5_3_eco.odb $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_bank_func.sdc,,$(BANK_FINAL))
 
 TOP_CTS = $(call stage_env,ctx_cache,$(TOP)/3_place.odb,$(TOP)/4_cts.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/cts_top.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
@@ -196,7 +202,9 @@ TOP_GRT = $(call stage_env,ctx_cache,$(TOP)/4_cts.odb,$(TOP)/5_1_grt.odb) \
     $(OPENROAD_RUN) $(FLOW_SCRIPTS)/report_stage.tcl 2>&1 | tee $(TOP)/logs/5_1_grt_spine.log
 TOP_ROUTE = $(call stage_env,ctx_cache,$(TOP)/5_1_grt.odb,$(TOP)/5_route.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
-TOP_FINAL = $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/6_final.odb) \
+TOP_ECO = $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_3_eco.odb) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
+TOP_FINAL = $(call stage_env,ctx_cache,$(TOP)/5_3_eco.odb,$(TOP)/6_final.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log && \
   GDS_ALLOW_EMPTY='fake.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=ctx_cache -rd in_def=$(TOP)/6_final.def \
     -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BANK)/6_final.gds" \
@@ -213,8 +221,11 @@ top-grt: top-cts
 top-route: top-grt
 	$(call stage,$(TOP)/5_route.odb,$(TOP)/5_1_grt.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/route.tcl constraints/ctx_cache_func.sdc,,$(TOP_ROUTE))
 
-top-final: top-route bank-final
-	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(BANK)/6_final.gds $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_cache_func.sdc,,$(TOP_FINAL))
+top-eco: top-route
+	$(call stage,$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco.tcl constraints/ctx_cache_func.sdc,,$(TOP_ECO))
+
+top-final: top-eco bank-final
+	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_3_eco.odb $(BANK_VIEWS) $(BANK)/6_final.gds $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_cache_func.sdc,,$(TOP_FINAL))
 
 # TOP ABSTRACT
 # The block's own views for the chip top, from the routed database and its parasitics.

@@ -24,7 +24,7 @@ if {[llength $bank_pins] != 8} {
 
 # ROOTS AND GATES
 # Three root buffers stand at the clock pin: one for the top's free registers, one for the partition
-# trunk and one for the clock gates, which get trees of their own and are hung on the free tree later.
+# trunk and one for the clock gates, whose own trees start at their outputs.
 set root_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 
@@ -60,6 +60,7 @@ proc root_buffer {name x y} {
 
 set free_net [root_buffer clk_free_root [expr {$root_x - 3 * $dbu}] $root_y]
 set bank_net [root_buffer clk_bank_root $root_x $root_y]
+set gate_net [root_buffer clk_gate_root [expr {$root_x + 3 * $dbu}] $root_y]
 foreach iterm $free_pins {
     $iterm disconnect
     $iterm connect $free_net
@@ -73,6 +74,7 @@ set gated_nets {}
 foreach gate $gates {
     $gate swapMaster $gate_master
     [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $gate_net
     set gated_net [[$gate findITerm GCLK] getNet]
     $gated_net rename clk_gated_[llength $gated_nets]
     lappend gated_nets [$gated_net getName]
@@ -91,7 +93,7 @@ foreach iterm [[$block findNet fclk] getITerms] {
 # SLVT BUFx12 throughout, with the wires estimated on M5 by setup.tcl.
 repair_clock_inverters
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
-    -clk_nets [concat [$free_net getName] [$bank_net getName] $gated_nets $fabric_nets] \
+    -clk_nets [concat [$free_net getName] [$bank_net getName] [$gate_net getName] $gated_nets $fabric_nets] \
     -sink_clustering_enable -balance_levels -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
     -repair_clock_nets
 
@@ -153,7 +155,7 @@ proc add_delay {iterm} {
     incr ::delay_count
 }
 
-# PARTITIONS AGAINST THE TOP
+# PARTITION LATENCY
 # A partition's registers follow its pin by the clock tree path in its slow timing view.
 set view [open $bank_views/ctx_bank_SS.lib]
 set text [read $view]
@@ -165,93 +167,72 @@ set bank_clock_pins {}
 foreach iterm $bank_pins {
     lappend bank_clock_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
-set free_register_pins [register_pins $free_net]
 
-proc partition_lead {} {
-    return [expr {[mean_arrival $::bank_clock_pins] + $::bank_latency - [mean_arrival $::free_register_pins]}]
-}
-set free_root_input [[$block findInst clk_free_root] findITerm A]
-set bank_root_input [[$block findInst clk_bank_root] findITerm A]
-set step 15.0
-set lead [partition_lead]
-utl::info FLW 63 [format "partition registers %+.1f ps from the top's free registers before balancing, %.1f ps inside" \
-    $lead $bank_latency]
-while {abs($lead) > $step / 2 && $delay_count < 16} {
-    add_delay [expr {$lead > 0 ? $free_root_input : $bank_root_input}]
-    estimate_parasitics -placement
-    set before $lead
-    set lead [partition_lead]
-    set step [expr {max(abs($before - $lead), 5.0)}]
-}
-set free_mean [mean_arrival $free_register_pins]
-utl::info FLW 64 [format "%d delay buffers at the roots, partition registers %+.1f ps, free mean %.1f ps" \
-    $delay_count $lead $free_mean]
-
-# GATES ON THE FREE TREE
-# Each gate takes the free tree's net, among those driven within 60 um of it, whose arrival leaves
-# its branch early by the least, counting 130 ps from the gate's clock pin to its registers. Delay
-# buffers in front of each gate then close what is left.
-set reach [expr {60 * $dbu}]
-set tree_nets {}
-set pending [list $free_net]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set driver [$net getFirstOutput]
-    lassign [$driver getAvgXY] found x y
-    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    lappend tree_nets [list $net $x $y [get_property $driver_pin arrival_max_rise]]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                lappend pending $output
-            }
-        }
-    }
-}
-set target [expr {$free_mean - 130.0}]
+# BALANCING
+# Every branch is brought to the latest one's mean arrival at SS: the free registers, the partitions'
+# registers and each gate's registers. Delay buffers go in at the branch's root, in three rounds with
+# the arrivals measured again after each.
+set branches [list [list [[$block findInst clk_free_root] findITerm A] [register_pins $free_net] 0.0]]
+lappend branches [list [[$block findInst clk_bank_root] findITerm A] $bank_clock_pins $bank_latency]
 foreach gate $gates {
-    lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
-    set best ""
-    set best_cost 0
-    foreach entry $tree_nets {
-        lassign $entry net x y arrival
-        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-        set cost [expr {$distance <= $reach ? abs($arrival - $target) : 1e6 + $distance}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $net
-            set best_cost $cost
-        }
+    lappend branches [list [$gate findITerm CLK] [register_pins [[$gate findITerm GCLK] getNet]] 0.0]
+}
+
+proc branch_arrival {branch} {
+    lassign $branch input pins offset
+    return [expr {[mean_arrival $pins] + $offset}]
+}
+
+set target 0.0
+foreach branch $branches {
+    set target [expr {max($target, [branch_arrival $branch])}]
+}
+utl::info FLW 63 [format "latest branch %.1f ps, free registers %.1f ps, partition registers %.1f ps (%.1f ps inside)" \
+    $target [branch_arrival [lindex $branches 0]] [branch_arrival [lindex $branches 1]] $bank_latency]
+
+# The first round counts 25 ps a buffer, which stays short of the mark. Each later round takes the step
+# that the branch's last buffers gave and adds what is left, to within half a step.
+set state {}
+foreach branch $branches {
+    set early [expr {$target - [branch_arrival $branch]}]
+    set count [expr {int($early / 25.0)}]
+    for {set index 0} {$index < $count} {incr index} {
+        add_delay [lindex $branch 0]
     }
-    [$gate findITerm CLK] connect $best
+    lappend state [list $early $count 20.0]
 }
 estimate_parasitics -placement
 
-set gate_pins {}
-foreach gate $gates {
-    lappend gate_pins [register_pins [[$gate findITerm GCLK] getNet]]
-}
-foreach round {1 2} {
-    foreach gate $gates pins $gate_pins {
-        set early [expr {$free_mean - [mean_arrival $pins]}]
-        set count [expr {$round == 1 ? int(round($early / 15.0)) : ($early > 7.5 ? 1 : 0)}]
-        for {set index 0} {$index < $count} {incr index} {
-            add_delay [$gate findITerm CLK]
+foreach round {2 3 4} {
+    set index 0
+    foreach branch $branches {
+        lassign [lindex $state $index] before count step
+        set early [expr {$target - [branch_arrival $branch]}]
+        if {$count > 0} {
+            set step [expr {max(($before - $early) / $count, 5.0)}]
         }
+        set count 0
+        if {$early > $step / 2} {
+            set count [expr {max(1, int($early / $step + 0.5))}]
+        }
+        for {set added 0} {$added < $count} {incr added} {
+            add_delay [lindex $branch 0]
+        }
+        lset state $index [list $early $count $step]
+        incr index
     }
     estimate_parasitics -placement
 }
-set late 0
-foreach gate $gates pins $gate_pins {
-    set offset [expr {[mean_arrival $pins] - $free_mean}]
+
+set off 0
+foreach branch $branches {
+    set offset [expr {[branch_arrival $branch] - $target}]
     if {abs($offset) > 10.0} {
-        utl::info FLW 65 [format "%s: %+.1f ps from the free mean" [$gate getName] $offset]
-        incr late
+        utl::info FLW 65 [format "%s: %+.1f ps from the latest branch" [[[lindex $branch 0] getInst] getName] $offset]
+        incr off
     }
 }
-utl::info FLW 66 "$delay_count delay buffers in all, $late gated branches more than 10 ps off"
+utl::info FLW 66 "$delay_count delay buffers, [llength $branches] branches, $off of them more than 10 ps off"
 
 detailed_placement
 

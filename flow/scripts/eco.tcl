@@ -1,0 +1,55 @@
+set scripts [file dirname [info script]]
+set ::clock_tree_built 1
+source $scripts/setup.tcl
+
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+set reports $::env(FLOW_REPORTS)
+set top_layer [expr {$level eq "ctx_bank" ? "M6" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.20
+
+# EXTRACTED PARASITICS
+# Each corner reads the one SPEF, since a single read leaves the fast corner unannotated.
+set spef [file rootname $::env(FLOW_OUTPUT)].spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
+utl::info FLW 80 [format "before the ECO: setup SS %.1f ps, hold FF %.1f ps" \
+    [sta::worst_slack -scene SS -max] [sta::worst_slack -scene FF -min]]
+
+# REPAIR
+# Fill comes out so that new cells can be placed, and goes back after routing. Hold is repaired first
+# with the same 5 ps margin as the earlier stages, then setup.
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+repair_timing -setup -repair_tns 100 -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# ROUTING OF THE CHANGED NETS
+detailed_route -output_drc $reports/5_3_eco.drc.rpt -verbose 1
+set violations 0
+if {[file exists $reports/5_3_eco.drc.rpt]} {
+    set drc [open $reports/5_3_eco.drc.rpt]
+    set violations [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
+    close $drc
+}
+utl::info FLW 81 "router violations after the ECO: $violations"
+
+set fill_masters {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+write_db $::env(FLOW_OUTPUT)
