@@ -13,6 +13,11 @@ the frozen database. The design is about 192,000 cells and 40 SRAM macros as pla
 Everything seen at the ports and registers, with the outcome of every operation, is specified in the Interface
 specification. This document covers how the block is built.
 
+The RTL is frozen at commit 924ba9c, which added the response operation to the stage ports. The runs since then
+(the partition routed, the top placed) called for no RTL change: what they miss is left to the clock tree, the
+repair stages and the ECO. From here on, an RTL change needs a reason from a report, a review or a failing test,
+and the commit names it.
+
 Design
 ======
 

@@ -45,3 +45,40 @@ Both come with the clock tree stage, since the port budgets are then measured fr
 WNS is within 2% of the period, which meets the trial netlist's target of about 5%.
 
 Not run: global route of the top, so no overflow figure yet.
+
+Placement with the response operation
+=====================================
+
+Runs ``top_synth_03`` and ``top_place_03``, on the RTL with ``S_rsp_op`` and on the partition's views from its
+clock tree stage (``bank_cts_03``). Synthesis gave 45,116 cells with 14,173 flops and 128 clock gates; placement
+gave 52,733 cells, of which 16,440 are buffers and inverters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_place_01
+     - top_place_03
+   * - Setup WNS and TNS at SS (ideal clocks)
+     - -17.8 ps, -47.0 ps
+     - -24.5 ps, -37.2 ps
+   * - Hold WNS at FF
+     - +9.9 ps
+     - -1.6 ps
+   * - Cells
+     - 49,018
+     - 52,733
+
+The AXI read data slot no longer fails: the placement stage's repair now buffers its net. The worst path is a scan
+input that crosses the die to the partition in the north-east corner::
+
+    250.0  250.0 v input external delay
+    310.4  703.4 v place28352/Y (BUFx12f_ASAP7_75t_SL)
+     82.1 1033.6 v u_bank3/scan_in[3] (ctx_bank)
+   -167.0  909.0   macro clock tree delay
+                             -24.5   slack (VIOLATED)
+
+With ideal clocks the partition's own clock tree path (167 ps) is taken off the required time, while the top's
+tree, which delays the partition pins by about 240 ps, is not yet there. The path is a placement-stage artefact
+and is left to the clock tree stage. The next two are ``axi_awaddr`` outputs from the writeback address register,
+at -2.9 ps.

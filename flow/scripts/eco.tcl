@@ -25,11 +25,54 @@ utl::info FLW 80 [format "before the ECO: setup SS %.1f ps, hold FF %.1f ps" \
 # Fill comes out so that new cells can be placed, and goes back after routing. Hold is repaired first
 # with the same 5 ps margin as the earlier stages, then setup.
 remove_fillers
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
 global_route -start_incremental
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 repair_timing -setup -repair_tns 100 -verbose
+
+# Cells that the repair left alone are locked while the new and resized ones are legalised, so that no
+# routed cell moves.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        lappend locked [list $inst [$inst getPlacementStatus]]
+        $inst setPlacementStatus LOCKED
+    }
+}
 detailed_placement
+foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+}
 check_placement -verbose
+
+# Every net of a new, resized or moved cell loses its wires and is routed again.
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 82 "[dict size $changed_nets] nets routed again"
 global_route -end_incremental
 
 # ROUTING OF THE CHANGED NETS
