@@ -170,7 +170,7 @@ BANK_ROUTE = $(call stage_env,ctx_bank,$(BANK)/5_1_grt.odb,$(BANK)/5_route.odb) 
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(BANK)/logs/5_route.log
 BANK_ECO = $(call stage_env,ctx_bank,$(BANK)/5_route.odb,$(BANK)/5_3_eco.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(BANK)/logs/5_3_eco.log
-BANK_FINAL = $(call stage_env,ctx_bank,$(BANK)/5_3_eco.odb,$(BANK)/6_final.odb) \
+BANK_FINAL = $(call stage_env,ctx_bank,$(BANK)/5_route.odb,$(BANK)/6_final.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee $(BANK)/logs/6_final.log && \
   GDS_ALLOW_EMPTY='fake.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=ctx_bank -rd in_def=$(BANK)/6_final.def \
     -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
@@ -187,12 +187,13 @@ bank-grt: bank-cts
 bank-route: bank-grt
 	$(call stage,$(BANK)/5_route.odb,$(BANK)/5_1_grt.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/route.tcl constraints/ctx_bank_func.sdc,,$(BANK_ROUTE))
 
-# The last timing misses are repaired on the routed database, with extracted parasitics.
+# The last timing misses are to be repaired on the routed database, with extracted parasitics. The router
+# does not yet route the repaired nets alone (bank_eco_03), so the final stage still takes the routed database.
 bank-eco: bank-route
 	$(call stage,$(BANK)/5_3_eco.odb,$(BANK)/5_route.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco.tcl constraints/ctx_bank_func.sdc,,$(BANK_ECO))
 
-bank-final: bank-eco
-	$(call stage,$(BANK)/6_final.odb,$(BANK)/5_3_eco.odb $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_bank_func.sdc,,$(BANK_FINAL))
+bank-final: bank-route
+	$(call stage,$(BANK)/6_final.odb,$(BANK)/5_route.odb $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_bank_func.sdc,,$(BANK_FINAL))
 
 TOP_CTS = $(call stage_env,ctx_cache,$(TOP)/3_place.odb,$(TOP)/4_cts.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/cts_top.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
@@ -204,7 +205,7 @@ TOP_ROUTE = $(call stage_env,ctx_cache,$(TOP)/5_1_grt.odb,$(TOP)/5_route.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
 TOP_ECO = $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_3_eco.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
-TOP_FINAL = $(call stage_env,ctx_cache,$(TOP)/5_3_eco.odb,$(TOP)/6_final.odb) \
+TOP_FINAL = $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/6_final.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log && \
   GDS_ALLOW_EMPTY='fake.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=ctx_cache -rd in_def=$(TOP)/6_final.def \
     -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BANK)/6_final.gds" \
@@ -224,8 +225,8 @@ top-route: top-grt
 top-eco: top-route
 	$(call stage,$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco.tcl constraints/ctx_cache_func.sdc,,$(TOP_ECO))
 
-top-final: top-eco bank-final
-	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_3_eco.odb $(BANK_VIEWS) $(BANK)/6_final.gds $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_cache_func.sdc,,$(TOP_FINAL))
+top-final: top-route bank-final
+	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(BANK)/6_final.gds $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_cache_func.sdc,,$(TOP_FINAL))
 
 # TOP ABSTRACT
 # The block's own views for the chip top, from the routed database and its parasitics.

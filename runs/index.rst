@@ -120,3 +120,102 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 44,804
      - 7,133
      - bank_sizing.rst
+   * - bank_place_03
+     - ctx_bank
+     - placement, with the response operation
+     - +52.9
+     - 0
+     - -11.7
+     - n/a
+     - n/a
+     - 22,225
+     - n/a
+     - bank_clock_tree.rst
+   * - bank_cts_02
+     - ctx_bank
+     - clock tree from own roots, gate clusters and balancing
+     - +37.6
+     - 0
+     - +3.5
+     - n/a
+     - n/a
+     - 25,816
+     - n/a
+     - bank_clock_tree.rst
+   * - bank_cts_03
+     - ctx_bank
+     - clock tree, SRAMs on own leaves, 20-sink leaves
+     - +27.1
+     - 0
+     - +3.3
+     - n/a
+     - n/a
+     - 25,468
+     - n/a
+     - bank_clock_tree.rst
+   * - bank_grt_02
+     - ctx_bank
+     - global route, stopped on overflow at adjustment 0.25
+     - n/a
+     - n/a
+     - n/a
+     - 6
+     - n/a
+     - n/a
+     - n/a
+     - bank_clock_tree.rst
+   * - bank_grt_03
+     - ctx_bank
+     - global route at adjustment 0.20
+     - +2.0
+     - 0
+     - -6.1
+     - 0
+     - n/a
+     - 25,632
+     - n/a
+     - bank_route.rst
+   * - bank_final_03
+     - ctx_bank
+     - detailed route and GDS, extracted
+     - -25.4
+     - -431.3
+     - -16.4
+     - 0
+     - 0 (router)
+     - 25,632
+     - n/a
+     - bank_route.rst
+   * - top_synth_03
+     - ctx_cache
+     - synthesis, with the response operation
+     - +145.2
+     - 0
+     - -15.6
+     - n/a
+     - n/a
+     - 45,116
+     - n/a
+     - top_place.rst
+   * - top_place_03
+     - ctx_cache
+     - placement, on bank_cts_03's views
+     - -24.5
+     - -37.2
+     - -1.6
+     - n/a
+     - n/a
+     - 52,733
+     - n/a
+     - top_place.rst
+   * - top_cts_01
+     - ctx_cache
+     - clock tree, 130 branches balanced
+     - -84.0
+     - -84.3
+     - +0.1
+     - n/a
+     - n/a
+     - 63,177
+     - n/a
+     - top_clock_route.rst

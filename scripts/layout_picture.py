@@ -22,8 +22,14 @@ STYLE = [
     ("blockages", 0xF2D7A6, 0xF2D7A6, 5),
     ("cells", 0x9A9A9A, 0x9A9A9A, 0),
     ("macros", 0x3B6EA5, 0x1D3A5C, 0),
+    ("M4", 0x7B5FB0, 0x7B5FB0, 9),
+    ("M5", 0x2B9AC0, 0x2B9AC0, 9),
+    ("M6", 0xB04F7A, 0xB04F7A, 9),
+    ("M7", 0x303030, 0x303030, 9),
     ("pins", 0xD02020, 0xD02020, 0),
 ]
+# M2 and M3 are left out: at this scale they would cover the cells
+WIRE_LAYERS = ("M4", "M5", "M6", "M7")
 
 
 def write_def(database, folder):
@@ -38,7 +44,7 @@ def write_def(database, folder):
     return output
 
 
-def read_def(path, lefs):
+def read_def(path, lefs, wires):
     options = kdb.LoadLayoutOptions()
     config = options.lefdef_config
     config.lef_files = [os.path.join(PLATFORM_LEF, "asap7_tech_1x_201209.lef")] + \
@@ -48,7 +54,8 @@ def read_def(path, lefs):
     config.cell_outline_layer = "OUTLINE"
     config.produce_placement_blockages = True
     config.placement_blockage_layer = "PLACEMENT_BLK"
-    config.produce_routing = False
+    config.produce_routing = wires
+    config.routing_suffix = ".WIRE"
     config.produce_via_geometry = False
     options.lefdef_config = config
     layout = kdb.Layout()
@@ -76,6 +83,8 @@ def picture_layout(source, macro_names):
         name = source.get_info(index).name
         if name == "PLACEMENT_BLK":
             target = "blockages"
+        elif any(part.endswith(".WIRE") and part[:-5] in WIRE_LAYERS for part in name.split(";")):
+            target = next(part[:-5] for part in name.split(";") if part.endswith(".WIRE"))
         elif name.endswith(".PIN") or name in ("M6", "M7"):
             target = "straps"
         else:
@@ -94,6 +103,7 @@ def main():
     parser.add_argument("output", help="PNG to write")
     parser.add_argument("--width", type=int, default=900, help="pixels across")
     parser.add_argument("--lef", action="append", help="macro LEF (default: the level's macros)")
+    parser.add_argument("--wires", action="store_true", help="draw the signal routing on M4 to M7")
     args = parser.parse_args()
 
     lefs = [os.path.abspath(lef) for lef in args.lef or LEVEL_LEFS[args.level]]
@@ -102,7 +112,7 @@ def main():
             sys.exit(f"layout_picture: no LEF {lef}")
     with tempfile.TemporaryDirectory() as folder:
         path = write_def(args.database, folder) if args.database.endswith(".odb") else args.database
-        source = read_def(path, lefs)
+        source = read_def(path, lefs, args.wires)
     macro_names = {"fakeram_256x128", "fakeregfile_64x64", "ctx_bank"}
     picture = picture_layout(source, macro_names)
 

@@ -16,6 +16,13 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in the scan flops and stitches the chains after synthesis; the RTL ties scan_out low"
+
 # MODES
 [[mode]]
 name = "func"

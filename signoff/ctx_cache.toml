@@ -22,6 +22,13 @@ lef = "build/ctx_bank/views/ctx_bank.lef"
 gds = "build/ctx_bank/6_final.gds"
 lib = { slow = "build/ctx_bank/views/ctx_bank_SS.lib", typical = "build/ctx_bank/views/ctx_bank_TT.lib", fast = "build/ctx_bank/views/ctx_bank_FF.lib" }
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in the scan flops and stitches the chains after synthesis; the RTL ties scan_out low"
+
 # MODES
 [[mode]]
 name = "func"

@@ -2595,9 +2595,17 @@ module ctx_cache_tb;
   string test_name;
   int seed;
 
+  // Both resets fall just after time zero, so that the reset synchronizers see an edge and clear at
+  // once, whatever value the simulator gave their flops at the start.
   initial begin
+    rst_n = 1'b1;
+    frst_n = 1'b1;
+    #0.5ps;
     rst_n = 1'b0;
     frst_n = 1'b0;
+  end
+
+  initial begin
     watchdog_cycles = 50000;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
