@@ -5,7 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 THREADS ?= 4
 
-.PHONY: scan-flush-bank scan-flush-top reset-x flat-timing figure-slvt figure-utilization figure-channels figure-cases figures
+.PHONY: scan-flush-bank scan-flush-top reset-x clock-spread-bank flat-timing figure-slvt figure-utilization figure-channels figure-cases figures
 .PHONY: ci model bench mutants signoff signoff-bank signoff-top handoff gds lef lib netlist spef sdc clean
 
 # CI ENTRY
@@ -73,15 +73,23 @@ figure-utilization:
 figure-channels:
 	DATABASE=$(TOP)/6_final.odb $(FIGURE_RUN) scripts/figure_channels.tcl
 
+# The partition's own share of insertion and skew, from its routed netlist and parasitics
+CLOCK_NETLIST ?= $(BANK)/6_final.v
+CLOCK_SPEF ?= $(BANK)/6_final.spef
+clock-spread-bank:
+	FLOW_LEVEL=ctx_bank FLOW_REPORTS=build/clock_spread CLOCK_NETLIST=$(CLOCK_NETLIST) CLOCK_SPEF=$(CLOCK_SPEF) \
+	  CLOCK_INSERTION=240 CLOCK_SPREAD=30 $(FIGURE_RUN) scripts/clock_spread.tcl
+
 figure-cases:
 	bash tests/cases/figure_slvt_all_slvt.sh $(TOP)/6_final.v $(BANK)/6_final.v
 	bash tests/cases/figure_utilization_wide.sh $(BANK)/2_1_floorplan.odb
 	bash tests/cases/figure_channels_moved.sh $(TOP)/6_final.odb $(BANK)/views/ctx_bank.lef
 	BANK_NETLIST=$(BANK)/6_final.v THREADS=$(THREADS) bash tests/cases/flat_timing_late_leaf.sh
+	bash tests/cases/clock_spread_late_leaf.sh $(BANK)/6_final.v $(BANK)/6_final.spef
 
 figures:
 	@failed=""; \
-	for step in figure-slvt figure-utilization figure-channels figure-cases; do \
+	for step in clock-spread-bank figure-slvt figure-utilization figure-channels figure-cases; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "figures: failed:$$failed"; exit 1; fi

@@ -125,8 +125,10 @@ runs, and each can also be run alone by its own ``+test=`` name.
      - The spine is sized from track counts at no more than 60%, about 100 um, and the die grows to about
        795 x 318 um with the port logic at the spine's ends. The first synthesis settles the top's cell count.
      - Top trial global route on the partition abstracts, with overflow and M4 and M6 use per spine section in the
-       runs table. The top's cell count after synthesis. The top is 40,564 cells after synthesis
-       (``top_synth_01``). The trial global route of the top has not run yet.
+       runs table. The top's cell count after synthesis. The top is 45,116 cells after synthesis
+       (``top_synth_03``). Trial global route on the partition views (``top_grt_01``): no overflow, and per spine
+       section west to east M4 13.8%, 47.8%, 49.6%, 15.7% and M6 2.7%, 33.7%, 33.1%, 4.5% of the tracks, under the
+       60% of the sizing. The spine's inner sections carry the most, since the top's logic sits near the centre.
    * - DR-10
      - The first beat from the farthest bank was counted as nine cycles, but the stage takes it on the tenth edge,
        which left no margin against the limit of ten.

@@ -219,3 +219,36 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 63,177
      - n/a
      - top_clock_route.rst
+   * - top_grt_01
+     - ctx_cache
+     - global route on the partition views; repair stopped on GRT-0229
+     - -81.7 (repair unfinished; -233.3 before)
+     - -10,015
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - top_clock_route.rst
+   * - bank_eco_03
+     - ctx_bank
+     - ECO on the routed database, stopped in detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 373,377 at 30% of the first pass
+     - n/a
+     - n/a
+     - bank_route.rst
+   * - signoff_bank_02
+     - ctx_bank
+     - whole sign-off run of bank_final_03
+     - -25.4
+     - -431.3
+     - -16.4
+     - n/a
+     - passes
+     - 25,632
+     - n/a
+     - bank_route.rst

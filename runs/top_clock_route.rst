@@ -1,0 +1,87 @@
+===============================
+Top clock tree and global route
+===============================
+
+Runs ``top_cts_01`` and ``top_grt_01``, from ``top_place_03``'s database, on the partition's views from its clock
+tree stage (``bank_cts_03``).
+
+Clock tree
+==========
+
+``flow/scripts/cts_top.tcl`` builds the top's tree as the partition's is built. Three root buffers stand at the
+clock pin on the south edge: the top's 1,350 free registers, the trunk to the eight partition pins, and the 128
+clock gates, whose gated registers are most of the top's 14,173 flops. The tree builder builds below each of them
+and below each gate. Each branch (free registers, partitions, each gate) is then brought to the latest one's mean
+arrival at SS by delay buffers at its root, in four rounds. A partition's registers count from its pin by the clock
+tree path in its slow view (204.8 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before balancing
+     - After
+   * - Latest branch (mean arrival, SS, late derate)
+     - 461.2 ps
+     - 461.2 ps
+   * - Top's free registers
+     - 299.5 ps
+     - within 10 ps
+   * - Partition registers (pin plus 204.8 ps)
+     - 438.5 ps
+     - within 10 ps
+   * - Branches more than 10 ps off
+     - most
+     - 5 of 130 (11.5 to 11.9 ps early)
+   * - Delay buffers
+     - 0
+     - 602
+
+A trial of the same script on an older placement had first hung the gates on the free tree's nearest net; with
+only 1,350 free registers that tree does not reach most gates, and the gated branches came 150 to 420 ps late.
+The gates now have a tree of their own from the pin.
+
+After the tree and repair, setup at SS was -84.0 ps (TNS -84.3 ps) and hold at FF +0.1 ps, with 7,041 hold
+buffers and 63,177 cells. The one failing setup path is a scan input that crosses the die in functional mode,
+from the south edge to ``u_bank3``, through one unbuffered stretch of about 310 ps::
+
+    250.0  732.9 v input external delay
+    311.4 1186.1 v place28352/Y (BUFx12f_ASAP7_75t_SL)
+
+The repair at placement also put three buffers between the clock port and the root buffers (``wire30864``,
+``wire30863``, ``load_slew30862``), about 80 ps that every branch shares.
+
+Global route
+============
+
+Global routing on M2 to M7 at an adjustment of 0.20 had no overflow::
+
+    M2             3500912       1053212           30.08%             0 /  0 /  0
+    M4             3184056        850775           26.72%             0 /  0 /  0
+    M6             2239988        383223           17.11%             0 /  0 /  0
+    M7             2234067         32976            1.48%             0 /  0 /  0
+    Total         18462649       3221393           17.45%             0 /  0 /  0
+
+Use per spine section, from the routing guides of a second global route of the same database on a scratch copy
+(the stage's own database was not written, see below). Section 0 lies between banks 0 and 4 at the west end::
+
+    section  layer     guides um    tracks um      use
+    0        M4            48206       349045    13.8%
+    0        M6             7055       261784     2.7%
+    1        M4           166973       349045    47.8%
+    1        M6            88224       261784    33.7%
+    2        M4           173234       349045    49.6%
+    2        M6            86718       261784    33.1%
+    3        M4            54891       349045    15.7%
+    3        M6            11779       261784     4.5%
+
+Every section stays under the 60% that sized the spine (review finding DR-9). The outer sections carry little,
+because placement packed the top's logic, the port logic too, near the centre of the spine.
+
+Setup on the routed wires opened at -233.3 ps over 280 endpoints, mostly AXI write data and address outputs from
+the writeback buffer and the transmit port's send logic. Repair had reached -81.7 ps when the incremental global
+route stopped the stage::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (1190, 311) usage=65535 limit=3400
+
+No database was written, so detailed routing of the top has not started.

@@ -8,53 +8,65 @@ stage at a time. The top holds the request and response crossbars along a centra
 merges repeat misses, a two-entry writeback buffer, a 256-bit AXI4 master and AHB-Lite registers on the fabric clock.
 It is built on ASAP7 for 900 MHz, and 935 MHz in the B0 revision by timing ECO.
 
-![ctx_cache after placement: eight partitions in two rows around the spine](doc/images/ctx_cache_placed.png)
+![ctx_bank routed: four data SRAMs along the far edge, the tag SRAM by the spine edge, signal routing on M4 to M6](doc/images/ctx_bank_routed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed, and the partition has its clock tree and global
-route. Detailed routing, GDS, the top's clock tree and a whole `signoff` run have not been made yet. CI runs the
-function checks (bench and mutants), the partition's flow through global placement and the early constraint checks.
-The misses measured so far are in the table below and in `signoff/pending`. The top's placement
-figures come from before the request crossbar change that raised throughput (seven entries a port, refusals per
-column); the top has not been placed again since.
+**Status: not signed off.** The RTL is frozen at commit 924ba9c. The partition `ctx_bank` is routed to GDS with no
+router violation, and its whole `signoff` run fails on slack (setup -25.4 ps, hold -16.4 ps at FF), on the
+partition's own mutant score (80% against 85%) and on the run record, and passes the other 25 checks. The top
+`ctx_cache` is placed and has its clock tree; its global route has no overflow, but the repair on the routed wires
+stopped on a router error (GRT-0229) at -81.7 ps, so the top is not routed and has no GDS and no whole `signoff`
+run yet. Every miss is listed in `signoff/pending` and below.
 
 Known weaknesses, not yet settled:
 
+- The ECO stage (`make bank-eco`) repairs the routed partition, but the detailed router then reports hundreds of
+  thousands of violations on its first pass instead of routing the repaired nets alone, so it is kept out of the
+  chain to the final database.
+- The partition's clock spread is 33.5 ps against its 30 ps share. Gated branches are balanced by their mean
+  arrival, and the response data register spreads around it.
+- Six mutants of the partition's own run survive (lock table waiter selection and promotion, the PLRU pick, the
+  response buffer's reset values); the top's run catches 26 of 30.
+- The top's setup on global-route wires opened at -233 ps on the AXI write outputs and the transmit port's send
+  logic; the placement repair also put three buffers between the clock port and the root buffers.
 - An AHB transfer in the two fabric clock cycles after `frst_n` rises completes with OKAY and no effect, while the
   slave is still in its synchronised reset.
-- R beats interleaved between banks are handled by the miss queue but not exercised by the bench, so the integration
-  notes ask for a read interleaving depth of one.
-- The bench test for a miss credit returned before the fill passes on the faulty design once the RTL assertions are
-  off; the bank's assertion is what catches that fault.
+- The bench test for a miss credit returned before the fill passes on the faulty design once the RTL assertions
+  are off; the bank's assertion is what catches that fault.
+- The top's placement and clock tree use the partition's views from its clock tree stage, not from the routed
+  partition; those figures are estimates until the top is rerun on the routed views.
 
 ## Targets and measured results
 
-Slack is at SS with 5% OCV and 35 ps setup uncertainty, with ideal clocks (before the clock tree). Figures that rest
-on the SRAMs' typical-only timing view are estimates. Run names refer to `runs/index.rst`.
+Slack is at SS with 5% OCV and 35 ps setup uncertainty. Figures that rest on the SRAMs' typical-only timing view
+are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition's whole `signoff` run
+(`signoff_bank_02`) on commit d449ef2's layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition WNS +30.1 ps placed, -2.2 ps after the tree at global route; top WNS -17.8 ps placed | bank_place_02, bank_grt_01, top_place_01 |
+| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition routed: setup -25.4 ps at SS, hold -16.4 ps at FF and -2.2 ps at TT (sign-off); top -84.0 ps after its clock tree, -81.7 ps at global route when repair stopped | bank_final_03, top_cts_01, top_grt_01 |
 | Core clock, B0 revision | 935 MHz by ECO | not run | |
-| Fabric clock | 400 MHz, asynchronous | top placed with every crossing bounded, no fclk path failing | top_place_01 |
-| Stage port budgets | 430 ps in and out | met in placement (ideal clocks) | top_place_01 |
-| AXI4 port budgets | 580 ps in and out | -17.8 ps on `axi_rdata` into the miss queue | top_place_01 |
-| AHB-Lite port budgets | 1.1 ns of fclk | met in placement (ideal clocks) | top_place_01 |
-| Insertion delay, skew | at most 595 ps, 100 ps | partition alone: 288 ps and 75 ps at SS, over its shares of 240 ps and 30 ps; top tree not built | bank_cts_01 |
-| SLVT share | at most 35% of cells | partition 11.8%, top 4.3% | bank_place_02, top_place_01 |
-| Partition starting utilization | 53% | 53.0% | bank_place_02 |
-| Channels between partitions | at most 12 um | 11.99 um | top_place_01 |
-| Routing layers | partition to M6, top to M7 | partition global route on M2 to M6 with no overflow; detailed route not finished | bank_grt_01 |
-| Static IR drop | 1.0% partition, 2.0% top | not run | |
+| Fabric clock | 400 MHz, asynchronous | no fclk path failing after the top's clock tree | top_cts_01 |
+| Stage port budgets | 430 ps in and out | met after the top's clock tree; the transmit port's send logic fails on global-route wires | top_cts_01, top_grt_01 |
+| AXI4 port budgets | 580 ps in and out | -233 ps on `axi_wdata` at global route before repair | top_grt_01 |
+| AHB-Lite port budgets | 1.1 ns of fclk | met after the top's clock tree | top_cts_01 |
+| Insertion delay | at most 595 ps | partition 225.8 ps (share 240); top's latest branch 461.2 ps mean at SS; flat figure not run (top not routed) | bank_final_03, top_cts_01 |
+| Skew | at most 100 ps | partition spread 33.5 ps (share 30); top: 125 of 130 branches within 10 ps of the latest mean | bank_final_03, top_cts_01 |
+| SLVT share | at most 35% of cells | partition 14.3%, top 8.9% after its clock tree | bank_final_03, top_cts_01 |
+| Partition starting utilization | 53% | 53.00% | bank_place_03 (`make figure-utilization`) |
+| Channels between partitions | at most 12 um | 11.99 um | top_place_03 |
+| Routing layers | partition to M6, top to M7 | partition routed on M2 to M6, no violation; top global route on M2 to M7, no overflow | bank_final_03, top_grt_01 |
+| Static IR drop | 1.0% partition, 2.0% top | partition passes sign-off's ir check | sign-off |
 | Idle hit latency | at most 10 edges | 9 edges | bench `+test=latency` |
 | Throughput | 1000 contexts per 1000 cycles | 1039 | bench `+test=workload` |
-| Partition size | about 22,000 cells | 21,941 synthesized, 22,010 placed | bank_synth_01, bank_place_02 |
-| Top size | about 16,000 cells | 44,804 synthesized with seven-entry ports (40,564 before), 49,018 placed before that change | top_synth_02, top_synth_01, top_place_01 |
-| SRAM macros | 40 | 40 (32 of 256x128, 8 of 64x64) | bank_place_02 |
+| Coverage | 90% of lines and branches | 99.4% and 98.9% | cov_01 |
+| Partition size | about 22,000 cells | 22,136 synthesized, 25,632 routed | sign-off, bank_final_03 |
+| Top size | about 16,000 cells | 45,116 synthesized, 52,733 placed, 63,177 with the clock tree and 7,041 hold buffers | top_synth_03, top_place_03, top_cts_01 |
+| SRAM macros | 40 | 40 (32 of 256x128, 8 of 64x64) | bank_final_03 |
 
 ## Tools
 
 The project needs the machine's sign-off command, `signoff`, which is the project's sign-off (only SIGNOFF PASS
-is signed off), and OpenROAD-flow-scripts with OpenROAD, Yosys (with its built-in slang reader), Verilator, KLayout's
+is signed off), and OpenROAD-flow-scripts with OpenROAD, Yosys (with its built-in slang reader), Verilator, Icarus Verilog, KLayout's
 Python module, and the ASAP7 platform as installed under `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
 
 ## Use
@@ -63,16 +75,21 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/ctx_cache.toml --only lock,design,bench,mutants`, synthesizes and places `ctx_bank` through
-global placement, holds that placement to the floorplan and scan targets, and runs `signoff run --early` on both
-levels. Other targets:
+It runs `signoff run signoff/ctx_cache.toml --only lock,design,bench,mutants,coverage`, the four-state reset
+simulation and its bad input, synthesizes and places `ctx_bank` through global placement, holds that placement to
+the floorplan and scan targets and the starting utilization, and runs `signoff run --early` on both levels. Other
+targets:
 
 | Target | What it does |
 |---|---|
 | `make model` | the two Murphi models of the lock and miss protocol (outside CI) |
 | `make bench` | the bench on the RTL through the sign-off command |
-| `make bank-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level, each stage saved as `build/<level>/<n>_<stage>.odb` |
-| `make bank-abstract` | LEF and Liberty of the placed partition for the top |
+| `make bank-final`, `make top-final` | every stage of a level to the routed database and GDS, each saved as `build/<level>/<n>_<stage>.odb` |
+| `make signoff` | both levels to GDS, `signoff run` on each, the scan flush, the reset simulation, flat timing and the figure scripts |
+| `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make scan-flush-bank`, `make scan-flush-top` | a pattern through every scan chain of the routed netlists |
+| `make flat-timing` | both levels' final netlists and parasitics timed flat, with insertion and skew |
+| `make figures` | SLVT share, starting utilization, channel widths and the partition's clock spread, with their bad inputs |
 
 `build/` may be a link to a folder elsewhere. A stage is redone when the content of its inputs changes.
 
@@ -89,3 +106,5 @@ levels. Other targets:
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
+| `scripts/` | CI, the floorplan check, scan flush, reset simulation, flat timing and figure scripts |
+| `tests/cases/` | bad inputs for the project's own checks |
