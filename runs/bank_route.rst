@@ -39,3 +39,22 @@ routes the changed nets again. Two things had to be learned on the way:
 - The detailed router routes every net that has guides, over the wires it already has. With the guides of all
   26,000 nets left in place it reported 363,780 violations at 40% of its first pass and was stopped. Only the nets
   without wires now keep their guides.
+
+The ECO stage as committed (``flow/scripts/eco.tcl``, run ``bank_eco_03``) cleared the guides of every net that
+kept its wires, and the router still reported 373,377 violations at 30% of its first pass, so the cause is not
+the guides alone. The stage stays out of the chain to the final database until it routes the repaired nets alone.
+
+Sign-off
+========
+
+``signoff_bank_02`` is the whole ``signoff run signoff/ctx_bank.toml --record`` on ``bank_final_03``: 25 checks
+pass, including DRC, LVS, IR drop, equivalence, gate-level simulation (24 runs), crossings and clocks, and two fail,
+both on the pending list:
+
+- slack: setup -25.4 ps at SS (44 endpoints, TNS -431 ps), hold -16.4 ps at FF (243 endpoints) and -2.2 ps at TT.
+- mutants: 24 of 30 caught on the partition's own sample, against 85%.
+
+Its figures are in ``runs/signoff.csv``, which the command writes with ``--record``. The run before it
+(``signoff_bank_01``) also failed gate-level simulation, where every run stopped on an assertion in the first cycle
+because the reset synchronizers started from random values and saw no falling edge of the reset, and the
+equivalence and RTL checks, because the scan inserted after synthesis was not yet declared (``[[inserted]]``).

@@ -75,6 +75,14 @@ dict for {name net} $changed_nets {
 utl::info FLW 82 "[dict size $changed_nets] nets routed again"
 global_route -end_incremental
 
+# The router routes every net that has guides, over any wires it already has, so only the nets
+# without wires keep theirs.
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        $net clearGuides
+    }
+}
+
 # ROUTING OF THE CHANGED NETS
 detailed_route -output_drc $reports/5_3_eco.drc.rpt -verbose 1
 set violations 0
