@@ -198,7 +198,7 @@ bank-final: bank-route
 TOP_CTS = $(call stage_env,ctx_cache,$(TOP)/3_place.odb,$(TOP)/4_cts.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/cts_top.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
 TOP_GRT = $(call stage_env,ctx_cache,$(TOP)/4_cts.odb,$(TOP)/5_1_grt.odb) \
-  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log && \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/global_route_top.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log && \
   $(call stage_env,ctx_cache,$(TOP)/5_1_grt.odb,$(TOP)/5_1_grt.odb) FLOW_SCRIPT=spine_usage.tcl \
     $(OPENROAD_RUN) $(FLOW_SCRIPTS)/report_stage.tcl 2>&1 | tee $(TOP)/logs/5_1_grt_spine.log
 TOP_ROUTE = $(call stage_env,ctx_cache,$(TOP)/5_1_grt.odb,$(TOP)/5_route.odb) \
@@ -217,7 +217,7 @@ top-cts: top-place
 	$(call stage,$(TOP)/4_cts.odb,$(TOP)/3_place.odb $(BANK_VIEWS) $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/cts_top.tcl constraints/ctx_cache_func.sdc,,$(TOP_CTS))
 
 top-grt: top-cts
-	$(call stage,$(TOP)/5_1_grt.odb,$(TOP)/4_cts.odb $(BANK_VIEWS) $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/spine_usage.tcl $(FLOW_SCRIPTS)/report_stage.tcl constraints/ctx_cache_func.sdc,,$(TOP_GRT))
+	$(call stage,$(TOP)/5_1_grt.odb,$(TOP)/4_cts.odb $(BANK_VIEWS) $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/global_route_top.tcl $(FLOW_SCRIPTS)/spine_usage.tcl $(FLOW_SCRIPTS)/report_stage.tcl constraints/ctx_cache_func.sdc,,$(TOP_GRT))
 
 top-route: top-grt
 	$(call stage,$(TOP)/5_route.odb,$(TOP)/5_1_grt.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/route.tcl constraints/ctx_cache_func.sdc,,$(TOP_ROUTE))
