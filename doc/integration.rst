@@ -32,7 +32,8 @@ We hand over, for each revision:
    * - ECO scripts
      - the rounds that turn the base database into the B0 revision
 
-The Makefile builds them from a clean checkout.
+``make handoff`` builds them from a clean checkout into ``build/handoff/``. One SPEF is written for each level,
+since ASAP7 has one extraction rule set, and it serves every corner.
 
 Clocks
 ======
@@ -142,7 +143,9 @@ Scan
 What is not signed off
 ======================
 
-The first sign-off run has not been made, so neither revision is signed off, and no view has been built yet.
+Neither revision is signed off. The partition is routed to GDS and its whole sign-off run fails on slack and on
+its own mutant score, both listed in the pending list. The top is placed with its clock tree, but not yet routed,
+so no view of the top has been built yet.
 
 - The sizes, budgets and floorplan figures in the specification are planned figures. The first synthesis sets the
   measured cell counts and the lock table size, and the top's placement sets the partitions' port budgets.
