@@ -1152,6 +1152,52 @@ module ctx_cache_tb;
     order_slack = saved_slack;
   endtask
 
+  // Parks a READ_LOCK behind a holder and leaves time for it to take its lock table entry
+  function automatic int park(int stage, int handle);
+    return lock(stage, handle, THEN_UNLOCK, 0, ALLOW_OK, 0);
+  endfunction
+
+  // In every bank the ACK/timer stage holds five handles and receive and transmit park one waiter on each, so that
+  // waiters take entries 3 and 6 to 9 of the lock table. The holder releases the handles in consecutive cycles, and
+  // the fourth waiter promoted, in entry 6 in the first round and in entry 3 in the second, waits in the table for
+  // room in the response buffer.
+  task automatic many_waiters_granted();
+    int release_orders [2][5] = '{'{0, 1, 2, 3, 4}, '{0, 1, 4, 2, 3}};
+    for (int round = 0; round < 2 * BANKS; round++) begin
+      int b = round % BANKS;
+      int held [$];
+      int waiters [$];
+      int releases [$];
+      held.delete();
+      waiters.delete();
+      releases.delete();
+      for (int i = 0; i < 5; i++) held.push_back(make_handle(80 + i, 23 + i, b));
+      warm(held);
+      hold_all(1, held[0:2]);
+      waiters.push_back(park(0, held[2]));
+      wait_cycles(16);
+      hold_all(1, held[3:4]);
+      waiters.push_back(park(2, held[3]));
+      wait_cycles(16);
+      waiters.push_back(park(0, held[0]));
+      wait_cycles(16);
+      waiters.push_back(park(2, held[1]));
+      wait_cycles(16);
+      waiters.push_back(park(0, held[4]));
+      wait_cycles(16);
+      for (int i = 0; i < 5; i++) begin
+        releases.push_back(unlock(1, held[release_orders[round / BANKS][i]], ALLOW_SILENT, cycle + 2));
+      end
+      wait_chains(waiters, 3000);
+      foreach (waiters[i]) begin
+        if (outcome_status[waiters[i]] != ST_OK) begin
+          fail($sformatf("many waiters granted: the %s waiter %0d in bank %0d was not granted",
+                         stage_name(i % 2 == 0 ? 0 : 2), i, b));
+        end
+      end
+    end
+  endtask
+
   task automatic run_contention();
     int reads_before;
     int writes_before;
@@ -1264,7 +1310,26 @@ module ctx_cache_tb;
 
     // waiters granted together
     released_together();
+    many_waiters_granted();
     finish_run();
+  endtask
+
+  // Locks lines of one bank from one stage until the first refusal, and releases them again
+  task automatic count_lock_entries(int bank, output int entries);
+    int list [$];
+    int held [$];
+    int tag;
+    for (int set = 0; set < 56; set++) list.push_back(make_handle(2, set, bank));
+    warm(list);
+    entries = 0;
+    for (int i = 0; i < 56; i++) begin
+      tag = lock(3, list[i], THEN_NONE, 0, ALLOW_OK | ALLOW_BUSY, 0);
+      wait_tag(tag);
+      if (outcome_status[tag] != ST_OK) break;
+      held.push_back(list[i]);
+      entries++;
+    end
+    release_all(3, held);
   endtask
 
   // RUN: REFUSALS
@@ -1489,6 +1554,7 @@ module ctx_cache_tb;
     int tag;
     int lock_tags [$];
     int entries;
+    int other_entries;
     int extra;
     int merged [$];
     bit [31:0] busy_count;
@@ -1531,6 +1597,10 @@ module ctx_cache_tb;
     pinned.delete();
     for (int i = 2; i < entries; i++) pinned.push_back(handles_list[i]);
     release_all(0, pinned);
+    count_lock_entries(0, other_entries);
+    if (other_entries != entries) begin
+      fail($sformatf("lock table of bank 0 took %0d holders, bank 1 %0d", other_entries, entries));
+    end
 
     // no victim way
     pinned = '{make_handle(1, 9, 2), make_handle(2, 9, 2), make_handle(3, 9, 2), make_handle(4, 9, 2)};
@@ -1705,6 +1775,52 @@ module ctx_cache_tb;
     note($sformatf("interleaved fills: %0d rounds, %0d bursts split by another ID", rounds,
                    u_axi.interleaved_bursts - bursts_before));
     u_axi.interleave = 0;
+  endtask
+
+  // Four lines fill one set in order, and the first and the third are read again. True LRU and tree PLRU both
+  // choose the second line for the next miss of the set, so only it is read from memory once more.
+  task automatic victim_choice();
+    for (int b = 0; b < BANKS; b++) begin
+      int line [$];
+      int reads_before [$];
+      int tags [$];
+      int missed;
+      line.delete();
+      tags.delete();
+      reads_before.delete();
+      for (int i = 0; i < 5; i++) line.push_back(make_handle(90 + i, 41, b));
+
+      // empty the set first, since earlier phases may have left lines in it
+      missed = 4;
+      for (int round = 0; round < 8 && missed > 0; round++) begin
+        missed = 0;
+        for (int i = 0; i < 4; i++) begin
+          int earlier;
+          earlier = axi_reads_of(line[i]);
+          warm('{line[i]});
+          if (axi_reads_of(line[i]) != earlier) missed++;
+        end
+      end
+      if (missed > 0) fail($sformatf("victim choice in bank %0d: the four lines never stayed in the set together", b));
+      for (int i = 0; i < 4; i++) tags.push_back(lock(i, line[i], THEN_EVICT));
+      wait_chains(tags);
+
+      for (int i = 0; i < 4; i++) warm('{line[i]});
+      warm('{line[0]});
+      warm('{line[2]});
+      warm('{line[4]});
+      foreach (line[i]) reads_before.push_back(axi_reads_of(line[i]));
+      warm('{line[0]});
+      warm('{line[2]});
+      warm('{line[3]});
+      warm('{line[1]});
+      for (int i = 0; i < 4; i++) begin
+        if (axi_reads_of(line[i]) != reads_before[i] + (i == 1 ? 1 : 0)) begin
+          fail($sformatf("victim choice in bank %0d: line %0d of the set was read %0d more times, expected %0d", b,
+                         i, axi_reads_of(line[i]) - reads_before[i], i == 1 ? 1 : 0));
+        end
+      end
+    end
   endtask
 
   // RUN: MISSES
@@ -1894,6 +2010,9 @@ module ctx_cache_tb;
 
     // interleaved R beats
     interleaved_fills(12);
+
+    // PLRU victim
+    victim_choice();
     finish_run();
   endtask
 
@@ -2579,6 +2698,8 @@ module ctx_cache_tb;
       "evict_without_credit": evict_without_credit();
       "answers_on_one_handle": answers_on_one_handle();
       "released_together": released_together();
+      "many_waiters_granted": many_waiters_granted();
+      "victim_choice": victim_choice();
       default: begin
         for (int s = 0; s < STAGES; s++) begin
           configure_agent(s, 512 + s * 16, 16, make_handle(9, 0, 0), 8, 1, 6, 85, 20, 80, 0, 0, 4);
@@ -2613,7 +2734,8 @@ module ctx_cache_tb;
     case (test_name)
       "workload", "latency", "contention", "refusals", "misses", "axi_errors", "registers", "core_reset",
       "fabric_reset", "backpressure", "random", "interleaved_fills", "writebacks_held", "evict_without_credit",
-      "answers_on_one_handle", "register_writes_cut", "released_together": begin
+      "answers_on_one_handle", "register_writes_cut", "released_together", "many_waiters_granted",
+      "victim_choice": begin
       end
       default: begin
         fail($sformatf("unknown run %s", test_name));
@@ -2682,7 +2804,7 @@ module ctx_cache_tb;
   initial begin
     #1ps;
     if (test_name inside {"interleaved_fills", "writebacks_held", "evict_without_credit", "answers_on_one_handle",
-                          "register_writes_cut", "released_together"}) begin
+                          "register_writes_cut", "released_together", "many_waiters_granted", "victim_choice"}) begin
       run_directed();
     end
   end
