@@ -105,9 +105,11 @@ runs, and each can also be run alone by its own ``+test=`` name.
        producer waits for its room. A waiter granted without room waits as a pending replay ahead of stage transfers.
      - Pipeline model with the real buffer size. ``backpressure``: one stage's response bus blocked by other banks'
        traffic while hits, BUSY and ERROR requests go to one bank. ``released_together`` (``contention``): four
-       releases in consecutive cycles in every bank grant more waiters than the buffer has room for. Passed: the
-       pipeline model at eight beats, ``backpressure`` and ``released_together``, which stalled a waiter on a lock
-       table that drops a second pending grant.
+       releases in consecutive cycles in every bank grant more waiters than the buffer has room for.
+       ``many_waiters_granted`` (``contention``): five releases in consecutive cycles with waiters in lock entries 3
+       and 6 to 9, so the fourth grant waits in the table. Passed: the pipeline model at eight beats, ``backpressure``,
+       ``released_together``, which stalled a waiter on a lock table that drops a second pending grant, and
+       ``many_waiters_granted``.
    * - DR-8
      - ``rx_req_ready`` falls in the cycle column 3 decides. About 950 um of wire and the arbiter give 720 to
        870 ps, and with the 430 ps budget and 35 ps uncertainty the path needs 1,185 to 1,335 ps against 1,111 ps.
