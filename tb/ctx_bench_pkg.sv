@@ -16,6 +16,7 @@ package ctx_bench_pkg;
 
   localparam int STAGES = 4;
   localparam int BANKS = 8;
+  localparam int LOCK_ENTRIES = 32;
 
   // REGISTER OFFSETS
   localparam int REG_ID = 'h00;

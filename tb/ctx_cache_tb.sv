@@ -1577,7 +1577,7 @@ module ctx_cache_tb;
       entries++;
     end
     note($sformatf("lock table of bank 1 took %0d holders", entries));
-    if (entries < 24 || entries > 48) fail($sformatf("lock table holds %0d entries, expected 24 to 48", entries));
+    if (entries != LOCK_ENTRIES) fail($sformatf("lock table holds %0d entries, expected %0d", entries, LOCK_ENTRIES));
     extra = handles_list[entries];
     busy_pair(extra, "lock table full");
     tag = read(3, extra, ALLOW_OK);
