@@ -11,8 +11,9 @@ It is built on ASAP7 for 900 MHz, and 935 MHz in the B0 revision by timing ECO.
 ![ctx_bank routed: four data SRAMs along the far edge, the tag SRAM by the spine edge, signal routing on M4 to M6](doc/images/ctx_bank_routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit 924ba9c. The partition `ctx_bank` is routed to GDS with no
-router violation, and its whole `signoff` run fails on slack (setup -25.4 ps, hold -16.4 ps at FF), on the
-partition's own mutant score (80% against 85%) and on the run record, and passes the other 25 checks. The top
+router violation, and its whole `signoff` run (`signoff_bank_02`) failed on slack (setup -25.4 ps, hold -16.4 ps
+at FF) and on the partition's own mutant score (80% against 85%), and passed the other 25 checks. New bench tests
+have since taken that mutant score to 29 of 30 and 18 of 20 (PASS), in a mutants-only run. The top
 `ctx_cache` is placed and has its clock tree; its global route has no overflow, but the repair on the routed wires
 stopped on a router error (GRT-0229) at -81.7 ps, so the top is not routed and has no GDS and no whole `signoff`
 run yet. Every miss is listed in `signoff/pending` and below.
@@ -24,8 +25,9 @@ Known weaknesses, not yet settled:
   chain to the final database.
 - The partition's clock spread is 33.5 ps against its 30 ps share. Gated branches are balanced by their mean
   arrival, and the response data register spreads around it.
-- Six mutants of the partition's own run survive (lock table waiter selection and promotion, the PLRU pick, the
-  response buffer's reset values); the top's run catches 26 of 30.
+- Of the partition's own mutants, one in the main draw survives (the reset value of `rsp_dest`, which no port can
+  see, since the column reads it only with `rsp_valid`), and two in the control group (the response buffer's
+  direct path and stored flag for beat 3 of one buffer half) still have no test.
 - The top's setup on global-route wires opened at -233 ps on the AXI write outputs and the transmit port's send
   logic; the placement repair also put three buffers between the clock port and the root buffers.
 - An AHB transfer in the two fabric clock cycles after `frst_n` rises completes with OKAY and no effect, while the
