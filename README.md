@@ -18,25 +18,6 @@ have since taken that mutant score to 29 of 30 and 18 of 20 (PASS), in a mutants
 stopped on a router error (GRT-0229) at -81.7 ps, so the top is not routed and has no GDS and no whole `signoff`
 run yet. Every miss is listed in `signoff/pending` and below.
 
-Known weaknesses, not yet settled:
-
-- The ECO stage (`make bank-eco`) repairs the routed partition, but the detailed router then reports hundreds of
-  thousands of violations on its first pass instead of routing the repaired nets alone, so it is kept out of the
-  chain to the final database.
-- The partition's clock spread is 33.5 ps against its 30 ps share. Gated branches are balanced by their mean
-  arrival, and the response data register spreads around it.
-- Of the partition's own mutants, one in the main draw survives (the reset value of `rsp_dest`, which no port can
-  see, since the column reads it only with `rsp_valid`), and two in the control group (the response buffer's
-  direct path and stored flag for beat 3 of one buffer half) still have no test.
-- The top's setup on global-route wires opened at -233 ps on the AXI write outputs and the transmit port's send
-  logic; the placement repair also put three buffers between the clock port and the root buffers.
-- An AHB transfer in the two fabric clock cycles after `frst_n` rises completes with OKAY and no effect, while the
-  slave is still in its synchronised reset.
-- The bench test for a miss credit returned before the fill passes on the faulty design once the RTL assertions
-  are off; the bank's assertion is what catches that fault.
-- The top's placement and clock tree use the partition's views from its clock tree stage, not from the routed
-  partition; those figures are estimates until the top is rerun on the routed views.
-
 ## Targets and measured results
 
 Slack is at SS with 5% OCV and 35 ps setup uncertainty. Figures that rest on the SRAMs' typical-only timing view
@@ -64,6 +45,27 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 | Partition size | about 22,000 cells | 22,136 synthesized, 25,632 routed | sign-off, bank_final_03 |
 | Top size | about 16,000 cells | 45,116 synthesized, 52,733 placed, 63,177 with the clock tree and 7,041 hold buffers | top_synth_03, top_place_03, top_cts_01 |
 | SRAM macros | 40 | 40 (32 of 256x128, 8 of 64x64) | bank_final_03 |
+
+## Known weaknesses
+
+Not yet settled:
+
+- The ECO stage (`make bank-eco`) repairs the routed partition, but the detailed router then reports hundreds of
+  thousands of violations on its first pass instead of routing the repaired nets alone, so it is kept out of the
+  chain to the final database.
+- The partition's clock spread is 33.5 ps against its 30 ps share. Gated branches are balanced by their mean
+  arrival, and the response data register spreads around it.
+- Of the partition's own mutants, one in the main draw survives (the reset value of `rsp_dest`, argued from the RTL
+  to be invisible at every port, since the column reads it only with `rsp_valid`), and two in the control group (the response buffer's
+  direct path and stored flag for beat 3 of one buffer half) still have no test.
+- The top's setup on global-route wires opened at -233 ps on the AXI write outputs and the transmit port's send
+  logic; the placement repair also put three buffers between the clock port and the root buffers.
+- An AHB transfer in the two fabric clock cycles after `frst_n` rises completes with OKAY and no effect, while the
+  slave is still in its synchronised reset.
+- The bench test for a miss credit returned before the fill passes on the faulty design once the RTL assertions
+  are off; the bank's assertion is what catches that fault.
+- The top's placement and clock tree use the partition's views from its clock tree stage, not from the routed
+  partition; those figures are estimates until the top is rerun on the routed views.
 
 ## Tools
 
