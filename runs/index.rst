@@ -252,3 +252,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 25,632
      - n/a
      - bank_route.rst
+   * - top_grt_02
+     - ctx_cache
+     - global route, repair without the incremental router, stopped before detailed route
+     - -208.1
+     - -6,557
+     - -25.6
+     - 0
+     - n/a
+     - 65,016
+     - n/a
+     - top_clock_route.rst

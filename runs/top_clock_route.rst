@@ -85,3 +85,37 @@ route stopped the stage::
     [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (1190, 311) usage=65535 limit=3400
 
 No database was written, so detailed routing of the top has not started.
+
+Second global route
+===================
+
+``top_grt_02`` repaired on global-route parasitics without the incremental router and routed again from scratch
+(``flow/scripts/global_route_top.tcl``). It ran through, with no overflow, and stopped by the flow's own rule
+before detailed routing::
+
+    [ERROR FLW-0051] setup slack -208.1 ps at global route is below -20.0 ps, detailed routing not started
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_grt_02
+   * - Setup WNS and TNS at SS
+     - -208.1 ps, -6,557 ps
+   * - Hold WNS at FF
+     - -25.6 ps (TNS -1,316 ps)
+   * - Cells
+     - 65,016
+
+The worst paths are the AXI ports. The output buffer of ``axi_wdata[152]`` stands near its register at the spine,
+not at the pin on the south edge, and drives the whole wire to the pin::
+
+    108.8  631.8 v u_writeback.axi_wdata[152]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     70.1  777.2 ^ output29823/Y (BUFx2_ASAP7_75t_L)             (74.1 fF, slew 455 ps)
+    437.7 1214.9 ^ axi_wdata[152] (out)                           (slew 1,327 ps)
+                             -208.1   slack (VIOLATED)
+
+``axi_rdata[113]`` into the miss queue's data slot misses by 185.2 ps the same way, which is the fault that
+``top_place_01`` showed at -17.8 ps with placement's estimates. Neither repair touched the port nets. The next
+run moves the port buffers to their pins and lets the repair buffer the wire behind them, or places the AXI
+registers by the south edge.

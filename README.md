@@ -14,9 +14,9 @@ It is built on ASAP7 for 900 MHz, and 935 MHz in the B0 revision by timing ECO.
 router violation, and its whole `signoff` run (`signoff_bank_02`) failed on slack (setup -25.4 ps, hold -16.4 ps
 at FF) and on the partition's own mutant score (80% against 85%), and passed the other 25 checks. New bench tests
 have since taken that mutant score to 29 of 30 and 18 of 20 (PASS), in a mutants-only run. The top
-`ctx_cache` is placed and has its clock tree; its global route has no overflow, but the repair on the routed wires
-stopped on a router error (GRT-0229) at -81.7 ps, so the top is not routed and has no GDS and no whole `signoff`
-run yet. Every miss is listed in `signoff/pending` and below.
+`ctx_cache` is placed and has its clock tree, and its global route has no overflow, but setup on the routed wires
+is -208.1 ps (`top_grt_02`), on AXI ports whose buffers stand far from their pins, so detailed routing has not
+started: the top has no GDS and no whole `signoff` run yet. Every miss is listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
@@ -26,11 +26,11 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition routed: setup -25.4 ps at SS, hold -16.4 ps at FF and -2.2 ps at TT (sign-off); top -84.0 ps after its clock tree, -81.7 ps at global route when repair stopped | bank_final_03, top_cts_01, top_grt_01 |
+| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition routed: setup -25.4 ps at SS, hold -16.4 ps at FF and -2.2 ps at TT (sign-off); top -84.0 ps after its clock tree, -208.1 ps at global route | bank_final_03, top_cts_01, top_grt_02 |
 | Core clock, B0 revision | 935 MHz by ECO | not run | |
 | Fabric clock | 400 MHz, asynchronous | no fclk path failing after the top's clock tree | top_cts_01 |
 | Stage port budgets | 430 ps in and out | met after the top's clock tree; the transmit port's send logic fails on global-route wires | top_cts_01, top_grt_01 |
-| AXI4 port budgets | 580 ps in and out | -233 ps on `axi_wdata` at global route before repair | top_grt_01 |
+| AXI4 port budgets | 580 ps in and out | -208.1 ps on `axi_wdata`, -185.2 ps on `axi_rdata` at global route | top_grt_02 |
 | AHB-Lite port budgets | 1.1 ns of fclk | met after the top's clock tree | top_cts_01 |
 | Insertion delay | at most 595 ps | partition 225.8 ps (share 240); top's latest branch 461.2 ps mean at SS; flat figure not run (top not routed) | bank_final_03, top_cts_01 |
 | Skew | at most 100 ps | partition spread 33.5 ps (share 30); top: 125 of 130 branches within 10 ps of the latest mean | bank_final_03, top_cts_01 |
@@ -58,8 +58,9 @@ Not yet settled:
 - Of the partition's own mutants, one in the main draw survives (the reset value of `rsp_dest`, argued from the RTL
   to be invisible at every port, since the column reads it only with `rsp_valid`), and two in the control group (the response buffer's
   direct path and stored flag for beat 3 of one buffer half) still have no test.
-- The top's setup on global-route wires opened at -233 ps on the AXI write outputs and the transmit port's send
-  logic; the placement repair also put three buffers between the clock port and the root buffers.
+- The top's AXI port buffers stand near their registers, not at their pins, and no repair buffers the wire to the
+  pin (slew of 1,327 ps on `axi_wdata[152]`); the placement repair also put three buffers between the clock port
+  and the root buffers.
 - An AHB transfer in the two fabric clock cycles after `frst_n` rises completes with OKAY and no effect, while the
   slave is still in its synchronised reset.
 - The bench test for a miss credit returned before the fill passes on the faulty design once the RTL assertions
