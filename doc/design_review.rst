@@ -239,8 +239,8 @@ runs, and each can also be run alone by its own ``+test=`` name.
      - The miss queue starts an entry's replays only after the bank reports the fill written, so the credit comes
        back after the fill.
      - Message model runs, and the bank's assertion that a credit never returns to a filling entry, in every bench
-       run. ``misses`` sweeps a third miss against the reused entry, but passes on the faulty design too, so the
-       assertion alone catches this fault.
+       run. ``misses`` sweeps a third miss against the reused entry, and ``merges_at_fill`` (``misses``) sweeps
+       merges up to the fill, which fails on the faulty design with the RTL assertions off. Passed.
    * - CH-9
      - RX's READ misses, ACK's READ_LOCK merges and pins the way, and the fill fails. The entry is freed before ACK's
        merge arrives, the merge is replayed without the error, and ACK's replay pins a second way. The first stays

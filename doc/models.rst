@@ -414,11 +414,16 @@ The pipeline model found no fault in the protocol.
 Each counterexample is a bench test. ``contention`` sweeps releases before the holder's context
 returns (1), ``misses`` sweeps a third miss against the reused entry (2), and ``axi_errors`` runs
 merges on failed fills (3), a third failed writeback (4) and a READ_LOCK granted after a failed
-fetch. The test for fault 1 fails on a bank without the ``returned`` check. The test for fault 2
-still passes on a miss queue that does not wait for ``miss_fill_done`` once the RTL assertions are
-off, so for fault 2 only the bank's assertion that a credit never returns to a filling entry
-catches it. A sharper test, with READs of the set from several stages every cycle, is still to be
-written.
+fetch. The test for fault 1 fails on a bank without the ``returned`` check.
+
+The sweep for fault 2 passes on a miss queue that does not wait for ``miss_fill_done``, with the
+RTL assertions off. In the RTL a complete fill takes S0 ahead of every other item, so it passes S1
+before a fetch can take the entry again. The early credit breaks merges instead: a request that
+merges in the last cycles before the fill reaches an entry that the miss queue has already freed,
+and is never answered. ``merges_at_fill`` (``misses``) sends READs from three stages at a swept
+cycle against a fill whose R is released at a fixed cycle, from three merges down to three hits.
+On that miss queue it fails (offsets -2 and -1 leave five READs unanswered), as do both
+``random`` runs for the same reason, and it passes on the RTL.
 
 Failing runs
 ------------

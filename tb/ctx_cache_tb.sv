@@ -981,6 +981,39 @@ module ctx_cache_tb;
     wait_chains(tags);
   endtask
 
+  // READs of a missing line from the other three stages reach the bank at a swept cycle against its fill, from well
+  // before it to after it, with R released at a fixed cycle. Every one is answered with the fill's context, whether it
+  // merged or hit, which fails if a merge can reach its miss entry after the entry was freed.
+  task automatic merges_at_fill(int first_offset, int last_offset);
+    int merged [$];
+    bit [31:0] merges_before;
+    bit [31:0] merges_after;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      int h;
+      int tags [$];
+      longint release_cycle;
+      h = make_handle(70 + offset - first_offset, 11, 4);
+      reg_read(REG_MERGES, merges_before);
+      u_axi.hold_reads = 1;
+      tags = '{read(0, h, ALLOW_OK, 0)};
+      wait_reads_seen(u_axi.total_reads + 1);
+      release_cycle = cycle + 20;
+      for (int s = 1; s < STAGES; s++) tags.push_back(read(s, h, ALLOW_OK, 0, release_cycle + offset));
+      wait_until_cycle(release_cycle);
+      u_axi.hold_reads = 0;
+      wait_chains(tags, 2000);
+      reg_read(REG_MERGES, merges_after);
+      merged.push_back(int'(merges_after - merges_before));
+      if (axi_reads_of(h) != 1) fail($sformatf("merges at fill offset %0d: %0d AXI reads", offset, axi_reads_of(h)));
+    end
+
+    // the sweep starts with three merges and ends with three hits
+    note($sformatf("merges at fill, offsets %0d to %0d: %p", first_offset, last_offset, merged));
+    if (merged[0] != STAGES - 1 || merged[merged.size() - 1] != 0) begin
+      fail("bench sequence: the READs did not cross the fill");
+    end
+  endtask
+
   // A READ_LOCK merges on a READ's fill that fails, four times in one set
   task automatic merge_on_failed_fill(int offset);
     int h;
@@ -2008,6 +2041,9 @@ module ctx_cache_tb;
     // a miss entry taken again right after its fill
     for (int offset = 0; offset <= 20; offset++) refill_after_fill(offset);
 
+    // merges up to the fill
+    merges_at_fill(-6, 8);
+
     // interleaved R beats
     interleaved_fills(12);
 
@@ -2700,6 +2736,7 @@ module ctx_cache_tb;
       "released_together": released_together();
       "many_waiters_granted": many_waiters_granted();
       "victim_choice": victim_choice();
+      "merges_at_fill": merges_at_fill(-6, 8);
       default: begin
         for (int s = 0; s < STAGES; s++) begin
           configure_agent(s, 512 + s * 16, 16, make_handle(9, 0, 0), 8, 1, 6, 85, 20, 80, 0, 0, 4);
@@ -2735,7 +2772,7 @@ module ctx_cache_tb;
       "workload", "latency", "contention", "refusals", "misses", "axi_errors", "registers", "core_reset",
       "fabric_reset", "backpressure", "random", "interleaved_fills", "writebacks_held", "evict_without_credit",
       "answers_on_one_handle", "register_writes_cut", "released_together", "many_waiters_granted",
-      "victim_choice": begin
+      "victim_choice", "merges_at_fill": begin
       end
       default: begin
         fail($sformatf("unknown run %s", test_name));
@@ -2804,7 +2841,8 @@ module ctx_cache_tb;
   initial begin
     #1ps;
     if (test_name inside {"interleaved_fills", "writebacks_held", "evict_without_credit", "answers_on_one_handle",
-                          "register_writes_cut", "released_together", "many_waiters_granted", "victim_choice"}) begin
+                          "register_writes_cut", "released_together", "many_waiters_granted", "victim_choice",
+                          "merges_at_fill"}) begin
       run_directed();
     end
   end

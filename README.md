@@ -63,8 +63,6 @@ Not yet settled:
   and the root buffers.
 - An AHB transfer in the two fabric clock cycles after `frst_n` rises completes with OKAY and no effect, while the
   slave is still in its synchronised reset.
-- The bench test for a miss credit returned before the fill passes on the faulty design once the RTL assertions
-  are off; the bank's assertion is what catches that fault.
 - The top's placement and clock tree use the partition's views from its clock tree stage, not from the routed
   partition; those figures are estimates until the top is rerun on the routed views.
 
