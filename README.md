@@ -55,9 +55,13 @@ Not yet settled:
   chain to the final database.
 - The partition's clock spread is 33.5 ps against its 30 ps share. Gated branches are balanced by their mean
   arrival, and the response data register spreads around it.
-- Of the partition's own mutants, one in the main draw survives (the reset value of `rsp_dest`, argued from the RTL
-  to be invisible at every port, since the column reads it only with `rsp_valid`), and two in the control group (the response buffer's
-  direct path and stored flag for beat 3 of one buffer half) still have no test.
+- Three of the partition's own mutants survive, and none can be reached from the top's ports: the reset value of
+  `rsp_dest`, which the column reads only with `rsp_valid`, and in the control group the direct path of beat 3 and
+  the reset of beat 3's stored flag in buffer half 1. Two column credits that come back four cycles after use let
+  a bank send at most two beats in any four cycles, and beat 3 could go direct only with all four beats sent in the
+  four cycles after the read, so it always waits in the buffer. The flag with the inverted reset keeps its
+  power-up value, 1 in the mutant runs, which changes nothing. Only a send in the bank's first reset cycle could
+  clear it, and by then the column, reset a cycle earlier, has stopped returning credits.
 - The top's AXI port buffers stand near their registers, not at their pins, and no repair buffers the wire to the
   pin (slew of 1,327 ps on `axi_wdata[152]`); the placement repair also put three buffers between the clock port
   and the root buffers.
