@@ -117,6 +117,7 @@ bank-check-floorplan: bank-gpl
 # The gpl targets stop after global placement, scan stitching and port buffers. The place targets run the
 # whole script.
 PLACE_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,setup.tcl place.tcl report.tcl scan_swap.tcl scan_stitch.tcl)
+TOP_PLACE_SCRIPTS = $(PLACE_SCRIPTS) $(FLOW_SCRIPTS)/place_ports_top.tcl
 
 BANK_GPL = $(call stage_env,ctx_bank,$(BANK)/2_2_pdn.odb,$(BANK)/3_3_gpl.odb) PLACE_UNTIL=gpl \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/place.tcl 2>&1 | tee $(BANK)/logs/3_3_gpl.log
@@ -135,10 +136,10 @@ TOP_PLACE = $(call stage_env,ctx_cache,$(TOP)/2_2_pdn.odb,$(TOP)/3_place.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
 
 top-gpl: top-pdn
-	$(call stage,$(TOP)/3_3_gpl.odb,$(TOP)/2_2_pdn.odb $(BANK_VIEWS) $(PLACE_SCRIPTS) constraints/ctx_cache_func.sdc,,$(TOP_GPL))
+	$(call stage,$(TOP)/3_3_gpl.odb,$(TOP)/2_2_pdn.odb $(BANK_VIEWS) $(TOP_PLACE_SCRIPTS) constraints/ctx_cache_func.sdc,,$(TOP_GPL))
 
 top-place: top-pdn
-	$(call stage,$(TOP)/3_place.odb,$(TOP)/2_2_pdn.odb $(BANK_VIEWS) $(PLACE_SCRIPTS) constraints/ctx_cache_func.sdc,,$(TOP_PLACE))
+	$(call stage,$(TOP)/3_place.odb,$(TOP)/2_2_pdn.odb $(BANK_VIEWS) $(TOP_PLACE_SCRIPTS) constraints/ctx_cache_func.sdc,,$(TOP_PLACE))
 
 # PARTITION ABSTRACT
 # One session a corner, since with several corners loaded every view gets the slow clock-to-output.
@@ -170,7 +171,7 @@ BANK_ROUTE = $(call stage_env,ctx_bank,$(BANK)/5_1_grt.odb,$(BANK)/5_route.odb) 
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(BANK)/logs/5_route.log
 BANK_ECO = $(call stage_env,ctx_bank,$(BANK)/5_route.odb,$(BANK)/5_3_eco.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(BANK)/logs/5_3_eco.log
-BANK_FINAL = $(call stage_env,ctx_bank,$(BANK)/5_route.odb,$(BANK)/6_final.odb) \
+BANK_FINAL = $(call stage_env,ctx_bank,$(BANK)/5_3_eco.odb,$(BANK)/6_final.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee $(BANK)/logs/6_final.log && \
   GDS_ALLOW_EMPTY='fake.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=ctx_bank -rd in_def=$(BANK)/6_final.def \
     -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
@@ -187,13 +188,13 @@ bank-grt: bank-cts
 bank-route: bank-grt
 	$(call stage,$(BANK)/5_route.odb,$(BANK)/5_1_grt.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/route.tcl constraints/ctx_bank_func.sdc,,$(BANK_ROUTE))
 
-# The last timing misses are to be repaired on the routed database, with extracted parasitics. The router
-# does not yet route the repaired nets alone (bank_eco_03), so the final stage still takes the routed database.
+# The last timing misses are repaired on the routed database, with extracted parasitics, and the partition is
+# then routed again from fresh guides (eco.tcl). The final stage takes the repaired database.
 bank-eco: bank-route
 	$(call stage,$(BANK)/5_3_eco.odb,$(BANK)/5_route.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco.tcl constraints/ctx_bank_func.sdc,,$(BANK_ECO))
 
-bank-final: bank-route
-	$(call stage,$(BANK)/6_final.odb,$(BANK)/5_route.odb $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_bank_func.sdc,,$(BANK_FINAL))
+bank-final: bank-eco
+	$(call stage,$(BANK)/6_final.odb,$(BANK)/5_3_eco.odb $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_bank_func.sdc,,$(BANK_FINAL))
 
 TOP_CTS = $(call stage_env,ctx_cache,$(TOP)/3_place.odb,$(TOP)/4_cts.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/cts_top.tcl 2>&1 | tee $(TOP)/logs/4_cts.log

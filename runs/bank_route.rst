@@ -2,7 +2,7 @@
 Partition routing and ECO
 =========================
 
-Runs ``bank_grt_03``, ``bank_final_03`` and ``bank_eco_03``, from ``bank_cts_03``'s database.
+Runs ``bank_grt_03``, ``bank_final_03`` to ``bank_final_05`` and ``bank_eco_03``, from ``bank_cts_03``'s database.
 
 Routing
 =======
@@ -31,30 +31,72 @@ The final stage extracted the layout and wrote the GDS. With extracted parasitic
 ECO on the routed database
 ==========================
 
-``flow/scripts/eco.tcl`` reads the routed database, extracts it, repairs hold (5 ps margin) and then setup, and
-routes the changed nets again. Two things had to be learned on the way:
+``flow/scripts/eco.tcl`` reads the routed database, extracts it, repairs hold and then setup, legalises the new
+and resized cells with the others locked, and routes again. The first versions kept the wires of the unchanged
+nets and asked the router for the changed ones alone. With the guides of all 26,000 nets left in place it reported
+363,780 violations at 40% of its first pass, and with only the changed nets' guides 373,377 at 30%
+(``bank_eco_03``). The stage now destroys every signal wire and has the detailed router route the whole partition.
 
-- Legalising after the repair moved routed cells. The untouched cells are now locked around
-  ``detailed_placement``, and every net of a new, resized or moved cell loses its wires.
-- The detailed router routes every net that has guides, over the wires it already has. With the guides of all
-  26,000 nets left in place it reported 363,780 violations at 40% of its first pass and was stopped. Only the nets
-  without wires now keep their guides.
+Two ways of doing that were run from the same routed database, rebuilt on a new machine from the committed flow
+(placement, tree and global route repeated ``bank_place_03`` to ``bank_grt_03`` to the picosecond):
 
-The ECO stage as committed (``flow/scripts/eco.tcl``, run ``bank_eco_03``) cleared the guides of every net that
-kept its wires, and the router still reported 373,377 violations at 30% of its first pass, so the cause is not
-the guides alone. The stage stays out of the chain to the final database until it routes the repaired nets alone.
+- ``bank_final_04``: hold repaired with a 10 ps margin, setup without one, and a fresh global route of every
+  net. The repair's own estimate was +2.2 ps setup and +10.0 ps hold, but the routed partition missed by
+  17.0 ps setup (the same lookup path, now from ``u_lock_table.s1_set_match``) and 4.5 ps hold at FF, since every
+  net took a new route.
+- ``bank_final_05``: a 10 ps margin for setup as well, and an incremental global route that updates the guides of
+  the changed nets only, so that the other nets follow their old guides. The router converged to no violation in
+  six passes, about 20 minutes on eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank_final_03 (no ECO)
+     - bank_final_04
+     - bank_final_05
+   * - Setup WNS at SS
+     - -25.4 ps
+     - -17.0 ps
+     - +10.0 ps
+   * - Hold WNS at SS and FF
+     - n/a, -16.4 ps
+     - +9.4, -4.5 ps
+     - +17.5, +6.4 ps
+   * - Hold buffers added by the ECO
+     - 0
+     - 2,262
+     - 2,262
+   * - Standard cells
+     - 25,632
+     - 27,894
+     - 27,894
+   * - Router violations
+     - 0
+     - 0
+     - 0
+
+The hold margin costs 2,262 buffers, against 243 endpoints that failed without it. We kept it because hold
+inside the partition can read worse in flat timing across the hierarchy than in the partition's own, and that
+run is still to come. With the ECO, the clock tree's insertion is 226.1 ps and its spread 33.9 ps at SS
+(``make clock-spread-bank``), still over the 30 ps share.
 
 Sign-off
 ========
 
-``signoff_bank_02`` is the whole ``signoff run signoff/ctx_bank.toml --record`` on ``bank_final_03``: 25 checks
-pass, including DRC, LVS, IR drop, equivalence, gate-level simulation (24 runs), crossings and clocks, and two fail,
-both on the pending list:
+``signoff_bank_03`` is the whole ``signoff run signoff/ctx_bank.toml --record`` on ``bank_final_05``. Every check
+passed or had nothing to judge, except slack, which failed only because its row in the pending list had
+nothing left to excuse. Its worst figures::
 
-- slack: setup -25.4 ps at SS (44 endpoints, TNS -431 ps), hold -16.4 ps at FF (243 endpoints) and -2.2 ps at TT.
-- mutants: 24 of 30 caught on the partition's own sample, against 85%.
+    setup/func/SS   0.010029 ns  u_lock_table.pending_valid to u_lock_table.issue[31]
+    hold/func/TT    0.012389 ns  req_handle[9] to u_input_queue.entry[0][34]
+    hold/func/FF    0.006422 ns  u_data.g_write_beat[0].u_beat.q[97] to SRAM 0 wd_in[97]
 
-Its figures are in ``runs/signoff.csv``, which the command writes with ``--record``. The run before it
-(``signoff_bank_01``) also failed gate-level simulation, where every run stopped on an assertion in the first cycle
-because the reset synchronizers started from random values and saw no falling edge of the reset, and the
-equivalence and RTL checks, because the scan inserted after synthesis was not yet declared (``[[inserted]]``).
+The row was removed and the run repeated as ``signoff_bank_04``.
+
+``signoff_bank_02`` was the same run on ``bank_final_03``: 25 checks passed, and slack (setup -25.4 ps at SS,
+hold -16.4 ps at FF and -2.2 ps at TT) and the partition's own mutant score (24 of 30 against 85%) failed. The
+run before it (``signoff_bank_01``) also failed gate-level simulation, where every run stopped on an assertion in
+the first cycle because the reset synchronizers started from random values and saw no falling edge of the reset,
+and the equivalence and RTL checks, because the scan inserted after synthesis was not yet declared
+(``[[inserted]]``).

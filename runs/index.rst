@@ -263,3 +263,80 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 65,016
      - n/a
      - top_clock_route.rst
+   * - bank_final_04
+     - ctx_bank
+     - ECO with fresh guides for every net, routed, final
+     - -17.0
+     - -209.7
+     - -4.5
+     - 0
+     - passes
+     - 27,894
+     - n/a
+     - bank_route.rst
+   * - bank_final_05
+     - ctx_bank
+     - ECO keeping the guides of unchanged nets, routed, final
+     - +10.0
+     - 0
+     - +6.4
+     - 0
+     - passes
+     - 27,894
+     - n/a
+     - bank_route.rst
+   * - signoff_bank_03
+     - ctx_bank
+     - whole sign-off run of bank_final_05
+     - +10.0
+     - 0
+     - +6.4
+     - n/a
+     - passes
+     - 27,894
+     - n/a
+     - bank_route.rst
+   * - top_synth_04
+     - ctx_cache
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 45,124
+     - 7,170
+     - top_place.rst
+   * - top_place_04
+     - ctx_cache
+     - placement, south-edge port buffers above their pins, on bank_cts_03's views
+     - -2.3
+     - -4.9
+     - -1.6
+     - n/a
+     - n/a
+     - 52,816
+     - n/a
+     - top_place.rst
+   * - top_cts_02
+     - ctx_cache
+     - clock tree, on bank_cts_03's views
+     - -1.9
+     - -3.9
+     - +1.1
+     - n/a
+     - n/a
+     - 63,262
+     - n/a
+     - top_clock_route.rst
+   * - top_grt_03
+     - ctx_cache
+     - global route, stopped in hold repair after 30 minutes
+     - -61.3
+     - -6,880.8
+     - -19.6
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - top_clock_route.rst

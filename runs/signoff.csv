@@ -4,15 +4,15 @@ ctx_bank,bench_cycles,4548
 ctx_bank,bench_hit_latency_cycles,9
 ctx_bank,bench_workload_end_ns,4983
 ctx_bank,bench_workload_start_ns,1648
-ctx_bank,cell_area_um2,3833.53
+ctx_bank,cell_area_um2,3998.46
 ctx_bank,core_area_um2,17232.6
 ctx_bank,die_area_um2,17819.5
 ctx_bank,excepted_endpoints,0
 ctx_bank,exceptions,4
-ctx_bank,hold_slack_ns,-0.016383
+ctx_bank,hold_slack_ns,0.006422
 ctx_bank,period_ns,1.111
-ctx_bank,power_mw,33.89
-ctx_bank,setup_slack_ns,-0.025423
+ctx_bank,power_mw,33.914
+ctx_bank,setup_slack_ns,0.010029
 ctx_bank,synth_cells,22136
 ctx_bank,timed_endpoints,20968
-ctx_bank,wire_length_um,223660
+ctx_bank,wire_length_um,225632

@@ -22,8 +22,11 @@ utl::info FLW 80 [format "before the ECO: setup SS %.1f ps, hold FF %.1f ps" \
     [sta::worst_slack -scene SS -max] [sta::worst_slack -scene FF -min]]
 
 # REPAIR
-# Fill comes out so that new cells can be placed, and goes back after routing. Hold is repaired first
-# with the same 5 ps margin as the earlier stages, then setup.
+# Fill comes out so that new cells can be placed, and goes back before routing. Hold is repaired first, then
+# setup, each with a 10 ps margin. Routing again moves slack by some picoseconds either way, and hold inside a
+# partition can read worse in flat timing across the hierarchy than in the partition's own.
+set hold_margin 10
+set setup_margin 10
 remove_fillers
 set block [ord::get_db_block]
 set before [dict create]
@@ -32,8 +35,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # Cells that the repair left alone are locked while the new and resized ones are legalised, so that no
 # routed cell moves.
@@ -51,47 +54,28 @@ foreach entry $locked {
     $inst setPlacementStatus $status
 }
 check_placement -verbose
+utl::info FLW 84 [format "after the repair, on extracted and estimated parasitics: setup SS %.1f ps, hold FF %.1f ps" \
+    [sta::worst_slack -scene SS -max] [sta::worst_slack -scene FF -min]]
 
-# Every net of a new, resized or moved cell loses its wires and is routed again.
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+# ROUTING AGAIN
+# Routing only the changed nets over the others' wires did not work here: the detailed router reported 363,780
+# and 373,377 violations in its first pass (bank_eco_03). Every signal wire is destroyed instead, the global
+# route updates the guides of the changed nets only, and the detailed router routes the whole block along the
+# guides. Routing from fresh guides of every net moved setup by 19 ps against the repair's own estimate
+# (bank_eco_04), so the unchanged nets keep theirs.
+global_route -end_incremental -congestion_report_file $reports/5_3_eco.congestion.rpt
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed_nets [$net getName] $net
-        }
-    }
-}
-dict for {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-utl::info FLW 82 "[dict size $changed_nets] nets routed again"
-global_route -end_incremental
-
-# The router routes every net that has guides, over any wires it already has, so only the nets
-# without wires keep theirs.
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        $net clearGuides
-    }
-}
-
-# ROUTING OF THE CHANGED NETS
-detailed_route -output_drc $reports/5_3_eco.drc.rpt -verbose 1
-set violations 0
-if {[file exists $reports/5_3_eco.drc.rpt]} {
-    set drc [open $reports/5_3_eco.drc.rpt]
-    set violations [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
-    close $drc
-}
-utl::info FLW 81 "router violations after the ECO: $violations"
+utl::info FLW 82 "$destroyed nets lose their wires and are routed again"
 
 set fill_masters {}
 foreach vt {R L SL} {
@@ -102,5 +86,17 @@ foreach vt {R L SL} {
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
+
+detailed_route -output_drc $reports/5_3_eco.drc.rpt -verbose 1
+set violations 0
+if {[file exists $reports/5_3_eco.drc.rpt]} {
+    set drc [open $reports/5_3_eco.drc.rpt]
+    set violations [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
+    close $drc
+}
+utl::info FLW 81 "router violations after the ECO: $violations"
+set summary [open $reports/5_3_eco.summary.rpt w]
+puts $summary "router violations: $violations"
+close $summary
 
 write_db $::env(FLOW_OUTPUT)

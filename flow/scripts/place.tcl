@@ -25,6 +25,9 @@ source $scripts/scan_stitch.tcl
 # PORT BUFFERS
 # Buffers go in after stitching, so that the chains end on the ports. Each buffer starts at its pin.
 buffer_ports -inputs -outputs
+if {$level eq "ctx_cache"} {
+    source $scripts/place_ports_top.tcl
+}
 
 # CHECKPOINT AFTER GLOBAL PLACEMENT
 set gpl_db [file join [file dirname $::env(FLOW_OUTPUT)] 3_3_gpl.odb]
@@ -54,6 +57,10 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Whatever the level's port script held for placement is let go before the database is written.
+if {[info procs release_port_holds] ne ""} {
+    release_port_holds
+}
 write_db $::env(FLOW_OUTPUT)
 estimate_parasitics -placement
 set report_stage 3_place

@@ -1,0 +1,81 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_halo 2.0
+set clock_ports {clk fclk}
+
+# The spine's south edge: the top of the south row's partitions plus their halo.
+set spine_y0 ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ctx_bank" && [regexp {^u_bank[4-7]$} [$inst getName]]} {
+        set top_edge [[$inst getBBox] yMax]
+        if {$spine_y0 eq "" || $top_edge > $spine_y0} {
+            set spine_y0 $top_edge
+        }
+    }
+}
+if {$spine_y0 eq ""} {
+    utl::error FLW 110 "place_ports_top: no partition of the south row (u_bank4 to u_bank7) found"
+}
+set buffer_y [expr {$spine_y0 + round($port_halo * $dbu)}]
+set core [$block getCoreArea]
+
+# SOUTH-EDGE PORT BUFFERS
+# These pins reach the spine on M7 over the south row, where no cell can stand, and legalisation took a buffer
+# from its pin to the nearest free row, often far along the spine (axi_wdata[152] drove 1,327 ps of slew into its
+# pin in top_grt_02). Each buffer goes to the spine's edge straight above its pin instead, so that only a short
+# M7 stretch lies over the partition and repair can buffer the rest. Output buffers drive that stretch, so they
+# start at BUFx4f.
+set moved 0
+set sized 0
+set skipped {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in $clock_ports} {
+        continue
+    }
+    set box [$bterm getBBox]
+    if {[$box yMin] != 0} {
+        continue
+    }
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        lappend skipped "$name ([llength $iterms] loads)"
+        continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if {![regexp {^BUF} [$master getName]]} {
+        lappend skipped "$name ([$master getName])"
+        continue
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [regexp {^BUFx2_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+        $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$vt]
+        set master [$inst getMaster]
+        incr sized
+    }
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set x [expr {$pin_x - [$master getWidth] / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    $inst setLocation $x $buffer_y
+    $inst setPlacementStatus PLACED
+    incr moved
+}
+utl::info FLW 111 "place_ports_top: $moved south-edge port buffers moved above their pins, $sized outputs sized to BUFx4f"
+if {[llength $skipped]} {
+    utl::warn FLW 112 "place_ports_top: [llength $skipped] south-edge ports without a single port buffer: [lrange $skipped 0 9]"
+}
+
+# CLOCK PORTS
+# Placement repair buffered the clock port nets in top_cts_01 (three buffers shared by every branch). The tree
+# stage builds them, so they are held from repair until place.tcl lets them go.
+foreach port $clock_ports {
+    [[$block findBTerm $port] getNet] setDoNotTouch 1
+}
+
+proc release_port_holds {} {
+    foreach port $::clock_ports {
+        [[[ord::get_db_block] findBTerm $port] getNet] setDoNotTouch 0
+    }
+    utl::info FLW 113 "place_ports_top: clock port nets released for the tree stage"
+}
