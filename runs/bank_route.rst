@@ -92,7 +92,7 @@ nothing left to excuse. Its worst figures::
     hold/func/TT    0.012389 ns  req_handle[9] to u_input_queue.entry[0][34]
     hold/func/FF    0.006422 ns  u_data.g_write_beat[0].u_beat.q[97] to SRAM 0 wd_in[97]
 
-The row was removed and the run repeated as ``signoff_bank_04``.
+The row was removed and the run repeated as ``signoff_bank_04``, which ended in SIGNOFF PASS (27 checks passed, the rest with nothing to judge). The scan flush of the repaired netlist passes through its four chains (4,821 flops).
 
 ``signoff_bank_02`` was the same run on ``bank_final_03``: 25 checks passed, and slack (setup -25.4 ps at SS,
 hold -16.4 ps at FF and -2.2 ps at TT) and the partition's own mutant score (24 of 30 against 85%) failed. The

@@ -340,3 +340,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - n/a
      - n/a
      - top_clock_route.rst
+   * - signoff_bank_04
+     - ctx_bank
+     - whole sign-off run of bank_final_05, SIGNOFF PASS
+     - +10.0
+     - 0
+     - +6.4
+     - n/a
+     - passes
+     - 27,894
+     - n/a
+     - bank_route.rst
