@@ -119,3 +119,25 @@ not at the pin on the south edge, and drives the whole wire to the pin::
 ``top_place_01`` showed at -17.8 ps with placement's estimates. Neither repair touched the port nets. The next
 run moves the port buffers to their pins and lets the repair buffer the wire behind them, or places the AXI
 registers by the south edge.
+
+Port buffers above their pins
+=============================
+
+Runs ``top_cts_02`` and ``top_grt_03``, from ``top_place_04``, still on the partition's clock-tree-stage views.
+
+The tree came out as in ``top_cts_01``: setup -1.9 ps at SS, hold +1.1 ps at FF, 63,262 cells, 602 delay buffers and
+5 of 130 branches more than 10 ps off. The three buffers between the clock pin and the root buffers come from the
+tree builder's own long-wire repair (``-repair_clock_nets``, "Found 2 long wires"), not from placement as we had
+thought. Two ways of keeping them out failed in ``top_cts_03``: with the pin's net set dont-touch the builder
+stopped (``ODB-0373``), and taking the buffers out afterwards also took out clones of the root buffers that the
+repair had made, which left 130 branches unbalanced. The stage was stopped and the tree script went back to the
+version of ``top_cts_01``, so these buffers, about 80 ps shared by every branch, stay.
+
+Global route had no overflow. With the port buffers above their pins the AXI outputs opened at -81.1 ps
+(``axi_wdata[140]``) instead of -233.3 ps, and the repair took setup to -61.3 ps, now on the acknowledge port's
+request path into ``u_port_ack.bus_valid``. That path crosses about 200 um of buffered wire from the west edge
+before its compare logic, as the transmit port's does at placement. Hold repair then ran more than 1,000
+iterations at -19.6 ps on one scan input of the writeback buffer (``u_writeback.axi_wdata[109]``, with the
+writeback beat register as its chain neighbour) and was stopped after 30 minutes. The stage now bounds hold
+repair to 400 iterations and leaves the rest to the routed database, and the top's detailed routing starts at up
+to -100 ps, so that its first pass reaches the GDS and a whole sign-off run.

@@ -82,3 +82,48 @@ With ideal clocks the partition's own clock tree path (167 ps) is taken off the 
 tree, which delays the partition pins by about 240 ps, is not yet there. The path is a placement-stage artefact
 and is left to the clock tree stage. The next two are ``axi_awaddr`` outputs from the writeback address register,
 at -2.9 ps.
+
+Port buffers above their pins
+=============================
+
+Runs ``top_place_04`` (on the partition's clock-tree-stage views) and ``top_place_05`` (on the routed partition's
+views, ``bank_final_05``).
+
+The south edge's pins (AXI4, AHB-Lite, resets, scan) reach the spine on M7 over the south row, where no cell can
+stand. ``buffer_ports`` started each port buffer at its pin, and legalisation then took it to the nearest free
+row, which was often by its register at the centre of the spine. In ``top_grt_02`` the output buffer of
+``axi_wdata[152]`` drove the whole wire to its pin, 1,327 ps of slew and -208.1 ps of slack.
+``flow/scripts/place_ports_top.tcl`` now puts each of these buffers on the spine's south edge straight above its
+pin, so that only about 110 um of M7 lies over the partition, and sizes the output buffers to ``BUFx4f``::
+
+    [INFO FLW-0111] place_ports_top: 852 south-edge port buffers moved above their pins, 485 outputs sized to BUFx4f
+
+Six ports have no load and no buffer (``ahb_htrans[0]``, ``axi_bid[3:1]``, ``axi_bresp[0]``, ``axi_rresp[0]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_place_03
+     - top_place_04
+     - top_place_05
+   * - Setup WNS and TNS at SS (ideal clocks)
+     - -24.5 ps, -37.2 ps
+     - -2.3 ps, -4.9 ps
+     - -2.1 ps, -3.8 ps
+   * - Hold WNS at FF
+     - -1.6 ps
+     - -1.6 ps
+     - +5.4 ps
+   * - Cells
+     - 52,733
+     - 52,816
+     - 52,682
+
+The worst paths now come from the stage request ports. The handle of a transmit request crosses about 240 ps of
+buffered wire from the east edge before its compare logic, and ends at ``u_port_tx.bus_valid``::
+
+     48.7  478.7 v tx_req_handle[2] (in)
+     83.9  718.0 v place29252/Y (BUFx3_ASAP7_75t_L)
+     10.1 1053.9 v _69803_/Y (NOR2x1_ASAP7_75t_SL)
+                              -2.1   slack (VIOLATED)

@@ -23,9 +23,8 @@ if {[llength $bank_pins] != 8} {
 }
 
 # ROOTS AND GATES
-# Three root buffers stand on the spine's south edge straight above the clock pin: one for the top's free
-# registers, one for the partition trunk and one for the clock gates, whose own trees start at their outputs.
-# The pin lies below the south row, so a single M7 stretch of about 110 um joins it to them.
+# Three root buffers stand at the clock pin: one for the top's free registers, one for the partition
+# trunk and one for the clock gates, whose own trees start at their outputs.
 set root_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 
@@ -45,14 +44,7 @@ foreach iterm [$clock_net getITerms] {
 
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set root_y 0
-foreach iterm $bank_pins {
-    set inst [$iterm getInst]
-    if {[regexp {^u_bank[4-7]$} [$inst getName]]} {
-        set root_y [expr {max($root_y, [[$inst getBBox] yMax])}]
-    }
-}
-set root_y [expr {$root_y + 2 * $dbu}]
+set root_y [expr {[$pin_box yMax] + 2 * $dbu}]
 
 proc root_buffer {name x y} {
     set block [ord::get_db_block]
@@ -98,17 +90,12 @@ foreach iterm [[$block findNet fclk] getITerms] {
 }
 
 # CLOCK TREES
-# SLVT BUFx12 throughout, with the wires estimated on M5 by setup.tcl. The builder's long-wire repair put three
-# buffers on the pin's net (about 80 ps for every branch, top_cts_02), where no cell can stand below the
-# spine, so that net is held from it.
-set clock_port_net [$block findNet clk]
-$clock_port_net setDoNotTouch 1
+# SLVT BUFx12 throughout, with the wires estimated on M5 by setup.tcl.
 repair_clock_inverters
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
     -clk_nets [concat [$free_net getName] [$bank_net getName] [$gate_net getName] $gated_nets $fabric_nets] \
     -sink_clustering_enable -balance_levels -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
     -repair_clock_nets
-$clock_port_net setDoNotTouch 0
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets now count from the registers' mean arrival, so the SDC is read again.
