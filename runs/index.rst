@@ -351,3 +351,36 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 27,894
      - n/a
      - bank_route.rst
+   * - top_cts_04
+     - ctx_cache
+     - clock tree on bank_final_05's views, a gate clone 114 ps early
+     - -273.4
+     - -579.5
+     - +1.7
+     - n/a
+     - n/a
+     - 63,349
+     - n/a
+     - top_clock_route.rst
+   * - top_cts_06
+     - ctx_cache
+     - clock tree, gate clone merged back
+     - -90.6
+     - -179.1
+     - -29.1
+     - n/a
+     - n/a
+     - 70,723
+     - n/a
+     - top_clock_route.rst
+   * - top_place_05
+     - ctx_cache
+     - placement on bank_final_05's views
+     - -2.1
+     - -3.8
+     - +5.4
+     - n/a
+     - n/a
+     - 52,682
+     - n/a
+     - top_place.rst

@@ -128,10 +128,68 @@ Runs ``top_cts_02`` and ``top_grt_03``, from ``top_place_04``, still on the part
 The tree came out as in ``top_cts_01``: setup -1.9 ps at SS, hold +1.1 ps at FF, 63,262 cells, 602 delay buffers and
 5 of 130 branches more than 10 ps off. The three buffers between the clock pin and the root buffers come from the
 tree builder's own long-wire repair (``-repair_clock_nets``, "Found 2 long wires"), not from placement as we had
-thought. Two ways of keeping them out failed in ``top_cts_03``: with the pin's net set dont-touch the builder
-stopped (``ODB-0373``), and taking the buffers out afterwards also took out clones of the root buffers that the
-repair had made, which left 130 branches unbalanced. The stage was stopped and the tree script went back to the
+thought. Two ways of keeping them out failed: with the pin's net set dont-touch the builder stopped
+(``ODB-0373``), and taking the buffers out afterwards (``top_cts_03``) also took out clones of the root buffers
+that the repair had made, which left 130 branches unbalanced. The stage was stopped and the tree script went back to the
 version of ``top_cts_01``, so these buffers, about 80 ps shared by every branch, stay.
+
+On the routed partition's views (``top_place_05``) that script gave ``top_cts_04``: 482.0 ps for the latest branch
+and 6 of 130 branches more than 10 ps off, but setup at -273.4 ps. The long-wire repair had put ten buffers on the
+pin's net and cloned the root buffers, and the setup repair then cloned the miss queue's slot clock gate onto one
+of those clones, 114 ps ahead of the other gates::
+
+    1446.2 ^ clone_1_u_miss_queue.u_slot_gate.u_icg/CLK (ICGx4_ASAP7_75t_SL)
+    1645.6 v clone_1_u_miss_queue.u_slot_gate.u_icg/ENA
+                            -273.4   slack (VIOLATED)
+
+``top_cts_05`` left the long-wire repair out, with the root buffers on the spine's edge above the pin. The
+builder's trees then started with long unbuffered wires, and the latest branch came out at 951.3 ps, so that run
+was stopped too. The stage now runs the script of ``top_cts_01`` with gate cloning left out of its setup repair, and merges a
+clock gate's clone back into its gate before balancing.
+
+``top_cts_06`` is that script on ``top_place_05``. The clone of the miss queue's slot gate was merged back, but the
+slot gate then carried the clone's deep subtree as well and became the latest branch, so every other branch was
+delayed to it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_cts_02
+     - top_cts_04
+     - top_cts_06
+   * - Latest branch (mean arrival, SS)
+     - 461.3 ps
+     - 482.0 ps
+     - 555.7 ps
+   * - Branches more than 10 ps off, delay buffers
+     - 5, 602
+     - 6, 677
+     - 1, 1,353
+   * - Setup WNS at SS
+     - -1.9 ps
+     - -273.4 ps
+     - -90.6 ps
+   * - Hold WNS at FF, hold buffers
+     - +1.1 ps, 7,042
+     - +1.7 ps, 7,176
+     - -29.1 ps, 13,877
+   * - Cells
+     - 63,262
+     - 63,349
+     - 70,723
+
+The failing path is the AXI read valid into the slot gate's enable. The gate sits at the root of its deep subtree,
+so its own clock pin is about 265 ps ahead of the registers' mean arrival, against which the port's 580 ps budget
+is counted::
+
+    1273.9 v input29434/Y (BUFx12f_ASAP7_75t_SL)        axi_rvalid
+    1447.1 v u_miss_queue.u_slot_gate.u_icg/ENA
+    1439.3 ^ u_miss_queue.u_slot_gate.u_icg/CLK
+                             -90.6   slack (VIOLATED)
+
+The next tree should split that gate's load between its own tree levels instead, or keep the clone and balance
+it as a branch of its own. Hold repair hit its buffer limit (``RSZ-0064``) with the extra delay buffers.
 
 Global route had no overflow. With the port buffers above their pins the AXI outputs opened at -81.1 ps
 (``axi_wdata[140]``) instead of -233.3 ps, and the repair took setup to -61.3 ps, now on the acknowledge port's

@@ -97,6 +97,31 @@ clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL
     -sink_clustering_enable -balance_levels -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
     -repair_clock_nets
 
+# The long-wire repair can clone a clock gate to split its load (top_cts_04, the miss queue's slot gate). A clone
+# is not among the branches balanced below, and came out 114 ps ahead, so its loads go back to the gate.
+set merged {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original_name]} {
+        continue
+    }
+    set original [$block findInst $original_name]
+    if {$original eq "NULL"} {
+        utl::error FLW 68 "clock gate clone [$inst getName] has no original"
+    }
+    set clone_net [[$inst findITerm GCLK] getNet]
+    set original_net [[$original findITerm GCLK] getNet]
+    foreach load [$clone_net getITerms] {
+        if {[$load getInst] ne $inst} {
+            $load disconnect
+            $load connect $original_net
+        }
+    }
+    lappend merged [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $clone_net
+}
+utl::info FLW 67 "[llength $merged] clock gate clones merged back: $merged"
+
 # CONSTRAINTS WITH THE TREE
 # Port budgets now count from the registers' mean arrival, so the SDC is read again.
 set ::clock_tree_built 1
@@ -238,7 +263,9 @@ detailed_placement
 
 # TIMING REPAIR
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
+# Gate cloning is left out: in top_cts_04 it cloned a clock gate of the miss queue onto a clone of the gates'
+# root buffer, 114 ps ahead of the other gates, and setup missed by 273.4 ps.
+repair_timing -setup -repair_tns 100 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
 detailed_placement
 optimize_mirroring

@@ -30,7 +30,7 @@ if {$overflow} {
 # and is routed again from scratch afterwards, about seven minutes.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -skip_gate_cloning -verbose
 # Hold repair here ran over 1,000 iterations at -19.6 ps on one scan input of the writeback buffer and had not
 # ended after 30 minutes (top_grt_03), so it is bounded. What it leaves is repaired on the routed database.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -max_iterations 400 -verbose

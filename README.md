@@ -10,51 +10,53 @@ It is built on ASAP7 for 900 MHz, and 935 MHz in the B0 revision by timing ECO.
 
 ![ctx_bank routed: four data SRAMs along the far edge, the tag SRAM by the spine edge, signal routing on M4 to M6](doc/images/ctx_bank_routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit 924ba9c. The partition `ctx_bank` is routed to GDS with no
-router violation, and its whole `signoff` run (`signoff_bank_02`) failed on slack (setup -25.4 ps, hold -16.4 ps
-at FF) and on the partition's own mutant score (80% against 85%), and passed the other 25 checks. New bench tests
-have since taken that mutant score to 29 of 30 and 18 of 20 (PASS), in a mutants-only run. The top
-`ctx_cache` is placed and has its clock tree, and its global route has no overflow, but setup on the routed wires
-is -208.1 ps (`top_grt_02`), on AXI ports whose buffers stand far from their pins, so detailed routing has not
-started: the top has no GDS and no whole `signoff` run yet. Every miss is listed in `signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen at commit 924ba9c. The partition `ctx_bank` is signed off: its
+whole `signoff` run (`signoff_bank_04`) ends in SIGNOFF PASS on the partition repaired by the ECO stage and routed
+again (`bank_final_05`, setup +10.0 ps at SS, hold +6.4 ps at FF). The top `ctx_cache` is placed on the routed
+partition's views and has its clock tree, but it is not yet routed, so it has no GDS and no whole `signoff` run
+yet. Every miss is listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
 Slack is at SS with 5% OCV and 35 ps setup uncertainty. Figures that rest on the SRAMs' typical-only timing view
 are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition's whole `signoff` run
-(`signoff_bank_02`) on commit d449ef2's layout.
+(`signoff_bank_04`, SIGNOFF PASS).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition routed: setup -25.4 ps at SS, hold -16.4 ps at FF and -2.2 ps at TT (sign-off); top -84.0 ps after its clock tree, -208.1 ps at global route | bank_final_03, top_cts_01, top_grt_02 |
+| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +6.4 ps at FF and +12.4 ps at TT (sign-off); top: TOP_CLOCK | bank_final_05, TOP_CLOCK_RUN |
 | Core clock, B0 revision | 935 MHz by ECO | not run | |
-| Fabric clock | 400 MHz, asynchronous | no fclk path failing after the top's clock tree | top_cts_01 |
-| Stage port budgets | 430 ps in and out | met after the top's clock tree; the transmit port's send logic fails on global-route wires | top_cts_01, top_grt_01 |
-| AXI4 port budgets | 580 ps in and out | -208.1 ps on `axi_wdata`, -185.2 ps on `axi_rdata` at global route | top_grt_02 |
-| AHB-Lite port budgets | 1.1 ns of fclk | met after the top's clock tree | top_cts_01 |
-| Insertion delay | at most 595 ps | partition 225.8 ps (share 240); top's latest branch 461.2 ps mean at SS; flat figure not run (top not routed) | bank_final_03, top_cts_01 |
-| Skew | at most 100 ps | partition spread 33.5 ps (share 30); top: 125 of 130 branches within 10 ps of the latest mean | bank_final_03, top_cts_01 |
-| SLVT share | at most 35% of cells | partition 14.3%, top 8.9% after its clock tree | bank_final_03, top_cts_01 |
+| Fabric clock | 400 MHz, asynchronous | no fclk path failing after the top's clock tree | TOP_CTS |
+| Stage port budgets | 430 ps in and out | TOP_STAGE | TOP_CTS |
+| AXI4 port budgets | 580 ps in and out | TOP_AXI | TOP_CTS |
+| AHB-Lite port budgets | 1.1 ns of fclk | met after the top's clock tree | TOP_CTS |
+| Insertion delay | at most 595 ps | partition 226.1 ps (share 240); top's latest branch TOP_LATEST ps mean at SS; flat figure not run (top not routed) | bank_final_05, TOP_CTS |
+| Skew | at most 100 ps | partition spread 33.9 ps (share 30); top: TOP_BRANCHES | bank_final_05, TOP_CTS |
+| SLVT share | at most 35% of cells | partition 13.1%, top TOP_SLVT after its clock tree | bank_final_05, TOP_CTS |
 | Partition starting utilization | 53% | 53.00% | bank_place_03 (`make figure-utilization`) |
 | Channels between partitions | at most 12 um | 11.99 um | top_place_03 |
-| Routing layers | partition to M6, top to M7 | partition routed on M2 to M6, no violation; top global route on M2 to M7, no overflow | bank_final_03, top_grt_01 |
+| Routing layers | partition to M6, top to M7 | partition routed on M2 to M6, no violation; top global route on M2 to M7, no overflow | bank_final_05, top_grt_03 |
 | Static IR drop | 1.0% partition, 2.0% top | partition passes sign-off's ir check | sign-off |
 | Idle hit latency | at most 10 edges | 9 edges | bench `+test=latency` |
 | Throughput | 1000 contexts per 1000 cycles | 1039 | bench `+test=workload` |
 | Coverage | 90% of lines and branches | 99.4% and 98.9% | cov_01 |
-| Partition size | about 22,000 cells | 22,136 synthesized, 25,632 routed | sign-off, bank_final_03 |
-| Top size | about 16,000 cells | 45,116 synthesized, 52,733 placed, 63,177 with the clock tree and 7,041 hold buffers | top_synth_03, top_place_03, top_cts_01 |
-| SRAM macros | 40 | 40 (32 of 256x128, 8 of 64x64) | bank_final_03 |
+| Partition size | about 22,000 cells | 22,136 synthesized, 27,894 routed with the ECO's 2,262 hold buffers | sign-off, bank_final_05 |
+| Top size | about 16,000 cells | 45,124 synthesized, 52,682 placed, TOP_CELLS with the clock tree and hold buffers | top_synth_04, top_place_05, TOP_CTS |
+| SRAM macros | 40 | 40 (32 of 256x128, 8 of 64x64) | bank_final_05 |
 
 ## Known weaknesses
 
 Not yet settled:
 
-- The ECO stage (`make bank-eco`) repairs the routed partition, but the detailed router then reports hundreds of
-  thousands of violations on its first pass instead of routing the repaired nets alone, so it is kept out of the
-  chain to the final database.
-- The partition's clock spread is 33.5 ps against its 30 ps share. Gated branches are balanced by their mean
+- The top is not routed (see the status above and `runs/top_clock_route.rst`).
+- The partition's clock spread is 33.9 ps against its 30 ps share. Gated branches are balanced by their mean
   arrival, and the response data register spreads around it.
+- The ECO stage routes the whole partition again along the old guides of the unchanged nets. Routing only the
+  repaired nets over the others' wires gave hundreds of thousands of router violations, and routing from fresh
+  guides of every net lost 19 ps of setup against the repair's estimate (`bank_final_04`). Its 10 ps hold margin
+  costs 2,262 buffers.
+- The tree builder's long-wire repair puts buffers on the top's clock pin net (about 80 ps shared by every
+  branch) and clones root buffers and, once, a clock gate. The clone of a gate is merged back into its gate.
 - Three of the partition's own mutants survive, and none can be reached from the top's ports: the reset value of
   `rsp_dest`, which the column reads only with `rsp_valid`, and in the control group the direct path of beat 3 and
   the reset of beat 3's stored flag in buffer half 1. Two column credits that come back four cycles after use let
@@ -62,13 +64,10 @@ Not yet settled:
   four cycles after the read, so it always waits in the buffer. The flag with the inverted reset keeps its
   power-up value, 1 in the mutant runs, which changes nothing. Only a send in the bank's first reset cycle could
   clear it, and by then the column, reset a cycle earlier, has stopped returning credits.
-- The top's AXI port buffers stand near their registers, not at their pins, and no repair buffers the wire to the
-  pin (slew of 1,327 ps on `axi_wdata[152]`); the placement repair also put three buffers between the clock port
-  and the root buffers.
+- The stage request ports' handles cross 200 to 240 ps of buffered wire from the east and west edges before their
+  compare logic, and those paths set the top's setup at placement and global route.
 - An AHB transfer in the two fabric clock cycles after `frst_n` rises completes with OKAY and no effect, while the
   slave is still in its synchronised reset.
-- The top's placement and clock tree use the partition's views from its clock tree stage, not from the routed
-  partition; those figures are estimates until the top is rerun on the routed views.
 
 ## Tools
 
