@@ -24,15 +24,15 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +6.4 ps at FF and +12.4 ps at TT (sign-off); top: TOP_CLOCK | bank_final_05, TOP_CLOCK_RUN |
+| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +6.4 ps at FF and +12.4 ps at TT (sign-off); top: -90.6 ps after its clock tree, not routed | bank_final_05, top_cts_06 |
 | Core clock, B0 revision | 935 MHz by ECO | not run | |
-| Fabric clock | 400 MHz, asynchronous | no fclk path failing after the top's clock tree | TOP_CTS |
-| Stage port budgets | 430 ps in and out | TOP_STAGE | TOP_CTS |
-| AXI4 port budgets | 580 ps in and out | TOP_AXI | TOP_CTS |
-| AHB-Lite port budgets | 1.1 ns of fclk | met after the top's clock tree | TOP_CTS |
-| Insertion delay | at most 595 ps | partition 226.1 ps (share 240); top's latest branch TOP_LATEST ps mean at SS; flat figure not run (top not routed) | bank_final_05, TOP_CTS |
-| Skew | at most 100 ps | partition spread 33.9 ps (share 30); top: TOP_BRANCHES | bank_final_05, TOP_CTS |
-| SLVT share | at most 35% of cells | partition 13.1%, top TOP_SLVT after its clock tree | bank_final_05, TOP_CTS |
+| Fabric clock | 400 MHz, asynchronous | no fclk path failing after the top's clock tree | top_cts_06 |
+| Stage port budgets | 430 ps in and out | met after the top's clock tree | top_cts_06 |
+| AXI4 port budgets | 580 ps in and out | -90.6 ps on `axi_rvalid` into the miss queue's slot clock gate after the top's clock tree | top_cts_06 |
+| AHB-Lite port budgets | 1.1 ns of fclk | met after the top's clock tree | top_cts_06 |
+| Insertion delay | at most 595 ps | partition 226.1 ps (share 240); top's latest branch 555.7 ps mean at SS; flat figure not run (top not routed) | bank_final_05, top_cts_06 |
+| Skew | at most 100 ps | partition spread 33.9 ps (share 30); top: 129 of 130 branches within 10 ps of the latest mean | bank_final_05, top_cts_06 |
+| SLVT share | at most 35% of cells | partition 13.1%, top 9.0% after its clock tree | bank_final_05, top_cts_06 |
 | Partition starting utilization | 53% | 53.00% | bank_place_03 (`make figure-utilization`) |
 | Channels between partitions | at most 12 um | 11.99 um | top_place_03 |
 | Routing layers | partition to M6, top to M7 | partition routed on M2 to M6, no violation; top global route on M2 to M7, no overflow | bank_final_05, top_grt_03 |
@@ -41,7 +41,7 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 | Throughput | 1000 contexts per 1000 cycles | 1039 | bench `+test=workload` |
 | Coverage | 90% of lines and branches | 99.4% and 98.9% | cov_01 |
 | Partition size | about 22,000 cells | 22,136 synthesized, 27,894 routed with the ECO's 2,262 hold buffers | sign-off, bank_final_05 |
-| Top size | about 16,000 cells | 45,124 synthesized, 52,682 placed, TOP_CELLS with the clock tree and hold buffers | top_synth_04, top_place_05, TOP_CTS |
+| Top size | about 16,000 cells | 45,124 synthesized, 52,682 placed, 70,723 with the clock tree and hold buffers | top_synth_04, top_place_05, top_cts_06 |
 | SRAM macros | 40 | 40 (32 of 256x128, 8 of 64x64) | bank_final_05 |
 
 ## Known weaknesses
