@@ -384,3 +384,25 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 52,682
      - n/a
      - top_place.rst
+   * - top_grt_04
+     - ctx_cache
+     - global route of top_cts_06, stopped in hold repair beyond -100 ps
+     - -110.1
+     - -7,768.8
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - top_clock_route.rst
+   * - top_cts_07
+     - ctx_cache
+     - clock tree, gate clone balanced as a branch
+     - -64.1
+     - -114.0
+     - +1.7
+     - n/a
+     - n/a
+     - 63,367
+     - n/a
+     - top_clock_route.rst

@@ -199,3 +199,17 @@ iterations at -19.6 ps on one scan input of the writeback buffer (``u_writeback.
 writeback beat register as its chain neighbour) and was stopped after 30 minutes. The stage now bounds hold
 repair to 400 iterations and leaves the rest to the routed database, and the top's detailed routing starts at up
 to -100 ps, so that its first pass reaches the GDS and a whole sign-off run.
+
+``top_grt_04`` routed ``top_cts_06`` globally with no overflow (17.7% of the resources used). Setup opened at
+-98.0 ps, on scan inputs that cross the die to ``u_bank3`` and ``u_bank7``, and the repair ended at -110.1 ps on
+the AXI read data into the miss queue's slot (``u_miss_queue.slot_data[94]``). That is beyond the stage's -100 ps,
+so the run was stopped during its hold repair and the tree was built again with the gate's clone kept as a
+branch of its own (``top_cts_07``).
+
+``top_cts_07`` balances the clone as a branch of its own (131 branches). The tree is back to that of
+``top_cts_04`` (latest branch 482.0 ps, 693 delay buffers, 6 branches more than 10 ps off), and setup is -64.1 ps
+at SS with hold +1.7 ps at FF, 7,176 hold buffers and 63,367 cells. Both failing paths are the AXI read valid
+into the slot gate's enable, on the clone (-64.1 ps) and on the gate (-50.0 ps). The enable comes from the input
+port through logic, while the gate's clock pin stands at the root of its subtree, ahead of the registers' mean
+arrival that the port budget counts from. Placement cannot mend that, since the enable's path is the port's whole
+budget, so it stands as a report-driven reason for an RTL change (a registered enable) after the freeze.

@@ -97,30 +97,22 @@ clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL
     -sink_clustering_enable -balance_levels -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
     -repair_clock_nets
 
-# The long-wire repair can clone a clock gate to split its load (top_cts_04, the miss queue's slot gate). A clone
-# is not among the branches balanced below, and came out 114 ps ahead, so its loads go back to the gate.
-set merged {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || ![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original_name]} {
-        continue
-    }
-    set original [$block findInst $original_name]
-    if {$original eq "NULL"} {
-        utl::error FLW 68 "clock gate clone [$inst getName] has no original"
-    }
-    set clone_net [[$inst findITerm GCLK] getNet]
-    set original_net [[$original findITerm GCLK] getNet]
-    foreach load [$clone_net getITerms] {
-        if {[$load getInst] ne $inst} {
-            $load disconnect
-            $load connect $original_net
-        }
-    }
-    lappend merged [$inst getName]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $clone_net
+# The long-wire repair can clone a clock gate to split its load (the miss queue's slot gate in top_cts_04, where
+# the clone came out 114 ps ahead). Each clone is balanced below as a branch of its own. Merged back into its
+# gate instead, it made that gate the latest branch by 74 ps (top_cts_06).
+set gate_names {}
+foreach gate $gates {
+    lappend gate_names [$gate getName]
 }
-utl::info FLW 67 "[llength $merged] clock gate clones merged back: $merged"
+set clones {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original_name]
+        && $original_name in $gate_names} {
+        lappend gates $inst
+        lappend clones [$inst getName]
+    }
+}
+utl::info FLW 67 "[llength $clones] clock gate clones balanced as branches: $clones"
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets now count from the registers' mean arrival, so the SDC is read again.

@@ -24,15 +24,15 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +6.4 ps at FF and +12.4 ps at TT (sign-off); top: -90.6 ps after its clock tree, not routed | bank_final_05, top_cts_06 |
+| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +6.4 ps at FF and +12.4 ps at TT (sign-off); top: -64.1 ps after its clock tree, not routed | bank_final_05, top_cts_07 |
 | Core clock, B0 revision | 935 MHz by ECO | not run | |
-| Fabric clock | 400 MHz, asynchronous | no fclk path failing after the top's clock tree | top_cts_06 |
-| Stage port budgets | 430 ps in and out | met after the top's clock tree | top_cts_06 |
-| AXI4 port budgets | 580 ps in and out | -90.6 ps on `axi_rvalid` into the miss queue's slot clock gate after the top's clock tree | top_cts_06 |
-| AHB-Lite port budgets | 1.1 ns of fclk | met after the top's clock tree | top_cts_06 |
-| Insertion delay | at most 595 ps | partition 226.1 ps (share 240); top's latest branch 555.7 ps mean at SS; flat figure not run (top not routed) | bank_final_05, top_cts_06 |
-| Skew | at most 100 ps | partition spread 33.9 ps (share 30); top: 129 of 130 branches within 10 ps of the latest mean | bank_final_05, top_cts_06 |
-| SLVT share | at most 35% of cells | partition 13.1%, top 9.0% after its clock tree | bank_final_05, top_cts_06 |
+| Fabric clock | 400 MHz, asynchronous | no fclk path failing after the top's clock tree | top_cts_07 |
+| Stage port budgets | 430 ps in and out | met after the top's clock tree | top_cts_07 |
+| AXI4 port budgets | 580 ps in and out | -64.1 ps on `axi_rvalid` into the miss queue's slot clock gate after the top's clock tree | top_cts_07 |
+| AHB-Lite port budgets | 1.1 ns of fclk | met after the top's clock tree | top_cts_07 |
+| Insertion delay | at most 595 ps | partition 226.1 ps (share 240); top's latest branch 482.0 ps mean at SS; flat figure not run (top not routed) | bank_final_05, top_cts_07 |
+| Skew | at most 100 ps | partition spread 33.9 ps (share 30); top: 125 of 131 branches within 10 ps of the latest mean | bank_final_05, top_cts_07 |
+| SLVT share | at most 35% of cells | partition 13.1%, top 9.0% after its clock tree | bank_final_05, top_cts_07 |
 | Partition starting utilization | 53% | 53.00% | bank_place_03 (`make figure-utilization`) |
 | Channels between partitions | at most 12 um | 11.99 um | top_place_03 |
 | Routing layers | partition to M6, top to M7 | partition routed on M2 to M6, no violation; top global route on M2 to M7, no overflow | bank_final_05, top_grt_03 |
@@ -41,7 +41,7 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 | Throughput | 1000 contexts per 1000 cycles | 1039 | bench `+test=workload` |
 | Coverage | 90% of lines and branches | 99.4% and 98.9% | cov_01 |
 | Partition size | about 22,000 cells | 22,136 synthesized, 27,894 routed with the ECO's 2,262 hold buffers | sign-off, bank_final_05 |
-| Top size | about 16,000 cells | 45,124 synthesized, 52,682 placed, 70,723 with the clock tree and hold buffers | top_synth_04, top_place_05, top_cts_06 |
+| Top size | about 16,000 cells | 45,124 synthesized, 52,682 placed, 63,367 with the clock tree and hold buffers | top_synth_04, top_place_05, top_cts_07 |
 | SRAM macros | 40 | 40 (32 of 256x128, 8 of 64x64) | bank_final_05 |
 
 ## Known weaknesses
@@ -49,6 +49,10 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 Not yet settled:
 
 - The top is not routed (see the status above and `runs/top_clock_route.rst`).
+- The AXI read valid reaches the miss queue's slot clock gate enable through logic from the input port, and misses
+  by 64.1 ps after the top's clock tree, since the gate's clock pin stands ahead of the registers' mean arrival that
+  the port budget counts from. A registered enable is the fix, an RTL change after the freeze with this report as
+  its reason.
 - The partition's clock spread is 33.9 ps against its 30 ps share. Gated branches are balanced by their mean
   arrival, and the response data register spreads around it.
 - The ECO stage routes the whole partition again along the old guides of the unchanged nets. Routing only the
@@ -56,7 +60,7 @@ Not yet settled:
   guides of every net lost 19 ps of setup against the repair's estimate (`bank_final_04`). Its 10 ps hold margin
   costs 2,262 buffers.
 - The tree builder's long-wire repair puts buffers on the top's clock pin net (about 80 ps shared by every
-  branch) and clones root buffers and, once, a clock gate. The clone of a gate is merged back into its gate.
+  branch) and clones root buffers and, once, a clock gate. The clone of a gate is balanced as a branch of its own.
 - Three of the partition's own mutants survive, and none can be reached from the top's ports: the reset value of
   `rsp_dest`, which the column reads only with `rsp_valid`, and in the control group the direct path of beat 3 and
   the reset of beat 3's stored flag in buffer half 1. Two column credits that come back four cycles after use let
