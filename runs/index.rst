@@ -406,3 +406,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 63,367
      - n/a
      - top_clock_route.rst
+   * - top_grt_05
+     - ctx_cache
+     - global route of top_cts_07, stopped before detailed route
+     - -176.5
+     - -5,532.7
+     - -16.1
+     - 0
+     - n/a
+     - 64,697
+     - n/a
+     - top_clock_route.rst

@@ -213,3 +213,36 @@ into the slot gate's enable, on the clone (-64.1 ps) and on the gate (-50.0 ps).
 port through logic, while the gate's clock pin stands at the root of its subtree, ahead of the registers' mean
 arrival that the port budget counts from. Placement cannot mend that, since the enable's path is the port's whole
 budget, so it stands as a report-driven reason for an RTL change (a registered enable) after the freeze.
+
+``top_grt_05`` routed ``top_cts_07`` globally with no overflow (17.6% of the resources, M4 26.9%, M6 16.6%, M7
+1.5%). Setup opened at -126.2 ps on ``axi_wdata[125]``, and the repair on those wires reached -51.2 ps, with five
+endpoints left on the slot gate's enable. Hold repair added 387 buffers. The stage then routes the repaired
+placement again from scratch, and on those wires setup fell to -176.5 ps, on the AXI read data into the miss
+queue's slot, so the stage stopped before detailed routing::
+
+    580.0 1131.0 ^ input external delay
+    306.7 1437.7 ^ axi_rdata[150] (in)                  (52.2 fF)
+    158.5 1596.2 ^ wire38335/Y (BUFx16f_ASAP7_75t_R)
+      2.1 1719.1 ^ u_miss_queue.slot_data[150]$_DFF_P_/D
+                            -176.5   slack (VIOLATED)
+
+    [ERROR FLW-0051] setup slack -176.5 ps at global route is below -100.0 ps, detailed routing not started
+
+The port's buffer above its pin is no longer on the path: a repair's buffer removal took it out, so the port drives
+the wire over the partition and along the spine (52.2 fF). Hold at FF was -16.1 ps after the second route. The
+next run keeps the port buffers out of buffer removal and repairs once more on the second route's wires, or
+routes the repair incrementally, as the partition's ECO does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_grt_05
+   * - Setup WNS at SS, after repair on the first route
+     - -51.2 ps
+   * - Setup WNS and TNS at SS, on the second route
+     - -176.5 ps, -5,532.7 ps
+   * - Hold WNS at FF
+     - -16.1 ps (TNS -243.6 ps)
+   * - Cells
+     - 64,697
