@@ -32,7 +32,8 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -verbose
 # Hold repair here ran over 1,000 iterations at -19.6 ps on one scan input of the writeback buffer and had not
-# ended after 30 minutes (top_grt_03), so it is bounded. What it leaves is repaired on the routed database.
+# ended after 30 minutes (top_grt_03). The iteration bound did not hold it to 400 in top_grt_05, where it ended on
+# its own after about 710 iterations and 387 buffers.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -max_iterations 400 -verbose
 detailed_placement
 check_placement -verbose
