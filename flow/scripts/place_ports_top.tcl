@@ -67,8 +67,8 @@ if {[llength $skipped]} {
 }
 
 # CLOCK PORTS
-# Placement repair buffered the clock port nets in top_cts_01 (three buffers shared by every branch). The tree
-# stage builds them, so they are held from repair until place.tcl lets them go.
+# The clock port nets are the tree stage's, so placement repair is kept off them until place.tcl lets them go.
+# The buffers on the clock pin's net in top_cts_01 came from the tree builder's long-wire repair, not from here.
 foreach port $clock_ports {
     [[$block findBTerm $port] getNet] setDoNotTouch 1
 }
