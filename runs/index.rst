@@ -483,3 +483,15 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 64,705
      - n/a
      - top_route.rst
+   * - signoff_top_02
+     - ctx_cache
+     - whole sign-off run of top_route_01: SIGNOFF FAIL (routing; open: gatesim, ir, drc, slack, clocks,
+       electrical)
+     - -114.3
+     - n/a
+     - -34.2
+     - n/a
+     - one M4 spacing marker
+     - 64,705
+     - n/a
+     - top_signoff.rst
