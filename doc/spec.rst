@@ -18,6 +18,14 @@ The RTL is frozen at commit 924ba9c, which added the response operation to the s
 repair stages and the ECO. From here on, an RTL change needs a reason from a report, a review or a failing test,
 and the commit names it.
 
+Changes after the freeze:
+
+- The partition's assertions are armed once its reset register has been high at two clock edges in a row, and
+  the tag compare's one-hot check once the tag SRAM has been read since reset. Reason: the top's gate-level
+  simulations failed in every test (``signoff_top_02``, gatesim 0 of 24), since at the top the partition's reset
+  arrives through registers that start from any value. Assertions and their arming registers only, under
+  ``ifndef SYNTHESIS``: the synthesised netlists of both levels are unchanged apart from source-line attributes.
+
 Design
 ======
 

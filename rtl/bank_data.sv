@@ -127,8 +127,20 @@ module bank_data (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (reset) !(slot_read && slot_write));
-  assert property (@(posedge clk) disable iff (reset) !(miss_fill_valid && fill_ready));
-  assert property (@(posedge clk) disable iff (reset) !(slot_fill && !slot_write));
+  // The checks start once reset has been high at two clock edges in a row. At the top, reset reaches the
+  // partition through registers that start from any value, so a lone high cycle at start-up is no reset.
+  // These registers serve the checks alone, and synthesis reads neither.
+`ifndef SYNTHESIS
+  bit reset_held = 1'b0;
+  bit checks_on = 1'b0;
+  always @(posedge clk) begin
+    reset_held <= reset;
+    if (reset && reset_held) checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !checks_on) !(slot_read && slot_write));
+  assert property (@(posedge clk) disable iff (reset || !checks_on) !(miss_fill_valid && fill_ready));
+  assert property (@(posedge clk) disable iff (reset || !checks_on) !(slot_fill && !slot_write));
+`endif
 
 endmodule

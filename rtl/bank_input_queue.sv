@@ -111,7 +111,19 @@ module bank_input_queue
   assign head_data = beat[read_pointer];
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (reset) !(req_valid && count == 3'(BANK_QUEUE_DEPTH)));
-  assert property (@(posedge clk) disable iff (reset) !(pop && count == '0));
+  // The checks start once reset has been high at two clock edges in a row. At the top, reset reaches the
+  // partition through registers that start from any value, so a lone high cycle at start-up is no reset.
+  // These registers serve the checks alone, and synthesis reads neither.
+`ifndef SYNTHESIS
+  bit reset_held = 1'b0;
+  bit checks_on = 1'b0;
+  always @(posedge clk) begin
+    reset_held <= reset;
+    if (reset && reset_held) checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !checks_on) !(req_valid && count == 3'(BANK_QUEUE_DEPTH)));
+  assert property (@(posedge clk) disable iff (reset || !checks_on) !(pop && count == '0));
+`endif
 
 endmodule

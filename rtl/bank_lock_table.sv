@@ -291,17 +291,29 @@ module bank_lock_table
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) crowded == '0);
-  assert property (@(posedge clk) disable iff (reset)
+  // The checks start once reset has been high at two clock edges in a row. At the top, reset reaches the
+  // partition through registers that start from any value, so a lone high cycle at start-up is no reset.
+  // These registers serve the checks alone, and synthesis reads neither.
+`ifndef SYNTHESIS
+  bit reset_held = 1'b0;
+  bit checks_on = 1'b0;
+  always @(posedge clk) begin
+    reset_held <= reset;
+    if (reset && reset_held) checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !checks_on) crowded == '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on)
                    occupied == 4'b0000 || occupied == 4'b0001 || occupied == 4'b0011 || occupied == 4'b0111
                    || occupied == 4'b1111);
-  assert property (@(posedge clk) disable iff (reset) !(alloc && occupied_kept[3] && shift));
-  assert property (@(posedge clk) disable iff (reset) !(alloc && occupied[3] && !shift));
-  assert property (@(posedge clk) disable iff (reset) (issue & ~valid) == '0);
-  assert property (@(posedge clk) disable iff (reset) (pinned & ~valid) == '0);
-  assert property (@(posedge clk) disable iff (reset) (returned & ~pinned) == '0);
-  assert property (@(posedge clk) disable iff (reset) (returned & issue) == '0);
-  assert property (@(posedge clk) disable iff (reset) (pending_entry & ~issue) == '0);
-  assert property (@(posedge clk) disable iff (reset) pending_valid == |pending_entry);
+  assert property (@(posedge clk) disable iff (reset || !checks_on) !(alloc && occupied_kept[3] && shift));
+  assert property (@(posedge clk) disable iff (reset || !checks_on) !(alloc && occupied[3] && !shift));
+  assert property (@(posedge clk) disable iff (reset || !checks_on) (issue & ~valid) == '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on) (pinned & ~valid) == '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on) (returned & ~pinned) == '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on) (returned & issue) == '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on) (pending_entry & ~issue) == '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on) pending_valid == |pending_entry);
+`endif
 
 endmodule

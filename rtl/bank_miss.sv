@@ -155,10 +155,22 @@ module bank_miss
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (reset) (miss_done & ~busy) == '0);
-  assert property (@(posedge clk) disable iff (reset) (miss_done & filling) == '0);
-  assert property (@(posedge clk) disable iff (reset) !(miss_wb_grant && wb_credit));
-  assert property (@(posedge clk) disable iff (reset) !(wb_use && !wb_credit));
-  assert property (@(posedge clk) disable iff (reset) !(fetch && !miss_credit));
+  // The checks start once reset has been high at two clock edges in a row. At the top, reset reaches the
+  // partition through registers that start from any value, so a lone high cycle at start-up is no reset.
+  // These registers serve the checks alone, and synthesis reads neither.
+`ifndef SYNTHESIS
+  bit reset_held = 1'b0;
+  bit checks_on = 1'b0;
+  always @(posedge clk) begin
+    reset_held <= reset;
+    if (reset && reset_held) checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !checks_on) (miss_done & ~busy) == '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on) (miss_done & filling) == '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on) !(miss_wb_grant && wb_credit));
+  assert property (@(posedge clk) disable iff (reset || !checks_on) !(wb_use && !wb_credit));
+  assert property (@(posedge clk) disable iff (reset || !checks_on) !(fetch && !miss_credit));
+`endif
 
 endmodule

@@ -186,12 +186,25 @@ module bank_response
     assign next_full[b] = column_context[b] ? stored[1][b] : stored[0][b];
   end
 
-  assert property (@(posedge clk) disable iff (reset) (capture & next_full) == '0);
+  // The checks start once reset has been high at two clock edges in a row. At the top, reset reaches the
+  // partition through registers that start from any value, so a lone high cycle at start-up is no reset.
+  // These registers serve the checks alone, and synthesis reads neither.
+`ifndef SYNTHESIS
+  bit reset_held = 1'b0;
+  bit checks_on = 1'b0;
+  always @(posedge clk) begin
+    reset_held <= reset;
+    if (reset && reset_held) checks_on <= 1'b1;
+  end
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !checks_on) (capture & next_full) == '0);
+
+  assert property (@(posedge clk) disable iff (reset || !checks_on)
                    !(send_beat && !head_stored && !(capture[head_beat] && column_context[head_beat] == head_context)));
-  assert property (@(posedge clk) disable iff (reset) room <= 4'(BANK_RESPONSE_BEATS));
-  assert property (@(posedge clk) disable iff (reset) !(rsp_credit && credits == 2'(RSP_HOLD_DEPTH)));
-  assert property (@(posedge clk) disable iff (reset) !(push && write_pointer - read_pointer == (POINTER_BITS+1)'(BANK_RESPONSE_BEATS)));
+  assert property (@(posedge clk) disable iff (reset || !checks_on) room <= 4'(BANK_RESPONSE_BEATS));
+  assert property (@(posedge clk) disable iff (reset || !checks_on) !(rsp_credit && credits == 2'(RSP_HOLD_DEPTH)));
+  assert property (@(posedge clk) disable iff (reset || !checks_on)
+                   !(push && write_pointer - read_pointer == (POINTER_BITS+1)'(BANK_RESPONSE_BEATS)));
+`endif
 
 endmodule

@@ -237,8 +237,28 @@ module bank_tags
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (reset) (hit_ways & (hit_ways - 4'd1)) == '0);
-  assert property (@(posedge clk) disable iff (reset) !(allocate && (hit || !victim_exists)));
-  assert property (@(posedge clk) disable iff (reset) !(allocate && invalidate));
+  // The checks start once reset has been high at two clock edges in a row. At the top, reset reaches the
+  // partition through registers that start from any value, so a lone high cycle at start-up is no reset.
+  // These registers serve the checks alone, and synthesis reads neither.
+`ifndef SYNTHESIS
+  bit reset_held = 1'b0;
+  bit checks_on = 1'b0;
+  always @(posedge clk) begin
+    reset_held <= reset;
+    if (reset && reset_held) checks_on <= 1'b1;
+  end
+
+  // The compare is judged once the SRAM has been read since reset, since before that its output holds no
+  // word that the sweep wrote.
+  bit read_seen = 1'b0;
+  always @(posedge clk) begin
+    if (reset) read_seen <= 1'b0;
+    else if (read) read_seen <= 1'b1;
+  end
+  assert property (@(posedge clk) disable iff (reset || !checks_on || !read_seen)
+                   (hit_ways & (hit_ways - 4'd1)) == '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on) !(allocate && (hit || !victim_exists)));
+  assert property (@(posedge clk) disable iff (reset || !checks_on) !(allocate && invalidate));
+`endif
 
 endmodule

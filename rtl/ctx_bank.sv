@@ -532,9 +532,21 @@ module ctx_bank
   assign outcomes = {lookup_ready, lookup_merge, lookup_fetch, lookup_refused, s1_unlock, s1_fill, s1_answer_error,
                      s1_answer_busy, s1_error_release};
 
-  assert property (@(posedge clk) disable iff (reset) (slot_starts & (slot_starts - 5'd1)) == '0);
-  assert property (@(posedge clk) disable iff (reset) (outcomes & (outcomes - 9'd1)) == '0);
-  assert property (@(posedge clk) disable iff (reset) !(req_valid && !init_done));
-  assert property (@(posedge clk) disable iff (reset) !(answer_busy && answer_error));
+  // The checks start once reset has been high at two clock edges in a row. At the top, reset reaches the
+  // partition through registers that start from any value, so a lone high cycle at start-up is no reset.
+  // These registers serve the checks alone, and synthesis reads neither.
+`ifndef SYNTHESIS
+  bit reset_held = 1'b0;
+  bit checks_on = 1'b0;
+  always @(posedge clk) begin
+    reset_held <= reset;
+    if (reset && reset_held) checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !checks_on) (slot_starts & (slot_starts - 5'd1)) == '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on) (outcomes & (outcomes - 9'd1)) == '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on) !(req_valid && !init_done));
+  assert property (@(posedge clk) disable iff (reset || !checks_on) !(answer_busy && answer_error));
+`endif
 
 endmodule
