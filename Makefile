@@ -6,7 +6,7 @@ export PDK_ROOT ?= /opt/pdk
 THREADS ?= 4
 
 .PHONY: scan-flush-bank scan-flush-top reset-x clock-spread-bank flat-timing figure-slvt figure-utilization figure-channels figure-cases figures
-.PHONY: ci model bench mutants signoff signoff-bank signoff-top handoff gds lef lib netlist spef sdc clean
+.PHONY: ci model bench mutants signoff signoff-bank signoff-top power-sources handoff gds lef lib netlist spef sdc clean
 
 # CI ENTRY
 ci:
@@ -41,8 +41,14 @@ signoff:
 signoff-bank: bank-final
 	signoff run signoff/ctx_bank.toml -j $(THREADS)
 
+# The drop analysis feeds the top at its bumps: the configuration's copy of the power grid stage's feed points
+# must be current.
 signoff-top: top-final
+	python3 scripts/power_sources.py --check
 	signoff run signoff/ctx_cache.toml -j $(THREADS)
+
+power-sources: top-pdn
+	python3 scripts/power_sources.py --write
 
 # SCAN SHIFT AND RESET SIMULATIONS
 # No prerequisites, so that a missing netlist fails rather than starting a build.

@@ -27,6 +27,9 @@ step bench signoff run signoff/ctx_cache.toml --only lock,design,bench,mutants,c
 step reset_x bash scripts/reset_x.sh
 step reset_x_bad_input bash tests/cases/reset_x_arvalid_reset.sh
 
+# BUMP FEED POINTS OF THE DROP ANALYSIS
+step power_sources_bad_input bash tests/cases/power_sources_moved.sh
+
 # PARTITION THROUGH GLOBAL PLACEMENT
 step bank_place make bank-gpl THREADS="$THREADS"
 step bank_floorplan_check make bank-check-floorplan
