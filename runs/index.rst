@@ -495,3 +495,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 64,705
      - n/a
      - top_signoff.rst
+   * - signoff_bank_05
+     - ctx_bank
+     - whole sign-off run of bank_final_05 with the partition's assertions armed after reset: SIGNOFF PASS
+     - +10.0
+     - 0
+     - +6.4
+     - n/a
+     - passes
+     - 27,894
+     - n/a
+     - top_signoff.rst

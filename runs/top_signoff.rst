@@ -69,7 +69,14 @@ with the first part of the fix alone, the runs from all ones still failed at 83 
 partition and top netlists synthesised from the changed RTL equal those of ``bank_final_05`` and ``top_route_01``
 apart from Yosys's source-line attributes (compared with the attributes removed), so the routed databases stand for
 the changed RTL; an earlier form of the fix, without ``ifdef SYNTHESIS``, changed the partition's netlist by 41 cells
-and was dropped.
+and was dropped. That form, with the arming registers under ``ifdef SYNTHESIS`` apart from the checks, also failed
+sign-off's ``design`` check (``rtl/tool_switches``: an ``ifdef`` on a tool is allowed around assertions only); the
+registers and the checks now stand together under one ``ifndef SYNTHESIS``.
+
+``signoff_bank_05`` is ``signoff run signoff/ctx_bank.toml -j 6 --record`` on ``bank_final_05``'s layout with the
+changed RTL (commit 6800a2e): SIGNOFF PASS, 27 groups passed, in 13 minutes, with the same figures as
+``signoff_bank_04``. A run of gatesim alone on the top (``--only gatesim``, on ``top_route_01``'s netlists with the
+changed RTL, in a separate build folder) passed 24 of 24.
 
 Slew
 ----
