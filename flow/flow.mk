@@ -205,8 +205,8 @@ TOP_GRT = $(call stage_env,ctx_cache,$(TOP)/4_cts.odb,$(TOP)/5_1_grt.odb) \
 TOP_ROUTE = $(call stage_env,ctx_cache,$(TOP)/5_1_grt.odb,$(TOP)/5_route.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
 TOP_ECO = $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_3_eco.odb) \
-  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
-TOP_FINAL = $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/6_final.odb) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_top.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
+TOP_FINAL = $(call stage_env,ctx_cache,$(TOP)/5_3_eco.odb,$(TOP)/6_final.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log && \
   GDS_ALLOW_EMPTY='fake.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=ctx_cache -rd in_def=$(TOP)/6_final.def \
     -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BANK)/6_final.gds" \
@@ -223,11 +223,13 @@ top-grt: top-cts
 top-route: top-grt
 	$(call stage,$(TOP)/5_route.odb,$(TOP)/5_1_grt.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/route.tcl constraints/ctx_cache_func.sdc,,$(TOP_ROUTE))
 
+# The top's ECO repairs the routed database on extracted parasitics and routes it again (eco_top.tcl); the final
+# stage takes the repaired database.
 top-eco: top-route
-	$(call stage,$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco.tcl constraints/ctx_cache_func.sdc,,$(TOP_ECO))
+	$(call stage,$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_top.tcl constraints/ctx_cache_func.sdc,,$(TOP_ECO))
 
-top-final: top-route bank-final
-	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(BANK)/6_final.gds $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_cache_func.sdc,,$(TOP_FINAL))
+top-final: top-eco bank-final
+	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_3_eco.odb $(BANK_VIEWS) $(BANK)/6_final.gds $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_cache_func.sdc,,$(TOP_FINAL))
 
 # TOP ABSTRACT
 # The block's own views for the chip top, from the routed database and its parasitics.

@@ -506,3 +506,25 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 27,894
      - n/a
      - top_signoff.rst
+   * - top_eco_01
+     - ctx_cache
+     - ECO on top_route_01's routed database (10 ps hold margin, no clock leaf split), stopped at detailed route
+     - -62.2 (repair estimate)
+     - n/a
+     - -17.6 (repair estimate)
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - top_signoff.rst
+   * - top_eco_02
+     - ctx_cache
+     - ECO on top_route_01's routed database (``make top-eco``, 8 threads), routed again, final and GDS
+     - -61.2
+     - -369.7
+     - -12.6
+     - n/a
+     - 0
+     - 65,793
+     - n/a
+     - top_signoff.rst

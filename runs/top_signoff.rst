@@ -126,3 +126,173 @@ Both still miss the top's 2%. Read from the run's voltage files:
   via stack reaches it in between, and the drop along it rises to 21.2 mV, against 2.5 mV on the row above. The
   VDD straps start at 113.07 um and reach their rail. The fix is in the top's power grid (straps that reach the
   spine's edge rail), which needs the top to be placed and routed again.
+
+Top ECO
+=======
+
+``flow/scripts/eco_top.tcl`` is the top's ECO stage (``make top-eco``, stage ``5_3_eco``), and the final stage now
+takes its database. On ``top_route_01``'s routed database it extracts the wires and reads them at each corner,
+takes the fill out, and then:
+
+1. splits each clock leaf net whose worst sink slew passes 55 ps at any corner in two by the sinks' x, each half
+   behind a new buffer of the leaf's master at its centroid (16 leaves);
+2. gives each load of the two tie cells a tie cell of its own (``repair_tie_fanout``: 33 ``TIELOx1`` and 46
+   ``TIEHIx1``);
+3. repairs slew and capacitance (``repair_design``), then hold with a 5 ps margin, then setup with a 10 ps margin
+   and the global route's settings (no gate cloning, no buffer removal);
+4. legalises the new and resized cells with every other cell locked, destroys every signal wire, updates the
+   guides of the changed nets only, puts the fill back and routes the whole top again.
+
+``top_eco_01`` ran the same stage without the clock leaf split and with a 10 ps hold margin: 3,297 hold buffers for
+2,998 endpoints. It was stopped at the start of detailed routing, and two trials of the repair on the same database
+(one thread each, no routing) then compared the hold margins and setup settings: a 5 ps margin took 953 buffers and
+left the same worst hold slack, and allowing gate cloning changed nothing (both -62.2 ps after repair).
+``top_eco_02`` is the stage as committed, on eight threads.
+
+On the extracted wires of the unchanged nets and the global route's estimate of the changed ones, the repair
+reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup SS
+     - Hold TT
+     - Hold FF
+     - Slew violations (flow's count)
+   * - before
+     - -114.3 ps
+     - -20.6 ps
+     - -34.2 ps
+     - 551
+   * - clock leaves split
+     - -114.3 ps
+     - -22.2 ps
+     - -35.0 ps
+     - 551
+   * - tie cells and ``repair_design``
+     - -114.3 ps
+     - -22.2 ps
+     - -35.0 ps
+     - 181
+   * - hold and setup repair
+     - -62.2 ps
+     - -6.2 ps
+     - -17.6 ps
+     - 181
+
+After the repair the request select paths into the column request registers meet (+10.3 ps next worst); the
+worst setup path is the AXI read valid into the miss queue's slot gate and its clone, which the clock tree built
+apart from it (-62.2 ps: 580 ps of input delay, then four buffers of wire to the clone), the port path into a clock
+gate enable that a registered enable would remove. Hold misses are on the receive port's input paths into its
+entry registers (``rx_req_data[33]`` into ``u_port_rx.g_entry[4].stored[34]``, -17.6 ps at FF), which the repair
+left within its iteration bound, and one scan path. The remaining slew misses are high-fanout selects in the
+columns that ``repair_design`` leaves, for example a ``BUFx10`` driving 86 inputs of ``g_column[4]``'s taken data
+(401 ps at the far loads); a run of ``repair_design -verbose`` alone on the database found 200 violations and
+buffered 135 nets without reaching these.
+
+The router converged in ten passes (six and four on stubborn tiles) to no violation, in 2 h 53 min on eight threads
+(19 h 29 min of CPU, 30.3 GB at its peak)::
+
+    pass           0       1       2     3    4   5   6   7   8   9
+    violations 39,771   9,077   7,665   582   50   7   5   4   4   0
+
+The final stage (``flow/scripts/final.tcl``, extraction and GDS) on the repaired database, in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_route_01
+     - top_eco_02
+   * - Setup WNS and TNS at SS
+     - -114.3 ps, -39,730.4 ps
+     - -61.2 ps, -369.7 ps
+   * - Hold WNS at SS and FF
+     - +0.8 ps; -34.2 ps
+     - -5.1 ps; -12.6 ps (TNS -107.2 ps)
+   * - Router violations
+     - 0
+     - 0
+   * - Cells (standard, without fill)
+     - 64,705
+     - 65,793 (SLVT 9.0%, 79 tie cells)
+   * - Top registers' clock latency at SS
+     - 262.2 ps to 580.5 ps
+     - 262.8 ps to 596.6 ps
+
+Setup on the routed wires: -61.2 ps on the AXI read valid into the slot gate's clone (as after the repair), then
+-27.0 ps on the receive and acknowledge ports' request select into column 7's request register (``u_port_rx.
+read_select[3]`` to ``g_column[7].u_column.bank_req_data[98]``), which the repair's estimate had at +10.3 ps. The
+clock leaf split added a stage to the latest column registers: the top's latest clock arrival moved from 580.5 ps to
+596.6 ps.
+
+Sign-off groups on top_eco_02
+-----------------------------
+
+``signoff run --only structure,slack,clocks,electrical,routing,parasitics -j 8`` (``--out
+build/signoff/ctx_cache_quick``), stopped in its routing group once the whole run below was started:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - signoff_top_02 (top_route_01)
+     - top_eco_02
+   * - slack
+     - setup -114.3 ps (884 endpoints), output -43.7 ps, hold -20.6 ps TT, -34.2 ps FF (277 endpoints)
+     - setup -59.8 ps (52 endpoints, 360.8 ps in all), output -5.6 ps (1 output), hold -5.1 ps SS, -7.1 ps TT,
+       -12.6 ps FF (34 endpoints)
+   * - electrical
+     - 540 pins over 320 ps at SS, worst 2.4 ns
+     - 248 pins at SS (95 at TT, 128 at FF), worst 407.7 ps
+   * - clocks
+     - clock slew 102.5 ps at TT at 96 pins
+     - clock slew passes; port register skew 69.1 ps against 55.6 ps at SS at 18 of 5,898 port registers
+       (``u_port_ack``'s age registers, 69.1 ps after the ports' mean), 2 at TT and FF
+   * - structure, parasitics
+     - PASS
+     - PASS
+
+The port skew is the ECO's own: the split leaves' halves got one stage more, and some of the acknowledge port's
+registers sit on them. Splitting without adding a stage to a whole leaf (a buffer for the far half only, or
+sizing), or the port budget's registers left out of the split, is the next step.
+
+Flat timing and scan flush on top_eco_02
+----------------------------------------
+
+``scripts/flat_timing.sh`` (the four sessions in two parallel runs of two threads) on the final netlists and
+parasitics of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Hold WNS
+     - Across the boundary (setup, hold)
+     - Insertion, skew
+   * - func SS
+     - -45.1 ps
+     - -5.8 ps
+     - +19.2 ps, +17.0 ps
+     - 596.6 ps, 193.3 ps
+   * - func FF
+     - +76.4 ps
+     - -12.6 ps
+     - +234.4 ps, +4.4 ps
+     - 416.4 ps, 133.5 ps
+   * - shift SS
+     - +863.6 ps
+     - +9.6 ps
+     - +8,909.8 ps, +60.1 ps
+     - not measured
+   * - shift FF
+     - +925.0 ps
+     - -5.0 ps
+     - +9,171.2 ps, +5.8 ps
+     - not measured
+
+Flat setup at SS (-45.1 ps) reads better than the top on the partition's Liberty views (-61.2 ps). Insertion is now
+1.6 ps over its 595 ps limit, at ``g_column[5]``'s response credit register behind a split leaf, and skew
+193.3 ps against 100 ps. No path across the partition boundary fails.
