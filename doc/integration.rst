@@ -145,8 +145,10 @@ What is not signed off
 
 Neither revision is signed off at the top. The partition is routed to GDS, repaired on its routed database and
 signed off on its own (SIGNOFF PASS), and its views come from that layout. The top is routed on those views to
-GDS with no router violation, but misses setup, hold, slew and skew, has no ECO stage yet, and its own abstract
-and Liberty views have not been built yet.
+GDS and repaired by its ECO stage on the routed database, with no router violation, but still misses setup
+(-61.2 ps at SS), hold (-12.6 ps at FF), slew, port register skew, flat insertion and skew, and static drop. Its own
+abstract and Liberty views (``make top-abstract``) are written from that repaired layout, each corner in a session
+of its own, and carry those misses.
 
 - The sizes, budgets and floorplan figures in the specification are planned figures. The first synthesis sets the
   measured cell counts and the lock table size, and the top's placement sets the partitions' port budgets.

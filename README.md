@@ -10,17 +10,18 @@ It is built on ASAP7 for 900 MHz, and 935 MHz in the B0 revision by timing ECO.
 
 ![ctx_bank routed: four data SRAMs along the far edge, the tag SRAM by the spine edge, signal routing on M4 to M6](doc/images/ctx_bank_routed.png)
 
-![ctx_cache routed (top_route_01): eight partitions in two rows about the spine, the spine routed on M4 and M6, the south-edge port nets crossing the south row on M7](doc/images/ctx_cache_routed.png)
+![ctx_cache routed after its ECO (top_eco_02): eight partitions in two rows about the spine, the spine routed on M4 and M6, the south-edge port nets crossing the south row on M7](doc/images/ctx_cache_routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit 924ba9c. The partition `ctx_bank` is signed off: its
-whole `signoff` run (`signoff_bank_04`) ends in SIGNOFF PASS on the partition repaired by the ECO stage and routed
-again (`bank_final_05`, setup +10.0 ps at SS, hold +6.4 ps at FF). The top `ctx_cache` is placed on the routed
-partition's views and routed to GDS with no router violation (`top_route_01`: setup -114.3 ps at SS, hold
--34.2 ps at FF, on its extracted wires). Its first whole `signoff` run (`signoff_top_01`) fails in gatesim,
-electrical, slack and clocks, and its DRC had not finished when these results were taken, so it has no verdict
-yet (`runs/top_route.rst`). Flat timing of both levels gives 580.5 ps of insertion delay (limit 595) and
-178.2 ps of skew (limit 100) at SS, and the scan flush of both routed netlists passes. Every miss is listed in
-`signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen at commit 924ba9c; one change since, to the partition's assertions
+alone, is listed in the specification. The partition `ctx_bank` is signed off: its whole `signoff` run ends in
+SIGNOFF PASS on the partition repaired by the ECO stage and routed again (`signoff_bank_05` with the current RTL,
+`bank_final_05`: setup +10.0 ps at SS, hold +6.4 ps at FF). The top `ctx_cache` is routed to GDS on the partition's
+views and repaired by its own ECO stage on the routed database (`top_eco_02`: setup -61.2 ps at SS, hold -12.6 ps at
+FF, no router violation). Its first whole `signoff` run with a verdict, on the top before the ECO
+(`signoff_top_02`), ended in SIGNOFF FAIL (routing; open: gatesim, ir, drc, slack, clocks, electrical); gatesim now
+passes with the partition's assertions armed after reset, and a whole run on the repaired top (`signoff_top_03`) is
+recorded in `runs/top_signoff.rst`. Flat timing of both levels gives 596.6 ps of insertion delay (limit 595) and
+193.3 ps of skew (limit 100) at SS. Every miss is listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
@@ -30,47 +31,50 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +6.4 ps at FF and +12.4 ps at TT (sign-off); top: -114.3 ps at SS on the extracted routed top, hold -34.2 ps at FF (flat timing agrees) | bank_final_05, top_route_01 |
+| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +6.4 ps at FF and +12.4 ps at TT (sign-off); top after its ECO: setup -61.2 ps at SS (the AXI read valid into a clock gate enable; -27.0 ps next, a port request select), hold -12.6 ps at FF; flat -45.1 ps and -12.6 ps | bank_final_05, top_eco_02 |
 | Core clock, B0 revision | 935 MHz by ECO | not run | |
-| Fabric clock | 400 MHz, asynchronous | no fclk path failing on the routed top | top_route_01 |
-| Stage port budgets | 430 ps in and out | -43.7 ps from the core reset synchroniser to `ack_req_ready` (9 outputs) on the routed top; -49.6 ps on `tx_req_handle[2]` at global route | signoff_top_01, top_grt_09 |
-| AXI4 port budgets | 580 ps in and out | -48.5 ps on `axi_wready` into the writeback buffer's data clock gate, and the AXI read valid into the slot gate, at the top's global route; the AXI paths of the routed top have not been read apart from its worst paths, which are elsewhere | top_grt_09 |
-| AHB-Lite port budgets | 1.1 ns of fclk | met on the routed top | top_route_01 |
-| Insertion delay | at most 595 ps | 580.5 ps flat at SS from `clk` (409.9 ps at FF); partition 226.1 ps (share 240) | flat timing on top_route_01, bank_final_05 |
-| Skew | at most 100 ps | 178.2 ps flat at SS over 52,697 registers and macro pins of both levels (127.7 ps at FF); partition spread 33.9 ps (share 30) | flat timing on top_route_01, bank_final_05 |
-| SLVT share | at most 35% of cells | partition 13.1%, top 9.0% | bank_final_05, top_route_01 |
+| Fabric clock | 400 MHz, asynchronous | no fclk path failing on the routed top | top_eco_02 |
+| Stage port budgets | 430 ps in and out | -5.6 ps from the core reset synchroniser to `ack_req_ready` (1 output); port register skew 69.1 ps against 55.6 ps at 18 of 5,898 port registers | top_eco_02 (sign-off groups run alone) |
+| AXI4 port budgets | 580 ps in and out | -59.8 ps from `axi_rvalid` into the clone of the miss queue's slot gate (sign-off); the `axi_wready` path into the writeback data gate is not among the worst paths after the ECO | top_eco_02 |
+| AHB-Lite port budgets | 1.1 ns of fclk | met on the routed top | top_eco_02 |
+| Insertion delay | at most 595 ps | 596.6 ps flat at SS from `clk` (416.4 ps at FF); 580.5 ps before the top's ECO; partition 226.1 ps (share 240) | flat timing on top_eco_02, bank_final_05 |
+| Skew | at most 100 ps | 193.3 ps flat at SS over the registers and macro pins of both levels (133.5 ps at FF); partition spread 33.9 ps (share 30) | flat timing on top_eco_02, bank_final_05 |
+| SLVT share | at most 35% of cells | partition 13.1%, top 9.0% | bank_final_05, top_eco_02 |
 | Partition starting utilization | 53% | 53.00% | bank_place_03 (`make figure-utilization`) |
 | Channels between partitions | at most 12 um | 11.99 um | top_place_03 |
-| Routing layers | partition to M6, top to M7 | partition routed on M2 to M6, no violation; top routed on M2 to M7, no violation (M8 given to the global router but blocked) | bank_final_05, top_route_01 |
-| Static IR drop | 1.0% partition, 2.0% top | partition passes sign-off's ir check; top 6.11% on VDD and 7.42% on VSS | sign-off, top_route_01 (ir alone) |
+| Routing layers | partition to M6, top to M7 | partition routed on M2 to M6, no violation; top routed on M2 to M7, no router violation (M8 given to the global router but blocked); sign-off's own checker found one M4 marker on the top before its ECO | bank_final_05, top_eco_02, signoff_top_02 |
+| Static IR drop | 1.0% partition, 2.0% top | partition passes sign-off's ir check; top fed at its bumps 2.50% on VDD and 3.37% on VSS (6.11% and 7.42% fed at the grid's edge pins) | sign-off, top_route_01 (ir alone) |
 | Idle hit latency | at most 10 edges | 9 edges | bench `+test=latency` |
 | Throughput | 1000 contexts per 1000 cycles | 1039 | bench `+test=workload` |
 | Coverage | 90% of lines and branches | 99.4% and 98.9% | cov_01 |
 | Partition size | about 22,000 cells | 22,136 synthesized, 27,894 routed with the ECO's 2,262 hold buffers | sign-off, bank_final_05 |
-| Top size | about 16,000 cells | 45,124 synthesized, 52,682 placed, 64,705 routed with the clock tree and hold buffers | top_synth_04, top_place_05, top_route_01 |
+| Top size | about 16,000 cells | 45,124 synthesized, 52,682 placed, 64,705 routed with the clock tree and hold buffers, 65,793 after the ECO | top_synth_04, top_place_05, top_route_01, top_eco_02 |
 | SRAM macros | 40 | 40 (32 of 256x128, 8 of 64x64) | bank_final_05 |
 
 ## Known weaknesses
 
 Not yet settled:
 
-- The top's first route (`top_route_01`) has no ECO stage: setup is -114.3 ps at SS on the extracted wires,
-  64.7 ps worse than the global route's estimate, on the request select from the acknowledge and receive ports
-  into the column request registers, and hold is -34.2 ps at FF on scan paths. The partition's ECO routes the
-  whole block again; at the top that is another 1.5 h of detailed routing, not yet run.
-- The top's gate-level simulation (sign-off's gatesim, on the synthesized and on the final netlist, with the
-  partitions as RTL) stops at the first edge (1 ns) in every test, seed and the all-ones start on assertions in
-  `u_bank1`: that no credit comes back to a full response credit counter (`bank_response.sv`), and in the final
-  netlist one in the lock table (`bank_lock_table.sv`). The RTL bench passes. Whether this is the top netlist's
-  reset state reaching the partitions before their reset or a fault has not been found yet.
-- One tie cell in the west end drives the 34 buffers of the constant AXI outputs along the spine (2.4 ns of
-  slew); 540 pins are over the slew limit at SS. The tie cells are not yet split by load.
-- The top's static IR drop is 6.11% on VDD (inside `u_bank5`) and 7.42% on VSS (at the spine's south edge)
-  against 2%; the top's grid (M7 onto the partitions' M6 pins, M8 and M9 from the bumps) has not been sized
-  against it yet.
-- Clock slew at TT reaches 102.5 ps (limit 60) at 96 of the top's clock pins, and the flat skew over both levels
-  is 178.2 ps at SS against 100 ps: the partitions' earliest registers (402.3 ps) against the top's latest gated
-  branch (580.5 ps).
+- The top's ECO stage (`top_eco_02`) leaves setup at -61.2 ps at SS on the AXI read valid into the clone of the
+  miss queue's slot gate, -27.0 ps on a port request select into column 7 (+10.3 ps in the repair's estimate), and
+  hold at -12.6 ps at FF on 34 scan paths. Like the partition's, it routes the whole top again (2 h 53 min on
+  eight threads).
+- The ECO's clock leaf split gives both halves of a slow leaf one stage more. Clock slew at TT now passes, but 18
+  of the acknowledge port's registers are 69.1 ps after the ports' mean arrival against the 55.6 ps port skew
+  limit, and the flat insertion delay rose from 580.5 ps to 596.6 ps against 595 ps.
+- 248 pins are over the slew limit at SS after the ECO, on high-fanout selects in the columns (a `BUFx10` driving
+  86 inputs, 407.7 ps at the far loads) that `repair_design` leaves as they are. The tie cells are now split by load.
+- The partition's assertions were live before its reset arrived at the top, where the reset reaches it through
+  registers that start from any value, and the tag compare's one-hot check read the SRAM's output before any read:
+  the top's gate-level runs failed all 24 tests (`signoff_top_02`). Both checks are now armed after reset, and the
+  runs pass on the same netlists.
+- The top's static IR drop, fed at its bumps, is 2.50% on VDD and 3.37% on VSS against 2%. The drop analysis draws
+  each partition's 33.9 mW at a single node, and those eight nodes are the worst on VDD (13.9 to 15.7 mV; no top
+  cell above 3.8 mV). On VSS the spine's lowest row has its ground rail joined to the grid only near x = 401 and
+  579 um, since the partition grid's 2 um halo keeps the VSS straps above it; a trial of the grid with a 1 um halo
+  reached that rail, and the top must be placed and routed again with it.
+- The flat skew over both levels is 193.3 ps at SS against 100 ps: the partitions' earliest registers (403.3 ps)
+  against the top's latest column registers (596.6 ps).
 - With M7 as its top layer, the global router blocks M7 over the partitions as well as M6, so the south-edge port
   nets went round by the die's edge and the centre channel (about 270 um instead of 110 um) in every run up to
   `top_grt_08`. The top's global route now gives the router M8 and blocks it over the whole die, and detailed
@@ -78,10 +82,10 @@ Not yet settled:
 - Repair buffers on the nets between the south-edge ports and their buffers were legalised far from the wire they
   were meant for; those 852 nets are held from repair at global route, and their drivers only sized.
 - The AXI read valid and write ready reach clock gate enables (the miss queue's slot gate, the writeback buffer's
-  data gate) through logic from their input ports: -64.1 ps after the top's clock tree, and -48.5 ps on
-  `axi_wready` at global route, since a gate's clock pin stands ahead of the registers' mean arrival that the port
-  budget counts from. A registered enable is the fix, an RTL change after the freeze with these reports as its
-  reason, not made yet.
+  data gate) through logic from their input ports: -64.1 ps after the top's clock tree, -48.5 ps on `axi_wready`
+  at global route, and -59.8 ps on `axi_rvalid` into the slot gate's clone after the top's ECO, since a gate's clock
+  pin stands ahead of the registers' mean arrival that the port budget counts from. A registered enable is the fix,
+  an RTL change after the freeze with these reports as its reason, not made yet.
 - The partition's clock spread is 33.9 ps against its 30 ps share. Gated branches are balanced by their mean
   arrival, and the response data register spreads around it.
 - The ECO stage routes the whole partition again along the old guides of the unchanged nets. Routing only the
@@ -115,15 +119,16 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff run signoff/ctx_cache.toml --only lock,design,bench,mutants,coverage`, the four-state reset
-simulation and its bad input, synthesizes and places `ctx_bank` through global placement, holds that placement to
-the floorplan and scan targets and the starting utilization, and runs `signoff run --early` on both levels. Other
-targets:
+simulation and its bad input, the bump feed point check on a moved bump, synthesizes and places `ctx_bank` through
+global placement, holds that placement to the floorplan and scan targets and the starting utilization, and runs
+`signoff run --early` on both levels. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make model` | the two Murphi models of the lock and miss protocol (outside CI) |
 | `make bench` | the bench on the RTL through the sign-off command |
 | `make bank-final`, `make top-final` | every stage of a level to the routed database and GDS, each saved as `build/<level>/<n>_<stage>.odb` |
+| `make power-sources` | the top's bump feed points, from its power grid stage, copied into the sign-off configuration; `make signoff-top` checks that the copy is current |
 | `make signoff` | both levels to GDS, `signoff run` on each, the scan flush, the reset simulation, flat timing and the figure scripts |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make scan-flush-bank`, `make scan-flush-top` | a pattern through every scan chain of the routed netlists |
