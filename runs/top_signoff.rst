@@ -296,3 +296,7 @@ parasitics of both levels:
 Flat setup at SS (-45.1 ps) reads better than the top on the partition's Liberty views (-61.2 ps). Insertion is now
 1.6 ps over its 595 ps limit, at ``g_column[5]``'s response credit register behind a split leaf, and skew
 193.3 ps against 100 ps. No path across the partition boundary fails.
+
+``make scan-flush-top`` shifted a pattern through all 43 chains of the routed netlists (the top's 11 after its ECO
+and the partitions' 32, 52,734 flops) in 468 s: PASS. ``make top-abstract`` wrote the top's LEF and its Liberty
+views at SS, TT and FF from the repaired layout and its parasitics, each corner in a session of its own.
