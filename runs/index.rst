@@ -528,3 +528,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 65,793
      - n/a
      - top_signoff.rst
+   * - signoff_top_03
+     - ctx_cache
+     - whole sign-off run of top_eco_02: SIGNOFF OPEN (ir, slack, clocks, electrical), 25 groups passed
+     - -59.8
+     - n/a
+     - -12.6
+     - n/a
+     - passes
+     - 65,793
+     - n/a
+     - top_signoff.rst

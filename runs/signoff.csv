@@ -21,16 +21,16 @@ ctx_cache,bench_cycles,4548
 ctx_cache,bench_hit_latency_cycles,9
 ctx_cache,bench_workload_end_ns,4983
 ctx_cache,bench_workload_start_ns,1648
-ctx_cache,cell_area_um2,10637.1
+ctx_cache,cell_area_um2,10723.4
 ctx_cache,core_area_um2,248742
 ctx_cache,die_area_um2,258388
 ctx_cache,excepted_endpoints,316
 ctx_cache,exceptions,28
-ctx_cache,hold_slack_ns,-0.034183
+ctx_cache,hold_slack_ns,-0.012593
 ctx_cache,max_delays_ns,1
 ctx_cache,period_ns,1.111
-ctx_cache,power_mw,291.569
-ctx_cache,setup_slack_ns,-0.114322
+ctx_cache,power_mw,291.771
+ctx_cache,setup_slack_ns,-0.059821
 ctx_cache,synth_cells,45116
 ctx_cache,timed_endpoints,63723
-ctx_cache,wire_length_um,1.78438e+06
+ctx_cache,wire_length_um,1.78471e+06

@@ -300,3 +300,39 @@ Flat setup at SS (-45.1 ps) reads better than the top on the partition's Liberty
 ``make scan-flush-top`` shifted a pattern through all 43 chains of the routed netlists (the top's 11 after its ECO
 and the partitions' 32, 52,734 flops) in 468 s: PASS. ``make top-abstract`` wrote the top's LEF and its Liberty
 views at SS, TT and FF from the repaired layout and its parasitics, each corner in a session of its own.
+
+signoff_top_03
+==============
+
+``signoff run signoff/ctx_cache.toml -j 12 --record`` on ``top_eco_02``'s GDS and database, at commit 83171aa with
+the bump feed points checked (``scripts/power_sources.py --check``) and ``signoff_bank_05`` (SIGNOFF PASS, same RTL
+and partition GDS) beside it. It ran to its end in about 40 minutes (the DRC 2,362 s into the run) and wrote its
+figures to ``runs/signoff.csv``::
+
+    SIGNOFF OPEN ctx_cache (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable:
+    frozen, antenna, rebuilt, faults, record
+
+Every group that it leaves open stands in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - lock, size, design, equiv, structure, bench, placement, crossings, coverage, grid, rtl, macros, parasitics,
+       corners, gatesim (24 of 24), power, lvs, mutants, constrained, exceptions, sdc, routing, drc, levels, goals
+     - PASS
+   * - slack
+     - 28 of 36: setup -59.8 ps at SS (``axi_rvalid`` into the slot gate's clone, 52 endpoints), output -5.6 ps
+       (``ack_req_ready``), hold -5.1 ps at SS, -7.1 ps at TT, -12.6 ps at FF (34 endpoints, scan paths)
+   * - electrical
+     - 7 of 13: slew, 248 pins at SS, 95 at TT, 128 at FF, worst 407.7 ps
+   * - clocks
+     - 13 of 16: port register skew 69.1 ps at SS (18 registers), 61.2 ps at TT and 57.5 ps at FF (2 each), against
+       55.6 ps
+   * - ir
+     - 0 of 2: 2.50% on VDD (15.7 mV at ``u_bank3``'s node), 3.32% on VSS (20.9 mV on the spine's lowest row),
+       against 2%
+
+The router's checker and the DRC deck (535 of 2,673 windows) find no marker on the repaired top: the M4 spacing
+marker of ``signoff_top_02`` went with the routing again.

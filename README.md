@@ -19,8 +19,9 @@ SIGNOFF PASS on the partition repaired by the ECO stage and routed again (`signo
 views and repaired by its own ECO stage on the routed database (`top_eco_02`: setup -61.2 ps at SS, hold -12.6 ps at
 FF, no router violation). Its first whole `signoff` run with a verdict, on the top before the ECO
 (`signoff_top_02`), ended in SIGNOFF FAIL (routing; open: gatesim, ir, drc, slack, clocks, electrical); gatesim now
-passes with the partition's assertions armed after reset, and a whole run on the repaired top (`signoff_top_03`) is
-recorded in `runs/top_signoff.rst`. Flat timing of both levels gives 596.6 ps of insertion delay (limit 595) and
+passes with the partition's assertions armed after reset. The whole run on the repaired top (`signoff_top_03`)
+ends in SIGNOFF OPEN: 25 groups pass, routing, DRC and gatesim among them, and ir, slack, clocks and electrical
+stay open, each on the pending list (`runs/top_signoff.rst`). Flat timing of both levels gives 596.6 ps of insertion delay (limit 595) and
 193.3 ps of skew (limit 100) at SS. Every miss is listed in `signoff/pending` and below.
 
 ## Targets and measured results
@@ -31,7 +32,7 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +6.4 ps at FF and +12.4 ps at TT (sign-off); top after its ECO: setup -61.2 ps at SS (the AXI read valid into a clock gate enable; -27.0 ps next, a port request select), hold -12.6 ps at FF; flat -45.1 ps and -12.6 ps | bank_final_05, top_eco_02 |
+| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +6.4 ps at FF and +12.4 ps at TT (sign-off); top after its ECO: setup -59.8 ps at SS (the AXI read valid into a clock gate enable; -27.0 ps next in the flow's report, a port request select), hold -12.6 ps at FF (sign-off); flat -45.1 ps and -12.6 ps | bank_final_05, signoff_top_03, top_eco_02 |
 | Core clock, B0 revision | 935 MHz by ECO | not run | |
 | Fabric clock | 400 MHz, asynchronous | no fclk path failing on the routed top | top_eco_02 |
 | Stage port budgets | 430 ps in and out | -5.6 ps from the core reset synchroniser to `ack_req_ready` (1 output); port register skew 69.1 ps against 55.6 ps at 18 of 5,898 port registers | top_eco_02 (sign-off groups run alone) |
@@ -42,8 +43,8 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 | SLVT share | at most 35% of cells | partition 13.1%, top 9.0% | bank_final_05, top_eco_02 |
 | Partition starting utilization | 53% | 53.00% | bank_place_03 (`make figure-utilization`) |
 | Channels between partitions | at most 12 um | 11.99 um | top_place_03 |
-| Routing layers | partition to M6, top to M7 | partition routed on M2 to M6, no violation; top routed on M2 to M7, no router violation (M8 given to the global router but blocked); sign-off's own checker found one M4 marker on the top before its ECO | bank_final_05, top_eco_02, signoff_top_02 |
-| Static IR drop | 1.0% partition, 2.0% top | partition passes sign-off's ir check; top fed at its bumps 2.50% on VDD and 3.37% on VSS (6.11% and 7.42% fed at the grid's edge pins) | sign-off, top_route_01 (ir alone) |
+| Routing layers | partition to M6, top to M7 | partition routed on M2 to M6, no violation; top routed on M2 to M7, no router violation (M8 given to the global router but blocked); sign-off's routing and DRC pass on the repaired top (one M4 marker before its ECO) | bank_final_05, signoff_top_03, signoff_top_02 |
+| Static IR drop | 1.0% partition, 2.0% top | partition passes sign-off's ir check; top fed at its bumps 2.50% on VDD and 3.32% on VSS (6.11% and 7.42% fed at the grid's edge pins, on top_route_01) | sign-off, signoff_top_03 |
 | Idle hit latency | at most 10 edges | 9 edges | bench `+test=latency` |
 | Throughput | 1000 contexts per 1000 cycles | 1039 | bench `+test=workload` |
 | Coverage | 90% of lines and branches | 99.4% and 98.9% | cov_01 |
@@ -68,7 +69,7 @@ Not yet settled:
   registers that start from any value, and the tag compare's one-hot check read the SRAM's output before any read:
   the top's gate-level runs failed all 24 tests (`signoff_top_02`). Both checks are now armed after reset, and the
   runs pass on the same netlists.
-- The top's static IR drop, fed at its bumps, is 2.50% on VDD and 3.37% on VSS against 2%. The drop analysis draws
+- The top's static IR drop, fed at its bumps, is 2.50% on VDD and 3.32% on VSS against 2% (`signoff_top_03`). The drop analysis draws
   each partition's 33.9 mW at a single node, and those eight nodes are the worst on VDD (13.9 to 15.7 mV; no top
   cell above 3.8 mV). On VSS the spine's lowest row has its ground rail joined to the grid only near x = 401 and
   579 um, since the partition grid's 2 um halo keeps the VSS straps above it; a trial of the grid with a 1 um halo
