@@ -117,8 +117,9 @@ runs, and each can also be run alone by its own ``+test=`` name.
      - The port registers are two-entry skid buffers and ``*_req_ready`` comes from a flop. A refusal reaches the
        port in the next cycle.
      - Sign-off timing of ``*_req_ready`` in ``func`` at SS, at 900 and 935 MHz. ``backpressure``: fills and replays
-       to one bank while the other stages stream. ``backpressure`` passed. Sign-off timing has not run yet. In
-       placement (``top_place_01``, ideal clocks) the stage port paths met.
+       to one bank while the other stages stream. ``backpressure`` passed. In placement (``top_place_01``, ideal
+       clocks) the stage port paths met. Sign-off timing at 900 MHz on the repaired top (``signoff_top_03``): one
+       output misses its budget, ``ack_req_ready`` by 5.6 ps from the core reset synchroniser; 935 MHz is not run.
    * - DR-9
      - A 76 um spine gives about 1,550 through signals 80% of its usable M4 and M6 tracks, leaving little for the
        column logic and the pins into the partitions. The top's own registers and repeaters put it at 21,000 to
@@ -147,8 +148,10 @@ runs, and each can also be run alone by its own ``+test=`` name.
      - 280 ps to the partition pins and 240 ps inside, 546 ps derated. Skew split as 45 ps derate, 30 ps in a
        partition and 25 ps at the top. Gated branches are balanced explicitly.
      - Flat timing script, insertion delay and skew at SS on both revisions, and sign-off clock figures of each
-       level. Not run yet: the flat script is not written. The partition's own tree (``bank_cts_01``) measured
-       288 ps of insertion and 75 ps of skew at SS, over its 240 ps and 30 ps shares.
+       level. The partition's own tree (``bank_cts_01``) measured 288 ps of insertion and 75 ps of skew at SS, over
+       its 240 ps and 30 ps shares; the routed partition (``bank_final_05``) 226.1 ps and a 33.9 ps spread. Flat
+       timing (``make flat-timing``) fails on the routed top: 580.5 ps of insertion and 178.2 ps of skew at SS on
+       ``top_route_01``, 596.6 ps and 193.3 ps after the top's ECO (``top_eco_02``). The B0 revision is not run.
    * - DR-12
      - The tag SRAM (8.36 x 28 um, pins on one 28 um edge on M4) does not fit upright in the 20 um band under the
        data SRAMs, and rotated its M4 pins would run parallel to their edge.
@@ -157,7 +160,8 @@ runs, and each can also be run alone by its own ``+test=`` name.
        or MY only.
      - CI floorplan check of macro orientation and placement, on the partition placement. Partition detailed route
        with no pin-access errors. The floorplan check passes macro orientation and placement on the partition
-       placement (``bank_place_02``, and in CI). The partition's detailed route has not finished yet.
+       placement (``bank_place_02``, and in CI). The partition routed with no router violation (``bank_final_05``),
+       and sign-off's routing check passes on it (``signoff_bank_05``).
    * - CH-1
      - With fill beats in the column arbiter, a fill for bank 2 queues in its input queue behind READs that wait for
        response room while the stages' response buses are full. The miss queue holds R meanwhile, and misses of every
