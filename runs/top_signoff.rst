@@ -197,6 +197,12 @@ The router converged in ten passes (six and four on stubborn tiles) to no violat
     pass           0       1       2     3    4   5   6   7   8   9
     violations 39,771   9,077   7,665   582   50   7   5   4   4   0
 
+The ECO stage started before the assertion change was committed. The final stage was then run by itself
+(``make top-final -o top-eco -o bank-final``), since its own inputs do not include the RTL while every stage from
+synthesis does: in this build folder the earlier stages' digests still hold the RTL before commit 6800a2e, and the
+next ``make`` reruns every stage of both levels from synthesis, on netlists that differ only in their source-line
+attributes.
+
 The final stage (``flow/scripts/final.tcl``, extraction and GDS) on the repaired database, in functional mode:
 
 .. list-table::
