@@ -43,6 +43,10 @@ ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS_RUN = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(THREADS) CLK_PERIOD_PS=$(CLK_PERIOD_PS) "DONT_USE_CELLS=$(ORFS_DONT_USE)"
 
+# The netlist's source attributes name the checkout's path and the RTL's line numbers. They are dropped, so that a
+# change to comments or assertions, or another checkout, leaves the netlist and every later stage as they were.
+STRIP_SOURCE_LINES = sed -i '/^ *(\* src = "[^"]*" \*)$$/d'
+
 BANK_ORFS = $(CURDIR)/$(BANK)/orfs
 BANK_ORFS_RESULTS = $(BANK_ORFS)/results/asap7/ctx_bank/base
 BANK_SYNTH_INPUTS = $(BANK_RTL) flow/ctx_bank/rtl.f flow/ctx_bank/config.mk constraints/ctx_bank_func.sdc \
@@ -53,6 +57,7 @@ BANK_SYNTH = rm -rf $(BANK_ORFS) && \
   cp $(BANK_ORFS_RESULTS)/1_synth.odb $(BANK)/1_synth.odb && \
   cp $(BANK_ORFS)/reports/asap7/ctx_bank/base/synth_stat.txt $(BANK)/reports/1_synth_stat.txt && \
   cp $(BANK_ORFS_RESULTS)/1_2_yosys.v $(BANK)/1_synth.v && \
+  $(STRIP_SOURCE_LINES) $(BANK)/1_synth.v && \
   $(call stage_env,ctx_bank,$(BANK)/1_synth.v,$(BANK)/1_synth.v) FLOW_STAGE=1_synth \
     $(OPENROAD_RUN) $(FLOW_SCRIPTS)/report.tcl 2>&1 | tee $(BANK)/logs/1_synth_report.log
 
@@ -70,7 +75,8 @@ TOP_SYNTH = rm -rf $(TOP_ORFS) && \
   $(ORFS_RUN) DESIGN_CONFIG=$(CURDIR)/flow/ctx_cache/config.mk WORK_HOME=$(TOP_ORFS) $(TOP_ORFS_RESULTS)/1_2_yosys.v \
     2>&1 | tee $(TOP)/logs/1_synth.log && \
   cp $(TOP_ORFS)/reports/asap7/ctx_cache/base/synth_stat.txt $(TOP)/reports/1_synth_stat.txt && \
-  cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP)/1_synth.v \
+  cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP)/1_synth.v && \
+  $(STRIP_SOURCE_LINES) $(TOP)/1_synth.v \
   $(if $(TOP_SYNTH_VIEWS),&& $(TOP_SYNTH_REPORT))
 TOP_SYNTH_REPORT = $(call stage_env,ctx_cache,$(TOP)/1_synth.v,$(TOP)/1_synth.v) FLOW_STAGE=1_synth \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/report.tcl 2>&1 | tee $(TOP)/logs/1_synth_report.log

@@ -41,6 +41,7 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 | Insertion delay | at most 595 ps | 596.6 ps flat at SS from `clk` (416.4 ps at FF); 580.5 ps before the top's ECO; partition 226.1 ps (share 240) | flat timing on top_eco_02, bank_final_05 |
 | Skew | at most 100 ps | 193.3 ps flat at SS over the registers and macro pins of both levels (133.5 ps at FF); partition spread 33.9 ps (share 30) | flat timing on top_eco_02, bank_final_05 |
 | SLVT share | at most 35% of cells | partition 13.1%, top 9.0% | bank_final_05, top_eco_02 |
+| Outline | partition at most 17,900 um2, top at most 259,000 um2 | partition 167.508 x 106.380 um (17,820 um2), top 803.52 x 321.57 um (258,390 um2), each within its locked goal in sign-off's placement and goals groups | bank_final_05, top_eco_02 (sign-off groups run alone) |
 | Partition starting utilization | 53% | 53.00% | bank_place_03 (`make figure-utilization`) |
 | Channels between partitions | at most 12 um | 11.99 um | top_place_03 |
 | Routing layers | partition to M6, top to M7 | partition routed on M2 to M6, no violation; top routed on M2 to M7, no router violation (M8 given to the global router but blocked); sign-off's routing and DRC pass on the repaired top (one M4 marker before its ECO) | bank_final_05, signoff_top_03, signoff_top_02 |
