@@ -800,6 +800,21 @@ Two registers at opposite ends of the spine share only the trunk from the south 
 other 450 ps or so are unshared, and a 5% late derate on one branch against a 5% early derate on the other opens
 0.10 x 450 = 45 ps. The remaining 55 ps of the 100 ps skew are split as 30 ps inside a partition and 25 ps at the top.
 
+Repair margins at the top
+-------------------------
+
+Sign-off judges slew against the cells' 320 ps limit at SS on extracted wires. The flow repairs on estimated
+wires, and after the top's ECO (``top_eco_02``) sign-off found 248 pins over the limit, worst 407.7 ps, on nets that
+the repair had judged within it, so the extracted slew ran up to 27% over the estimate. The top therefore repairs
+slew to 320 / 1.27, about 250 ps, taken as a 25% margin (240 ps), with a 20% margin on capacitance. These nets were
+selects that fan out along a column, one ``BUFx10`` driving 86 inputs. A fanout limit of 24 splits such a net into
+at least four groups, each within about a quarter of the column. Both limits apply at placement, after the clock
+tree and at global route. The partition keeps the Liberty limits, since it signs off with them.
+
+Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, and the top's hold at FF was -12.6 ps
+after its ECO had repaired it with a 5 ps margin (``top_eco_02``). Hold is therefore repaired at the top with a 10 ps margin before detailed
+routing, with all three corners loaded, so that the repair takes the worst corner at every endpoint.
+
 Port budgets
 ------------
 

@@ -221,7 +221,7 @@ TOP_FINAL = $(call stage_env,ctx_cache,$(TOP)/5_3_eco.odb,$(TOP)/6_final.odb) \
   test -s $(TOP)/6_final.gds
 
 top-cts: top-place
-	$(call stage,$(TOP)/4_cts.odb,$(TOP)/3_place.odb $(BANK_VIEWS) $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/cts_top.tcl constraints/ctx_cache_func.sdc,,$(TOP_CTS))
+	$(call stage,$(TOP)/4_cts.odb,$(TOP)/3_place.odb $(BANK_VIEWS) $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/cts_top.tcl $(FLOW_SCRIPTS)/scan_order.tcl constraints/ctx_cache_func.sdc,,$(TOP_CTS))
 
 top-grt: top-cts
 	$(call stage,$(TOP)/5_1_grt.odb,$(TOP)/4_cts.odb $(BANK_VIEWS) $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/global_route_top.tcl $(FLOW_SCRIPTS)/spine_usage.tcl $(FLOW_SCRIPTS)/report_stage.tcl constraints/ctx_cache_func.sdc,,$(TOP_GRT))

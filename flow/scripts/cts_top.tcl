@@ -253,12 +253,17 @@ utl::info FLW 66 "$delay_count delay buffers, [llength $branches] branches, $off
 
 detailed_placement
 
+# SCAN ORDER
+estimate_parasitics -placement
+source $scripts/scan_order.tcl
+
 # TIMING REPAIR
 estimate_parasitics -placement
+repair_design {*}$repair_margins
 # Gate cloning is left out: in top_cts_04 it cloned a clock gate of the miss queue onto a clone of the gates'
 # root buffer, 114 ps ahead of the other gates, and setup missed by 273.4 ps.
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -107,7 +107,7 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # Hold first, with a margin of 5 ps against the difference between the repair's estimate and the routed wires
 # (a 10 ps margin took 3,297 hold buffers, 5 ps 953, in trials on this database), then setup with a 10 ps margin. Gate cloning and buffer removal stay off as at global route, where buffer
 # removal took out the buffers on the spine's edge above the south-edge ports (top_grt_05).
-repair_design
+repair_design {*}$repair_margins
 utl::info FLW 91 "after the tie and slew repair: [eco_figures]"
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -max_iterations 400 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose

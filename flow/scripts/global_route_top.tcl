@@ -65,12 +65,12 @@ utl::info FLW 55 "global_route_top: $held_port_nets south-edge port nets held fr
 # Buffer removal is off: in top_grt_05 it took out the buffers that placement puts on the spine's edge above the
 # south-edge ports, and on the second route axi_rdata[150] drove 52 fF of M7 itself (-176.5 ps, from -51.2 ps).
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$repair_margins
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
 # Hold repair here ran over 1,000 iterations at -19.6 ps on one scan input of the writeback buffer and had not
 # ended after 30 minutes (top_grt_03). The iteration bound did not hold it to 400 in top_grt_05, where it ended on
 # its own after about 710 iterations and 387 buffers.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -max_iterations 400 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -max_iterations 400 -verbose
 detailed_placement
 check_placement -verbose
 set overflow [catch {global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt.congestion_repaired.rpt} message]

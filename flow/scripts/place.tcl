@@ -41,7 +41,7 @@ if {[info exists ::env(PLACE_UNTIL)] && $::env(PLACE_UNTIL) eq "gpl"} {
 
 # DESIGN REPAIR
 estimate_parasitics -placement
-repair_design -verbose
+repair_design {*}$repair_margins -verbose
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -59,6 +59,18 @@ set_wire_rc -clock -layer M5
 # DFFHQx4 has no scan twin, and the x1p and xp cells crowd the pins.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 
+# REPAIR LIMITS
+# The top repairs slew with a 25% margin (240 ps) and fanout to 24 on estimated wires, because sign-off reads 320 ps
+# on extracted ones and found nets up to 27% over the repair's estimate. Hold is repaired with 10 ps of margin
+# before detailed routing, since flat timing reads hold inside a block 4 to 6 ps worse than the block alone. The
+# partition keeps the Liberty limits and its own margins, with which it signs off.
+set repair_margins {}
+set hold_margin 5
+if {$level eq "ctx_cache"} {
+    set repair_margins {-slew_margin 25 -cap_margin 20}
+    set hold_margin 10
+}
+
 # CONSTRAINTS
 # A name in the SDC that matches nothing stops the stage.
 set sdc_file $root/constraints/${level}_${mode}.sdc
@@ -68,4 +80,9 @@ set sdc_messages [utl::redirectStringEnd]
 puts -nonewline $sdc_messages
 if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*not found} $sdc_messages unmatched]} {
     utl::error FLW 1 "$sdc_file: $unmatched"
+}
+
+# FANOUT LIMIT
+if {$level eq "ctx_cache"} {
+    set_max_fanout 24 [current_design]
 }
