@@ -484,7 +484,3 @@ set report_stage 4_cts
 source $scripts/report.tcl
 source $scripts/clock_report.tcl
 
-# NETLIST AND ESTIMATE FOR FLAT TIMING
-set stage_prefix [file rootname $::env(FLOW_OUTPUT)]
-write_verilog $stage_prefix.v
-estimate_parasitics -placement -spef_file ${stage_prefix}_estimate.spef
