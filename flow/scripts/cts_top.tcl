@@ -425,9 +425,12 @@ set branch_drivers [lmap branch $branches {lrange $branch 2 3}]
 balance branches $branch_drivers
 
 # PARTITIONS AGAINST THE TOP
-# A partition's registers follow its pin by the clock tree path in its slow timing view, late at the
-# latest and early at the earliest. The top's registers should stick out of the partitions' window by
-# as much at either end; the branch that is early gets delay buffers at its root.
+# A partition's registers follow its pin by the clock tree path in its slow timing view. Flat timing of
+# top_cts_10 put the partitions' latest clock pin (an SRAM, with its 10% derate) 216 ps after the pin,
+# against 197 ps in the view, so the view's figure is raised by 19 ps. The top's latest register is
+# matched to the partitions' latest: in top_cts_10 the top's earliest register set the earliest arrival of
+# both levels, so a later top costs no skew until its latest passes the partitions'.
+set view_allowance 19.0
 set view [open $bank_views/ctx_bank_SS.lib]
 set text [read $view]
 close $view
@@ -444,14 +447,14 @@ proc window_offsets {} {
     global bank_pins bank_latency early_scale all_register_pins
     lassign [late_window $bank_pins] pin_min pin_max
     lassign [late_window $all_register_pins] top_min top_max
-    set late_out [expr {$top_max - ($pin_max + $bank_latency(max))}]
+    set late_out [expr {$top_max - ($pin_max + $bank_latency(max) + $::view_allowance)}]
     set early_out [expr {($pin_min * $early_scale + $bank_latency(min)) - $top_min * $early_scale}]
     return [list $late_out $early_out $pin_min $pin_max $top_min $top_max]
 }
 
 estimate_parasitics -placement
 lassign [window_offsets] late_out early_out pin_min pin_max top_min top_max
-set shift [expr {($early_out - $late_out) / (1 + $early_scale)}]
+set shift [expr {-$late_out}]
 utl::info FLW 63 [format "partition pins %.1f to %.1f ps, top registers %.1f to %.1f ps (late, SS);\
     the top sticks out by %.1f ps late and %.1f ps early, shift %+.1f ps" \
     $pin_min $pin_max $top_min $top_max $late_out $early_out $shift]
