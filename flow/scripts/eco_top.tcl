@@ -6,7 +6,8 @@ source $scripts/setup.tcl
 # The top's first routed pass (top_route_01, signoff_top_01) missed setup by 114.3 ps at SS on the port request
 # select into the column request registers, hold by 34.2 ps at FF on scan paths, and the slew limit at 540 pins,
 # most of them behind one tie cell at the west end that drives the constant AXI outputs' buffers along the spine.
-# This stage repairs them on extracted parasitics, legalises the new and resized cells with the others locked, and
+# Its clock leaves, which the tree builder had spread 50 to 90 um, were split here until the tree stage built
+# leaves of at most 28 pins within 20 um (top_cts_12). This stage repairs the rest on extracted parasitics, legalises the new and resized cells with the others locked, and
 # routes the top again from the updated guides, as the partition's ECO does.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
@@ -38,63 +39,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-
-# CLOCK LEAVES
-# At TT the clock slew reached 102.5 ps against 60 ps at 96 sinks of nine leaf nets (signoff_top_01), each a
-# BUFx12 driving about 30 sinks spread 50 to 90 um along the spine. Each leaf whose worst sink slew passes 55 ps
-# at any corner is split in two by the sinks' x: each half gets a buffer of the leaf's master at its centroid, so
-# that both halves keep one stage more and the leaf stays balanced in itself.
-set split_limit 55.0
-set leaf_rows {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} {
-        continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    set worst 0.0
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        set slew [get_property [get_pins $pin_name] slew_max]
-        if {$slew > $worst} {
-            set worst $slew
-        }
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $pin_name $x $y]
-    }
-    if {$worst > $split_limit} {
-        lappend leaf_rows [list $inst $net $worst $sinks]
-    }
-}
-foreach row $leaf_rows {
-    lassign $row inst net worst sinks
-    set master [[$inst getMaster] getName]
-    set sinks [lsort -integer -index 1 $sinks]
-    set half [expr {[llength $sinks] / 2}]
-    set part 0
-    foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
-        set x_sum 0
-        set y_sum 0
-        set pins {}
-        foreach sink $group {
-            lassign $sink pin_name x y
-            incr x_sum $x
-            incr y_sum $y
-            lappend pins [get_pins $pin_name]
-        }
-        set count [llength $group]
-        set location [list [expr {$x_sum / $count / 1000.0}] [expr {$y_sum / $count / 1000.0}]]
-        insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net [get_nets [$net getName]] \
-            -load_pins $pins -location $location -buffer_name [$inst getName]_split$part \
-            -net_name [$net getName]_split$part
-        incr part
-    }
-    puts [format "split %s (%.1f ps at its worst sink) into two leaves" [$inst getName] $worst]
-}
-utl::info FLW 95 "[llength $leaf_rows] clock leaves split"
 
 # TIE CELLS
 # One tie cell drove every constant AXI output's buffer along the spine (2.4 ns of slew at SS in signoff_top_01).
