@@ -146,14 +146,31 @@ module ctx_writeback
     assign arriving_handle[i] = {bank_wb_handle[owner[i]], owner[i]};
   end
 
-  // WRITE RESPONSE
-  logic      response;
-  logic      response_entry;
-  logic      response_error;
+  // WRITE RESPONSE SLICE
+  // Every B input goes into this register alone. The buffer takes a response in every cycle, so bready stays high.
+  logic       response;
+  logic [3:0] response_id;
+  logic [1:0] response_code;
+  logic       response_entry;
+  logic       response_error;
 
-  assign response = axi_bvalid & axi_bready;
-  assign response_entry = axi_bid[0];
-  assign response_error = axi_bresp inside {2'b10, 2'b11};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response <= 1'b0;
+      axi_bready <= 1'b0;
+    end else begin
+      response <= axi_bvalid & axi_bready;
+      axi_bready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_id <= axi_bid;
+    response_code <= axi_bresp;
+  end
+
+  assign response_entry = response_id[0];
+  assign response_error = response_code inside {2'b10, 2'b11};
 
   logic [ENTRIES-1:0] completes;
   logic [ENTRIES-1:0] fails;
@@ -267,8 +284,8 @@ module ctx_writeback
   end
 
   // RECORD FIELDS
-  // The address is formed in the cycle after the record arrives, before the write address can
-  // leave, and stays fixed, so a later CTX_BASE cannot move a write already taken.
+  // The address is formed in the cycle after the record arrives, before the write address register
+  // can take it, and stays fixed, so a later CTX_BASE cannot move a write already taken.
   logic [ENTRIES-1:0] address_pending;
 
   always_ff @(posedge clk) begin
@@ -312,15 +329,21 @@ module ctx_writeback
   end
 
   // WRITE ADDRESS CHANNEL
-  // Addresses and data leave in record order, as AXI4 needs the data in address order.
+  // Addresses and data leave in record order, as AXI4 needs the data in address order. Each channel's output
+  // register is its register slice: it loads only while empty, so awready and wready reach nothing but their
+  // valid flops. One write every two cycles on AW and one beat every two cycles on W match the writeback data,
+  // which arrives at one 128-bit beat a cycle.
   logic [ENTRIES-1:0] address_due;
   logic               address_free;
   logic               address_entry;
+  logic               address_clk;
+  logic [39:6]        address_out;
 
-  assign address_free = ~axi_awvalid | axi_awready;
+  assign address_free = ~axi_awvalid;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_address_due
-    assign address_due[i] = record_valid[i] & ~address_sent[i] & (~younger[i] | address_sent[1-i]);
+    assign address_due[i] = record_valid[i] & ~address_pending[i] & ~address_sent[i]
+                          & (~younger[i] | address_sent[1-i]);
     assign address_load[i] = address_free & address_due[i];
   end
 
@@ -331,11 +354,24 @@ module ctx_writeback
     end else if (address_free) begin
       axi_awvalid <= |address_due;
       address_entry <= address_due[1];
+    end else if (axi_awready) begin
+      axi_awvalid <= 1'b0;
     end
   end
 
+  clock_gate u_address_out_gate (
+    .clk         (clk),
+    .enable      (address_free & (|address_due)),
+    .test_enable (scan_mode),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    address_out <= address[address_due[1]];
+  end
+
   assign axi_awid = {3'd0, address_entry};
-  assign axi_awaddr = {address[address_entry], 6'd0};
+  assign axi_awaddr = {address_out, 6'd0};
   assign axi_awlen = 8'd1;
   assign axi_awsize = 3'd5;
   assign axi_awburst = 2'b01;
@@ -347,7 +383,7 @@ module ctx_writeback
   logic               next_high;
   logic               data_clk;
 
-  assign data_free = ~axi_wvalid | axi_wready;
+  assign data_free = ~axi_wvalid;
   assign next_high = data_due[1] ? low_sent[1] : low_sent[0];
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_data_due
@@ -364,6 +400,8 @@ module ctx_writeback
     end else if (data_free) begin
       axi_wvalid <= |data_due;
       data_high <= next_high;
+    end else if (axi_wready) begin
+      axi_wvalid <= 1'b0;
     end
   end
 
@@ -385,15 +423,6 @@ module ctx_writeback
 
   assign axi_wstrb = '1;
   assign axi_wlast = data_high;
-
-  // WRITE RESPONSE CHANNEL
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      axi_bready <= 1'b0;
-    end else begin
-      axi_bready <= 1'b1;
-    end
-  end
 
   // ERROR RECORDS
   // A failed entry keeps its record, and so holds back misses on its handle, until it moves into a free
@@ -449,7 +478,7 @@ module ctx_writeback
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) !(axi_bvalid && axi_bid[3:1] != 3'd0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(response && response_id[3:1] != 3'd0));
   assert property (@(posedge clk) disable iff (!rst_n) !(completes != '0 && !assigned[response_entry]));
 
 endmodule
