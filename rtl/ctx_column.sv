@@ -110,6 +110,9 @@ module ctx_column
     logic [127:0] data;
   } response_t;
 
+  localparam int DATA_GROUPS = 4;
+  localparam int GROUP_BITS = 128 / DATA_GROUPS;
+
   logic [2:0]  credits;
   logic        credit_ok;
   logic        keep_valid;
@@ -118,14 +121,12 @@ module ctx_column
   logic [3:0]  waiting;       // refused the stage and has not taken it since
   logic [3:0]  waiting_above;
   logic [3:0]  turn;          // one-hot, the waiting stage served next
-  logic [3:0]  turn_taken;
   logic        turn_kept;     // a free credit was kept for the turn in the previous cycle
   logic        open_to_all;
-  logic [3:0]  round_robin;
   logic [3:0]  offered;
+  logic [3:0]  allowed;       // stage may win this cycle: credit free, not kept by another
   logic [3:0]  candidate;
   logic [3:0]  above_last;
-  logic [3:0]  candidate_above;
   logic [3:0]  pick;
   logic [3:0]  take_stage;
   logic        take_any_stage;
@@ -198,23 +199,51 @@ module ctx_column
 
   always_comb begin
     for (int s = 0; s < STAGES; s++) begin
-      candidate[s] = offered[s] & credit_ok & (~keep_valid | (keep_stage == 2'(s)));
+      allowed[s] = credit_ok & (~keep_valid | (keep_stage == 2'(s)));
     end
   end
 
+  assign candidate = offered & allowed;
   assign take_replay = replay0_valid & credit_ok & ~keep_valid;
-  assign turn_taken = candidate & turn;
   assign open_to_all = keep_valid | (waiting == 4'd0) | turn_kept;
-
-  // Round robin among the stages, starting above the last stage taken
-  assign candidate_above = candidate & above_last;
-  assign round_robin = (candidate_above != 4'd0) ? (candidate_above & (~candidate_above + 4'd1))
-                                                 : (candidate & (~candidate + 4'd1));
-  assign pick = (turn_taken != 4'd0) ? turn_taken : (open_to_all ? round_robin : 4'd0);
+  assign pick = stage_pick(candidate, turn, above_last, open_to_all);
 
   assign take_stage = take_replay ? 4'd0 : pick;
   assign take_any_stage = |take_stage;
   assign take = take_replay | take_any_stage;
+
+  // The turn's stage first, then round robin among the stages, starting above the last stage taken
+  function automatic logic [3:0] stage_pick(logic [3:0] stages, logic [3:0] turn_stage, logic [3:0] above,
+                                            logic open);
+    logic [3:0] turn_taken;
+    logic [3:0] stages_above;
+    logic [3:0] round_robin;
+
+    turn_taken = stages & turn_stage;
+    stages_above = stages & above;
+    round_robin = (stages_above != 4'd0) ? (stages_above & (~stages_above + 4'd1)) : (stages & (~stages + 4'd1));
+    return (turn_taken != 4'd0) ? turn_taken : (open ? round_robin : 4'd0);
+  endfunction
+
+  // DATA SELECTS
+  // Each quarter of the data bits has its own copy of the stage select, formed from its own copy of the block
+  // register, so that no select net drives more than 32 data bits. The copies ignore a replay, because the data
+  // register loads only when a stage is taken, and then every copy equals take_stage.
+  logic [DATA_GROUPS-1:0][3:0] block_copy;
+  logic [DATA_GROUPS-1:0][3:0] data_select;
+
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_data_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!column_rst_n) begin
+        block_copy[g] <= 4'd0;
+      end else begin
+        block_copy[g] <= offered & ~take_stage;
+      end
+    end
+
+    assign data_select[g] = stage_pick(bus_valid & bus_here & ~block_copy[g] & allowed, turn, above_last, open_to_all);
+  end
 
   always_comb begin
     taken_stage = 2'd0;
@@ -226,8 +255,11 @@ module ctx_column
       taken_stage = taken_stage | ({2{take_stage[s]}} & 2'(s));
       taken_op = taken_op | ({3{take_stage[s]}} & bus_op[s]);
       taken_handle = taken_handle | ({17{take_stage[s]}} & bus_handle[s]);
-      taken_data = taken_data | ({128{take_stage[s]}} & bus_data[s]);
       taken_last = taken_last | (take_stage[s] & bus_last[s]);
+      for (int g = 0; g < DATA_GROUPS; g++) begin
+        taken_data[GROUP_BITS*g +: GROUP_BITS] = taken_data[GROUP_BITS*g +: GROUP_BITS]
+                                               | ({GROUP_BITS{data_select[g][s]}} & bus_data[s][GROUP_BITS*g +: GROUP_BITS]);
+      end
     end
   end
 
@@ -236,7 +268,6 @@ module ctx_column
       above_last <= 4'b1110;
       keep_valid <= 1'b0;
       keep_stage <= 2'd0;
-      block <= 4'd0;
       waiting <= 4'd0;
       turn_kept <= 1'b0;
       refused <= 4'd0;
@@ -248,12 +279,21 @@ module ctx_column
         keep_valid <= (taken_op == OP_WRITE_UNLOCK) & ~taken_last;
         keep_stage <= taken_stage;
       end
-      block <= offered & ~take_stage;
       waiting <= (waiting | offered) & ~take_stage;
       turn_kept <= credit_ok & ~take & ~open_to_all;
       refused <= bus_valid & bus_here & ~take_stage;
       bank_req_valid <= take;
       replay_taken <= take_replay;
+    end
+  end
+
+  // The data selects' copies of this register have the same input, and synthesis would merge them into one
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!column_rst_n) begin
+      block <= 4'd0;
+    end else begin
+      block <= offered & ~take_stage;
     end
   end
 
@@ -449,6 +489,12 @@ module ctx_column
     miss_stage <= bank_miss_stage;
     miss_lock <= bank_miss_lock;
     wb_handle <= bank_miss_wb_handle;
+  end
+
+  // ASSERTIONS
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_check
+    assert property (@(posedge clk) disable iff (!column_rst_n) block_copy[g] == block);
+    assert property (@(posedge clk) disable iff (!column_rst_n) !take_any_stage || data_select[g] == take_stage);
   end
 
 endmodule
