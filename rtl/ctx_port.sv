@@ -1,4 +1,4 @@
-// Stage request port: registered ready, a window of entries and the request bus with its resends.
+// Stage request port: input register, registered ready, a window of entries and the request bus with its resends.
 module ctx_port
   import ctx_pkg::*;
 (
@@ -29,6 +29,8 @@ module ctx_port
   // At one transfer a cycle two entries are in flight and one takes the next push, so the other four let the port
   // go on past transfers that wait for a busy bank
   localparam int ENTRIES = 7;
+  localparam int DATA_GROUPS = 4;
+  localparam int GROUP_BITS = 128 / DATA_GROUPS;
 
   typedef struct packed {
     logic [2:0]   op;
@@ -39,11 +41,21 @@ module ctx_port
   } entry_t;
 
   entry_t               incoming;
-  entry_t [ENTRIES-1:0] selected;
-  entry_t               bus_entry;
+  entry_t               stored [ENTRIES];
   logic [7:0]           entry_bank [ENTRIES];
   logic [ENTRIES-1:0]   ahead [ENTRIES];      // ahead[i][j]: entry j arrived before entry i
+  logic                 ready_rst_n;
+  logic                 port_rst_n;
   logic                 ready_q;
+  logic                 taken;
+  logic                 input_clk;
+  logic                 input_valid;
+  logic [2:0]           input_op;
+  logic [19:0]          input_handle;
+  logic [127:0]         input_data;
+  logic                 input_last;
+  logic                 input_valid_next;
+  logic                 room;                 // an entry is free at the start of the cycle
   logic                 push;
   logic [ENTRIES-1:0]   valid;
   logic [ENTRIES-1:0]   valid_next;
@@ -59,17 +71,54 @@ module ctx_port
   logic [ENTRIES-1:0]   oldest;
   logic                 incoming_eligible;
   logic [ENTRIES-1:0]   select;
+  logic [7:0]           select_bank;
+
+  // LOCAL RESET STAGES
+  // The ready flop leaves a stage of the core reset placed at the port, and the rest of the port a stage later, so a
+  // transfer taken on the edge that lowers ready still lands in logic out of reset
+  always_ff @(posedge clk) begin
+    ready_rst_n <= rst_n;
+    port_rst_n <= ready_rst_n;
+  end
 
   // STAGE HANDSHAKE
-  // A reset asserts asynchronously, so ready also follows the synchronised reset to refuse the edge on which it lands
-  assign req_ready = ready_q & rst_n;
-  assign push = req_valid & req_ready;
+  assign req_ready = ready_q;
+  assign taken = req_valid & ready_q;
 
-  assign incoming.op = req_op;
-  assign incoming.handle = req_handle[19:3];
-  assign incoming.bank = 8'd1 << req_handle[2:0];
-  assign incoming.data = req_data;
-  assign incoming.last = req_last;
+  // INPUT REGISTER
+  // A taken transfer waits here until an entry is free, at least a cycle, so no stage input reaches the bank
+  // decode. Ready is low while it waits, and the register counts as one more place of the window.
+  assign room = valid != '1;
+  assign push = input_valid & room;
+  assign input_valid_next = taken | (input_valid & ~room);
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= input_valid_next;
+    end
+  end
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (ready_q),
+    .test_enable (scan_mode),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_op <= req_op;
+    input_handle <= req_handle;
+    input_data <= req_data;
+    input_last <= req_last;
+  end
+
+  assign incoming.op = input_op;
+  assign incoming.handle = input_handle[19:3];
+  assign incoming.bank = 8'd1 << input_handle[2:0];
+  assign incoming.data = input_data;
+  assign incoming.last = input_last;
 
   // ALLOCATION
   // A push takes the lowest entry that is free at the start of the cycle, so no entry clock gate waits for refused
@@ -106,21 +155,58 @@ module ctx_port
   assign select = (sendable != '0) ? oldest : (incoming_eligible ? allocate : '0);
   assign valid_next = (valid & ~retired) | allocate;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q <= 1'b0;
-      valid <= '0;
-      unsent <= '0;
-      read_select <= '0;
-      bus_valid <= 1'b0;
-    end else begin
-      ready_q <= enable & (valid_next != '1);
-      valid <= valid_next;
-      unsent <= (waiting | allocate) & ~select;
-      read_select <= select;
-      bus_valid <= select != '0;
+  // The bank select leaves a register of its own, so the columns' arbiters see it without the bus's AND-OR tree
+  always_comb begin
+    select_bank = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      select_bank = select_bank | ({8{oldest[i]}} & entry_bank[i]);
+    end
+    if (sendable == '0) begin
+      select_bank = (incoming_eligible & push) ? incoming.bank : 8'd0;
     end
   end
+
+  // READY
+  // A transfer may land while the input register is empty or moves into an entry at the same edge
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= port_rst_n & enable & (~input_valid_next | (valid_next != '1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      valid <= '0;
+      unsent <= '0;
+      bus_valid <= 1'b0;
+      bus_bank <= '0;
+    end else begin
+      valid <= valid_next;
+      unsent <= (waiting | allocate) & ~select;
+      bus_valid <= select != '0;
+      bus_bank <= select_bank;
+    end
+  end
+
+  // READ SELECT AND ITS COPIES
+  // Copy 0 serves the port and the op, handle and last fields, and each other copy a quarter of the data bits, so
+  // no select drives more than about 40 loads. They are kept apart in synthesis, which would merge equal registers.
+  logic [DATA_GROUPS:0][ENTRIES-1:0] select_copy;
+
+  for (genvar g = 0; g <= DATA_GROUPS; g++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!port_rst_n) begin
+        select_copy[g] <= '0;
+      end else begin
+        select_copy[g] <= select;
+      end
+    end
+  end
+
+  assign read_select = select_copy[0];
 
   // AGE ORDER
   // One flop a pair of entries. An allocated entry is younger than every other.
@@ -142,9 +228,8 @@ module ctx_port
   end
 
   // ENTRIES
-  // The read select is a register, so the bus leaves the entry flops through an AND-OR tree alone
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    entry_t stored;
+    entry_t entry;
     logic   entry_clk;
 
     clock_gate u_gate (
@@ -155,30 +240,45 @@ module ctx_port
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= incoming;
+      entry <= incoming;
     end
 
-    assign selected[i] = read_select[i] ? stored : '0;
-    assign entry_bank[i] = stored.bank;
+    assign stored[i] = entry;
+    assign entry_bank[i] = entry.bank;
   end
 
   // REQUEST BUS
+  // The bus leaves the entry flops through an AND-OR tree alone
   always_comb begin
-    bus_entry = '0;
+    bus_op = '0;
+    bus_handle = '0;
+    bus_last = 1'b0;
+    bus_data = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      bus_entry = bus_entry | selected[i];
+      bus_op = bus_op | ({3{select_copy[0][i]}} & stored[i].op);
+      bus_handle = bus_handle | ({17{select_copy[0][i]}} & stored[i].handle);
+      bus_last = bus_last | (select_copy[0][i] & stored[i].last);
+      for (int g = 0; g < DATA_GROUPS; g++) begin
+        bus_data[GROUP_BITS*g +: GROUP_BITS] = bus_data[GROUP_BITS*g +: GROUP_BITS]
+                                             | ({GROUP_BITS{select_copy[g+1][i]}} & stored[i].data[GROUP_BITS*g +: GROUP_BITS]);
+      end
     end
   end
 
-  assign bus_op = bus_entry.op;
-  assign bus_handle = bus_entry.handle;
-  assign bus_bank = bus_entry.bank;
-  assign bus_data = bus_entry.data;
-  assign bus_last = bus_entry.last;
-
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) (previous & (previous - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (read_select != '0) == bus_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) (read_select & ~valid) == '0);
+  assert property (@(posedge clk) disable iff (!port_rst_n) (previous & (previous - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!port_rst_n) (read_select != '0) == bus_valid);
+  assert property (@(posedge clk) disable iff (!port_rst_n) (read_select & ~valid) == '0);
+  assert property (@(posedge clk) disable iff (!port_rst_n) !(taken && input_valid && !room));
+  assert property (@(posedge clk) disable iff (!port_rst_n) bus_bank == (bus_valid ? bus_entry_bank() : 8'd0));
+
+  function automatic logic [7:0] bus_entry_bank();
+    logic [7:0] bank;
+    bank = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      bank = bank | ({8{read_select[i]}} & entry_bank[i]);
+    end
+    return bank;
+  endfunction
 
 endmodule
