@@ -202,6 +202,10 @@ module bank_response
   assert property (@(posedge clk) disable iff (reset || !checks_on)
                    !(send_beat && !head_stored && !(capture[head_beat] && column_context[head_beat] == head_context)));
   assert property (@(posedge clk) disable iff (reset || !checks_on) room <= 4'(BANK_RESPONSE_BEATS));
+
+  // Two column credits that come back four cycles after use let two beats leave in any four cycles, so beat 3 is
+  // always stored before it leaves and its direct path is never taken. This fails if the credit loop changes.
+  assert property (@(posedge clk) disable iff (reset || !checks_on) !(send_beat && !head_stored && head_beat == 2'd3));
   assert property (@(posedge clk) disable iff (reset || !checks_on) !(rsp_credit && credits == 2'(RSP_HOLD_DEPTH)));
   assert property (@(posedge clk) disable iff (reset || !checks_on)
                    !(push && write_pointer - read_pointer == (POINTER_BITS+1)'(BANK_RESPONSE_BEATS)));
