@@ -121,12 +121,14 @@ module ctx_column
   logic [3:0]  waiting;       // refused the stage and has not taken it since
   logic [3:0]  waiting_above;
   logic [3:0]  turn;          // one-hot, the waiting stage served next
+  logic [3:0]  turn_taken;
   logic        turn_kept;     // a free credit was kept for the turn in the previous cycle
   logic        open_to_all;
+  logic [3:0]  round_robin;
   logic [3:0]  offered;
-  logic [3:0]  allowed;       // stage may win this cycle: credit free, not kept by another
   logic [3:0]  candidate;
   logic [3:0]  above_last;
+  logic [3:0]  candidate_above;
   logic [3:0]  pick;
   logic [3:0]  take_stage;
   logic        take_any_stage;
@@ -165,7 +167,8 @@ module ctx_column
 
   // BANK RESET
   // The column stays in reset until the bank's own reset register has cleared the bank outputs, so that a short
-  // reset pulse leaves no stale credit or beat behind
+  // reset pulse leaves no stale credit or beat behind. Each column keeps its own copy, which synthesis would merge.
+  (* keep *)
   always_ff @(posedge clk) begin
     bank_rst_n <= rst_n;
   end
@@ -199,36 +202,28 @@ module ctx_column
 
   always_comb begin
     for (int s = 0; s < STAGES; s++) begin
-      allowed[s] = credit_ok & (~keep_valid | (keep_stage == 2'(s)));
+      candidate[s] = offered[s] & credit_ok & (~keep_valid | (keep_stage == 2'(s)));
     end
   end
 
-  assign candidate = offered & allowed;
   assign take_replay = replay0_valid & credit_ok & ~keep_valid;
+  assign turn_taken = candidate & turn;
   assign open_to_all = keep_valid | (waiting == 4'd0) | turn_kept;
-  assign pick = stage_pick(candidate, turn, above_last, open_to_all);
+
+  // Round robin among the stages, starting above the last stage taken
+  assign candidate_above = candidate & above_last;
+  assign round_robin = (candidate_above != 4'd0) ? (candidate_above & (~candidate_above + 4'd1))
+                                                 : (candidate & (~candidate + 4'd1));
+  assign pick = (turn_taken != 4'd0) ? turn_taken : (open_to_all ? round_robin : 4'd0);
 
   assign take_stage = take_replay ? 4'd0 : pick;
   assign take_any_stage = |take_stage;
   assign take = take_replay | take_any_stage;
 
-  // The turn's stage first, then round robin among the stages, starting above the last stage taken
-  function automatic logic [3:0] stage_pick(logic [3:0] stages, logic [3:0] turn_stage, logic [3:0] above,
-                                            logic open);
-    logic [3:0] turn_taken;
-    logic [3:0] stages_above;
-    logic [3:0] round_robin;
-
-    turn_taken = stages & turn_stage;
-    stages_above = stages & above;
-    round_robin = (stages_above != 4'd0) ? (stages_above & (~stages_above + 4'd1)) : (stages & (~stages + 4'd1));
-    return (turn_taken != 4'd0) ? turn_taken : (open ? round_robin : 4'd0);
-  endfunction
-
   // DATA SELECTS
-  // Each quarter of the data bits has its own copy of the stage select, formed from its own copy of the block
-  // register, so that no select net drives more than 32 data bits. The copies ignore a replay, because the data
-  // register loads only when a stage is taken, and then every copy equals take_stage.
+  // Each quarter of the data bits takes its stage select through a gate of its own with its own copy of the block
+  // register, so that no select net drives more than 32 data bits. The copies leave out the replay, because the
+  // data register loads only when a stage is taken, and then every copy equals take_stage.
   logic [DATA_GROUPS-1:0][3:0] block_copy;
   logic [DATA_GROUPS-1:0][3:0] data_select;
 
@@ -242,7 +237,7 @@ module ctx_column
       end
     end
 
-    assign data_select[g] = stage_pick(bus_valid & bus_here & ~block_copy[g] & allowed, turn, above_last, open_to_all);
+    assign data_select[g] = pick & ~block_copy[g];
   end
 
   always_comb begin

@@ -209,49 +209,12 @@ module ctx_miss_queue
   assign axi_arsize = 3'd5;
   assign axi_arburst = 2'b01;
 
-  // READ DATA SLICE
-  // Every R input goes into this register alone, and rready leaves a flop. The slot takes one R beat every two
-  // cycles, so one entry and a ready that stays low while it is full keep up with it.
-  logic         read_valid;
-  logic         read_next;
-  logic         read_move;      // the beat goes on into the slot
-  logic [3:0]   read_id;
-  logic [255:0] read_data;
-  logic [1:0]   read_resp;
-  logic         read_last;
-  logic         read_clk;
-
-  assign read_next = (axi_rvalid & axi_rready) | (read_valid & ~read_move);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
-      axi_rready <= 1'b0;
-    end else begin
-      read_valid <= read_next;
-      axi_rready <= ~read_next;
-    end
-  end
-
-  // Ready is high only while the slice is empty, so a capture on ready overwrites no beat
-  clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (axi_rready),
-    .test_enable (scan_mode),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    read_id <= axi_rid;
-    read_data <= axi_rdata;
-    read_resp <= axi_rresp;
-    read_last <= axi_rlast;
-  end
-
   // DATA SLOT
-  // One R beat waits here and leaves as two fill beats. The second half always leaves in the next
-  // cycle, so the slot can take a new beat in that cycle. The entry learns of the beat from the slot
-  // in the next cycle.
+  // The R channel's register slice. One R beat waits here and leaves as two fill beats. The second half
+  // always leaves in the next cycle, so the slot can take a new beat in that cycle and rready comes
+  // from a flop. The data register loads on rready while a read is open, not on the beat: rready is high
+  // only while the slot is empty or its last half leaves, and no clock gate enable starts at an R input.
+  // The entry learns of the beat from the slot in the next cycle, which keeps the R inputs off its logic.
   logic         slot_full;
   logic         slot_high;      // low half has left
   logic         slot_new;       // beat taken in the last cycle
@@ -261,21 +224,22 @@ module ctx_miss_queue
   logic         slot_failed;
   logic [255:0] slot_data;
   logic [2:0]   slot_bank;
+  logic         read_beat;
   logic         slot_clk;
 
   assign slot_bank = slot_entry[3:1];
+  assign read_beat = axi_rvalid & axi_rready;
   assign slot_failed = slot_error | failed[slot_entry];
-  assign read_move = read_valid & (~slot_full | slot_high);
 
   clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (read_move),
+    .enable      (axi_rready & (|path_busy)),
     .test_enable (scan_mode),
     .gated_clk   (slot_clk)
   );
 
   always_ff @(posedge slot_clk) begin
-    slot_data <= read_data;
+    slot_data <= axi_rdata;
   end
 
   // FILL BUS ARBITRATION
@@ -380,11 +344,12 @@ module ctx_miss_queue
       slot_full <= 1'b0;
       slot_high <= 1'b0;
       slot_new <= 1'b0;
+      axi_rready <= 1'b0;
       event_read_error <= 1'b0;
     end else begin
-      slot_new <= read_move;
+      slot_new <= read_beat;
 
-      if (read_move) begin
+      if (read_beat) begin
         slot_full <= 1'b1;
         slot_high <= 1'b0;
       end else if (send_high) begin
@@ -394,15 +359,16 @@ module ctx_miss_queue
         slot_high <= 1'b1;
       end
 
+      axi_rready <= ~read_beat & (~slot_full | send_high | send_low);
       event_read_error <= slot_new & slot_error & ~failed[slot_entry];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_move) begin
-      slot_entry <= read_id;
-      slot_last <= read_last;
-      slot_error <= read_resp inside {2'b10, 2'b11};
+    if (read_beat) begin
+      slot_entry <= axi_rid;
+      slot_last <= axi_rlast;
+      slot_error <= axi_rresp inside {2'b10, 2'b11};
     end
   end
 

@@ -75,7 +75,9 @@ module ctx_port
 
   // LOCAL RESET STAGES
   // The ready flop leaves a stage of the core reset placed at the port, and the rest of the port a stage later, so a
-  // transfer taken on the edge that lowers ready still lands in logic out of reset
+  // transfer taken on the edge that lowers ready still lands in logic out of reset. Synthesis would merge the stages
+  // of all ports and columns into one flop.
+  (* keep *)
   always_ff @(posedge clk) begin
     ready_rst_n <= rst_n;
     port_rst_n <= ready_rst_n;
