@@ -17,6 +17,9 @@ Bench runs are named by their ``+test=`` argument. ``make model`` runs the pipel
 says which of its tests passed on the landing commit and which have not run yet. Rows CH-7 to CH-9 are faults that
 the message model found in the protocol as first fixed, each with its trace in the model notes.
 
+Row CH-12 is the change round after the freeze that registers the top's ports, with the timing reports that called
+for it as its failing cases. It was worked through the cases of DR-8, DR-10 and CH-2 that it touches.
+
 Rows CH-10 and CH-11 were found later by reading the plan again, case by case, against the RTL as it stood. Cases
 from that reading that the design already handled did not become rows. Their tests are listed with the rows they
 touch (CH-4 and DR-5), each run on the design as it stood, where it passed, and on a copy broken on purpose, where
@@ -275,6 +278,26 @@ runs, and each can also be run alone by its own ``+test=`` name.
        beats of different IDs interleaved whenever two reads are outstanding and IDs returned out of order, and
        ``random`` seed 2. The bench memory also fails an AR while the other read of its bank is open. Passed, and
        stalled R on a miss queue that lets both entries of a bank read at once.
+   * - CH-12
+     - On the routed top, ``axi_rvalid`` reaches the miss queue's slot gate enable through logic (-59.8 ps at SS in
+       ``signoff_top_03``, -94.4 ps at 1069.5 ps in the B0 timing report of the routed top), ``ack_req_ready`` runs
+       from the centre reset synchroniser through the port's AND (-5.6 ps, -54.0 ps at 1069.5 ps), the read select
+       reaches the column data registers through the bus's AND-OR tree, the spine and the arbiter (-68.5 ps at
+       1069.5 ps), and 248 pins miss the slew limit on column selects of 86 loads. A timing ECO on 4% of the cells
+       cannot repair these.
+     - serious
+     - AXI register slices (inputs into registers of their own, outputs from flops, AW and W at one transfer in two
+       cycles, the miss queue's slot as R's slice). Stage inputs registered at the port, which adds an edge to every
+       request: an idle hit takes ten edges from the farthest bank, the limit, with no margin left (DR-10). Ready
+       reset through a stage at the port, so it falls at the second edge of a core reset and up to two transfers
+       taken there are dropped (DR-8). Bank select from its own register, and kept copies of the port's read select
+       and of each column's block register for its data selects. The input register is a place of the window,
+       which keeps the window of CH-2.
+     - ``latency`` printed 10 edges. ``workload`` 1033 contexts per kilocycle (from 1039; 1002 with an input
+       register that only passes a transfer on and a separate R slice). ``core_reset`` with the stages offering over
+       the first two edges of the reset (4 transfers taken and dropped, every later value checked). ``make
+       reset-x`` with the readies checked from the second edge. All bench runs passed. Sign-off timing of the
+       changed top has not run, since it needs the top placed and routed again.
 
 The review also recorded points that were not faults:
 

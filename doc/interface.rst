@@ -331,7 +331,8 @@ Requests
 - A request transfer is ``S_req_valid & S_req_ready`` at a rising edge of ``clk``. The cache puts no rule on
   ``S_req_valid``: a stage may raise, change or drop a request that has not transferred.
 - ``S_req_ready`` is high only while the cache is enabled and ready (``STATUS.READY``), the core is out of reset, and
-  the port has room. The port has room for one transfer a cycle in steady state.
+  the port has room. The port has room for one transfer a cycle in steady state. A core reset lowers it at the
+  second rising edge of ``clk`` after ``rst_n`` falls (see Resets).
 - ``S_req_data`` and ``S_req_last`` are read only on WRITE_UNLOCK transfers.
 - A stage may have any number of requests outstanding.
 - A WRITE_UNLOCK is four transfers, all with op WRITE_UNLOCK and the same handle, carrying beats 0 to 3 in order,
@@ -609,8 +610,8 @@ Where requests meet
 Latency and throughput
 ======================
 
-- An idle hit returns its first beat eight edges after its request from banks 0, 1, 4 and 5 to ``rx`` and ``ack``
-  (banks 2, 3, 6 and 7 to ``tx`` and ``cmd``), and nine edges from the others. Edges are counted from the request's
+- An idle hit returns its first beat nine edges after its request from banks 0, 1, 4 and 5 to ``rx`` and ``ack``
+  (banks 2, 3, 6 and 7 to ``tx`` and ``cmd``), and ten edges from the others. Edges are counted from the request's
   transfer (edge 0) to the first beat's. The specification's limit is ten.
 - With hits spread over the banks and a workload that writes what it locks, the block sustains one context per cycle,
   counted as four-beat reads returned plus four-beat writes accepted over all stages.
@@ -763,6 +764,10 @@ Reads
 
 - Each miss issues one AR: ``arid`` is its miss queue entry, ``araddr`` the context's address, two beats of 32 bytes,
   INCR. Bursts are 64-byte aligned and never cross 4 KB.
+- Every AXI output leaves a flop, and every AXI input is registered before the cache acts on it. A valid stays high
+  until its ready, and ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are low for at least one cycle after each
+  transfer, so each of AR, AW and W carries at most one transfer every two cycles.
+- ``axi_rready`` is low in the cycle after each R beat, so R beats are taken at most every other cycle.
 - At most eight reads are outstanding, one for each bank, since a bank's second miss entry issues its AR only after
   the last R beat of the first. Outstanding reads have different IDs. The order of ARs from different banks in one
   cycle is free.
@@ -777,7 +782,8 @@ Writes
 - Each writeback issues one AW (``awid`` is its writeback entry, 0 or 1) and two W beats with ``wstrb`` all ones and
   ``wlast`` on the second. At most two writes are outstanding, one per ID.
 - W data follow the order of the AWs. The memory accepts a W beat before, with or after its AW, as AXI4 requires.
-- Writes may be answered in any order. ``axi_bready`` is high whenever the core is out of reset.
+- Writes may be answered in any order. ``axi_bready`` is high whenever the core is out of reset, from the first
+  rising edge of ``clk`` after the core leaves it.
 
 Error responses
 ---------------
@@ -820,8 +826,9 @@ A reset of one domain alone acts as below. No port accepts a transfer while the 
      - Back to their reset values. The cache is disabled
      - Unchanged
    * - Stage ports
-     - ``S_req_ready`` low from the moment ``rst_n`` falls, and it stays low until software sets ``ENABLE`` and
-       ``STATUS.READY`` rises. ``S_rsp_valid`` low from the first rising edge of ``clk`` after ``rst_n`` falls
+     - ``S_req_ready`` low from the second rising edge of ``clk`` after ``rst_n`` falls, and it stays low until
+       software sets ``ENABLE`` and ``STATUS.READY`` rises. A transfer taken at the first or second edge is dropped
+       with no answer. ``S_rsp_valid`` low from the first rising edge of ``clk`` after ``rst_n`` falls
      - Unchanged
    * - AXI port
      - Every valid and ready output low from the first rising edge of ``clk`` after ``rst_n`` falls. The memory side
@@ -834,6 +841,11 @@ A reset of one domain alone acts as below. No port accepts a transfer while the 
        at all
 
 A beat on a stage port when ``rst_n`` falls is still taken at the next edge, and no beat follows it.
+
+``S_req_ready`` leaves a flop whose reset passes a register stage at the port, so it falls one edge later than the
+other outputs. At power-up it is unknown until the second rising edge of ``clk`` after ``rst_n`` falls. A transfer
+that the stage sees taken at the first or second edge of a core reset is lost with everything else in flight: no
+answer comes, and no state it would have changed survives the reset.
 
 An AHB access in progress when the core reset comes ends with OKAY if the core had already answered it, and with
 ERROR otherwise. The core performs no access raised before its reset ended. The registers hold their reset values

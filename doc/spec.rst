@@ -13,10 +13,9 @@ the frozen database. The design is about 192,000 cells and 40 SRAM macros as pla
 Everything seen at the ports and registers, with the outcome of every operation, is specified in the Interface
 specification. This document covers how the block is built.
 
-The RTL is frozen at commit 924ba9c, which added the response operation to the stage ports. The runs since then
-(the partition routed, the top placed) called for no RTL change: what they miss is left to the clock tree, the
-repair stages and the ECO. From here on, an RTL change needs a reason from a report, a review or a failing test,
-and the commit names it.
+The RTL is frozen at commit 924ba9c, which added the response operation to the stage ports. The runs up to the
+placed top called for no RTL change: what they missed was left to the clock tree, the repair stages and the ECO.
+From here on, an RTL change needs a reason from a report, a review or a failing test, and the commit names it.
 
 Changes after the freeze:
 
@@ -25,6 +24,36 @@ Changes after the freeze:
   simulations failed in every test (``signoff_top_02``, gatesim 0 of 24), since at the top the partition's reset
   arrives through registers that start from any value. Assertions and their arming registers only, under
   ``ifndef SYNTHESIS``: the synthesised netlists of both levels are unchanged apart from source-line attributes.
+- Registered ports at the top. Reasons: in ``signoff_top_03`` on ``top_eco_02``, setup is -59.8 ps at SS from
+  ``axi_rvalid`` through logic into the enable of the miss queue's slot gate (52 endpoints), and ``ack_req_ready``
+  misses its output budget by 5.6 ps from the core reset synchroniser at the centre of the spine through the AND at
+  the west edge. 248 pins exceed the slew limit on high-fanout selects in the columns, such as a BUFx10 that drives
+  86 inputs of a column's taken data. The B0 timing report of the routed top, at 1069.5 ps, adds -94.4 ps into the
+  slot gate's clone, -40 to -68.5 ps from the ports' read selects along the spine into the column data registers,
+  -54.0 ps on ``ack_req_ready`` and -47.8 ps on ``axi_awaddr``, more than a timing ECO on 4% of the cells can
+  repair. The placed top's port paths had the stage handles at -2.1 ps into the port's send choice and
+  ``axi_awaddr`` at -1.2 ps. The changes:
+
+  - Every AXI input enters a register of its own (the miss queue's data slot and the B register) and every AXI
+    output leaves a flop, so no clock gate enable has a path from a port.
+  - The stage request inputs are registered at the port before the entry choice. An idle hit takes one edge more,
+    nine or ten.
+  - ``*_req_ready`` leaves a flop reset through a stage of the core reset at the port. It falls at the second edge
+    of a core reset instead of at once.
+  - The port's bank select leaves a register of its own, the read select has a copy for each quarter of the data
+    bits, and each column gates its stage select separately for each quarter of its data register. On the worst
+    path of the B0 timing report, the read select's fanout buffer and the AND-OR gates that form the bank select
+    take about 200 ps before the spine's wire, which the bank select's own register removes, and the 90-load select
+    net and the gate after it take about 230 ps, part of which the 32-load copies save. We therefore expect more
+    than the 70 ps that path needs. This is an estimate from that report and has not been timed.
+    Duplication alone would have saved only the fanout buffers. We also considered a register in each column for
+    every stage's data (2,048 flops a column pair, over the cell bar) and a request bus for each half of the spine
+    (a second AND-OR tree in every port, with the far half's wire unchanged). The request bus carries the same
+    signals in the same cycle as before.
+  - The partition's response buffer asserts that beat 3 never leaves by its direct path, which the argument for
+    two of the partition's surviving mutants relies on.
+  - The duplicated registers carry a keep attribute, since synthesis merges equal registers. It had merged the
+    eight column copies of the core reset into one flop, so those are kept too.
 
 Design
 ======
@@ -74,9 +103,9 @@ Units
 
 The top, about 16,000 cells before the first synthesis settles it:
 
-- ``ctx_port`` (four). The stage port registers at the west or east end of the spine. Seven entries hold each
-  transfer until a column takes it and let ``*_req_ready`` come from a flop. The port broadcasts one transfer a cycle
-  on its request bus.
+- ``ctx_port`` (four). The stage port registers at the west or east end of the spine. An input register takes each
+  transfer, and seven entries hold it until a column takes it, which lets ``*_req_ready`` come from a flop. The port
+  broadcasts one transfer a cycle on its request bus.
 - ``ctx_column`` (eight, one for each bank). It arbitrates the request buses and the bank's replays into the column
   register that drives the bank, passes fill beats to the bank on their own lane, and holds the bank's response beats,
   each with its operation, for the merge buses.
@@ -109,14 +138,23 @@ Request path
 Stage ports
 -----------
 
-A stage's request transfers into one of the port's seven entries. The port keeps every transfer until it knows that a
-column has taken it, so that it can send it again. ``*_req_ready`` is a flop. It is low while all seven entries are in
-use, while the cache is disabled or its banks are still sweeping, and while the core is in reset.
+A stage's request transfers into the port's input register, which no other logic reads in that cycle, and moves into
+one of the port's seven entries at the next edge. When all seven are in use it waits in the input register until one
+frees, so the input register is one more place of the window. The port keeps every transfer until it knows that a
+column has taken it, so that it can send it again.
+
+``*_req_ready`` is a flop. It is low while the input register holds a transfer that no entry frees for at the next
+edge, while the cache is disabled or its banks are still sweeping, and from the second edge of a core reset (see
+Resets and modes).
 
 Every cycle the port drives one waiting transfer onto its request bus, which runs the length of the spine. The entry
 is chosen at the edge by a registered select, so the bus leaves the entry flops through an AND-OR tree alone. A
-transfer that finds no other waiting, for a bank that would take it, goes onto the bus on the edge it transfers. The
-bus carries valid, op, handle, data, last and a one-hot bank select decoded at the port.
+transfer that finds no other waiting, for a bank that would take it, goes onto the bus on the edge it enters its
+entry, one edge after it transfers. The bus carries valid, op, handle, data, last and a one-hot bank select decoded at
+the port. Valid and the bank select leave registers of their own, so the columns' arbiters see them without the
+AND-OR tree. The read select has a copy for each quarter of the data bits, and one for the other fields and the
+port's own logic, so no copy drives more than about 40 loads. Synthesis would merge equal registers, so the copies
+carry a keep attribute.
 
 At one transfer a cycle two entries are in flight, the one on the bus and the one whose fate is not known yet, and
 one takes the next transfer from the stage. The other four let the port go on with transfers for other banks while
@@ -200,6 +238,11 @@ run with the turn held until taken, six port entries and no hint for kept column
 held its turn for the receive stage, whose oldest transfers were for bank 5, kept by the transmit stage, whose oldest
 transfers were for bank 4.
 
+The stage select that loads the column's data register drives 128 bits. Each quarter of the data bits therefore
+takes the select through a gate of its own, with its own copy of the ``block`` register (kept apart in synthesis),
+so no select net drives more than 32 data bits. The copies leave out the replay, since the data register loads only
+when a stage is taken, and an assertion checks that every copy then equals the select of the column register.
+
 The crossbar keeps these registers for its order rule and refusals:
 
 .. list-table::
@@ -252,22 +295,22 @@ Stages
 
 Edges are counted as in the latency table below, from the edge on which a request transfers at its stage port.
 
-- Edge 2. The request lands in the input queue. The queue shifts, and its head sits in a fixed register that the lock
+- Edge 3. The request lands in the input queue. The queue shifts, and its head sits in a fixed register that the lock
   compare reads directly.
-- Cycle [2,3), stage S0. S0 holds the queue head or an injected item. The lock compare runs against all entries,
-  with this cycle's release from S1 applied (bypass). The tag SRAM is read at edge 3 with the set of S0.
-- Edge 3, stage S1. The lock result is registered and the lock table written: a grant makes a holder entry, a park a
-  waiter entry, and a full table a refusal. In cycle [3,4) the tag compare runs on the SRAM word with a bypass of the
+- Cycle [3,4), stage S0. S0 holds the queue head or an injected item. The lock compare runs against all entries,
+  with this cycle's release from S1 applied (bypass). The tag SRAM is read at edge 4 with the set of S0.
+- Edge 4, stage S1. The lock result is registered and the lock table written: a grant makes a holder entry, a park a
+  waiter entry, and a full table a refusal. In cycle [4,5) the tag compare runs on the SRAM word with a bypass of the
   last two tag writes. Refusals are formed early in the cycle from flops, and hit or miss selects among them late.
   Every release happens in S1.
-- Edge 4, stage S2. A slot starts: a read slot (hit, victim writeback or dirty EVICT_UNLOCK), a write slot
-  (WRITE_UNLOCK from the write buffer, fill from the fill buffer), or none. SRAM ``b`` is accessed at edge ``4 + b``.
+- Edge 5, stage S2. A slot starts: a read slot (hit, victim writeback or dirty EVICT_UNLOCK), a write slot
+  (WRITE_UNLOCK from the write buffer, fill from the fill buffer), or none. SRAM ``b`` is accessed at edge ``5 + b``.
   Each item has at most one slot and one item enters S2 a cycle, so two slots never meet in an SRAM.
-- Edge 5. Beat 0 enters the response buffer, or the bank output register directly when the buffer is empty.
+- Edge 6. Beat 0 enters the response buffer, or the bank output register directly when the buffer is empty.
 
-S1 registers its tag write (allocation, or invalidation by EVICT_UNLOCK or a failed fill) at edge 4, and the tag
-SRAM word changes at edge 5. The lookups in S1 in the two following cycles read the old word, which is why the
-compare bypasses the last two tag writes. Line state flops (dirty, FILLING, pin, PLRU) are written at edge 4 and are
+S1 registers its tag write (allocation, or invalidation by EVICT_UNLOCK or a failed fill) at edge 5, and the tag
+SRAM word changes at edge 6. The lookups in S1 in the two following cycles read the old word, which is why the
+compare bypasses the last two tag writes. Line state flops (dirty, FILLING, pin, PLRU) are written at edge 5 and are
 read directly by the next S1.
 
 S0 takes, in this order, a complete fill, a granted waiter (pending replay) and the queue head. It advances only when
@@ -289,37 +332,41 @@ stage takes the first response beat. The table follows an idle hit to the farthe
      - Register loaded
    * - 0
      - port
-     - request bus register at the port
+     - port input register
    * - 1
+     - port
+     - entry and request bus register
+   * - 2
      - spine, bank column
      - column register, after arbitration
-   * - 2
+   * - 3
      - partition edge
      - input queue
-   * - 3
-     - partition
-     - S1: lock result, lock table update, tag SRAM read
    * - 4
      - partition
-     - S2: tag compare done, refusals, hit way, SRAM 0 read
+     - S1: lock result, lock table update, tag SRAM read
    * - 5
      - partition
-     - beat 0 into the bank output register
+     - S2: tag compare done, refusals, hit way, SRAM 0 read
    * - 6
+     - partition
+     - beat 0 into the bank output register
+   * - 7
      - spine, bank column
      - column response hold register
-   * - 7
+   * - 8
      - spine
      - mid merge register, about 350 um from the port
-   * - 8
+   * - 9
      - port
      - port output register
-   * - 9
+   * - 10
      - stage
      - first beat taken
 
 Banks at spine positions 0 and 1 skip the mid register on the way to the west ports (positions 2 and 3 on the way to
-the east ports), so their idle hit takes eight edges. The limit is ten.
+the east ports), so their idle hit takes nine edges. The farthest banks take ten, the limit, since the port's input
+register added an edge (see Changes after the freeze). The ``latency`` run measures every port against every bank.
 
 Lock loop
 ---------
@@ -370,8 +417,8 @@ Interface specification, section Operations. The bank's part is:
   keeps {valid, set, way, merge count} for each of its two entries and refuses a fifth request on one entry.
 - A miss chooses a victim among the ways neither pinned nor FILLING, an invalid way first, then by PLRU. Every hit
   and every allocation updates the set's PLRU bits. The way an allocation one slot ahead has taken is already
-  FILLING, because S1 writes the FILLING flop at edge 4. The bank writes the tag, sets FILLING (and pin for a
-  READ_LOCK), and sends ``MISS_FETCH`` with a free miss entry. A dirty victim adds ``miss_wb_valid`` and its
+  FILLING, because S1 writes the FILLING flop at the edge that ends it. The bank writes the tag, sets FILLING (and
+  pin for a READ_LOCK), and sends ``MISS_FETCH`` with a free miss entry. A dirty victim adds ``miss_wb_valid`` and its
   handle to the same message and starts a read slot of the victim to destination 4.
 - A WRITE_UNLOCK's beats 0 to 2 go into the write buffer. On its last beat S0 checks that the stage is the holder
   with ``returned`` set and S1 checks the beat count. A success starts a write slot at the way stored in the entry,
@@ -471,6 +518,10 @@ the entry replays and frees only after that pulse.
 As the two R beats of an entry arrive, the queue sends four fill beats on the fill bus to the bank's fill lane, beats
 0 to 3 in order. An R beat with SLVERR or DECERR sets ``fill_error`` on its fill beats, which fails the whole fill.
 The queue needs the bank's fill credit before the first beat, and holds R (``axi_rready`` low) while it has none.
+The queue's one-beat slot is the R channel's register slice. ``axi_rready`` leaves a flop and is high only while the
+slot is empty or sends its second half, so the slot's data register loads on ``axi_rready`` (while a read is open)
+rather than on the beat, and the R inputs reach only the slot's own registers. The slot turns a beat into two fill
+beats, so it takes one R beat every two cycles.
 The bank returns the credit by ``miss_fill_done`` once SRAM 3 has written the fill, a failed fill included. The entry
 holds the bank's only fill credit, so that pulse is always for its own fill. Only then does the entry send its
 requests in arrival order as replays to the column's replay FIFO, each with the error flag of the fill. After the
@@ -503,6 +554,12 @@ A used credit ties its entry to the bank. The record handle comes with the bank'
 data beats arrive on the writeback merge bus with the bank's number, in beat order, filling that bank's entries in the
 order of their records. The entry issues AW (``awid`` is the entry) and two W beats (beats 1:0, then 3:2), and stays
 until its B. Then the entry and its credit are free.
+
+The AW and W output registers are the write channels' register slices. Each loads only while it is empty, so
+``axi_awready`` and ``axi_wready`` reach nothing but their valid flops, and each channel carries at most one transfer
+every two cycles. That matches the writeback data, which arrive at one 128-bit beat a cycle, half a W beat. The write
+address is formed a cycle after the record arrives and is then copied into the AW register. B enters a register of
+its own, and the buffer acts on it a cycle later.
 
 A B with SLVERR or DECERR is counted, and the handle moves into a free writeback error record, the lowest first,
 which frees the entry. Misses on that handle are answered ERROR until software clears the record.
@@ -627,9 +684,13 @@ one. The reset synchronisers are the only plain flops with an asynchronous clear
   column and drives the bank's ``rst_n``, which the bank registers once more. The banks leave reset two edges after
   the
   centre units, then sweep their tag SRAMs (64 writes of zero) and hand their credits to the columns.
-- Each stage port ANDs its ready flop with the synchronised core reset. The synchroniser asserts at once, so
-  ``*_req_ready`` falls with ``rst_n`` and no stage transfer lands on the edge that starts the reset. The other
-  outputs, the response ports and AXI included, fall at the first edge of the reset.
+- Each stage port registers the synchronised core reset twice, in flops beside the port. The first stage resets the
+  ready flop and the second the rest of the port, so ``*_req_ready`` leaves a flop and no path runs from the centre
+  synchroniser to it. Ready falls at the second edge of the reset. A transfer taken at the first or second edge lands
+  in the port's input register while the port is still out of reset, and the port's reset at the third edge drops
+  it, like every request in flight. After the reset the port leaves reset two edges after the centre units, and ready
+  can rise only an edge later, once software has enabled the cache. The other outputs, the response ports and AXI
+  included, fall at the first edge of the reset.
 - The fabric reset's synchroniser sits by the AHB slave. While it is active the slave drives ``ahb_hreadyout`` high
   and ``ahb_hresp`` OKAY and ignores every transfer, as AHB-Lite asks of a slave in reset.
 
@@ -699,7 +760,7 @@ The die is about 795 x 318 um (2.5:1).
 - The spine between the rows is 100 um high. About 1,560 signals cross each of its sections on M4 and M6 (four
   request buses, the fill bus, four stage response buses and the writeback bus).
 - The top may use only M7 over the partitions, and M7 is vertical.
-- The extra width, about 40 um at each end, holds the stage port registers and skid buffers.
+- The extra width, about 40 um at each end, holds the stage port registers and entries.
 - The miss queue, writeback buffer, AXI master, AHB slave and the reset synchronisers sit at the centre of the spine.
 - Each column sits in the spine against its partition's pin edge.
 
@@ -831,16 +892,18 @@ The specification's budgets stay fixed in ps when the core clock rises, so the b
      - 1,365 ps
      - 1,365 ps
 
-Inside, every stage port path ends at a register at the end of the spine. The port's bus register and skid buffer
-take the inputs, and ``*_req_ready`` and the response outputs come from flops. The AXI ports run from the master at
-the centre of the spine to the south edge, about 110 um on M7 over the south row. The AHB ports run from the slave
-to the south edge. The 5% derate on the inside path and the port registers' spread around the mean arrival come out of
-the inside figure.
+Inside, every stage port path ends at a register at the end of the spine. The port's input register takes the inputs,
+and ``*_req_ready`` and the response outputs come from flops. The AXI ports run from the master at the centre of the
+spine to the south edge, about 110 um on M7 over the south row. Each AXI channel has a register slice: every input
+enters a register of the channel's own (the data slot in the miss queue, the B register in the writeback buffer),
+and every output leaves a flop. The slices' registers are meant to stand at the south edge, which the placement
+script does not yet ask for. The AHB ports run from the slave to the south edge. The 5% derate on the inside path
+and the port registers' spread around the mean arrival come out of the inside figure.
 
 Latency and throughput
 ----------------------
 
-- An idle hit returns its first beat nine edges after its request from the farthest bank, against the limit of ten.
+- An idle hit returns its first beat ten edges after its request from the farthest bank, the limit.
 - The four stage response buses carry four beats a cycle, and the four request ports take four transfers a cycle. A
   workload that writes what it locks moves half its contexts as reads (two beats a cycle at one context a cycle) and
   half as writes (two transfers a cycle, plus the READ_LOCKs). A workload of reads and unlocks alone cannot reach one
@@ -884,14 +947,23 @@ table), with scan flops not yet swapped in and no placement buffers.
      - 44,804
      - 14,101
      - 16,000
+   * - ``ctx_cache`` (own cells, registered ports)
+     - n/a
+     - 47,074
+     - 15,109
+     - 16,000
 
 - A lock entry costs about 222 cells, so 33 entries would give about 22,160 and 32 gives 21,941. We keep
   ``LOCK_ENTRIES`` at 32, the value nearest the estimate. The lock table is 26 bits an entry, 832 flops at 32.
 - The top is about 2.8 times its estimate. Its own registers dominate: eight columns of about 580 flops each (request
   register, two-entry response hold queue, replay queue), four ports of about 1,140 (seven entries each, which the
   throughput needs), the merge registers, and about 2,600 flops in the miss queue and writeback buffer. The first
-  row is run ``top_synth_01`` with three-entry ports, the second ``top_synth_02``. The count is reported as measured. It stays under the synthesis
-  bar of 1.5 times the specification's planned 32,000.
+  row is run ``top_synth_01`` with three-entry ports, the second ``top_synth_02``. The third is ``make top-synth``
+  on the RTL of the change round that registered the ports (see Changes after the freeze), 47,082 cells with the
+  eight partition instances. That round added about 930 flops: 616 in the ports' input registers, 240 in the kept
+  copies of the read selects and block registers, 32 bank selects, 34 in the AW register and 8 local reset stages.
+  The count is reported as measured. It stays under the synthesis bar of 1.5 times the specification's planned
+  32,000, 48,000, by about 900 cells.
 - With eight banks the block holds about 216,000 cells as synthesized, against about 192,000 planned. Placement
   adds buffers at both levels.
 
