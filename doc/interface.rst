@@ -764,7 +764,8 @@ Reads
 
 - Each miss issues one AR: ``arid`` is its miss queue entry, ``araddr`` the context's address, two beats of 32 bytes,
   INCR. Bursts are 64-byte aligned and never cross 4 KB.
-- Every AXI output leaves a flop, and every AXI input is registered before the cache acts on it. A valid stays high
+- Every AXI output that is not a constant leaves a flop, and every AXI input is registered before the cache acts on
+  it. A valid stays high
   until its ready, and ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are low for at least one cycle after each
   transfer, so each of AR, AW and W carries at most one transfer every two cycles.
 - ``axi_rready`` is low in the cycle after each R beat, so R beats are taken at most every other cycle.

@@ -35,7 +35,7 @@ Changes after the freeze:
   ``axi_awaddr`` at -1.2 ps. The changes:
 
   - Every AXI input enters a register of its own (the miss queue's data slot and the B register) and every AXI
-    output leaves a flop, so no clock gate enable has a path from a port.
+    output that is not a constant leaves a flop, so no clock gate enable has a path from a port.
   - The stage request inputs are registered at the port before the entry choice. An idle hit takes one edge more,
     nine or ten.
   - ``*_req_ready`` leaves a flop reset through a stage of the core reset at the port. It falls at the second edge
@@ -896,9 +896,9 @@ Inside, every stage port path ends at a register at the end of the spine. The po
 and ``*_req_ready`` and the response outputs come from flops. The AXI ports run from the master at the centre of the
 spine to the south edge, about 110 um on M7 over the south row. Each AXI channel has a register slice: every input
 enters a register of the channel's own (the data slot in the miss queue, the B register in the writeback buffer),
-and every output leaves a flop. The slices' registers are meant to stand at the south edge, which the placement
-script does not yet ask for. The AHB ports run from the slave to the south edge. The 5% derate on the inside path
-and the port registers' spread around the mean arrival come out of the inside figure.
+and every output that is not a constant leaves a flop. The slices' registers are meant to stand at the south edge,
+which the placement script does not yet ask for. The AHB ports run from the slave to the south edge. The 5% derate
+on the inside path and the port registers' spread around the mean arrival come out of the inside figure.
 
 Latency and throughput
 ----------------------
