@@ -253,7 +253,7 @@ module ctx_column
       taken_last = taken_last | (take_stage[s] & bus_last[s]);
       for (int g = 0; g < DATA_GROUPS; g++) begin
         taken_data[GROUP_BITS*g +: GROUP_BITS] = taken_data[GROUP_BITS*g +: GROUP_BITS]
-                                               | ({GROUP_BITS{data_select[g][s]}} & bus_data[s][GROUP_BITS*g +: GROUP_BITS]);
+          | ({GROUP_BITS{data_select[g][s]}} & bus_data[s][GROUP_BITS*g +: GROUP_BITS]);
       end
     end
   end

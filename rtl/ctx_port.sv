@@ -262,7 +262,7 @@ module ctx_port
       bus_last = bus_last | (select_copy[0][i] & stored[i].last);
       for (int g = 0; g < DATA_GROUPS; g++) begin
         bus_data[GROUP_BITS*g +: GROUP_BITS] = bus_data[GROUP_BITS*g +: GROUP_BITS]
-                                             | ({GROUP_BITS{select_copy[g+1][i]}} & stored[i].data[GROUP_BITS*g +: GROUP_BITS]);
+          | ({GROUP_BITS{select_copy[g+1][i]}} & stored[i].data[GROUP_BITS*g +: GROUP_BITS]);
       end
     end
   end

@@ -2126,10 +2126,11 @@ module ctx_cache_tb;
     bit [31:0] errors_before;
     bit [31:0] value;
     reg_read(REG_AXI_ERRORS, errors_before);
-    for (int r = 0; r < BANKS / 2; r++) begin
+    // Two misses in one bank a cycle apart, so that each of the bank's two miss entries sends an error fill
+    for (int k = 0; k < BANKS; k++) begin
       int pair [$];
-      pair = '{make_handle(30 + r, 62, 2 * r), make_handle(30 + r, 62, 2 * r + 1)};
-      make_dirty(r % STAGES, pair);
+      pair = '{make_handle(30 + k, 62, k), make_handle(30 + k, 61, k)};
+      make_dirty(k % STAGES, pair);
       u_axi.write_error[line_of(pair[0])] = 2;
       u_axi.write_error[line_of(pair[1])] = 3;
       tags = '{lock(0, pair[0], THEN_EVICT), lock(1, pair[1], THEN_EVICT)};
@@ -2145,8 +2146,8 @@ module ctx_cache_tb;
     for (int b = 0; b < BANKS; b++) tags.push_back(read(b % STAGES, make_handle(40, 63, b), ALLOW_OK, 0));
     wait_chains(tags, 3000);
     reg_read(REG_AXI_ERRORS, value);
-    if (value != errors_before + BANKS) begin
-      fail($sformatf("AXI_ERRORS went from %0d to %0d for %0d write errors", errors_before, value, BANKS));
+    if (value != errors_before + 2 * BANKS) begin
+      fail($sformatf("AXI_ERRORS went from %0d to %0d for %0d write errors", errors_before, value, 2 * BANKS));
     end
   endtask
 
@@ -2160,7 +2161,7 @@ module ctx_cache_tb;
     int third;
     int held_read;
     int gap;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     start_up();
     reg_write(REG_AXI_ERRORS, 0);
     for (int t = 1; t <= 4; t++) set_handles[t] = make_handle(t, 20, 3);
