@@ -47,9 +47,9 @@ Changes after the freeze:
     net and the gate after it take about 230 ps, part of which the 32-load copies save. We therefore expect more
     than the 70 ps that path needs. This is an estimate from that report and has not been timed.
     Duplication alone would have saved only the fanout buffers. We also considered a register in each column for
-    every stage's data (2,048 flops a column pair, over the cell bar) and a request bus for each half of the spine
-    (a second AND-OR tree in every port, with the far half's wire unchanged). The request bus carries the same
-    signals in the same cycle as before.
+    every stage's data (512 flops a column, 4,096 in all, over the cell bar) and a request bus for each half of the
+    spine (a second AND-OR tree in every port, with the far half's wire unchanged). The request bus carries the
+    same signals in the same cycle as before.
   - The partition's response buffer asserts that beat 3 never leaves by its direct path, which the argument for
     two of the partition's surviving mutants relies on.
   - The duplicated registers carry a keep attribute, since synthesis merges equal registers. It had merged the
