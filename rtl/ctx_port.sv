@@ -4,6 +4,7 @@ module ctx_port
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         async_rst_n, // core reset pin
   input  logic         scan_mode,
   input  logic         enable,      // cache enabled and every bank ready
 
@@ -45,6 +46,7 @@ module ctx_port
   logic [7:0]           entry_bank [ENTRIES];
   logic [ENTRIES-1:0]   ahead [ENTRIES];      // ahead[i][j]: entry j arrived before entry i
   logic                 ready_rst_n;
+  logic                 ready_sync_rst_n;
   logic                 port_rst_n;
   logic                 ready_q;
   logic                 taken;
@@ -74,18 +76,26 @@ module ctx_port
   logic [7:0]           select_bank;
 
   // LOCAL RESET STAGES
-  // The ready flop leaves a stage of the core reset placed at the port, and the rest of the port a stage later, so a
-  // transfer taken on the edge that lowers ready still lands in logic out of reset. Synthesis would merge the stages
-  // of all ports and columns into one flop.
+  // The ready flop leaves a stage of the core reset placed at the port, and the rest of the port a stage later.
+  // Synthesis would merge the stages of all ports and columns into one flop.
   (* keep *)
   always_ff @(posedge clk) begin
     ready_rst_n <= rst_n;
     port_rst_n <= ready_rst_n;
   end
 
+  // The port's own synchroniser on the reset pin lowers ready at once when the core reset falls, so no transfer is
+  // taken on an edge of the reset, and the path to the ready output stays inside the port.
+  reset_sync u_ready_reset (
+    .clk         (clk),
+    .async_rst_n (async_rst_n),
+    .scan_mode   (scan_mode),
+    .sync_rst_n  (ready_sync_rst_n)
+  );
+
   // STAGE HANDSHAKE
-  assign req_ready = ready_q;
-  assign taken = req_valid & ready_q;
+  assign req_ready = ready_q & ready_sync_rst_n;
+  assign taken = req_valid & req_ready;
 
   // INPUT REGISTER
   // A taken transfer waits here until an entry is free, at least a cycle, so no stage input reaches the bank

@@ -340,20 +340,15 @@ module ctx_cache_tb;
   bit ready_allowed;
   bit reset_acted;
   int core_reset_edges;
-  bit reset_starting;
-  int transfers_at_reset;
-  logic [3:0] req_valid_all;
   longint ready_block_cycles;
 
   assign req_ready_all = {cmd_req_ready, tx_req_ready, ack_req_ready, rx_req_ready};
-  assign req_valid_all = {cmd_req_valid, tx_req_valid, ack_req_valid, rx_req_valid};
   assign rsp_valid_all = {cmd_rsp_valid, tx_rsp_valid, ack_rsp_valid, rx_rsp_valid};
 
   initial begin
     ready_allowed = 0;
     reset_acted = 0;
     core_reset_edges = 0;
-    transfers_at_reset = 0;
     ready_block_cycles = 0;
   end
 
@@ -367,10 +362,7 @@ module ctx_cache_tb;
       reset_acted = 1;
       ignore_responses(0);
     end
-    // Ready leaves a flop reset through a stage at the port, so it may stay high over the first two edges
-    reset_starting = !rst_n && core_reset_edges < 3;
-    if (reset_acted && reset_starting) transfers_at_reset += $countones(req_valid_all & req_ready_all);
-    if (reset_acted && core_reset_edges >= 3 && req_ready_all != 0) begin
+    if (reset_acted && core_reset_edges >= 1 && req_ready_all != 0) begin
       fail($sformatf("stage ready %b during the core reset", req_ready_all));
     end
     if (reset_acted && core_reset_edges >= 2) begin
@@ -379,7 +371,7 @@ module ctx_cache_tb;
         fail("an AXI valid or ready output is high during the core reset");
       end
     end
-    if (reset_acted && !ready_allowed && !reset_starting && req_ready_all != 0) begin
+    if (reset_acted && !ready_allowed && req_ready_all != 0) begin
       fail($sformatf("stage ready %b while the cache is disabled", req_ready_all));
     end
     if (rx_req_valid && !rx_req_ready && ready_allowed) ready_block_cycles++;
@@ -2398,13 +2390,9 @@ module ctx_cache_tb;
     rst_n = 1'b0;
     ready_allowed = 0;
     ignore_responses(1);
-
-    // The stages go on offering over the first two edges of the reset, where ready may still be high. What is
-    // taken there is dropped with the rest.
-    repeat (2) @(posedge clk);
     flush_drivers();
     set_all_agents(AGENT_OFF);
-    @(posedge clk);
+    repeat (2) @(posedge clk);
     model_reset_core();
     ctx_base = 0;
     rebuild_from_memory();
@@ -2452,7 +2440,6 @@ module ctx_cache_tb;
     wait_cycles(200);
 
     core_reset_pulse(make_handle(2, 2, 2), waiting);
-    note($sformatf("%0d stage transfers taken on the first two edges of the core reset", transfers_at_reset));
     reg_expect(REG_CONTROL, 32'h0);
     reg_expect(REG_BASE_LO, 32'h0);
     reg_expect(REG_BASE_HI, 32'h0);

@@ -170,13 +170,11 @@ module reset_x_tb;
 
   // CHECK WINDOWS
   // The Resets section of the interface specification defines every valid and ready output from the first
-  // rising edge of a domain's clock after its reset falls, and the stage readies from the second, so each is
-  // checked from there on, through every later reset. Samples are taken at falling edges, where the next rising
-  // edge will find them.
+  // rising edge of a domain's clock after its reset falls, so each domain is checked from there on, through
+  // every later reset. Samples are taken at falling edges, where the next rising edge will find them.
   reg core_armed = 1'b0;
   reg fabric_armed = 1'b0;
   reg core_checked = 1'b0;
-  reg ready_checked = 1'b0;
   reg fabric_checked = 1'b0;
   integer core_samples = 0;
   integer fabric_samples = 0;
@@ -186,7 +184,6 @@ module reset_x_tb;
   always @(negedge rst_n) core_armed = 1'b1;
   always @(negedge frst_n) fabric_armed = 1'b1;
   always @(posedge clk) if (core_armed) core_checked <= 1'b1;
-  always @(posedge clk) if (core_checked) ready_checked <= 1'b1;
   always @(posedge fclk) if (fabric_armed) fabric_checked <= 1'b1;
 
   real last_unknown_ns = 0.0;
@@ -218,7 +215,7 @@ module reset_x_tb;
     if (core_checked) begin
       core_samples = core_samples + 1;
       for (stage = 0; stage < 4; stage = stage + 1) begin
-        if (ready_checked && ^req_ready[stage] === 1'bx) report_unknown($sformatf("%0s_req_ready", stage_name(stage)));
+        if (^req_ready[stage] === 1'bx) report_unknown($sformatf("%0s_req_ready", stage_name(stage)));
         if (^rsp_valid[stage] === 1'bx) report_unknown($sformatf("%0s_rsp_valid", stage_name(stage)));
         if (rsp_valid[stage] === 1'b1) begin
           if (^rsp_handle[stage] === 1'bx) report_unknown($sformatf("%0s_rsp_handle", stage_name(stage)));
