@@ -110,6 +110,9 @@ module ctx_column
     logic [127:0] data;
   } response_t;
 
+  localparam int DATA_GROUPS = 4;
+  localparam int GROUP_BITS = 128 / DATA_GROUPS;
+
   logic [2:0]  credits;
   logic        credit_ok;
   logic        keep_valid;
@@ -164,7 +167,8 @@ module ctx_column
 
   // BANK RESET
   // The column stays in reset until the bank's own reset register has cleared the bank outputs, so that a short
-  // reset pulse leaves no stale credit or beat behind
+  // reset pulse leaves no stale credit or beat behind. Each column keeps its own copy, which synthesis would merge.
+  (* keep *)
   always_ff @(posedge clk) begin
     bank_rst_n <= rst_n;
   end
@@ -216,6 +220,26 @@ module ctx_column
   assign take_any_stage = |take_stage;
   assign take = take_replay | take_any_stage;
 
+  // DATA SELECTS
+  // Each quarter of the data bits takes its stage select through a gate of its own with its own copy of the block
+  // register, so that no select net drives more than 32 data bits. The copies leave out the replay, because the
+  // data register loads only when a stage is taken, and then every copy equals take_stage.
+  logic [DATA_GROUPS-1:0][3:0] block_copy;
+  logic [DATA_GROUPS-1:0][3:0] data_select;
+
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_data_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!column_rst_n) begin
+        block_copy[g] <= 4'd0;
+      end else begin
+        block_copy[g] <= offered & ~take_stage;
+      end
+    end
+
+    assign data_select[g] = pick & ~block_copy[g];
+  end
+
   always_comb begin
     taken_stage = 2'd0;
     taken_op = 3'd0;
@@ -226,8 +250,11 @@ module ctx_column
       taken_stage = taken_stage | ({2{take_stage[s]}} & 2'(s));
       taken_op = taken_op | ({3{take_stage[s]}} & bus_op[s]);
       taken_handle = taken_handle | ({17{take_stage[s]}} & bus_handle[s]);
-      taken_data = taken_data | ({128{take_stage[s]}} & bus_data[s]);
       taken_last = taken_last | (take_stage[s] & bus_last[s]);
+      for (int g = 0; g < DATA_GROUPS; g++) begin
+        taken_data[GROUP_BITS*g +: GROUP_BITS] = taken_data[GROUP_BITS*g +: GROUP_BITS]
+          | ({GROUP_BITS{data_select[g][s]}} & bus_data[s][GROUP_BITS*g +: GROUP_BITS]);
+      end
     end
   end
 
@@ -236,7 +263,6 @@ module ctx_column
       above_last <= 4'b1110;
       keep_valid <= 1'b0;
       keep_stage <= 2'd0;
-      block <= 4'd0;
       waiting <= 4'd0;
       turn_kept <= 1'b0;
       refused <= 4'd0;
@@ -248,12 +274,21 @@ module ctx_column
         keep_valid <= (taken_op == OP_WRITE_UNLOCK) & ~taken_last;
         keep_stage <= taken_stage;
       end
-      block <= offered & ~take_stage;
       waiting <= (waiting | offered) & ~take_stage;
       turn_kept <= credit_ok & ~take & ~open_to_all;
       refused <= bus_valid & bus_here & ~take_stage;
       bank_req_valid <= take;
       replay_taken <= take_replay;
+    end
+  end
+
+  // The data selects' copies of this register have the same input, and synthesis would merge them into one
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!column_rst_n) begin
+      block <= 4'd0;
+    end else begin
+      block <= offered & ~take_stage;
     end
   end
 
@@ -449,6 +484,12 @@ module ctx_column
     miss_stage <= bank_miss_stage;
     miss_lock <= bank_miss_lock;
     wb_handle <= bank_miss_wb_handle;
+  end
+
+  // ASSERTIONS
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_check
+    assert property (@(posedge clk) disable iff (!column_rst_n) block_copy[g] == block);
+    assert property (@(posedge clk) disable iff (!column_rst_n) !take_any_stage || data_select[g] == take_stage);
   end
 
 endmodule

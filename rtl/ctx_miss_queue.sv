@@ -210,9 +210,11 @@ module ctx_miss_queue
   assign axi_arburst = 2'b01;
 
   // DATA SLOT
-  // One R beat waits here and leaves as two fill beats. The second half always leaves in the next
-  // cycle, so the slot can take a new beat in that cycle and rready comes from a flop. The entry
-  // learns of the beat from the slot in the next cycle, which keeps the R inputs off its logic.
+  // The R channel's register slice. One R beat waits here and leaves as two fill beats. The second half
+  // always leaves in the next cycle, so the slot can take a new beat in that cycle and rready comes
+  // from a flop. The data register loads on rready while a read is open, not on the beat: rready is high
+  // only while the slot is empty or its last half leaves, and no clock gate enable starts at an R input.
+  // The entry learns of the beat from the slot in the next cycle, which keeps the R inputs off its logic.
   logic         slot_full;
   logic         slot_high;      // low half has left
   logic         slot_new;       // beat taken in the last cycle
@@ -231,7 +233,7 @@ module ctx_miss_queue
 
   clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (read_beat),
+    .enable      (axi_rready & (|path_busy)),
     .test_enable (scan_mode),
     .gated_clk   (slot_clk)
   );
