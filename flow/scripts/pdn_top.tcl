@@ -7,17 +7,39 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# PARTITION CENTRES
+set centres {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ctx_bank"} {
+        set box [$inst getBBox]
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+}
+set centres [lsort -integer -unique $centres]
+set partition_pitch [expr {[lindex $centres 1] - [lindex $centres 0]}]
+
 # CORE GRID
 # M1 to M6 as in the partitions for the spine and the ends. M7 crosses the partitions and meets
 # their M6 pins; M8 and M9 spread the bump current. The deck wants 45 nm between V6 cuts and wider
 # spacing of V8 cuts than pdngen draws, hence the cut pitches.
+# The drop analysis draws a partition's whole current where its M6 supply pins cross its centre
+# line. So M7 repeats with the partitions, 17 straps to a partition pitch, with a VSS and VDD pair
+# astride every centre line, and M8 is nearly twice as dense as M9 to carry the bump current across.
+set m7_width 0.544
+set m7_spacing 0.48
+set m7_pitch [expr {$partition_pitch / 17 / double($dbu)}]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set pair_x [expr {[lindex $centres 0] / double($dbu) - ($m7_width + $m7_spacing) / 2}]
+set m7_offset [expr {fmod($pair_x - $core_x0, $m7_pitch)}]
+
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch [format %.3f $m7_pitch] \
+    -offset [format %.3f $m7_offset]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.5 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -27,9 +49,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITION GRID
-# The partitions bring VDD and VSS out as M6 straps; the top's M7 straps drop onto them.
+# The partitions bring VDD and VSS out as M6 straps; the top's M7 straps drop onto them. The halo
+# is half the 2 um placement halo. At 2 um the ground rail of the spine's lowest row, 64 nm from the
+# halo's edge, got no via stack over the partitions' width.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells ctx_bank -orient {R0 MX MY R180} \
-    -halo {2.0 2.0 2.0 2.0}
+    -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
