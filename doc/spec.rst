@@ -735,6 +735,9 @@ Power
 - Partitions route and strap up to M6 and bring VDD and VSS out as M6 pins.
 - The top adds M7, M8 and M9 straps and feeds them at modelled bump points on M9 on a regular pitch, given as
   ``power.sources``.
+- The top's M7 repeats with the partitions, with a VSS and a VDD strap astride each partition's centre line,
+  where the drop analysis draws the partition's current. M8 runs at a 5.4 um pitch, nearly twice M9's density,
+  and carries that current across from the bumps.
 - Macro power for the drop analysis is 3 mW for each ``fakeram_256x128`` and 1 mW for each ``fakeregfile_64x64``,
   13 mW a partition and 104 mW for the 40 macros. Cell power comes from the workload run's activity.
 - The specification's static drop of 3% per rail is shared as 1.0% inside a partition and 2.0% at the top, since the

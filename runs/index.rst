@@ -539,3 +539,15 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 65,793
      - n/a
      - top_signoff.rst
+   * - top_grid_01
+     - ctx_cache
+     - power grid rebuilt by the new ``pdn_top.tcl`` on a scratch copy of top_eco_02's routed database, drop
+       analysis only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not judged
+     - 65,793
+     - n/a
+     - top_grid.rst
