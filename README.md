@@ -44,7 +44,7 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 | Partition starting utilization | 53% | 53.00% | bank_place_03 (`make figure-utilization`) |
 | Channels between partitions | at most 12 um | 11.99 um | top_place_03 |
 | Routing layers | partition to M6, top to M7 | partition routed on M2 to M6, no violation; top routed on M2 to M7, no router violation (M8 given to the global router but blocked); sign-off's routing and DRC pass on the repaired top (one M4 marker before its ECO) | bank_final_05, signoff_top_03, signoff_top_02 |
-| Static IR drop | 1.0% partition, 2.0% top | partition passes sign-off's ir check; top fed at its bumps 2.50% on VDD and 3.32% on VSS (6.11% and 7.42% fed at the grid's edge pins, on top_route_01) | sign-off, signoff_top_03 |
+| Static IR drop | 1.0% partition, 2.0% top | partition passes sign-off's ir check; top fed at its bumps 2.50% on VDD and 3.32% on VSS on the routed top; 1.45% and 1.46% with the new grid on a scratch copy of that layout, not yet placed and routed | sign-off, signoff_top_03, top_grid_01 |
 | Idle hit latency | at most 10 edges | 9 edges | bench `+test=latency` |
 | Throughput | 1000 contexts per 1000 cycles | 1039 | bench `+test=workload` |
 | Coverage | 90% of lines and branches | 99.4% and 98.9% | cov_01 |
@@ -69,11 +69,12 @@ Not yet settled:
   registers that start from any value, and the tag compare's one-hot check read the SRAM's output before any read:
   the top's gate-level runs failed all 24 tests (`signoff_top_02`). Both checks are now armed after reset, and the
   runs pass on the same netlists.
-- The top's static IR drop, fed at its bumps, is 2.50% on VDD and 3.32% on VSS against 2% (`signoff_top_03`). The drop analysis draws
-  each partition's 33.9 mW at a single node, and those eight nodes are the worst on VDD (13.9 to 15.7 mV; no top
-  cell above 3.8 mV). On VSS the spine's lowest row has its ground rail joined to the grid only near x = 401 and
-  579 um, since the partition grid's 2 um halo keeps the VSS straps above it; a trial of the grid with a 1 um halo
-  reached that rail, and the top must be placed and routed again with it.
+- The routed top's static IR drop, fed at its bumps, is 2.50% on VDD and 3.32% on VSS against 2% (`signoff_top_03`).
+  The drop analysis draws each partition's 33.9 mW where its M6 supply pins cross its centre line, and the grid had
+  no M7 strap there. The spine's lowest ground rail was not strapped over the partitions. The grid stage now uses
+  a 1 um grid halo, puts an M7 pair astride each partition's centre line and runs M8 at 5.4 um. On a scratch copy
+  of the routed top with that grid, sign-off's ir check reads 1.45% on VDD and 1.46% on VSS (`top_grid_01`, with
+  the partition's power given by hand). The top must be placed and routed again with the new grid.
 - The flat skew over both levels is 193.3 ps at SS against 100 ps: the partitions' earliest registers (403.3 ps)
   against the top's latest column registers (596.6 ps).
 - With M7 as its top layer, the global router blocks M7 over the partitions as well as M6, so the south-edge port
