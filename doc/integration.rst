@@ -135,8 +135,8 @@ Power
 Scan
 ====
 
-- Forty-three chains on ``scan_in[42:0]`` and ``scan_out[42:0]``, each on one clock: four in each partition (bits
-  [4k+3:4k] for bank ``k``), ten on ``clk`` at the top (bits [41:32]) and one on ``fclk`` (bit 42).
+- Forty-four chains on ``scan_in[43:0]`` and ``scan_out[43:0]``, each on one clock: four in each partition (bits
+  [4k+3:4k] for bank ``k``), eleven on ``clk`` at the top (bits [42:32]) and one on ``fclk`` (bit 43).
 - Each chain holds at most 1,500 flops. A chain may invert, because ASAP7's scan flop has only an inverted output.
 - ``scan_mode`` high holds every clock gate open and every reset inactive. ``scan_en`` selects shift, at 100 MHz.
 

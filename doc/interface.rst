@@ -258,8 +258,8 @@ Scan ports
      - holds clock gates open and resets inactive, 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 43
-     - bits [4k+3:4k] are bank ``k``'s chains, [41:32] the top's ``clk`` chains, [42] the ``fclk`` chain
+     - 44
+     - bits [4k+3:4k] are bank ``k``'s chains, [42:32] the top's ``clk`` chains, [43] the ``fclk`` chain
 
 Codes
 =====

@@ -718,8 +718,9 @@ Scan
 
 - Each partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. At the top, bank ``k`` uses
   ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``.
-- The top adds ten ``clk`` chains on bits [41:32] and one ``fclk`` chain on bit 42. Ten are needed because the
-  top holds about 14,000 ``clk`` flops and a chain holds at most 1,500.
+- The top adds eleven ``clk`` chains on bits [42:32] and one ``fclk`` chain on bit 43. Eleven are needed because
+  the top holds about 15,000 ``clk`` flops since the registered ports (15,014 in ``top_place_07``, 1,502 a chain
+  over ten) and a chain holds at most 1,500.
 - A chain holds at most 1,500 flops and has one clock.
 - ``scan_mode`` holds every clock gate open through its test enable and holds every reset inactive.
 - The reset synchronisers' flops stay off the chains, and no chain ends on a synchronizer's first stage.

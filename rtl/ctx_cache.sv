@@ -108,8 +108,8 @@ module ctx_cache
   // SCAN
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [42:0]  scan_in,
-  output logic [42:0]  scan_out
+  input  logic [43:0]  scan_in,
+  output logic [43:0]  scan_out
 );
 
   // RESETS
@@ -1075,6 +1075,6 @@ module ctx_cache
 
   // TOP SCAN CHAINS
   // Scan insertion stitches the top chains and drives these outputs
-  assign scan_out[42:32] = 11'd0;
+  assign scan_out[43:32] = 12'd0;
 
 endmodule

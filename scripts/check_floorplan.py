@@ -37,7 +37,7 @@ LEVELS = {
     },
     "ctx_cache": {
         "max_layer": "M7",
-        "chains": {**{index: "clk" for index in range(32, 42)}, 42: "fclk"},
+        "chains": {**{index: "clk" for index in range(32, 43)}, 43: "fclk"},
         "macros": {"ctx_bank": 8},
         "lefs": [os.path.join(ROOT, "build", "ctx_bank", "views", "ctx_bank.lef")],
     },

@@ -72,7 +72,7 @@ module reset_x_tb;
   // One slave on the bus, so HREADY is its own HREADYOUT, kept legal while that is still unknown
   assign ahb_hready = (ahb_hreadyout === 1'b0) ? 1'b0 : 1'b1;
 
-  wire [42:0]  scan_out;
+  wire [43:0]  scan_out;
 
   ctx_cache dut (
     .clk(clk),
@@ -164,7 +164,7 @@ module reset_x_tb;
     .ahb_hrdata(ahb_hrdata),
     .scan_en(1'b0),
     .scan_mode(1'b0),
-    .scan_in(43'd0),
+    .scan_in(44'd0),
     .scan_out(scan_out)
   );
 

@@ -5,7 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 if {$::env(FLOW_LEVEL) eq "ctx_bank"} {
     set chain_ports {clk {0 1 2 3}}
 } else {
-    set chain_ports {clk {32 33 34 35 36 37 38 39 40 41} fclk {42}}
+    set chain_ports {clk {32 33 34 35 36 37 38 39 40 41 42} fclk {43}}
 }
 set max_length 1500
 
