@@ -785,7 +785,7 @@ The die is about 795 x 318 um (2.5:1).
      - ``axi_*``, ``ahb_*``, ``clk``, ``rst_n``, ``fclk``, ``frst_n``, ``scan_*``, centred on the centre channel.
        They reach the spine by M7 over the south row
      - M5, M7
-     - 854
+     - 856
    * - North
      - none
      -
