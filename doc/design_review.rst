@@ -289,8 +289,9 @@ runs, and each can also be run alone by its own ``+test=`` name.
      - AXI register slices (inputs into registers of their own, outputs from flops, AW and W at one transfer in two
        cycles, the miss queue's slot as R's slice). Stage inputs registered at the port, which adds an edge to every
        request: an idle hit takes ten edges from the farthest bank, the limit, with no margin left (DR-10). Ready
-       reset through a stage at the port, so it falls at the second edge of a core reset and up to two transfers
-       taken there are dropped (DR-8). Bank select from its own register, and kept copies of the port's read select
+       reset through a stage at the port and ANDed with the port's own synchroniser on ``rst_n``, so it still falls
+       as soon as ``rst_n`` falls and no path runs from the centre synchroniser to it (DR-8). Bank select from its
+       own register, and kept copies of the port's read select
        and of each column's block register for its data selects. The input register is a place of the window,
        which keeps the window of CH-2.
      - ``latency`` printed 10 edges. ``workload`` 1033 contexts per kilocycle (from 1039; 1002 with an input

@@ -105,6 +105,35 @@ Resets
 - Both are asynchronous at the pins and synchronised inside. The fabric side serves transfers from the second
   ``fclk`` edge after ``frst_n`` rises.
 
+The chip sees each reset at the ports as below. The full rules are in the Interface specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Ports
+     - Core reset (``rst_n``)
+     - Fabric reset (``frst_n``)
+   * - Stage requests
+     - ``*_req_ready`` low from the moment ``rst_n`` falls, with no clock edge, until software enables the cache
+       after the reset. Nothing is taken meanwhile, and requests taken before the reset get no answer
+     - no change
+   * - Stage responses
+     - ``*_rsp_valid`` low from the first ``clk`` edge after ``rst_n`` falls
+     - no change
+   * - AXI
+     - every valid and ready output low from the first ``clk`` edge after ``rst_n`` falls. ``axi_bready`` is high
+       again from the first edge after the core leaves reset, and the other outputs stay low until the first miss
+     - no change
+   * - AHB
+     - accesses other than ``ID`` end with ERROR
+     - transfers ignored with OKAY until the second ``fclk`` edge after ``frst_n`` rises
+
+Each stage port gates its ready with a reset synchroniser of its own, so ``rst_n`` runs from the south edge to the
+west and east ends of the spine as well as to the centre, and reaches ``*_req_ready`` through a synchroniser's
+clear with no clock edge between. A stage can therefore see its ready fall at any point of its cycle. The block's
+constraints bound every path from ``rst_n`` by a 1 ns maximum delay from the pin.
+
 After a core reset, software brings the cache up in this order:
 
 1. Read ``STATUS`` until the access ends with OKAY (it gets ERROR until the fabric side sees the core out of reset).

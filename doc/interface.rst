@@ -60,7 +60,7 @@ Each of the four stages has the same port, with the prefix ``rx_`` (receive), ``
    * - ``S_req_ready``
      - out
      - 1
-     - the cache takes a transfer. From a flop, independent of ``S_req_valid``
+     - the cache takes a transfer. From a flop gated by the core reset, independent of ``S_req_valid``
    * - ``S_req_op``
      - in
      - 3
@@ -331,8 +331,8 @@ Requests
 - A request transfer is ``S_req_valid & S_req_ready`` at a rising edge of ``clk``. The cache puts no rule on
   ``S_req_valid``: a stage may raise, change or drop a request that has not transferred.
 - ``S_req_ready`` is high only while the cache is enabled and ready (``STATUS.READY``), the core is out of reset, and
-  the port has room. The port has room for one transfer a cycle in steady state. A core reset lowers it at the
-  second rising edge of ``clk`` after ``rst_n`` falls (see Resets).
+  the port has room. The port has room for one transfer a cycle in steady state. A core reset lowers it as soon as
+  ``rst_n`` falls (see Resets).
 - ``S_req_data`` and ``S_req_last`` are read only on WRITE_UNLOCK transfers.
 - A stage may have any number of requests outstanding.
 - A WRITE_UNLOCK is four transfers, all with op WRITE_UNLOCK and the same handle, carrying beats 0 to 3 in order,
@@ -827,9 +827,9 @@ A reset of one domain alone acts as below. No port accepts a transfer while the 
      - Back to their reset values. The cache is disabled
      - Unchanged
    * - Stage ports
-     - ``S_req_ready`` low from the second rising edge of ``clk`` after ``rst_n`` falls, and it stays low until
-       software sets ``ENABLE`` and ``STATUS.READY`` rises. A transfer taken at the first or second edge is dropped
-       with no answer. ``S_rsp_valid`` low from the first rising edge of ``clk`` after ``rst_n`` falls
+     - ``S_req_ready`` low from the moment ``rst_n`` falls until software sets ``ENABLE`` after the reset and
+       ``STATUS.READY`` rises, so no transfer is taken during the reset. ``S_rsp_valid`` low from the first rising
+       edge of ``clk`` after ``rst_n`` falls
      - Unchanged
    * - AXI port
      - Every valid and ready output low from the first rising edge of ``clk`` after ``rst_n`` falls. The memory side
@@ -841,12 +841,12 @@ A reset of one domain alone acts as below. No port accepts a transfer while the 
        ``ahb_hreadyout`` high and OKAY. An access in progress is dropped, and a write in it takes effect whole or not
        at all
 
-A beat on a stage port when ``rst_n`` falls is still taken at the next edge, and no beat follows it.
+A response beat on a stage port when ``rst_n`` falls is still taken at the next edge, and no beat follows it.
 
-``S_req_ready`` leaves a flop whose reset passes a register stage at the port, so it falls one edge later than the
-other outputs. At power-up it is unknown until the second rising edge of ``clk`` after ``rst_n`` falls. A transfer
-that the stage sees taken at the first or second edge of a core reset is lost with everything else in flight: no
-answer comes, and no state it would have changed survives the reset.
+Each stage port gates ``S_req_ready`` with a reset synchroniser of its own on ``rst_n``, so the ready falls without
+waiting for a clock edge, and at power-up it is low while ``rst_n`` is low. A request offered while ``rst_n`` is low
+is never taken. A request taken before ``rst_n`` falls and not yet answered is lost with everything else in flight,
+and no answer comes.
 
 An AHB access in progress when the core reset comes ends with OKAY if the core had already answered it, and with
 ERROR otherwise. The core performs no access raised before its reset ended. The registers hold their reset values

@@ -38,8 +38,10 @@ Changes after the freeze:
     output that is not a constant leaves a flop, so no clock gate enable has a path from a port.
   - The stage request inputs are registered at the port before the entry choice. An idle hit takes one edge more,
     nine or ten.
-  - ``*_req_ready`` leaves a flop reset through a stage of the core reset at the port. It falls at the second edge
-    of a core reset instead of at once.
+  - Each stage port has a reset synchroniser of its own on ``rst_n``, placed beside the port, and ``*_req_ready``
+    is the port's ready flop ANDed with its output. Ready still falls as soon as ``rst_n`` falls, and the AND no
+    longer waits for the centre synchroniser's output across the spine. Two local stages of the synchronised core
+    reset beside the port reset the ready flop and then the rest of the port.
   - The port's bank select leaves a register of its own, the read select has a copy for each quarter of the data
     bits, and each column gates its stage select separately for each quarter of its data register. On the worst
     path of the B0 timing report, the read select's fanout buffer and the AND-OR gates that form the bank select
@@ -143,9 +145,9 @@ one of the port's seven entries at the next edge. When all seven are in use it w
 frees, so the input register is one more place of the window. The port keeps every transfer until it knows that a
 column has taken it, so that it can send it again.
 
-``*_req_ready`` is a flop. It is low while the input register holds a transfer that no entry frees for at the next
-edge, while the cache is disabled or its banks are still sweeping, and from the second edge of a core reset (see
-Resets and modes).
+``*_req_ready`` is a flop, ANDed with the port's own reset synchroniser. It is low while the input register holds a
+transfer that no entry frees for at the next edge, while the cache is disabled or its banks are still sweeping, and
+from the moment ``rst_n`` falls (see Resets and modes).
 
 Every cycle the port drives one waiting transfer onto its request bus, which runs the length of the spine. The entry
 is chosen at the edge by a registered select, so the bus leaves the entry flops through an AND-OR tree alone. A
@@ -684,13 +686,14 @@ one. The reset synchronisers are the only plain flops with an asynchronous clear
   column and drives the bank's ``rst_n``, which the bank registers once more. The banks leave reset two edges after
   the
   centre units, then sweep their tag SRAMs (64 writes of zero) and hand their credits to the columns.
-- Each stage port registers the synchronised core reset twice, in flops beside the port. The first stage resets the
-  ready flop and the second the rest of the port, so ``*_req_ready`` leaves a flop and no path runs from the centre
-  synchroniser to it. Ready falls at the second edge of the reset. A transfer taken at the first or second edge lands
-  in the port's input register while the port is still out of reset, and the port's reset at the third edge drops
-  it, like every request in flight. After the reset the port leaves reset two edges after the centre units, and ready
-  can rise only an edge later, once software has enabled the cache. The other outputs, the response ports and AXI
-  included, fall at the first edge of the reset.
+- Each stage port has its own ``reset_sync`` on ``rst_n`` beside the port, and ``*_req_ready`` is the ready flop
+  ANDed with its output. Ready therefore falls as soon as ``rst_n`` falls, before any clock edge, and no transfer is
+  taken at any edge of a core reset. No path runs from the centre synchroniser to a ready output.
+- The port also registers the synchronised core reset twice, in flops beside the port. The first stage resets the
+  ready flop and the second the rest of the port, which drops every request in flight. After the reset the port
+  leaves reset two edges after the centre units, and the ready flop can rise only an edge later, once software has
+  enabled the cache. The port's own synchroniser has released ``*_req_ready`` by then.
+- The other outputs, the response ports and AXI included, fall at the first edge of the reset.
 - The fabric reset's synchroniser sits by the AHB slave. While it is active the slave drives ``ahb_hreadyout`` high
   and ``ahb_hresp`` OKAY and ignores every transfer, as AHB-Lite asks of a slave in reset.
 
@@ -962,7 +965,8 @@ table), with scan flops not yet swapped in and no placement buffers.
   on the RTL of the change round that registered the ports (see Changes after the freeze), 47,082 cells with the
   eight partition instances. That round added about 930 flops: 616 in the ports' input registers, 240 in the kept
   copies of the read selects and block registers, 32 bank selects, 34 in the AW register and 8 local reset stages.
-  The count is reported as measured. It stays under the synthesis bar of 1.5 times the specification's planned
+  The ports' own reset synchronisers (8 flops) came after this count and have not been synthesized yet. The count
+  is reported as measured. It stays under the synthesis bar of 1.5 times the specification's planned
   32,000, 48,000, by about 900 cells.
 - With eight banks the block holds about 216,000 cells as synthesized, against about 192,000 planned. Placement
   adds buffers at both levels.
