@@ -291,14 +291,15 @@ runs, and each can also be run alone by its own ``+test=`` name.
        request: an idle hit takes ten edges from the farthest bank, the limit, with no margin left (DR-10). Ready
        reset through a stage at the port and ANDed with the port's own synchroniser on ``rst_n``, so it still falls
        as soon as ``rst_n`` falls and no path runs from the centre synchroniser to it (DR-8). Bank select from its
-       own register, and kept copies of the port's read select
-       and of each column's block register for its data selects. The input register is a place of the window,
-       which keeps the window of CH-2.
+       own register, and kept copies of the port's read select and of each column's block register for its data
+       selects. The input register is a place of the window, which keeps the window of CH-2.
      - ``latency`` printed 10 edges. ``workload`` 1033 contexts per kilocycle (from 1039; 1002 with an input
-       register that only passes a transfer on and a separate R slice). ``core_reset`` with the stages offering over
-       the first two edges of the reset (4 transfers taken and dropped, every later value checked). ``make
-       reset-x`` with the readies checked from the second edge. All bench runs passed. Sign-off timing of the
-       changed top has not run, since it needs the top placed and routed again.
+       register that only passes a transfer on and a separate R slice). ``core_reset`` checks that ready is low
+       10 ps after ``rst_n`` falls, and the stages go on offering over the first three edges of the reset, one
+       request more each (3, 3, 2 and 3 offers, none taken). It fails on any transfer taken while ``rst_n`` is low,
+       and failed on a copy whose ready is the flop alone (transfers taken at edges 1 and 2). ``make reset-x`` with
+       the readies checked from the first edge. All bench runs passed. Sign-off timing of the changed top has not
+       run, since it needs the top placed and routed again.
 
 The review also recorded points that were not faults:
 

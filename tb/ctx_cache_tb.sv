@@ -339,10 +339,13 @@ module ctx_cache_tb;
   logic [3:0] rsp_valid_all;
   bit ready_allowed;
   bit reset_acted;
+  logic [3:0] req_valid_all;
   int core_reset_edges;
+  int reset_offers [STAGES];
   longint ready_block_cycles;
 
   assign req_ready_all = {cmd_req_ready, tx_req_ready, ack_req_ready, rx_req_ready};
+  assign req_valid_all = {cmd_req_valid, tx_req_valid, ack_req_valid, rx_req_valid};
   assign rsp_valid_all = {cmd_rsp_valid, tx_rsp_valid, ack_rsp_valid, rx_rsp_valid};
 
   initial begin
@@ -350,6 +353,7 @@ module ctx_cache_tb;
     reset_acted = 0;
     core_reset_edges = 0;
     ready_block_cycles = 0;
+    foreach (reset_offers[s]) reset_offers[s] = 0;
   end
 
   always @(posedge clk) begin
@@ -362,6 +366,15 @@ module ctx_cache_tb;
       reset_acted = 1;
       ignore_responses(0);
     end
+    // TRANSFERS IN A CORE RESET
+    if (!rst_n) begin
+      for (int s = 0; s < STAGES; s++) reset_offers[s] += int'(req_valid_all[s]);
+      if ((req_valid_all & req_ready_all) != 0) begin
+        fail($sformatf("stage transfer %b taken at edge %0d of the core reset", req_valid_all & req_ready_all,
+                       core_reset_edges));
+      end
+    end
+
     if (reset_acted && core_reset_edges >= 1 && req_ready_all != 0) begin
       fail($sformatf("stage ready %b during the core reset", req_ready_all));
     end
@@ -2384,15 +2397,32 @@ module ctx_cache_tb;
     bit [31:0] value;
     int response;
     int tries;
+    int offered [$];
 
     @(posedge clk);
     #300ps;
     rst_n = 1'b0;
     ready_allowed = 0;
     ignore_responses(1);
+    #10ps;
+    if (req_ready_all != 0) fail($sformatf("stage ready %b after rst_n fell, before a clock edge", req_ready_all));
+
+    // The stages go on offering over the first three edges of the reset, each with one request more, and the port
+    // monitor fails on any of them taken. Ready falls with rst_n itself, so nothing may be.
+    foreach (reset_offers[s]) reset_offers[s] = 0;
+    for (int s = 0; s < STAGES; s++) offered.push_back(read(s, make_handle(6, 40 + s, s), ALLOW_OK));
+    repeat (3) @(posedge clk);
     flush_drivers();
     set_all_agents(AGENT_OFF);
-    repeat (2) @(posedge clk);
+    @(posedge clk);
+    foreach (offered[i]) begin
+      if (sent_cycle.exists(offered[i])) fail($sformatf("request %0d offered in the core reset was taken", offered[i]));
+    end
+    for (int s = 0; s < STAGES; s++) begin
+      if (reset_offers[s] == 0) fail($sformatf("stage %0d offered nothing over the first edges of the core reset", s));
+    end
+    note($sformatf("stage offers over the first edges of the core reset: %0d %0d %0d %0d",
+                   reset_offers[0], reset_offers[1], reset_offers[2], reset_offers[3]));
     model_reset_core();
     ctx_base = 0;
     rebuild_from_memory();
