@@ -1244,6 +1244,45 @@ module ctx_cache_tb;
     end
   endtask
 
+  // A granted waiter takes the lock stage ahead of the queue head, and while it waits for response room nothing goes
+  // around it. Transmit and host command fill the bank's response buffer with two READs, then receive releases the
+  // handle that ACK/timer waits on and reads another handle of the bank, which reaches the queue behind the release.
+  // The grant must leave the bank first. Receive and ACK/timer are west ports with equal paths from every bank, and no
+  // other traffic uses their buses, so the first beats arrive in the bank's order.
+  task automatic waiter_before_head();
+    for (int round = 0; round < 4 * BANKS; round++) begin
+      int b = round % BANKS;
+      int delay = 4 + round / BANKS;
+      int h;
+      int other;
+      int holder;
+      int waiter;
+      int later;
+      longint start;
+      h = make_handle(90, 30, b);
+      other = make_handle(91, 31, b);
+      warm('{h, other, make_handle(92, 32, b), make_handle(93, 33, b)});
+      holder = lock(0, h, THEN_NONE, 0, ALLOW_OK, 0);
+      wait_tag(holder);
+      waiter = park(1, h);
+      wait_cycles(16);
+
+      start = cycle + 4;
+      void'(read(2, make_handle(92, 32, b), 0, 1, start));
+      void'(read(3, make_handle(93, 33, b), 0, 1, start));
+      void'(unlock(0, h, ALLOW_SILENT, start + delay));
+      later = read(0, other, 0, 1, start + delay + 1);
+      wait_chains('{waiter, later}, 3000);
+      if (outcome_status[waiter] != ST_OK || outcome_status[later] != ST_OK) begin
+        fail($sformatf("waiter before the queue head, bank %0d: grant answered %s, READ %s", b,
+                       status_name(outcome_status[waiter]), status_name(outcome_status[later])));
+      end else if (first_beat_cycle[later] <= first_beat_cycle[waiter]) begin
+        fail($sformatf("waiter before the queue head, bank %0d: READ behind the release at cycle %0d, grant at %0d", b,
+                       first_beat_cycle[later], first_beat_cycle[waiter]));
+      end
+    end
+  endtask
+
   task automatic run_contention();
     int reads_before;
     int writes_before;
@@ -1357,6 +1396,7 @@ module ctx_cache_tb;
     // waiters granted together
     released_together();
     many_waiters_granted();
+    waiter_before_head();
     finish_run();
   endtask
 
@@ -2766,6 +2806,7 @@ module ctx_cache_tb;
       "answers_on_one_handle": answers_on_one_handle();
       "released_together": released_together();
       "many_waiters_granted": many_waiters_granted();
+      "waiter_before_head": waiter_before_head();
       "victim_choice": victim_choice();
       "merges_at_fill": merges_at_fill(-6, 8);
       default: begin
@@ -2803,7 +2844,7 @@ module ctx_cache_tb;
       "workload", "latency", "contention", "refusals", "misses", "axi_errors", "registers", "core_reset",
       "fabric_reset", "backpressure", "random", "interleaved_fills", "writebacks_held", "evict_without_credit",
       "answers_on_one_handle", "register_writes_cut", "released_together", "many_waiters_granted",
-      "victim_choice", "merges_at_fill": begin
+      "victim_choice", "merges_at_fill", "waiter_before_head": begin
       end
       default: begin
         fail($sformatf("unknown run %s", test_name));
@@ -2873,7 +2914,7 @@ module ctx_cache_tb;
     #1ps;
     if (test_name inside {"interleaved_fills", "writebacks_held", "evict_without_credit", "answers_on_one_handle",
                           "register_writes_cut", "released_together", "many_waiters_granted", "victim_choice",
-                          "merges_at_fill"}) begin
+                          "merges_at_fill", "waiter_before_head"}) begin
       run_directed();
     end
   end
