@@ -846,7 +846,8 @@ A response beat on a stage port when ``rst_n`` falls is still taken at the next 
 Each stage port gates ``S_req_ready`` with a reset synchroniser of its own on ``rst_n``, so the ready falls without
 waiting for a clock edge, and at power-up it is low while ``rst_n`` is low. A request offered while ``rst_n`` is low
 is never taken. A request taken before ``rst_n`` falls and not yet answered is lost with everything else in flight,
-and no answer comes.
+and no answer comes. A low pulse of ``rst_n`` shorter than a clock cycle is a full core reset, with the same
+outputs, and the core leaves it as after any other.
 
 An AHB access in progress when the core reset comes ends with OKAY if the core had already answered it, and with
 ERROR otherwise. The core performs no access raised before its reset ended. The registers hold their reset values

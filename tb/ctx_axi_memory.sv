@@ -384,6 +384,9 @@ module ctx_axi_memory
     r_gap = chance(STREAM, r_gap_percent);
   endfunction
 
+  // The core reset asserts at once, so a pulse that no edge sees still restarts the BREADY count
+  always @(negedge rst_n) cycles_out_of_reset = 0;
+
   // CLOCKED BEHAVIOUR
   always @(posedge clk) begin
     if (!rst_n) begin

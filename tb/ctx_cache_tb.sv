@@ -2490,6 +2490,52 @@ module ctx_cache_tb;
     end
   endtask
 
+  // A core reset shorter than a clock cycle, which no rising edge of clk sees low, still resets the core for two edges
+  // after it ends. The stages offer throughout, and the ready outputs must stay low until software enables the cache
+  // again, since the ports' own synchronisers and the core's are cleared alike. The cache is drained first, as the
+  // memory model is reset only by rst_n at an edge.
+  task automatic short_core_reset();
+    bit [31:0] value;
+    int response;
+    int tries;
+    int offered [$];
+    int first;
+
+    set_all_agents(AGENT_OFF);
+    wait_quiet();
+    @(posedge clk);
+    #300ps;
+    rst_n = 1'b0;
+    ready_allowed = 0;
+    for (int s = 0; s < STAGES; s++) offered.push_back(read(s, make_handle(6, 48 + s, s), ALLOW_OK));
+    #500ps;
+    rst_n = 1'b1;
+    repeat (6) @(posedge clk);
+    flush_drivers();
+    @(posedge clk);
+    foreach (offered[i]) begin
+      if (sent_cycle.exists(offered[i])) fail($sformatf("request %0d offered in a short core reset was taken", offered[i]));
+    end
+    model_reset_core();
+    ctx_base = 0;
+    rebuild_from_memory();
+
+    tries = 0;
+    do begin
+      reg_access(0, REG_STATUS, '0, value, response);
+      tries++;
+    end while (response == AHB_ERROR && tries < 20);
+    if (response != AHB_OKAY || value != 32'h4) begin
+      fail($sformatf("STATUS after a short core reset reads %08h with response %0d", value, response));
+    end
+    reg_expect(REG_CONTROL, 32'h0);
+    set_base(BASE_MAIN);
+    enable_cache();
+    first = read(2, make_handle(6, 52, 2), ALLOW_OK);
+    expect_outcome(first, ST_OK, "first READ after a short core reset");
+    note($sformatf("core reset of 500 ps between two edges, STATUS read OKAY after %0d tries", tries));
+  endtask
+
   task automatic run_core_reset();
     int waiting;
     int h;
@@ -2530,6 +2576,7 @@ module ctx_cache_tb;
     end
     set_all_agents(AGENT_WORKLOAD);
     wait_cycles(600);
+    short_core_reset();
     finish_run();
   endtask
 
