@@ -613,4 +613,13 @@ module ctx_miss_queue
 
   assert property (@(posedge clk) disable iff (!rst_n) merge_misplaced == '0);
 
+`ifndef SYNTHESIS
+  // An entry in ISSUE always marks its bank's fill path busy, so a bank is never a pick candidate while one of its
+  // entries issues, whatever its READY compare reads. This fails if path_busy changes.
+  for (genvar k = 0; k < BANKS; k++) begin : g_issue_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(pick_candidate[k] && (state[2*k] == ENTRY_ISSUE || state[2*k+1] == ENTRY_ISSUE)));
+  end
+`endif
+
 endmodule

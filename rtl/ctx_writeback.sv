@@ -481,4 +481,12 @@ module ctx_writeback
   assert property (@(posedge clk) disable iff (!rst_n) !(response && response_id[3:1] != 3'd0));
   assert property (@(posedge clk) disable iff (!rst_n) !(completes != '0 && !assigned[response_entry]));
 
+`ifndef SYNTHESIS
+  // The pointer reaches an even bank that holds a credit, or whose odd neighbour holds one, only after six or seven
+  // grants while that credit is held, and each waits for the other entry's write response. An unused credit comes
+  // back 68 cycles after its grant, too soon for that. This fails if the entries or the credit's lifetime change.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(grant && !grant_pointer[0] && (holds[grant_pointer] || holds[3'(grant_pointer + 3'd1)])));
+`endif
+
 endmodule

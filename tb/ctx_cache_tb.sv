@@ -2839,6 +2839,20 @@ module ctx_cache_tb;
     finish_run();
   endtask
 
+  // MUTANTS NO RUN CATCHES
+  // Three mutants of the top survive every run, and none changes an outcome that the Interface specification fixes.
+  // - The READY compare of a bank's first miss entry with bit 0 stuck at 0 reads ISSUE (3) as READY (2). An entry in
+  //   ISSUE also marks its bank's fill path busy, which keeps the bank out of the pick, so nothing changes. The miss
+  //   queue asserts that no bank with an entry in ISSUE is a pick candidate.
+  // - Bit 0 of the writeback grant pointer's index stuck at 1 changes a grant only with the pointer on an even bank
+  //   that holds a credit, or whose odd neighbour does. The pointer gets there only after six or seven grants while
+  //   that credit is held, and each waits for the other entry's write response, which came at least 20 cycles after
+  //   its grant in every run. An unused credit comes back 68 cycles after its grant, before five such waits end. The
+  //   writeback buffer asserts that the case never occurs.
+  // - Bit 1 of the writeback start-up counter inverted still gives the first grant 16 cycles after reset, but the
+  //   counter's hold path then lets a grant through one cycle in three, so a freed entry may wait up to two cycles
+  //   more for its next bank. No rule at the ports fixes that cycle.
+
   // RUN: ONE DIRECTED CASE
   // Each case also runs inside one of the runs above. Alone it starts from a fresh cache.
   task automatic run_directed();
