@@ -53,7 +53,9 @@ Changes after the freeze:
     spine (a second AND-OR tree in every port, with the far half's wire unchanged). The request bus carries the
     same signals in the same cycle as before.
   - The partition's response buffer asserts that beat 3 never leaves by its direct path, which the argument for
-    two of the partition's surviving mutants relies on.
+    two of the partition's surviving mutants relies on. In the same way the miss queue asserts that no bank with an
+    entry in ISSUE is a pick candidate, and the writeback buffer that no grant is made with its pointer on an even
+    bank while that bank or the next holds a credit. These are assertions under ``ifndef SYNTHESIS`` only.
   - The duplicated registers carry a keep attribute, since synthesis merges equal registers. It had merged the
     eight column copies of the core reset into one flop, so those are kept too.
 
