@@ -339,10 +339,13 @@ module ctx_cache_tb;
   logic [3:0] rsp_valid_all;
   bit ready_allowed;
   bit reset_acted;
+  logic [3:0] req_valid_all;
   int core_reset_edges;
+  int reset_offers [STAGES];
   longint ready_block_cycles;
 
   assign req_ready_all = {cmd_req_ready, tx_req_ready, ack_req_ready, rx_req_ready};
+  assign req_valid_all = {cmd_req_valid, tx_req_valid, ack_req_valid, rx_req_valid};
   assign rsp_valid_all = {cmd_rsp_valid, tx_rsp_valid, ack_rsp_valid, rx_rsp_valid};
 
   initial begin
@@ -350,6 +353,7 @@ module ctx_cache_tb;
     reset_acted = 0;
     core_reset_edges = 0;
     ready_block_cycles = 0;
+    foreach (reset_offers[s]) reset_offers[s] = 0;
   end
 
   always @(posedge clk) begin
@@ -362,6 +366,15 @@ module ctx_cache_tb;
       reset_acted = 1;
       ignore_responses(0);
     end
+    // TRANSFERS IN A CORE RESET
+    if (!rst_n) begin
+      for (int s = 0; s < STAGES; s++) reset_offers[s] += int'(req_valid_all[s]);
+      if ((req_valid_all & req_ready_all) != 0) begin
+        fail($sformatf("stage transfer %b taken at edge %0d of the core reset", req_valid_all & req_ready_all,
+                       core_reset_edges));
+      end
+    end
+
     if (reset_acted && core_reset_edges >= 1 && req_ready_all != 0) begin
       fail($sformatf("stage ready %b during the core reset", req_ready_all));
     end
@@ -1231,6 +1244,45 @@ module ctx_cache_tb;
     end
   endtask
 
+  // A granted waiter takes the lock stage ahead of the queue head, and while it waits for response room nothing goes
+  // around it. Transmit and host command fill the bank's response buffer with two READs, then receive releases the
+  // handle that ACK/timer waits on and reads another handle of the bank, which reaches the queue behind the release.
+  // The grant must leave the bank first. Receive and ACK/timer are west ports with equal paths from every bank, and no
+  // other traffic uses their buses, so the first beats arrive in the bank's order.
+  task automatic waiter_before_head();
+    for (int round = 0; round < 4 * BANKS; round++) begin
+      int b = round % BANKS;
+      int delay = 4 + round / BANKS;
+      int h;
+      int other;
+      int holder;
+      int waiter;
+      int later;
+      longint start;
+      h = make_handle(90, 30, b);
+      other = make_handle(91, 31, b);
+      warm('{h, other, make_handle(92, 32, b), make_handle(93, 33, b)});
+      holder = lock(0, h, THEN_NONE, 0, ALLOW_OK, 0);
+      wait_tag(holder);
+      waiter = park(1, h);
+      wait_cycles(16);
+
+      start = cycle + 4;
+      void'(read(2, make_handle(92, 32, b), 0, 1, start));
+      void'(read(3, make_handle(93, 33, b), 0, 1, start));
+      void'(unlock(0, h, ALLOW_SILENT, start + delay));
+      later = read(0, other, 0, 1, start + delay + 1);
+      wait_chains('{waiter, later}, 3000);
+      if (outcome_status[waiter] != ST_OK || outcome_status[later] != ST_OK) begin
+        fail($sformatf("waiter before the queue head, bank %0d: grant answered %s, READ %s", b,
+                       status_name(outcome_status[waiter]), status_name(outcome_status[later])));
+      end else if (first_beat_cycle[later] <= first_beat_cycle[waiter]) begin
+        fail($sformatf("waiter before the queue head, bank %0d: READ behind the release at cycle %0d, grant at %0d", b,
+                       first_beat_cycle[later], first_beat_cycle[waiter]));
+      end
+    end
+  endtask
+
   task automatic run_contention();
     int reads_before;
     int writes_before;
@@ -1344,6 +1396,7 @@ module ctx_cache_tb;
     // waiters granted together
     released_together();
     many_waiters_granted();
+    waiter_before_head();
     finish_run();
   endtask
 
@@ -2384,15 +2437,32 @@ module ctx_cache_tb;
     bit [31:0] value;
     int response;
     int tries;
+    int offered [$];
 
     @(posedge clk);
     #300ps;
     rst_n = 1'b0;
     ready_allowed = 0;
     ignore_responses(1);
+    #10ps;
+    if (req_ready_all != 0) fail($sformatf("stage ready %b after rst_n fell, before a clock edge", req_ready_all));
+
+    // The stages go on offering over the first three edges of the reset, each with one request more, and the port
+    // monitor fails on any of them taken. Ready falls with rst_n itself, so nothing may be.
+    foreach (reset_offers[s]) reset_offers[s] = 0;
+    for (int s = 0; s < STAGES; s++) offered.push_back(read(s, make_handle(6, 40 + s, s), ALLOW_OK));
+    repeat (3) @(posedge clk);
     flush_drivers();
     set_all_agents(AGENT_OFF);
-    repeat (2) @(posedge clk);
+    @(posedge clk);
+    foreach (offered[i]) begin
+      if (sent_cycle.exists(offered[i])) fail($sformatf("request %0d offered in the core reset was taken", offered[i]));
+    end
+    for (int s = 0; s < STAGES; s++) begin
+      if (reset_offers[s] == 0) fail($sformatf("stage %0d offered nothing over the first edges of the core reset", s));
+    end
+    note($sformatf("stage offers over the first edges of the core reset: %0d %0d %0d %0d",
+                   reset_offers[0], reset_offers[1], reset_offers[2], reset_offers[3]));
     model_reset_core();
     ctx_base = 0;
     rebuild_from_memory();
@@ -2418,6 +2488,52 @@ module ctx_cache_tb;
     if (response != AHB_OKAY || value != 32'h4) begin
       fail($sformatf("first STATUS after the core reset reads %08h with response %0d", value, response));
     end
+  endtask
+
+  // A core reset shorter than a clock cycle, which no rising edge of clk sees low, still resets the core for two edges
+  // after it ends. The stages offer throughout, and the ready outputs must stay low until software enables the cache
+  // again, since the ports' own synchronisers and the core's are cleared alike. The cache is drained first, as the
+  // memory model is reset only by rst_n at an edge.
+  task automatic short_core_reset();
+    bit [31:0] value;
+    int response;
+    int tries;
+    int offered [$];
+    int first;
+
+    set_all_agents(AGENT_OFF);
+    wait_quiet();
+    @(posedge clk);
+    #300ps;
+    rst_n = 1'b0;
+    ready_allowed = 0;
+    for (int s = 0; s < STAGES; s++) offered.push_back(read(s, make_handle(6, 48 + s, s), ALLOW_OK));
+    #500ps;
+    rst_n = 1'b1;
+    repeat (6) @(posedge clk);
+    flush_drivers();
+    @(posedge clk);
+    foreach (offered[i]) begin
+      if (sent_cycle.exists(offered[i])) fail($sformatf("request %0d offered in a short core reset was taken", offered[i]));
+    end
+    model_reset_core();
+    ctx_base = 0;
+    rebuild_from_memory();
+
+    tries = 0;
+    do begin
+      reg_access(0, REG_STATUS, '0, value, response);
+      tries++;
+    end while (response == AHB_ERROR && tries < 20);
+    if (response != AHB_OKAY || value != 32'h4) begin
+      fail($sformatf("STATUS after a short core reset reads %08h with response %0d", value, response));
+    end
+    reg_expect(REG_CONTROL, 32'h0);
+    set_base(BASE_MAIN);
+    enable_cache();
+    first = read(2, make_handle(6, 52, 2), ALLOW_OK);
+    expect_outcome(first, ST_OK, "first READ after a short core reset");
+    note($sformatf("core reset of 500 ps between two edges, STATUS read OKAY after %0d tries", tries));
   endtask
 
   task automatic run_core_reset();
@@ -2460,6 +2576,7 @@ module ctx_cache_tb;
     end
     set_all_agents(AGENT_WORKLOAD);
     wait_cycles(600);
+    short_core_reset();
     finish_run();
   endtask
 
@@ -2722,6 +2839,20 @@ module ctx_cache_tb;
     finish_run();
   endtask
 
+  // MUTANTS NO RUN CATCHES
+  // Three mutants of the top survive every run, and none changes an outcome that the Interface specification fixes.
+  // - The READY compare of a bank's first miss entry with bit 0 stuck at 0 reads ISSUE (3) as READY (2). An entry in
+  //   ISSUE also marks its bank's fill path busy, which keeps the bank out of the pick, so nothing changes. The miss
+  //   queue asserts that no bank with an entry in ISSUE is a pick candidate.
+  // - Bit 0 of the writeback grant pointer's index stuck at 1 changes a grant only with the pointer on an even bank
+  //   that holds a credit, or whose odd neighbour does. The pointer gets there only after six or seven grants while
+  //   that credit is held, and each waits for the other entry's write response, which came at least 20 cycles after
+  //   its grant in every run. An unused credit comes back 68 cycles after its grant, before five such waits end. The
+  //   writeback buffer asserts that the case never occurs.
+  // - Bit 1 of the writeback start-up counter inverted still gives the first grant 16 cycles after reset, but the
+  //   counter's hold path then lets a grant through one cycle in three, so a freed entry may wait up to two cycles
+  //   more for its next bank. No rule at the ports fixes that cycle.
+
   // RUN: ONE DIRECTED CASE
   // Each case also runs inside one of the runs above. Alone it starts from a fresh cache.
   task automatic run_directed();
@@ -2736,6 +2867,7 @@ module ctx_cache_tb;
       "answers_on_one_handle": answers_on_one_handle();
       "released_together": released_together();
       "many_waiters_granted": many_waiters_granted();
+      "waiter_before_head": waiter_before_head();
       "victim_choice": victim_choice();
       "merges_at_fill": merges_at_fill(-6, 8);
       default: begin
@@ -2773,7 +2905,7 @@ module ctx_cache_tb;
       "workload", "latency", "contention", "refusals", "misses", "axi_errors", "registers", "core_reset",
       "fabric_reset", "backpressure", "random", "interleaved_fills", "writebacks_held", "evict_without_credit",
       "answers_on_one_handle", "register_writes_cut", "released_together", "many_waiters_granted",
-      "victim_choice", "merges_at_fill": begin
+      "victim_choice", "merges_at_fill", "waiter_before_head": begin
       end
       default: begin
         fail($sformatf("unknown run %s", test_name));
@@ -2843,7 +2975,7 @@ module ctx_cache_tb;
     #1ps;
     if (test_name inside {"interleaved_fills", "writebacks_held", "evict_without_credit", "answers_on_one_handle",
                           "register_writes_cut", "released_together", "many_waiters_granted", "victim_choice",
-                          "merges_at_fill"}) begin
+                          "merges_at_fill", "waiter_before_head"}) begin
       run_directed();
     end
   end
