@@ -35,6 +35,90 @@ if {$overflow} {
     utl::error FLW 50 "global routing overflows, see $reports/5_1_grt.congestion.rpt: $message"
 }
 
+# PARTITION CLOCK PINS ON ROUTED WIRES
+# The tree stage matches the partitions to the top on placement estimates. On the global route the H-tree's
+# west half ran 50 ps slower than its east half, with the partition pins from 297 to 348 ps at SS (top_grt_11), and
+# flat skew rose from 79.9 ps to 130.6 ps. Each partition pin is therefore brought to a common target here, on the
+# routed wires: the later of the latest partition (its pin plus the clock tree path in its slow view, with the
+# tree stage's 19 ps allowance) and the top's latest register. Delay buffers go in front of each early pin, and in
+# front of the top's H-tree root when the top is early, at about 13 ps each.
+estimate_parasitics -global_routing
+set view [open $bank_views/ctx_bank_SS.lib]
+set view_text [read $view]
+close $view
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view_text -> bank_latency]} {
+    utl::error FLW 56 "no max_clock_tree_path on clk in ctx_bank_SS.lib"
+}
+set bank_latency [expr {$bank_latency + 19.0}]
+set delay_step 13.0
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+
+set bank_pins {}
+set top_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+                lappend bank_pins $iterm
+            }
+        }
+    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+        set clock_pin [$inst findITerm CLK]
+        if {[$clock_pin getNet] ne "NULL" && [[$clock_pin getNet] getSigType] eq "CLOCK"} {
+            lappend top_pins $clock_pin
+        }
+    }
+}
+
+proc late_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc delay_in_front {iterm count name} {
+    set block [ord::get_db_block]
+    lassign [[$iterm getInst] getLocation] x y
+    if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        set delay [odb::dbInst_create $block $::delay_master ${name}_$index]
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_${index}_net]
+        $net setSigType CLOCK
+        [$delay findITerm A] connect [$iterm getNet]
+        [$delay findITerm Y] connect $net
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+set bank_arrivals [lmap iterm $bank_pins {late_arrival $iterm}]
+set top_latest [tcl::mathfunc::max {*}[lmap iterm $top_pins {late_arrival $iterm}]]
+set target [expr {max([tcl::mathfunc::max {*}$bank_arrivals] + $bank_latency, $top_latest)}]
+set pin_buffers 0
+foreach iterm $bank_pins arrival $bank_arrivals {
+    set count [expr {int(($target - $bank_latency - $arrival) / $delay_step + 0.5)}]
+    if {$count > 0} {
+        delay_in_front $iterm $count clk_pin_delay_[[$iterm getInst] getName]
+        incr pin_buffers $count
+    }
+}
+set top_buffers [expr {int(($target - $top_latest) / $delay_step + 0.5)}]
+if {$top_buffers > 0} {
+    delay_in_front [[$block findInst clk_top] findITerm A] $top_buffers clk_top_delay
+}
+utl::info FLW 57 [format "partition pins %s ps, top's latest register %.1f ps, target %.1f ps: %d delay buffers at the\
+    partition pins, %d at the top's root" [lmap arrival $bank_arrivals {format %.1f $arrival}] $top_latest $target \
+    $pin_buffers [expr {max(0, $top_buffers)}]]
+detailed_placement
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt.congestion_clock.rpt
+estimate_parasitics -global_routing
+utl::info FLW 58 [format "partition pins after balancing %s ps, top's latest register %.1f ps" \
+    [lmap iterm $bank_pins {format %.1f [late_arrival $iterm]}] \
+    [tcl::mathfunc::max {*}[lmap iterm $top_pins {late_arrival $iterm}]]]
+
 # REPAIR ON ROUTED WIRES
 # The top repairs without the incremental router, which stopped in mid-repair with GRT-0229 (top_grt_01),
 # and is routed again from scratch afterwards, about seven minutes.

@@ -66,6 +66,82 @@ if {[llength $skipped]} {
     utl::warn FLW 112 "place_ports_top: [llength $skipped] south-edge ports without a single port buffer: [lrange $skipped 0 9]"
 }
 
+# PORT REGISTERS
+# Global placement puts a port's register between its port and the logic behind it, so up to 650 ps of a 646 ps
+# stage port budget went on the spine's wire (axi_awid -33.6 ps, tx_rsp_data -16.6 ps at global route in
+# top_grt_11). A register that alone takes an input port's buffer, or drives an output port's buffer from QN
+# (directly or through one inverter), now stands beside that buffer, and the wire moves to the register's other
+# side, which has the whole cycle.
+proc single_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_register {inst} {
+    return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+set port_registers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+        continue
+    }
+    set movers {}
+    if {[$bterm getIoType] eq "INPUT"} {
+        set load [single_load [[$buffer findITerm Y] getNet]]
+        if {$load ne "" && [[$load getMTerm] getName] eq "D" && [is_register [$load getInst]]} {
+            set movers [list [$load getInst]]
+        }
+    } else {
+        set driver [net_driver [[$buffer findITerm A] getNet]]
+        if {$driver ne ""} {
+            set inst [$driver getInst]
+            if {[is_register $inst]} {
+                set movers [list $inst]
+            } elseif {[regexp {^INV} [[$inst getMaster] getName]]} {
+                set source [net_driver [[$inst findITerm A] getNet]]
+                if {$source ne "" && [is_register [$source getInst]]} {
+                    set movers [list $inst [$source getInst]]
+                }
+            }
+        }
+    }
+    lassign [$buffer getLocation] x y
+    foreach inst $movers {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+            continue
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    if {[llength $movers]} {
+        incr port_registers
+    }
+}
+utl::info FLW 114 "place_ports_top: $port_registers port registers moved beside their port buffers"
+
 # CLOCK PORTS
 # The clock port nets are the tree stage's, so placement repair is kept off them until place.tcl lets them go.
 # The buffers on the clock pin's net in top_cts_01 came from the tree builder's long-wire repair, not from here.
