@@ -66,12 +66,13 @@ if {[llength $skipped]} {
     utl::warn FLW 112 "place_ports_top: [llength $skipped] south-edge ports without a single port buffer: [lrange $skipped 0 9]"
 }
 
-# PORT REGISTERS
-# Global placement puts a port's register between its port and the logic behind it, so up to 650 ps of a 646 ps
-# stage port budget went on the spine's wire (axi_awid -33.6 ps, tx_rsp_data -16.6 ps at global route in
-# top_grt_11). A register that alone takes an input port's buffer, or drives an output port's buffer from QN
-# (directly or through one inverter), now stands beside that buffer, and the wire moves to the register's other
-# side, which has the whole cycle.
+# SOUTH-EDGE PORT REGISTERS
+# Global placement puts an AXI register between its port and the logic at the spine's centre, so its port path
+# carries the spine's wire (axi_awid -33.6 ps at global route in top_grt_11). A register that alone takes a
+# south-edge input's buffer, or drives a south-edge output's buffer from QN (directly or through one inverter),
+# now stands beside that buffer, and the wire moves to the register's other side, which has the whole cycle. The
+# stage ports at the east and west ends are left to the placer: in a trial on top_grt_11's placement, registers
+# moved to their buffers there crowded the die's edge, and legalisation took some further away.
 proc single_load {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -98,6 +99,9 @@ proc is_register {inst} {
 set port_registers 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    if {[[$bterm getBBox] yMin] != 0} {
         continue
     }
     set net [$bterm getNet]
