@@ -114,10 +114,6 @@ utl::info FLW 57 [format "partition pins %s ps, top's latest register %.1f ps, t
     $pin_buffers [expr {max(0, $top_buffers)}]]
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt.congestion_clock.rpt
-estimate_parasitics -global_routing
-utl::info FLW 58 [format "partition pins after balancing %s ps, top's latest register %.1f ps" \
-    [lmap iterm $bank_pins {format %.1f [late_arrival $iterm]}] \
-    [tcl::mathfunc::max {*}[lmap iterm $top_pins {late_arrival $iterm}]]]
 
 # REPAIR ON ROUTED WIRES
 # The top repairs without the incremental router, which stopped in mid-repair with GRT-0229 (top_grt_01),
@@ -149,6 +145,9 @@ utl::info FLW 55 "global_route_top: $held_port_nets south-edge port nets held fr
 # Buffer removal is off: in top_grt_05 it took out the buffers that placement puts on the spine's edge above the
 # south-edge ports, and on the second route axi_rdata[150] drove 52 fF of M7 itself (-176.5 ps, from -51.2 ps).
 estimate_parasitics -global_routing
+utl::info FLW 58 [format "partition pins after balancing %s ps, top's latest register %.1f ps" \
+    [lmap iterm $bank_pins {format %.1f [late_arrival $iterm]}] \
+    [tcl::mathfunc::max {*}[lmap iterm $top_pins {late_arrival $iterm}]]]
 repair_design {*}$repair_margins
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
 # Hold repair here ran over 1,000 iterations at -19.6 ps on one scan input of the writeback buffer and had not

@@ -1,0 +1,142 @@
+=======================================
+Top rebuilt on the registered ports
+=======================================
+
+The top was rebuilt from synthesis with the RTL round after the freeze (registered AXI channels and stage inputs,
+flop-driven clock gate enables, each stage ready gated by its port's own reset synchroniser, column data select
+copies), the designed clock tree (``runs/top_clock_tree.rst``), the top grid with a 1 um partition halo
+(``runs/top_grid.rst``), repair limits with margin, scan chains ordered by clock leaf and a twelfth top chain. It
+was judged at global route and with flat timing of both levels on the stage's own estimates. Nothing here was
+routed in detail or signed off; the partition under it is ``bank_final_05``.
+
+Before it
+=========
+
+Every port path with less than 100 ps of setup slack on the placed top of ``top_eco_02``'s line (ideal clocks)
+came from three places: the stage handles through the bank decode into the ports' entry choice (-2.1 ps into
+``u_port_tx.bus_valid``), ``axi_bvalid`` and ``axi_rdata`` into the writeback and miss queue registers, and
+``axi_awaddr``, ``ack_req_ready`` and ``rx_req_ready`` leaving through logic. The routed top timed at 1,069.5 ps
+(``b0_timing_01``) added the port request data into the column registers (-40 to -68 ps) and ``ack_req_ready``
+(-54.0 ps). ``signoff_top_03`` had the AXI read valid into a clock gate enable at -59.8 ps.
+
+Repair limits and scan order on the old netlist
+===============================================
+
+``top_place_06``, ``top_cts_13`` and ``top_grt_10`` ran the new repair limits (slew to 240 ps, fanout 24, hold
+margin 10 ps) and the scan order on the netlist of ``top_eco_02``, first with the old tree and then, from the tree
+stage on, with the designed one.
+
+- Placement: setup -1.8 ps at SS, 53,870 cells (52,682 in ``top_place_05`` without the limits).
+- Tree stage: setup -7.6 ps, hold +3.3 ps at FF, 56,431 cells; the scan order made 1,246 hops between leaves in 11
+  chains. Flat timing on the stage's estimate: skew 83.8 ps, insertion 516.0 ps at SS.
+- Global route: setup -56.9 ps at SS (``cmd_req_handle[2]`` into ``u_port_cmd.read_select[1]``, the path the RTL
+  round removes), hold -1.1 ps at FF, 57,260 cells, no overflow. Flat on the global route: skew 105.8 ps,
+  insertion 550.0 ps at a partition SRAM, setup -47.2 ps on a scan input into ``u_bank7``.
+
+A first ordering by the SS arrival left hops from early free leaves into late gated ones that failed hold at FF
+by up to 14.8 ps, so the order now ranks leaves by their early (FF) arrival. The chain's last flop keeps its
+place, because its path to ``scan_out`` can share buffers with functional loads; its hop is the one left to the
+hold repair.
+
+The rebuilt top
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Cells
+   * - ``top_synth_05``
+     - synthesis (own cells)
+     - +314.8
+     - -15.6
+     - 47,242
+   * - ``top_place_07``
+     - placement
+     - +11.1
+     - +3.2
+     - 55,612
+   * - ``top_cts_14``
+     - tree
+     - +8.3
+     - +8.3
+     - 58,215
+   * - ``top_grt_11``
+     - global route
+     - -30.8 (TNS -155.4)
+     - -19.1 (TNS -76.3)
+     - 58,861
+
+Synthesis holds 15,109 flops, so the ten top chains would have held 1,502 flops each against the 1,500 that a
+chain may hold; the top now has eleven ``clk`` chains of 1,365 and the ``fclk`` chain. Global route has no
+overflow (16.3% of the tracks used).
+
+At global route, 14 endpoints miss setup and 41 miss hold at FF, from the flow's report on the global route
+estimate::
+
+    axi_awid[0] (output)                 1007.1 1040.7  -33.6 (VIOLATED)
+    u_port_ack.bus_bank[3]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1533.0 1559.7  -26.7 (VIOLATED)
+    tx_rsp_data[89] (output)             1157.1 1173.7  -16.6 (VIOLATED)
+    u_writeback.axi_awvalid$_SDFF_PN0_/D (SDFHx2_ASAP7_75t_R) 1506.8 1522.8  -16.0 (VIOLATED)
+    g_column[7].u_column.u_request_data_gate.u_icg/ENA (ICGx8DC_ASAP7_75t_SL) 1408.0 1422.1  -14.1 (VIOLATED)
+    ack_req_ready (output)               1157.1 1170.3  -13.2 (VIOLATED)
+    u_miss_queue.slot_data[7]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  378.2  355.7  -22.5 (VIOLATED)
+
+The AXI write ID left a register that placement had put 400 um from its pin, behind four buffers. The read data
+registers of the R slice at the spine's centre missed hold at FF, the port's net being held from repair. Both
+come from where placement puts the AXI registers, and the placement stage now moves every register that alone
+takes a south-edge input's buffer, or drives a south-edge output's buffer, beside that buffer. The stage ports at
+the east and west ends stay with the placer: moved to their buffers in a trial, they crowded the die's edge.
+
+Flat timing
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Skew SS (ps)
+     - Insertion SS (ps)
+     - Skew FF (ps)
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - ``top_eco_02``, routed and extracted
+     - 193.3
+     - 596.6
+     - 133.5
+     - -45.1
+     - -12.6
+   * - ``top_cts_14``, placement estimate
+     - 79.9
+     - 512.1
+     - 62.7
+     - -68.1
+     - +5.4
+   * - ``top_grt_11``, global route estimate
+     - 130.6
+     - 564.2
+     - 107.1
+     - -56.9
+     - -7.9
+
+The tree stage met skew and insertion with 20 ps to spare, and global routing gave 50 ps of it back. The partition
+clock pins, which the tree stage had put within 2 ps of each other (294.7 to 296.6 ps), spread from 296.9 ps
+(``u_bank6``) to 347.5 ps (``u_bank0``) on the global route::
+
+    clk_bank/Y (BUFx16f_ASAP7_75t_SL)                    25.8  704.3
+    clk_bank_1_222_repeater/Y (BUFx16f_ASAP7_75t_SL)    103.0  807.4     west
+    clk_bank_1_581_repeater/Y (BUFx16f_ASAP7_75t_SL)     52.2  756.5     east
+
+The global router took the H-tree's west runs through M2 and M3 where the east ones stayed on M4 to M6, so the
+same 179 um run cost 103 ps on one side and 52 ps on the other. The global route stage now measures every
+partition pin and the top's latest register on the routed wires and brings them to a common target with delay
+buffers in front of the early pins (and of the top's H-tree root when the top is early), before its repair.
+Layer and width rules for the trunk and H-tree nets, which would remove the cause, are not written yet.
+
+Setup across the boundary is a scan input into ``u_bank7`` in functional mode, on the placement and global route
+estimates (-68.1 and -56.9 ps). Scan inputs reach a partition's first scan flop without a register at the top, and
+the partitions are now clocked about 30 ps before the top's registers were in ``top_eco_02``. It has not been seen
+on routed wires yet.
