@@ -551,3 +551,102 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 65,793
      - n/a
      - top_grid.rst
+   * - top_cts_10
+     - ctx_cache
+     - designed tree stage on top_place_05's placement, first version
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_clock_tree.rst
+   * - top_cts_12
+     - ctx_cache
+     - designed tree stage, top matched to the partitions' latest register
+     - -231.3
+     - n/a
+     - +1.1
+     - n/a
+     - n/a
+     - 59,205
+     - n/a
+     - top_clock_tree.rst
+   * - top_place_06
+     - ctx_cache
+     - placement with the repair limits, old netlist
+     - -1.8
+     - -2.3
+     - +5.9
+     - n/a
+     - n/a
+     - 53,870
+     - n/a
+     - top_rebuild.rst
+   * - top_cts_13
+     - ctx_cache
+     - designed tree and scan order on top_place_06
+     - -7.6
+     - -54.3
+     - +3.3
+     - n/a
+     - n/a
+     - 56,431
+     - n/a
+     - top_rebuild.rst
+   * - top_grt_10
+     - ctx_cache
+     - global route of top_cts_13
+     - -56.9
+     - -2,010.3
+     - -1.1
+     - 0
+     - n/a
+     - 57,260
+     - n/a
+     - top_rebuild.rst
+   * - top_synth_05
+     - ctx_cache
+     - synthesis of the RTL round (registered ports), own cells
+     - +314.8
+     - 0
+     - -15.6
+     - n/a
+     - n/a
+     - 47,242
+     - n/a
+     - top_rebuild.rst
+   * - top_place_07
+     - ctx_cache
+     - placement, twelve top chains, new grid
+     - +11.1
+     - 0
+     - +3.2
+     - n/a
+     - n/a
+     - 55,612
+     - n/a
+     - top_rebuild.rst
+   * - top_cts_14
+     - ctx_cache
+     - designed tree stage
+     - +8.3
+     - 0
+     - +8.3
+     - n/a
+     - n/a
+     - 58,215
+     - n/a
+     - top_rebuild.rst
+   * - top_grt_11
+     - ctx_cache
+     - global route; flat skew 130.6 ps on its estimate
+     - -30.8
+     - -155.4
+     - -19.1
+     - 0
+     - n/a
+     - 58,861
+     - n/a
+     - top_rebuild.rst
