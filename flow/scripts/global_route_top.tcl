@@ -51,7 +51,6 @@ if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*valu
 }
 set bank_latency [expr {$bank_latency + 19.0}]
 set delay_step 13.0
-set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 
 set bank_pins {}
 set top_pins {}
@@ -75,22 +74,19 @@ proc late_arrival {iterm} {
     return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
+# The buffers go in through the resizer, which keeps the routed parasitics in step: buffers made by odb here left
+# them inconsistent for the repair below (EST-0104).
 proc delay_in_front {iterm count name} {
     set block [ord::get_db_block]
-    lassign [[$iterm getInst] getLocation] x y
-    if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
-        lassign [$iterm getAvgXY] found x y
-    }
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_SL] 0]
     for {set index 0} {$index < $count} {incr index} {
-        set delay [odb::dbInst_create $block $::delay_master ${name}_$index]
-        $delay setLocation $x $y
-        $delay setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${name}_${index}_net]
-        $net setSigType CLOCK
-        [$delay findITerm A] connect [$iterm getNet]
-        [$delay findITerm Y] connect $net
-        $iterm disconnect
-        $iterm connect $net
+        insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${name}_$index -net_name ${name}_${index}_net
+        [$block findNet ${name}_${index}_net] setSigType CLOCK
     }
 }
 
