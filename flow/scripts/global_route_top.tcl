@@ -80,6 +80,13 @@ proc delay_in_front {iterm count name} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        # Outside the partition and its halo, on the spine side of the pin, since a location on the macro
+        # stops the legaliser.
+        set step [expr {3 * $dbu}]
+        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $step : [$box yMax] + $step}]
+    }
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_SL] 0]
     for {set index 0} {$index < $count} {incr index} {
