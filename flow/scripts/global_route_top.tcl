@@ -97,6 +97,9 @@ proc delay_in_front {iterm count name} {
     }
 }
 
+# The legaliser that insert_buffer calls must hold the rows first; without it insert_buffer stopped with a
+# floating point exception. The placement is legal, so nothing moves here.
+detailed_placement
 set bank_arrivals [lmap iterm $bank_pins {late_arrival $iterm}]
 set top_latest [tcl::mathfunc::max {*}[lmap iterm $top_pins {late_arrival $iterm}]]
 set target [expr {max([tcl::mathfunc::max {*}$bank_arrivals] + $bank_latency, $top_latest)}]
