@@ -24,6 +24,7 @@ mutants:
 	signoff run signoff/ctx_cache.toml --only mutants --out build/signoff/mutants
 
 -include flow/flow.mk
+-include flow/b0.mk
 
 # SIGN-OFF
 # Every level is rebuilt to GDS, the partition is signed off before the top, and the project's own scripts
