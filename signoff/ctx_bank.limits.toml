@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift, 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+# OUTLINE, fixed at RTL freeze: the partition at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17900

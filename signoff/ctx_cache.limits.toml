@@ -62,3 +62,8 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"      # FIGURE hit_latency_cycles, idle latency run
 max = 10
+
+# OUTLINE, fixed at RTL freeze: the 2.5:1 rectangle around two rows of four partitions with 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 259000
