@@ -43,6 +43,19 @@ proc macros {block} {
     return $places
 }
 
+# The wire's encoded coordinates and vias, without its wire type (ROUTED or FIXED)
+proc wire_data {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return unrouted
+    }
+    set data {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+        lappend data [$wire getData $i]
+    }
+    return $data
+}
+
 # Clock nets from the clock ports through buffers, inverters and clock gates, as the ECO holds them
 proc clock_wires {block} {
     set queue {}
@@ -58,8 +71,7 @@ proc clock_wires {block} {
         if {$net eq "NULL" || [dict exists $wires [$net getName]]} {
             continue
         }
-        set wire [$net getWire]
-        dict set wires [$net getName] [expr {$wire eq "NULL" ? "unrouted" : [list [$wire length] [$wire count]]}]
+        dict set wires [$net getName] [wire_data $net]
         foreach iterm [$net getITerms] {
             set master [[[$iterm getInst] getMaster] getName]
             set pin [[$iterm getMTerm] getName]

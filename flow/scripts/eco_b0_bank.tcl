@@ -1,0 +1,78 @@
+set scripts [file dirname [info script]]
+set ::clock_tree_built 1
+source $scripts/setup_b0.tcl
+source $scripts/eco_b0_procs.tcl
+
+# PARTITION B0 ECO
+# At 1069.5 ps the frozen partition misses setup at SS on the lock table's issue, pinned, returned and position
+# bits and the tag array's PLRU bits, all behind the handle compare against the 32 lock entries. Hold passes.
+# The round sizes, swaps Vt and buffers on the frozen layout, and routes only the nets that it changed.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+set reports $::env(FLOW_REPORTS)
+file mkdir $reports
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.20
+
+# FROZEN PARASITICS
+foreach corner $corners {
+    read_spef -corner $corner $::env(FLOW_SPEF)
+}
+proc eco_figures {} {
+    return [format "setup SS %.1f ps (TNS %.1f ps), hold FF %.1f ps, hold SS %.1f ps" \
+        [sta::worst_slack -scene SS -max] [sta::total_negative_slack -scene SS -max] \
+        [sta::worst_slack -scene FF -min] [sta::worst_slack -scene SS -min]]
+}
+utl::info FLW 120 "before the ECO: [eco_figures]"
+
+set block [ord::get_db_block]
+set cells_before [b0_cell_state $block]
+set nets_before [b0_net_state $block]
+set clock_nets [b0_hold_clock_network $block {clk}]
+remove_fillers
+global_route -start_incremental
+
+# REPAIR
+# Sizing and Vt first, then buffers. Gate cloning, pin swaps and buffer removal stay off, since the round may
+# only resize, swap Vt, add buffers and move cells. The 10 ps margin covers the difference between the
+# repair's estimate on the frozen parasitics and the routed wires of the changed nets.
+repair_design
+repair_timing -setup -setup_margin 10 -sequence "sizeup,vt_swap,buffer" -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -verbose
+utl::info FLW 121 "after the repair, frozen parasitics with estimates on changed nets: [eco_figures]"
+
+b0_legalise $block $cells_before
+set changed_cells [b0_changes $block $cells_before]
+utl::info FLW 122 [format "SLVT share %.1f%%" [b0_slvt_share $block]]
+
+# ROUTING OF THE CHANGED NETS
+global_route -end_incremental -congestion_report_file $reports/5_eco.congestion.rpt
+b0_unroute_changed $block $nets_before $changed_cells $clock_nets
+
+set fill_masters {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+set fixed 0
+dict for {name held} $clock_nets {
+    incr fixed [b0_fix_wire [$block findNet $name]]
+}
+utl::info FLW 125 "$fixed clock nets keep their wires as FIXED"
+
+detailed_route -output_drc $reports/5_eco.drc.rpt -verbose 1
+set violations 0
+if {[file exists $reports/5_eco.drc.rpt]} {
+    set drc [open $reports/5_eco.drc.rpt]
+    set violations [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
+    close $drc
+}
+utl::info FLW 123 "router violations after the ECO: $violations"
+
+write_db $::env(FLOW_OUTPUT)

@@ -1,0 +1,91 @@
+set scripts [file dirname [info script]]
+set ::clock_tree_built 1
+source $scripts/setup_b0.tcl
+source $scripts/eco_b0_procs.tcl
+
+# TOP B0 ECO
+# At 1069.5 ps the frozen top misses setup at SS on the AXI read valid into the miss queue's slot clock gate
+# enable, on the port request data through the ports' read selects into the column request registers, on the
+# ACK/timer request ready and on the AXI write address outputs. Hold at FF and the slew limit miss as in the
+# base revision. The round repairs slew, setup and hold by sizing, Vt and buffers on the frozen layout, with
+# the partition's B0 views, and routes only the nets that it changed. The RTL round for B0 takes what it can't
+# reach.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+set reports $::env(FLOW_REPORTS)
+file mkdir $reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.20
+
+# FROZEN PARASITICS
+foreach corner $corners {
+    read_spef -corner $corner $::env(FLOW_SPEF)
+}
+proc eco_figures {} {
+    return [format "setup SS %.1f ps (TNS %.1f ps), hold FF %.1f ps, hold SS %.1f ps, slew violations %d" \
+        [sta::worst_slack -scene SS -max] [sta::total_negative_slack -scene SS -max] \
+        [sta::worst_slack -scene FF -min] [sta::worst_slack -scene SS -min] [sta::max_slew_violation_count]]
+}
+utl::info FLW 120 "before the ECO: [eco_figures]"
+
+set block [ord::get_db_block]
+set cells_before [b0_cell_state $block]
+set nets_before [b0_net_state $block]
+set clock_nets [b0_hold_clock_network $block {clk fclk}]
+remove_fillers
+global_route -start_incremental
+
+# REPAIR
+# Slew and capacitance first, then setup by sizing and Vt before buffers, then hold. Gate cloning, pin swaps
+# and buffer removal stay off, since the round may only resize, swap Vt, add buffers and move cells. Hold
+# buffers are capped at 1% of the cells to keep the round within its 4%.
+repair_design
+utl::info FLW 124 "after the slew repair: [eco_figures]"
+repair_timing -setup -setup_margin 10 -sequence "sizeup,vt_swap,buffer" -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -verbose
+utl::info FLW 121 "after the repair, frozen parasitics with estimates on changed nets: [eco_figures]"
+
+b0_legalise $block $cells_before
+set changed_cells [b0_changes $block $cells_before]
+utl::info FLW 122 [format "SLVT share %.1f%%" [b0_slvt_share $block]]
+
+# The repair's own figures are kept, since routing the top takes hours.
+set repair_report [open $reports/5_eco.repair.rpt w]
+puts $repair_report "after the repair, frozen parasitics with estimates on changed nets: [eco_figures]"
+close $repair_report
+report_checks -path_delay max -scenes SS -group_path_count 40 -endpoint_path_count 1 -format end -digits 1 >> $reports/5_eco.repair.rpt
+report_checks -path_delay max -scenes SS -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $reports/5_eco.repair.rpt
+report_checks -path_delay min -scenes FF -group_path_count 5 -format end -digits 1 >> $reports/5_eco.repair.rpt
+report_check_types -max_slew -max_capacitance -violators >> $reports/5_eco.repair.rpt
+
+# ROUTING OF THE CHANGED NETS
+global_route -end_incremental -congestion_report_file $reports/5_eco.congestion.rpt
+b0_unroute_changed $block $nets_before $changed_cells $clock_nets
+
+set fill_masters {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+set fixed 0
+dict for {name held} $clock_nets {
+    incr fixed [b0_fix_wire [$block findNet $name]]
+}
+utl::info FLW 125 "$fixed clock nets keep their wires as FIXED"
+
+detailed_route -output_drc $reports/5_eco.drc.rpt -verbose 1
+set violations 0
+if {[file exists $reports/5_eco.drc.rpt]} {
+    set drc [open $reports/5_eco.drc.rpt]
+    set violations [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
+    close $drc
+}
+utl::info FLW 123 "router violations after the ECO: $violations"
+
+write_db $::env(FLOW_OUTPUT)
