@@ -143,3 +143,11 @@ signoff-b0:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-b0: failed:$$failed"; exit 1; fi; \
 	echo "signoff-b0: every step passed"
+
+# The top's repair alone, without routing: its figures and the changed cells, in minutes rather than hours.
+.PHONY: top-b0-repair
+top-b0-repair:
+	mkdir -p $(TOP_B0)/logs $(TOP_B0)/reports
+	$(call b0_env,ctx_cache,$(TOP)/6_final.odb,$(TOP_B0)/5_eco.odb) FLOW_SPEF=$(TOP)/6_final.spef \
+	  FLOW_BANK_VIEWS=$(BANK_B0)/views ECO_UNTIL=repair $(B0_RUN) $(FLOW_SCRIPTS)/eco_b0_top.tcl 2>&1 | tee $(TOP_B0)/logs/5_eco_repair.log
+	ECO_LEVEL=ctx_cache FROZEN_DB=$(TOP)/6_final.odb ECO_DB=$(TOP_B0)/5_eco_repair.odb $(FIGURE_RUN) scripts/eco_changes.tcl

@@ -144,11 +144,24 @@ dict for {name wire} $frozen_wires {
     }
 }
 
+# Other nets whose wires the router changed, reported only
+set other_wires 0
+foreach net [$frozen_block getNets] {
+    if {[$net isSpecial] || [dict exists $frozen_wires [$net getName]]} {
+        continue
+    }
+    set eco_net [$eco_block findNet [$net getName]]
+    if {$eco_net eq "NULL" || [wire_data $net] ne [wire_data $eco_net]} {
+        incr other_wires
+    }
+}
+
 set share [expr {100.0 * $changed / [dict size $frozen]}]
 puts [format "eco_changes: %s %d of %d standard cells changed (%.2f%%, limit %.0f%%): added %d, removed %d, resized or Vt-swapped %d, moved %d" \
     $level $changed [dict size $frozen] $share $limit_percent $added $removed $resized $moved]
 puts "eco_changes: $level macros moved or changed $macros_moved of [dict size $frozen_macros]"
 puts "eco_changes: $level clock nets with other wires [llength $rewired] of [dict size $frozen_wires] [lrange $rewired 0 9]"
+puts "eco_changes: $level other nets with other wires or none $other_wires"
 if {$share > $limit_percent || $macros_moved > 0 || [llength $rewired] > 0 || [dict size $frozen_wires] == 0} {
     puts "eco_changes: FAIL"
     exit 1

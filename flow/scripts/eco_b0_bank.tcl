@@ -29,6 +29,7 @@ set block [ord::get_db_block]
 set cells_before [b0_cell_state $block]
 set nets_before [b0_net_state $block]
 set clock_nets [b0_hold_clock_network $block {clk}]
+set_dont_use {*DFF*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*}
 remove_fillers
 global_route -start_incremental
 
@@ -43,6 +44,7 @@ repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -verbose
 utl::info FLW 121 "after the repair, frozen parasitics with estimates on changed nets: [eco_figures]"
 
 b0_legalise $block $cells_before
+b0_check_clock_cells $block $cells_before
 set changed_cells [b0_changes $block $cells_before]
 utl::info FLW 122 [format "SLVT share %.1f%%" [b0_slvt_share $block]]
 

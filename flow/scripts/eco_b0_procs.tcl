@@ -38,9 +38,10 @@ proc b0_net_state {block} {
 
 # CLOCK NETWORK
 # Traced from the clock ports through buffers, inverters and the clock pins of clock gates, down to the
-# registers, SRAMs and partitions. Its cells and nets are held as they are: the ECO keeps the tree. The
-# registers keep their cells too, since another register cell has other pin shapes on the clock net, whose
-# wire would then change.
+# registers, SRAMs and partitions. Its nets are held as they are, so that no buffer goes on them. Its cells are
+# not marked dont_touch, since the repair then stops on any data net that reaches them (a scan enable, say);
+# the register and clock gate cells are dont_use instead, and b0_check_clock_cells stops the ECO if any cell
+# of the tree or any sink changed.
 proc b0_hold_clock_network {block ports} {
     set queue {}
     foreach port $ports {
@@ -67,11 +68,9 @@ proc b0_hold_clock_network {block ports} {
             set passes [expr {[regexp {^(BUF|INV|CKINV)} $master] && $pin eq "A"}]
             if {!$passes && !([string match ICG* $master] && $pin eq "CLK")} {
                 dict set sinks [$inst getName] 1
-                $inst setDoNotTouch 1
                 continue
             }
             dict set cells [$inst getName] 1
-            $inst setDoNotTouch 1
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} {
                     lappend queue [$output getNet]
@@ -80,7 +79,21 @@ proc b0_hold_clock_network {block ports} {
         }
     }
     utl::info FLW 110 "clock network held: [dict size $cells] cells, [dict size $nets] nets, [dict size $sinks] sinks"
+    set ::b0_clock_cells [concat [dict keys $cells] [dict keys $sinks]]
     return $nets
+}
+
+proc b0_check_clock_cells {block cells_before} {
+    foreach name $::b0_clock_cells {
+        set inst [$block findInst $name]
+        if {![dict exists $cells_before $name]} {
+            continue
+        }
+        set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {$state ne [dict get $cells_before $name]} {
+            utl::error FLW 117 "clock tree cell or sink $name changed: [dict get $cells_before $name] to $state"
+        }
+    }
 }
 
 # CHANGES AGAINST THE FROZEN DATABASE

@@ -32,6 +32,7 @@ set block [ord::get_db_block]
 set cells_before [b0_cell_state $block]
 set nets_before [b0_net_state $block]
 set clock_nets [b0_hold_clock_network $block {clk fclk}]
+set_dont_use {*DFF*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*}
 remove_fillers
 global_route -start_incremental
 
@@ -47,6 +48,7 @@ repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -verbose
 utl::info FLW 121 "after the repair, frozen parasitics with estimates on changed nets: [eco_figures]"
 
 b0_legalise $block $cells_before
+b0_check_clock_cells $block $cells_before
 set changed_cells [b0_changes $block $cells_before]
 utl::info FLW 122 [format "SLVT share %.1f%%" [b0_slvt_share $block]]
 
@@ -58,6 +60,12 @@ report_checks -path_delay max -scenes SS -group_path_count 40 -endpoint_path_cou
 report_checks -path_delay max -scenes SS -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $reports/5_eco.repair.rpt
 report_checks -path_delay min -scenes FF -group_path_count 5 -format end -digits 1 >> $reports/5_eco.repair.rpt
 report_check_types -max_slew -max_capacitance -violators >> $reports/5_eco.repair.rpt
+
+# ECO_UNTIL=repair stops here with the repaired, unrouted database, for a trial of the repair alone.
+if {[info exists ::env(ECO_UNTIL)] && $::env(ECO_UNTIL) eq "repair"} {
+    write_db [file rootname $::env(FLOW_OUTPUT)]_repair.odb
+    exit
+}
 
 # ROUTING OF THE CHANGED NETS
 global_route -end_incremental -congestion_report_file $reports/5_eco.congestion.rpt
