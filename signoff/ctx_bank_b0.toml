@@ -58,6 +58,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# POWER
+# The workload runs the core clock at the B0 period, as the power check asks.
+[power]
+workload = "test=workload +period_ns=1.0695"
+
 # B0 GOALS
 [[goal]]
 figure = "period_ns"
