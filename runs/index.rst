@@ -539,3 +539,81 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 65,793
      - n/a
      - top_signoff.rst
+   * - b0_timing_01
+     - ctx_bank
+     - ``bank_final_05`` timed at 1069.5 ps (B0), no change
+     - -31.5
+     - -1,651.9
+     - +6.4
+     - n/a
+     - n/a
+     - 27,894
+     - n/a
+     - b0_timing.rst
+   * - b0_timing_01
+     - ctx_cache
+     - ``top_eco_02`` timed at 1069.5 ps (B0) on the partition's base views, no change
+     - -94.4
+     - -12,584.7
+     - -12.6
+     - n/a
+     - n/a
+     - 65,793
+     - n/a
+     - b0_timing.rst
+   * - bank_b0_eco_01
+     - ctx_bank
+     - B0 ECO round, routed, final; the router rewired 54 clock nets
+     - +6.7
+     - 0
+     - +5.0
+     - n/a
+     - 0 (router)
+     - 27,894
+     - n/a
+     - b0_eco.rst
+   * - bank_b0_eco_02
+     - ctx_bank
+     - B0 ECO round with the clock wires held FIXED, routed, final, views (``make bank-b0-abstract``)
+     - +9.4
+     - 0
+     - +6.7
+     - n/a
+     - 0 (router)
+     - 27,894
+     - n/a
+     - b0_eco.rst
+   * - top_b0_repair_01
+     - ctx_cache
+     - B0 repair alone on the partition's B0 views, not routed (``make top-b0-repair``)
+     - -94.4 (repair estimate)
+     - -227.3 (repair estimate)
+     - +0.1 (repair estimate)
+     - n/a
+     - not routed
+     - 65,896
+     - n/a
+     - b0_eco.rst
+   * - signoff_bank_b0_01
+     - ctx_bank
+     - whole sign-off run of ``bank_b0_eco_02``: SIGNOFF FAIL (power and ir: the workload ran at 1.111 ns; record:
+       no row yet)
+     - +9.4
+     - n/a
+     - +6.4
+     - n/a
+     - passes
+     - 27,894
+     - n/a
+     - b0_eco.rst
+   * - signoff_bank_b0_02
+     - ctx_bank
+     - whole sign-off run of ``bank_b0_eco_02`` with the workload at 1.0695 ns, ``--record``: SIGNOFF PASS
+     - +9.4
+     - n/a
+     - +6.4
+     - n/a
+     - passes
+     - 27,894
+     - n/a
+     - b0_eco.rst

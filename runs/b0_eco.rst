@@ -1,0 +1,238 @@
+=================================
+B0 ECO rounds on the routed levels
+=================================
+
+The B0 revision runs the core clock at 935 MHz (1069.5 ps) on the databases frozen for the base revision. Each
+level gets one ECO round, a script on its routed database (``flow/scripts/eco_b0_bank.tcl`` and
+``eco_b0_top.tcl``, run by ``make bank-b0`` and ``make top-b0``). A round reads the frozen database and its
+extracted SPEF for each corner, and may only resize cells, swap Vt, add buffers and move cells, on at most 4% of
+the level's standard cells. The clock tree, its wires and the registers stay as they are, and so do the RTL,
+floorplan, pins, macros and power grid. Only the changed nets are routed again. The partition's B0 views feed
+the top's round.
+
+These runs were made on stand-ins for the netlist-frozen databases: ``bank_final_05`` for the partition and
+``top_eco_02`` for the top. The timing before the rounds is in the B0 timing report (run ``b0_timing_01``).
+
+Round mechanics
+===============
+
+- The clock network is traced from ``clk`` (and ``fclk`` at the top) through buffers, inverters and the clock
+  pins of clock gates. Its nets are marked dont_touch, so that no buffer goes on them, and every register and
+  clock gate cell is dont_use, so that no register changes its cell and with it the pin shapes under its
+  clock wire. A check after the repair stops the round if any cell of the tree or any sink changed.
+- Repair runs on the frozen SPEF: ``repair_design``, then ``repair_timing -setup`` with the move sequence
+  ``sizeup,vt_swap,buffer`` and gate cloning, pin swaps and buffer removal off, then ``repair_timing -hold``.
+- New and resized cells are legalised with every other cell locked.
+- ``global_route -end_incremental`` routes the changed nets again and takes up their wires. The detailed router
+  then routes the nets that have no wires, keeping the others.
+- The clock nets' wires are written again as FIXED before detailed routing, entry by entry, and checked against
+  the original (``b0_fix_wire``). The reason is below.
+
+Partition round
+===============
+
+Cause
+-----
+
+At 1069.5 ps the partition missed setup at SS by 31.5 ps (TNS -1,651.9 ps, 132 endpoints), all on the lock
+table's compare into its issue, pinned, returned and position bits and the tag array's PLRU bits. Hold passed.
+
+Fix
+---
+
+Sizing and Vt alone reached the 10 ps margin. No buffer was needed, and the hold repair found nothing::
+
+    [INFO RSZ-0094] Found 196 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 54 instances: 38 up, 0 up match, 0 down, 16 VT
+    [INFO RSZ-0033] No hold violations found.
+    [INFO FLW-0121] after the repair, frozen parasitics with estimates on changed nets: setup SS 10.3 ps (TNS 0.0 ps), hold FF 6.4 ps, hold SS 17.5 ps
+    [INFO FLW-0111] changed standard cells: 44 of 27894 (0.16%): added 0, removed 0, resized 44, moved 14
+    [INFO FLW-0122] SLVT share 13.2%
+
+The first routed run (``bank_b0_eco_01``) held the clock nets by dont_touch alone, which the detailed router
+does not read. Its first three passes run in incremental mode and route only nets without wires (931, 233 and
+227 violations), but from the fourth pass it takes up any net near a marker, and it ended with no violation
+after rewriting the wires of 54 of the 602 clock nets, among them the root net from the clock pin, the first
+trunk and the gated branches::
+
+    eco_changes: ctx_bank clock nets with other wires 54 of 602 clk_free_root_net clk_gated_8 clk_gated_7 ...
+
+The router never rips up a net whose wire is FIXED, so the round now writes every clock net's wire again with
+that type before routing, and ``bank_b0_eco_02`` was run with it. Its repair was the same to the cell. With the
+clock nets fixed, every pass ran in incremental mode (744, 46, 40, 2 and 0 violations), in 23 minutes on 3
+threads and 13.3 GB. The clock nets kept their wires, and 183 other nets got other wires: the 143 that the
+round changed and 40 neighbours that the router moved::
+
+    [INFO FLW-0125] 602 clock nets keep their wires as FIXED
+    [INFO FLW-0123] router violations after the ECO: 0
+    eco_changes: ctx_bank 44 of 27894 standard cells changed (0.16%, limit 4%): added 0, removed 0, resized or Vt-swapped 44, moved 14
+    eco_changes: ctx_bank clock nets with other wires 0 of 602
+    eco_changes: ctx_bank other nets with other wires or none 183
+    insertion_change: ctx_bank 226.1 ps frozen, 226.2 ps after the ECO, change 0.1 ps (limit 20 ps)
+
+Results
+-------
+
+Slack is from the final stage's report (``final_b0.tcl``) on the extracted B0 layout, at 1069.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank_final_05 at 1069.5 ps
+     - bank_b0_eco_01
+     - bank_b0_eco_02
+   * - Setup WNS at SS
+     - -31.5 ps (TNS -1,651.9)
+     - +6.7 ps
+     - +9.4 ps
+   * - Hold WNS at SS and FF
+     - +17.5, +6.4 ps
+     - +18.4, +5.0 ps
+     - +17.6, +6.7 ps
+   * - Standard cells changed
+     - n/a
+     - 44 of 27,894 (0.16%)
+     - 44 of 27,894 (0.16%)
+   * - SLVT share
+     - 13.1%
+     - 13.2%
+     - 13.2%
+   * - Insertion delay at SS
+     - 226.1 ps
+     - 226.3 ps
+     - 226.2 ps
+   * - Clock nets with other wires
+     - n/a
+     - 54 of 602
+     - 0 of 602
+   * - Router violations
+     - 0
+     - 0
+     - 0
+
+``bank_b0_eco_02`` is the partition's B0 database (``build/ctx_bank_b0``), with its GDS, netlist, SPEF and one
+Liberty view a corner written in a session of its own (``make bank-b0-abstract``). The abstract LEF equals the
+base one.
+
+Top round
+=========
+
+Cause
+-----
+
+At 1069.5 ps, read with the partition's B0 views, the top missed setup at SS by 94.4 ps (TNS -12,584.7 ps, 611
+endpoints), hold at FF by 12.6 ps, and the slew limit at 274 pins. The setup misses are the AXI read valid into
+the enable of the miss queue's slot clock gate (its clone), the port request data through the ports' read
+selects into the column request registers, the ACK/timer request ready output and the AXI write address
+outputs.
+
+Repair
+------
+
+Only the repair was run (``top_b0_repair_01``, ``make top-b0-repair``, which stops before routing and writes
+the repaired database). A routed top round was not run: routing the changed nets goes through the whole die in
+the detailed router's first passes, which for the top is estimated at two hours or more on 4 threads.
+
+::
+
+    [INFO FLW-0120] before the ECO: setup SS -94.4 ps (TNS -12584.7 ps), hold FF -12.6 ps, hold SS -5.1 ps, slew violations 274
+    [INFO RSZ-0038] Inserted 13 buffers in 124 nets.
+    [INFO RSZ-0051] Resized 556 instances: 375 up, 0 up match, 0 down, 181 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 90 hold buffers.
+    [INFO FLW-0121] after the repair, frozen parasitics with estimates on changed nets: setup SS -94.4 ps (TNS -227.3 ps), hold FF 0.1 ps, hold SS 5.4 ps, slew violations 191
+    [INFO FLW-0111] changed standard cells: 440 of 65793 (0.67%): added 103, removed 0, resized 337, moved 89
+
+Sizing and Vt cleared the column request data paths in the repair's estimate. The setup repair inserted no
+buffer: every attempt ended in ``RSZ-0075 makeBufferedNet failed`` (369 times), since the changed nets have no
+estimated parasitics in a session that reads the frozen SPEF. Most of what stays ends at a clock gate enable or
+a port, where the round can't move the gate or retime anything, and the repair stopped with its worst slack
+unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Slack after the repair (ps)
+     - Why the round can't reach it
+   * - ``clone_1_u_miss_queue.u_slot_gate.u_icg/ENA`` from ``axi_rvalid``
+     - -94.4
+     - 580 ps of input budget, then 470 ps of buffered wire to a clock gate clocked 40 ps before the mean
+       arrival; the gate is a clock cell and stays
+   * - ``u_miss_queue.u_slot_gate.u_icg/ENA``
+     - -37.9
+     - the same port into the other slot gate
+   * - ``ack_req_ready`` from ``u_core_reset.stage2``
+     - -29.5
+     - output budget of 430 ps after the reset synchronizer's fanout
+   * - ``u_writeback.u_data_gate.u_icg/ENA``
+     - -28.4
+     - the AXI write ready into the writeback data gate
+   * - ``u_port_tx.bus_valid``, ``u_port_rx.bus_valid``
+     - -19.4, -17.7
+     - not analysed further
+   * - 191 slew pins, worst 406.2 ps against 320 ps
+     - n/a
+     - high-fanout selects in the columns (``_53525_/A1`` and its neighbours) that ``repair_design`` leaves
+
+The RTL round, which registers the AXI ports and the readies and duplicates the read selects, is where these
+go. The round used 0.67% of the top's cells, so the 4% limit did not bind.
+
+Round limits
+============
+
+Two scripts of the project hold each round to the specification's ECO limits. Both were run on
+``bank_b0_eco_01``, ``bank_b0_eco_02`` and ``top_b0_repair_01``:
+
+- ``scripts/eco_changes.tcl`` counts the standard cells added, removed, given another master (size or Vt) or
+  moved against the frozen database, each cell once, and fails above 4%. It also fails on a moved macro and on
+  any clock net whose wires differ from the frozen ones, entry by entry. It failed on ``bank_b0_eco_01`` for
+  the 54 clock nets and passed on ``bank_b0_eco_02`` and on the top's repaired database (440 of 65,793 cells,
+  0.67%, no clock net changed, since nothing was routed).
+- ``scripts/insertion_change.sh`` measures the latest clock arrival at SS over every register, SRAM and
+  partition clock pin of a level, on the frozen and on the B0 database, and fails on a change beyond 20 ps:
+  +0.2 ps on ``bank_b0_eco_01``, +0.1 ps on ``bank_b0_eco_02``, and 0.0 ps at the top (596.6 ps, on the frozen
+  SPEF, since the repaired top was not routed or extracted).
+
+Each was seen to fail on a bad input, in ``make b0-cases``: 5% of the frozen partition's cells swapped to
+another Vt (``eco_changes_swapped``), one clock leaf unrouted (``eco_changes_clock_wire``) and eleven buffers
+more in front of one flop (``insertion_change_late_leaf``, 284.0 ps).
+
+Sign-off of the partition round
+===============================
+
+``signoff run signoff/ctx_bank_b0.toml -j 4 --out build/signoff/ctx_bank_b0`` on ``bank_b0_eco_02``
+(``signoff_bank_b0_01``) passed 27 checks, frozen, equiv, rtl, slack, drc and the period goal among them, and
+failed three::
+
+    fail period/clk: the workload test=workload runs clk at 1.111 ns, and the mode func signs it off at 1.0695 ns; pass the bench that period in power.workload
+    error run: runs/signoff.csv has no row for ctx_bank-b0: run once with --record, and commit it
+    SIGNOFF FAIL ctx_bank-b0 (not signed off): 27 passed; failed: power, ir, record; not applicable: antenna, rebuilt, levels, faults
+
+The configuration now runs the workload with ``+period_ns=1.0695``, and the run was repeated with ``--record``
+(``signoff_bank_b0_02``), whose figures are committed in ``runs/signoff.csv``::
+
+    PASS  frozen       6 of 6 items passed, 65 s
+    PASS  power        3 of 3 items passed, 356 s
+    PASS  ir           2 of 2 items passed, 440 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ctx_bank-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=34.657 period_ns=1.0695 setup_slack_ns=0.009406 hold_slack_ns=0.006375 ...
+
+The record check had nothing to compare in the run that wrote the figures; a later run compares against them.
+This verdict is on the stand-in for the frozen partition, and the partition's B0 round must run again once the
+netlist-frozen database exists.
+
+What failed or was not run
+==========================
+
+- The top round was not routed, extracted or signed off. Its figures are the repair's own estimate on the
+  frozen SPEF, so the column request paths that it cleared may open again by some picoseconds once routed.
+- The top's setup repair inserted no buffer (``RSZ-0075`` on every try). A repair that estimates the changed
+  nets' parasitics was not tried.
+- Flat timing across both B0 levels was not run, nor the top's insertion and skew on a routed B0 top.
+- ``bank_b0_eco_01`` is kept only as the run that showed the router rewiring clock nets; its database was
+  replaced by ``bank_b0_eco_02``.
+- The clock nets leave the B0 database with FIXED wires. Sign-off reads them as routed, and a later round that
+  must change one of them has to turn it back to ROUTED first.
