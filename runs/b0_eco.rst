@@ -111,6 +111,9 @@ Slack is from the final stage's report (``final_b0.tcl``) on the extracted B0 la
      - 0
      - 0
 
+``make b0-timing-bank B0_TIMING_FROM=b0`` (run ``b0_timing_02``) times it at every corner: setup +9.4, +184.6
+and +221.0 ps at SS, TT and FF, hold +17.6, +13.2 and +6.7 ps.
+
 ``bank_b0_eco_02`` is the partition's B0 database (``build/ctx_bank_b0``), with its GDS, netlist, SPEF and one
 Liberty view a corner written in a session of its own (``make bank-b0-abstract``). The abstract LEF equals the
 base one.

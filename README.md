@@ -33,7 +33,7 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +6.4 ps at FF and +12.4 ps at TT (sign-off); top after its ECO: setup -59.8 ps at SS (the AXI read valid into a clock gate enable; -27.0 ps next in the flow's report, a port request select), hold -12.6 ps at FF (sign-off); flat -45.1 ps and -12.6 ps | bank_final_05, signoff_top_03, top_eco_02 |
-| Core clock, B0 revision | 935 MHz by ECO | not run | |
+| Core clock, B0 revision | 935 MHz by ECO | partition after its round: setup +9.4 ps at SS, hold +6.4 ps at FF (sign-off), 44 of 27,894 cells resized, SIGNOFF PASS on the stand-in for the frozen database; top: repair alone, not routed, -94.4 ps at SS in the repair's estimate (AXI read valid into a clock gate enable) | bank_b0_eco_02, signoff_bank_b0_02, top_b0_repair_01 |
 | Fabric clock | 400 MHz, asynchronous | no fclk path failing on the routed top | top_eco_02 |
 | Stage port budgets | 430 ps in and out | -5.6 ps from the core reset synchroniser to `ack_req_ready` (1 output); port register skew 69.1 ps against 55.6 ps at 18 of 5,898 port registers | top_eco_02 (sign-off groups run alone) |
 | AXI4 port budgets | 580 ps in and out | -59.8 ps from `axi_rvalid` into the clone of the miss queue's slot gate (sign-off); the `axi_wready` path into the writeback data gate is not among the worst paths after the ECO | top_eco_02 |
@@ -102,6 +102,12 @@ Not yet settled:
   four cycles after the read, so it always waits in the buffer. The flag with the inverted reset keeps its
   power-up value, 1 in the mutant runs, which changes nothing. Only a send in the bank's first reset cycle could
   clear it, and by then the column, reset a cycle earlier, has stopped returning credits.
+- The B0 rounds ran on stand-ins for the netlist-frozen databases. The partition's round signs off; the top's was
+  repaired but not routed, and leaves -94.4 ps at SS on the AXI read valid into the slot gate's clone, -37.9 ps
+  into the slot gate, -29.5 ps on `ack_req_ready` and -28.4 ps into the writeback data gate in the repair's
+  estimate, for the RTL round that registers those ports. Its setup repair inserted no buffer (`RSZ-0075`).
+  The rounds hold the clock nets' wires as FIXED through detailed routing, since the router otherwise rewired 54
+  of the partition's 602 clock nets (`bank_b0_eco_01`).
 - The stage request ports' handles cross 200 to 240 ps of buffered wire from the east and west edges before their
   compare logic, and those paths set the top's setup at placement and global route.
 - An AHB transfer in the two fabric clock cycles after `frst_n` rises completes with OKAY and no effect, while the
