@@ -29,7 +29,7 @@ mutants:
 # SIGN-OFF
 # Every level is rebuilt to GDS, the partition is signed off before the top, and the project's own scripts
 # run last. Each step runs whatever the ones before it gave, and the target fails if any of them failed.
-SIGNOFF_STEPS = signoff-bank signoff-top scan-flush-bank scan-flush-top reset-x flat-timing figures
+SIGNOFF_STEPS = signoff-bank signoff-top scan-flush-bank scan-flush-top reset-x flat-timing figures signoff-b0
 
 signoff:
 	@failed=""; \

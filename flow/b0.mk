@@ -23,15 +23,17 @@ endif
 b0-timing: b0-timing-bank b0-timing-top
 
 b0-timing-bank:
-	FLOW_LEVEL=ctx_bank FLOW_INPUT=$(B0_TIMING_BANK)/6_final.odb FLOW_SPEF=$(B0_TIMING_BANK)/6_final.spef \
+	mkdir -p $(B0_TIMING_REPORTS)
+	set -o pipefail; FLOW_LEVEL=ctx_bank FLOW_INPUT=$(B0_TIMING_BANK)/6_final.odb FLOW_SPEF=$(B0_TIMING_BANK)/6_final.spef \
 	  FLOW_REPORTS=$(B0_TIMING_REPORTS) FLOW_RUN=$(B0_TIMING_RUN) CLK_PERIOD_PS=$(B0_PERIOD_PS) \
-	  $(B0_RUN) scripts/b0_timing.tcl 2>&1 | tee $(B0_TIMING_REPORTS)_$(B0_TIMING_RUN)_ctx_bank.log
+	  $(B0_RUN) scripts/b0_timing.tcl 2>&1 | tee $(B0_TIMING_REPORTS)/$(B0_TIMING_RUN)_ctx_bank.log
 
 b0-timing-top:
-	FLOW_LEVEL=ctx_cache FLOW_INPUT=$(B0_TIMING_TOP)/6_final.odb FLOW_SPEF=$(B0_TIMING_TOP)/6_final.spef \
+	mkdir -p $(B0_TIMING_REPORTS)
+	set -o pipefail; FLOW_LEVEL=ctx_cache FLOW_INPUT=$(B0_TIMING_TOP)/6_final.odb FLOW_SPEF=$(B0_TIMING_TOP)/6_final.spef \
 	  FLOW_BANK_VIEWS=$(B0_TIMING_BANK)/views FLOW_REPORTS=$(B0_TIMING_REPORTS) FLOW_RUN=$(B0_TIMING_RUN) \
 	  CLK_PERIOD_PS=$(B0_PERIOD_PS) \
-	  $(B0_RUN) scripts/b0_timing.tcl 2>&1 | tee $(B0_TIMING_REPORTS)_$(B0_TIMING_RUN)_ctx_cache.log
+	  $(B0_RUN) scripts/b0_timing.tcl 2>&1 | tee $(B0_TIMING_REPORTS)/$(B0_TIMING_RUN)_ctx_cache.log
 
 # PARTITION ROUND
 # The ECO routes only the nets it changed; the final stage extracts, reports and writes the views' sources.
@@ -148,6 +150,6 @@ signoff-b0:
 .PHONY: top-b0-repair
 top-b0-repair:
 	mkdir -p $(TOP_B0)/logs $(TOP_B0)/reports
-	$(call b0_env,ctx_cache,$(TOP)/6_final.odb,$(TOP_B0)/5_eco.odb) FLOW_SPEF=$(TOP)/6_final.spef \
+	set -o pipefail; $(call b0_env,ctx_cache,$(TOP)/6_final.odb,$(TOP_B0)/5_eco.odb) FLOW_SPEF=$(TOP)/6_final.spef \
 	  FLOW_BANK_VIEWS=$(BANK_B0)/views ECO_UNTIL=repair $(B0_RUN) $(FLOW_SCRIPTS)/eco_b0_top.tcl 2>&1 | tee $(TOP_B0)/logs/5_eco_repair.log
 	ECO_LEVEL=ctx_cache FROZEN_DB=$(TOP)/6_final.odb ECO_DB=$(TOP_B0)/5_eco_repair.odb $(FIGURE_RUN) scripts/eco_changes.tcl
