@@ -36,7 +36,7 @@ b0-timing-top:
 	  $(B0_RUN) scripts/b0_timing.tcl 2>&1 | tee $(B0_TIMING_REPORTS)/$(B0_TIMING_RUN)_ctx_cache.log
 
 # PARTITION ROUND
-# The ECO routes only the nets it changed; the final stage extracts, reports and writes the views' sources.
+# The ECO routes only the nets that it changed; the final stage extracts the layout and writes its GDS.
 .PHONY: bank-b0-eco bank-b0 bank-b0-abstract top-b0-eco top-b0 top-b0-abstract
 B0_ECO_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,setup_b0.tcl eco_b0_procs.tcl)
 B0_FINAL_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,setup_b0.tcl final_b0.tcl report.tcl clock_report.tcl)

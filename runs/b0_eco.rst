@@ -26,7 +26,7 @@ Round mechanics
 - ``global_route -end_incremental`` routes the changed nets again and takes up their wires. The detailed router
   then routes the nets that have no wires, keeping the others.
 - The clock nets' wires are written again as FIXED before detailed routing, entry by entry, and checked against
-  the original (``b0_fix_wire``). The reason is below.
+  the original (``b0_fix_wire``), so that the router keeps them. The reason is below.
 
 Partition round
 ===============
@@ -50,16 +50,15 @@ Sizing and Vt alone reached the 10 ps margin. No buffer was needed, and the hold
     [INFO FLW-0122] SLVT share 13.2%
 
 The first routed run (``bank_b0_eco_01``) held the clock nets by dont_touch alone, which the detailed router
-does not read. Its first three passes run in incremental mode and route only nets without wires (931, 233 and
-227 violations), but from the fourth pass it takes up any net near a marker, and it ended with no violation
-after rewriting the wires of 54 of the 602 clock nets, among them the root net from the clock pin, the first
-trunk and the gated branches::
+does not read. Its first passes route only the nets without wires (931, 233 and 227 violations), and its later
+passes take up any net near a marker. It ended with no violation after rewriting the wires of 54 of the 602
+clock nets, among them the root net from the clock pin, the first trunk and the gated branches::
 
     eco_changes: ctx_bank clock nets with other wires 54 of 602 clk_free_root_net clk_gated_8 clk_gated_7 ...
 
-The router never rips up a net whose wire is FIXED, so the round now writes every clock net's wire again with
-that type before routing, and ``bank_b0_eco_02`` was run with it. Its repair was the same to the cell. With the
-clock nets fixed, every pass ran in incremental mode (744, 46, 40, 2 and 0 violations), in 23 minutes on 3
+The router's source checks before it takes a net up that the net's wire is not FIXED, so the round now writes
+every clock net's wire again with that type before routing, and ``bank_b0_eco_02`` was run with it. Its repair
+was the same to the cell. The router needed five passes (744, 46, 40, 2 and 0 violations), 23 minutes on 3
 threads and 13.3 GB. The clock nets kept their wires, and 183 other nets got other wires: the 143 that the
 round changed and 40 neighbours that the router moved::
 
