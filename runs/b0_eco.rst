@@ -222,7 +222,9 @@ The configuration now runs the workload with ``+period_ns=1.0695``, and the run 
     SIGNOFF PASS ctx_bank-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     figures: ... power_mw=34.657 period_ns=1.0695 setup_slack_ns=0.009406 hold_slack_ns=0.006375 ...
 
-The record check had nothing to compare in the run that wrote the figures; a later run compares against them.
+Sign-off's own count in its frozen check agrees with the project's: 0 cells added or removed, 44 resized, 14
+moved and 181 nets routed again. The record check had nothing to compare in the run that wrote the figures; a
+later run compares against them.
 This verdict is on the stand-in for the frozen partition, and the partition's B0 round must run again once the
 netlist-frozen database exists.
 
