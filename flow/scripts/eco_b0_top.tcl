@@ -108,8 +108,13 @@ while {1} {
     if {$attempts > 5 || [llength $pins] == 0} {
         utl::error FLW 126 "detailed routing stopped: $message"
     }
-    set pin_name [string map {\\ {}} [lindex $pins end]]
-    set net [[$block findITerm $pin_name] getNet]
+    set pin_name [lindex $pins end]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 129 "no instance for the pin $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
     if {[dict exists $clock_nets [$net getName]]} {
         utl::error FLW 127 "clock net [$net getName] has a pin without access: $pin_name"
     }
