@@ -132,9 +132,25 @@ outputs.
 Repair
 ------
 
-Only the repair was run (``top_b0_repair_01``, ``make top-b0-repair``, which stops before routing and writes
-the repaired database). A routed top round was not run: routing the changed nets goes through the whole die in
-the detailed router's first passes, which for the top is estimated at two hours or more on 4 threads.
+The figures below are from the repair alone (``top_b0_repair_01``, ``make top-b0-repair``, which stops before
+routing and writes the repaired database). The whole round (``make top-b0-eco``) gave the same repair, to the
+cell, in each of its runs, but none of them routed the top to its end:
+
+- ``top_b0_eco_01`` stopped 3 minutes into the router's first pass, at 10% of the die with 11 violations, on a
+  pin that the router found no access to, on the scan enable net of a port entry register that the round did not
+  touch::
+
+      [ERROR DRT-1231] Pin u_port_cmd.g_entry\[2\].stored\[105\]$_DFF_P_/SE does not have access point
+
+  The round now takes up that net's wires and starts the router again, up to five times.
+- ``top_b0_eco_02`` stopped at the same pin, since the instance was looked up without the escapes that its
+  stored name keeps.
+- ``top_b0_eco_03`` ran with the lookup mended. It was stopped by hand 4.5 minutes into the router's first pass
+  (past 10% of the die, 11 violations), before it reached that pin, because the process had grown to 28 GB and
+  the machine had 3 GB left. The restart after DRT-1231 is therefore not yet seen to work.
+
+The router's first pass went through 10% of the top in 3 to 4.5 minutes and about 20 GB on 4 threads, so a whole
+pass is expected to take 30 to 45 minutes and more memory than that.
 
 ::
 
@@ -231,8 +247,10 @@ netlist-frozen database exists.
 What failed or was not run
 ==========================
 
-- The top round was not routed, extracted or signed off. Its figures are the repair's own estimate on the
-  frozen SPEF, so the column request paths that it cleared may open again by some picoseconds once routed.
+- The top round was not routed, extracted or signed off (``top_b0_eco_01`` to ``_03`` above), so
+  ``signoff/ctx_cache_b0.toml`` was only validated and its lock check run. The top's figures are the repair's own
+  estimate on the frozen SPEF, so the column request paths that it cleared may open again by some picoseconds
+  once routed. The whole top round needs a session with more memory to itself than was free here.
 - The top's setup repair inserted no buffer (``RSZ-0075`` on every try). A repair that estimates the changed
   nets' parasitics was not tried.
 - Flat timing across both B0 levels was not run, nor the top's insertion and skew on a routed B0 top.

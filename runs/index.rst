@@ -617,3 +617,37 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 27,894
      - n/a
      - b0_eco.rst
+   * - top_b0_eco_01
+     - ctx_cache
+     - B0 ECO round, stopped in the router's first pass on DRT-1231 (a scan enable pin without access)
+     - -94.4 (repair estimate)
+     - -227.3 (repair estimate)
+     - +0.2 (repair estimate)
+     - n/a
+     - 11 at 10% of the first pass
+     - 65,896
+     - n/a
+     - b0_eco.rst
+   * - top_b0_eco_02
+     - ctx_cache
+     - as top_b0_eco_01, with a restart after DRT-1231 whose pin lookup failed
+     - -94.4 (repair estimate)
+     - -227.3 (repair estimate)
+     - +0.2 (repair estimate)
+     - n/a
+     - 11 at 10% of the first pass
+     - 65,896
+     - n/a
+     - b0_eco.rst
+   * - top_b0_eco_03
+     - ctx_cache
+     - as top_b0_eco_02 with the lookup mended, stopped by hand in the router's first pass (28 GB, machine memory
+       low)
+     - -94.4 (repair estimate)
+     - -227.3 (repair estimate)
+     - +0.2 (repair estimate)
+     - n/a
+     - 11 at 10% of the first pass
+     - 65,896
+     - n/a
+     - b0_eco.rst
