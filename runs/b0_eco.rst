@@ -1,6 +1,6 @@
-=================================
+==================================
 B0 ECO rounds on the routed levels
-=================================
+==================================
 
 The B0 revision runs the core clock at 935 MHz (1069.5 ps) on the databases frozen for the base revision. Each
 level gets one ECO round, a script on its routed database (``flow/scripts/eco_b0_bank.tcl`` and

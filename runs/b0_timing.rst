@@ -1,6 +1,6 @@
-=====================================================
+================================================
 B0 timing report of the routed partition and top
-=====================================================
+================================================
 
 Run ``b0_timing_01`` timed the two routed databases of the base revision at the B0 period of 1069.5 ps
 (935 MHz), with nothing changed: the partition's ``bank_final_05`` and the top's ``top_eco_02``, each with its own
