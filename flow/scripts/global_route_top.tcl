@@ -93,7 +93,7 @@ proc delay_in_front {iterm count name} {
         insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name ${name}_$index -net_name ${name}_${index}_net
-        [$block findNet ${name}_${index}_net] setSigType CLOCK
+        [$iterm getNet] setSigType CLOCK
     }
 }
 
