@@ -12,17 +12,17 @@ It is built on ASAP7 for 900 MHz, and 935 MHz in the B0 revision by timing ECO.
 
 ![ctx_cache routed after its ECO (top_eco_02): eight partitions in two rows about the spine, the spine routed on M4 and M6, the south-edge port nets crossing the south row on M7](doc/images/ctx_cache_routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit 924ba9c; one change since, to the partition's assertions
-alone, is listed in the specification. The partition `ctx_bank` is signed off: its whole `signoff` run ends in
-SIGNOFF PASS on the partition repaired by the ECO stage and routed again (`signoff_bank_05` with the current RTL,
-`bank_final_05`: setup +10.0 ps at SS, hold +6.4 ps at FF). The top `ctx_cache` is routed to GDS on the partition's
-views and repaired by its own ECO stage on the routed database (`top_eco_02`: setup -61.2 ps at SS, hold -12.6 ps at
-FF, no router violation). Its first whole `signoff` run with a verdict, on the top before the ECO
-(`signoff_top_02`), ended in SIGNOFF FAIL (routing; open: gatesim, ir, drc, slack, clocks, electrical); gatesim now
-passes with the partition's assertions armed after reset. The whole run on the repaired top (`signoff_top_03`)
-ends in SIGNOFF OPEN: 25 groups pass, routing, DRC and gatesim among them, and ir, slack, clocks and electrical
-stay open, each on the pending list (`runs/top_signoff.rst`). Flat timing of both levels gives 596.6 ps of insertion delay (limit 595) and
-193.3 ps of skew (limit 100) at SS. Every miss is listed in `signoff/pending` and below.
+**Status: not signed off.** An RTL round after the freeze of commit 924ba9c, with its reasons in the
+specification, registers the AXI channels and the stage inputs, drives every clock gate enable from a flop, gates
+each stage ready with its port's own reset synchroniser, copies the column data selects and adds a twelfth top scan
+chain. The netlist freeze is not declared yet. The partition `ctx_bank`, whose netlist the round leaves as it was,
+is signed off (`signoff_bank_05` on `bank_final_05`: SIGNOFF PASS, setup +10.0 ps at SS, hold +6.4 ps at FF). The
+top `ctx_cache` has been rebuilt on the round's RTL with a designed clock tree, a new power grid, repair limits with
+margin and scan chains ordered by clock leaf, and has reached global route (`runs/top_rebuild.rst`); it is not
+routed in detail. Its last routed database and whole sign-off run (`top_eco_02`, `signoff_top_03`: SIGNOFF OPEN
+with ir, slack, clocks and electrical open) are of the RTL before the round, and the figures below from them say
+so. The B0 rounds (935 MHz) have run on stand-ins for the frozen databases: the partition's signs off, the top's is
+repaired but not routed. Every miss is listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
@@ -46,11 +46,11 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 | Channels between partitions | at most 12 um | 11.99 um | top_place_03 |
 | Routing layers | partition to M6, top to M7 | partition routed on M2 to M6, no violation; top routed on M2 to M7, no router violation (M8 given to the global router but blocked); sign-off's routing and DRC pass on the repaired top (one M4 marker before its ECO) | bank_final_05, signoff_top_03, signoff_top_02 |
 | Static IR drop | 1.0% partition, 2.0% top | partition passes sign-off's ir check; top fed at its bumps 2.50% on VDD and 3.32% on VSS on the routed top; 1.45% and 1.46% with the new grid on a scratch copy of that layout, not yet placed and routed | sign-off, signoff_top_03, top_grid_01 |
-| Idle hit latency | at most 10 edges | 9 edges | bench `+test=latency` |
-| Throughput | 1000 contexts per 1000 cycles | 1039 | bench `+test=workload` |
-| Coverage | 90% of lines and branches | 99.4% and 98.9% | cov_01 |
+| Idle hit latency | at most 10 edges | 10 edges from the farthest bank, with the stage input register of the RTL round (9 before it) | bench `+test=latency` |
+| Throughput | 1000 contexts per 1000 cycles | 1033 (1039 before the RTL round) | bench `+test=workload` |
+| Coverage | 90% of lines and branches | 99.67% and 99.60% on the round's RTL (99.4% and 98.9% before it) | sign-off's coverage group, cov_01 |
 | Partition size | about 22,000 cells | 22,136 synthesized, 27,894 routed with the ECO's 2,262 hold buffers | sign-off, bank_final_05 |
-| Top size | about 16,000 cells | 45,124 synthesized, 52,682 placed, 64,705 routed with the clock tree and hold buffers, 65,793 after the ECO | top_synth_04, top_place_05, top_route_01, top_eco_02 |
+| Top size | about 16,000 cells | on the round's RTL 47,242 synthesized, 55,612 placed and 58,861 at global route with the tree and hold buffers; before it 45,124 synthesized and 65,793 routed after the ECO | top_synth_05, top_place_07, top_grt_11, top_synth_04, top_eco_02 |
 | SRAM macros | 40 | 40 (32 of 256x128, 8 of 64x64) | bank_final_05 |
 
 ## Known weaknesses
