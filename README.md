@@ -97,6 +97,13 @@ Not yet settled:
   costs 2,262 buffers.
 - The tree builder's long-wire repair puts buffers on the top's clock pin net (about 80 ps shared by every
   branch) and clones root buffers and, once, a clock gate. The clone of a gate is balanced as a branch of its own.
+- Three of the top's mutants survive, and none changes an outcome that the Interface specification fixes (argued in
+  the bench's comments). The miss queue's READY compare with bit 0 stuck changes nothing, since an entry in ISSUE
+  also marks its bank's path busy. Bit 0 of the writeback grant pointer's index stuck at 1 acts only after the
+  pointer has gone round past a bank that still holds its credit, which needs five write responses within the 68
+  cycles that an unused credit lives, as seen in the bench runs (not proven). Both cases are asserted in the RTL.
+  Bit 1 of the writeback start-up counter inverted delays each grant after the first by up to two cycles, which no
+  test observes.
 - Three of the partition's own mutants survive, and none can be reached from the top's ports: the reset value of
   `rsp_dest`, which the column reads only with `rsp_valid`, and in the control group the direct path of beat 3 and
   the reset of beat 3's stored flag in buffer half 1. Two column credits that come back four cycles after use let
