@@ -22,6 +22,23 @@ set m8_blockage [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer 
 set_routing_layers -signal M2-M8 -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.20
 
+# CLOCK ROUTING RULE
+# Without a rule the global router took the H-tree's 179 um runs partly through M2 and M3, and the top's latest
+# register came out 53 ps later than the tree stage's estimate (587.0 ps against 534.1 ps in top_grt_12's first
+# route), with the partition pins spread over 28 ps. The trunk, H-tree, stretch and tap nets therefore get double
+# width and double spacing on M4 to M7; in a trial global route of the same tree the partition pins came within
+# 13 ps of each other and the top's latest register at 541.3 ps. Branches and leaves keep the default rule.
+create_ndr -name clock_tree_wide -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+    -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set wide_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [regexp {^clk_(trunk|bank|top|stretch|tap)} [$net getName]]} {
+        assign_ndr -ndr clock_tree_wide -net [$net getName]
+        incr wide_nets
+    }
+}
+utl::info FLW 59 "global_route_top: $wide_nets trunk, H-tree, stretch and tap nets on the wide clock rule"
+
 # GLOBAL ROUTING
 # An overflow stops the stage here, with the congestion report written.
 utl::redirectStringBegin
