@@ -488,8 +488,8 @@ module ctx_column
 
   // ASSERTIONS
   for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_check
-    assert property (@(posedge clk) disable iff (!column_rst_n) block_copy[g] == block);
-    assert property (@(posedge clk) disable iff (!column_rst_n) !take_any_stage || data_select[g] == take_stage);
+    assert property (@(posedge clk) disable iff (!rst_n || !column_rst_n) block_copy[g] == block);
+    assert property (@(posedge clk) disable iff (!rst_n || !column_rst_n) !take_any_stage || data_select[g] == take_stage);
   end
 
 endmodule

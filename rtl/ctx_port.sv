@@ -278,11 +278,11 @@ module ctx_port
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!port_rst_n) (previous & (previous - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (!port_rst_n) (read_select != '0) == bus_valid);
-  assert property (@(posedge clk) disable iff (!port_rst_n) (read_select & ~valid) == '0);
-  assert property (@(posedge clk) disable iff (!port_rst_n) !(taken && input_valid && !room));
-  assert property (@(posedge clk) disable iff (!port_rst_n) bus_bank == (bus_valid ? bus_entry_bank() : 8'd0));
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) (previous & (previous - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) (read_select != '0) == bus_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) (read_select & ~valid) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) !(taken && input_valid && !room));
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) bus_bank == (bus_valid ? bus_entry_bank() : 8'd0));
 
   function automatic logic [7:0] bus_entry_bank();
     logic [7:0] bank;

@@ -9,7 +9,9 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  // Plain flops with an asynchronous clear, the only ones in the design
+  // Plain flops with an asynchronous clear, the only ones in the design. Each stage port has its own copy, which
+  // synthesis would merge into one.
+  (* keep *)
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
       stage1 <= 1'b0;
