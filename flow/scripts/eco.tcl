@@ -35,6 +35,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Slew is repaired on the extracted wires with a 10% margin: in bank_final_06 one fill data net read 218 ps on the
+# placement estimate and 351 ps extracted, against 320 ps, after the tree's rebalancing moved its route.
+repair_design -slew_margin 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
