@@ -762,3 +762,36 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 65,896
      - n/a
      - b0_eco.rst
+   * - top_place_08
+     - ctx_cache
+     - placement with the south-edge port registers beside their buffers
+     - +7.9
+     - 0
+     - +3.2
+     - n/a
+     - n/a
+     - 55,751
+     - n/a
+     - top_rebuild.rst
+   * - top_cts_15
+     - ctx_cache
+     - designed tree stage
+     - +6.8
+     - 0
+     - +8.7
+     - n/a
+     - n/a
+     - 58,725
+     - n/a
+     - top_rebuild.rst
+   * - top_grt_12
+     - ctx_cache
+     - global route with the wide clock rule and the partition pin balancing; flat skew 96.5 ps, insertion 541.7 ps on its estimate
+     - -33.0
+     - -84.4
+     - -5.6
+     - 0
+     - n/a
+     - 59,387
+     - n/a
+     - top_rebuild.rst

@@ -131,10 +131,98 @@ clock pins, which the tree stage had put within 2 ps of each other (294.7 to 296
     clk_bank_1_581_repeater/Y (BUFx16f_ASAP7_75t_SL)     52.2  756.5     east
 
 The global router took the H-tree's west runs through M2 and M3 where the east ones stayed on M4 to M6, so the
-same 179 um run cost 103 ps on one side and 52 ps on the other. The global route stage now measures every
-partition pin and the top's latest register on the routed wires and brings them to a common target with delay
-buffers in front of the early pins (and of the top's H-tree root when the top is early), before its repair.
-Layer and width rules for the trunk and H-tree nets, which would remove the cause, are not written yet.
+same 179 um run cost 103 ps on one side and 52 ps on the other.
+
+Port registers, clock routing rule and pin balancing
+====================================================
+
+``top_place_08``, ``top_cts_15`` and ``top_grt_12`` ran the same netlist with three changes:
+
+- Placement moves 302 registers that alone take a south-edge input's buffer or drive a south-edge output's buffer
+  beside that buffer.
+- Global route gives the 68 trunk, H-tree, stretch and tap nets a rule of double width and spacing on M4 to M7.
+  Without it, the first route of the same tree put the top's latest register at 587.0 ps (534.1 ps on the tree
+  stage's estimate) and the partition pins at 331.8 to 360.2 ps. With it, in a trial route and in the stage, the
+  top's latest register came to 541.3 ps and the pins to 309.6 to 322.3 ps, and the guides of the H-tree nets
+  stayed on M4 and M5.
+- Global route then brings the partition pins to a common target, the later of the partitions' latest register
+  (pin plus the view's clock tree path plus 19 ps) and the top's latest register, with delay buffers in front of
+  early pins. Four went in, and the pins came to 320.1 to 331.2 ps. Each buffer in front of a partition pin gave
+  about 21 ps, not the 13 ps taken.
+
+Three first tries of the balancing stopped: buffers made by odb left the routed parasitics inconsistent for the
+repair (EST-0104), and ``insert_buffer`` stopped with a floating point exception in the legaliser until
+``detailed_placement`` had loaded the rows, with the pins' buffers placed off the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Cells
+   * - ``top_place_08``
+     - placement
+     - +7.9
+     - +3.2
+     - 55,751
+   * - ``top_cts_15``
+     - tree (846 delay buffers, 83 gate clones)
+     - +6.8
+     - +8.7
+     - 58,725
+   * - ``top_grt_12``
+     - global route, no overflow
+     - -33.0 (TNS -84.4)
+     - -5.6 (TNS -23.2)
+     - 59,387
+
+The worst paths at global route::
+
+    u_port_cmd.u_ready_reset.stage2 -> ack_req_ready   -33.0 ps
+    u_port_cmd.u_ready_reset.stage2 -> rx_req_ready    -26.4 ps
+    g_stage_merge[2].u_port_output.out_payload[46] -> tx_rsp_data[46]   -14.7 ps
+    axi_rdata[224] (hold, FF)   -5.6 ps
+
+Synthesis had merged the four ports' reset synchronisers into one, at the east end, so the ready outputs of the
+west ports ran 800 um from it. The synchroniser's flops now carry a keep attribute, and a trial synthesis holds
+four synchronisers (47,757 cells). The AXI write ID is off the list.
+
+Flat timing on the global route estimate of ``top_grt_12`` (both levels, ``bank_final_05`` under the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+     - Insertion (ps)
+     - Skew (ps)
+   * - func SS
+     - -27.9
+     - +10.8
+     - 541.7
+     - 96.5
+   * - func FF
+     - +166.1
+     - -3.6
+     - 365.3
+     - 72.4
+   * - shift SS
+     - +624.7
+     - +28.3
+     -
+     -
+   * - shift FF
+     - +728.8
+     - +7.9
+     -
+     -
+
+Skew meets 100 ps at SS by 3.5 ps and insertion 595 ps by 53 ps. The earliest pin is now a top register
+(``u_miss_queue.fill_data[11]``, 431.6 ps) and the latest a partition SRAM pin (541.7 ps). The worst setup
+across the boundary is a scan input into ``u_bank7`` in functional mode (-17.3 ps).
 
 Setup across the boundary is a scan input into ``u_bank7`` in functional mode, on the placement and global route
 estimates (-68.1 and -56.9 ps). Scan inputs reach a partition's first scan flop without a register at the top, and
