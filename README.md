@@ -57,46 +57,40 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 
 Not yet settled:
 
-- The top's ECO stage (`top_eco_02`) leaves setup at -61.2 ps at SS on the AXI read valid into the clone of the
-  miss queue's slot gate, -27.0 ps on a port request select into column 7 (+10.3 ps in the repair's estimate), and
-  hold at -12.6 ps at FF on 34 scan paths. Like the partition's, it routes the whole top again (2 h 53 min on
-  eight threads).
-- The ECO's clock leaf split gives both halves of a slow leaf one stage more. Clock slew at TT now passes, but 18
-  of the acknowledge port's registers are 69.1 ps after the ports' mean arrival against the 55.6 ps port skew
-  limit, and the flat insertion delay rose from 580.5 ps to 596.6 ps against 595 ps.
-- 248 pins are over the slew limit at SS after the ECO, on high-fanout selects in the columns (a `BUFx10` driving
-  86 inputs, 407.7 ps at the far loads) that `repair_design` leaves as they are. The tie cells are now split by load.
-- The partition's assertions were live before its reset arrived at the top, where the reset reaches it through
-  registers that start from any value, and the tag compare's one-hot check read the SRAM's output before any read:
-  the top's gate-level runs failed all 24 tests (`signoff_top_02`). Both checks are now armed after reset, and the
-  runs pass on the same netlists.
-- The routed top's static IR drop, fed at its bumps, is 2.50% on VDD and 3.32% on VSS against 2% (`signoff_top_03`).
-  The drop analysis draws each partition's 33.9 mW where its M6 supply pins cross its centre line, and the grid had
-  no M7 strap there. The spine's lowest ground rail was not strapped over the partitions. The grid stage now uses
-  a 1 um grid halo, puts an M7 pair astride each partition's centre line and runs M8 at 5.4 um. On a scratch copy
-  of the routed top with that grid, sign-off's ir check reads 1.45% on VDD and 1.46% on VSS (`top_grid_01`, with
-  the partition's power given by hand). The top must be placed and routed again with the new grid.
-- The flat skew over both levels is 193.3 ps at SS against 100 ps: the partitions' earliest registers (403.3 ps)
-  against the top's latest column registers (596.6 ps).
+- The top on the RTL round has reached global route only (`top_grt_12`: setup -33.0 ps at SS, hold -5.6 ps at
+  FF, no overflow). Its worst paths were the west ports' readies, driven by one reset synchroniser at the east end
+  after synthesis merged the four ports' copies; the synchroniser's flops are now kept, and that is checked in a
+  trial synthesis only. Its last routed database and whole sign-off run (`top_eco_02`, `signoff_top_03`) are of
+  the RTL before the round, so every routed figure of the top below is from them.
+- Flat timing of the rebuilt top is on the global route estimate, not on extracted wires: skew 96.5 ps and
+  insertion 541.7 ps at SS, setup -27.9 ps at SS and hold -3.6 ps at FF in functional mode (`top_grt_12`). Until the
+  wide clock rule, the global router took the H-tree's runs partly through M2 and M3 and gave 50 ps of skew back.
+- The top's tree uses 846 delay buffers and 83 clock gate clones, and matches the partitions through their
+  view's clock tree path plus 19 ps that one flat run showed the view to under-report.
+- A scan input of `u_bank7` misses setup in functional mode across the boundary on the estimates (-17.3 ps at
+  global route): the partitions' scan inputs reach their first scan flop without a register at the top.
+- The repair limits with margin (slew to 240 ps, fanout 24, hold margin 10 ps) have not yet been seen on
+  extracted wires; the 248 slew pins of `signoff_top_03` stand until the top is routed again.
+- The routed top's static IR drop is 2.50% on VDD and 3.32% on VSS against 2% (`signoff_top_03`). The new grid
+  reads 1.45% and 1.46% in sign-off's ir check on a scratch copy of that layout (`top_grid_01`, the partition's
+  power given by hand) and is in the rebuilt top, which is not routed yet. The grid's M7 pairs stand where the drop
+  analysis draws each partition's current; nothing checks the same current spread over the partition's pins.
+- The partition's tree is now balanced by each branch's latest pin (`bank_final_06`: spread 20.4 ps, insertion
+  215.6 ps). Its whole sign-off run (`signoff_bank_06`) failed on one fill data net's slew (351 ps against
+  320 ps), on gate-level runs that stopped at a port assertion of the top's RTL, and on the recorded hit latency;
+  the partition's ECO now repairs slew on the extracted wires, and the assertions wait for the core reset.
+- The top's ECO stage routes the whole top again (2 h 53 min on eight threads), as the partition's does.
 - With M7 as its top layer, the global router blocks M7 over the partitions as well as M6, so the south-edge port
   nets went round by the die's edge and the centre channel (about 270 um instead of 110 um) in every run up to
   `top_grt_08`. The top's global route now gives the router M8 and blocks it over the whole die, and detailed
   routing stays on M2 to M7.
 - Repair buffers on the nets between the south-edge ports and their buffers were legalised far from the wire they
-  were meant for; those 852 nets are held from repair at global route, and their drivers only sized.
-- The AXI read valid and write ready reach clock gate enables (the miss queue's slot gate, the writeback buffer's
-  data gate) through logic from their input ports: -64.1 ps after the top's clock tree, -48.5 ps on `axi_wready`
-  at global route, and -59.8 ps on `axi_rvalid` into the slot gate's clone after the top's ECO, since a gate's clock
-  pin stands ahead of the registers' mean arrival that the port budget counts from. A registered enable is the fix,
-  an RTL change after the freeze with these reports as its reason, not made yet.
-- The partition's clock spread is 33.9 ps against its 30 ps share. Gated branches are balanced by their mean
-  arrival, and the response data register spreads around it.
+  were meant for; those nets are held from repair at global route, and their drivers only sized. Input hold at
+  FF on the R channel's data registers is the one miss that this leaves at global route (-5.6 ps).
 - The ECO stage routes the whole partition again along the old guides of the unchanged nets. Routing only the
   repaired nets over the others' wires gave hundreds of thousands of router violations, and routing from fresh
   guides of every net lost 19 ps of setup against the repair's estimate (`bank_final_04`). Its 10 ps hold margin
-  costs 2,262 buffers.
-- The tree builder's long-wire repair puts buffers on the top's clock pin net (about 80 ps shared by every
-  branch) and clones root buffers and, once, a clock gate. The clone of a gate is balanced as a branch of its own.
+  cost 2,262 buffers in `bank_final_05`.
 - Three of the top's mutants survive, and none changes an outcome that the Interface specification fixes (argued in
   the bench's comments). The miss queue's READY compare with bit 0 stuck changes nothing, since an entry in ISSUE
   also marks its bank's path busy. Bit 0 of the writeback grant pointer's index stuck at 1 acts only after the
@@ -108,7 +102,7 @@ Not yet settled:
   `rsp_dest`, which the column reads only with `rsp_valid`, and in the control group the direct path of beat 3 and
   the reset of beat 3's stored flag in buffer half 1. Two column credits that come back four cycles after use let
   a bank send at most two beats in any four cycles, and beat 3 could go direct only with all four beats sent in the
-  four cycles after the read, so it always waits in the buffer. The flag with the inverted reset keeps its
+  four cycles after the read, so it always waits in the buffer, and an assertion in the partition's RTL now says so. The flag with the inverted reset keeps its
   power-up value, 1 in the mutant runs, which changes nothing. Only a send in the bank's first reset cycle could
   clear it, and by then the column, reset a cycle earlier, has stopped returning credits.
 - The B0 rounds ran on stand-ins for the netlist-frozen databases. The partition's round signs off; the top's was
@@ -117,8 +111,6 @@ Not yet settled:
   estimate, for the RTL round that registers those ports. Its setup repair inserted no buffer (`RSZ-0075`).
   The rounds hold the clock nets' wires as FIXED through detailed routing, since the router otherwise rewired 54
   of the partition's 602 clock nets (`bank_b0_eco_01`).
-- The stage request ports' handles cross 200 to 240 ps of buffered wire from the east and west edges before their
-  compare logic, and those paths set the top's setup at placement and global route.
 - An AHB transfer in the two fabric clock cycles after `frst_n` rises completes with OKAY and no effect, while the
   slave is still in its synchronised reset.
 
