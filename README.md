@@ -32,15 +32,15 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +6.4 ps at FF and +12.4 ps at TT (sign-off); top after its ECO: setup -59.8 ps at SS (the AXI read valid into a clock gate enable; -27.0 ps next in the flow's report, a port request select), hold -12.6 ps at FF (sign-off); flat -45.1 ps and -12.6 ps | bank_final_05, signoff_top_03, top_eco_02 |
+| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +16.4 ps at SS, hold +3.4 ps at FF with the new tree (`bank_final_06`; signed off before it at +10.0 and +6.4 ps, `signoff_bank_05`); rebuilt top at global route: setup -33.0 ps at SS, hold -5.6 ps at FF, flat -27.9 ps and -3.6 ps on the estimate; routed top of the RTL before the round: setup -59.8 ps, hold -12.6 ps (sign-off) | bank_final_06, signoff_bank_05, top_grt_12, signoff_top_03 |
 | Core clock, B0 revision | 935 MHz by ECO | partition after its round: setup +9.4 ps at SS, hold +6.4 ps at FF (sign-off), 44 of 27,894 cells resized, SIGNOFF PASS on the stand-in for the frozen database; top: repair alone, not routed, -94.4 ps at SS in the repair's estimate (AXI read valid into a clock gate enable) | bank_b0_eco_02, signoff_bank_b0_02, top_b0_repair_01 |
 | Fabric clock | 400 MHz, asynchronous | no fclk path failing on the routed top | top_eco_02 |
-| Stage port budgets | 430 ps in and out | -5.6 ps from the core reset synchroniser to `ack_req_ready` (1 output); port register skew 69.1 ps against 55.6 ps at 18 of 5,898 port registers | top_eco_02 (sign-off groups run alone) |
-| AXI4 port budgets | 580 ps in and out | -59.8 ps from `axi_rvalid` into the clone of the miss queue's slot gate (sign-off); the `axi_wready` path into the writeback data gate is not among the worst paths after the ECO | top_eco_02 |
+| Stage port budgets | 430 ps in and out | rebuilt top at global route: -33.0 ps and -26.4 ps on the west ports' readies from the merged reset synchroniser, -14.7 ps on a transmit response output; routed top before the round: -5.6 ps on `ack_req_ready`, port register skew 69.1 ps against 55.6 ps | top_grt_12, top_eco_02 |
+| AXI4 port budgets | 580 ps in and out | rebuilt top at global route: no AXI setup path on the worst list, input hold -5.6 ps at FF on `axi_rdata[224]`; routed top before the round: -59.8 ps from `axi_rvalid` into a clock gate enable (sign-off) | top_grt_12, signoff_top_03 |
 | AHB-Lite port budgets | 1.1 ns of fclk | met on the routed top | top_eco_02 |
-| Insertion delay | at most 595 ps | 596.6 ps flat at SS from `clk` (416.4 ps at FF); 580.5 ps before the top's ECO; partition 226.1 ps (share 240) | flat timing on top_eco_02, bank_final_05 |
-| Skew | at most 100 ps | 193.3 ps flat at SS over the registers and macro pins of both levels (133.5 ps at FF); partition spread 33.9 ps (share 30) | flat timing on top_eco_02, bank_final_05 |
-| SLVT share | at most 35% of cells | partition 13.1%, top 9.0% | bank_final_05, top_eco_02 |
+| Insertion delay | at most 595 ps | rebuilt top: 541.7 ps flat at SS on the global route estimate (512.1 ps on the tree stage's); routed top before the round 596.6 ps; partition 215.6 ps with its new tree (share 240) | top_grt_12, top_cts_14, top_eco_02, bank_final_06 |
+| Skew | at most 100 ps | rebuilt top: 96.5 ps flat at SS (72.4 ps at FF) on the global route estimate; routed top before the round 193.3 ps; partition spread 20.4 ps with its new tree (share 30; 33.9 ps before) | top_grt_12, top_eco_02, bank_final_06 |
+| SLVT share | at most 35% of cells | partition 13.1%, top 8.0% at global route (9.0% routed before the round) | bank_final_05, top_grt_12, top_eco_02 |
 | Outline | partition at most 17,900 um2, top at most 259,000 um2 | partition 167.508 x 106.380 um (17,820 um2), top 803.52 x 321.57 um (258,390 um2), each within its locked goal in sign-off's placement and goals groups | bank_final_05, top_eco_02 (sign-off groups run alone) |
 | Partition starting utilization | 53% | 53.00% | bank_place_03 (`make figure-utilization`) |
 | Channels between partitions | at most 12 um | 11.99 um | top_place_03 |
