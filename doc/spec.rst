@@ -57,7 +57,14 @@ Changes after the freeze:
     entry in ISSUE is a pick candidate, and the writeback buffer that no grant is made with its pointer on an even
     bank while that bank or the next holds a credit. These are assertions under ``ifndef SYNTHESIS`` only.
   - The duplicated registers carry a keep attribute, since synthesis merges equal registers. It had merged the
-    eight column copies of the core reset into one flop, so those are kept too.
+    eight column copies of the core reset into one flop, so those are kept too. It had also merged the four ports'
+    reset synchronisers into the command port's, whose output then crossed the spine to the west ports' readies
+    (-33.0 ps at global route in ``top_grt_12``), so the synchroniser's flops are kept as well.
+  - The top holds eleven ``clk`` scan chains and the ``fclk`` chain, on ``scan_in[43:0]`` with the partitions' 32:
+    the round raised the top's ``clk`` flops to 15,014, 1,502 a chain over ten.
+  - The port's and the column's assertions are off while the core reset input is low, as well as while their own
+    local reset registers are. Those registers start from any value in the partition's gate-level runs, where
+    every run stopped at a port assertion before the first reset (``signoff_bank_06``).
 
 Design
 ======
