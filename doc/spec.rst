@@ -665,21 +665,27 @@ Clock gates (an ICG behind ``clock_gate``) are used on wide registers, such as t
 Gated branches are balanced against free ones explicitly. The stages' own clocks are balanced against our insertion
 delay, which is why it is capped.
 
-Both trees are built the same way. The tree builder alone put the clock gates several levels down and added delay
-buffers above the free registers to match them, which cost the partition 50 ps of insertion and left 75 ps of skew.
-So we build the top levels ourselves:
+The top's tree is placed by its own script, level by level:
 
-- Root buffers stand at the clock pin. One drives the free registers, and the tree builder builds only below it and
-  below each clock gate.
-- The gates are fed from a second root buffer, through one buffer for each group of gates within 40 um in the
-  partition, and from the free tree's own nets at the top.
-- Each SRAM has a leaf buffer of its own, fed from the net that feeds the nearest register leaf, so its large clock
-  pins neither load a register leaf nor sit on a tree of their own.
-- Delay buffers then balance the branches by their mean arrival at SS: ahead of the free registers until the latest
-  gated branch is matched, then in front of each early gate.
-- At the top, the eight partition pins hang on a trunk of their own, and that trunk and the top's free tree are
-  balanced so that the partitions' registers, at their pin's arrival plus the clock tree path in the partition's slow
-  view, meet the top's registers.
+- Two trunk buffers carry ``clk`` from the south pin up the centre channel to the spine's middle line.
+- Two H-trees run along the middle line from there, one for the eight partition pins and one for the top, with a
+  node between each pair of partition columns and at each column, and a repeater halfway along each 179 um run.
+  Their nets and the trunk's get a rule of double width and spacing on M4 to M7, since without it the global
+  router took some runs through M2 and M3 and spread the partition pins by 50 ps.
+- Each column node of the top's tree feeds two stretch buffers, a quarter pitch either side, and each stretch
+  feeds taps of at most eight branches within 60 um.
+- A branch is a buffer for free registers, or a clock gate, cloned next to each group of its registers where one
+  gate's registers lie further apart. It drives at most eight leaves within 50 um, and a leaf at most 28 clock pins
+  within 20 um, which keeps every clock pin within the 60 ps slew limit at TT. Every register therefore sits two
+  cells below its tap, gated or not.
+- Delay buffers then bring each tap and each branch to the latest register of all, and the partitions' latest
+  register (pin plus the clock tree path in the partition's slow view) to the top's latest. At global route the
+  partition pins are balanced once more on the routed wires.
+
+The partition's tree is the tree builder's below two root buffers at its pin, one for the free registers and one
+for the clock gates, whose trees start at their outputs. Each SRAM clock pin has a leaf buffer of its own. Delay
+buffers bring each branch's latest pin, not its mean, to the latest pin of the tree, and leaf buffers are sized
+to the latest pin below them.
 
 The SRAMs have only a typical timing view, so every figure that rests on their arcs is an estimate.
 
