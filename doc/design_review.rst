@@ -18,7 +18,8 @@ says which of its tests passed on the landing commit and which have not run yet.
 the message model found in the protocol as first fixed, each with its trace in the model notes.
 
 Row CH-12 is the change round after the freeze that registers the top's ports, with the timing reports that called
-for it as its failing cases. It was worked through the cases of DR-8, DR-10 and CH-2 that it touches.
+for it as its failing cases. It was worked through the cases of DR-8, DR-10 and CH-2 that it touches. Row CH-13 is
+the clock structure of both levels, rebuilt for the flat skew that the routed top showed.
 
 Rows CH-10 and CH-11 were found later by reading the plan again, case by case, against the RTL as it stood. Cases
 from that reading that the design already handled did not become rows. Their tests are listed with the rows they
@@ -300,6 +301,20 @@ runs, and each can also be run alone by its own ``+test=`` name.
        and failed on a copy whose ready is the flop alone (transfers taken at edges 1 and 2). ``make reset-x`` with
        the readies checked from the first edge. All bench runs passed. Sign-off timing of the changed top has not
        run, since it needs the top placed and routed again.
+   * - CH-13
+     - Flat timing of the routed top (``top_eco_02``) gives 193.3 ps of skew and 596.6 ps of insertion at SS: the
+       partitions' earliest register at 403.3 ps against the top's latest column register. Below its root buffers the
+       top's tree was the tree builder's, with long-wire buffers on the pin's net, leaves 50 to 90 um wide and branches
+       balanced by their mean; the partition's branches were also balanced by their mean (spread 33.9 ps against
+       its 30 ps share).
+     - serious
+     - The top's tree is built by its own script: trunk, two H-trees along the spine, stretches, taps, branches
+       (clock gates cloned next to their registers) and leaves of at most 28 pins within 20 um, balanced on the
+       latest register, with a wide routing rule on the trunk and H-tree nets and the partition pins balanced again
+       on the global route. The partition balances each branch by its latest pin and gives each SRAM a leaf.
+     - Flat timing on the tree stage's estimate (``top_cts_14``: 79.9 ps, 512.1 ps) and on the global route's
+       (``top_grt_12``: 96.5 ps, 541.7 ps at SS); ``make clock-spread-bank`` on ``bank_final_06`` (20.4 ps). Not yet
+       on a routed and extracted top.
 
 The review also recorded points that were not faults:
 
