@@ -228,3 +228,12 @@ Setup across the boundary is a scan input into ``u_bank7`` in functional mode, o
 estimates (-68.1 and -56.9 ps). Scan inputs reach a partition's first scan flop without a register at the top, and
 the partitions are now clocked about 30 ps before the top's registers were in ``top_eco_02``. It has not been seen
 on routed wires yet.
+
+With the partition of ``bank_final_06`` under the same top (its tree balanced by latest pin), flat skew at SS is
+94.0 ps and insertion 539.3 ps on the global route estimate. Both extremes are now the top's own registers: the
+miss queue's fill data at 431.6 ps and a writeback line register at 539.3 ps. On the tree stage's estimate the
+top's registers lay within 25 ps (509.4 to 534.1 ps); on the global route they spread over about 100 ps, because
+branches that carry different numbers of delay buffers and leaves of different loads gained different delay on
+the routed wires (falling edge: 469 ps to the fill data register behind five delay buffers, 518 ps to the
+writeback register behind six and a 16-pin leaf). The partition pins are balanced on the routed wires, the top's
+taps and branches are not yet; that is the next change to the global route stage.
