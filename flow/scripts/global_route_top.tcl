@@ -117,6 +117,92 @@ proc delay_in_front {iterm count name} {
 # The legaliser that insert_buffer calls must hold the rows first; without it insert_buffer stopped with a
 # floating point exception. The placement is legal, so nothing moves here.
 detailed_placement
+
+# TOP BRANCHES ON ROUTED WIRES
+# On the global route the top's registers spread over about 100 ps where the tree stage had them within 25 ps
+# (top_grt_12), since branches behind different numbers of delay buffers and leaves of different loads gained
+# different delay on the routed wires. Each branch of the top's tree (a branch buffer or a clock gate fed from a
+# tap) is therefore brought up to the latest register of all, with delay buffers at its input. A buffer there gave
+# 16 to 22 ps in top_grt_12, so the count is taken at 18 ps and rounded down, and no branch passes the target. The
+# design is routed again before the partition pins are set.
+proc tap_fed {inst} {
+    set input [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    set net [$input getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match clk_tap_* [$driver getName]]} {
+            return $input
+        }
+        if {![string match clk_delay_* [$driver getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc registers_below {inst} {
+    set output [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+    set pins {}
+    set pending [list [$output getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[regexp {^BUF} [[$load getMaster] getName]]} {
+                lappend pending [[$load findITerm Y] getNet]
+            } elseif {[regexp {^(SDF|DFF)} [[$load getMaster] getName]]} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+set branches {}
+foreach inst [$block getInsts] {
+    if {![string match clk_branch_* [$inst getName]] && [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+        continue
+    }
+    set input [tap_fed $inst]
+    if {$input ne ""} {
+        set pins [registers_below $inst]
+        if {[llength $pins]} {
+            lappend branches [list $input $pins]
+        }
+    }
+}
+set branch_latest [lmap branch $branches {tcl::mathfunc::max {*}[lmap iterm [lindex $branch 1] {late_arrival $iterm}]}]
+set branch_target [tcl::mathfunc::max {*}$branch_latest]
+set branch_step 18.0
+set branch_buffers 0
+set branch_index 0
+foreach branch $branches latest $branch_latest {
+    set count [expr {int(($branch_target - $latest) / $branch_step)}]
+    if {$count > 0} {
+        delay_in_front [lindex $branch 0] $count clk_branch_delay_$branch_index
+        incr branch_buffers $count
+    }
+    incr branch_index
+}
+utl::info FLW 60 [format "%d top branches with their latest registers from %.1f to %.1f ps: %d delay buffers" \
+    [llength $branches] [tcl::mathfunc::min {*}$branch_latest] $branch_target $branch_buffers]
+detailed_placement
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt.congestion_branches.rpt
+estimate_parasitics -global_routing
+
 set bank_arrivals [lmap iterm $bank_pins {late_arrival $iterm}]
 set top_latest [tcl::mathfunc::max {*}[lmap iterm $top_pins {late_arrival $iterm}]]
 set target [expr {max([tcl::mathfunc::max {*}$bank_arrivals] + $bank_latency, $top_latest)}]
