@@ -129,116 +129,92 @@ while {[llength $unassigned]} {
 utl::info FLW 46 "$cluster_count gate clusters"
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a leaf buffer of its own, fed from the net that feeds the nearest register leaf, so that
-# its clock pins sit at the registers' level without loading their leaf.
-proc clock_leaves {net} {
+# Each SRAM clock pin gets a leaf buffer of its own at the pin, fed from the net that feeds the nearest
+# register leaf. Both pins of the tag SRAM on one buffer gave a 57 ps slew and the partition's latest pin.
+proc leaf_buffers {net} {
     set leaves {}
     set pending [list $net]
     while {[llength $pending]} {
         set current [lindex $pending 0]
         set pending [lrange $pending 1 end]
-        set feeds_register 0
+        set sinks {}
         foreach iterm [$current getITerms] {
             if {[$iterm isOutputSignal]} {
                 continue
             }
-            set master [[$iterm getInst] getMaster]
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
             if {[string match BUF* [$master getName]]} {
-                set output [[$iterm getInst] findITerm Y]
-                if {[$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
                 }
-            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && [string match *DF* [$master getName]]} {
-                set feeds_register 1
+            } elseif {[$master isSequential]} {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
             }
         }
-        if {$feeds_register} {
-            lappend leaves $current
+        set driver [[$current getFirstOutput] getInst]
+        if {[llength $sinks] && [string match BUF* [[$driver getMaster] getName]]} {
+            lappend leaves [list $driver $sinks]
         }
     }
     return $leaves
 }
 
 set leaf_master [$db findMaster BUFx12_ASAP7_75t_SL]
-set leaves [clock_leaves $free_net]
-set sram_leaves [dict create]
+set register_leaves [leaf_buffers $free_net]
+set sram_count 0
 foreach entry $sram_clock_pins {
     lassign $entry iterm net
-    set sram [$iterm getInst]
-    if {![dict exists $sram_leaves [$sram getName]]} {
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set best ""
-        set best_distance 0
-        foreach leaf $leaves {
-            set driver [$leaf getFirstOutput]
-            lassign [$driver getAvgXY] found x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $driver
-                set best_distance $distance
-            }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf $register_leaves {
+        lassign [[lindex $leaf 0] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [lindex $leaf 0]
+            set best_distance $distance
         }
-        if {$best eq ""} {
-            utl::error FLW 41 "no register leaf under [$free_net getName] for [$sram getName]"
-        }
-        set feed [[[$best getInst] findITerm A] getNet]
-        set buffer [odb::dbInst_create $block $leaf_master clk_sram_[dict size $sram_leaves]]
-        $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-        $buffer setPlacementStatus PLACED
-        set sram_net [odb::dbNet_create $block clk_sram_[dict size $sram_leaves]_net]
-        $sram_net setSigType CLOCK
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $sram_net
-        dict set sram_leaves [$sram getName] $sram_net
-        utl::info FLW 42 [format "%s on a leaf of its own, fed from %s, whose leaf stands %.1f um away" \
-            [$sram getName] [$feed getName] [expr {$best_distance / double($dbu)}]]
     }
-    $iterm connect [dict get $sram_leaves [$sram getName]]
+    if {$best eq ""} {
+        utl::error FLW 41 "no register leaf under [$free_net getName] for [[$iterm getInst] getName]"
+    }
+    set feed [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $leaf_master clk_sram_$sram_count]
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block clk_sram_${sram_count}_net]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    utl::info FLW 42 [format "%s/%s on a leaf of its own, fed from %s, whose leaf stands %.1f um away" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$feed getName] \
+        [expr {$best_distance / double($dbu)}]]
+    incr sram_count
 }
 
-# CONSTRAINTS WITH THE TREE
-# Port budgets now count from the registers' mean arrival, so the SDC is read again.
-set ::clock_tree_built 1
-read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
-
+# LEGAL PLACEMENT
+# The tree builder moves the free root buffer off the pin, and legalizing it later took 10 ps off every free
+# register after the balancing (bank_cts_03). It goes back beside the pin, and the balancing reads arrivals
+# only on legal placements.
+[$block findInst clk_free_root] setLocation [expr {$root_x - 2 * $dbu}] $root_y
+detailed_placement
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# BALANCING THE GATED BRANCHES
-# Each gate's registers are brought to the free registers' mean arrival at SS by delay buffers in front
-# of the gate, added one at a time while the branch is early by more than half a buffer. BUFx2 steps by
-# about 10 ps.
-proc register_pins {net} {
-    set pins {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set current [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} {
-                    lappend pending $output
-                }
-            } else {
-                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-            }
-        }
-    }
-    return $pins
-}
-
-proc mean_arrival {pins} {
-    set sum 0.0
+# BALANCING
+# Every register and SRAM clock pin is brought up to the latest one of the tree as built, at SS with the late
+# derate. Each branch is judged by its latest pin, so its earliest one rises with it. Delay buffers make the
+# coarse steps (BUFx2, about 20 ps), first in front of the free root and each gate, then in front of each leaf
+# buffer; the leaf buffer's own size and threshold voltage give the last few ps.
+proc latest_arrival {pins} {
+    set latest 0.0
     foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
-    return [expr {$sum / [llength $pins]}]
+    return $latest
 }
 
 set delay_master [$db findMaster BUFx2_ASAP7_75t_SL]
@@ -257,49 +233,199 @@ proc add_delay {iterm} {
     $iterm disconnect
     $iterm connect $delayed
     incr ::delay_count
+}
+
+# Each round puts one delay buffer in front of every branch whose latest pin is still more than limit ps
+# before the target.
+proc delay_branches {branches limit} {
+    for {set round 0} {$round < 6} {incr round} {
+        set early {}
+        foreach branch $branches {
+            lassign $branch iterm pins
+            if {$::target - [latest_arrival $pins] > $limit} {
+                lappend early $iterm
+            }
+        }
+        if {![llength $early]} {
+            break
+        }
+        foreach iterm $early {
+            add_delay $iterm
+        }
+        estimate_parasitics -placement
+    }
+}
+
+# Branches above the leaves by depth below the root buffer and the gates, each as its input pin and the
+# clock pins under it
+proc branch_levels {iterm depth} {
+    set pins {}
+    set leaf 0
+    foreach load [[[[$iterm getInst] getFirstOutput] getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        set master [[$load getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            lappend pins {*}[branch_levels $load [expr {$depth + 1}]]
+        } elseif {[$master isSequential]} {
+            lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            set leaf 1
+        }
+    }
+    if {!$leaf} {
+        dict lappend ::branch_levels $depth [list $iterm $pins]
+    }
+    return $pins
+}
+
+set branch_levels [dict create]
+set clock_pins [branch_levels [[$block findInst clk_free_root] findITerm A] 0]
+foreach gate $gates {
+    lappend clock_pins {*}[branch_levels [$gate findITerm CLK] 0]
+}
+set leaves {}
+foreach root [concat [list [$block findInst clk_free_root]] $gates] {
+    lappend leaves {*}[leaf_buffers [[$root getFirstOutput] getNet]]
+}
+set target [latest_arrival $clock_pins]
+utl::info FLW 47 [format "%d clock pins on %d leaf buffers, latest %.1f ps at SS as built" \
+    [llength $clock_pins] [llength $leaves] $target]
+
+# A branch may pass the target by 3 ps, which its leaves take back. A leaf is delayed only where its own
+# size can't close the gap.
+foreach depth [lsort -integer [dict keys $branch_levels]] {
+    delay_branches [dict get $branch_levels $depth] 17.0
+}
+set branch_delays $delay_count
+delay_branches [lmap leaf $leaves {list [[lindex $leaf 0] findITerm A] [lindex $leaf 1]}] 17.0
+utl::info FLW 44 [format "%d delay buffers in front of branches, %d in front of leaves" \
+    $branch_delays [expr {$delay_count - $branch_delays}]]
+detailed_placement
+estimate_parasitics -placement
+
+# LEAF SIZES
+# Each leaf buffer takes the buffer that brings its latest pin nearest the target without passing it, with a
+# slew of at most 50 ps at its pins. The candidates load their input within 20% of BUFx12, since leaves with
+# twice or half its input capacitance moved their neighbours by up to 8 ps and the choice never settled. On
+# a leaf of 20 registers they reach from 4 ps faster to 17 ps slower than BUFx12. Every candidate is timed
+# on all leaves at once, from the leaf's input.
+set leaf_cells {}
+foreach size {BUFx4f BUFx6f BUFx10 BUFx12} {
+    foreach flavour {SL L R} {
+        lappend leaf_cells [$db findMaster ${size}_ASAP7_75t_$flavour]
+    }
+}
+set max_leaf_slew 50.0
+
+set leaf_inputs [dict create]
+foreach leaf $leaves {
+    set name [[lindex $leaf 0] getName]
+    dict set leaf_inputs $name [get_property [get_pins $name/A] arrival_max_rise]
+}
+set leaf_delays [dict create]
+foreach cell $leaf_cells {
+    foreach leaf $leaves {
+        [lindex $leaf 0] swapMaster $cell
+    }
+    estimate_parasitics -placement
+    foreach leaf $leaves {
+        lassign $leaf inst pins
+        set slew 0.0
+        foreach pin $pins {
+            set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+        }
+        if {$slew <= $max_leaf_slew} {
+            set input [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+            dict set leaf_delays [$inst getName] [$cell getName] [expr {[latest_arrival $pins] - $input}]
+        }
+    }
+}
+
+# Candidates of each leaf, fastest first
+set leaf_choices [dict create]
+foreach leaf $leaves {
+    set name [[lindex $leaf 0] getName]
+    set choices {}
+    if {[dict exists $leaf_delays $name]} {
+        dict for {cell delay} [dict get $leaf_delays $name] {
+            lappend choices [list $cell $delay]
+        }
+    }
+    if {![llength $choices]} {
+        utl::error FLW 49 "no buffer keeps the slew under $name within $max_leaf_slew ps"
+    }
+    dict set leaf_choices $name [lsort -real -index 1 $choices]
+}
+
+# First choice on the inputs' present arrivals
+set picks [dict create]
+foreach leaf $leaves {
+    set name [[lindex $leaf 0] getName]
+    set room [expr {$target - [dict get $leaf_inputs $name]}]
+    set pick 0
+    foreach choice [lrange [dict get $leaf_choices $name] 1 end] {
+        if {[lindex $choice 1] <= $room} {
+            incr pick
+        }
+    }
+    dict set picks $name $pick
+    [lindex $leaf 0] swapMaster [$db findMaster [lindex [dict get $leaf_choices $name] $pick 0]]
+}
+estimate_parasitics -placement
+
+# The leaves' inputs move a little as their neighbours change, so the leaves then step one candidate at a
+# time: faster where the latest pin passes the target, slower where the next candidate would still not pass
+# it. A leaf that has stepped faster stays there. A swap drops the estimate of the nets on both sides of the
+# cell, so every leaf is read before any is changed.
+set settled {}
+for {set round 0} {$round < 12} {incr round} {
+    set steps {}
+    foreach leaf $leaves {
+        lassign $leaf inst pins
+        set choices [dict get $leaf_choices [$inst getName]]
+        set pick [dict get $picks [$inst getName]]
+        set latest [latest_arrival $pins]
+        set slower [lindex $choices [expr {$pick + 1}] 1]
+        if {$latest > $target && $pick > 0} {
+            lappend steps $inst -1
+            lappend settled $inst
+        } elseif {$slower ne "" && $inst ni $settled && $latest + $slower - [lindex $choices $pick 1] <= $target} {
+            lappend steps $inst 1
+        }
+    }
+    if {![llength $steps]} {
+        break
+    }
+    foreach {inst step} $steps {
+        set name [$inst getName]
+        dict incr picks $name $step
+        $inst swapMaster [$db findMaster [lindex [dict get $leaf_choices $name] [dict get $picks $name] 0]]
+    }
     estimate_parasitics -placement
 }
 
-set free_pins [register_pins $free_net]
-set gate_pins {}
-foreach gate $gates {
-    lappend gate_pins [register_pins [[$gate findITerm GCLK] getNet]]
-}
-
-# The free registers wait for the latest gated branch first
-proc latest_gate_mean {} {
-    set latest 0.0
-    foreach pins $::gate_pins {
-        set latest [expr {max($latest, [mean_arrival $pins])}]
+set resized 0
+foreach leaf $leaves {
+    if {[[[lindex $leaf 0] getMaster] getName] ne [$leaf_master getName]} {
+        incr resized
     }
-    return $latest
 }
-set free_root_input [[$block findInst clk_free_root] findITerm A]
-set step 10.0
-set late [expr {[latest_gate_mean] - [mean_arrival $free_pins]}]
-while {$late > $step / 2 && $delay_count < 8} {
-    add_delay $free_root_input
-    set before $late
-    set late [expr {[latest_gate_mean] - [mean_arrival $free_pins]}]
-    set step [expr {max($before - $late, 5.0)}]
-}
-set free_mean [mean_arrival $free_pins]
-utl::info FLW 47 [format "%d delay buffers ahead of the free registers, free mean %.1f ps" $delay_count $free_mean]
-
-foreach gate $gates pins $gate_pins {
-    set step 10.0
-    set early [expr {$free_mean - [mean_arrival $pins]}]
-    while {$early > $step / 2 && $delay_count < 8 + 4 * [llength $gates]} {
-        add_delay [$gate findITerm CLK]
-        set before $early
-        set early [expr {$free_mean - [mean_arrival $pins]}]
-        set step [expr {max($before - $early, 5.0)}]
-    }
-    utl::info FLW 44 [format "%s: %+.1f ps from the free mean" [$gate getName] [expr {-$early}]]
-}
-utl::info FLW 45 "$delay_count delay buffers in all"
-
 detailed_placement
+estimate_parasitics -placement
+
+set arrivals [lsort -real [lmap pin $clock_pins {get_property $pin arrival_max_rise}]]
+utl::info FLW 45 [format "%d delay buffers in all, %d of %d leaf buffers resized" \
+    $delay_count $resized [llength $leaves]]
+utl::info FLW 39 [format "clock pins at SS from %.1f to %.1f ps, spread %.1f ps" \
+    [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+
+# CONSTRAINTS WITH THE TREE
+# Port budgets now count from the registers' mean arrival, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
 
 # TIMING REPAIR
 # Hold is repaired at every corner with 5 ps of margin, since a partition's hold reads up to 6 ps worse
