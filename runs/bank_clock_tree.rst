@@ -95,3 +95,173 @@ pins on the spine edge (``rsp_data`` every 0.23 um over x = 88 to 99 um), with a
 
 The same database routed with no overflow at 0.20 and at 0.15 on a scratch copy, so the adjustment is 0.20 from
 ``bank_grt_03`` on.
+
+Balancing by the latest pin
+===========================
+
+Runs ``bank_cts_04``, ``bank_grt_04``, ``bank_final_06`` and ``signoff_bank_06``. In the routed partition of
+``bank_final_05`` the clock pins spread over 33.9 ps at SS (``make clock-spread-bank``), against the 30 ps share,
+from 192.1 ps at a response beat register (``u_response.g_column[0].g_context[0].u_beat.q[47]``) to 226.1 ps at
+the tag SRAM's ``wclk``. Flat timing over both levels found the same two pins at the ends of its 105.8 ps of skew.
+
+We first rebuilt the partition from synthesis in an empty build, with netlists that no longer carry source
+attributes. Placement, the tree and global route repeated ``bank_place_03``, ``bank_cts_03`` and ``bank_grt_03``
+exactly: setup +52.9, +27.1 and +2.0 ps, hold at FF -11.7, +3.3 and -6.1 ps, 22,225, 25,468 and 25,632 cells, and
+no overflow.
+
+Diagnosis
+---------
+
+We traced that rebuilt tree pin by pin at SS on the stage's estimate:
+
+- The tree builder moves the free root buffer off the clock pin (to y = 72 um). The gates were balanced to the
+  free registers' mean there (226.2 ps), and the closing legalization then moved the buffer 15 um and took the
+  free registers to a mean of 216.3 ps. Every gated branch balanced to the old mean was left late.
+- A ``BUFx2`` in front of a gate adds about 20 ps, not 10, so a mean was matched only to within 10 ps.
+- A mean leaves each branch's own spread. The response data register's branch ran from 201.8 to 216.9 ps, its far
+  leaves about 50 um from their registers, and the input queue beats spread over 10 ps each.
+- The SRAM leaves were not balanced at all. The tag SRAM's two clock pins shared one ``BUFx12`` (50 fF, 57 ps slew).
+- The SRAMs' 10% derate does not reach their clock pins. It applies to the SRAM's own arcs, and none lies on the
+  path to its clock pin. With the SRAM derate set to 5% in a scratch session on ``bank_cts_04``'s database, ``wclk``
+  stayed at 217.51 ps late and 189.04 ps early. The flat figure at ``wclk`` therefore carries only the tree's own 5% late derate.
+
+Fix
+---
+
+``flow/scripts/cts_bank.tcl`` keeps its roots, gate clusters and the tree builder's trees, and then:
+
+- gives each SRAM clock pin a leaf buffer of its own, still fed from the nearest register leaf's feed,
+- puts the free root back beside the pin and legalizes before any arrival is read,
+- takes the latest register or SRAM clock pin of the tree as built (215.1 ps) as the target, and puts ``BUFx2``
+  delay buffers by depth in front of the free root, the gates, the upper tree buffers and then the leaves, one at
+  a time, wherever the latest pin below is still more than 17 ps early,
+- sizes every leaf buffer among ``BUFx4f``, ``BUFx6f``, ``BUFx10`` and ``BUFx12`` in the three flavours (input
+  capacitance within 20% of ``BUFx12``) so that its latest pin comes nearest the target without passing it, with
+  at most 50 ps of slew.
+
+Leaf sizes from ``BUFx2`` to ``BUFx24`` were tried first. Their input capacitance differs by a factor of four,
+and each change moved the other leaves on the same net, so that two thirds of the leaves changed size in every
+round and the window stayed at 23 to 25 ps. From the stage's log::
+
+    [INFO FLW-0047] 4827 clock pins on 450 leaf buffers, latest 215.1 ps at SS as built
+    [INFO FLW-0044] 41 delay buffers in front of branches, 157 in front of leaves
+    [INFO FLW-0045] 198 delay buffers in all, 428 of 450 leaf buffers resized
+    [INFO FLW-0039] clock pins at SS from 206.1 to 215.1 ps, spread 9.0 ps
+
+Results
+-------
+
+``make clock-spread-bank`` on the routed partition::
+
+    clock_spread: 4827 clock pins, earliest 195.2 ps at u_input_queue.g_beat[3].u_beat.q[27]$_DFF_P_/CLK
+    clock_spread: latest 215.6 ps at u_lock_table.handle[0][100]$_DFFE_PP_/CLK
+    clock_spread: insertion 215.6 ps (share 240 ps), spread 20.4 ps (share 30 ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, at SS unless named
+     - bank_final_05
+     - bank_final_06
+   * - Spread of the clock pins (``make clock-spread-bank``)
+     - 33.9 ps
+     - 20.4 ps
+   * - Insertion, latest clock pin
+     - 226.1 ps, tag SRAM ``wclk``
+     - 215.6 ps, lock table register
+   * - Earliest clock pin
+     - 192.1 ps, response beat register
+     - 195.2 ps, input queue beat register
+   * - Setup WNS
+     - +10.0 ps
+     - +16.4 ps
+   * - Hold WNS at FF
+     - +6.4 ps
+     - +3.4 ps
+   * - Delay buffers in the tree
+     - 19
+     - 198
+   * - Standard cells
+     - 27,894
+     - 27,557
+
+The earlier stages against the rebuilt ``bank_cts_03`` and ``bank_grt_03``, where the spread is our own trace or
+``clock_spread.tcl`` on an estimate written from the stage's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank_cts_03
+     - bank_cts_04
+     - bank_grt_03
+     - bank_grt_04
+   * - Clock pins, placement or routing estimate
+     - 201.8 to 235.8 ps
+     - 205.7 to 217.6 ps
+     - n/a
+     - 207.2 to 225.8 ps
+   * - ``report_clock_latency`` min and max
+     - 175.8, 235.8 ps
+     - 177.6, 217.6 ps
+     - 178.5, 242.1 ps
+     - 181.4, 227.8 ps
+   * - Setup WNS, hold WNS at FF
+     - +27.1, +3.3 ps
+     - +36.6, +3.5 ps
+     - +2.0, -6.1 ps
+     - +3.9, -2.1 ps
+   * - Cells
+     - 25,468
+     - 25,184
+     - 25,632
+     - 25,344
+
+The SRAM clock pins now lie at 202.5 to 213.9 ps in the routed partition and the response beat registers at 199.7
+to 212.3 ps, inside the window. The window is balanced on placement estimates, with clock wires taken on M5, and
+routing moved the branches against each other, so that the 9 ps at the tree stage became 20.4 ps. The input queue
+beats, behind the longest gate cluster wires, went from 211.1 to 217.6 ps on the tree stage's estimate to 195.2 to
+205.9 ps routed, while the free registers' latest pin stayed at 216.1 and 215.6 ps. With the early derate the
+routed partition's earliest pin is at 167.2 ps, 48.4 ps before its latest one with the late derate. The partition's latest pin is 10.5 ps earlier than before, so the top's
+tree, which is balanced against the partition view's clock path, must be built again on the new views before flat
+timing is judged. Flat timing was not run here.
+
+Hold at FF fell from +6.4 to +3.4 ps after the ECO, at the input port ``req_stage[0]`` into the input queue,
+although the ECO's own estimate was +9.9 ps. Flat timing has read a partition's hold 4 to 6 ps worse than the
+partition alone.
+
+Sign-off
+--------
+
+``signoff_bank_06`` is the whole ``signoff run signoff/ctx_bank.toml`` on ``bank_final_06``. It ended in
+SIGNOFF FAIL, with 26 checks passed, among them slack (setup +16.4 ps at SS, hold +4.2 ps at FF), clocks, routing, drc,
+lvs and ir. Three failed::
+
+    FAIL  electrical   11 of 13 items passed, 56 s
+            fail slew/func/SS: 4 pins over; worst u_data.g_fill_beat[0].u_beat.q[94]$_DFF_P_/D 0.3514 ns (at most 0.32)
+    FAIL  gatesim      0 of 24 items passed, 421 s
+            fail synth/test=workload: fails from seed1, seed2: %Error: ctx_port.sv:282: Assertion failed in ctx_cache_tb.dut.u_port_ack
+    FAIL  record       18 of 19 items passed, 0 s
+            fail bench_hit_latency_cycles: 10, recorded as 9 (within 0.18)
+
+- The four slew pins lie on one data net, an ``AO21x1`` (``_28690_``) driving 21 fF to both fill beat 0 and 1
+  registers of bit 94. It read 218 ps on the placement estimate, 324 ps on the global route estimate and 351 ps
+  extracted, against 320 ps. The partition repairs slew to the Liberty limit without margin. The placement is the
+  same as in ``bank_final_05``, where sign-off found no slew miss, so the net's route changed with the tree. Its
+  old route was not traced, since that database was not at hand.
+- Gate-level simulation stops at the first clock edge (1,000 ps) on an assertion of the top's stage port, the same
+  way on the synthesis netlist, which this change did not touch, and on the final one. The top's port RTL changed
+  after ``signoff_bank_05``.
+- The recorded idle hit latency (9 edges) predates the registered stage inputs, which give 10.
+
+Open
+----
+
+- Slew on the data net above. A margin in the partition's repair, or a slew repair on the extracted database in
+  the ECO stage, would catch it. The flow was not run again here.
+- The window is balanced on placement estimates, and the routed branches came apart by up to 14 ps. Balancing on
+  the routed clock nets' estimate would close it further.
+- 198 delay buffers now sit in the tree, against 19 before, most of them in front of single leaves of the free
+  tree and the input queue beats, whose leaves arrive up to 18 ps apart as the tree builder leaves them.
+- The partition's views change with its insertion (215.6 ps from 226.1), so the top's tree and flat timing must be
+  run again on them. Neither was run here.

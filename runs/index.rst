@@ -551,3 +551,47 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 65,793
      - n/a
      - top_grid.rst
+   * - bank_cts_04
+     - ctx_bank
+     - clock tree balanced by each branch's latest pin, SRAM pins on own leaves, leaves sized
+     - +36.6
+     - 0
+     - +3.5
+     - n/a
+     - n/a
+     - 25,184
+     - n/a
+     - bank_clock_tree.rst
+   * - bank_grt_04
+     - ctx_bank
+     - global route of bank_cts_04
+     - +3.9
+     - 0
+     - -2.1
+     - 0
+     - n/a
+     - 25,344
+     - n/a
+     - bank_clock_tree.rst
+   * - bank_final_06
+     - ctx_bank
+     - detailed route, ECO and final of bank_grt_04, clock spread 20.4 ps
+     - +16.4
+     - 0
+     - +3.4
+     - 0
+     - 0 (router)
+     - 27,557
+     - n/a
+     - bank_clock_tree.rst
+   * - signoff_bank_06
+     - ctx_bank
+     - whole sign-off run of bank_final_06: SIGNOFF FAIL (electrical, gatesim, record), 26 checks passed
+     - +16.4
+     - 0
+     - +4.2
+     - n/a
+     - passes
+     - 27,557
+     - n/a
+     - bank_clock_tree.rst
