@@ -117,13 +117,15 @@ We traced that rebuilt tree pin by pin at SS on the stage's estimate:
 - The tree builder moves the free root buffer off the clock pin (to y = 72 um). The gates were balanced to the
   free registers' mean there (226.2 ps), and the closing legalization then moved the buffer 15 um and took the
   free registers to a mean of 216.3 ps. Every gated branch balanced to the old mean was left late.
-- A ``BUFx2`` in front of a gate adds about 20 ps, not 10, so a mean was matched only to within 10 ps.
+- A ``BUFx2`` in front of a gate adds about 20 ps, not the 10 ps that the script allowed for, so a mean was
+  matched only to within 10 ps.
 - A mean leaves each branch's own spread. The response data register's branch ran from 201.8 to 216.9 ps, its far
   leaves about 50 um from their registers, and the input queue beats spread over 10 ps each.
 - The SRAM leaves were not balanced at all. The tag SRAM's two clock pins shared one ``BUFx12`` (50 fF, 57 ps slew).
 - The SRAMs' 10% derate does not reach their clock pins. It applies to the SRAM's own arcs, and none lies on the
-  path to its clock pin. With the SRAM derate set to 5% in a scratch session on ``bank_cts_04``'s database, ``wclk``
-  stayed at 217.51 ps late and 189.04 ps early. The flat figure at ``wclk`` therefore carries only the tree's own 5% late derate.
+  path to its clock pin. With the SRAM derate set to 5% in a scratch session on ``bank_cts_04``'s database,
+  ``wclk`` stayed at 217.51 ps late and 189.04 ps early. The flat figure at ``wclk`` therefore carries only the
+  tree's own 5% late derate.
 
 Fix
 ---
