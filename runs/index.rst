@@ -595,3 +595,214 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 27,557
      - n/a
      - bank_clock_tree.rst
+   * - top_cts_10
+     - ctx_cache
+     - designed tree stage on top_place_05's placement, first version
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_clock_tree.rst
+   * - top_cts_12
+     - ctx_cache
+     - designed tree stage, top matched to the partitions' latest register
+     - -231.3
+     - n/a
+     - +1.1
+     - n/a
+     - n/a
+     - 59,205
+     - n/a
+     - top_clock_tree.rst
+   * - top_place_06
+     - ctx_cache
+     - placement with the repair limits, old netlist
+     - -1.8
+     - -2.3
+     - +5.9
+     - n/a
+     - n/a
+     - 53,870
+     - n/a
+     - top_rebuild.rst
+   * - top_cts_13
+     - ctx_cache
+     - designed tree and scan order on top_place_06
+     - -7.6
+     - -54.3
+     - +3.3
+     - n/a
+     - n/a
+     - 56,431
+     - n/a
+     - top_rebuild.rst
+   * - top_grt_10
+     - ctx_cache
+     - global route of top_cts_13
+     - -56.9
+     - -2,010.3
+     - -1.1
+     - 0
+     - n/a
+     - 57,260
+     - n/a
+     - top_rebuild.rst
+   * - top_synth_05
+     - ctx_cache
+     - synthesis of the RTL round (registered ports), own cells
+     - +314.8
+     - 0
+     - -15.6
+     - n/a
+     - n/a
+     - 47,242
+     - n/a
+     - top_rebuild.rst
+   * - top_place_07
+     - ctx_cache
+     - placement, twelve top chains, new grid
+     - +11.1
+     - 0
+     - +3.2
+     - n/a
+     - n/a
+     - 55,612
+     - n/a
+     - top_rebuild.rst
+   * - top_cts_14
+     - ctx_cache
+     - designed tree stage
+     - +8.3
+     - 0
+     - +8.3
+     - n/a
+     - n/a
+     - 58,215
+     - n/a
+     - top_rebuild.rst
+   * - top_grt_11
+     - ctx_cache
+     - global route; flat skew 130.6 ps on its estimate
+     - -30.8
+     - -155.4
+     - -19.1
+     - 0
+     - n/a
+     - 58,861
+     - n/a
+     - top_rebuild.rst
+   * - b0_timing_01
+     - ctx_bank
+     - ``bank_final_05`` timed at 1069.5 ps (B0), no change
+     - -31.5
+     - -1,651.9
+     - +6.4
+     - n/a
+     - n/a
+     - 27,894
+     - n/a
+     - b0_timing.rst
+   * - b0_timing_01
+     - ctx_cache
+     - ``top_eco_02`` timed at 1069.5 ps (B0) on the partition's base views, no change
+     - -94.4
+     - -12,584.7
+     - -12.6
+     - n/a
+     - n/a
+     - 65,793
+     - n/a
+     - b0_timing.rst
+   * - bank_b0_eco_01
+     - ctx_bank
+     - B0 ECO round, routed, final; the router rewired 54 clock nets
+     - +6.7
+     - 0
+     - +5.0
+     - n/a
+     - 0 (router)
+     - 27,894
+     - n/a
+     - b0_eco.rst
+   * - bank_b0_eco_02
+     - ctx_bank
+     - B0 ECO round with the clock wires held FIXED, routed, final, views (``make bank-b0-abstract``)
+     - +9.4
+     - 0
+     - +6.7
+     - n/a
+     - 0 (router)
+     - 27,894
+     - n/a
+     - b0_eco.rst
+   * - top_b0_repair_01
+     - ctx_cache
+     - B0 repair alone on the partition's B0 views, not routed (``make top-b0-repair``)
+     - -94.4 (repair estimate)
+     - -227.3 (repair estimate)
+     - +0.1 (repair estimate)
+     - n/a
+     - not routed
+     - 65,896
+     - n/a
+     - b0_eco.rst
+   * - signoff_bank_b0_01
+     - ctx_bank
+     - whole sign-off run of ``bank_b0_eco_02``: SIGNOFF FAIL (power and ir: the workload ran at 1.111 ns; record:
+       no row yet)
+     - +9.4
+     - n/a
+     - +6.4
+     - n/a
+     - passes
+     - 27,894
+     - n/a
+     - b0_eco.rst
+   * - signoff_bank_b0_02
+     - ctx_bank
+     - whole sign-off run of ``bank_b0_eco_02`` with the workload at 1.0695 ns, ``--record``: SIGNOFF PASS
+     - +9.4
+     - n/a
+     - +6.4
+     - n/a
+     - passes
+     - 27,894
+     - n/a
+     - b0_eco.rst
+   * - top_b0_eco_01
+     - ctx_cache
+     - B0 ECO round, stopped in the router's first pass on DRT-1231 (a scan enable pin without access)
+     - -94.4 (repair estimate)
+     - -227.3 (repair estimate)
+     - +0.2 (repair estimate)
+     - n/a
+     - 11 at 10% of the first pass
+     - 65,896
+     - n/a
+     - b0_eco.rst
+   * - top_b0_eco_02
+     - ctx_cache
+     - as top_b0_eco_01, with a restart after DRT-1231 whose pin lookup failed
+     - -94.4 (repair estimate)
+     - -227.3 (repair estimate)
+     - +0.2 (repair estimate)
+     - n/a
+     - 11 at 10% of the first pass
+     - 65,896
+     - n/a
+     - b0_eco.rst
+   * - top_b0_eco_03
+     - ctx_cache
+     - as top_b0_eco_02 with the lookup mended, stopped by hand in the router's first pass (28 GB, machine memory
+       low)
+     - -94.4 (repair estimate)
+     - -227.3 (repair estimate)
+     - +0.2 (repair estimate)
+     - n/a
+     - 11 at 10% of the first pass
+     - 65,896
+     - n/a
+     - b0_eco.rst

@@ -22,6 +22,23 @@ set m8_blockage [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer 
 set_routing_layers -signal M2-M8 -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.20
 
+# CLOCK ROUTING RULE
+# Without a rule the global router took the H-tree's 179 um runs partly through M2 and M3, and the top's latest
+# register came out 53 ps later than the tree stage's estimate (587.0 ps against 534.1 ps in top_grt_12's first
+# route), with the partition pins spread over 28 ps. The trunk, H-tree, stretch and tap nets therefore get double
+# width and double spacing on M4 to M7; in a trial global route of the same tree the partition pins came within
+# 13 ps of each other and the top's latest register at 541.3 ps. Branches and leaves keep the default rule.
+create_ndr -name clock_tree_wide -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+    -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set wide_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [regexp {^clk_(trunk|bank|top|stretch|tap)} [$net getName]]} {
+        assign_ndr -ndr clock_tree_wide -net [$net getName]
+        incr wide_nets
+    }
+}
+utl::info FLW 59 "global_route_top: $wide_nets trunk, H-tree, stretch and tap nets on the wide clock rule"
+
 # GLOBAL ROUTING
 # An overflow stops the stage here, with the congestion report written.
 utl::redirectStringBegin
@@ -34,6 +51,92 @@ close $usage
 if {$overflow} {
     utl::error FLW 50 "global routing overflows, see $reports/5_1_grt.congestion.rpt: $message"
 }
+
+# PARTITION CLOCK PINS ON ROUTED WIRES
+# The tree stage matches the partitions to the top on placement estimates. On the global route the H-tree's
+# west half ran 50 ps slower than its east half, with the partition pins from 297 to 348 ps at SS (top_grt_11), and
+# flat skew rose from 79.9 ps to 130.6 ps. Each partition pin is therefore brought to a common target here, on the
+# routed wires: the later of the latest partition (its pin plus the clock tree path in its slow view, with the
+# tree stage's 19 ps allowance) and the top's latest register. Delay buffers go in front of each early pin, and in
+# front of the top's H-tree root when the top is early, at about 13 ps each.
+estimate_parasitics -global_routing
+set view [open $bank_views/ctx_bank_SS.lib]
+set view_text [read $view]
+close $view
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view_text -> bank_latency]} {
+    utl::error FLW 56 "no max_clock_tree_path on clk in ctx_bank_SS.lib"
+}
+set bank_latency [expr {$bank_latency + 19.0}]
+set delay_step 13.0
+
+set bank_pins {}
+set top_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+                lappend bank_pins $iterm
+            }
+        }
+    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+        set clock_pin [$inst findITerm CLK]
+        if {[$clock_pin getNet] ne "NULL" && [[$clock_pin getNet] getSigType] eq "CLOCK"} {
+            lappend top_pins $clock_pin
+        }
+    }
+}
+
+proc late_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# The buffers go in through the resizer, which keeps the routed parasitics in step: buffers made by odb here left
+# them inconsistent for the repair below (EST-0104).
+proc delay_in_front {iterm count name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        # Outside the partition and its halo, on the spine side of the pin, since a location on the macro
+        # stops the legaliser.
+        set step [expr {3 * $dbu}]
+        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $step : [$box yMax] + $step}]
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_SL] 0]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${name}_$index -net_name ${name}_${index}_net
+        [$iterm getNet] setSigType CLOCK
+    }
+}
+
+# The legaliser that insert_buffer calls must hold the rows first; without it insert_buffer stopped with a
+# floating point exception. The placement is legal, so nothing moves here.
+detailed_placement
+set bank_arrivals [lmap iterm $bank_pins {late_arrival $iterm}]
+set top_latest [tcl::mathfunc::max {*}[lmap iterm $top_pins {late_arrival $iterm}]]
+set target [expr {max([tcl::mathfunc::max {*}$bank_arrivals] + $bank_latency, $top_latest)}]
+set pin_buffers 0
+foreach iterm $bank_pins arrival $bank_arrivals {
+    set count [expr {int(($target - $bank_latency - $arrival) / $delay_step + 0.5)}]
+    if {$count > 0} {
+        delay_in_front $iterm $count clk_pin_delay_[[$iterm getInst] getName]
+        incr pin_buffers $count
+    }
+}
+set top_buffers [expr {int(($target - $top_latest) / $delay_step + 0.5)}]
+if {$top_buffers > 0} {
+    delay_in_front [[$block findInst clk_top] findITerm A] $top_buffers clk_top_delay
+}
+utl::info FLW 57 [format "partition pins %s ps, top's latest register %.1f ps, target %.1f ps: %d delay buffers at the\
+    partition pins, %d at the top's root" [lmap arrival $bank_arrivals {format %.1f $arrival}] $top_latest $target \
+    $pin_buffers [expr {max(0, $top_buffers)}]]
+detailed_placement
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt.congestion_clock.rpt
 
 # REPAIR ON ROUTED WIRES
 # The top repairs without the incremental router, which stopped in mid-repair with GRT-0229 (top_grt_01),
@@ -65,6 +168,9 @@ utl::info FLW 55 "global_route_top: $held_port_nets south-edge port nets held fr
 # Buffer removal is off: in top_grt_05 it took out the buffers that placement puts on the spine's edge above the
 # south-edge ports, and on the second route axi_rdata[150] drove 52 fF of M7 itself (-176.5 ps, from -51.2 ps).
 estimate_parasitics -global_routing
+utl::info FLW 58 [format "partition pins after balancing %s ps, top's latest register %.1f ps" \
+    [lmap iterm $bank_pins {format %.1f [late_arrival $iterm]}] \
+    [tcl::mathfunc::max {*}[lmap iterm $top_pins {late_arrival $iterm}]]]
 repair_design {*}$repair_margins
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
 # Hold repair here ran over 1,000 iterations at -19.6 ps on one scan input of the writeback buffer and had not
