@@ -267,3 +267,59 @@ Open
   tree and the input queue beats, whose leaves arrive up to 18 ps apart as the tree builder leaves them.
 - The partition's views change with its insertion (215.6 ps from 226.1), so the top's tree and flat timing must be
   run again on them. Neither was run here.
+
+bank_final_07 and signoff_bank_07
+---------------------------------
+
+The ECO stage now repairs slew on the extracted wires with a 10% margin, and the top's port and column assertions
+wait for the core reset. ``make bank-final THREADS=8`` reran the ECO and final stages on ``bank_final_06``'s
+routed database::
+
+    [INFO FLW-0080] before the ECO: setup SS -15.1 ps, hold FF -10.2 ps
+    [INFO RSZ-0034] Found 9 slew violations.
+    [INFO RSZ-0032] Inserted 2348 hold buffers.
+    [INFO FLW-0084] after the repair, on extracted and estimated parasitics: setup SS 13.4 ps, hold FF 9.9 ps
+    [INFO FLW-0081] router violations after the ECO: 0
+
+``make clock-spread-bank``: insertion 215.3 ps, spread 20.2 ps, PASS. The whole sign-off run ended in SIGNOFF FAIL
+on slack alone, 27 groups passing, electrical and gatesim (24 of 24) among them::
+
+    FAIL  slack        34 of 36 items passed, 50 s
+            fail hold/func/FF: -0.003831 ns (at least 0), miss_fill_data[92] to u_data.g_fill_beat[3].u_beat.q[92]$_DFF_P_/D; 2 of 10277 endpoints miss, by 0.007198 ns in all
+
+Routing again after the repair took 13.8 ps of hold from the fill data inputs, which the repair had left 9.9 ps
+over its estimate. The ECO's hold margin of 10 ps no longer covers that for the partition's new tree; the
+partition's last passing sign-off stays ``signoff_bank_05`` on ``bank_final_05``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - bank_final_05
+     - bank_final_06
+     - bank_final_07
+   * - Spread
+     - 33.9 ps
+     - 20.4 ps
+     - 20.2 ps
+   * - Insertion
+     - 226.1 ps
+     - 215.6 ps
+     - 215.3 ps
+   * - Setup WNS
+     - +10.0 ps
+     - +16.4 ps
+     - +10.6 ps
+   * - Hold WNS at FF
+     - +6.4 ps
+     - +3.4 ps
+     - -3.7 ps (sign-off -3.8 ps)
+   * - Slew pins over 320 ps
+     - 0
+     - 4
+     - 0
+   * - Sign-off
+     - PASS (signoff_bank_05)
+     - FAIL (signoff_bank_06)
+     - FAIL, slack only (signoff_bank_07)
+

@@ -806,3 +806,25 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 65,896
      - n/a
      - b0_eco.rst
+   * - bank_final_07
+     - ctx_bank
+     - ECO with slew repaired on the extracted wires, routed and final; spread 20.2 ps
+     - +10.6
+     - 0
+     - -3.7
+     - n/a
+     - 0
+     - 27,700
+     - n/a
+     - bank_clock_tree.rst
+   * - signoff_bank_07
+     - ctx_bank
+     - whole sign-off run of bank_final_07: SIGNOFF FAIL on slack (hold -3.8 ps at FF, 2 endpoints), 27 groups passed
+     - +10.6
+     - n/a
+     - -3.8
+     - n/a
+     - passes
+     - 27,700
+     - n/a
+     - bank_clock_tree.rst
