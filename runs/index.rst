@@ -551,6 +551,50 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 65,793
      - n/a
      - top_grid.rst
+   * - bank_cts_04
+     - ctx_bank
+     - clock tree balanced by each branch's latest pin, SRAM pins on own leaves, leaves sized
+     - +36.6
+     - 0
+     - +3.5
+     - n/a
+     - n/a
+     - 25,184
+     - n/a
+     - bank_clock_tree.rst
+   * - bank_grt_04
+     - ctx_bank
+     - global route of bank_cts_04
+     - +3.9
+     - 0
+     - -2.1
+     - 0
+     - n/a
+     - 25,344
+     - n/a
+     - bank_clock_tree.rst
+   * - bank_final_06
+     - ctx_bank
+     - detailed route, ECO and final of bank_grt_04, clock spread 20.4 ps
+     - +16.4
+     - 0
+     - +3.4
+     - 0
+     - 0 (router)
+     - 27,557
+     - n/a
+     - bank_clock_tree.rst
+   * - signoff_bank_06
+     - ctx_bank
+     - whole sign-off run of bank_final_06: SIGNOFF FAIL (electrical, gatesim, record), 26 checks passed
+     - +16.4
+     - 0
+     - +4.2
+     - n/a
+     - passes
+     - 27,557
+     - n/a
+     - bank_clock_tree.rst
    * - top_cts_10
      - ctx_cache
      - designed tree stage on top_place_05's placement, first version
@@ -795,3 +839,25 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 59,387
      - n/a
      - top_rebuild.rst
+   * - bank_final_07
+     - ctx_bank
+     - ECO with slew repaired on the extracted wires, routed and final; spread 20.2 ps
+     - +10.6
+     - 0
+     - -3.7
+     - n/a
+     - 0
+     - 27,700
+     - n/a
+     - bank_clock_tree.rst
+   * - signoff_bank_07
+     - ctx_bank
+     - whole sign-off run of bank_final_07: SIGNOFF FAIL on slack (hold -3.8 ps at FF, 2 endpoints), 27 groups passed
+     - +10.6
+     - n/a
+     - -3.8
+     - n/a
+     - passes
+     - 27,700
+     - n/a
+     - bank_clock_tree.rst
