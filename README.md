@@ -16,7 +16,9 @@ It is built on ASAP7 for 900 MHz, and 935 MHz in the B0 revision by timing ECO.
 specification, registers the AXI channels and the stage inputs, drives every clock gate enable from a flop, gates
 each stage ready with its port's own reset synchroniser, copies the column data selects and adds a twelfth top scan
 chain. The netlist freeze is not declared yet. The partition `ctx_bank`, whose netlist the round leaves as it was,
-is signed off (`signoff_bank_05` on `bank_final_05`: SIGNOFF PASS, setup +10.0 ps at SS, hold +6.4 ps at FF). The
+was signed off on its first tree (`signoff_bank_05` on `bank_final_05`: SIGNOFF PASS). With its tree now balanced
+by each branch's latest pin (spread 20.2 ps from 33.9 ps), its whole run `signoff_bank_07` on `bank_final_07`
+ends in SIGNOFF FAIL on hold alone, -3.8 ps at FF on two fill data inputs; 27 groups pass. The
 top `ctx_cache` has been rebuilt on the round's RTL with a designed clock tree, a new power grid, repair limits with
 margin and scan chains ordered by clock leaf, and has reached global route (`runs/top_rebuild.rst`); it is not
 routed in detail. Its last routed database and whole sign-off run (`top_eco_02`, `signoff_top_03`: SIGNOFF OPEN
@@ -27,19 +29,19 @@ repaired but not routed. Every miss is listed in `signoff/pending` and below.
 ## Targets and measured results
 
 Slack is at SS with 5% OCV and 35 ps setup uncertainty. Figures that rest on the SRAMs' typical-only timing view
-are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition's whole `signoff` run
-(`signoff_bank_04`, SIGNOFF PASS).
+are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition's last passing whole `signoff` run
+(`signoff_bank_05`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +16.4 ps at SS, hold +3.4 ps at FF with the new tree (`bank_final_06`; signed off before it at +10.0 and +6.4 ps, `signoff_bank_05`); rebuilt top at global route: setup -33.0 ps at SS, hold -5.6 ps at FF, flat -27.9 ps and -3.6 ps on the estimate; routed top of the RTL before the round: setup -59.8 ps, hold -12.6 ps (sign-off) | bank_final_06, signoff_bank_05, top_grt_12, signoff_top_03 |
+| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition with the new tree: setup +10.6 ps at SS, hold -3.8 ps at FF (`signoff_bank_07`; signed off before it at +10.0 and +6.4 ps, `signoff_bank_05`); rebuilt top at global route: setup -33.0 ps at SS, hold -5.6 ps at FF, flat -27.9 ps and -3.6 ps on the estimate; routed top of the RTL before the round: setup -59.8 ps, hold -12.6 ps (sign-off) | signoff_bank_07, signoff_bank_05, top_grt_12, signoff_top_03 |
 | Core clock, B0 revision | 935 MHz by ECO | partition after its round: setup +9.4 ps at SS, hold +6.4 ps at FF (sign-off), 44 of 27,894 cells resized, SIGNOFF PASS on the stand-in for the frozen database; top: repair alone, not routed, -94.4 ps at SS in the repair's estimate (AXI read valid into a clock gate enable) | bank_b0_eco_02, signoff_bank_b0_02, top_b0_repair_01 |
 | Fabric clock | 400 MHz, asynchronous | no fclk path failing on the routed top | top_eco_02 |
 | Stage port budgets | 430 ps in and out | rebuilt top at global route: -33.0 ps and -26.4 ps on the west ports' readies from the merged reset synchroniser, -14.7 ps on a transmit response output; routed top before the round: -5.6 ps on `ack_req_ready`, port register skew 69.1 ps against 55.6 ps | top_grt_12, top_eco_02 |
 | AXI4 port budgets | 580 ps in and out | rebuilt top at global route: no AXI setup path on the worst list, input hold -5.6 ps at FF on `axi_rdata[224]`; routed top before the round: -59.8 ps from `axi_rvalid` into a clock gate enable (sign-off) | top_grt_12, signoff_top_03 |
 | AHB-Lite port budgets | 1.1 ns of fclk | met on the routed top | top_eco_02 |
-| Insertion delay | at most 595 ps | rebuilt top: 541.7 ps flat at SS on the global route estimate (512.1 ps on the tree stage's); routed top before the round 596.6 ps; partition 215.6 ps with its new tree (share 240) | top_grt_12, top_cts_14, top_eco_02, bank_final_06 |
-| Skew | at most 100 ps | rebuilt top: 96.5 ps flat at SS (72.4 ps at FF) on the global route estimate; routed top before the round 193.3 ps; partition spread 20.4 ps with its new tree (share 30; 33.9 ps before) | top_grt_12, top_eco_02, bank_final_06 |
+| Insertion delay | at most 595 ps | rebuilt top: 541.7 ps flat at SS on the global route estimate (512.1 ps on the tree stage's); routed top before the round 596.6 ps; partition 215.3 ps with its new tree (share 240) | top_grt_12, top_cts_14, top_eco_02, bank_final_07 |
+| Skew | at most 100 ps | rebuilt top: 96.5 ps flat at SS (72.4 ps at FF) on the global route estimate; routed top before the round 193.3 ps; partition spread 20.2 ps with its new tree (share 30; 33.9 ps before) | top_grt_12, top_eco_02, bank_final_07 |
 | SLVT share | at most 35% of cells | partition 13.1%, top 8.0% at global route (9.0% routed before the round) | bank_final_05, top_grt_12, top_eco_02 |
 | Outline | partition at most 17,900 um2, top at most 259,000 um2 | partition 167.508 x 106.380 um (17,820 um2), top 803.52 x 321.57 um (258,390 um2), each within its locked goal in sign-off's placement and goals groups | bank_final_05, top_eco_02 (sign-off groups run alone) |
 | Partition starting utilization | 53% | 53.00% | bank_place_03 (`make figure-utilization`) |
@@ -75,10 +77,12 @@ Not yet settled:
   reads 1.45% and 1.46% in sign-off's ir check on a scratch copy of that layout (`top_grid_01`, the partition's
   power given by hand) and is in the rebuilt top, which is not routed yet. The grid's M7 pairs stand where the drop
   analysis draws each partition's current; nothing checks the same current spread over the partition's pins.
-- The partition's tree is now balanced by each branch's latest pin (`bank_final_06`: spread 20.4 ps, insertion
-  215.6 ps). Its whole sign-off run (`signoff_bank_06`) failed on one fill data net's slew (351 ps against
-  320 ps), on gate-level runs that stopped at a port assertion of the top's RTL, and on the recorded hit latency;
-  the partition's ECO now repairs slew on the extracted wires, and the assertions wait for the core reset.
+- The partition's tree is now balanced by each branch's latest pin (`bank_final_07`: spread 20.2 ps, insertion
+  215.3 ps). `signoff_bank_06` failed on one fill data net's slew (351 ps against 320 ps), on gate-level runs that
+  stopped at a port assertion of the top's RTL before the first reset, and on the recorded hit latency. The ECO
+  now repairs slew on the extracted wires and the assertions wait for the core reset, and `signoff_bank_07` fails
+  on hold alone: routing again after the ECO's repair took 13.8 ps of hold from the fill data inputs, more than
+  its 10 ps margin (-3.8 ps at FF, two endpoints).
 - The top's ECO stage routes the whole top again (2 h 53 min on eight threads), as the partition's does.
 - With M7 as its top layer, the global router blocks M7 over the partitions as well as M6, so the south-edge port
   nets went round by the die's edge and the centre channel (about 270 um instead of 110 um) in every run up to
