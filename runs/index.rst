@@ -861,3 +861,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 27,700
      - n/a
      - bank_clock_tree.rst
+   * - top_grt_13
+     - ctx_cache
+     - trial: the top's branches balanced on the global route; flat skew 98.3 ps, taken out again
+     - -20.7
+     - -73.9
+     - -8.0
+     - 0
+     - n/a
+     - 59,718
+     - n/a
+     - top_rebuild.rst

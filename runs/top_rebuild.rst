@@ -236,4 +236,12 @@ top's registers lay within 25 ps (509.4 to 534.1 ps); on the global route they s
 branches that carry different numbers of delay buffers and leaves of different loads gained different delay on
 the routed wires (falling edge: 469 ps to the fill data register behind five delay buffers, 518 ps to the
 writeback register behind six and a 16-pin leaf). The partition pins are balanced on the routed wires, the top's
-taps and branches are not yet; that is the next change to the global route stage.
+taps and branches are not.
+
+A trial of that (``top_grt_13``, on ``top_cts_15``) brought each of the 236 top branches to the latest register
+on the global route, with 173 delay buffers, and routed again. The next full route, after the partition pins'
+buffers, moved the top's latest register from 544.0 ps to 579.0 ps, since the branch and leaf nets, which have no
+routing rule, take new paths on every route. Flat skew came to 98.3 ps and setup to -64.9 ps at SS on that
+trial's estimate (with ``bank_final_06``), against 94.0 ps and -27.4 ps without it, so the change was taken out
+again. Balancing below the taps needs routes that hold from one global route to the next, such as the wide rule on
+the branch nets as well, or an incremental route; neither has been tried.
