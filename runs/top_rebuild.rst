@@ -91,6 +91,12 @@ come from where placement puts the AXI registers, and the placement stage now mo
 takes a south-edge input's buffer, or drives a south-edge output's buffer, beside that buffer. The stage ports at
 the east and west ends stay with the placer: moved to their buffers in a trial, they crowded the die's edge.
 
+.. figure:: ../doc/images/ctx_cache_rebuilt_grt.png
+
+   ``top_grt_12`` as placed (``scripts/layout_picture.py``): the miss queue, writeback buffer and AXI registers
+   gather at the spine's centre above the south-edge pins, the columns against their partitions, and the stage
+   ports at both ends. The grid's M7 pairs stand over each partition's centre line.
+
 Flat timing
 ===========
 
