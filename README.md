@@ -141,11 +141,13 @@ global placement, holds that placement to the floorplan and scan targets and the
 | `make bench` | the bench on the RTL through the sign-off command |
 | `make bank-final`, `make top-final` | every stage of a level to the routed database and GDS, each saved as `build/<level>/<n>_<stage>.odb` |
 | `make power-sources` | the top's bump feed points, from its power grid stage, copied into the sign-off configuration; `make signoff-top` checks that the copy is current |
-| `make signoff` | both levels to GDS, `signoff run` on each, the scan flush, the reset simulation, flat timing and the figure scripts |
+| `make signoff` | both levels to GDS, `signoff run` on each, the scan flush, the reset simulation, flat timing, the figure scripts and the B0 rounds with their sign-off |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make scan-flush-bank`, `make scan-flush-top` | a pattern through every scan chain of the routed netlists |
 | `make flat-timing` | both levels' final netlists and parasitics timed flat, with insertion and skew |
 | `make figures` | SLVT share, starting utilization, channel widths and the partition's clock spread, with their bad inputs |
+| `make b0-timing` | both routed levels timed at the B0 period (1,069.5 ps) |
+| `make bank-b0`, `make top-b0`, `make signoff-b0` | the B0 ECO rounds on the frozen routed databases, their cell-change and insertion checks, and the B0 sign-off runs |
 
 `build/` may be a link to a folder elsewhere. A stage is redone when the content of its inputs changes.
 
