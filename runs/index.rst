@@ -872,3 +872,47 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 59,718
      - n/a
      - top_rebuild.rst
+   * - top_synth_06
+     - ctx_cache
+     - synthesis with the port reset synchronisers kept, own cells
+     - +322.8
+     - 0
+     - -18.3
+     - n/a
+     - n/a
+     - 47,757
+     - n/a
+     - top_rebuild.rst
+   * - top_place_09
+     - ctx_cache
+     - placement on bank_final_07's views
+     - +0.4
+     - 0
+     - -7.5
+     - n/a
+     - n/a
+     - 56,779
+     - n/a
+     - top_rebuild.rst
+   * - top_cts_16
+     - ctx_cache
+     - designed tree stage
+     - -8.6
+     - -20.4
+     - +8.5
+     - n/a
+     - n/a
+     - 59,467
+     - n/a
+     - top_rebuild.rst
+   * - top_grt_14
+     - ctx_cache
+     - global route stopped: the pin balancing chased an fclk register at 602.6 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_rebuild.rst

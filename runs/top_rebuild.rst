@@ -251,3 +251,21 @@ routing rule, take new paths on every route. Flat skew came to 98.3 ps and setup
 trial's estimate (with ``bank_final_06``), against 94.0 ps and -27.4 ps without it, so the change was taken out
 again. Balancing below the taps needs routes that hold from one global route to the next, such as the wide rule on
 the branch nets as well, or an incremental route; neither has been tried.
+
+On the partition of bank_final_07
+=================================
+
+``top_synth_06`` to ``top_grt_14`` rebuilt the top on ``bank_final_07``'s views, with the port reset
+synchronisers kept (47,757 cells synthesized). Placement gave +0.4 ps at SS (56,779 cells) and the tree stage
+-8.6 ps at SS and +8.5 ps at FF (59,467 cells), with the top's registers at 476.6 to 503.3 ps on its estimate.
+The global route stage was stopped as not converging::
+
+    [INFO FLW-0057] partition pins 291.3 292.0 287.2 282.3 291.2 292.2 287.1 282.4 ps, top's latest register 602.6 ps, target 602.6 ps: 64 delay buffers at the partition pins, 0 at the top's root
+    [INFO FLW-0058] partition pins after balancing 411.9 412.1 399.6 400.5 412.1 412.2 400.3 401.2 ps, top's latest register 682.7 ps
+
+The "top's latest register" was an AHB register on ``fclk`` (``u_ahb_slave.phase_word[1]``), whose leaf ran 221 ps
+of wire with 661 ps of slew at SS: the placement stage had moved the AHB registers to their south-edge port
+buffers as well, away from the rest of the fabric clock's tree. The next 15 registers of ``clk`` were all at 515 to
+516 ps. The balancing now takes ``clk`` registers only, and the placement stage moves the AXI registers alone.
+Neither change has run yet.
+

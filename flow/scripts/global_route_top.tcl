@@ -80,8 +80,11 @@ foreach inst [$block getInsts] {
             }
         }
     } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+        # Registers of clk only: an fclk register at 602.6 ps set the target in top_grt_14 and put 64 delay
+        # buffers in front of the partition pins.
         set clock_pin [$inst findITerm CLK]
-        if {[$clock_pin getNet] ne "NULL" && [[$clock_pin getNet] getSigType] eq "CLOCK"} {
+        if {[$clock_pin getNet] ne "NULL" && [[$clock_pin getNet] getSigType] eq "CLOCK"
+            && [get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]] eq "clk"} {
             lappend top_pins $clock_pin
         }
     }

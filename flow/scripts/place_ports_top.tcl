@@ -72,7 +72,9 @@ if {[llength $skipped]} {
 # south-edge input's buffer, or drives a south-edge output's buffer from QN (directly or through one inverter),
 # now stands beside that buffer, and the wire moves to the register's other side, which has the whole cycle. The
 # stage ports at the east and west ends are left to the placer: in a trial on top_grt_11's placement, registers
-# moved to their buffers there crowded the die's edge, and legalisation took some further away.
+# moved to their buffers there crowded the die's edge, and legalisation took some further away. The AHB registers
+# stay with the placer too: moved to the south edge, they left an fclk leaf 221 ps of wire from its buffer
+# (661 ps of clock slew at SS in top_grt_14), and their 1.1 ns budget does not need them there.
 proc single_load {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -101,7 +103,7 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
         continue
     }
-    if {[[$bterm getBBox] yMin] != 0} {
+    if {[[$bterm getBBox] yMin] != 0 || ![string match axi_* [$bterm getName]]} {
         continue
     }
     set net [$bterm getNet]
