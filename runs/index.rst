@@ -916,3 +916,36 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - n/a
      - n/a
      - top_rebuild.rst
+   * - top_place_10
+     - ctx_cache
+     - placement, the AXI registers alone at their buffers
+     - +0.4
+     - 0
+     - -7.5
+     - n/a
+     - n/a
+     - 56,729
+     - n/a
+     - top_rebuild.rst
+   * - top_cts_17
+     - ctx_cache
+     - designed tree stage
+     - -17.1
+     - -46.2
+     - +8.5
+     - n/a
+     - n/a
+     - 59,452
+     - n/a
+     - top_rebuild.rst
+   * - top_grt_15
+     - ctx_cache
+     - global route, pin balancing on clk registers only
+     - -73.1
+     - -397.3
+     - +1.2
+     - 0
+     - n/a
+     - 60,016
+     - n/a
+     - top_rebuild.rst

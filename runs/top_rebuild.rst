@@ -269,3 +269,10 @@ buffers as well, away from the rest of the fabric clock's tree. The next 15 regi
 516 ps. The balancing now takes ``clk`` registers only, and the placement stage moves the AXI registers alone.
 Neither change has run yet.
 
+Both changes then ran (``top_place_10``, ``top_cts_17``, ``top_grt_15``). The pin balancing took ``clk`` registers
+only (the top's latest at 512.9 ps, 11 buffers, partition pins at 294.7 to 310.6 ps after it). The stage ended
+with setup -73.1 ps at SS (TNS -397.3 ps) and hold +1.2 ps at FF, 60,016 cells, and the top's registers at 406.3 to
+508.6 ps in its clock report. The worst paths are the column credits into the command port's bank select
+(-73.1 ps, the hint path across the spine), the miss queue's slot state into its fill data (-64.4 ps) and a scan
+input into a partition in functional mode (-51.8 ps). Flat timing of this database has not been run.
+
