@@ -94,6 +94,13 @@ Pins
      - none
      -
 
+Along the south edge, from west to east: the top's own scan chains (``scan_in[43:32]``, ``scan_out[43:32]``) with
+``scan_en`` and ``scan_mode``; the scan ports of the partitions in columns 0 and 1 (``u_bank0``, ``u_bank1``,
+``u_bank4``, ``u_bank5``); the AXI write channels; ``rst_n`` and ``clk`` at the centre; the AXI read channels; the
+scan ports of the partitions in columns 2 and 3 (``u_bank2``, ``u_bank3``, ``u_bank6``, ``u_bank7``) below the east
+channel; then ``fclk``, ``frst_n`` and ``ahb_*``. The floorplan stage places them by query, so the LEF of the top is
+the record of each pin's position.
+
 Resets
 ======
 

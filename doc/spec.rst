@@ -65,6 +65,22 @@ Changes after the freeze:
   - The port's and the column's assertions are off while the core reset input is low, as well as while their own
     local reset registers are. Those registers start from any value in the partition's gate-level runs, where
     every run stopped at a port assertion before the first reset (``signoff_bank_06``).
+- Registered hints and fill data selects, and the partitions' scan ports by column. Reasons: the top rebuilt on
+  the round above, at global route on ``bank_final_07``'s views (``top_grt_15``), misses setup at SS by 73.1 ps
+  from a column's credit register through the column's hint logic and across the spine into the command port's
+  bank select (``g_column[1].u_column.credits[0]`` to ``u_port_cmd.bus_bank[5]``, with the transmit port's at
+  -31.1 ps), by 64.4 ps from the miss queue's slot state through ``send_high`` to the far bits of the fill data
+  register, and by 51.8 ps in func mode from ``scan_in[30]``, which left the south edge west of the write channels
+  and crossed about 600 um to ``u_bank7``'s scan pins. The changes:
+
+  - Each column's hint (see Hints) leaves a register, loaded with the hint of the next state of the credit count
+    and the keep. It holds the same value in every cycle as the logic it replaces, which an assertion checks, so
+    the ports see no change. The port's send choice now starts at a flop across the spine.
+  - The fill data register selects its half by ``slot_high``, which equals ``send_high`` whenever the register
+    loads (asserted), and each quarter of its bits takes a kept copy of ``slot_high`` of its own.
+  - The floorplan puts the partitions' scan ports below the channel beside their column, west for columns 0 and 1
+    and east for columns 2 and 3, about 90 um of spine from the partitions' scan pins. The AHB-Lite pins move east
+    of the east group. This is a change of pin positions along the south edge, not of edges or layers.
 
 Design
 ======
@@ -226,8 +242,9 @@ We worked the order through these cases:
 Hints
 -----
 
-Each column tells every port, from its own registers, whether it would refuse that stage now, because it is kept by
-another stage or has no bank credit. The port sends nothing to such a column and sends its oldest transfer for
+Each column tells every port, from a register of its own, whether it would refuse that stage now, because it is
+kept by another stage or has no bank credit. The register loads the hint of the column's next state, so that it
+holds the hint of the present state in every cycle and the port's choice starts at a flop after the spine. The port sends nothing to such a column and sends its oldest transfer for
 another bank instead. The hint gives the state of the current cycle for the choice of the next, so it is one cycle late
 when a keep or the last credit starts or ends. A late hint costs one refusal or one bus cycle, never order, since the
 order rule does not rely on it.

@@ -183,7 +183,7 @@ module ctx_column
       credits <= 3'd0;
       ready <= 1'b0;
     end else begin
-      credits <= credits + {2'd0, bank_req_credit} - {2'd0, take};
+      credits <= credits_next;
       ready <= ready | bank_req_credit;
     end
   end
@@ -271,9 +271,9 @@ module ctx_column
     end else begin
       if (take_any_stage) begin
         above_last <= ~((take_stage << 1) - 4'd1);
-        keep_valid <= (taken_op == OP_WRITE_UNLOCK) & ~taken_last;
-        keep_stage <= taken_stage;
       end
+      keep_valid <= keep_valid_next;
+      keep_stage <= keep_stage_next;
       waiting <= (waiting | offered) & ~take_stage;
       turn_kept <= credit_ok & ~take & ~open_to_all;
       refused <= bus_valid & bus_here & ~take_stage;
@@ -295,9 +295,32 @@ module ctx_column
   // HINTS TO THE PORTS
   // A port sends nothing into a column that is kept by another stage or has no bank credit, and sends a younger
   // transfer to another bank instead. The hint shows this cycle's state for the port's choice of the next one.
+  // It leaves a register of its own, loaded from the next state of the credit count and the keep, so that the
+  // port's send order starts at a flop after the spine: taken from the credit register through the column's
+  // logic, it ran from column 1 into the command port's bank select and missed setup by 73.1 ps at SS at global
+  // route (top_grt_15). The register holds the same value in every cycle as the logic it replaces.
+  logic [2:0]  credits_next;
+  logic        keep_valid_next;
+  logic [1:0]  keep_stage_next;
+  logic [3:0]  avoid_now;
+
+  assign credits_next = credits + {2'd0, bank_req_credit} - {2'd0, take};
+  assign keep_valid_next = take_any_stage ? ((taken_op == OP_WRITE_UNLOCK) & ~taken_last) : keep_valid;
+  assign keep_stage_next = take_any_stage ? taken_stage : keep_stage;
+
+  always_ff @(posedge clk) begin
+    if (!column_rst_n) begin
+      avoid <= 4'b1111;
+    end else begin
+      for (int s = 0; s < STAGES; s++) begin
+        avoid[s] <= (keep_valid_next & (keep_stage_next != 2'(s))) | (credits_next == 3'd0);
+      end
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < STAGES; s++) begin
-      avoid[s] = (keep_valid & (keep_stage != 2'(s))) | ~credit_ok;
+      avoid_now[s] = (keep_valid & (keep_stage != 2'(s))) | ~credit_ok;
     end
   end
 
@@ -487,6 +510,9 @@ module ctx_column
   end
 
   // ASSERTIONS
+  // The hint register equals the hint taken from the present state, in reset and out of it
+  assert property (@(posedge clk) disable iff (!rst_n) avoid == avoid_now);
+
   for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n || !column_rst_n) block_copy[g] == block);
     assert property (@(posedge clk) disable iff (!rst_n || !column_rst_n) !take_any_stage || data_select[g] == take_stage);

@@ -444,9 +444,35 @@ module ctx_miss_queue
     .gated_clk   (fill_data_clk)
   );
 
-  always_ff @(posedge fill_data_clk) begin
-    fill_data <= send_high ? slot_data[255:128] : slot_data[127:0];
+  // The data register loads only while a half of the slot leaves, the high half with slot_high set and the low
+  // half with it clear, so slot_high selects the half. Each quarter of the data bits takes a copy of slot_high of
+  // its own, kept apart in synthesis, which would merge equal registers: the select taken through send_high
+  // crossed the spine to all 128 data bits and missed setup by 64.4 ps at SS at global route (top_grt_15).
+  localparam int FILL_GROUPS = 4;
+  localparam int FILL_GROUP_BITS = 128 / FILL_GROUPS;
+  logic [FILL_GROUPS-1:0] slot_high_copy;
+
+  for (genvar g = 0; g < FILL_GROUPS; g++) begin : g_fill_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_high_copy[g] <= 1'b0;
+      end else if (read_beat || send_high) begin
+        slot_high_copy[g] <= 1'b0;
+      end else if (send_low) begin
+        slot_high_copy[g] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge fill_data_clk) begin
+      fill_data[FILL_GROUP_BITS*g +: FILL_GROUP_BITS] <= slot_high_copy[g]
+        ? slot_data[128 + FILL_GROUP_BITS*g +: FILL_GROUP_BITS] : slot_data[FILL_GROUP_BITS*g +: FILL_GROUP_BITS];
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) slot_high_copy[g] == slot_high);
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) (send_high || send_low) |-> (slot_high == send_high));
 
   // CREDIT UPDATE
   always_ff @(posedge clk) begin

@@ -23,9 +23,11 @@ utl::info FLW 80 [format "before the ECO: setup SS %.1f ps, hold FF %.1f ps" \
 
 # REPAIR
 # Fill comes out so that new cells can be placed, and goes back before routing. Hold is repaired first, then
-# setup, each with a 10 ps margin. Routing again moves slack by some picoseconds either way, and hold inside a
-# partition can read worse in flat timing across the hierarchy than in the partition's own.
-set hold_margin 10
+# setup. Routing again moves slack by some picoseconds either way, and hold inside a partition can read worse in
+# flat timing across the hierarchy than in the partition's own (4 to 6 ps). Hold takes a 20 ps margin: with 10 ps,
+# bank_final_07's repair read +9.9 ps at FF on the fill data inputs and the routing after it took 13.8 ps of that
+# (signoff_bank_07, -3.8 ps), since the new buffers' nets are timed on placement estimates until they are routed.
+set hold_margin 20
 set setup_margin 10
 remove_fillers
 set block [ord::get_db_block]

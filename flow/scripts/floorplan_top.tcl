@@ -116,6 +116,11 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # AHB-Lite, clocks, resets and scan leave by the south edge on M5 and M7, and reach the spine on
 # M7 over the south row: the AXI write channels (writeback buffer) west of the centre, the read
 # channels (miss queue) east of it, the AHB slave beyond them, and clk at the centre channel.
+# The partitions' scan chains leave below the channel beside their column, the west channel for
+# columns 0 and 1 and the east channel for columns 2 and 3, so that a chain's port lies about 90 um
+# of spine from its partition's scan pins. With every scan pin west of the write channels, the
+# path from scan_in[30] into u_bank7 crossed about 600 um and missed setup in func mode by 51.8 ps
+# at SS at global route (top_grt_15). The top's own chains, scan_en and scan_mode lie west of them.
 proc place_edge_pins {pins edge from to layers} {
     upvar die_width die_width
     set count [llength $pins]
@@ -161,15 +166,54 @@ set south_step 0.5
 set write_pins [concat [ports axi_aw*] [ports axi_w*] [ports axi_b*]]
 set read_pins [concat [ports axi_ar*] [ports axi_r*]]
 set fabric_pins [concat [ports fclk] [ports frst_n] [ports ahb_*]]
-set scan_pins [concat [ports scan_en] [ports scan_mode] [ports scan_in*] [ports scan_out*]]
 set write_x0 [expr {$centre - 1.0 - $south_step * [llength $write_pins]}]
 set read_x1 [expr {$centre + 1.0 + $south_step * [llength $read_pins]}]
 place_edge_pins $write_pins south $write_x0 [expr {$centre - 1.0}] {M5 M7}
 place_edge_pins rst_n south [expr {$centre - 0.75}] [expr {$centre - 0.25}] M7
 place_edge_pins clk south [expr {$centre - 0.25}] [expr {$centre + 0.25}] M7
 place_edge_pins $read_pins south [expr {$centre + 1.0}] $read_x1 {M5 M7}
-place_edge_pins $fabric_pins south [expr {$read_x1 + 2.0}] [expr {$read_x1 + 2.0 + $south_step * [llength $fabric_pins]}] {M5 M7}
-place_edge_pins $scan_pins south [expr {$write_x0 - 2.0 - $south_step * [llength $scan_pins]}] [expr {$write_x0 - 2.0}] {M5 M7}
+
+# Scan ports by the partition that their net reaches, found on the netlist
+set west_scan {}
+set east_scan {}
+foreach column {0 1 2 3} {
+    foreach index [list $column [expr {$column + 4}]] {
+        foreach iterm [[dict get $banks $index] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            foreach bterm [$net getBTerms] {
+                if {$column < 2} {
+                    lappend west_scan [$bterm getName]
+                } else {
+                    lappend east_scan [$bterm getName]
+                }
+            }
+        }
+    }
+}
+set west_scan [lsort -dictionary $west_scan]
+set east_scan [lsort -dictionary $east_scan]
+set top_scan {}
+foreach name [concat [ports scan_en] [ports scan_mode] [ports scan_in*] [ports scan_out*]] {
+    if {$name ni $west_scan && $name ni $east_scan} {
+        lappend top_scan $name
+    }
+}
+if {[llength $west_scan] != 32 || [llength $east_scan] != 32} {
+    utl::error FLW 44 "expected 32 scan ports on each side of the partitions' chains, found [llength $west_scan] west and [llength $east_scan] east"
+}
+
+set east_channel [expr {$core_x0 + $end + 2 * $pitch + $bank_width + $channel / 2}]
+set east_from [expr {max($east_channel - $south_step * [llength $east_scan] / 2.0, $read_x1 + 2.0)}]
+set east_to [expr {$east_from + $south_step * [llength $east_scan]}]
+place_edge_pins $east_scan south $east_from $east_to {M5 M7}
+place_edge_pins $fabric_pins south [expr {$east_to + 2.0}] [expr {$east_to + 2.0 + $south_step * [llength $fabric_pins]}] {M5 M7}
+set west_to [expr {$write_x0 - 2.0}]
+set west_from [expr {$west_to - $south_step * [llength $west_scan]}]
+place_edge_pins $west_scan south $west_from $west_to {M5 M7}
+place_edge_pins $top_scan south [expr {$west_from - 2.0 - $south_step * [llength $top_scan]}] [expr {$west_from - 2.0}] {M5 M7}
 
 set placed 0
 foreach bterm [$block getBTerms] {
