@@ -23,11 +23,9 @@ utl::info FLW 80 [format "before the ECO: setup SS %.1f ps, hold FF %.1f ps" \
 
 # REPAIR
 # Fill comes out so that new cells can be placed, and goes back before routing. Hold is repaired first, then
-# setup. Routing again moves slack by some picoseconds either way, and hold inside a partition can read worse in
-# flat timing across the hierarchy than in the partition's own (4 to 6 ps). Hold takes a 20 ps margin: with 10 ps,
-# bank_final_07's repair read +9.9 ps at FF on the fill data inputs and the routing after it took 13.8 ps of that
-# (signoff_bank_07, -3.8 ps), since the new buffers' nets are timed on placement estimates until they are routed.
-set hold_margin 20
+# setup, each with a 10 ps margin. Routing again moves slack by some picoseconds either way, and hold inside a
+# partition can read worse in flat timing across the hierarchy than in the partition's own (4 to 6 ps).
+set hold_margin 10
 set setup_margin 10
 remove_fillers
 set block [ord::get_db_block]
@@ -42,6 +40,17 @@ global_route -start_incremental
 # placement estimate and 351 ps extracted, against 320 ps, after the tree's rebalancing moved its route.
 repair_design -slew_margin 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+
+# Input paths take 10 ps more: bank_final_07's repair read +9.9 ps at FF on the fill data inputs and the routing
+# after it took 13.8 ps of that (signoff_bank_07, -3.8 ps), since the new buffers' nets are timed on placement
+# estimates until they are routed. A 20 ps margin on every endpoint ran out of buffers (RSZ-0060 after 2,747) at
+# the SRAMs' write data pins. The inputs' minimum delay is lowered for this repair alone and set back after it.
+set input_hold_extra 10
+set outside [at_mean_arrival clk]
+set data_inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -min [expr {-$input_hold_extra}] $data_inputs
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+set_input_delay {*}$outside -min 0 $data_inputs
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # Cells that the repair left alone are locked while the new and resized ones are legalised, so that no

@@ -148,6 +148,85 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 114 "place_ports_top: $port_registers port registers moved beside their port buffers"
 
+# EAST AND WEST OUTPUT REGISTERS
+# A stage port's output register has one net to its merge logic at the spine's centre and one to its pin, so wire
+# length leaves it anywhere on that line, and global placement left the transmit response registers at the centre:
+# tx_rsp_data[66] carried 385 um of wire in its 430 ps budget and missed by 22.9 ps at SS at global route
+# (top_grt_15). Each register that drives an east or west output's buffer from QN, directly or through one
+# inverter, now stands the reach below from its buffer, level with it, and the wire moves to its input side, which
+# has the whole cycle. They are not put at the buffer itself: registers moved onto their buffers at the die's
+# edge crowded it, and legalisation took some further away (the trial on top_grt_11's placement). A register that
+# also drives other logic is left where it is.
+set output_reach 20.0
+set die_x1 [[$block getDieArea] xMax]
+set output_registers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set box [$bterm getBBox]
+    if {[$box xMin] == 0} {
+        set inward 1
+    } elseif {[$box xMax] == $die_x1} {
+        set inward -1
+    } else {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+        continue
+    }
+    # Back from the port buffer through single-load buffers and inverters, which timing-driven global placement
+    # has already put on the wire, to the register. The chain moves with it.
+    set movers {}
+    set chain {}
+    set net [[$buffer findITerm A] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[is_register $inst]} {
+            set logic_loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+                    incr logic_loads
+                }
+            }
+            if {$logic_loads == 1} {
+                set movers [concat $chain [list $inst]]
+            }
+            break
+        }
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [single_load $net] eq ""} {
+            break
+        }
+        lappend chain $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    lassign [$buffer getLocation] x y
+    set target_x [expr {$x + $inward * round($output_reach * $dbu)}]
+    foreach inst $movers {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+            continue
+        }
+        lassign [$inst getLocation] inst_x inst_y
+        if {abs($inst_x - $x) > round($output_reach * $dbu)} {
+            $inst setLocation $target_x $y
+            $inst setPlacementStatus PLACED
+        }
+    }
+    if {[llength $movers]} {
+        incr output_registers
+    }
+}
+utl::info FLW 118 "place_ports_top: $output_registers east and west output registers within ${output_reach} um of their port buffers"
+
 # CLOCK PORTS
 # The clock port nets are the tree stage's, so placement repair is kept off them until place.tcl lets them go.
 # The buffers on the clock pin's net in top_cts_01 came from the tree builder's long-wire repair, not from here.
