@@ -22,6 +22,7 @@ step() {
 
 # FUNCTION
 step bench signoff run signoff/ctx_cache.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff/ci_bench
+step bench_bad_input env THREADS="$THREADS" bash tests/cases/bench_late_hint.sh
 
 # NO UNKNOWN CONTROL OUTPUT AFTER RESET
 step reset_x bash scripts/reset_x.sh

@@ -827,6 +827,9 @@ module ctx_cache_tb;
     note($sformatf("window of %0d cycles: %0d reads returned, %0d writes accepted", window_end - window_start,
                    window_reads, window_writes));
     $display("FIGURE contexts_per_kcycle %0d", figure);
+    if (figure < 1000) begin
+      fail($sformatf("%0d contexts a kilocycle, below one context per cycle", figure));
+    end
     finish_run(0);
   endtask
 
