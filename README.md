@@ -130,10 +130,10 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/ctx_cache.toml --only lock,design,bench,mutants,coverage`, the four-state reset
-simulation and its bad input, the bump feed point check on a moved bump, synthesizes and places `ctx_bank` through
-global placement, holds that placement to the floorplan and scan targets and the starting utilization, and runs
-`signoff run --early` on both levels. Other targets:
+It runs `signoff run signoff/ctx_cache.toml --only lock,design,bench,mutants,coverage` and the bench's bad input
+(a late column hint), the four-state reset simulation and its bad input, the bump feed point check on a moved bump,
+synthesizes and places `ctx_bank` through global placement, holds that placement to the floorplan and scan targets
+and the starting utilization, and runs `signoff run --early` on both levels. Other targets:
 
 | Target | What it does |
 |---|---|
