@@ -114,9 +114,13 @@ module ctx_column
   localparam int GROUP_BITS = 128 / DATA_GROUPS;
 
   logic [2:0]  credits;
+  logic [2:0]  credits_next;
   logic        credit_ok;
   logic        keep_valid;
+  logic        keep_valid_next;
   logic [1:0]  keep_stage;
+  logic [1:0]  keep_stage_next;
+  logic [3:0]  avoid_now;     // the hint of the present state
   logic [3:0]  block;         // refused the stage by its own decision in the previous cycle
   logic [3:0]  waiting;       // refused the stage and has not taken it since
   logic [3:0]  waiting_above;
@@ -299,10 +303,6 @@ module ctx_column
   // port's send order starts at a flop after the spine: taken from the credit register through the column's
   // logic, it ran from column 1 into the command port's bank select and missed setup by 73.1 ps at SS at global
   // route (top_grt_15). The register holds the same value in every cycle as the logic it replaces.
-  logic [2:0]  credits_next;
-  logic        keep_valid_next;
-  logic [1:0]  keep_stage_next;
-  logic [3:0]  avoid_now;
 
   assign credits_next = credits + {2'd0, bank_req_credit} - {2'd0, take};
   assign keep_valid_next = take_any_stage ? ((taken_op == OP_WRITE_UNLOCK) & ~taken_last) : keep_valid;

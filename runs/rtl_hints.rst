@@ -67,7 +67,10 @@ lists of scratch copies then passed in both release orders with the same counts 
 - a6f40a8 with the four declarations of the HINTS section (``credits_next``, ``keep_valid_next``,
   ``keep_stage_next``, ``avoid_now``) moved up to the column's other declarations.
 
-The RTL is left as it is, and ``reset_x`` stands in the pending list until the declarations move.
+The declarations were then moved up in the repository's RTL, the next commit after this record. ``reset_x.sh``
+on it passed in both release orders with the same counts, and the top's synthesis from it gave a netlist identical
+byte for byte to that of a6f40a8 (one synthesis of each, compared with ``cmp``), so the layout runs from that
+netlist stand for both.
 
 Assertion probes
 ================
@@ -178,7 +181,7 @@ Results
    * - Four-state reset (``reset_x.sh``)
      - PASS (scratch copy of d9d4559)
      - FAIL, yosys stops on use before declaration
-     - FAIL, RTL unchanged (PASS with the declarations moved, scratch copy)
+     - FAIL, RTL unchanged (PASS with the declarations moved, in the commit after this record)
 
 The figures of the RTL before the change are those recorded for the round's RTL and in the README, except the
 four-state run, which was made here. The bench, mutant and coverage groups were not run again on it.
