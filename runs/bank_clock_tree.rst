@@ -323,3 +323,52 @@ partition's last passing sign-off stays ``signoff_bank_05`` on ``bank_final_05``
      - FAIL (signoff_bank_06)
      - FAIL, slack only (signoff_bank_07)
 
+bank_final_08 and signoff_bank_08
+---------------------------------
+
+The ECO stage gives the partition's input paths 10 ps more hold margin than the rest: after the repair at 10 ps, the
+inputs' minimum delay is lowered by 10 ps for a second hold repair and set back after it. A first try with a 20 ps
+margin on every endpoint stopped with ``RSZ-0060`` after 2,747 buffers, still repairing the SRAMs' write data pins.
+``make bank-abstract THREADS=8`` reran the ECO, final and view stages on the same routed database::
+
+    [INFO FLW-0080] before the ECO: setup SS -15.1 ps, hold FF -10.2 ps
+    [INFO RSZ-0032] Inserted 2348 hold buffers.
+    [INFO RSZ-0046] Found 640 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 286 hold buffers.
+    [INFO FLW-0084] after the repair, on extracted and estimated parasitics: setup SS 13.4 ps, hold FF 9.9 ps
+    [INFO FLW-0081] router violations after the ECO: 0
+
+The second repair found 640 input endpoints within the wider margin and added 286 buffers. The final stage reads
+setup +10.0 ps at SS and hold +5.0 ps at FF, 27,986 cells. ``make clock-spread-bank``: insertion 217.1 ps, spread
+21.5 ps, PASS. The whole sign-off run (``make signoff-bank THREADS=4``, with the partition's hold row taken out of
+``signoff/pending`` after a first run had reported that nothing failed under it) ended::
+
+    SIGNOFF PASS ctx_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +10.0 ps at SS and hold +5.4 ps at FF in func and shift. Its figures were written to
+``runs/signoff.csv`` by a run of its own with ``--record`` (``signoff_bank_09``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - bank_final_07
+     - bank_final_08
+   * - Spread
+     - 20.2 ps
+     - 21.5 ps
+   * - Insertion
+     - 215.3 ps
+     - 217.1 ps
+   * - Setup WNS
+     - +10.6 ps
+     - +10.0 ps
+   * - Hold WNS at FF
+     - -3.7 ps (sign-off -3.8 ps)
+     - +5.0 ps (sign-off +5.4 ps)
+   * - Cells
+     - 27,700
+     - 27,986
+   * - Sign-off
+     - FAIL, slack only (signoff_bank_07)
+     - PASS (signoff_bank_08)

@@ -949,3 +949,25 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 60,016
      - n/a
      - top_rebuild.rst
+   * - bank_final_08
+     - ctx_bank
+     - ECO with 10 ps more hold margin on input paths, routed and final; spread 21.5 ps
+     - +10.0
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - 27,986
+     - n/a
+     - bank_clock_tree.rst
+   * - signoff_bank_08
+     - ctx_bank
+     - whole sign-off run of bank_final_08: SIGNOFF PASS, 29 groups passed
+     - +10.0
+     - n/a
+     - +5.4
+     - n/a
+     - passes
+     - 27,986
+     - n/a
+     - bank_clock_tree.rst

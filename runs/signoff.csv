@@ -4,18 +4,18 @@ ctx_bank,bench_cycles,4542
 ctx_bank,bench_hit_latency_cycles,10
 ctx_bank,bench_workload_end_ns,4987
 ctx_bank,bench_workload_start_ns,1652
-ctx_bank,cell_area_um2,3964.07
+ctx_bank,cell_area_um2,3984.92
 ctx_bank,core_area_um2,17232.6
 ctx_bank,die_area_um2,17819.5
 ctx_bank,excepted_endpoints,0
 ctx_bank,exceptions,4
-ctx_bank,hold_slack_ns,-0.003831
+ctx_bank,hold_slack_ns,0.005366
 ctx_bank,period_ns,1.111
-ctx_bank,power_mw,33.4184
-ctx_bank,setup_slack_ns,0.010619
+ctx_bank,power_mw,33.4267
+ctx_bank,setup_slack_ns,0.010007
 ctx_bank,synth_cells,22136
 ctx_bank,timed_endpoints,20968
-ctx_bank,wire_length_um,227145
+ctx_bank,wire_length_um,228707
 ctx_bank-b0,bench_contexts_per_kcycle,1039
 ctx_bank-b0,bench_cycles,4548
 ctx_bank-b0,bench_hit_latency_cycles,9
