@@ -19,7 +19,8 @@ the message model found in the protocol as first fixed, each with its trace in t
 
 Row CH-12 is the change round after the freeze that registers the top's ports, with the timing reports that called
 for it as its failing cases. It was worked through the cases of DR-8, DR-10 and CH-2 that it touches. Row CH-13 is
-the clock structure of both levels, rebuilt for the flat skew that the routed top showed.
+the clock structure of both levels, rebuilt for the flat skew that the routed top showed. Row CH-14 is a second
+change after the freeze, with the global route of the rebuilt top as its failing cases.
 
 Rows CH-10 and CH-11 were found later by reading the plan again, case by case, against the RTL as it stood. Cases
 from that reading that the design already handled did not become rows. Their tests are listed with the rows they
@@ -315,6 +316,23 @@ runs, and each can also be run alone by its own ``+test=`` name.
      - Flat timing on the tree stage's estimate (``top_cts_14``: 79.9 ps, 512.1 ps) and on the global route's
        (``top_grt_12``: 96.5 ps, 541.7 ps at SS); ``make clock-spread-bank`` on ``bank_final_06`` (20.4 ps). Not yet
        on a routed and extracted top.
+   * - CH-14
+     - The top rebuilt on CH-12's RTL misses setup at SS at global route (``top_grt_15``) by 73.1 ps from a
+       column's credit register through its hint logic across the spine into a port's bank select, by 64.4 ps from
+       the miss queue's slot state through ``send_high`` to the far bits of the fill data register, by 51.8 ps in
+       func mode from a scan input that left the south edge about 600 um from its partition's scan pins, and by
+       22.9 ps on a transmit response output whose register global placement left at the spine's centre.
+     - serious
+     - Each column's hint leaves a register loaded with the next state's hint, so it is the same value in every
+       cycle. The fill data selects its half by four kept copies of ``slot_high``, which the register's load
+       makes equal to ``send_high``. The partitions' scan ports leave below the channel beside their column. The
+       east and west output registers are placed 20 um from their port buffers.
+     - Bench 12 of 12 with the workload unchanged (1033), mutants 28 of 30 and 19 of 20 with the known survivors,
+       coverage 99.676% and 99.605%, ``reset_x`` in both release orders; assertions for the hint register and the
+       copies, each seen to fire on a broken copy, and a workload run that fails below one context a cycle, which
+       a hint taken from the present state had passed at 966 (``func_top_01``, ``func_top_02``). Global route
+       ``top_grt_16``: setup -6.4 ps at SS, the worst paths now the response data into the moved output
+       registers. Not yet on a routed and extracted top.
 
 The review also recorded points that were not faults:
 

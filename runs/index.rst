@@ -971,3 +971,58 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 27,986
      - n/a
      - bank_clock_tree.rst
+   * - signoff_bank_09
+     - ctx_bank
+     - the same sign-off run again with --record, for runs/signoff.csv: SIGNOFF PASS
+     - +10.0
+     - n/a
+     - +5.4
+     - n/a
+     - passes
+     - 27,986
+     - n/a
+     - bank_clock_tree.rst
+   * - top_synth_07
+     - ctx_cache
+     - synthesis: registered column hints, fill data selects by slot_high copies
+     - +302.5
+     - 0
+     - -18.3
+     - n/a
+     - n/a
+     - 46,930
+     - n/a
+     - top_rebuild.rst
+   * - top_place_11
+     - ctx_cache
+     - placement on bank_final_08's views, scan ports by column, east and west output registers at their buffers
+     - -3.2
+     - -36.1
+     - -10.1
+     - n/a
+     - n/a
+     - 65,703
+     - n/a
+     - top_rebuild.rst
+   * - top_cts_18
+     - ctx_cache
+     - designed tree stage
+     - +0.1
+     - 0
+     - +6.5
+     - n/a
+     - n/a
+     - 66,053
+     - n/a
+     - top_rebuild.rst
+   * - top_grt_16
+     - ctx_cache
+     - global route
+     - -6.4
+     - -28.8
+     - -8.1
+     - 0
+     - n/a
+     - 66,713
+     - n/a
+     - top_rebuild.rst
