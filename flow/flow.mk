@@ -232,7 +232,7 @@ top-route: top-grt
 # The top's ECO repairs the routed database on extracted parasitics and routes it again (eco_top.tcl); the final
 # stage takes the repaired database.
 top-eco: top-route
-	$(call stage,$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_top.tcl constraints/ctx_cache_func.sdc,,$(TOP_ECO))
+	$(call stage,$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_top.tcl $(FLOW_SCRIPTS)/eco_top_clock.tcl constraints/ctx_cache_func.sdc,,$(TOP_ECO))
 
 top-final: top-eco bank-final
 	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_3_eco.odb $(BANK_VIEWS) $(BANK)/6_final.gds $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_cache_func.sdc,,$(TOP_FINAL))

@@ -276,3 +276,106 @@ with setup -73.1 ps at SS (TNS -397.3 ps) and hold +1.2 ps at FF, 60,016 cells, 
 (-73.1 ps, the hint path across the spine), the miss queue's slot state into its fill data (-64.4 ps) and a scan
 input into a partition in functional mode (-51.8 ps). Flat timing of this database has not been run.
 
+Registered hints, scan ports by column and output registers at the edge
+========================================================================
+
+The paths of ``top_grt_15`` led to a second change after the freeze, listed in the specification with its
+reasons: each column's hint leaves a register loaded from the next state, the fill data register selects its half
+by four kept copies of ``slot_high``, and the partitions' scan ports leave below the channel beside their column.
+The placement stage also puts each east and west stage output register, with the buffers that timing-driven
+placement has put after it, 20 um from its port buffer, since ``tx_rsp_data[66]`` had carried 385 um of wire in its
+430 ps budget (-22.9 ps at SS). The partition came from ``bank_final_08``. ``make top-grt THREADS=8``::
+
+    [INFO FLW-0114] place_ports_top: 367 port registers moved beside their port buffers
+    [INFO FLW-0118] place_ports_top: 612 east and west output registers within 20.0 um of their port buffers
+    [INFO FLW-0063] partition pins 292.3 to 294.0 ps, top registers 485.5 to 506.8 ps (late, SS); the top sticks out by 0.9 ps late and -10.2 ps early, shift -0.9 ps
+    [INFO FLW-0066] 807 delay buffers in all
+    [INFO FLW-0057] partition pins 291.3 294.3 285.4 285.7 291.1 293.8 285.5 285.8 ps, top's latest register 517.1 ps, target 517.1 ps: 10 delay buffers at the partition pins, 0 at the top's root
+    [INFO FLW-0058] partition pins after balancing 293.6 295.3 307.5 292.7 293.7 295.3 307.9 292.7 ps, top's latest register 508.6 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Cells
+   * - synthesis
+     - top_synth_07
+     - +302.5
+     - n/a
+     - 46,930 (47,757 in top_synth_06)
+   * - placement
+     - top_place_11
+     - -3.2 (TNS -36.1)
+     - not repaired
+     - 65,703 (56,729 in top_place_10)
+   * - tree stage
+     - top_cts_18
+     - +0.1
+     - +6.5
+     - 66,053 (59,452 in top_cts_17)
+   * - global route
+     - top_grt_16
+     - -6.4 (TNS -28.8, 10 endpoints)
+     - -8.1 (1 endpoint)
+     - 66,713 (60,016 in top_grt_15)
+
+No overflow. The three paths of ``top_grt_15`` are gone: the hint registers, the fill data selects and
+``u_bank7``'s scan input no longer appear among the 60 worst endpoints, and one ``slot_high`` copy has +11.7 ps from
+``axi_rvalid`` through the read beat. The ten failing endpoints are the response data into the moved output
+registers (nine, worst ``g_stage_merge[2].u_port_output.out_payload[26]`` at -6.4 ps) and ``u_regs.ctx_base[30]``
+(-4.0 ps). The hold miss is the R data input ``axi_rdata[10]`` into the slot, whose port net is held from repair.
+
+The cells grew by about 6,700, all buffers. The 620 output registers have 7,261 buffers in front of their data
+inputs on ``top_grt_16``: the response data now crosses from the spine's centre to the edge on the data side, and
+the placement stage's repair buffers such wires with BUFx3 cells every 20 to 25 um (16 of them, 510 ps, on the
+worst path). Before the move the same distance lay on the output side, with about four buffers. The count is
+reported as measured.
+
+Flat timing on the global route estimate (the stage's SPEF written by ``estimate_parasitics -global_routing``, with
+``bank_final_08``'s netlist and SPEF), func mode only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Insertion (ps)
+     - Skew (ps)
+   * - SS
+     - +3.1
+     - +9.8
+     - 527.9
+     - 108.0 (FAIL)
+   * - FF
+     - +148.2
+     - -1.6 (FAIL)
+     - 357.1
+     - 75.3
+
+Across the boundary setup has +227.5 ps and hold +44.4 ps at SS (+6.0 ps at FF). Skew misses at SS by 8.0 ps: the
+latest pin is a partition SRAM's clock in ``u_bank6`` (527.9 ps) and the earliest a top register on a leaf of one pin
+beside its gate (``g_stage_merge[0].u_port_output.out_payload[129]``, 406.2 ps early). The pin balancing had brought
+``u_bank2`` and ``u_bank6`` to 307.5 ps, one 13 ps delay step over the others, so those partitions land about 19 ps
+after the top's latest register. In the top's own session on the same estimate, 144 of its 15,061 ``clk`` registers
+arrive before 415 ps early and 1,788 before 430 ps.
+
+The detailed route (``make top-route THREADS=8``) was started on this database, since it has no overflow and its
+setup and hold lie within 10 ps. The skew is left to the top's ECO stage, which now takes a delay step from a
+partition pin that lands later than the top's latest register and puts delay buffers in front of early leaves
+(below).
+
+The clock step of the top's ECO (``eco_top_clock.tcl``) was tried on a scratch copy of ``top_grt_16``, with the
+global route estimate in place of extracted wires and the slow corner alone loaded::
+
+    [INFO FLW-0096] before the clock step: latest partition pin 321.5 ps (partition 533.5 ps), top's latest register 521.1 ps, top's earliest 407.7 ps early, 13.7 ps shared, skew about 112.0 ps at SS
+    [INFO FLW-0097] 2 delay buffers taken from in front of the partition pins: clk_pin_delay_u_bank2_143316 clk_pin_delay_u_bank6_143321
+    [INFO FLW-0098] 40 delay buffers in front of 40 early leaves, floor 417.3 ps early
+    [INFO FLW-0096] after an incremental global route of the changed nets: latest partition pin 308.4 ps (partition 520.4 ps), top's latest register 521.1 ps, top's earliest 414.2 ps early, 13.7 ps shared, skew about 93.1 ps at SS
+
+The step's own figure reads 4.0 ps more than the flat script on the same estimate (112.0 against 108.0 ps), since
+it takes each partition at its pin plus the view's tree path and the allowance rather than at its registers. The
+top is then bounded by its own latest register (521.1 ps here). The flat script has not been run on the trial.

@@ -40,6 +40,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# CLOCK
+# The legaliser that insert_buffer calls must hold the rows first. The placement is legal, so nothing moves.
+detailed_placement
+source $scripts/eco_top_clock.tcl
+
 # TIE CELLS
 # One tie cell drove every constant AXI output's buffer along the spine (2.4 ns of slew at SS in signoff_top_01).
 # Each load now gets a tie cell of its own beside it.
