@@ -12,77 +12,81 @@ It is built on ASAP7 for 900 MHz, and 935 MHz in the B0 revision by timing ECO.
 
 ![ctx_cache routed after its ECO (top_eco_02): eight partitions in two rows about the spine, the spine routed on M4 and M6, the south-edge port nets crossing the south row on M7](doc/images/ctx_cache_routed.png)
 
-**Status: not signed off.** An RTL round after the freeze of commit 924ba9c, with its reasons in the
-specification, registers the AXI channels and the stage inputs, drives every clock gate enable from a flop, gates
-each stage ready with its port's own reset synchroniser, copies the column data selects and adds a twelfth top scan
-chain. The netlist freeze is not declared yet. The partition `ctx_bank`, whose netlist the round leaves as it was,
-was signed off on its first tree (`signoff_bank_05` on `bank_final_05`: SIGNOFF PASS). With its tree now balanced
-by each branch's latest pin (spread 20.2 ps from 33.9 ps), its whole run `signoff_bank_07` on `bank_final_07`
-ends in SIGNOFF FAIL on hold alone, -3.8 ps at FF on two fill data inputs; 27 groups pass. The
-top `ctx_cache` has been rebuilt on the round's RTL with a designed clock tree, a new power grid, repair limits with
-margin and scan chains ordered by clock leaf, and has reached global route (`runs/top_rebuild.rst`); it is not
-routed in detail. Its last routed database and whole sign-off run (`top_eco_02`, `signoff_top_03`: SIGNOFF OPEN
-with ir, slack, clocks and electrical open) are of the RTL before the round, and the figures below from them say
-so. The B0 rounds (935 MHz) have run on stand-ins for the frozen databases: the partition's signs off, the top's is
-repaired but not routed. Every miss is listed in `signoff/pending` and below.
+**Status: not signed off.** Two RTL rounds after the freeze of commit 924ba9c, each with its reasons in the
+specification, register the AXI channels and the stage inputs, drive every clock gate enable from a flop, gate each
+stage ready with its port's own reset synchroniser, copy the column data selects, add a twelfth top scan chain, and
+then register each column's hint to the ports and copy the fill data select. The netlist freeze is not declared
+yet. The partition `ctx_bank`, with its tree balanced by each branch's latest pin, is signed off: `signoff_bank_08`
+on `bank_final_08` gives SIGNOFF PASS (setup +10.0 ps at SS, hold +5.4 ps at FF, spread 21.5 ps). The top
+`ctx_cache` has been rebuilt on the second round with a designed clock tree, a new power grid, repair limits with
+margin, scan chains ordered by clock leaf, scan ports beside their partitions' columns and the stage output
+registers at their port buffers. It has reached global route (`top_grt_16`: setup -6.4 ps at SS, hold -8.1 ps at
+FF, no overflow; flat skew 108.0 ps on the estimate) and is being routed in detail (`top_route_02`); its ECO,
+whose new clock step is aimed at the skew, and its whole sign-off have not run. Its last routed database and
+whole sign-off run (`top_eco_02`, `signoff_top_03`: SIGNOFF OPEN with ir, slack, clocks and electrical open) are of
+the RTL before both rounds, and the figures below from them say so. The B0 rounds (935 MHz) have run on stand-ins
+for the frozen databases: the partition's signs off, the top's is repaired but not routed. Every miss is listed in
+`signoff/pending` and below.
 
 ## Targets and measured results
 
 Slack is at SS with 5% OCV and 35 ps setup uncertainty. Figures that rest on the SRAMs' typical-only timing view
 are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition's last passing whole `signoff` run
-(`signoff_bank_05`).
+(`signoff_bank_08`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition with the new tree: setup +10.6 ps at SS, hold -3.8 ps at FF (`signoff_bank_07`; signed off before it at +10.0 and +6.4 ps, `signoff_bank_05`); rebuilt top at global route: setup -33.0 ps at SS, hold -5.6 ps at FF, flat -27.9 ps and -3.6 ps on the estimate; routed top of the RTL before the round: setup -59.8 ps, hold -12.6 ps (sign-off) | signoff_bank_07, signoff_bank_05, top_grt_12, signoff_top_03 |
+| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +5.4 ps at FF (sign-off, SIGNOFF PASS); rebuilt top at global route: setup -6.4 ps at SS, hold -8.1 ps at FF, flat +3.1 ps and -1.6 ps on the estimate; routed top of the RTL before the rounds: setup -59.8 ps, hold -12.6 ps (sign-off) | signoff_bank_08, top_grt_16, signoff_top_03 |
 | Core clock, B0 revision | 935 MHz by ECO | partition after its round: setup +9.4 ps at SS, hold +6.4 ps at FF (sign-off), 44 of 27,894 cells resized, SIGNOFF PASS on the stand-in for the frozen database; top: repair alone, not routed, -94.4 ps at SS in the repair's estimate (AXI read valid into a clock gate enable) | bank_b0_eco_02, signoff_bank_b0_02, top_b0_repair_01 |
 | Fabric clock | 400 MHz, asynchronous | no fclk path failing on the routed top | top_eco_02 |
-| Stage port budgets | 430 ps in and out | rebuilt top at global route: -33.0 ps and -26.4 ps on the west ports' readies from the merged reset synchroniser, -14.7 ps on a transmit response output; routed top before the round: -5.6 ps on `ack_req_ready`, port register skew 69.1 ps against 55.6 ps | top_grt_12, top_eco_02 |
-| AXI4 port budgets | 580 ps in and out | rebuilt top at global route: no AXI setup path on the worst list, input hold -5.6 ps at FF on `axi_rdata[224]`; routed top before the round: -59.8 ps from `axi_rvalid` into a clock gate enable (sign-off) | top_grt_12, signoff_top_03 |
+| Stage port budgets | 430 ps in and out | rebuilt top at global route: no port path among the 300 endpoints with less than 19.4 ps at SS; routed top before the rounds: -5.6 ps on `ack_req_ready`, port register skew 69.1 ps against 55.6 ps | top_grt_16, top_eco_02 |
+| AXI4 port budgets | 580 ps in and out | rebuilt top at global route: no AXI setup path on the worst list, input hold -8.1 ps at FF on `axi_rdata[10]`; routed top before the rounds: -59.8 ps from `axi_rvalid` into a clock gate enable (sign-off) | top_grt_16, signoff_top_03 |
 | AHB-Lite port budgets | 1.1 ns of fclk | met on the routed top | top_eco_02 |
-| Insertion delay | at most 595 ps | rebuilt top: 541.7 ps flat at SS on the global route estimate (512.1 ps on the tree stage's); routed top before the round 596.6 ps; partition 215.3 ps with its new tree (share 240) | top_grt_12, top_cts_14, top_eco_02, bank_final_07 |
-| Skew | at most 100 ps | rebuilt top: 96.5 ps flat at SS (72.4 ps at FF) on the global route estimate; routed top before the round 193.3 ps; partition spread 20.2 ps with its new tree (share 30; 33.9 ps before) | top_grt_12, top_eco_02, bank_final_07 |
-| SLVT share | at most 35% of cells | partition 13.1%, top 8.0% at global route (9.0% routed before the round) | bank_final_05, top_grt_12, top_eco_02 |
+| Insertion delay | at most 595 ps | rebuilt top: 527.9 ps flat at SS on the global route estimate; routed top before the rounds 596.6 ps; partition 217.1 ps (share 240) | top_grt_16, top_eco_02, bank_final_08 |
+| Skew | at most 100 ps | rebuilt top: 108.0 ps flat at SS (75.3 ps at FF) on the global route estimate (96.5 ps in `top_grt_12`); routed top before the rounds 193.3 ps; partition spread 21.5 ps (share 30) | top_grt_16, top_grt_12, top_eco_02, bank_final_08 |
+| SLVT share | at most 35% of cells | partition 12.3%, top 9.6% at global route (9.0% routed before the rounds) | bank_final_08, top_grt_16, top_eco_02 |
 | Outline | partition at most 17,900 um2, top at most 259,000 um2 | partition 167.508 x 106.380 um (17,820 um2), top 803.52 x 321.57 um (258,390 um2), each within its locked goal in sign-off's placement and goals groups | bank_final_05, top_eco_02 (sign-off groups run alone) |
 | Partition starting utilization | 53% | 53.00% | bank_place_03 (`make figure-utilization`) |
 | Channels between partitions | at most 12 um | 11.99 um | top_place_03 |
 | Routing layers | partition to M6, top to M7 | partition routed on M2 to M6, no violation; top routed on M2 to M7, no router violation (M8 given to the global router but blocked); sign-off's routing and DRC pass on the repaired top (one M4 marker before its ECO) | bank_final_05, signoff_top_03, signoff_top_02 |
 | Static IR drop | 1.0% partition, 2.0% top | partition passes sign-off's ir check; top fed at its bumps 2.50% on VDD and 3.32% on VSS on the routed top; 1.45% and 1.46% with the new grid on a scratch copy of that layout, not yet placed and routed | sign-off, signoff_top_03, top_grid_01 |
 | Idle hit latency | at most 10 edges | 10 edges from the farthest bank, with the stage input register of the RTL round (9 before it) | bench `+test=latency` |
-| Throughput | 1000 contexts per 1000 cycles | 1033 (1039 before the RTL round) | bench `+test=workload` |
-| Coverage | 90% of lines and branches | 99.67% and 99.60% on the round's RTL (99.4% and 98.9% before it) | sign-off's coverage group, cov_01 |
-| Partition size | about 22,000 cells | 22,136 synthesized, 27,894 routed with the ECO's 2,262 hold buffers | sign-off, bank_final_05 |
-| Top size | about 16,000 cells | on the round's RTL 47,242 synthesized, 55,612 placed and 58,861 at global route with the tree and hold buffers; before it 45,124 synthesized and 65,793 routed after the ECO | top_synth_05, top_place_07, top_grt_11, top_synth_04, top_eco_02 |
+| Throughput | 1000 contexts per 1000 cycles | 1033 (1039 before the first RTL round); the run fails below 1000 | bench `+test=workload` |
+| Coverage | 90% of lines and branches | 99.676% and 99.605% on the second round's RTL (99.4% and 98.9% before the rounds) | func_top_01 |
+| Partition size | about 22,000 cells | 22,136 synthesized, 27,986 routed with the ECO's hold buffers | sign-off |
+| Top size | about 16,000 cells | on the second round's RTL 46,930 synthesized, 65,703 placed and 66,713 at global route with the tree and hold buffers, of which 7,261 buffers carry the response data to the moved output registers; before the rounds 45,124 synthesized and 65,793 routed after the ECO | top_synth_07, top_place_11, top_grt_16, top_synth_04, top_eco_02 |
 | SRAM macros | 40 | 40 (32 of 256x128, 8 of 64x64) | bank_final_05 |
 
 ## Known weaknesses
 
 Not yet settled:
 
-- The top on the RTL round has reached global route only (`top_grt_12`: setup -33.0 ps at SS, hold -5.6 ps at
-  FF, no overflow). Its worst paths were the west ports' readies, driven by one reset synchroniser at the east end
-  after synthesis merged the four ports' copies; the synchroniser's flops are now kept, and that is checked in a
-  trial synthesis only. Its last routed database and whole sign-off run (`top_eco_02`, `signoff_top_03`) are of
-  the RTL before the round, so every routed figure of the top below is from them.
-- Flat timing of the rebuilt top is on the global route estimate, not on extracted wires: skew 96.5 ps and
-  insertion 541.7 ps at SS, setup -27.9 ps at SS and hold -3.6 ps at FF in functional mode (`top_grt_12`). Until the
-  wide clock rule, the global router took the H-tree's runs partly through M2 and M3 and gave 50 ps of skew back.
-- The top's tree uses 846 delay buffers and 83 clock gate clones, and matches the partitions through their
+- The top on the second round's RTL has reached global route (`top_grt_16`: setup -6.4 ps at SS on ten
+  endpoints, hold -8.1 ps at FF on one R data input, no overflow) and is being routed in detail. Its ECO and whole
+  sign-off have not run. Its last routed database and whole sign-off run (`top_eco_02`, `signoff_top_03`) are of
+  the RTL before the rounds, so every routed figure of the top below is from them.
+- Flat timing of the rebuilt top is on the global route estimate, not on extracted wires (`top_grt_16`): skew
+  108.0 ps at SS against 100 ps, insertion 527.9 ps, setup +3.1 ps at SS and hold -1.6 ps at FF in functional mode;
+  shift was not run on it. The pin balancing left two partitions one 13 ps step late, and the top's earliest
+  registers sit on one-pin leaves next to their gates. The top's ECO now has a clock step for both, which read
+  about 93 ps in its own figure on a scratch copy of that estimate; it has not run on the routed top, and the flat
+  script has not been run after it.
+- The stage output registers at the east and west edges now stand at their port buffers, so the response data
+  crosses the spine on their data side. Repair buffers those wires with BUFx3 cells every 20 to 25 um (7,261
+  buffers in front of 620 registers, 16 and 510 ps on the worst path), and nine of the ten setup misses at global
+  route are there.
+- The top's tree uses 807 delay buffers and 73 clock gate clones, and matches the partitions through their
   view's clock tree path plus 19 ps that one flat run showed the view to under-report.
-- A scan input of `u_bank7` misses setup in functional mode across the boundary on the estimates (-17.3 ps at
-  global route): the partitions' scan inputs reach their first scan flop without a register at the top.
 - The repair limits with margin (slew to 240 ps, fanout 24, hold margin 10 ps) have not yet been seen on
   extracted wires; the 248 slew pins of `signoff_top_03` stand until the top is routed again.
 - The routed top's static IR drop is 2.50% on VDD and 3.32% on VSS against 2% (`signoff_top_03`). The new grid
   reads 1.45% and 1.46% in sign-off's ir check on a scratch copy of that layout (`top_grid_01`, the partition's
   power given by hand) and is in the rebuilt top, which is not routed yet. The grid's M7 pairs stand where the drop
   analysis draws each partition's current; nothing checks the same current spread over the partition's pins.
-- The partition's tree is now balanced by each branch's latest pin (`bank_final_07`: spread 20.2 ps, insertion
-  215.3 ps). `signoff_bank_06` failed on one fill data net's slew (351 ps against 320 ps), on gate-level runs that
-  stopped at a port assertion of the top's RTL before the first reset, and on the recorded hit latency. The ECO
-  now repairs slew on the extracted wires and the assertions wait for the core reset, and `signoff_bank_07` fails
-  on hold alone: routing again after the ECO's repair took 13.8 ps of hold from the fill data inputs, more than
-  its 10 ps margin (-3.8 ps at FF, two endpoints).
+- The partition's hold margin after its ECO is small: 5.4 ps at FF in sign-off, with flat timing across the
+  hierarchy known to read hold inside a block 4 to 6 ps worse. Its input paths are repaired with a 10 ps wider
+  margin than the rest, since routing after the repair took 13.8 ps from the fill data inputs in
+  `bank_final_07`; a 20 ps margin on every endpoint ran out of buffers at the SRAM write data pins.
 - The top's ECO stage routes the whole top again (2 h 53 min on eight threads), as the partition's does.
 - With M7 as its top layer, the global router blocks M7 over the partitions as well as M6, so the south-edge port
   nets went round by the die's edge and the centre channel (about 270 um instead of 110 um) in every run up to
@@ -93,8 +97,8 @@ Not yet settled:
   FF on the R channel's data registers is the one miss that this leaves at global route (-5.6 ps).
 - The ECO stage routes the whole partition again along the old guides of the unchanged nets. Routing only the
   repaired nets over the others' wires gave hundreds of thousands of router violations, and routing from fresh
-  guides of every net lost 19 ps of setup against the repair's estimate (`bank_final_04`). Its 10 ps hold margin
-  cost 2,262 buffers in `bank_final_05`.
+  guides of every net lost 19 ps of setup against the repair's estimate (`bank_final_04`). Its hold margins cost
+  2,348 and 286 buffers in `bank_final_08`.
 - Three of the top's mutants survive, and none changes an outcome that the Interface specification fixes (argued in
   the bench's comments). The miss queue's READY compare with bit 0 stuck changes nothing, since an entry in ISSUE
   also marks its bank's path busy. Bit 0 of the writeback grant pointer's index stuck at 1 acts only after the
