@@ -208,10 +208,14 @@ TOP_GRT = $(call stage_env,ctx_cache,$(TOP)/4_cts.odb,$(TOP)/5_1_grt.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/global_route_top.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log && \
   $(call stage_env,ctx_cache,$(TOP)/5_1_grt.odb,$(TOP)/5_1_grt.odb) FLOW_SCRIPT=spine_usage.tcl \
     $(OPENROAD_RUN) $(FLOW_SCRIPTS)/report_stage.tcl 2>&1 | tee $(TOP)/logs/5_1_grt_spine.log
+# The top's detailed routing took 2 h 53 min in top_route_01 and ran past 3 h in top_route_02 (47,421 violations
+# after the first pass), so its route and ECO stages, which each route the whole top, get 6 h.
+TOP_ROUTE_TIMEOUT ?= 6h
+TOP_ROUTE_RUN = timeout $(TOP_ROUTE_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
 TOP_ROUTE = $(call stage_env,ctx_cache,$(TOP)/5_1_grt.odb,$(TOP)/5_route.odb) \
-  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
+  $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
 TOP_ECO = $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_3_eco.odb) \
-  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_top.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
+  $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_top.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
 TOP_FINAL = $(call stage_env,ctx_cache,$(TOP)/5_3_eco.odb,$(TOP)/6_final.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log && \
   GDS_ALLOW_EMPTY='fake.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=ctx_cache -rd in_def=$(TOP)/6_final.def \

@@ -37,9 +37,16 @@ global_route -start_incremental
 # Sizing and Vt first, then buffers. Gate cloning, pin swaps and buffer removal stay off, since the round may
 # only resize, swap Vt, add buffers and move cells. The 10 ps margin covers the difference between the
 # repair's estimate on the frozen parasitics and the routed wires of the changed nets.
+# Buffers are tried only where sizing and Vt leave setup under the margin: on bank_final_08 the first buffering
+# attempts failed (RSZ-0075) and the repair then stopped with RSZ-0074 on u_lock_table.way[0][11] ("found route to
+# 1 pins, expected 6", bank_b0_eco_03), also after every net had been routed globally again.
 repair_design
-repair_timing -setup -setup_margin 10 -sequence "sizeup,vt_swap,buffer" -skip_pin_swap -skip_gate_cloning \
+repair_timing -setup -setup_margin 10 -sequence "sizeup,vt_swap" -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -repair_tns 100 -verbose
+if {[sta::worst_slack -scene SS -max] < 10.0} {
+    repair_timing -setup -setup_margin 10 -sequence "sizeup,vt_swap,buffer" -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal -repair_tns 100 -verbose
+}
 repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -verbose
 utl::info FLW 121 "after the repair, frozen parasitics with estimates on changed nets: [eco_figures]"
 
