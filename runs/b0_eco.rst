@@ -244,6 +244,52 @@ later run compares against them.
 This verdict is on the stand-in for the frozen partition, and the partition's B0 round must run again once the
 netlist-frozen database exists.
 
+Partition round on bank_final_08
+================================
+
+The partition was signed off again on ``bank_final_08`` (``signoff_bank_08``), and its round ran again on that
+database (``bank_b0_eco_03``, ``make signoff-bank-b0 THREADS=4``). The first try stopped in the setup repair::
+
+    [INFO FLW-0120] before the ECO: setup SS -31.5 ps (TNS -1365.8 ps), hold FF 8.5 ps, hold SS 12.8 ps
+    [WARNING RSZ-0075] makeBufferedNet failed for driver u_lock_table.s1_entry\[10\]$_SDFF_PP0_/QN
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_lock_table.way\[0\]\[11\]$_DFFE_PP_/QN' and net '_00493_' at grid (114855, 70395): found route to 1 pins, expected 6
+
+It stopped the same way after a fresh global route of every net, so the guides were not the cause. The round now
+sizes and swaps Vt first and tries buffers only if setup is still under its margin, which it was not::
+
+    [INFO RSZ-0051] Resized 119 instances: 48 up, 0 up match, 0 down, 71 VT
+    [INFO RSZ-0033] No hold violations found.
+    [INFO FLW-0121] after the repair, frozen parasitics with estimates on changed nets: setup SS 16.7 ps (TNS 0.0 ps), hold FF 8.5 ps, hold SS 12.8 ps
+    [INFO FLW-0111] changed standard cells: 103 of 27986 (0.37%): added 0, removed 0, resized 103, moved 20
+    [INFO FLW-0122] SLVT share 12.5%
+    [INFO FLW-0125] 782 clock nets keep their wires as FIXED
+    [INFO FLW-0123] router violations after the ECO: 0
+
+The final stage reads setup +24.2 ps at SS and hold +5.0 ps at FF at 1069.5 ps. The project's checks on it::
+
+    eco_changes: ctx_bank 103 of 27986 standard cells changed (0.37%, limit 4%): added 0, removed 0, resized or Vt-swapped 103, moved 20
+    eco_changes: ctx_bank clock nets with other wires 0 of 782
+    eco_changes: PASS
+    insertion_change: ctx_bank 217.1 ps frozen, 217.0 ps after the ECO, change -0.1 ps (limit 20 ps)
+    insertion_change: PASS
+
+The whole B0 sign-off run (``signoff_bank_b0_03``) passed every group but the record::
+
+    FAIL  record       18 of 19 items passed, 0 s
+            fail bench_hit_latency_cycles: 10, recorded as 9 (within 0.18)
+    SIGNOFF FAIL ctx_bank-b0 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The recorded figure was from the RTL before the first change round, whose stage input register added an edge to
+an idle hit (see the specification's changes after the freeze). The run was repeated with ``--record``
+(``signoff_bank_b0_04``) to write the present figures, and passed::
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ctx_bank-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=34.149 period_ns=1.0695 setup_slack_ns=0.0241... hold_slack_ns=0.005592 ...
+
+``bank_final_08`` is the partition that the top is being routed on, but it is frozen only with the top, so this
+round too must run again if the partition changes before the freeze.
+
 What failed or was not run
 ==========================
 

@@ -1026,3 +1026,36 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 66,713
      - n/a
      - top_rebuild.rst
+   * - bank_b0_eco_03
+     - ctx_bank
+     - B0 round on bank_final_08 at 1069.5 ps: sizing and Vt, 103 of 27,986 cells changed, routed and final
+     - +24.2
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - 27,986
+     - n/a
+     - b0_eco.rst
+   * - signoff_bank_b0_03
+     - ctx_bank
+     - whole B0 sign-off run of bank_b0_eco_03: SIGNOFF FAIL on the record alone (hit latency recorded as 9 before the RTL round)
+     - +24.2
+     - n/a
+     - +5.6
+     - n/a
+     - passes
+     - 27,986
+     - n/a
+     - b0_eco.rst
+   * - signoff_bank_b0_04
+     - ctx_bank
+     - the same with --record: SIGNOFF PASS
+     - +24.2
+     - n/a
+     - +5.6
+     - n/a
+     - passes
+     - 27,986
+     - n/a
+     - b0_eco.rst

@@ -16,23 +16,23 @@ ctx_bank,setup_slack_ns,0.010007
 ctx_bank,synth_cells,22136
 ctx_bank,timed_endpoints,20968
 ctx_bank,wire_length_um,228707
-ctx_bank-b0,bench_contexts_per_kcycle,1039
-ctx_bank-b0,bench_cycles,4548
-ctx_bank-b0,bench_hit_latency_cycles,9
-ctx_bank-b0,bench_workload_end_ns,4983
-ctx_bank-b0,bench_workload_start_ns,1648
-ctx_bank-b0,cell_area_um2,3999.91
+ctx_bank-b0,bench_contexts_per_kcycle,1033
+ctx_bank-b0,bench_cycles,4542
+ctx_bank-b0,bench_hit_latency_cycles,10
+ctx_bank-b0,bench_workload_end_ns,4987
+ctx_bank-b0,bench_workload_start_ns,1652
+ctx_bank-b0,cell_area_um2,3986.62
 ctx_bank-b0,core_area_um2,17232.6
 ctx_bank-b0,die_area_um2,17819.5
 ctx_bank-b0,excepted_endpoints,0
 ctx_bank-b0,exceptions,4
-ctx_bank-b0,hold_slack_ns,0.006375
+ctx_bank-b0,hold_slack_ns,0.005592
 ctx_bank-b0,period_ns,1.0695
-ctx_bank-b0,power_mw,34.6573
-ctx_bank-b0,setup_slack_ns,0.009406
+ctx_bank-b0,power_mw,34.1492
+ctx_bank-b0,setup_slack_ns,0.024189
 ctx_bank-b0,synth_cells,22136
 ctx_bank-b0,timed_endpoints,20968
-ctx_bank-b0,wire_length_um,225622
+ctx_bank-b0,wire_length_um,228680
 ctx_cache,bench_contexts_per_kcycle,1039
 ctx_cache,bench_cycles,4548
 ctx_cache,bench_hit_latency_cycles,9

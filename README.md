@@ -37,7 +37,7 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +5.4 ps at FF (sign-off, SIGNOFF PASS); rebuilt top at global route: setup -6.4 ps at SS, hold -8.1 ps at FF, flat +3.1 ps and -1.6 ps on the estimate; routed top of the RTL before the rounds: setup -59.8 ps, hold -12.6 ps (sign-off) | signoff_bank_08, top_grt_16, signoff_top_03 |
-| Core clock, B0 revision | 935 MHz by ECO | partition after its round: setup +9.4 ps at SS, hold +6.4 ps at FF (sign-off), 44 of 27,894 cells resized, SIGNOFF PASS on the stand-in for the frozen database; top: repair alone, not routed, -94.4 ps at SS in the repair's estimate (AXI read valid into a clock gate enable) | bank_b0_eco_02, signoff_bank_b0_02, top_b0_repair_01 |
+| Core clock, B0 revision | 935 MHz by ECO | partition after its round on `bank_final_08`: setup +24.2 ps at SS, hold +5.6 ps at FF (sign-off), 103 of 27,986 cells resized or Vt-swapped, insertion -0.1 ps, SIGNOFF PASS (the partition is frozen only with the top); top: repair alone on the RTL before the rounds, not routed, -94.4 ps at SS in the repair's estimate (AXI read valid into a clock gate enable) | bank_b0_eco_03, signoff_bank_b0_04, top_b0_repair_01 |
 | Fabric clock | 400 MHz, asynchronous | no fclk path failing on the routed top | top_eco_02 |
 | Stage port budgets | 430 ps in and out | rebuilt top at global route: no port path among the 300 endpoints with less than 19.4 ps at SS; routed top before the rounds: -5.6 ps on `ack_req_ready`, port register skew 69.1 ps against 55.6 ps | top_grt_16, top_eco_02 |
 | AXI4 port budgets | 580 ps in and out | rebuilt top at global route: no AXI setup path on the worst list, input hold -8.1 ps at FF on `axi_rdata[10]`; routed top before the rounds: -59.8 ps from `axi_rvalid` into a clock gate enable (sign-off) | top_grt_16, signoff_top_03 |
