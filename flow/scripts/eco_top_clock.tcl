@@ -8,8 +8,8 @@
 # a step, and then puts delay buffers in front of each leaf whose earliest register arrives more than the goal
 # before the latest pin of either level, as far as the leaf's own latest register allows. A partition lands at its
 # pin's arrival plus the clock tree path of its slow view and the tree stage's 19 ps allowance, as at global route.
-# It needs the extracted parasitics read, the incremental global route started, and the bank views' directory in
-# bank_views.
+# It runs in the ECO on the extracted parasitics, with the incremental global route started, and at global route
+# on the global route estimate. It needs the bank views' directory in bank_views.
 set clock_goal 90.0
 set clock_step 13.0
 set clock_block [ord::get_db_block]
