@@ -228,7 +228,7 @@ top-cts: top-place
 	$(call stage,$(TOP)/4_cts.odb,$(TOP)/3_place.odb $(BANK_VIEWS) $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/cts_top.tcl $(FLOW_SCRIPTS)/scan_order.tcl constraints/ctx_cache_func.sdc,,$(TOP_CTS))
 
 top-grt: top-cts
-	$(call stage,$(TOP)/5_1_grt.odb,$(TOP)/4_cts.odb $(BANK_VIEWS) $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/global_route_top.tcl $(FLOW_SCRIPTS)/eco_top_clock.tcl $(FLOW_SCRIPTS)/spine_usage.tcl $(FLOW_SCRIPTS)/report_stage.tcl constraints/ctx_cache_func.sdc,,$(TOP_GRT))
+	$(call stage,$(TOP)/5_1_grt.odb,$(TOP)/4_cts.odb $(BANK_VIEWS) $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/global_route_top.tcl $(FLOW_SCRIPTS)/spine_usage.tcl $(FLOW_SCRIPTS)/report_stage.tcl constraints/ctx_cache_func.sdc,,$(TOP_GRT))
 
 top-route: top-grt
 	$(call stage,$(TOP)/5_route.odb,$(TOP)/5_1_grt.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/route.tcl constraints/ctx_cache_func.sdc,,$(TOP_ROUTE))

@@ -8,8 +8,8 @@
 # a step, and then puts delay buffers in front of each leaf whose earliest register arrives more than the goal
 # before the latest pin of either level, as far as the leaf's own latest register allows. A partition lands at its
 # pin's arrival plus the clock tree path of its slow view and the tree stage's 19 ps allowance, as at global route.
-# It runs in the ECO on the extracted parasitics, with the incremental global route started, and at global route
-# on the global route estimate. It needs the bank views' directory in bank_views.
+# It needs the extracted parasitics read, the incremental global route started, and the bank views' directory in
+# bank_views.
 set clock_goal 90.0
 set clock_step 13.0
 set clock_block [ord::get_db_block]
@@ -23,9 +23,16 @@ if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*valu
 }
 set clock_bank_latency [expr {$clock_bank_latency + 19.0}]
 
+# The late arrival at SS is the latest over the loaded corners. The early one at SS is taken, as the tree stage
+# takes it, as the late one scaled by the derates (0.95 / 1.05): with several corners loaded, arrival_min_rise is
+# the fast corner's. On the top_grt_16 trial pin with the slow corner alone, the SS early arrival read 407.7 ps
+# against 422.3 ps by the scaling, so the step's early figures read later than flat timing's.
+set clock_early_scale [expr {0.95 / 1.05}]
+
 proc clock_arrival {iterm kind} {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    return [get_property $pin [expr {$kind eq "late" ? "arrival_max_rise" : "arrival_min_rise"}]]
+    set late [get_property $pin arrival_max_rise]
+    return [expr {$kind eq "late" ? $late : $late * $::clock_early_scale}]
 }
 
 proc clock_sinks {} {
@@ -55,8 +62,8 @@ proc clock_extremes {} {
     set bank_latest [tcl::mathfunc::max {*}[lmap iterm $bank_pins {clock_arrival $iterm late}]]
     set top_latest [tcl::mathfunc::max {*}[lmap iterm $top_pins {clock_arrival $iterm late}]]
     set top_earliest [tcl::mathfunc::min {*}[lmap iterm $top_pins {clock_arrival $iterm early}]]
-    set trunk [get_pins clk_trunk_1/Y]
-    set credit [expr {[get_property $trunk arrival_max_rise] - [get_property $trunk arrival_min_rise]}]
+    set trunk [get_property [get_pins clk_trunk_1/Y] arrival_max_rise]
+    set credit [expr {$trunk * (1.0 - $::clock_early_scale)}]
     set latest [expr {max($bank_latest + $::clock_bank_latency, $top_latest)}]
     return [list $bank_latest $top_latest $top_earliest $credit [expr {$latest - $top_earliest - $credit}]]
 }

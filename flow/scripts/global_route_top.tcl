@@ -174,18 +174,6 @@ estimate_parasitics -global_routing
 utl::info FLW 58 [format "partition pins after balancing %s ps, top's latest register %.1f ps" \
     [lmap iterm $bank_pins {format %.1f [late_arrival $iterm]}] \
     [tcl::mathfunc::max {*}[lmap iterm $top_pins {late_arrival $iterm}]]]
-
-# FLAT SKEW
-# The pin balancing rounds to whole 13 ps steps and the routes move after it: in top_grt_16 it left u_bank2 and
-# u_bank6 a step late, and with the top's earliest registers on one-pin leaves flat skew read 108.0 ps at SS on the
-# stage's estimate. The ECO's clock step runs here on the global route as well (on a copy of top_grt_16 its own
-# figure went from 112.0 to 93.1 ps), and the changed clock nets are routed before the repair.
-source $scripts/eco_top_clock.tcl
-detailed_placement
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt.congestion_clock2.rpt
-estimate_parasitics -global_routing
-clock_figures "after the clock step, on the global route"
-
 repair_design {*}$repair_margins
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
 # Hold repair here ran over 1,000 iterations at -19.6 ps on one scan input of the writeback buffer and had not
