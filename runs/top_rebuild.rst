@@ -379,3 +379,27 @@ global route estimate in place of extracted wires and the slow corner alone load
 The step's own figure reads 4.0 ps more than the flat script on the same estimate (112.0 against 108.0 ps), since
 it takes each partition at its pin plus the view's tree path and the allowance rather than at its registers. The
 top is then bounded by its own latest register (521.1 ps here). The flat script has not been run on the trial.
+
+Two limits of that trial. It ran with the slow corner alone loaded. With several corners loaded, as in the ECO and
+at global route, ``arrival_min_rise`` gives the fast corner's early arrival: a second trial that ran the step in the
+global route stage read the top's earliest register at 262.0 ps and a skew of 209.4 ps, and was stopped before
+it placed any leaf buffer. The step therefore stays in the ECO alone, and takes the early arrival at SS as the
+late one scaled by the derates (0.95 / 1.05), as the tree stage does. On the trial's earliest pin that gives
+422.3 ps against 407.7 ps from the slow corner alone, so its early figures read about 15 ps later than flat
+timing's, and flat timing must be run after it. The step has not run in this form.
+
+Detailed routing of top_grt_16
+------------------------------
+
+``make top-route THREADS=8`` (``top_route_02``) ran past the flow's 3 h stage limit. The limit's timer on the
+running job was stopped so that the router could go on, and the limit is now 6 h for the top's route and ECO
+stages. The router's violations after each pass::
+
+    pass         0       1       2      3     4     5     6     7     8     9    10    11    12    13    14    15
+    violations 47,421  11,763  10,418  1,475   642   419   348   313   279   255   235   213   192   183   160   160
+
+The pass after that read 154 and the one after it 276. After about 3 h 20 min, and with the session ending, the
+route had not converged and was stopped, so no routed database exists. The route of the RTL before the rounds
+(``top_route_01``) had ended at 0 after its sixth pass: 39,789, 9,010, 7,562, 522, 45 and 0. The global route had
+no overflow, and no 10 um bin of the placement is above 74% full, so the cause is not yet known. Its violation
+report is written only at the end, and the next route should write one every few passes.
