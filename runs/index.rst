@@ -1061,12 +1061,12 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - b0_eco.rst
    * - top_route_02
      - ctx_cache
-     - detailed route of top_grt_16, stopped unconverged after 3 h 20 min at 276 router violations
+     - detailed route of top_grt_16, stopped unconverged after 24 passes and 3 h 42 min at 114 router violations
      - n/a
      - n/a
      - n/a
      - n/a
-     - 276
+     - 114
      - 66,713
      - n/a
      - top_rebuild.rst

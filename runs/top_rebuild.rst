@@ -395,11 +395,13 @@ Detailed routing of top_grt_16
 running job was stopped so that the router could go on, and the limit is now 6 h for the top's route and ECO
 stages. The router's violations after each pass::
 
-    pass         0       1       2      3     4     5     6     7     8     9    10    11    12    13    14    15
-    violations 47,421  11,763  10,418  1,475   642   419   348   313   279   255   235   213   192   183   160   160
+    pass         0       1       2      3     4     5     6     7     8     9    10    11
+    violations 47,421  11,763  10,418  1,475   642   419   348   313   279   255   235   213
+    pass        12      13      14     15    16    17    18    19    20    21    22    23
+    violations   192     183     160    160   154   276   157   145   129   117   114   114
 
-The pass after that read 154 and the one after it 276. After about 3 h 20 min, and with the session ending, the
-route had not converged and was stopped, so no routed database exists. The route of the RTL before the rounds
-(``top_route_01``) had ended at 0 after its sixth pass: 39,789, 9,010, 7,562, 522, 45 and 0. The global route had
+The route had not converged after 3 h 42 min, and was stopped after its 24th pass at 114 violations with the
+session ending, so no routed database exists. The route of the RTL before the rounds (``top_route_01``) had
+ended at 0 after its sixth pass: 39,789, 9,010, 7,562, 522, 45 and 0. The global route had
 no overflow, and no 10 um bin of the placement is above 74% full, so the cause is not yet known. Its violation
 report is written only at the end, and the next route should write one every few passes.

@@ -22,7 +22,7 @@ on `bank_final_08` gives SIGNOFF PASS (setup +10.0 ps at SS, hold +5.4 ps at FF,
 margin, scan chains ordered by clock leaf, scan ports beside their partitions' columns and the stage output
 registers at their port buffers. It has reached global route (`top_grt_16`: setup -6.4 ps at SS, hold -8.1 ps at
 FF, no overflow; flat skew 108.0 ps on the estimate). Its detailed route (`top_route_02`) was stopped
-unconverged, at 276 router violations after 3 h 20 min, so its ECO, whose new clock step is aimed at the skew, and
+unconverged, at 114 router violations after 24 passes and 3 h 42 min, so its ECO, whose new clock step is aimed at the skew, and
 its whole sign-off have not run. Its last routed database and
 whole sign-off run (`top_eco_02`, `signoff_top_03`: SIGNOFF OPEN with ir, slack, clocks and electrical open) are of
 the RTL before both rounds, and the figures below from them say so. The B0 rounds (935 MHz) have run on stand-ins
@@ -63,9 +63,9 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 Not yet settled:
 
 - The top on the second round's RTL has reached global route (`top_grt_16`: setup -6.4 ps at SS on ten
-  endpoints, hold -8.1 ps at FF on one R data input, no overflow). Its detailed route did not converge in 3 h 20 min
-  (47,421 violations after the first pass, then down to 154 and up to 276 by the seventeenth; the route before the
-  rounds reached 0 after six passes), for a cause not yet found. Its ECO and whole sign-off have not run. Its last routed database and whole sign-off run (`top_eco_02`, `signoff_top_03`) are of
+  endpoints, hold -8.1 ps at FF on one R data input, no overflow). Its detailed route did not converge in 3 h 42 min
+  (47,421 violations after the first pass, then slowly down to 114 after the 24th; the route before the rounds
+  reached 0 after six passes), for a cause not yet found. Its ECO and whole sign-off have not run. Its last routed database and whole sign-off run (`top_eco_02`, `signoff_top_03`) are of
   the RTL before the rounds, so every routed figure of the top below is from them.
 - Flat timing of the rebuilt top is on the global route estimate, not on extracted wires (`top_grt_16`): skew
   108.0 ps at SS against 100 ps, insertion 527.9 ps, setup +3.1 ps at SS and hold -1.6 ps at FF in functional mode;
