@@ -214,7 +214,9 @@ TOP_ROUTE_TIMEOUT ?= 6h
 TOP_ROUTE_RUN = timeout $(TOP_ROUTE_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
 TOP_ROUTE = $(call stage_env,ctx_cache,$(TOP)/5_1_grt.odb,$(TOP)/5_route.odb) \
   $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
-TOP_ECO = $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_3_eco.odb) \
+TOP_ECO = $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_route.spef) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(TOP)/logs/5_route_extract.log && \
+  $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_3_eco.odb) FLOW_SPEF=$(TOP)/5_route.spef \
   $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_top.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
 TOP_FINAL = $(call stage_env,ctx_cache,$(TOP)/5_3_eco.odb,$(TOP)/6_final.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log && \
@@ -233,10 +235,10 @@ top-grt: top-cts
 top-route: top-grt
 	$(call stage,$(TOP)/5_route.odb,$(TOP)/5_1_grt.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/route.tcl constraints/ctx_cache_func.sdc,,$(TOP_ROUTE))
 
-# The top's ECO repairs the routed database on extracted parasitics and routes it again (eco_top.tcl); the final
-# stage takes the repaired database.
+# The top's ECO extracts the routed database in a session of its own (extract.tcl), repairs it on that SPEF and
+# routes the nets that it changed (eco_top.tcl); the final stage takes the repaired database.
 top-eco: top-route
-	$(call stage,$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_top.tcl $(FLOW_SCRIPTS)/eco_top_clock.tcl constraints/ctx_cache_func.sdc,,$(TOP_ECO))
+	$(call stage,$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_top.tcl $(FLOW_SCRIPTS)/eco_top_clock.tcl $(FLOW_SCRIPTS)/eco_b0_procs.tcl $(FLOW_SCRIPTS)/extract.tcl constraints/ctx_cache_func.sdc,,$(TOP_ECO))
 
 top-final: top-eco bank-final
 	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_3_eco.odb $(BANK_VIEWS) $(BANK)/6_final.gds $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_cache_func.sdc,,$(TOP_FINAL))

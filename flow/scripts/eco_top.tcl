@@ -1,6 +1,7 @@
 set scripts [file dirname [info script]]
 set ::clock_tree_built 1
 source $scripts/setup.tcl
+source $scripts/eco_b0_procs.tcl
 
 # TOP ECO ON THE ROUTED DATABASE
 # The top's first routed pass (top_route_01, signoff_top_01) missed setup by 114.3 ps at SS on the port request
@@ -8,7 +9,7 @@ source $scripts/setup.tcl
 # most of them behind one tie cell at the west end that drives the constant AXI outputs' buffers along the spine.
 # Its clock leaves, which the tree builder had spread 50 to 90 um, were split here until the tree stage built
 # leaves of at most 28 pins within 20 um (top_cts_12). This stage repairs the rest on extracted parasitics, legalises the new and resized cells with the others locked, and
-# routes the top again from the updated guides, as the partition's ECO does.
+# routes only the nets that it changed. Routing the whole top again took 3 h 40 min in top_eco_02.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 set reports $::env(FLOW_REPORTS)
@@ -17,13 +18,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.20
 
 # EXTRACTED PARASITICS
-# Each corner reads the one SPEF, since a single read leaves the fast corner unannotated.
-set spef [file rootname $::env(FLOW_OUTPUT)].spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
+# The routed database's SPEF, written by extract.tcl in a session of its own, since extraction rewrites the wires of
+# the database it runs on. Each corner reads it, since a single read leaves the fast corner unannotated.
 foreach corner $corners {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(FLOW_SPEF)
 }
 proc eco_figures {} {
     return [format "setup SS %.1f ps, hold TT %.1f ps, hold FF %.1f ps, slew violations %d" \
@@ -34,10 +32,8 @@ utl::info FLW 90 "before the top ECO: [eco_figures]"
 
 set block [ord::get_db_block]
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set cells_before [b0_cell_state $block]
+set nets_before [b0_net_state $block]
 global_route -start_incremental
 
 # CLOCK
@@ -63,20 +59,8 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning -skip_b
 
 # Cells that the repair left alone are locked while the new and resized ones are legalised, so that no routed
 # cell moves.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        lappend locked [list $inst [$inst getPlacementStatus]]
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach entry $locked {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-}
-check_placement -verbose
+b0_legalise $block $cells_before
+set changed_cells [b0_changes $block $cells_before]
 utl::info FLW 92 "after the repair, on extracted and estimated parasitics: [eco_figures]"
 set repair_report [open $reports/5_3_eco.repair.rpt w]
 puts $repair_report "# Written by flow/scripts/eco_top.tcl after the repair, on extracted and estimated parasitics"
@@ -87,22 +71,12 @@ foreach {scene kind} {SS max TT min FF min} {
 }
 report_check_types -max_slew -max_capacitance -violators >> $reports/5_3_eco.repair.rpt
 
-# ROUTING AGAIN
-# As in the partition's ECO: every signal wire is destroyed, the incremental global route updates the guides of
-# the changed nets only, and the detailed router routes the whole top along the guides.
+# ROUTING OF THE CHANGED NETS
+# The incremental global route updates the guides of the changed nets, those nets lose their wires, and the
+# detailed router routes them among the wires that stay. The clock step changes clock nets too, so no clock net
+# is held here.
 global_route -end_incremental -congestion_report_file $reports/5_3_eco.congestion.rpt
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-utl::info FLW 93 "$destroyed nets lose their wires and are routed again"
+b0_unroute_changed $block $nets_before $changed_cells [dict create]
 
 set fill_masters {}
 foreach vt {R L SL} {
@@ -114,7 +88,39 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $reports/5_3_eco.drc.rpt -verbose 1
+# The detailed router can stop on a pin that it finds no access to (DRT-1231) on a net that the round did not
+# change, once a new or moved cell stands beside it. That net loses its wires too, and the router starts again.
+# The router's log goes to reports/5_3_eco.drt.log, since the error that Tcl sees holds only the message's
+# number, and the log names the pin.
+set router_log $reports/5_3_eco.drt.log
+file delete $router_log
+set attempts 0
+while {1} {
+    utl::redirectFileAppendBegin $router_log
+    set failed [catch {detailed_route -output_drc $reports/5_3_eco.drc.rpt -verbose 1} message]
+    utl::redirectFileEnd
+    if {!$failed} {
+        break
+    }
+    incr attempts
+    set log [open $router_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {$attempts > 5 || [llength $pins] == 0} {
+        utl::error FLW 126 "detailed routing stopped: $message"
+    }
+    set pin_name [lindex $pins end]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 129 "no instance for the pin $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 128 "[$net getName] loses its wires, since the router found no access to $pin_name"
+}
 set violations 0
 if {[file exists $reports/5_3_eco.drc.rpt]} {
     set drc [open $reports/5_3_eco.drc.rpt]

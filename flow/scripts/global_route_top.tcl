@@ -25,19 +25,23 @@ set_global_routing_layer_adjustment M2-$top_layer 0.20
 # CLOCK ROUTING RULE
 # Without a rule the global router took the H-tree's 179 um runs partly through M2 and M3, and the top's latest
 # register came out 53 ps later than the tree stage's estimate (587.0 ps against 534.1 ps in top_grt_12's first
-# route), with the partition pins spread over 28 ps. The trunk, H-tree, stretch and tap nets therefore get double
-# width and double spacing on M4 to M7; in a trial global route of the same tree the partition pins came within
-# 13 ps of each other and the top's latest register at 541.3 ps. Branches and leaves keep the default rule.
-create_ndr -name clock_tree_wide -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
-    -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+# route). The trunk, H-tree, stretch and tap nets therefore get a rule of their own on M4 to M7. The rule keeps
+# the minimum width and doubles the spacing only: the kit's rules allow no wire of an even multiple of a
+# layer's minimum width on M4 to M7 (M4.W.3 to M7.W.3 in the kit's DRC deck, and widths of 0.024 or 0.12 um
+# only on M4 in its technology LEF), and a via must be exactly as wide as the wire that it lands on
+# (V3.M4.AUX.2). With the double-width rule of top_grt_16, top_route_02 stopped after 24 passes with 114
+# markers, all of the kind 'Rect Only' (a shape that is not a rectangle) on M4 and M5, a kind that the routes
+# before the rule had not shown.
+create_ndr -name clock_tree_spaced -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+    -width {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
 set wide_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && [regexp {^clk_(trunk|bank|top|stretch|tap)} [$net getName]]} {
-        assign_ndr -ndr clock_tree_wide -net [$net getName]
+        assign_ndr -ndr clock_tree_spaced -net [$net getName]
         incr wide_nets
     }
 }
-utl::info FLW 59 "global_route_top: $wide_nets trunk, H-tree, stretch and tap nets on the wide clock rule"
+utl::info FLW 59 "global_route_top: $wide_nets trunk, H-tree, stretch and tap nets on the double-spacing clock rule"
 
 # GLOBAL ROUTING
 # An overflow stops the stage here, with the congestion report written.
