@@ -1070,3 +1070,25 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 66,713
      - n/a
      - top_rebuild.rst
+   * - top_grt_17
+     - ctx_cache
+     - global route of top_cts_18 with the clock rule at minimum width and double spacing
+     - -41.0
+     - -191.8
+     - -7.8
+     - 0
+     - n/a
+     - 67,116
+     - n/a
+     - top_rebuild.rst
+   * - top_eco_trial_01
+     - ctx_cache
+     - trial of the ECO that routes only its changed nets, on top_eco_02's final database with extraction in the same session: stopped in the router's first pass at about 1.9 million markers in 40% of the die
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 65,793
+     - n/a
+     - top_rebuild.rst

@@ -405,3 +405,92 @@ session ending, so no routed database exists. The route of the RTL before the ro
 ended at 0 after its sixth pass: 39,789, 9,010, 7,562, 522, 45 and 0. The global route had
 no overflow, and no 10 um bin of the placement is above 74% full, so the cause is not yet known. Its violation
 report is written only at the end, and the next route should write one every few passes.
+
+Clock routing rule at minimum width (top_grt_17)
+------------------------------------------------
+
+All 114 markers left after ``top_route_02``'s 24th pass were of the router's kind 'Rect Only' (a shape that is not
+a rectangle), 60 on M4 and 54 on M5; its first pass had found 601 and 363 of them, and ``top_eco_02``'s route,
+before the clock rule, none. The rule that ``top_grt_16`` gave the trunk, H-tree, stretch and tap nets was double
+width (0.048 um on M4 and M5, 0.064 um on M6 and M7) and double spacing. The kit does not allow those widths:
+
+- its DRC deck flags any M4 to M7 wire whose width is an even multiple of the layer's minimum (``M4.W.3`` to
+  ``M7.W.3``), and requires a via to be exactly as wide as the M4, M6 or M7 wire that it lands on
+  (``V3.M4.AUX.2``, ``V5.M6.AUX.2``, ``V6.M7.AUX.2``);
+- its technology LEF gives M4 the widths 0.024, 0.12, 0.216 um and so on only (``LEF58_WIDTHTABLE``), and makes
+  every layer rectangles only (``LEF58_RECTONLY``).
+
+A wide wire that meets a minimum-width via enclosure is not a rectangle, which fits the markers. The markers'
+locations were not read: ``top_route_02`` wrote its violation report only at the end, and a diagnostic route of
+``top_grt_16`` with a report after every pass was stopped within minutes to free the cores, after which the
+global route stage overwrote that database. The rule now keeps each layer's minimum width and doubles the spacing
+only. ``make top-grt THREADS=8`` then ran twice: the first run stopped with ``FLW-0056`` (no clock tree path read
+from the partition's slow view), on a view file unchanged since ``top_grt_16`` passed that step, which a separate
+OpenROAD session read and matched right after; the second (``top_grt_17``), on the same inputs, passed that step.
+The cause of the first stop is not known.
+
+::
+
+    [INFO FLW-0059] global_route_top: 67 trunk, H-tree, stretch and tap nets on the double-spacing clock rule
+    Total               19270022       3252693           16.88%             0 /  0 /  0
+    [INFO FLW-0057] partition pins 329.7 335.5 325.9 326.2 329.5 335.0 326.1 326.3 ps, top's latest register 563.6 ps, target 563.6 ps: 14 delay buffers at the partition pins, 0 at the top's root
+    [INFO FLW-0058] partition pins after balancing 349.9 338.4 349.6 349.8 350.0 338.2 349.9 350.1 ps, top's latest register 565.0 ps
+    setup SS: WNS -41.0 ps, TNS -191.8 ps
+    hold FF: WNS -7.8 ps, TNS -13.6 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route
+     - top_grt_16 (double width)
+     - top_grt_17 (minimum width)
+   * - top's latest register at SS
+     - 508.6 ps
+     - 565.0 ps
+   * - partition pins after balancing
+     - 292.7 to 307.9 ps
+     - 338.2 to 350.1 ps
+   * - setup at SS
+     - -6.4 ps (10 endpoints)
+     - -41.0 ps (35 endpoints)
+   * - hold at FF
+     - -8.1 ps
+     - -7.8 ps
+   * - flat setup at SS, func, on the estimate
+     - +3.1 ps
+     - -32.9 ps
+   * - flat hold at FF, func, on the estimate
+     - -1.6 ps
+     - -3.4 ps
+   * - flat insertion at SS
+     - 527.9 ps
+     - 558.3 ps
+   * - flat skew at SS (FF)
+     - 108.0 ps (75.3 ps)
+     - 112.8 ps (87.8 ps)
+
+The trunk and H-tree wires have twice the resistance of the double-width ones, and the top's tree lands 56 ps
+later. The placement is the same, so the setup misses are those of the clock's new shape. The worst
+(-41.0 ps) runs from ``g_column[4].u_column.any_valid`` (clock at 523.7 ps) into ``u_regs.ctx_base[18]``, whose leaf
+arrives at 457.2 ps, 66.6 ps earlier, over a path that crosses 127 um back from x = 601.6 um to 474.1 um in its last
+wire (87.0 ps of wire delay). Of the other 34, one is a column hint (``avoid[1]``, -17.3 ps) and 32 are the
+response data into the east stage output registers (-13.8 ps to 0). The flat script's earliest register is
+``fill_data_q[499]`` at 432.8 ps against the latest at 558.3 ps. Both are for the ECO's clock step, which delays
+the early leaves, and its repair. The detailed route was started on this database as ``top_route_03``.
+
+Routing only the changed nets in the top's ECO
+----------------------------------------------
+
+The top's ECO had routed the whole top again (3 h 40 min in ``top_eco_02``), which a session cannot hold after
+the top's own route. It now routes only the nets that it changes, as the B0 rounds do. A trial of that on
+``top_eco_02``'s final database (``top_eco_trial_01``, 6 threads, the clock step left out since that tree has no
+trunk of the new shape) repaired 2,887 of 65,793 cells and handed 4,889 changed nets to the router, whose first
+pass then found 43,180 markers in its first 10% of the die and 1,906,785 in its first 40%; it was stopped there.
+The top's B0 round on the same database had found 11 in its first 10%. The difference is the extraction: the ECO
+extracted its parasitics in the session that then routed, and ``extract_parasitics`` rewrites the routed wires
+and drops the router's patches. On the partition's routed database of ``bank_final_08``, a DEF written before
+extraction holds 44,113 lines with ``RECT`` and one written after it in the same session 515. The top's ECO stage
+therefore extracts in a session of its own (``extract.tcl``, writing ``5_route.spef``) and repairs on that SPEF.
+The corrected stage has not yet run. The partition's ECO, which extracts and then routes every net again, is
+unchanged; its earlier trial of routing only the changed nets (``bank_final_04``, hundreds of thousands of
+violations) fits the same cause.

@@ -89,7 +89,6 @@ Not yet settled:
   hierarchy known to read hold inside a block 4 to 6 ps worse. Its input paths are repaired with a 10 ps wider
   margin than the rest, since routing after the repair took 13.8 ps from the fill data inputs in
   `bank_final_07`; a 20 ps margin on every endpoint ran out of buffers at the SRAM write data pins.
-- The top's ECO stage routes the whole top again (2 h 53 min on eight threads), as the partition's does.
 - With M7 as its top layer, the global router blocks M7 over the partitions as well as M6, so the south-edge port
   nets went round by the die's edge and the centre channel (about 270 um instead of 110 um) in every run up to
   `top_grt_08`. The top's global route now gives the router M8 and blocks it over the whole die, and detailed
@@ -97,10 +96,14 @@ Not yet settled:
 - Repair buffers on the nets between the south-edge ports and their buffers were legalised far from the wire they
   were meant for; those nets are held from repair at global route, and their drivers only sized. Input hold at
   FF on the R channel's data registers is the one miss that this leaves at global route (-5.6 ps).
-- The ECO stage routes the whole partition again along the old guides of the unchanged nets. Routing only the
-  repaired nets over the others' wires gave hundreds of thousands of router violations, and routing from fresh
-  guides of every net lost 19 ps of setup against the repair's estimate (`bank_final_04`). Its hold margins cost
-  2,348 and 286 buffers in `bank_final_08`.
+- The partition's ECO stage routes the whole partition again along the old guides of the unchanged nets. Routing
+  only the repaired nets over the others' wires gave hundreds of thousands of router violations in `bank_final_04`;
+  the cause, found since, is that the stage extracts its parasitics in the session that routes, and extraction
+  drops the router's patches from the wires it reads (44,113 lines with RECT in a DEF of the routed partition
+  before extraction, 515 after). The top's ECO now extracts in a session of its own and routes only the nets that
+  it changed; the partition's stage, which is signed off, is unchanged. Routing from fresh guides of every net
+  lost 19 ps of setup against the repair's estimate (`bank_final_04`). Its hold margins cost 2,348 and 286 buffers
+  in `bank_final_08`.
 - Three of the top's mutants survive, and none changes an outcome that the Interface specification fixes (argued in
   the bench's comments). The miss queue's READY compare with bit 0 stuck changes nothing, since an entry in ISSUE
   also marks its bank's path busy. Bit 0 of the writeback grant pointer's index stuck at 1 acts only after the
