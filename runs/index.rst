@@ -1092,3 +1092,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 65,793
      - n/a
      - top_rebuild.rst
+   * - top_route_03
+     - ctx_cache
+     - detailed route of top_grt_17: 0 router violations after ten passes, 2 h 22 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 67,116
+     - n/a
+     - top_rebuild.rst

@@ -494,3 +494,64 @@ therefore extracts in a session of its own (``extract.tcl``, writing ``5_route.s
 The corrected stage has not yet run. The partition's ECO, which extracts and then routes every net again, is
 unchanged; its earlier trial of routing only the changed nets (``bank_final_04``, hundreds of thousands of
 violations) fits the same cause.
+
+Detailed routing of top_grt_17 (top_route_03)
+---------------------------------------------
+
+``make top-route THREADS=8`` on ``top_grt_17``. The router's violations after each pass::
+
+    pass         0       1      2      3    4   5  6  7  8  9
+    violations 44,141  11,151  9,553  1,076  167  70  9  4  4  0
+
+    [INFO DRT-0267] cpu time = 17:05:05, elapsed time = 02:22:07, memory = 22851.23 (MB), peak = 27268.52 (MB)
+    [INFO FLW-0052] router violations: 0
+
+Its first pass found no 'Rect Only' marker (969 in ``top_route_02``'s first pass), and the route ended at 0
+after ten passes and 2 h 22 min of detailed routing, where ``top_route_02`` had been stopped at 114 after 24
+passes and 3 h 42 min. M2 holds most of the first pass's markers (24,732 of 44,141), as in ``top_route_02`` and ``top_eco_02``.
+
+Flat timing of the routed top before its ECO
+--------------------------------------------
+
+``scripts/flat_timing.sh`` on ``top_route_03``'s netlist and its SPEF from ``extract.tcl`` (the ECO stage's own
+extraction, copied aside), with ``bank_final_08``, functional mode only (shift was not run)::
+
+    flat_timing func SS: setup WNS -72.9 ps, TNS -7916.0 ps
+    flat_timing func SS: hold worst 3.3 ps, TNS 0.0 ps
+    flat_timing func SS: insertion 516.9 ps at u_bank6/u_tags.u_tag_ram.u_macro/wclk, limit 595 ps
+    flat_timing func SS: earliest 382.7 ps at g_stage_merge[2].u_port_output.out_payload[87]$_DFF_P_/CLK, mean 463.3 ps
+    flat_timing func SS: skew 122.4 ps (trunk to clk_trunk_1/Y shared, 11.8 ps taken back), limit 100 ps
+    flat_timing func FF: hold worst -11.4 ps, TNS -24.8 ps
+    flat_timing func FF: skew 86.7 ps (trunk to clk_trunk_1/Y shared, 7.4 ps taken back), limit 100 ps
+
+On the extracted wires the tree is 40 to 50 ps faster than the global route's estimate of it (insertion 516.9 ps
+against 558.3 ps); the skew is wider (122.4 ps against 112.8 ps), with the east stage output registers earliest.
+Both are for the ECO's clock step.
+
+Top ECO on top_route_03 (top_eco_03)
+------------------------------------
+
+``make top-final THREADS=8``: the ECO stage extracts ``top_route_03`` in a session of its own, then repairs and
+routes only the changed nets. The repair's figures, on the extracted wires with the changed nets estimated::
+
+    [INFO FLW-0090] before the top ECO: setup SS -72.9 ps, hold TT -9.7 ps, hold FF -18.3 ps, slew violations 183
+    [INFO FLW-0096] before the clock step: latest partition pin 309.6 ps (partition 521.5 ps), top's latest register 513.1 ps, top's earliest 398.4 ps early, 9.1 ps shared, skew about 114.1 ps at SS
+    [INFO FLW-0097] 2 delay buffers taken from in front of the partition pins: clk_pin_delay_u_bank2_143317 clk_pin_delay_u_bank6_143324
+    [INFO FLW-0098] 94 delay buffers in front of 62 early leaves, floor 417.4 ps early
+    [INFO FLW-0096] after the clock step, with the changed nets unannotated until they are routed: latest partition pin 304.4 ps (partition 516.4 ps), top's latest register 513.1 ps, top's earliest 409.6 ps early, 9.1 ps shared, skew about 97.8 ps at SS
+    [INFO FLW-0091] after the tie and slew repair: setup SS -72.9 ps, hold TT -9.7 ps, hold FF -18.3 ps, slew violations 59
+    [INFO RSZ-0032] Inserted 94 hold buffers.
+    [INFO RSZ-0051] Resized 424 instances: 92 up, 0 up match, 0 down, 332 VT
+    [INFO FLW-0111] changed standard cells: 1121 of 67116 (1.67%): added 567, removed 4, resized 550, moved 75
+    [INFO FLW-0092] after the repair, on extracted and estimated parasitics: setup SS 10.0 ps, hold TT 13.3 ps, hold FF 5.1 ps, slew violations 59
+    [INFO FLW-0113] 2101 nets changed, 0 of them lose their wires and are routed again
+
+The slew repair left 59 pins over the limit. The router's first attempt found 94 markers in its first 10% of the
+die and stopped after about 20 minutes on a pin without access, on a scan enable net that the round had not
+changed::
+
+    [ERROR DRT-1231] Pin g_column\[0\].u_column.hold1\[138\]$_DFF_P_/SE does not have access point
+    [WARNING FLW-0128] net30245 loses its wires, since the router found no access to g_column\[0\].u_column.hold1\[138\]$_DFF_P_/SE
+
+Its second attempt, in the same session, found 5,588 markers in its first 10% and 21,292 by 90% of its first
+pass, so the first attempt's partial work seems to stay in the router; this was not looked into further.
