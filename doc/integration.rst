@@ -180,11 +180,12 @@ What is not signed off
 ======================
 
 Neither revision is signed off at the top. The partition is routed to GDS, repaired on its routed database and
-signed off on its own (SIGNOFF PASS), and its views come from that layout. The top is routed on those views to
-GDS and repaired by its ECO stage on the routed database, with no router violation, but still misses setup
-(-61.2 ps at SS), hold (-12.6 ps at FF), slew, port register skew, flat insertion and skew, and static drop. Its own
-abstract and Liberty views (``make top-abstract``) are written from that repaired layout, each corner in a session
-of its own, and carry those misses.
+signed off on its own (SIGNOFF PASS), and its views come from that layout. The top on the RTL before its two
+rounds after the freeze was routed to GDS and repaired by its ECO stage, with no router violation, but still
+missed setup (-61.2 ps at SS), hold (-12.6 ps at FF), slew, port register skew, flat insertion and skew, and static
+drop. The top on the current RTL is routed with no router violation (``top_route_03``); its ECO and final stage,
+its own abstract and Liberty views, and its whole sign-off have not yet completed, so no view of the top is handed
+over from it yet.
 
 - The sizes, budgets and floorplan figures in the specification are planned figures. The first synthesis sets the
   measured cell counts and the lock table size, and the top's placement sets the partitions' port budgets.

@@ -20,10 +20,13 @@ yet. The partition `ctx_bank`, with its tree balanced by each branch's latest pi
 on `bank_final_08` gives SIGNOFF PASS (setup +10.0 ps at SS, hold +5.4 ps at FF, spread 21.5 ps). The top
 `ctx_cache` has been rebuilt on the second round with a designed clock tree, a new power grid, repair limits with
 margin, scan chains ordered by clock leaf, scan ports beside their partitions' columns and the stage output
-registers at their port buffers. It has reached global route (`top_grt_16`: setup -6.4 ps at SS, hold -8.1 ps at
-FF, no overflow; flat skew 108.0 ps on the estimate). Its detailed route (`top_route_02`) was stopped
-unconverged, at 114 router violations after 24 passes and 3 h 42 min, so its ECO, whose new clock step is aimed at the skew, and
-its whole sign-off have not run. Its last routed database and
+registers at their port buffers. Its clock rule now keeps the minimum width (the double-width rule was against the
+kit's rules and left the router stuck on 'Rect Only' markers), and it is routed with no router violation
+(`top_route_03`, 2 h 22 min). On those wires, before its ECO, flat timing reads setup -72.9 ps at SS, hold -11.4 ps
+at FF, insertion 516.9 ps and skew 122.4 ps. Its ECO (`top_eco_03`), which now extracts in a session of its own
+and routes only the nets that it changed, repaired 1,121 of 67,116 cells to +10.0 ps setup and +5.1 ps hold in its
+own estimate, with its clock step at 97.8 ps in its own skew figure; its routing was not finished when this was
+written, so the top's whole sign-off has not run on the rebuilt top. Its last routed database and
 whole sign-off run (`top_eco_02`, `signoff_top_03`: SIGNOFF OPEN with ir, slack, clocks and electrical open) are of
 the RTL before both rounds, and the figures below from them say so. The B0 rounds (935 MHz) have run on stand-ins
 for the frozen databases: the partition's signs off, the top's is repaired but not routed. Every miss is listed in
@@ -37,15 +40,15 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +5.4 ps at FF (sign-off, SIGNOFF PASS); rebuilt top at global route: setup -6.4 ps at SS, hold -8.1 ps at FF, flat +3.1 ps and -1.6 ps on the estimate; routed top of the RTL before the rounds: setup -59.8 ps, hold -12.6 ps (sign-off) | signoff_bank_08, top_grt_16, signoff_top_03 |
+| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +5.4 ps at FF (sign-off, SIGNOFF PASS); rebuilt top routed, before its ECO: flat setup -72.9 ps at SS, hold -11.4 ps at FF; its ECO's repair estimate +10.0 ps and +5.1 ps, its routing not finished; routed top of the RTL before the rounds: setup -59.8 ps, hold -12.6 ps (sign-off) | signoff_bank_08, top_route_03, top_eco_03, signoff_top_03 |
 | Core clock, B0 revision | 935 MHz by ECO | partition after its round on `bank_final_08`: setup +24.2 ps at SS, hold +5.6 ps at FF (sign-off), 103 of 27,986 cells resized or Vt-swapped, insertion -0.1 ps, SIGNOFF PASS (the partition is frozen only with the top); top: repair alone on the RTL before the rounds, not routed, -94.4 ps at SS in the repair's estimate (AXI read valid into a clock gate enable) | bank_b0_eco_03, signoff_bank_b0_04, top_b0_repair_01 |
 | Fabric clock | 400 MHz, asynchronous | no fclk path failing on the routed top | top_eco_02 |
 | Stage port budgets | 430 ps in and out | rebuilt top at global route: no port path among the 300 endpoints with less than 19.4 ps at SS; routed top before the rounds: -5.6 ps on `ack_req_ready`, port register skew 69.1 ps against 55.6 ps | top_grt_16, top_eco_02 |
 | AXI4 port budgets | 580 ps in and out | rebuilt top at global route: no AXI setup path on the worst list, input hold -8.1 ps at FF on `axi_rdata[10]`; routed top before the rounds: -59.8 ps from `axi_rvalid` into a clock gate enable (sign-off) | top_grt_16, signoff_top_03 |
 | AHB-Lite port budgets | 1.1 ns of fclk | met on the routed top | top_eco_02 |
-| Insertion delay | at most 595 ps | rebuilt top: 527.9 ps flat at SS on the global route estimate; routed top before the rounds 596.6 ps; partition 217.1 ps (share 240) | top_grt_16, top_eco_02, bank_final_08 |
-| Skew | at most 100 ps | rebuilt top: 108.0 ps flat at SS (75.3 ps at FF) on the global route estimate (96.5 ps in `top_grt_12`); routed top before the rounds 193.3 ps; partition spread 21.5 ps (share 30) | top_grt_16, top_grt_12, top_eco_02, bank_final_08 |
-| SLVT share | at most 35% of cells | partition 12.3%, top 9.6% at global route (9.0% routed before the rounds) | bank_final_08, top_grt_16, top_eco_02 |
+| Insertion delay | at most 595 ps | rebuilt top: 516.9 ps flat at SS on its routed wires before its ECO (558.3 ps on the global route estimate); routed top before the rounds 596.6 ps; partition 217.1 ps (share 240) | top_route_03, top_grt_17, top_eco_02, bank_final_08 |
+| Skew | at most 100 ps | rebuilt top: 122.4 ps flat at SS (86.7 ps at FF) on its routed wires before its ECO, whose clock step reads 97.8 ps in its own figure; routed top before the rounds 193.3 ps; partition spread 21.5 ps (share 30) | top_route_03, top_eco_03, top_eco_02, bank_final_08 |
+| SLVT share | at most 35% of cells | partition 12.3%, top 9.7% at global route (9.0% routed before the rounds) | bank_final_08, top_grt_17, top_eco_02 |
 | Outline | partition at most 17,900 um2, top at most 259,000 um2 | partition 167.508 x 106.380 um (17,820 um2), top 803.52 x 321.57 um (258,390 um2), each within its locked goal in sign-off's placement and goals groups | bank_final_05, top_eco_02 (sign-off groups run alone) |
 | Partition starting utilization | 53% | 53.00% | bank_place_03 (`make figure-utilization`) |
 | Channels between partitions | at most 12 um | 11.99 um | top_place_03 |
@@ -55,24 +58,28 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 | Throughput | 1000 contexts per 1000 cycles | 1033 (1039 before the first RTL round); the run fails below 1000 | bench `+test=workload` |
 | Coverage | 90% of lines and branches | 99.676% and 99.605% on the second round's RTL (99.4% and 98.9% before the rounds) | func_top_01 |
 | Partition size | about 22,000 cells | 22,136 synthesized, 27,986 routed with the ECO's hold buffers | sign-off |
-| Top size | about 16,000 cells | on the second round's RTL 46,930 synthesized, 65,703 placed and 66,713 at global route with the tree and hold buffers, of which 7,261 buffers carry the response data to the moved output registers; before the rounds 45,124 synthesized and 65,793 routed after the ECO | top_synth_07, top_place_11, top_grt_16, top_synth_04, top_eco_02 |
+| Top size | about 16,000 cells | on the second round's RTL 46,930 synthesized, 65,703 placed and 67,116 at global route and routed with the tree and hold buffers (7,261 buffers at `top_grt_16` carry the response data to the moved output registers); before the rounds 45,124 synthesized and 65,793 routed after the ECO | top_synth_07, top_place_11, top_grt_17, top_synth_04, top_eco_02 |
 | SRAM macros | 40 | 40 (32 of 256x128, 8 of 64x64) | bank_final_05 |
 
 ## Known weaknesses
 
 Not yet settled:
 
-- The top on the second round's RTL has reached global route (`top_grt_16`: setup -6.4 ps at SS on ten
-  endpoints, hold -8.1 ps at FF on one R data input, no overflow). Its detailed route did not converge in 3 h 42 min
-  (47,421 violations after the first pass, then slowly down to 114 after the 24th; the route before the rounds
-  reached 0 after six passes), for a cause not yet found. Its ECO and whole sign-off have not run. Its last routed database and whole sign-off run (`top_eco_02`, `signoff_top_03`) are of
-  the RTL before the rounds, so every routed figure of the top below is from them.
-- Flat timing of the rebuilt top is on the global route estimate, not on extracted wires (`top_grt_16`): skew
-  108.0 ps at SS against 100 ps, insertion 527.9 ps, setup +3.1 ps at SS and hold -1.6 ps at FF in functional mode;
-  shift was not run on it. The pin balancing left two partitions one 13 ps step late, and the top's earliest
-  registers sit on one-pin leaves next to their gates. The top's ECO now has a clock step for both, which read
-  about 93 ps in its own figure on a scratch copy of that estimate; it has not run on the routed top, and the flat
-  script has not been run after it.
+- The top on the second round's RTL is routed with no router violation (`top_route_03`). Its ECO (`top_eco_03`)
+  had not finished routing its changed nets when this was written, and the top's whole sign-off has not run on it,
+  so every signed-off figure of the top below is from `top_eco_02` and `signoff_top_03`, on the RTL before the
+  rounds. The ECO's router stopped once on a pin without access (`DRT-1231`) on a net that the round had not
+  changed, and its second attempt in the same session found 5,588 markers in its first 10% against 94 in the
+  first; the cause was not looked into.
+- Flat timing of the rebuilt top on its routed wires before the ECO (`top_route_03`, functional mode; shift not
+  run): setup -72.9 ps at SS (TNS -7,916 ps), hold -11.4 ps at FF, insertion 516.9 ps, skew 122.4 ps at SS against
+  100 ps, with the east stage output registers earliest. The ECO's clock step takes two delay buffers from the late
+  partitions' pins and puts 94 in front of 62 early leaves, which reads 97.8 ps in its own figure before the
+  changed nets are routed; flat timing has not been run after it.
+- The clock rule of the trunk, H-tree, stretch and tap nets keeps the minimum width, with double spacing, since the
+  kit forbids even multiples of the minimum width on M4 to M7. The global route estimate then put the top's latest
+  register 56 ps later than with the double-width rule (565.0 ps against 508.6 ps); on the routed wires the flat
+  insertion is 516.9 ps.
 - The stage output registers at the east and west edges now stand at their port buffers, so the response data
   crosses the spine on their data side. Repair buffers those wires with BUFx3 cells every 20 to 25 um (7,261
   buffers in front of 620 registers, 16 and 510 ps on the worst path), and nine of the ten setup misses at global
