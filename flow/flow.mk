@@ -217,7 +217,14 @@ TOP_ROUTE = $(call stage_env,ctx_cache,$(TOP)/5_1_grt.odb,$(TOP)/5_route.odb) \
 TOP_ECO = $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_route.spef) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(TOP)/logs/5_route_extract.log && \
   $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_3_eco.odb) FLOW_SPEF=$(TOP)/5_route.spef \
-  $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_top.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_top.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log && \
+  for attempt in 1 2 3 4 5 6; do \
+    if $(call stage_env,ctx_cache,$(TOP)/5_3_eco_unrouted.odb,$(TOP)/5_3_eco.odb) \
+      $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_route.tcl 2>&1 | tee -a $(TOP)/logs/5_3_eco_route.log; then \
+      status=0; else status=$$?; fi; \
+    [ $$status -eq 3 ] || break; \
+  done; \
+  test $$status -eq 0
 TOP_FINAL = $(call stage_env,ctx_cache,$(TOP)/5_3_eco.odb,$(TOP)/6_final.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log && \
   GDS_ALLOW_EMPTY='fake.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=ctx_cache -rd in_def=$(TOP)/6_final.def \
@@ -235,10 +242,11 @@ top-grt: top-cts
 top-route: top-grt
 	$(call stage,$(TOP)/5_route.odb,$(TOP)/5_1_grt.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/route.tcl constraints/ctx_cache_func.sdc,,$(TOP_ROUTE))
 
-# The top's ECO extracts the routed database in a session of its own (extract.tcl), repairs it on that SPEF and
-# routes the nets that it changed (eco_top.tcl); the final stage takes the repaired database.
+# The top's ECO extracts the routed database in a session of its own (extract.tcl), repairs it on that SPEF
+# (eco_top.tcl) and routes the nets that it changed (eco_route.tcl), in a new session after each pin that the router
+# finds no access to, six sessions at most; the final stage takes the repaired database.
 top-eco: top-route
-	$(call stage,$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_top.tcl $(FLOW_SCRIPTS)/eco_top_clock.tcl $(FLOW_SCRIPTS)/eco_b0_procs.tcl $(FLOW_SCRIPTS)/extract.tcl constraints/ctx_cache_func.sdc,,$(TOP_ECO))
+	$(call stage,$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_top.tcl $(FLOW_SCRIPTS)/eco_top_clock.tcl $(FLOW_SCRIPTS)/eco_b0_procs.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_route.tcl constraints/ctx_cache_func.sdc,,$(TOP_ECO))
 
 top-final: top-eco bank-final
 	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_3_eco.odb $(BANK_VIEWS) $(BANK)/6_final.gds $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_cache_func.sdc,,$(TOP_FINAL))
