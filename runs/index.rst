@@ -1103,3 +1103,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 67,116
      - n/a
      - top_rebuild.rst
+   * - top_eco_03
+     - ctx_cache
+     - ECO on top_route_03 (extraction in a session of its own, changed nets routed): repair estimate +10.0 ps at SS and +5.1 ps at FF, then the router's second attempt after DRT-1231 ended at 5,494 violations; final and GDS made from it
+     - +10.0 (estimate)
+     - n/a
+     - +5.1 (estimate)
+     - n/a
+     - 5,494
+     - 67,679
+     - n/a
+     - top_rebuild.rst

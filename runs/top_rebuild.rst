@@ -553,5 +553,17 @@ changed::
     [ERROR DRT-1231] Pin g_column\[0\].u_column.hold1\[138\]$_DFF_P_/SE does not have access point
     [WARNING FLW-0128] net30245 loses its wires, since the router found no access to g_column\[0\].u_column.hold1\[138\]$_DFF_P_/SE
 
-Its second attempt, in the same session, found 5,588 markers in its first 10% and 21,292 by 90% of its first
-pass, so the first attempt's partial work seems to stay in the router; this was not looked into further.
+Its second attempt, in the same session, found 5,588 markers in its first 10% and 23,427 at the end of its first
+pass, and then went down slowly and stopped moving::
+
+    pass         0      1      2      3      4      5      6      7      8 ... 12 ... 63
+    violations 23,427  7,552  6,879  5,821  5,615  5,560  5,516  5,501  5,500    5,494    5,494
+    [INFO DRT-0267] cpu time = 11:20:37, elapsed time = 01:38:28, memory = 27596.78 (MB), peak = 31216.34 (MB)
+    [INFO FLW-0094] router violations after the top ECO: 5494
+
+Of the 5,494, 3,121 are shorts (1,143 on M2, 969 on M4, 613 on M3). The second attempt did not start from the
+state that the first had started from; why was not looked into. The stage then wrote the database with those
+violations, and the final stage made its GDS from it. The routing is now a script of its own
+(``eco_route.tcl``): after a pin without access it takes up that net's wires, writes the database and exits, and
+the make rule starts a new session, six at most; a route that ends with violations writes its database beside the
+output and fails the stage. That form has not run yet.

@@ -5,9 +5,9 @@ source $scripts/setup.tcl
 # ROUTING OF THE TOP ECO'S CHANGED NETS
 # Reads the ECO's database with its changed nets unrouted (FLOW_INPUT) and routes them among the wires that stay.
 # The detailed router can stop on a pin that it finds no access to (DRT-1231), on a net that the round did not
-# change, once a new or moved cell stands beside it. A second attempt in the same session then starts from the
-# router's state of the first: in top_eco_03 the first attempt had found 94 markers in its first 10% of the die,
-# the second 5,588, and it ended all its passes at 5,494. So this session then takes up that net's wires, writes
+# change, once a new or moved cell stands beside it. A second attempt in the same session did not start clean: in
+# top_eco_03 the first attempt had found 94 markers in its first 10% of the die, the second 5,588, and the second
+# ended all its passes at 5,494 (why was not looked into). So this session then takes up that net's wires, writes
 # the database back to FLOW_INPUT and exits with status 3, and the make rule starts a new session. The router's
 # log goes to reports/5_3_eco.drt.log, since the error that Tcl sees holds only the message's number, and the log
 # names the pin. A route that ends with violations writes its database beside the output, not as it, so that the

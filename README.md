@@ -25,8 +25,10 @@ kit's rules and left the router stuck on 'Rect Only' markers), and it is routed 
 (`top_route_03`, 2 h 22 min). On those wires, before its ECO, flat timing reads setup -72.9 ps at SS, hold -11.4 ps
 at FF, insertion 516.9 ps and skew 122.4 ps. Its ECO (`top_eco_03`), which now extracts in a session of its own
 and routes only the nets that it changed, repaired 1,121 of 67,116 cells to +10.0 ps setup and +5.1 ps hold in its
-own estimate, with its clock step at 97.8 ps in its own skew figure; its routing was not finished when this was
-written, so the top's whole sign-off has not run on the rebuilt top. Its last routed database and
+own estimate, with its clock step at 97.8 ps in its own skew figure. Its router then stopped on a pin without
+access, and its second attempt in the same session ended at 5,494 violations, so the rebuilt top has no clean
+final database and its whole sign-off has not run; the ECO's routing now starts a new session after such a stop,
+which has not run yet. Its last routed database and
 whole sign-off run (`top_eco_02`, `signoff_top_03`: SIGNOFF OPEN with ir, slack, clocks and electrical open) are of
 the RTL before both rounds, and the figures below from them say so. The B0 rounds (935 MHz) have run on stand-ins
 for the frozen databases: the partition's signs off, the top's is repaired but not routed. Every miss is listed in
@@ -40,7 +42,7 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +5.4 ps at FF (sign-off, SIGNOFF PASS); rebuilt top routed, before its ECO: flat setup -72.9 ps at SS, hold -11.4 ps at FF; its ECO's repair estimate +10.0 ps and +5.1 ps, its routing not finished; routed top of the RTL before the rounds: setup -59.8 ps, hold -12.6 ps (sign-off) | signoff_bank_08, top_route_03, top_eco_03, signoff_top_03 |
+| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +5.4 ps at FF (sign-off, SIGNOFF PASS); rebuilt top routed, before its ECO: flat setup -72.9 ps at SS, hold -11.4 ps at FF; its ECO's repair estimate +10.0 ps and +5.1 ps, its routing left 5,494 violations; routed top of the RTL before the rounds: setup -59.8 ps, hold -12.6 ps (sign-off) | signoff_bank_08, top_route_03, top_eco_03, signoff_top_03 |
 | Core clock, B0 revision | 935 MHz by ECO | partition after its round on `bank_final_08`: setup +24.2 ps at SS, hold +5.6 ps at FF (sign-off), 103 of 27,986 cells resized or Vt-swapped, insertion -0.1 ps, SIGNOFF PASS (the partition is frozen only with the top); top: repair alone on the RTL before the rounds, not routed, -94.4 ps at SS in the repair's estimate (AXI read valid into a clock gate enable) | bank_b0_eco_03, signoff_bank_b0_04, top_b0_repair_01 |
 | Fabric clock | 400 MHz, asynchronous | no fclk path failing on the routed top | top_eco_02 |
 | Stage port budgets | 430 ps in and out | rebuilt top at global route: no port path among the 300 endpoints with less than 19.4 ps at SS; routed top before the rounds: -5.6 ps on `ack_req_ready`, port register skew 69.1 ps against 55.6 ps | top_grt_16, top_eco_02 |
@@ -66,11 +68,12 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 Not yet settled:
 
 - The top on the second round's RTL is routed with no router violation (`top_route_03`). Its ECO (`top_eco_03`)
-  had not finished routing its changed nets when this was written, and the top's whole sign-off has not run on it,
-  so every signed-off figure of the top below is from `top_eco_02` and `signoff_top_03`, on the RTL before the
-  rounds. The ECO's router stopped once on a pin without access (`DRT-1231`) on a net that the round had not
-  changed, and its second attempt in the same session found 5,588 markers in its first 10% against 94 in the
-  first; the cause was not looked into.
+  ended with 5,494 router violations (3,121 of them shorts): the router stopped once on a pin without access
+  (`DRT-1231`) on a net that the round had not changed, and its second attempt in the same session found 5,588
+  markers in its first 10% against 94 in the first, and stopped moving at 5,494. The cause inside the router was
+  not looked into; the ECO's routing now starts a new session after such a stop and fails on any violation left,
+  and has not run in that form. The top's whole sign-off has not run on the rebuilt top, so every signed-off
+  figure of the top below is from `top_eco_02` and `signoff_top_03`, on the RTL before the rounds.
 - Flat timing of the rebuilt top on its routed wires before the ECO (`top_route_03`, functional mode; shift not
   run): setup -72.9 ps at SS (TNS -7,916 ps), hold -11.4 ps at FF, insertion 516.9 ps, skew 122.4 ps at SS against
   100 ps, with the east stage output registers earliest. The ECO's clock step takes two delay buffers from the late
@@ -130,7 +133,8 @@ Not yet settled:
   into the slot gate, -29.5 ps on `ack_req_ready` and -28.4 ps into the writeback data gate in the repair's
   estimate, for the RTL round that registers those ports. Its setup repair inserted no buffer (`RSZ-0075`).
   The rounds hold the clock nets' wires as FIXED through detailed routing, since the router otherwise rewired 54
-  of the partition's 602 clock nets (`bank_b0_eco_01`).
+  of the partition's 602 clock nets (`bank_b0_eco_01`). The top's round still starts the router again in the same
+  session after a pin without access, which in the base ECO (`top_eco_03`) ended at 5,494 violations.
 - An AHB transfer in the two fabric clock cycles after `frst_n` rises completes with OKAY and no effect, while the
   slave is still in its synchronised reset.
 
