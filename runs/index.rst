@@ -1114,3 +1114,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 67,679
      - n/a
      - top_rebuild.rst
+   * - signoff_top_diag_01
+     - ctx_cache
+     - sign-off's slack, clocks, electrical and ir groups alone on top_eco_03's final database (5,494 router violations): ir and clocks pass, setup -16.7 ps on 4 endpoints, 61 slew pins
+     - -16.7
+     - n/a
+     - +5.1
+     - n/a
+     - 5,494
+     - 67,679
+     - n/a
+     - top_rebuild.rst

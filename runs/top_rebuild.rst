@@ -567,3 +567,51 @@ violations, and the final stage made its GDS from it. The routing is now a scrip
 (``eco_route.tcl``): after a pin without access it takes up that net's wires, writes the database and exits, and
 the make rule starts a new session, six at most; a route that ends with violations writes its database beside the
 output and fails the stage. That form has not run yet.
+
+Sign-off groups on top_eco_03's final database (signoff_top_diag_01)
+--------------------------------------------------------------------
+
+``signoff run signoff/ctx_cache.toml --only slack,clocks,electrical,ir -j 8 --out build/signoff/top_diag_01`` on
+the final database and GDS that ``make top-final`` made from ``top_eco_03``. That database has 5,494 router
+violations, so routing, DRC and the other groups were not run and nothing here is signed off; the figures show
+where the rebuilt top stands::
+
+    OPEN  electrical   7 of 13 items passed, 236 s
+            fail slew/func/SS: 61 pins over; worst wire21938/A 0.599 ns (at most 0.32), hold43257/A 0.5787 ns (at most 0.32)
+    OPEN  slack        35 of 36 items passed, 236 s
+            fail setup/func/SS: -0.016697 ns (at least 0), u_miss_queue.state[9]$_SDFFE_PN0P_/QN to u_miss_queue.bank_miss_done[8]$_SDFF_PN0_/D; 4 of 32843 endpoints miss, by 0.02092 ns in all
+    FAIL  ir           2 of 3 items passed, 764 s
+            fail pending/*: nothing fails under the pending row ctx_cache:ir: remove the row
+    FAIL  clocks       16 of 17 items passed, 792 s
+            fail pending/*: nothing fails under the pending row ctx_cache:clocks: remove the row
+    figures: period_ns=1.111 setup_slack_ns=-0.016697 hold_slack_ns=0.005128
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - signoff_top_03 (top_eco_02, RTL before the rounds)
+     - signoff_top_diag_01 (top_eco_03, with router violations)
+   * - static drop, VDD / VSS
+     - 2.50% / 3.32%
+     - 1.43% / 1.44%
+   * - port register skew at SS
+     - 69.1 ps (18 registers over 55.6 ps)
+     - 28.4 ps
+   * - clock slew at TT
+     - passes after the ECO's leaf split
+     - 40.6 ps (at most 60)
+   * - setup at SS
+     - -59.8 ps (52 endpoints)
+     - -16.7 ps (4 endpoints)
+   * - hold at FF
+     - -12.6 ps (34 endpoints)
+     - +5.1 ps
+   * - slew at SS
+     - 248 pins over, worst 407.7 ps
+     - 61 pins over, worst 599.0 ps
+
+The drop and clock groups pass, and the command asks for their pending rows to go, so ``ctx_cache:ir`` and
+``ctx_cache:clocks`` are taken out of ``signoff/pending``; the whole run on a clean final database has still to
+confirm them. The remaining slew pins include hold buffers (``hold43257``); which of the 61 lie on the nets with
+router shorts was not looked into.

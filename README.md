@@ -45,7 +45,7 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 | Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +5.4 ps at FF (sign-off, SIGNOFF PASS); rebuilt top routed, before its ECO: flat setup -72.9 ps at SS, hold -11.4 ps at FF; its ECO's repair estimate +10.0 ps and +5.1 ps, its routing left 5,494 violations; routed top of the RTL before the rounds: setup -59.8 ps, hold -12.6 ps (sign-off) | signoff_bank_08, top_route_03, top_eco_03, signoff_top_03 |
 | Core clock, B0 revision | 935 MHz by ECO | partition after its round on `bank_final_08`: setup +24.2 ps at SS, hold +5.6 ps at FF (sign-off), 103 of 27,986 cells resized or Vt-swapped, insertion -0.1 ps, SIGNOFF PASS (the partition is frozen only with the top); top: repair alone on the RTL before the rounds, not routed, -94.4 ps at SS in the repair's estimate (AXI read valid into a clock gate enable) | bank_b0_eco_03, signoff_bank_b0_04, top_b0_repair_01 |
 | Fabric clock | 400 MHz, asynchronous | no fclk path failing on the routed top | top_eco_02 |
-| Stage port budgets | 430 ps in and out | rebuilt top at global route: no port path among the 300 endpoints with less than 19.4 ps at SS; routed top before the rounds: -5.6 ps on `ack_req_ready`, port register skew 69.1 ps against 55.6 ps | top_grt_16, top_eco_02 |
+| Stage port budgets | 430 ps in and out | rebuilt top in sign-off's slack and clocks groups on `top_eco_03`'s final database (router violations left): output setup +15.7 ps at SS, port register skew 28.4 ps against 55.6 ps; routed top before the rounds: -5.6 ps on `ack_req_ready`, port register skew 69.1 ps | signoff_top_diag_01, top_eco_02 |
 | AXI4 port budgets | 580 ps in and out | rebuilt top at global route: no AXI setup path on the worst list, input hold -8.1 ps at FF on `axi_rdata[10]`; routed top before the rounds: -59.8 ps from `axi_rvalid` into a clock gate enable (sign-off) | top_grt_16, signoff_top_03 |
 | AHB-Lite port budgets | 1.1 ns of fclk | met on the routed top | top_eco_02 |
 | Insertion delay | at most 595 ps | rebuilt top: 516.9 ps flat at SS on its routed wires before its ECO (558.3 ps on the global route estimate); routed top before the rounds 596.6 ps; partition 217.1 ps (share 240) | top_route_03, top_grt_17, top_eco_02, bank_final_08 |
@@ -55,7 +55,7 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 | Partition starting utilization | 53% | 53.00% | bank_place_03 (`make figure-utilization`) |
 | Channels between partitions | at most 12 um | 11.99 um | top_place_03 |
 | Routing layers | partition to M6, top to M7 | partition routed on M2 to M6, no violation; top routed on M2 to M7, no router violation (M8 given to the global router but blocked); sign-off's routing and DRC pass on the repaired top (one M4 marker before its ECO) | bank_final_05, signoff_top_03, signoff_top_02 |
-| Static IR drop | 1.0% partition, 2.0% top | partition passes sign-off's ir check; top fed at its bumps 2.50% on VDD and 3.32% on VSS on the routed top; 1.45% and 1.46% with the new grid on a scratch copy of that layout, not yet placed and routed | sign-off, signoff_top_03, top_grid_01 |
+| Static IR drop | 1.0% partition, 2.0% top | partition passes sign-off's ir check; rebuilt top fed at its bumps 1.43% on VDD and 1.44% on VSS in sign-off's ir group on `top_eco_03`'s final database, which still has router violations; 2.50% and 3.32% on the routed top before the rounds | sign-off, signoff_top_diag_01, signoff_top_03 |
 | Idle hit latency | at most 10 edges | 10 edges from the farthest bank, with the stage input register of the RTL round (9 before it) | bench `+test=latency` |
 | Throughput | 1000 contexts per 1000 cycles | 1033 (1039 before the first RTL round); the run fails below 1000 | bench `+test=workload` |
 | Coverage | 90% of lines and branches | 99.676% and 99.605% on the second round's RTL (99.4% and 98.9% before the rounds) | func_top_01 |
@@ -91,10 +91,11 @@ Not yet settled:
   view's clock tree path plus 19 ps that one flat run showed the view to under-report.
 - The repair limits with margin (slew to 240 ps, fanout 24, hold margin 10 ps) have not yet been seen on
   extracted wires; the 248 slew pins of `signoff_top_03` stand until the top is routed again.
-- The routed top's static IR drop is 2.50% on VDD and 3.32% on VSS against 2% (`signoff_top_03`). The new grid
-  reads 1.45% and 1.46% in sign-off's ir check on a scratch copy of that layout (`top_grid_01`, the partition's
-  power given by hand) and is in the rebuilt top, which is not routed yet. The grid's M7 pairs stand where the drop
-  analysis draws each partition's current; nothing checks the same current spread over the partition's pins.
+- Sign-off's ir and clocks groups pass on the rebuilt top (`signoff_top_diag_01`: 1.43% and 1.44% drop, port
+  register skew 28.4 ps), but on `top_eco_03`'s final database, which has router violations, so their pending rows
+  are gone and a whole run on a clean database has still to confirm them. The grid's M7 pairs stand where the drop
+  analysis draws each partition's current; nothing checks the same current spread over the partition's pins. The
+  same run leaves setup -16.7 ps at SS on four miss queue endpoints and 61 slew pins (worst 599.0 ps).
 - The partition's hold margin after its ECO is small: 5.4 ps at FF in sign-off, with flat timing across the
   hierarchy known to read hold inside a block 4 to 6 ps worse. Its input paths are repaired with a 10 ps wider
   margin than the rest, since routing after the repair took 13.8 ps from the fill data inputs in
