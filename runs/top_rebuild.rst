@@ -613,5 +613,7 @@ where the rebuilt top stands::
 
 The drop and clock groups pass, and the command asks for their pending rows to go, so ``ctx_cache:ir`` and
 ``ctx_cache:clocks`` are taken out of ``signoff/pending``; the whole run on a clean final database has still to
-confirm them. The remaining slew pins include hold buffers (``hold43257``); which of the 61 lie on the nets with
+confirm them. Of the four setup misses, one is inside the miss queue (``state[9]`` to ``bank_miss_done[8]``,
+-16.7 ps) and three are column head data into the stage output registers (up to -2.1 ps); no port path misses.
+The remaining slew pins include hold buffers (``hold43257``); which of the 61 lie on the nets with
 router shorts was not looked into.

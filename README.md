@@ -45,7 +45,7 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 | Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +5.4 ps at FF (sign-off, SIGNOFF PASS); rebuilt top routed, before its ECO: flat setup -72.9 ps at SS, hold -11.4 ps at FF; its ECO's repair estimate +10.0 ps and +5.1 ps, its routing left 5,494 violations; routed top of the RTL before the rounds: setup -59.8 ps, hold -12.6 ps (sign-off) | signoff_bank_08, top_route_03, top_eco_03, signoff_top_03 |
 | Core clock, B0 revision | 935 MHz by ECO | partition after its round on `bank_final_08`: setup +24.2 ps at SS, hold +5.6 ps at FF (sign-off), 103 of 27,986 cells resized or Vt-swapped, insertion -0.1 ps, SIGNOFF PASS (the partition is frozen only with the top); top: repair alone on the RTL before the rounds, not routed, -94.4 ps at SS in the repair's estimate (AXI read valid into a clock gate enable) | bank_b0_eco_03, signoff_bank_b0_04, top_b0_repair_01 |
 | Fabric clock | 400 MHz, asynchronous | no fclk path failing on the routed top | top_eco_02 |
-| Stage port budgets | 430 ps in and out | rebuilt top in sign-off's slack and clocks groups on `top_eco_03`'s final database (router violations left): output setup +15.7 ps at SS, port register skew 28.4 ps against 55.6 ps; routed top before the rounds: -5.6 ps on `ack_req_ready`, port register skew 69.1 ps | signoff_top_diag_01, top_eco_02 |
+| Stage port budgets | 430 ps in and out | rebuilt top in sign-off's slack and clocks groups on `top_eco_03`'s final database (router violations left): its four setup misses are register to register (the miss queue's `bank_miss_done[8]` at -16.7 ps and three stage output registers at up to -2.1 ps), port register skew 28.4 ps against 55.6 ps; routed top before the rounds: -5.6 ps on `ack_req_ready`, port register skew 69.1 ps | signoff_top_diag_01, top_eco_02 |
 | AXI4 port budgets | 580 ps in and out | rebuilt top at global route: no AXI setup path on the worst list, input hold -8.1 ps at FF on `axi_rdata[10]`; routed top before the rounds: -59.8 ps from `axi_rvalid` into a clock gate enable (sign-off) | top_grt_16, signoff_top_03 |
 | AHB-Lite port budgets | 1.1 ns of fclk | met on the routed top | top_eco_02 |
 | Insertion delay | at most 595 ps | rebuilt top: 516.9 ps flat at SS on its routed wires before its ECO (558.3 ps on the global route estimate); routed top before the rounds 596.6 ps; partition 217.1 ps (share 240) | top_route_03, top_grt_17, top_eco_02, bank_final_08 |
@@ -95,7 +95,7 @@ Not yet settled:
   register skew 28.4 ps), but on `top_eco_03`'s final database, which has router violations, so their pending rows
   are gone and a whole run on a clean database has still to confirm them. The grid's M7 pairs stand where the drop
   analysis draws each partition's current; nothing checks the same current spread over the partition's pins. The
-  same run leaves setup -16.7 ps at SS on four miss queue endpoints and 61 slew pins (worst 599.0 ps).
+  same run leaves setup -16.7 ps at SS on four endpoints (one in the miss queue, three stage output registers) and 61 slew pins (worst 599.0 ps).
 - The partition's hold margin after its ECO is small: 5.4 ps at FF in sign-off, with flat timing across the
   hierarchy known to read hold inside a block 4 to 6 ps worse. Its input paths are repaired with a 10 ps wider
   margin than the rest, since routing after the repair took 13.8 ps from the fill data inputs in
