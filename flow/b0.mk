@@ -78,7 +78,9 @@ bank-b0-abstract: bank-b0
 # The top reads the partition's B0 views, and its GDS takes the partition's B0 GDS.
 TOP_B0_ECO = mkdir -p $(TOP_B0)/logs $(TOP_B0)/reports && \
   $(call b0_env,ctx_cache,$(TOP)/6_final.odb,$(TOP_B0)/5_eco.odb) FLOW_SPEF=$(TOP)/6_final.spef \
-  FLOW_BANK_VIEWS=$(BANK_B0)/views $(B0_RUN) $(FLOW_SCRIPTS)/eco_b0_top.tcl 2>&1 | tee $(TOP_B0)/logs/5_eco.log
+  FLOW_BANK_VIEWS=$(BANK_B0)/views $(B0_RUN) $(FLOW_SCRIPTS)/eco_b0_top.tcl 2>&1 | tee $(TOP_B0)/logs/5_eco.log && \
+  $(call b0_env,ctx_cache,$(TOP_B0)/5_eco_unrouted.odb,$(TOP_B0)/5_eco.odb) FLOW_BANK_VIEWS=$(BANK_B0)/views \
+  $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_b0_route.tcl 2>&1 | tee $(TOP_B0)/logs/5_eco_route.log
 TOP_B0_FINAL = $(call b0_env,ctx_cache,$(TOP_B0)/5_eco.odb,$(TOP_B0)/6_final.odb) FLOW_BANK_VIEWS=$(BANK_B0)/views \
   $(B0_RUN) $(FLOW_SCRIPTS)/final_b0.tcl 2>&1 | tee $(TOP_B0)/logs/6_final.log && \
   GDS_ALLOW_EMPTY='fake.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=ctx_cache -rd in_def=$(TOP_B0)/6_final.def \
@@ -89,7 +91,7 @@ TOP_B0_FINAL = $(call b0_env,ctx_cache,$(TOP_B0)/5_eco.odb,$(TOP_B0)/6_final.odb
 
 top-b0-eco: bank-b0-abstract
 	$(call stage,$(TOP_B0)/5_eco.odb,$(TOP)/6_final.odb $(TOP)/6_final.spef $(BANK_B0_VIEWS) $(B0_ECO_SCRIPTS) \
-	  $(FLOW_SCRIPTS)/eco_b0_top.tcl constraints/ctx_cache_func.sdc,CLK_PERIOD_PS=$(B0_PERIOD_PS),$(TOP_B0_ECO))
+	  $(FLOW_SCRIPTS)/eco_b0_top.tcl $(FLOW_SCRIPTS)/eco_b0_route.tcl constraints/ctx_cache_func.sdc,CLK_PERIOD_PS=$(B0_PERIOD_PS),$(TOP_B0_ECO))
 
 top-b0: top-b0-eco bank-b0
 	$(call stage,$(TOP_B0)/6_final.odb,$(TOP_B0)/5_eco.odb $(BANK_B0_VIEWS) $(BANK_B0)/6_final.gds $(B0_FINAL_SCRIPTS) \

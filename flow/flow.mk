@@ -218,13 +218,8 @@ TOP_ECO = $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_route.spef) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(TOP)/logs/5_route_extract.log && \
   $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_3_eco.odb) FLOW_SPEF=$(TOP)/5_route.spef \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_top.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log && \
-  for attempt in 1 2 3 4 5 6; do \
-    if $(call stage_env,ctx_cache,$(TOP)/5_3_eco_unrouted.odb,$(TOP)/5_3_eco.odb) \
-      $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_route.tcl 2>&1 | tee -a $(TOP)/logs/5_3_eco_route.log; then \
-      status=0; else status=$$?; fi; \
-    [ $$status -eq 3 ] || break; \
-  done; \
-  test $$status -eq 0
+  $(call stage_env,ctx_cache,$(TOP)/5_3_eco_unrouted.odb,$(TOP)/5_3_eco.odb) \
+  $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_route.tcl 2>&1 | tee $(TOP)/logs/5_3_eco_route.log
 TOP_FINAL = $(call stage_env,ctx_cache,$(TOP)/5_3_eco.odb,$(TOP)/6_final.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log && \
   GDS_ALLOW_EMPTY='fake.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=ctx_cache -rd in_def=$(TOP)/6_final.def \

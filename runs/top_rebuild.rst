@@ -617,3 +617,72 @@ confirm them. Of the four setup misses, one is inside the miss queue (``state[9]
 -16.7 ps) and three are column head data into the stage output registers (up to -2.1 ps); no port path misses.
 The remaining slew pins include hold buffers (``hold43257``); which of the 61 lie on the nets with
 router shorts was not looked into.
+
+ECO routing in a new session (top_eco_04, stopped)
+--------------------------------------------------
+
+``make top-final THREADS=8`` with the ECO's routing in sessions of its own. Extraction and the repair gave the same
+figures as ``top_eco_03`` (1,121 of 67,116 cells changed, setup +10.0 ps at SS, hold +5.1 ps at FF in the
+repair's own estimate, 2,101 changed nets). The first routing session stopped on the same pin after 9 min 41 s of
+its first pass::
+
+    [ERROR DRT-1231] Pin g_column\[0\].u_column.hold1\[138\]$_DFF_P_/SE does not have access point
+    [WARNING FLW-0128] net30245 loses its wires, since the router found no access to g_column\[0\].u_column.hold1\[138\]$_DFF_P_/SE; a new session routes again
+
+The database that it wrote back still had the changed nets, and only they, without wires (2,106 nets, counted by
+odb). The second session's first pass read::
+
+    Completing 10% with 94 violations.
+    Completing 20% with 5343 violations.
+
+so the jump that ``top_eco_03``'s second attempt showed is not the restart's doing: the first pass meets thousands
+of markers once it reaches the spine between x = 250 and 500 um, where ``top_eco_03`` ended with most of its
+5,494. The run was stopped there. Routing only the changed nets among the wires that stay has not converged on
+this top in any of its tries, and the full route from guides has (``top_route_03``). The ECO's routing therefore
+now takes up every wire and routes the whole top again on its guides: the changed nets' from the ECO's incremental
+global route, the rest from the global route stage. The B0 round's routing of the top does the same, except that
+the clock nets keep their frozen wires.
+
+South-edge port nets along the die's edge
+-----------------------------------------
+
+The slew pins that ``signoff_top_diag_01`` found at the top (worst 599.0 ps at ``wire21938/A``) are already in the
+ECO's own repair report, and all that were read lie on south-edge port nets: the input pin of the first buffer
+behind a south-edge port, or of a hold buffer that the ECO put on such a net. A scratch session on
+``top_route_03`` with its own SPEF read the nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - First cell, at (x, y) um
+     - Slew at SS
+   * - ``axi_rdata[210]``
+     - ``wire21938`` (BUFx12f), 537.8, 112.9
+     - 599.2 ps
+   * - ``axi_rdata[209]``
+     - ``wire21940`` (BUFx16f), 536.8, 114.2
+     - 531.4 ps
+   * - ``axi_rdata[227]``
+     - ``wire21932`` (BUFx12f), 545.5, 114.2
+     - 494.9 ps
+   * - ``ahb_hwdata[7]``
+     - ``input30828`` (BUFx2), 622.2, 112.9
+     - 485.7 ps
+   * - ``ahb_hwdata[12]``
+     - ``input30803`` (BUFx2), 624.8, 112.9
+     - 477.4 ps
+   * - ``axi_rdata[5]``
+     - ``wire21896`` (BUFx16f), 434.8, 113.4
+     - 430.0 ps
+
+The ports stand on the die's south edge under the south row of partitions, and no cell can stand under a
+partition, so each port's first cell is on the spine's edge about 113 um above its pin. ``axi_rdata[210]``'s pin
+is at x = 537.5 um and its buffer at 537.8 um, but its guides and wires run east along the 4 um strip between the
+die's edge and the partitions on M2, up the channel between ``u_bank6`` and ``u_bank7`` on M3 and back west through
+the spine: 7.7 kOhm and 46.1 fF in the SPEF (one M3 segment alone 3.4 kOhm). Of the 862 south-edge port nets,
+338 have guides that run more than 50 um upright on M3 or M5 (the strip and the channels) in ``top_grt_17``; 518
+go straight up on M7 over the partitions. A trial global route with the strip closed to M2 to M6 over the
+partitions had not ended after 40 minutes and was stopped, and an incremental global route of those nets with the
+strip closed left their guides as they were. The cause at the global route stage is not found yet, and the ECO
+does not change these nets' routes.

@@ -87,48 +87,5 @@ dict for {name held} $clock_nets {
 }
 utl::info FLW 125 "$fixed clock nets keep their wires as FIXED"
 
-# The detailed router can stop on a pin that it finds no access to (DRT-1231), on a net that the round did not
-# change, once a new or moved cell stands beside it (top_b0_eco_01, 3 minutes into its first pass). That net
-# loses its wires too, and the router starts again. The router's log goes to reports/5_eco.drt.log, since the
-# error that Tcl sees holds only the message's number, and the log names the pin.
-set router_log $reports/5_eco.drt.log
-file delete $router_log
-set attempts 0
-while {1} {
-    utl::redirectFileAppendBegin $router_log
-    set failed [catch {detailed_route -output_drc $reports/5_eco.drc.rpt -verbose 1} message]
-    utl::redirectFileEnd
-    if {!$failed} {
-        break
-    }
-    incr attempts
-    set log [open $router_log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-    close $log
-    if {$attempts > 5 || [llength $pins] == 0} {
-        utl::error FLW 126 "detailed routing stopped: $message"
-    }
-    set pin_name [lindex $pins end]
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        utl::error FLW 129 "no instance for the pin $pin_name"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if {[dict exists $clock_nets [$net getName]]} {
-        utl::error FLW 127 "clock net [$net getName] has a pin without access: $pin_name"
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    utl::warn FLW 128 "[$net getName] loses its wires, since the router found no access to $pin_name"
-}
-set violations 0
-if {[file exists $reports/5_eco.drc.rpt]} {
-    set drc [open $reports/5_eco.drc.rpt]
-    set violations [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
-    close $drc
-}
-utl::info FLW 123 "router violations after the ECO: $violations"
-
-write_db $::env(FLOW_OUTPUT)
+# The database goes to the routing sessions (eco_b0_route.tcl) with the changed nets unrouted.
+write_db [file rootname $::env(FLOW_OUTPUT)]_unrouted.odb

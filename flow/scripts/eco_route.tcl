@@ -2,19 +2,30 @@ set scripts [file dirname [info script]]
 set ::clock_tree_built 1
 source $scripts/setup.tcl
 
-# ROUTING OF THE TOP ECO'S CHANGED NETS
-# Reads the ECO's database with its changed nets unrouted (FLOW_INPUT) and routes them among the wires that stay.
-# The detailed router can stop on a pin that it finds no access to (DRT-1231), on a net that the round did not
-# change, once a new or moved cell stands beside it. A second attempt in the same session did not start clean: in
-# top_eco_03 the first attempt had found 94 markers in its first 10% of the die, the second 5,588, and the second
-# ended all its passes at 5,494 (why was not looked into). So this session then takes up that net's wires, writes
-# the database back to FLOW_INPUT and exits with status 3, and the make rule starts a new session. The router's
-# log goes to reports/5_3_eco.drt.log, since the error that Tcl sees holds only the message's number, and the log
-# names the pin. A route that ends with violations writes its database beside the output, not as it, so that the
-# stage fails and is run again.
+# ROUTING OF THE TOP ECO
+# Reads the ECO's database (FLOW_INPUT), takes up every signal and clock wire and routes the whole top again in
+# detail on its guides: those of the changed nets from the ECO's incremental global route, the rest from the
+# global route stage. Routing only the changed nets among the wires that stay did not converge on this top:
+# - top_eco_03 stopped on DRT-1231 (a pin without access point) on a net that the round had not changed, and a
+#   second attempt in the same session ended all its passes at 5,494 router violations (3,079 shorts), most of
+#   them in the spine between x = 250 and 500 um;
+# - top_eco_04 stopped on the same pin after 9 min of its first pass; a new session on its database, with that
+#   net's wires taken up, had 94 markers at 10% of the first pass and 5,343 at 20%, and was stopped.
+# The full route from guides converged on this top with no violation in top_route_03 (ten passes, 2 h 22 min).
+# The router's log goes to reports/5_3_eco.drt.log, since the error that Tcl sees holds only the message's number,
+# and the log names the pin of a DRT-1231. A route that ends with violations writes its database beside the output,
+# not as it, so that the stage fails.
 set reports $::env(FLOW_REPORTS)
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
+set taken 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr taken
+    }
+}
+utl::info FLW 130 "$taken nets lose their wires and are routed again from their guides"
 set router_log $reports/5_3_eco.drt.log
 file delete $router_log
 utl::redirectFileAppendBegin $router_log
@@ -22,24 +33,9 @@ set failed [catch {detailed_route -output_drc $reports/5_3_eco.drc.rpt -verbose 
 utl::redirectFileEnd
 if {$failed} {
     set log [open $router_log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+    set pins [regexp -all -inline {Pin \S+ does not have access point} [read $log]]
     close $log
-    if {[llength $pins] == 0} {
-        utl::error FLW 126 "detailed routing stopped: $message"
-    }
-    set pin_name [lindex $pins end]
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        utl::error FLW 129 "no instance for the pin $pin_name"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    utl::warn FLW 128 "[$net getName] loses its wires, since the router found no access to $pin_name; a new session routes again"
-    write_db $::env(FLOW_INPUT)
-    exit 3
+    utl::error FLW 126 "detailed routing stopped: $message [lindex $pins end]"
 }
 
 set violations 0
