@@ -241,7 +241,7 @@ top-route: top-grt
 # (eco_top.tcl) and routes the nets that it changed (eco_route.tcl), in a new session after each pin that the router
 # finds no access to, six sessions at most; the final stage takes the repaired database.
 top-eco: top-route
-	$(call stage,$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_top.tcl $(FLOW_SCRIPTS)/eco_top_clock.tcl $(FLOW_SCRIPTS)/eco_b0_procs.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_route.tcl constraints/ctx_cache_func.sdc,,$(TOP_ECO))
+	$(call stage,$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_top.tcl $(FLOW_SCRIPTS)/eco_top_clock.tcl $(FLOW_SCRIPTS)/eco_b0_procs.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/south_port_guides.tcl constraints/ctx_cache_func.sdc,,$(TOP_ECO))
 
 top-final: top-eco bank-final
 	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_3_eco.odb $(BANK_VIEWS) $(BANK)/6_final.gds $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_cache_func.sdc,,$(TOP_FINAL))

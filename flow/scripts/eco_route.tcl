@@ -12,6 +12,7 @@ source $scripts/setup.tcl
 # - top_eco_04 stopped on the same pin after 9 min of its first pass; a new session on its database, with that
 #   net's wires taken up, had 94 markers at 10% of the first pass and 5,343 at 20%, and was stopped.
 # The full route from guides converged on this top with no violation in top_route_03 (ten passes, 2 h 22 min).
+# The south-edge port nets get the guides of a straight route first (south_port_guides.tcl).
 # The router's log goes to reports/5_3_eco.drt.log, since the error that Tcl sees holds only the message's number,
 # and the log names the pin of a DRT-1231. A route that ends with violations writes its database beside the output,
 # not as it, so that the stage fails.
@@ -26,6 +27,8 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 130 "$taken nets lose their wires and are routed again from their guides"
+source $scripts/south_port_guides.tcl
+utl::info FLW 132 "[south_port_guides $block] south-edge port nets get the guides of a straight route on M7"
 set router_log $reports/5_3_eco.drt.log
 file delete $router_log
 utl::redirectFileAppendBegin $router_log
