@@ -91,7 +91,7 @@ TOP_B0_FINAL = $(call b0_env,ctx_cache,$(TOP_B0)/5_eco.odb,$(TOP_B0)/6_final.odb
 
 top-b0-eco: bank-b0-abstract
 	$(call stage,$(TOP_B0)/5_eco.odb,$(TOP)/6_final.odb $(TOP)/6_final.spef $(BANK_B0_VIEWS) $(B0_ECO_SCRIPTS) \
-	  $(FLOW_SCRIPTS)/eco_b0_top.tcl $(FLOW_SCRIPTS)/eco_b0_route.tcl constraints/ctx_cache_func.sdc,CLK_PERIOD_PS=$(B0_PERIOD_PS),$(TOP_B0_ECO))
+	  $(FLOW_SCRIPTS)/eco_b0_top.tcl $(FLOW_SCRIPTS)/eco_b0_route.tcl $(FLOW_SCRIPTS)/south_port_guides.tcl constraints/ctx_cache_func.sdc,CLK_PERIOD_PS=$(B0_PERIOD_PS),$(TOP_B0_ECO))
 
 top-b0: top-b0-eco bank-b0
 	$(call stage,$(TOP_B0)/6_final.odb,$(TOP_B0)/5_eco.odb $(BANK_B0_VIEWS) $(BANK_B0)/6_final.gds $(B0_FINAL_SCRIPTS) \

@@ -9,7 +9,8 @@ source $scripts/eco_b0_procs.tcl
 # from the frozen global route. The clock nets keep their frozen wires. Routing only the changed nets among the
 # wires that stay did not converge on the base revision's top (top_eco_03 and top_eco_04, in the base revision's
 # eco_route.tcl), and the full route from guides did in top_route_03. A pin without access (DRT-1231) stops the
-# stage, with the pin named; the router's log goes to reports/5_eco.drt.log. A route that ends with violations
+# stage, with the pin named. The south-edge port nets get the guides of a straight route, as in the base
+# revision (south_port_guides.tcl); the router's log goes to reports/5_eco.drt.log. A route that ends with violations
 # writes its database beside the output, not as it, so that the stage fails.
 set reports $::env(FLOW_REPORTS)
 set block [ord::get_db_block]
@@ -23,6 +24,8 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 130 "$taken nets lose their wires and are routed again from their guides; [dict size $clock_nets] clock nets keep theirs"
+source $scripts/south_port_guides.tcl
+utl::info FLW 132 "[south_port_guides $block] south-edge port nets get the guides of a straight route on M7"
 set router_log $reports/5_eco.drt.log
 file delete $router_log
 utl::redirectFileAppendBegin $router_log
