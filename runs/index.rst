@@ -1125,3 +1125,36 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 67,679
      - n/a
      - top_rebuild.rst
+   * - top_eco_04
+     - ctx_cache
+     - ECO on top_route_03 with the changed nets routed in a new session after DRT-1231: the new session read 5,343 markers at 20% of its first pass and was stopped
+     - +10.0 (estimate)
+     - n/a
+     - +5.1 (estimate)
+     - n/a
+     - n/a
+     - 67,679
+     - n/a
+     - top_rebuild.rst
+   * - top_eco_05
+     - ctx_cache
+     - ECO on top_route_03, then every wire taken up and the whole top routed again on guides, with straight M7 guides for 854 south-edge port nets: 0 router violations after ten passes, 3 h 16 min; final report setup -17.1 ps at SS, hold -21.2 ps at FF
+     - -17.1
+     - -56.2
+     - -21.2
+     - n/a
+     - 0
+     - 67,679
+     - n/a
+     - top_rebuild.rst
+   * - signoff_top_04
+     - ctx_cache
+     - whole sign-off on top_eco_05's final database: SIGNOFF FAIL, drc (one V1.S.2 marker) and record fail, slack and electrical open (2 slew pins at 324.3 ps); clocks, ir, lvs and routing pass
+     - -17.1
+     - -56.2
+     - -21.4
+     - n/a
+     - 0
+     - 67,679
+     - n/a
+     - top_rebuild.rst

@@ -686,3 +686,103 @@ go straight up on M7 over the partitions. A trial global route with the strip cl
 partitions had not ended after 40 minutes and was stopped, and an incremental global route of those nets with the
 strip closed left their guides as they were. The cause at the global route stage is not found yet, and the ECO
 does not change these nets' routes.
+
+ECO with the whole top routed again on guides (top_eco_05)
+----------------------------------------------------------
+
+``make top-final THREADS=8`` on commit 51b1bef. Extraction and the repair as in ``top_eco_03`` (1,121 of 67,116
+cells changed, 2,101 changed nets), then ``eco_route.tcl`` in a session of its own::
+
+    [INFO FLW-0130] 68208 nets lose their wires and are routed again from their guides
+    [INFO FLW-0132] 854 south-edge port nets get the guides of a straight route on M7
+    violations 55,346  13,092  10,001  1,174  323  156  58  9  9  0
+    [INFO DRT-0267] cpu time = 23:51:14, elapsed time = 03:15:42, memory = 22073.16 (MB), peak = 37733.66 (MB)
+    [INFO FLW-0094] router violations after the top ECO: 0
+
+The route took 54 minutes more than ``top_route_03`` (3 h 16 min against 2 h 22 min) and peaked at 37.7 GB.
+
+Flat timing on its final database (``make flat-timing`` sessions, two at a time at two threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_route_03, before the ECO
+     - top_eco_05
+   * - setup at SS, func
+     - -72.9 ps (TNS -7,916 ps)
+     - -17.1 ps (TNS -56.2 ps)
+   * - hold at SS, func
+     - n/a
+     - -8.1 ps
+   * - hold at FF, func
+     - -11.4 ps
+     - -17.1 ps (TNS -122.6 ps)
+   * - shift at SS and FF
+     - not run
+     - PASS (hold +24.1 ps at SS)
+   * - insertion at SS
+     - 516.9 ps
+     - 515.3 ps
+   * - skew at SS (FF)
+     - 122.4 ps (86.7 ps)
+     - 107.5 ps (76.1 ps)
+   * - across the partition boundary, setup and hold at SS
+     - +225.3 ps, +65.5 ps
+     - +236.5 ps, +63.2 ps
+
+The earliest register is a stage output register (``g_stage_merge[3].u_port_output.out_payload[12]``, 396.0 ps
+early at SS) and the latest a column's block copy (515.3 ps). ``make scan-flush-top`` passed: 44 chains, 53,706
+flops, 1,569 shift cycles, simulated in 454 s.
+
+Whole sign-off (signoff_top_04)
+-------------------------------
+
+``signoff run signoff/ctx_cache.toml -j 10 --out build/signoff/top_04`` on ``top_eco_05``'s final database, the
+first whole run on the rebuilt top::
+
+    OPEN  electrical   11 of 13 items passed, 370 s
+            fail slew/func/SS: 2 pins over; worst g_column[7].u_column.hold1[81]$_DFF_P_/D 0.3243 ns (at most 0.32), _41672_/A2 0.3242 ns (at most 0.32)
+    OPEN  slack        29 of 36 items passed, 375 s
+            fail setup/func/SS: -0.017134 ns (at least 0), u_port_tx.bus_valid$_SDFF_PN0_/QN to g_column[4].u_column.avoid[3]$_SDFF_PN1_/D; 9 of 32843 endpoints miss, by 0.05615 ns in all
+            fail hold/func/FF: -0.0214 ns (at least 0), axi_rdata[6] to u_miss_queue.slot_data[6]$_DFF_P_/D; 41 of 32840 endpoints miss, by 0.2531 ns in all
+    PASS  clocks       16 of 16 items passed, 1078 s
+    PASS  ir           2 of 2 items passed, 1170 s
+    PASS  routing      5 of 5 items passed, 1965 s
+    FAIL  drc          3 of 4 items passed, 2965 s
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (337.71, 119.71) in ctx_cache; stock blocks have none
+    FAIL  record       13 of 20 items passed, 0 s
+    SIGNOFF FAIL ctx_cache (not signed off): 26 passed; failed: drc, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Every other group passes, among them lvs, gatesim, equiv, crossings, grid, macros, power and the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - signoff_top_diag_01 (top_eco_03, router violations left)
+     - signoff_top_04 (top_eco_05)
+   * - slew at SS
+     - 61 pins over, worst 599.0 ps
+     - 2 pins over, worst 324.3 ps
+   * - setup at SS
+     - -16.7 ps (4 endpoints)
+     - -17.1 ps (9 endpoints)
+   * - hold at FF
+     - +5.1 ps
+     - -21.4 ps (41 endpoints)
+   * - static drop
+     - 1.43% / 1.44%
+     - 1.44% (figure of the run)
+   * - DRC
+     - not run
+     - one V1.S.2 marker at (337.71, 119.71) um
+
+The straight routes took the slew misses on the south-edge port nets away, and with them the wire delay that
+the ECO's hold repair had counted on: the 41 hold misses at FF are the AXI read data inputs into the miss queue's
+slot data (``axi_rdata[6]`` at -21.4 ps), which read +173.4 ps on ``top_route_03``'s wires and +19.8 ps on
+placement estimates in a scratch session before the route. The setup misses are column inputs (the transmit
+port's bus valid into ``g_column[4].u_column.avoid[3]``), where the full route's wires differ from the extracted
+ones that the repair read. The record group fails because ``runs/signoff.csv`` still holds the figures of the top
+before the RTL rounds (46,930 synthesized cells against 45,116 recorded, for one); it is recorded again once the
+rebuilt top passes.

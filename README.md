@@ -22,15 +22,16 @@ on `bank_final_08` gives SIGNOFF PASS (setup +10.0 ps at SS, hold +5.4 ps at FF,
 margin, scan chains ordered by clock leaf, scan ports beside their partitions' columns and the stage output
 registers at their port buffers. Its clock rule now keeps the minimum width (the double-width rule was against the
 kit's rules and left the router stuck on 'Rect Only' markers), and it is routed with no router violation
-(`top_route_03`, 2 h 22 min). On those wires, before its ECO, flat timing reads setup -72.9 ps at SS, hold -11.4 ps
-at FF, insertion 516.9 ps and skew 122.4 ps. Its ECO (`top_eco_03`), which now extracts in a session of its own
-and routes only the nets that it changed, repaired 1,121 of 67,116 cells to +10.0 ps setup and +5.1 ps hold in its
-own estimate, with its clock step at 97.8 ps in its own skew figure. Its router then stopped on a pin without
-access, and its second attempt in the same session ended at 5,494 violations, so the rebuilt top has no clean
-final database and its whole sign-off has not run; the ECO's routing now starts a new session after such a stop,
-which has not run yet. Its last routed database and
-whole sign-off run (`top_eco_02`, `signoff_top_03`: SIGNOFF OPEN with ir, slack, clocks and electrical open) are of
-the RTL before both rounds, and the figures below from them say so. The B0 rounds (935 MHz) have run on stand-ins
+(`top_route_03`, 2 h 22 min). Its ECO (`top_eco_05`) repairs on the extracted wires (1,121 of 67,116 cells
+changed), then takes up every wire and routes the whole top again on guides, with straight M7 guides for the
+south-edge port nets that the global router had taken along the die's edge: no router violation after 3 h 16 min.
+Its first whole sign-off run (`signoff_top_04`) is SIGNOFF FAIL: clocks, ir, lvs and routing pass; setup misses
+by 17.1 ps at SS on 9 endpoints, hold by 21.4 ps at FF on 41 AXI read data inputs that lost their wire delay with
+the straight routes, 2 pins are over the slew limit by 4.3 ps, DRC finds one V1.S.2 marker, and the recorded
+figures are those of the top before the RTL rounds. Flat timing reads skew 107.5 ps at SS and insertion 515.3 ps.
+A second ECO stage (`top-fix`) repairs these on the routed database and routes only the nets that it changes; no
+result of it is recorded yet. Figures below that name `top_eco_02` or `signoff_top_03` are of the top on the RTL
+before both rounds. The B0 rounds (935 MHz) have run on stand-ins
 for the frozen databases: the partition's signs off, the top's is repaired but not routed. Every miss is listed in
 `signoff/pending` and below.
 
@@ -42,20 +43,20 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +5.4 ps at FF (sign-off, SIGNOFF PASS); rebuilt top routed, before its ECO: flat setup -72.9 ps at SS, hold -11.4 ps at FF; its ECO's repair estimate +10.0 ps and +5.1 ps, its routing left 5,494 violations; routed top of the RTL before the rounds: setup -59.8 ps, hold -12.6 ps (sign-off) | signoff_bank_08, top_route_03, top_eco_03, signoff_top_03 |
+| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +5.4 ps at FF (sign-off, SIGNOFF PASS); rebuilt top after its ECO: setup -17.1 ps at SS on 9 endpoints, hold -21.4 ps at FF on 41 AXI read data inputs (sign-off, SIGNOFF FAIL); before its ECO flat setup -72.9 ps at SS, hold -11.4 ps at FF | signoff_bank_08, signoff_top_04, top_route_03 |
 | Core clock, B0 revision | 935 MHz by ECO | partition after its round on `bank_final_08`: setup +24.2 ps at SS, hold +5.6 ps at FF (sign-off), 103 of 27,986 cells resized or Vt-swapped, insertion -0.1 ps, SIGNOFF PASS (the partition is frozen only with the top); top: repair alone on the RTL before the rounds, not routed, -94.4 ps at SS in the repair's estimate (AXI read valid into a clock gate enable) | bank_b0_eco_03, signoff_bank_b0_04, top_b0_repair_01 |
 | Fabric clock | 400 MHz, asynchronous | no fclk path failing on the routed top | top_eco_02 |
-| Stage port budgets | 430 ps in and out | rebuilt top in sign-off's slack and clocks groups on `top_eco_03`'s final database (router violations left): its four setup misses are register to register (the miss queue's `bank_miss_done[8]` at -16.7 ps and three stage output registers at up to -2.1 ps), port register skew 28.4 ps against 55.6 ps; routed top before the rounds: -5.6 ps on `ack_req_ready`, port register skew 69.1 ps | signoff_top_diag_01, top_eco_02 |
+| Stage port budgets | 430 ps in and out | rebuilt top after its ECO: no stage port path among the setup misses, port register skew within the clocks group (PASS); routed top before the rounds: -5.6 ps on `ack_req_ready`, port register skew 69.1 ps | signoff_top_04, top_eco_02 |
 | AXI4 port budgets | 580 ps in and out | rebuilt top at global route: no AXI setup path on the worst list, input hold -8.1 ps at FF on `axi_rdata[10]`; routed top before the rounds: -59.8 ps from `axi_rvalid` into a clock gate enable (sign-off) | top_grt_16, signoff_top_03 |
 | AHB-Lite port budgets | 1.1 ns of fclk | met on the routed top | top_eco_02 |
-| Insertion delay | at most 595 ps | rebuilt top: 516.9 ps flat at SS on its routed wires before its ECO (558.3 ps on the global route estimate); routed top before the rounds 596.6 ps; partition 217.1 ps (share 240) | top_route_03, top_grt_17, top_eco_02, bank_final_08 |
-| Skew | at most 100 ps | rebuilt top: 122.4 ps flat at SS (86.7 ps at FF) on its routed wires before its ECO, whose clock step reads 97.8 ps in its own figure; routed top before the rounds 193.3 ps; partition spread 21.5 ps (share 30) | top_route_03, top_eco_03, top_eco_02, bank_final_08 |
+| Insertion delay | at most 595 ps | rebuilt top after its ECO: 515.3 ps flat at SS (358.0 ps at FF); before its ECO 516.9 ps; routed top before the rounds 596.6 ps; partition 217.1 ps (share 240) | top_eco_05, top_route_03, top_eco_02, bank_final_08 |
+| Skew | at most 100 ps | rebuilt top after its ECO: 107.5 ps flat at SS (76.1 ps at FF), the stage output registers earliest at 396.0 ps; before its ECO 122.4 ps; routed top before the rounds 193.3 ps; partition spread 21.5 ps (share 30) | top_eco_05, top_route_03, top_eco_02, bank_final_08 |
 | SLVT share | at most 35% of cells | partition 12.3%, top 9.7% at global route (9.0% routed before the rounds) | bank_final_08, top_grt_17, top_eco_02 |
 | Outline | partition at most 17,900 um2, top at most 259,000 um2 | partition 167.508 x 106.380 um (17,820 um2), top 803.52 x 321.57 um (258,390 um2), each within its locked goal in sign-off's placement and goals groups | bank_final_05, top_eco_02 (sign-off groups run alone) |
 | Partition starting utilization | 53% | 53.00% | bank_place_03 (`make figure-utilization`) |
 | Channels between partitions | at most 12 um | 11.99 um | top_place_03 |
 | Routing layers | partition to M6, top to M7 | partition routed on M2 to M6, no violation; top routed on M2 to M7, no router violation (M8 given to the global router but blocked); sign-off's routing and DRC pass on the repaired top (one M4 marker before its ECO) | bank_final_05, signoff_top_03, signoff_top_02 |
-| Static IR drop | 1.0% partition, 2.0% top | partition passes sign-off's ir check; rebuilt top fed at its bumps 1.43% on VDD and 1.44% on VSS in sign-off's ir group on `top_eco_03`'s final database, which still has router violations; 2.50% and 3.32% on the routed top before the rounds | sign-off, signoff_top_diag_01, signoff_top_03 |
+| Static IR drop | 1.0% partition, 2.0% top | partition passes sign-off's ir check; rebuilt top fed at its bumps passes sign-off's ir group, 1.44% in the run's figure; 2.50% and 3.32% on the routed top before the rounds | sign-off, signoff_top_04, signoff_top_03 |
 | Idle hit latency | at most 10 edges | 10 edges from the farthest bank, with the stage input register of the RTL round (9 before it) | bench `+test=latency` |
 | Throughput | 1000 contexts per 1000 cycles | 1033 (1039 before the first RTL round); the run fails below 1000 | bench `+test=workload` |
 | Coverage | 90% of lines and branches | 99.676% and 99.605% on the second round's RTL (99.4% and 98.9% before the rounds) | func_top_01 |
@@ -67,18 +68,19 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 
 Not yet settled:
 
-- The top on the second round's RTL is routed with no router violation (`top_route_03`). Its ECO (`top_eco_03`)
-  ended with 5,494 router violations (3,121 of them shorts): the router stopped once on a pin without access
-  (`DRT-1231`) on a net that the round had not changed, and its second attempt in the same session found 5,588
-  markers in its first 10% against 94 in the first, and stopped moving at 5,494. The cause inside the router was
-  not looked into; the ECO's routing now starts a new session after such a stop and fails on any violation left,
-  and has not run in that form. The top's whole sign-off has not run on the rebuilt top, so every signed-off
-  figure of the top below is from `top_eco_02` and `signoff_top_03`, on the RTL before the rounds.
-- Flat timing of the rebuilt top on its routed wires before the ECO (`top_route_03`, functional mode; shift not
-  run): setup -72.9 ps at SS (TNS -7,916 ps), hold -11.4 ps at FF, insertion 516.9 ps, skew 122.4 ps at SS against
-  100 ps, with the east stage output registers earliest. The ECO's clock step takes two delay buffers from the late
-  partitions' pins and puts 94 in front of 62 early leaves, which reads 97.8 ps in its own figure before the
-  changed nets are routed; flat timing has not been run after it.
+- The rebuilt top is not signed off. Its ECO's routing of the changed nets alone did not converge in any try
+  (`top_eco_03` ended at 5,494 router violations, `top_eco_04` read 5,343 markers at 20% of its first pass and
+  was stopped), so the ECO now routes the whole top again on guides (`top_eco_05`, 3 h 16 min, no violation).
+  `signoff_top_04` on it: setup -17.1 ps at SS (9 endpoints), hold -21.4 ps at FF (41 AXI read data inputs),
+  2 slew pins at 324.3 ps, one V1.S.2 marker at (337.71, 119.71) um, and the record group fails on figures of
+  the top before the rounds. The global route stage still takes 338 of the 862 south-edge port nets along the
+  die's edge and up the channels on M2 and M3; only the ECO's routing gives them straight guides, so the first
+  repair reads the long wires and their delay.
+- Flat timing of the rebuilt top after its ECO (`top_eco_05`): setup -17.1 ps at SS, hold -8.1 ps at SS and
+  -17.1 ps at FF in the functional mode, shift passes at SS and FF; insertion 515.3 ps; skew 107.5 ps at SS
+  against 100 ps, with the stage output registers earliest (396.0 ps). The first ECO's clock step reads early
+  arrivals by scaling late ones, which on this database puts the earliest register 18 ps later than flat timing
+  does, so its goal of 90 ps came out at 107.5 ps; the second ECO stage reads the early arrivals at SS directly.
 - The clock rule of the trunk, H-tree, stretch and tap nets keeps the minimum width, with double spacing, since the
   kit forbids even multiples of the minimum width on M4 to M7. The global route estimate then put the top's latest
   register 56 ps later than with the double-width rule (565.0 ps against 508.6 ps); on the routed wires the flat
@@ -89,13 +91,11 @@ Not yet settled:
   route are there.
 - The top's tree uses 807 delay buffers and 73 clock gate clones, and matches the partitions through their
   view's clock tree path plus 19 ps that one flat run showed the view to under-report.
-- The repair limits with margin (slew to 240 ps, fanout 24, hold margin 10 ps) have not yet been seen on
-  extracted wires; the 248 slew pins of `signoff_top_03` stand until the top is routed again.
-- Sign-off's ir and clocks groups pass on the rebuilt top (`signoff_top_diag_01`: 1.43% and 1.44% drop, port
-  register skew 28.4 ps), but on `top_eco_03`'s final database, which has router violations, so their pending rows
-  are gone and a whole run on a clean database has still to confirm them. The grid's M7 pairs stand where the drop
-  analysis draws each partition's current; nothing checks the same current spread over the partition's pins. The
-  same run leaves setup -16.7 ps at SS on four endpoints (one in the miss queue, three stage output registers) and 61 slew pins (worst 599.0 ps).
+- The repair limits with margin (slew to 240 ps, fanout 24, hold margin 10 ps) leave 2 slew pins at 324.3 ps in
+  `signoff_top_04`, against 248 pins in `signoff_top_03` before them.
+- Sign-off's ir and clocks groups pass in the whole run on the rebuilt top (`signoff_top_04`). The grid's M7 pairs
+  stand where the drop analysis draws each partition's current; nothing checks the same current spread over the
+  partition's pins.
 - The partition's hold margin after its ECO is small: 5.4 ps at FF in sign-off, with flat timing across the
   hierarchy known to read hold inside a block 4 to 6 ps worse. Its input paths are repaired with a 10 ps wider
   margin than the rest, since routing after the repair took 13.8 ps from the fill data inputs in
@@ -103,7 +103,7 @@ Not yet settled:
 - With M7 as its top layer, the global router blocks M7 over the partitions as well as M6, so the south-edge port
   nets went round by the die's edge and the centre channel (about 270 um instead of 110 um) in every run up to
   `top_grt_08`. The top's global route now gives the router M8 and blocks it over the whole die, and detailed
-  routing stays on M2 to M7.
+  routing stays on M2 to M7; 338 of the 862 still go along the die's edge and up a channel (`top_grt_17`).
 - Repair buffers on the nets between the south-edge ports and their buffers were legalised far from the wire they
   were meant for; those nets are held from repair at global route, and their drivers only sized. Input hold at
   FF on the R channel's data registers is the one miss that this leaves at global route (-5.6 ps).
@@ -111,8 +111,9 @@ Not yet settled:
   only the repaired nets over the others' wires gave hundreds of thousands of router violations in `bank_final_04`;
   the cause, found since, is that the stage extracts its parasitics in the session that routes, and extraction
   drops the router's patches from the wires it reads (44,113 lines with RECT in a DEF of the routed partition
-  before extraction, 515 after). The top's ECO now extracts in a session of its own and routes only the nets that
-  it changed; the partition's stage, which is signed off, is unchanged. Routing from fresh guides of every net
+  before extraction, 515 after). The top's ECO now extracts in a session of its own and, since routing only its
+  changed nets did not converge either, routes the whole top again on guides; the partition's stage, which is
+  signed off, is unchanged. Routing from fresh guides of every net
   lost 19 ps of setup against the repair's estimate (`bank_final_04`). Its hold margins cost 2,348 and 286 buffers
   in `bank_final_08`.
 - Three of the top's mutants survive, and none changes an outcome that the Interface specification fixes (argued in
@@ -134,8 +135,8 @@ Not yet settled:
   into the slot gate, -29.5 ps on `ack_req_ready` and -28.4 ps into the writeback data gate in the repair's
   estimate, for the RTL round that registers those ports. Its setup repair inserted no buffer (`RSZ-0075`).
   The rounds hold the clock nets' wires as FIXED through detailed routing, since the router otherwise rewired 54
-  of the partition's 602 clock nets (`bank_b0_eco_01`). The top's round still starts the router again in the same
-  session after a pin without access, which in the base ECO (`top_eco_03`) ended at 5,494 violations.
+  of the partition's 602 clock nets (`bank_b0_eco_01`). The top's round now routes every net but the clock nets again on guides, as the
+  base ECO does, and has not run in that form.
 - An AHB transfer in the two fabric clock cycles after `frst_n` rises completes with OKAY and no effect, while the
   slave is still in its synchronised reset.
 
