@@ -10,7 +10,7 @@ It is built on ASAP7 for 900 MHz, and 935 MHz in the B0 revision by timing ECO.
 
 ![ctx_bank routed: four data SRAMs along the far edge, the tag SRAM by the spine edge, signal routing on M4 to M6](doc/images/ctx_bank_routed.png)
 
-![ctx_cache routed after its ECO (top_eco_02): eight partitions in two rows about the spine, the spine routed on M4 and M6, the south-edge port nets crossing the south row on M7](doc/images/ctx_cache_routed.png)
+![ctx_cache routed after its ECO (top_eco_05): eight partitions in two rows about the spine, the spine routed on M4 and M6, the south-edge port nets crossing the south row straight on M7 (drawn by scripts/layout_picture.py --wires)](doc/images/ctx_cache_routed.png)
 
 **Status: not signed off.** Two RTL rounds after the freeze of commit 924ba9c, each with its reasons in the
 specification, register the AXI channels and the stage inputs, drive every clock gate enable from a flop, gate each
