@@ -1158,3 +1158,25 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 67,679
      - n/a
      - top_rebuild.rst
+   * - top_fix_01
+     - ctx_cache
+     - second ECO on top_eco_05's routed database: clock step on SS early arrivals (93 delay buffers), slew, hold and setup repair, 244 cells changed, 467 nets routed alone: 0 router violations in 65 min; flat timing passes in func and shift at SS and FF, skew 96.1 ps
+     - +4.0
+     - 0
+     - +1.4 (flat)
+     - n/a
+     - 0
+     - 67,902
+     - n/a
+     - top_rebuild.rst
+   * - signoff_top_diag_02
+     - ctx_cache
+     - sign-off's slack, electrical and drc groups alone on top_fix_01's final database: setup and slew pass, hold -1.4 ps at FF on 1 endpoint, the V1.S.2 marker of signoff_top_04 still there
+     - pass
+     - 0
+     - -1.4
+     - n/a
+     - 0
+     - 67,902
+     - n/a
+     - top_rebuild.rst

@@ -786,3 +786,85 @@ port's bus valid into ``g_column[4].u_column.avoid[3]``), where the full route's
 ones that the repair read. The record group fails because ``runs/signoff.csv`` still holds the figures of the top
 before the RTL rounds (46,930 synthesized cells against 45,116 recorded, for one); it is recorded again once the
 rebuilt top passes.
+
+Second ECO on the routed top (top_fix_01)
+-----------------------------------------
+
+``make top-fix THREADS=8`` on ``top_eco_05``'s routed database (commit 69bc3ce): extraction in a session of its own,
+then ``eco_fix_top.tcl`` and ``eco_fix_route.tcl``. A first form sourced the first ECO's clock step, which read the
+earliest register at 414.2 ps by scaling its late arrival and added one delay buffer; it was stopped before routing.
+The step of its own reads each register's arrivals with ``report_arrival -scene SS``, which agree with flat
+timing::
+
+    [INFO FLW-0140] before the second top ECO: setup SS -17.1 ps, hold SS -11.9 ps, hold TT -14.9 ps, hold FF -18.1 ps, slew violations 2
+    [INFO FLW-0145] before the clock step: top registers 396.0 to 515.3 ps at SS, 11.8 ps shared, skew 107.5 ps, floor 411.5 ps
+    [INFO FLW-0146] 93 delay buffers in front of 92 early leaves
+    [INFO FLW-0111] changed standard cells: 244 of 67679 (0.36%): added 223, removed 0, resized 21, moved 5
+    [INFO FLW-0142] after the second repair, on extracted and estimated parasitics: setup SS 5.0 ps, hold SS 21.5 ps, hold TT 10.4 ps, hold FF 5.0 ps, slew violations 0
+    violations 2,720  222  167  13  6  1  1  0
+    [INFO DRT-0267] cpu time = 07:34:13, elapsed time = 01:05:32, memory = 23758.13 (MB), peak = 26919.88 (MB)
+    [INFO FLW-0143] router violations after the second top ECO: 0
+
+Routing only the 467 changed nets converged here, where the first ECO's 2,101 did not. The first pass took 33
+minutes of the 65, walking the whole die.
+
+Flat timing on its final database (all four sessions of ``make flat-timing``) and sign-off's slack, electrical
+and drc groups alone (``signoff_top_diag_02``, ``--only slack,electrical,drc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_eco_05 (flat, signoff_top_04)
+     - top_fix_01 (flat, signoff_top_diag_02)
+   * - flat setup at SS, func
+     - -17.1 ps
+     - +4.0 ps
+   * - flat hold at SS / FF, func
+     - -8.1 ps / -17.1 ps
+     - +14.8 ps / +1.4 ps
+   * - flat shift, hold at SS / FF
+     - +24.1 ps / pass
+     - +24.1 ps / +8.5 ps
+   * - flat skew at SS (FF)
+     - 107.5 ps (76.1 ps)
+     - 96.1 ps (71.5 ps)
+   * - flat insertion at SS
+     - 515.3 ps
+     - 515.4 ps
+   * - earliest register at SS
+     - 396.0 ps (a stage output register)
+     - 407.5 ps (``g_column[2].u_column.hold1[0]``)
+   * - sign-off setup at SS
+     - -17.1 ps (9 endpoints)
+     - passes
+   * - sign-off hold at FF
+     - -21.4 ps (41 endpoints)
+     - -1.4 ps (1 endpoint, ``axi_rdata[191]`` into ``u_miss_queue.slot_data[191]``)
+   * - sign-off slew
+     - 2 pins over, worst 324.3 ps
+     - passes
+   * - cells
+     - 67,679
+     - 67,902 (SLVT 10.4%)
+
+Flat timing passes in every session, with skew and insertion within their limits, so the ``flat_timing``,
+``flat_clock_skew`` rows leave ``signoff/pending``. Sign-off's electrical group passes and asks for its pending row
+to go. The one hold miss at FF is an AXI read data input whose hold buffer (a BUFx2 after the port's BUFx16f, both
+RVT) leaves it 1.4 ps short; the flow's own final report reads -1.6 ps on ``axi_rdata[188]`` of the same group.
+
+``signoff_top_diag_02`` printed::
+
+    FAIL  electrical   13 of 14 items passed, 240 s
+            fail pending/*: nothing fails under the pending row ctx_cache:electrical: remove the row
+    OPEN  slack        34 of 36 items passed, 241 s
+            fail hold/func/FF: -0.001361 ns (at least 0), axi_rdata[191] to u_miss_queue.slot_data[191]$_DFF_P_/D; 1 of 32840 endpoints miss, by 0.001361 ns in all
+    OPEN  drc          3 of 4 items passed, 2048 s
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (337.71, 119.71) in ctx_cache; stock blocks have none
+
+The electrical row is taken out of ``signoff/pending``. The V1.S.2 marker stands where it stood on
+``top_eco_05``. The only signal via in the DEF within 0.1 um of it is a VIA12 of ``clk_delay_791_net`` at
+(337.725, 119.691) um, a net of the clock tree in front of ``g_column[5].u_column.u_hold0_gate``, which neither
+ECO changed; the other cut is not in the signal routing, so it is taken to be a V1 of the supply rails (not
+checked). The router does not model this rule. ``make scan-flush-top`` passed again on this netlist (44 chains,
+53,706 flops, 397 s).

@@ -29,8 +29,11 @@ Its first whole sign-off run (`signoff_top_04`) is SIGNOFF FAIL: clocks, ir, lvs
 by 17.1 ps at SS on 9 endpoints, hold by 21.4 ps at FF on 41 AXI read data inputs that lost their wire delay with
 the straight routes, 2 pins are over the slew limit by 4.3 ps, DRC finds one V1.S.2 marker, and the recorded
 figures are those of the top before the RTL rounds. Flat timing reads skew 107.5 ps at SS and insertion 515.3 ps.
-A second ECO stage (`top-fix`) repairs these on the routed database and routes only the nets that it changes; no
-result of it is recorded yet. Figures below that name `top_eco_02` or `signoff_top_03` are of the top on the RTL
+A second ECO stage (`top_fix_01`) repairs these on the routed database, with a clock step that reads
+early arrivals at SS directly, and routes only the 467 nets that it changed (no router violation). On it, flat
+timing passes in both modes at SS and FF (setup +4.0 ps, hold +1.4 ps at FF, skew 96.1 ps, insertion 515.4 ps),
+and sign-off's slack, electrical and drc groups run alone (`signoff_top_diag_02`) leave one hold miss of 1.4 ps at
+FF on an AXI read data input; setup and slew pass. Figures below that name `top_eco_02` or `signoff_top_03` are of the top on the RTL
 before both rounds. The B0 rounds (935 MHz) have run on stand-ins
 for the frozen databases: the partition's signs off, the top's is repaired but not routed. Every miss is listed in
 `signoff/pending` and below.
@@ -43,14 +46,14 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +5.4 ps at FF (sign-off, SIGNOFF PASS); rebuilt top after its ECO: setup -17.1 ps at SS on 9 endpoints, hold -21.4 ps at FF on 41 AXI read data inputs (sign-off, SIGNOFF FAIL); before its ECO flat setup -72.9 ps at SS, hold -11.4 ps at FF | signoff_bank_08, signoff_top_04, top_route_03 |
+| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +5.4 ps at FF (sign-off, SIGNOFF PASS); rebuilt top after its second ECO: setup passes at SS, hold -1.4 ps at FF on one AXI read data input (sign-off's slack group alone); flat over both levels setup +4.0 ps at SS, hold +1.4 ps at FF | signoff_bank_08, signoff_top_diag_02, top_fix_01 |
 | Core clock, B0 revision | 935 MHz by ECO | partition after its round on `bank_final_08`: setup +24.2 ps at SS, hold +5.6 ps at FF (sign-off), 103 of 27,986 cells resized or Vt-swapped, insertion -0.1 ps, SIGNOFF PASS (the partition is frozen only with the top); top: repair alone on the RTL before the rounds, not routed, -94.4 ps at SS in the repair's estimate (AXI read valid into a clock gate enable) | bank_b0_eco_03, signoff_bank_b0_04, top_b0_repair_01 |
 | Fabric clock | 400 MHz, asynchronous | no fclk path failing on the routed top | top_eco_02 |
 | Stage port budgets | 430 ps in and out | rebuilt top after its ECO: no stage port path among the setup misses, port register skew within the clocks group (PASS); routed top before the rounds: -5.6 ps on `ack_req_ready`, port register skew 69.1 ps | signoff_top_04, top_eco_02 |
 | AXI4 port budgets | 580 ps in and out | rebuilt top at global route: no AXI setup path on the worst list, input hold -8.1 ps at FF on `axi_rdata[10]`; routed top before the rounds: -59.8 ps from `axi_rvalid` into a clock gate enable (sign-off) | top_grt_16, signoff_top_03 |
 | AHB-Lite port budgets | 1.1 ns of fclk | met on the routed top | top_eco_02 |
-| Insertion delay | at most 595 ps | rebuilt top after its ECO: 515.3 ps flat at SS (358.0 ps at FF); before its ECO 516.9 ps; routed top before the rounds 596.6 ps; partition 217.1 ps (share 240) | top_eco_05, top_route_03, top_eco_02, bank_final_08 |
-| Skew | at most 100 ps | rebuilt top after its ECO: 107.5 ps flat at SS (76.1 ps at FF), the stage output registers earliest at 396.0 ps; before its ECO 122.4 ps; routed top before the rounds 193.3 ps; partition spread 21.5 ps (share 30) | top_eco_05, top_route_03, top_eco_02, bank_final_08 |
+| Insertion delay | at most 595 ps | rebuilt top: 515.4 ps flat at SS (358.2 ps at FF); routed top before the rounds 596.6 ps; partition 217.1 ps (share 240) | top_fix_01, top_eco_02, bank_final_08 |
+| Skew | at most 100 ps | rebuilt top: 96.1 ps flat at SS (71.5 ps at FF), 107.5 ps before the second ECO's clock step; routed top before the rounds 193.3 ps; partition spread 21.5 ps (share 30) | top_fix_01, top_eco_05, top_eco_02, bank_final_08 |
 | SLVT share | at most 35% of cells | partition 12.3%, top 9.7% at global route (9.0% routed before the rounds) | bank_final_08, top_grt_17, top_eco_02 |
 | Outline | partition at most 17,900 um2, top at most 259,000 um2 | partition 167.508 x 106.380 um (17,820 um2), top 803.52 x 321.57 um (258,390 um2), each within its locked goal in sign-off's placement and goals groups | bank_final_05, top_eco_02 (sign-off groups run alone) |
 | Partition starting utilization | 53% | 53.00% | bank_place_03 (`make figure-utilization`) |
@@ -70,17 +73,17 @@ Not yet settled:
 
 - The rebuilt top is not signed off. Its ECO's routing of the changed nets alone did not converge in any try
   (`top_eco_03` ended at 5,494 router violations, `top_eco_04` read 5,343 markers at 20% of its first pass and
-  was stopped), so the ECO now routes the whole top again on guides (`top_eco_05`, 3 h 16 min, no violation).
-  `signoff_top_04` on it: setup -17.1 ps at SS (9 endpoints), hold -21.4 ps at FF (41 AXI read data inputs),
-  2 slew pins at 324.3 ps, one V1.S.2 marker at (337.71, 119.71) um, and the record group fails on figures of
-  the top before the rounds. The global route stage still takes 338 of the 862 south-edge port nets along the
-  die's edge and up the channels on M2 and M3; only the ECO's routing gives them straight guides, so the first
-  repair reads the long wires and their delay.
-- Flat timing of the rebuilt top after its ECO (`top_eco_05`): setup -17.1 ps at SS, hold -8.1 ps at SS and
-  -17.1 ps at FF in the functional mode, shift passes at SS and FF; insertion 515.3 ps; skew 107.5 ps at SS
-  against 100 ps, with the stage output registers earliest (396.0 ps). The first ECO's clock step reads early
-  arrivals by scaling late ones, which on this database puts the earliest register 18 ps later than flat timing
-  does, so its goal of 90 ps came out at 107.5 ps; the second ECO stage reads the early arrivals at SS directly.
+  was stopped), so the ECO now routes the whole top again on guides (`top_eco_05`, 3 h 16 min, no violation). A
+  second ECO stage (`top_fix_01`) then routed its 467 changed nets alone with no violation. Sign-off's slack group
+  on it leaves hold -1.4 ps at FF on one AXI read data input; the whole run on it has not been made; the one DRC marker
+  (V1.S.2, beside a via of a clock tree net that neither ECO changed) stands on it too, and the recorded figures
+  in `runs/signoff.csv` are still those of the top before the RTL rounds; and the global route stage still takes 338 of the 862
+  south-edge port nets along the die's edge and up the channels on M2 and M3; only the ECO's routing gives them
+  straight guides, so the first repair reads the long wires and their delay.
+- Flat timing of the rebuilt top passes after its second ECO (`top_fix_01`) with little margin: hold +1.4 ps at
+  FF, setup +4.0 ps at SS, skew 96.1 ps against 100 ps. The first ECO's clock step reads early arrivals by scaling
+  late ones, 18 ps later than flat timing on `top_eco_05` (skew 107.5 ps there); the second reads them at SS
+  directly and put 93 delay buffers in front of 92 leaves.
 - The clock rule of the trunk, H-tree, stretch and tap nets keeps the minimum width, with double spacing, since the
   kit forbids even multiples of the minimum width on M4 to M7. The global route estimate then put the top's latest
   register 56 ps later than with the double-width rule (565.0 ps against 508.6 ps); on the routed wires the flat
