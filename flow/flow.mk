@@ -15,7 +15,7 @@ OPENROAD_RUN = timeout $(STAGE_TIMEOUT) openroad -exit -no_init -threads $(THREA
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-gpl bank-place bank-abstract bank-check-floorplan
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place
-.PHONY: bank-cts bank-grt bank-route bank-eco bank-final top-cts top-grt top-route top-eco top-fix top-final top-abstract
+.PHONY: bank-cts bank-grt bank-route bank-eco bank-final top-cts top-grt top-route top-eco top-fix top-fix2 top-final top-abstract
 
 # STAGE RUNNER
 # $(call stage,OUTPUT,INPUTS,SETTINGS,COMMAND) runs COMMAND unless OUTPUT exists and OUTPUT.sha256 holds the
@@ -226,7 +226,13 @@ TOP_FIX = $(call stage_env,ctx_cache,$(TOP)/5_3_eco.odb,$(TOP)/5_3_eco.spef) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_fix_top.tcl 2>&1 | tee $(TOP)/logs/5_4_fix.log && \
   $(call stage_env,ctx_cache,$(TOP)/5_4_fix_unrouted.odb,$(TOP)/5_4_fix.odb) \
   $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_fix_route.tcl 2>&1 | tee $(TOP)/logs/5_4_fix_route.log
-TOP_FINAL = $(call stage_env,ctx_cache,$(TOP)/5_4_fix.odb,$(TOP)/6_final.odb) \
+TOP_FIX2 = $(call stage_env,ctx_cache,$(TOP)/5_4_fix.odb,$(TOP)/5_4_fix.spef) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(TOP)/logs/5_4_fix_extract.log && \
+  $(call stage_env,ctx_cache,$(TOP)/5_4_fix.odb,$(TOP)/5_5_fix2.odb) FLOW_SPEF=$(TOP)/5_4_fix.spef \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_fix2_top.tcl 2>&1 | tee $(TOP)/logs/5_5_fix2.log && \
+  $(call stage_env,ctx_cache,$(TOP)/5_5_fix2_unrouted.odb,$(TOP)/5_5_fix2.odb) \
+  $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_fix2_route.tcl 2>&1 | tee $(TOP)/logs/5_5_fix2_route.log
+TOP_FINAL = $(call stage_env,ctx_cache,$(TOP)/5_5_fix2.odb,$(TOP)/6_final.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log && \
   GDS_ALLOW_EMPTY='fake.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=ctx_cache -rd in_def=$(TOP)/6_final.def \
     -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BANK)/6_final.gds" \
@@ -254,8 +260,14 @@ top-eco: top-route
 top-fix: top-eco
 	$(call stage,$(TOP)/5_4_fix.odb,$(TOP)/5_3_eco.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_fix_top.tcl $(FLOW_SCRIPTS)/eco_fix_route.tcl $(FLOW_SCRIPTS)/eco_b0_procs.tcl $(FLOW_SCRIPTS)/extract.tcl constraints/ctx_cache_func.sdc,,$(TOP_FIX))
 
-top-final: top-fix bank-final
-	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_4_fix.odb $(BANK_VIEWS) $(BANK)/6_final.gds $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_cache_func.sdc,,$(TOP_FINAL))
+# THIRD TOP ECO
+# Repairs what the second ECO's route left (hold at FF on AXI read data inputs), on its own extraction, and routes
+# a listed clock net again away from a cell's own V1 cut; only the changed and listed nets are routed.
+top-fix2: top-fix
+	$(call stage,$(TOP)/5_5_fix2.odb,$(TOP)/5_4_fix.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_fix2_top.tcl $(FLOW_SCRIPTS)/eco_fix2_route.tcl $(FLOW_SCRIPTS)/eco_b0_procs.tcl $(FLOW_SCRIPTS)/extract.tcl constraints/ctx_cache_func.sdc,,$(TOP_FIX2))
+
+top-final: top-fix2 bank-final
+	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_5_fix2.odb $(BANK_VIEWS) $(BANK)/6_final.gds $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_cache_func.sdc,,$(TOP_FINAL))
 
 # TOP ABSTRACT
 # The block's own views for the chip top, from the routed database and its parasitics.

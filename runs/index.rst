@@ -1180,3 +1180,36 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 67,902
      - n/a
      - top_rebuild.rst
+   * - top_fix_02
+     - ctx_cache
+     - third ECO on top_fix_01's routed database (``make top-fix2``): hold repair with an 8 ps margin (252 hold buffers), 256 cells changed, ``clk_delay_791_net`` routed again with V1 obstructions round its ICG pin's own cuts, 512 nets routed alone: 0 router violations in 50 min; flat timing passes in func and shift at SS and FF, skew 96.2 ps
+     - +6.6
+     - 0
+     - +8.1 (flat)
+     - n/a
+     - 0
+     - 68,157
+     - n/a
+     - top_rebuild.rst
+   * - signoff_top_05
+     - ctx_cache
+     - whole sign-off run of top_fix_02 with ``--record``: SIGNOFF FAIL on the pending rows alone (slack, drc and record pass, and their rows must go); every other group passes
+     - +6.6
+     - 0
+     - +8.1
+     - n/a
+     - 0
+     - 68,157
+     - n/a
+     - top_rebuild.rst
+   * - signoff_top_06
+     - ctx_cache
+     - whole sign-off run of top_fix_02 with ``--record`` and ``signoff/pending`` empty: SIGNOFF PASS (29 groups pass; drc on 535 of 2,673 windows)
+     - +6.6
+     - 0
+     - +8.1
+     - n/a
+     - 0
+     - 68,157
+     - n/a
+     - top_rebuild.rst

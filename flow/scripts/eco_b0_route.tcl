@@ -4,26 +4,26 @@ source $scripts/setup_b0.tcl
 source $scripts/eco_b0_procs.tcl
 
 # ROUTING OF THE TOP B0 ROUND
-# Reads the round's database (FLOW_INPUT), with its clock nets' wires FIXED, takes up every other wire and routes
-# those nets again in detail on their guides: the changed nets' from the round's incremental global route, the rest
-# from the frozen global route. The clock nets keep their frozen wires. Routing only the changed nets among the
-# wires that stay did not converge on the base revision's top (top_eco_03 and top_eco_04, in the base revision's
-# eco_route.tcl), and the full route from guides did in top_route_03. A pin without access (DRT-1231) stops the
-# stage, with the pin named. The south-edge port nets get the guides of a straight route, as in the base
-# revision (south_port_guides.tcl); the router's log goes to reports/5_eco.drt.log. A route that ends with violations
-# writes its database beside the output, not as it, so that the stage fails.
+# Reads the round's database (FLOW_INPUT), with its clock nets' wires FIXED and the nets that the round changed
+# unrouted (eco_b0_top.tcl), and routes those nets in detail among the wires that stay. Routing only the changed
+# nets did not converge after the base revision's first ECO (top_eco_04, 2,101 nets), where the full route from
+# guides did (top_eco_05, 3 h 16 min); it did converge for the base revision's two later rounds on the same top
+# (top_fix_01, 467 nets in 65 min; top_fix_02, 512 nets in 50 min, eco_fix_route.tcl and eco_fix2_route.tcl),
+# and the B0 repair changes a few hundred cells. A pin without access (DRT-1231) stops the stage, with the pin named.
+# The south-edge port nets get the guides of a straight route, as in the base revision (south_port_guides.tcl), so
+# that any of them that the round changed is routed on them; the router's log goes to reports/5_eco.drt.log. A
+# route that ends with violations writes its database beside the output, not as it, so that the stage fails.
 set reports $::env(FLOW_REPORTS)
 set block [ord::get_db_block]
 set clock_nets [b0_hold_clock_network $block {clk fclk}]
 set_routing_layers -signal M2-M7 -clock M4-M7
-set taken 0
+set unrouted 0
 foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $clock_nets [$net getName]] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr taken
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
     }
 }
-utl::info FLW 130 "$taken nets lose their wires and are routed again from their guides; [dict size $clock_nets] clock nets keep theirs"
+utl::info FLW 130 "$unrouted nets without wires are routed; [dict size $clock_nets] clock nets keep their wires"
 source $scripts/south_port_guides.tcl
 utl::info FLW 132 "[south_port_guides $block] south-edge port nets get the guides of a straight route on M7"
 set router_log $reports/5_eco.drt.log

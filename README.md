@@ -10,33 +10,26 @@ It is built on ASAP7 for 900 MHz, and 935 MHz in the B0 revision by timing ECO.
 
 ![ctx_bank routed: four data SRAMs along the far edge, the tag SRAM by the spine edge, signal routing on M4 to M6](doc/images/ctx_bank_routed.png)
 
-![ctx_cache routed after its ECO (top_eco_05): eight partitions in two rows about the spine, the spine routed on M4 and M6, the south-edge port nets crossing the south row straight on M7 (drawn by scripts/layout_picture.py --wires)](doc/images/ctx_cache_routed.png)
+![ctx_cache routed after its third ECO (top_fix_02): eight partitions in two rows about the spine, the spine routed on M4 and M6, the south-edge port nets crossing the south row straight on M7 (drawn by scripts/layout_picture.py --wires)](doc/images/ctx_cache_routed.png)
 
-**Status: not signed off.** Two RTL rounds after the freeze of commit 924ba9c, each with its reasons in the
-specification, register the AXI channels and the stage inputs, drive every clock gate enable from a flop, gate each
-stage ready with its port's own reset synchroniser, copy the column data selects, add a twelfth top scan chain, and
-then register each column's hint to the ports and copy the fill data select. The netlist freeze is not declared
-yet. The partition `ctx_bank`, with its tree balanced by each branch's latest pin, is signed off: `signoff_bank_08`
-on `bank_final_08` gives SIGNOFF PASS (setup +10.0 ps at SS, hold +5.4 ps at FF, spread 21.5 ps). The top
-`ctx_cache` has been rebuilt on the second round with a designed clock tree, a new power grid, repair limits with
-margin, scan chains ordered by clock leaf, scan ports beside their partitions' columns and the stage output
-registers at their port buffers. Its clock rule now keeps the minimum width (the double-width rule was against the
-kit's rules and left the router stuck on 'Rect Only' markers), and it is routed with no router violation
-(`top_route_03`, 2 h 22 min). Its ECO (`top_eco_05`) repairs on the extracted wires (1,121 of 67,116 cells
-changed), then takes up every wire and routes the whole top again on guides, with straight M7 guides for the
-south-edge port nets that the global router had taken along the die's edge: no router violation after 3 h 16 min.
-Its first whole sign-off run (`signoff_top_04`) is SIGNOFF FAIL: clocks, ir, lvs and routing pass; setup misses
-by 17.1 ps at SS on 9 endpoints, hold by 21.4 ps at FF on 41 AXI read data inputs that lost their wire delay with
-the straight routes, 2 pins are over the slew limit by 4.3 ps, DRC finds one V1.S.2 marker, and the recorded
-figures are those of the top before the RTL rounds. Flat timing reads skew 107.5 ps at SS and insertion 515.3 ps.
-A second ECO stage (`top_fix_01`) repairs these on the routed database, with a clock step that reads
-early arrivals at SS directly, and routes only the 467 nets that it changed (no router violation). On it, flat
-timing passes in both modes at SS and FF (setup +4.0 ps, hold +1.4 ps at FF, skew 96.1 ps, insertion 515.4 ps),
-and sign-off's slack, electrical and drc groups run alone (`signoff_top_diag_02`) leave one hold miss of 1.4 ps at
-FF on an AXI read data input; setup and slew pass. Figures below that name `top_eco_02` or `signoff_top_03` are of the top on the RTL
-before both rounds. The B0 rounds (935 MHz) have run on stand-ins
-for the frozen databases: the partition's signs off, the top's is repaired but not routed. Every miss is listed in
-`signoff/pending` and below.
+**Status: the partition and the top at 900 MHz are signed off; the B0 top round is not.** Two RTL rounds after
+the freeze of commit 924ba9c, each with its reasons in the specification, register the AXI channels and the stage
+inputs, drive every clock gate enable from a flop, gate each stage ready with its port's own reset synchroniser, copy
+the column data selects, add a twelfth top scan chain, and then register each column's hint to the ports and copy
+the fill data select. The partition `ctx_bank` is signed off: `signoff_bank_08` on `bank_final_08` gives SIGNOFF
+PASS (setup +10.0 ps at SS, hold +5.4 ps at FF, spread 21.5 ps). The top `ctx_cache` is signed off too:
+`signoff_top_06` on `top_fix_02` gives SIGNOFF PASS (setup +6.6 ps at SS, hold +8.1 ps at FF, `signoff/pending`
+empty, figures recorded in `runs/signoff.csv`). It has been rebuilt on the second round with a designed clock tree, a new
+power grid, repair limits with margin, scan chains ordered by clock leaf, and scan ports beside their partitions'
+columns. It is routed with no router violation (`top_route_03`), then repaired three times on its routed wires:
+`top_eco_05` changes 1,121 cells and routes the whole top again on guides, with straight M7 guides for the
+south-edge port nets; `top_fix_01` adds a clock step on SS early arrivals and routes its 467 changed nets alone;
+`top_fix_02` repairs hold at FF with an 8 ps margin and routes one clock net again away from an ICG pin's own V1 cut,
+which had left the one V1.S.2 marker. Flat timing over both levels passes in func and shift at SS and FF (setup
++6.6 ps, hold +8.1 ps at FF, skew 96.2 ps, insertion 515.5 ps), and both scan flushes pass. The netlist freeze is
+not yet declared. The B0 top round (935 MHz) now routes only the nets that it changes; its first run on
+`top_fix_02` was still routing when these records were written. Figures below that name `top_eco_02` or
+`signoff_top_03` are of the top on the RTL before both rounds. Every miss is listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
@@ -46,14 +39,14 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +5.4 ps at FF (sign-off, SIGNOFF PASS); rebuilt top after its second ECO: setup passes at SS, hold -1.4 ps at FF on one AXI read data input (sign-off's slack group alone); flat over both levels setup +4.0 ps at SS, hold +1.4 ps at FF | signoff_bank_08, signoff_top_diag_02, top_fix_01 |
+| Core clock at netlist freeze | 900 MHz (1.111 ns) | partition: setup +10.0 ps at SS, hold +5.4 ps at FF (sign-off, SIGNOFF PASS); top after its third ECO: setup +6.6 ps at SS, hold +8.1 ps at FF (sign-off, SIGNOFF PASS); flat over both levels setup +6.6 ps at SS, hold +8.1 ps at FF | signoff_bank_08, signoff_top_06, top_fix_02 |
 | Core clock, B0 revision | 935 MHz by ECO | partition after its round on `bank_final_08`: setup +24.2 ps at SS, hold +5.6 ps at FF (sign-off), 103 of 27,986 cells resized or Vt-swapped, insertion -0.1 ps, SIGNOFF PASS (the partition is frozen only with the top); top: repair alone on the RTL before the rounds, not routed, -94.4 ps at SS in the repair's estimate (AXI read valid into a clock gate enable) | bank_b0_eco_03, signoff_bank_b0_04, top_b0_repair_01 |
 | Fabric clock | 400 MHz, asynchronous | no fclk path failing on the routed top | top_eco_02 |
 | Stage port budgets | 430 ps in and out | rebuilt top after its ECO: no stage port path among the setup misses, port register skew within the clocks group (PASS); routed top before the rounds: -5.6 ps on `ack_req_ready`, port register skew 69.1 ps | signoff_top_04, top_eco_02 |
 | AXI4 port budgets | 580 ps in and out | rebuilt top at global route: no AXI setup path on the worst list, input hold -8.1 ps at FF on `axi_rdata[10]`; routed top before the rounds: -59.8 ps from `axi_rvalid` into a clock gate enable (sign-off) | top_grt_16, signoff_top_03 |
 | AHB-Lite port budgets | 1.1 ns of fclk | met on the routed top | top_eco_02 |
-| Insertion delay | at most 595 ps | rebuilt top: 515.4 ps flat at SS (358.2 ps at FF); routed top before the rounds 596.6 ps; partition 217.1 ps (share 240) | top_fix_01, top_eco_02, bank_final_08 |
-| Skew | at most 100 ps | rebuilt top: 96.1 ps flat at SS (71.5 ps at FF), 107.5 ps before the second ECO's clock step; routed top before the rounds 193.3 ps; partition spread 21.5 ps (share 30) | top_fix_01, top_eco_05, top_eco_02, bank_final_08 |
+| Insertion delay | at most 595 ps | rebuilt top: 515.5 ps flat at SS (358.2 ps at FF); routed top before the rounds 596.6 ps; partition 217.1 ps (share 240) | top_fix_02, top_eco_02, bank_final_08 |
+| Skew | at most 100 ps | rebuilt top: 96.2 ps flat at SS (71.6 ps at FF), 107.5 ps before the second ECO's clock step; routed top before the rounds 193.3 ps; partition spread 21.5 ps (share 30) | top_fix_02, top_eco_05, top_eco_02, bank_final_08 |
 | SLVT share | at most 35% of cells | partition 12.3%, top 9.7% at global route (9.0% routed before the rounds) | bank_final_08, top_grt_17, top_eco_02 |
 | Outline | partition at most 17,900 um2, top at most 259,000 um2 | partition 167.508 x 106.380 um (17,820 um2), top 803.52 x 321.57 um (258,390 um2), each within its locked goal in sign-off's placement and goals groups | bank_final_05, top_eco_02 (sign-off groups run alone) |
 | Partition starting utilization | 53% | 53.00% | bank_place_03 (`make figure-utilization`) |
@@ -64,24 +57,24 @@ are estimates. Run names refer to `runs/index.rst`; "sign-off" is the partition'
 | Throughput | 1000 contexts per 1000 cycles | 1033 (1039 before the first RTL round); the run fails below 1000 | bench `+test=workload` |
 | Coverage | 90% of lines and branches | 99.676% and 99.605% on the second round's RTL (99.4% and 98.9% before the rounds) | func_top_01 |
 | Partition size | about 22,000 cells | 22,136 synthesized, 27,986 routed with the ECO's hold buffers | sign-off |
-| Top size | about 16,000 cells | on the second round's RTL 46,930 synthesized, 65,703 placed and 67,116 at global route and routed with the tree and hold buffers (7,261 buffers at `top_grt_16` carry the response data to the moved output registers); before the rounds 45,124 synthesized and 65,793 routed after the ECO | top_synth_07, top_place_11, top_grt_17, top_synth_04, top_eco_02 |
+| Top size | about 16,000 cells | on the second round's RTL 46,930 synthesized, 65,703 placed, 67,116 at global route and routed with the tree and hold buffers, 68,157 after the third ECO (`top_fix_02`) (7,261 buffers at `top_grt_16` carry the response data to the moved output registers); before the rounds 45,124 synthesized and 65,793 routed after the ECO | top_synth_07, top_place_11, top_grt_17, top_synth_04, top_eco_02 |
 | SRAM macros | 40 | 40 (32 of 256x128, 8 of 64x64) | bank_final_05 |
 
 ## Known weaknesses
 
 Not yet settled:
 
-- The rebuilt top is not signed off. Its ECO's routing of the changed nets alone did not converge in any try
-  (`top_eco_03` ended at 5,494 router violations, `top_eco_04` read 5,343 markers at 20% of its first pass and
-  was stopped), so the ECO now routes the whole top again on guides (`top_eco_05`, 3 h 16 min, no violation). A
-  second ECO stage (`top_fix_01`) then routed its 467 changed nets alone with no violation. Sign-off's slack group
-  on it leaves hold -1.4 ps at FF on one AXI read data input; the whole run on it has not been made; the one DRC marker
-  (V1.S.2, beside a via of a clock tree net that neither ECO changed) stands on it too, and the recorded figures
-  in `runs/signoff.csv` are still those of the top before the RTL rounds; and the global route stage still takes 338 of the 862
-  south-edge port nets along the die's edge and up the channels on M2 and M3; only the ECO's routing gives them
-  straight guides, so the first repair reads the long wires and their delay.
-- Flat timing of the rebuilt top passes after its second ECO (`top_fix_01`) with little margin: hold +1.4 ps at
-  FF, setup +4.0 ps at SS, skew 96.1 ps against 100 ps. The first ECO's clock step reads early arrivals by scaling
+- The top signs off only after three ECO rounds on its routed wires. Its first ECO's routing of the changed nets
+  alone did not converge in any try (`top_eco_03` ended at 5,494 router violations, `top_eco_04` read 5,343
+  markers at 20% of its first pass and was stopped), so that ECO routes the whole top again on guides
+  (`top_eco_05`, 3 h 16 min). The two later rounds route only their 467 and 512 changed nets. The global route
+  stage still takes 338 of the 862 south-edge port nets along the die's edge and up the channels on M2 and M3; only
+  the ECO's routing gives them straight guides, so the first repair reads the long wires and their delay.
+- Sign-off's DRC runs its deck on a sample of 535 of the 2,673 windows. The V1.S.2 marker of the earlier runs
+  came from the router's VIA12 beside an ICG pin's own V1 cut, a spacing that the router does not model; the same
+  can stand in windows that the sample leaves out.
+- Flat timing of the rebuilt top passes after its third ECO (`top_fix_02`) with little margin: hold +8.1 ps at
+  FF, setup +6.6 ps at SS, skew 96.2 ps against 100 ps. The first ECO's clock step reads early arrivals by scaling
   late ones, 18 ps later than flat timing on `top_eco_05` (skew 107.5 ps there); the second reads them at SS
   directly and put 93 delay buffers in front of 92 leaves.
 - The clock rule of the trunk, H-tree, stretch and tap nets keeps the minimum width, with double spacing, since the
