@@ -17,6 +17,11 @@ The RTL is frozen at commit 924ba9c, which added the response operation to the s
 placed top called for no RTL change: what they missed was left to the clock tree, the repair stages and the ECO.
 From here on, an RTL change needs a reason from a report, a review or a failing test, and the commit names it.
 
+The netlist freeze of the base revision, at 900 MHz, is commit 14fb76c. Its RTL is that of the two change rounds
+below. Its databases are those that ``make`` builds from that commit: the partition ``bank_final_08`` and the top
+``top_fix_02``, on which ``signoff_bank_08`` and ``signoff_top_06`` give SIGNOFF PASS. The B0 revision's ECO runs on
+them, and from then on the RTL, floorplan, pins, macros, power grid and clock tree stay as built there.
+
 Changes after the freeze:
 
 - The partition's assertions are armed once its reset register has been high at two clock edges in a row, and
