@@ -179,13 +179,12 @@ Scan
 What is not signed off
 ======================
 
-Neither revision is signed off at the top. The partition is routed to GDS, repaired on its routed database and
-signed off on its own (SIGNOFF PASS), and its views come from that layout. The top on the RTL before its two
-rounds after the freeze was routed to GDS and repaired by its ECO stage, with no router violation, but still
-missed setup (-61.2 ps at SS), hold (-12.6 ps at FF), slew, port register skew, flat insertion and skew, and static
-drop. The top on the current RTL is routed with no router violation (``top_route_03``); its ECO and final stage,
-its own abstract and Liberty views, and its whole sign-off have not yet completed, so no view of the top is handed
-over from it yet.
+The base revision is signed off at both levels: the partition by ``signoff_bank_08`` on ``bank_final_08`` and
+the top by ``signoff_top_06`` on ``top_fix_02`` (SIGNOFF PASS, commit 14fb76c, the netlist freeze). Flat timing
+over both levels on ``top_fix_02`` reads the insertion delay of ``clk`` at 515.5 ps at SS (358.2 ps at FF) to
+``g_column[5].u_column.block_copy[12]``, the earliest register at 407.5 ps at SS, and skew 96.2 ps at SS. The B0
+revision's top round has not completed, so B0 is not signed off at the top, and the top's own abstract and
+Liberty views of either revision have not been written from this database yet.
 
 - The sizes, budgets and floorplan figures in the specification are planned figures. The first synthesis sets the
   measured cell counts and the lock table size, and the top's placement sets the partitions' port budgets.
