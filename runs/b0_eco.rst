@@ -290,10 +290,33 @@ an idle hit (see the specification's changes after the freeze). The run was repe
 ``bank_final_08`` is the partition that the top is being routed on, but it is frozen only with the top, so this
 round too must run again if the partition changes before the freeze.
 
+Top round on the frozen top
+===========================
+
+``make top-b0-eco THREADS=4`` on ``top_fix_02`` (commit 14fb76c, the netlist freeze), with the partition's B0
+views of ``bank_b0_eco_03``. The first try stopped in setup repair with the rebuffering sequence::
+
+    [INFO FLW-0120] before the ECO: setup SS -34.9 ps (TNS -5916.7 ps), hold FF 7.9 ps, hold SS 14.8 ps, slew violations 0
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_miss_queue.state\[29\]$_SDFFE_PN0P_/QN' and net '_00301_' at grid (430635, 141645): found route to 1 pins, expected 16
+
+The setup repair now runs by sizing and Vt alone (``-sequence "sizeup,vt_swap"``), and routing takes only the
+nets that the round changed (``eco_b0_route.tcl``), as the base revision's two later ECO rounds did. The second try
+(``top_b0_eco_04``)::
+
+    [INFO RSZ-0051] Resized 1166 instances: 1011 up, 0 up match, 0 down, 155 VT
+    [INFO FLW-0121] after the repair, frozen parasitics with estimates on changed nets: setup SS 9.8 ps (TNS 0.0 ps), hold FF 7.9 ps, hold SS 14.8 ps, slew violations 0
+    [INFO FLW-0111] changed standard cells: 1075 of 68157 (1.58%): added 0, removed 0, resized 1075, moved 439
+    [INFO FLW-0122] SLVT share 10.6%
+    [INFO FLW-0130] 2021 nets without wires are routed; 2303 clock nets keep their wires
+
+The router was killed by the kernel for lack of memory (24.5 GB resident) 4 minutes into its first pass, at 10%
+of the die with 251 violations, while the base top's whole sign-off (``signoff_top_06``) ran beside it. It was
+started again alone at 8 threads (``top_b0_eco_05``); that run had not ended when these records were written.
+
 What failed or was not run
 ==========================
 
-- The top round was not routed, extracted or signed off (``top_b0_eco_01`` to ``_03`` above), so
+- The top round was not routed, extracted or signed off (``top_b0_eco_01`` to ``_04`` above), so
   ``signoff/ctx_cache_b0.toml`` was only validated and its lock check run. The top's figures are the repair's own
   estimate on the frozen SPEF, so the column request paths that it cleared may open again by some picoseconds
   once routed. The whole top round needs a session with more memory to itself than was free here.

@@ -1213,3 +1213,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 68,157
      - n/a
      - top_rebuild.rst
+   * - top_b0_eco_04
+     - ctx_cache
+     - B0 round on the frozen top_fix_02: setup repair by sizing and Vt, 1,075 cells resized (1.58%), +9.8 ps in the repair's estimate; the router, routing its 2,021 changed nets, was killed for lack of memory at 10% of its first pass while signoff_top_06 ran
+     - +9.8 (repair estimate)
+     - 0 (repair estimate)
+     - +7.9 (repair estimate)
+     - n/a
+     - 251 at 10% of the first pass
+     - 68,157
+     - n/a
+     - b0_eco.rst
