@@ -311,7 +311,15 @@ nets that the round changed (``eco_b0_route.tcl``), as the base revision's two l
 
 The router was killed by the kernel for lack of memory (24.5 GB resident) 4 minutes into its first pass, at 10%
 of the die with 251 violations, while the base top's whole sign-off (``signoff_top_06``) ran beside it. It was
-started again alone at 8 threads (``top_b0_eco_05``); that run had not ended when these records were written.
+started again alone at 8 threads (``top_b0_eco_05``), with the same repair to the cell, and routed the 2,021
+changed nets among the wires that stay with no router violation::
+
+    violations 14,070  1,125  720  73  19  19  0
+    [INFO DRT-0267] cpu time = 09:05:41, elapsed time = 01:15:06, memory = 23808.16 (MB), peak = 26785.14 (MB)
+    [INFO FLW-0123] router violations after the ECO: 0
+
+Its final stage, extraction, flat timing, change counts and sign-off had not run when these records were
+written.
 
 What failed or was not run
 ==========================

@@ -1224,3 +1224,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 68,157
      - n/a
      - b0_eco.rst
+   * - top_b0_eco_05
+     - ctx_cache
+     - top_b0_eco_04 run again alone at 8 threads: the same repair (1,075 cells, 1.58%), its 2,021 changed nets routed among the wires that stay, 0 router violations in 1 h 15 min; final stage, B0 flat timing and sign-off not yet run
+     - +9.8 (repair estimate)
+     - 0 (repair estimate)
+     - +7.9 (repair estimate)
+     - n/a
+     - 0
+     - 68,157
+     - n/a
+     - b0_eco.rst
