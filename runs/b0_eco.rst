@@ -318,8 +318,16 @@ changed nets among the wires that stay with no router violation::
     [INFO DRT-0267] cpu time = 09:05:41, elapsed time = 01:15:06, memory = 23808.16 (MB), peak = 26785.14 (MB)
     [INFO FLW-0123] router violations after the ECO: 0
 
-Its final stage, extraction, flat timing, change counts and sign-off had not run when these records were
-written.
+Its final stage (``make top-b0``, 6 min) reads on the extracted wires::
+
+    setup SS: WNS -2.4 ps, TNS -7.2 ps
+    hold SS: WNS 21.2 ps, TNS 0.0 ps
+    hold FF: WNS 8.1 ps, TNS 0.0 ps
+    standard cells: 68157 (LVT 31043, RVT 29918, SLVT 7196, SLVT share 10.6%)
+
+The round's +9.8 ps estimate thus lost 12.2 ps once the resized cells' nets were routed, and B0 setup misses by
+2.4 ps at SS in the flow's final report. B0 flat timing, the change and insertion counts and the B0 sign-off of the
+top were not run, and the failing paths were not read.
 
 What failed or was not run
 ==========================

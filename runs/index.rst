@@ -1226,9 +1226,9 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - b0_eco.rst
    * - top_b0_eco_05
      - ctx_cache
-     - top_b0_eco_04 run again alone at 8 threads: the same repair (1,075 cells, 1.58%), its 2,021 changed nets routed among the wires that stay, 0 router violations in 1 h 15 min; final stage, B0 flat timing and sign-off not yet run
-     - +9.8 (repair estimate)
-     - 0 (repair estimate)
+     - top_b0_eco_04 run again alone at 8 threads: the same repair (1,075 cells, 1.58%), its 2,021 changed nets routed among the wires that stay, 0 router violations in 1 h 15 min; final report at 1069.5 ps: setup -2.4 ps at SS (TNS -7.2 ps), SLVT 10.6%; B0 flat timing and sign-off not yet run
+     - -2.4
+     - -7.2
      - +7.9 (repair estimate)
      - n/a
      - 0

@@ -27,8 +27,8 @@ south-edge port nets; `top_fix_01` adds a clock step on SS early arrivals and ro
 `top_fix_02` repairs hold at FF with an 8 ps margin and routes one clock net again away from an ICG pin's own V1 cut,
 which had left the one V1.S.2 marker. Flat timing over both levels passes in func and shift at SS and FF (setup
 +6.6 ps, hold +8.1 ps at FF, skew 96.2 ps, insertion 515.5 ps), and both scan flushes pass. The netlist freeze of the base revision is declared at commit 14fb76c, whose databases these are (Connection context cache specification, opening section). The B0 top round (935 MHz) now routes only the nets that it changes; on `top_fix_02`
-(`top_b0_eco_05`) it resizes 1,075 cells (1.58%) and routes their 2,021 nets with no router violation, but its
-final stage, B0 flat timing and B0 sign-off have not run. Figures below that name `top_eco_02` or
+(`top_b0_eco_05`) it resizes 1,075 cells (1.58%) and routes their 2,021 nets with no router violation, and its
+final report misses setup by 2.4 ps at SS at 1069.5 ps (TNS -7.2 ps); B0 flat timing and B0 sign-off have not run. Figures below that name `top_eco_02` or
 `signoff_top_03` are of the top on the RTL before both rounds. Every miss is listed in `signoff/pending` and below.
 
 ## Targets and measured results
