@@ -64,11 +64,10 @@ BANK_SYNTH = rm -rf $(BANK_ORFS) && \
 bank-synth:
 	$(call stage,$(BANK)/1_synth.v,$(BANK_SYNTH_INPUTS),LOCK_ENTRIES=$(LOCK_ENTRIES) CLK_PERIOD_PS=$(CLK_PERIOD_PS),$(BANK_SYNTH))
 
-# ctx_bank is a black box in synthesis. Once bank-abstract has written its views, they time the netlist.
+# ctx_bank is a black box in synthesis, so the top's synthesis does not wait for the partition. Its report, which
+# the partition's views time, is a stage of its own ahead of the floorplan.
 TOP_ORFS = $(CURDIR)/$(TOP)/orfs
 TOP_ORFS_RESULTS = $(TOP_ORFS)/results/asap7/ctx_cache/base
-TOP_SYNTH_VIEWS = $(wildcard $(BANK_VIEWS))
-# The views time the report only, so a new abstract does not call for a new synthesis.
 TOP_SYNTH_INPUTS = $(TOP_RTL) flow/ctx_cache/rtl.f flow/ctx_cache/config.mk flow/ctx_cache/synth_canonicalize.tcl \
   constraints/ctx_cache_func.sdc
 TOP_SYNTH = rm -rf $(TOP_ORFS) && \
@@ -76,13 +75,17 @@ TOP_SYNTH = rm -rf $(TOP_ORFS) && \
     2>&1 | tee $(TOP)/logs/1_synth.log && \
   cp $(TOP_ORFS)/reports/asap7/ctx_cache/base/synth_stat.txt $(TOP)/reports/1_synth_stat.txt && \
   cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP)/1_synth.v && \
-  $(STRIP_SOURCE_LINES) $(TOP)/1_synth.v \
-  $(if $(TOP_SYNTH_VIEWS),&& $(TOP_SYNTH_REPORT))
+  $(STRIP_SOURCE_LINES) $(TOP)/1_synth.v
 TOP_SYNTH_REPORT = $(call stage_env,ctx_cache,$(TOP)/1_synth.v,$(TOP)/1_synth.v) FLOW_STAGE=1_synth \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/report.tcl 2>&1 | tee $(TOP)/logs/1_synth_report.log
 
 top-synth:
-	$(call stage,$(TOP)/1_synth.v,$(TOP_SYNTH_INPUTS),CLK_PERIOD_PS=$(CLK_PERIOD_PS) REPORT=$(if $(TOP_SYNTH_VIEWS),yes,no),$(TOP_SYNTH))
+	$(call stage,$(TOP)/1_synth.v,$(TOP_SYNTH_INPUTS),CLK_PERIOD_PS=$(CLK_PERIOD_PS),$(TOP_SYNTH))
+
+.PHONY: top-synth-report
+top-synth-report: top-synth bank-abstract
+	$(call stage,$(TOP)/logs/1_synth_report.log,$(TOP)/1_synth.v $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/report.tcl \
+	  constraints/ctx_cache_func.sdc,CLK_PERIOD_PS=$(CLK_PERIOD_PS),$(TOP_SYNTH_REPORT))
 
 # FLOORPLAN AND POWER GRID
 # stage.tcl loads the design, sources the level's script named by FLOW_SCRIPT and writes FLOW_OUTPUT.
@@ -107,7 +110,7 @@ bank-pdn: bank-floorplan
 TOP_FLOORPLAN = $(call stage_env,ctx_cache,$(TOP)/1_synth.v,$(TOP)/2_1_floorplan.odb) \
   FLOW_SCRIPT=floorplan_top.tcl $(OPENROAD_RUN) $(FLOW_SCRIPTS)/stage.tcl 2>&1 | tee $(TOP)/logs/2_1_floorplan.log
 
-top-floorplan: top-synth bank-abstract
+top-floorplan: top-synth-report bank-abstract
 	$(call stage,$(TOP)/2_1_floorplan.odb,$(TOP)/1_synth.v $(BANK_VIEWS) $(FLOORPLAN_SCRIPTS) constraints/ctx_cache_func.sdc,,$(TOP_FLOORPLAN))
 
 TOP_PDN = $(call stage_env,ctx_cache,$(TOP)/2_1_floorplan.odb,$(TOP)/2_2_pdn.odb) \

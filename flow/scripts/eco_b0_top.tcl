@@ -42,10 +42,11 @@ global_route -start_incremental
 # frozen top of top_fix_02, rebuffering stopped the round with RSZ-0074 (no tree from the incremental global
 # route for u_miss_queue.state[29]/QN, "found route to 1 pins, expected 16"), and on the top before the RTL rounds
 # it inserted none (RSZ-0075 on every try). Hold buffers are capped at 1% of the cells to keep the round within
-# its 4%.
+# its 4%. The setup margin is 22 ps: with 10 ps, top_b0_eco_05 read +9.8 ps here and -2.4 ps at SS in its final
+# report once the resized cells' nets were routed, a loss of 12.2 ps from estimated to routed wires.
 repair_design
 utl::info FLW 124 "after the slew repair: [eco_figures]"
-repair_timing -setup -setup_margin 10 -sequence "sizeup,vt_swap" -skip_pin_swap -skip_gate_cloning \
+repair_timing -setup -setup_margin 22 -sequence "sizeup,vt_swap" -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -verbose
 utl::info FLW 121 "after the repair, frozen parasitics with estimates on changed nets: [eco_figures]"
