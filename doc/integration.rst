@@ -9,7 +9,7 @@ timing ECO rounds on the routed base database. Both keep the same pins, outline,
 Views
 =====
 
-We hand over, for each revision:
+The hand-off holds, for each revision:
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,8 @@ We hand over, for each revision:
    * - ECO scripts
      - the rounds that turn the base database into the B0 revision
 
-``make handoff`` builds them from a clean checkout into ``build/handoff/``. One SPEF is written for each level,
+``make handoff`` builds them from a clean checkout into ``build/handoff/`` (the B0 revision's in
+``build/handoff/b0/``). One SPEF is written for each level,
 since ASAP7 has one extraction rule set, and it serves every corner.
 
 Clocks
@@ -41,6 +42,21 @@ Clocks
 - ``clk`` and ``fclk`` enter near the centre of the south edge. They are asynchronous to each other.
 - The insertion delay of ``clk`` from its pin to every register and SRAM of the block is at most 595 ps at SS with
   the 5% derate (546 ps planned). An ECO round moves it by at most 20 ps.
+- Balance the stages' clocks against these figures, from flat timing over both levels:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 20 40 40
+
+     * - Revision
+       - Insertion of ``clk`` (latest register)
+       - Run, commit
+     * - Base, 900 MHz
+       - 515.5 ps at SS, 358.2 ps at FF; earliest register 407.5 ps at SS; skew 96.2 ps at SS
+       - ``top_fix_02``, 14fb76c
+     * - B0, 935 MHz
+       - not yet measured at the top; the partition's round moved the partition's own insertion by -0.1 ps
+       - ``bank_b0_eco_03``, 464c40c
 - The stages' own clocks must be balanced against this insertion delay, so that the stage registers on the other side
   of a stage port are clocked within the block's skew of its port registers. The Liberty views carry the figure.
 - ``fclk`` serves only the AHB slave. Its insertion is small and is not balanced against ``clk``.
@@ -175,6 +191,15 @@ Scan
   [4k+3:4k] for bank ``k``), eleven on ``clk`` at the top (bits [42:32]) and one on ``fclk`` (bit 43).
 - Each chain holds at most 1,500 flops. A chain may invert, because ASAP7's scan flop has only an inverted output.
 - ``scan_mode`` high holds every clock gate open and every reset inactive. ``scan_en`` selects shift, at 100 MHz.
+
+Partition layout
+================
+
+.. image:: images/ctx_bank_routed.png
+   :alt: ctx_bank routed: four data SRAMs along the far edge, the tag SRAM by the spine edge, signal routing on M4 to M6
+
+``ctx_bank`` as routed (``bank_final_08``): the four data SRAMs along the edge away from the spine, the tag SRAM by
+the spine edge, signal routing on M4 to M6.
 
 What is not signed off
 ======================

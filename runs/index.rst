@@ -1235,3 +1235,47 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 68,157
      - n/a
      - b0_eco.rst
+   * - clean_build_01 (ctx_bank)
+     - ctx_bank
+     - every stage rebuilt from an empty build folder at commit 8b41312, 8 threads, 63 min: the final report of bank_final_08 to the tenth of a picosecond
+     - +10.0
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - 27,986
+     - n/a
+     - clean_build.rst
+   * - signoff_bank_10
+     - ctx_bank
+     - whole sign-off run of the rebuilt partition: SIGNOFF PASS, 29 groups passed, record group equal to signoff_bank_09's figures
+     - +10.0
+     - n/a
+     - +5.4
+     - n/a
+     - passes
+     - 27,986
+     - n/a
+     - clean_build.rst
+   * - clean_build_01 (ctx_bank B0)
+     - ctx_bank
+     - the partition's B0 round rebuilt on the rebuilt partition, 4 threads: 103 cells changed, final report at 1069.5 ps as bank_b0_eco_03
+     - +24.2
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - 27,986
+     - n/a
+     - clean_build.rst
+   * - clean_build_01 (ctx_cache)
+     - ctx_cache
+     - the top rebuilt from synthesis through the clock tree on the rebuilt partition's views, 8 threads: placement and clock tree as top_place_11 and top_cts_18
+     - +0.1
+     - 0
+     - +6.5
+     - n/a
+     - n/a
+     - 66,053
+     - n/a
+     - clean_build.rst

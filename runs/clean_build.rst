@@ -1,0 +1,102 @@
+=======================================
+Build from an empty build folder (2026)
+=======================================
+
+Every database of the project was built again from committed files into an empty build folder on a new machine of
+the same kind, at commit 8b41312 (the netlist freeze of commit 14fb76c with the top's synthesis report made a stage
+of its own, and the B0 top round's setup margin raised to 22 ps). The run is ``clean_build_01``. Each stage ran
+through ``make`` at the thread count of its recorded run: 8 threads for every stage of the base revision, 4 for the
+partition's B0 round. The aim is to show that the frozen databases rebuild from the repository alone, and to judge
+each stage against the figures recorded when it was first run.
+
+Partition, base revision
+========================
+
+``make bank-abstract THREADS=8``, from synthesis to the views, 63 min in all (17:50 to 18:54). The detailed route
+took 22 min 56 s (peak 13.7 GB), the ECO's route from fresh guides 23 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Recorded (bank_final_08)
+     - clean_build_01
+   * - Synthesized standard cells
+     - 22,136
+     - 22,136 (22,141 in Yosys's count, which takes in the five SRAMs)
+   * - Delay buffers in the tree
+     - 198
+     - 198
+   * - Before the ECO
+     - setup SS -15.1 ps, hold FF -10.2 ps
+     - setup SS -15.1 ps, hold FF -10.2 ps
+   * - ECO hold buffers
+     - 2,348 and 286
+     - 2,348 and 286
+   * - After the repair (estimate)
+     - setup SS 13.4 ps, hold FF 9.9 ps
+     - setup SS 13.4 ps, hold FF 9.9 ps
+   * - Router violations after the ECO
+     - 0
+     - 0
+   * - Final report
+     - setup +10.0 ps at SS, hold +5.0 ps at FF, 27,986 cells
+     - setup +10.0 ps at SS, hold +12.8 ps at SS, +5.0 ps at FF, 27,986 cells (SLVT 12.3%)
+
+The final report of the rebuilt partition::
+
+    stage 6_final, mode func, clk period 1111 ps
+    setup SS: WNS 10.0 ps, TNS 0.0 ps
+    hold SS: WNS 12.8 ps, TNS 0.0 ps
+    hold FF: WNS 5.0 ps, TNS 0.0 ps
+    unconstrained endpoints: 0
+    standard cells: 27986 (LVT 7034, RVT 17513, SLVT 3439, SLVT share 12.3%)
+
+``make signoff-bank THREADS=4`` on the rebuilt partition (``signoff_bank_10``, 24 min)::
+
+    PASS  slack        36 of 36 items passed, 407 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=22136 die_area_um2=17820 core_area_um2=17233 cell_area_um2=3984.9 wire_length_um=2.2871e+05 power_mw=33.427 period_ns=1.111 setup_slack_ns=0.010007 hold_slack_ns=0.005366 timed_endpoints=20968 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS ctx_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record group compares the run's figures with those that ``signoff_bank_09`` wrote to ``runs/signoff.csv`` and
+passes on all 19.
+
+Partition, B0 round
+===================
+
+``make bank-b0-abstract THREADS=4`` on the rebuilt partition::
+
+    [INFO FLW-0120] before the ECO: setup SS -31.5 ps (TNS -1365.8 ps), hold FF 8.5 ps, hold SS 12.8 ps
+    [INFO FLW-0121] after the repair, frozen parasitics with estimates on changed nets: setup SS 16.7 ps (TNS 0.0 ps), hold FF 8.5 ps, hold SS 12.8 ps
+    [INFO FLW-0111] changed standard cells: 103 of 27986 (0.37%): added 0, removed 0, resized 103, moved 20
+    [INFO FLW-0122] SLVT share 12.5%
+
+These are the figures of ``bank_b0_eco_03``.
+
+Top, base revision, to the clock tree
+=====================================
+
+``make top-final THREADS=8`` started at 18:54, once the partition's views were written. The top's synthesis ran
+beside the partition's build (67 s). Each stage's final report against its recorded run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Recorded
+     - clean_build_01
+   * - Synthesis (``top_synth_07``)
+     - setup +302.5 ps, hold -18.3 ps at FF, 46,930 cells
+     - setup +302.5 ps, hold -17.1 ps at FF, 46,930 cells
+   * - Placement (``top_place_11``)
+     - setup -3.2 ps (TNS -36.1 ps), hold -10.1 ps at FF, 65,703 cells
+     - setup -3.2 ps (TNS -36.1 ps), hold -10.1 ps at FF, 65,703 cells
+   * - Clock tree (``top_cts_18``)
+     - setup +0.1 ps, hold +6.5 ps at FF, 66,053 cells
+     - setup +0.1 ps, hold +6.5 ps at FF, 66,053 cells
+
+The synthesis netlist has the same cell count and setup slack. Its report's hold at FF differs by 1.2 ps. That
+report times the netlist on the partition views present when it runs, and its record does not say which views
+those were; the cause was not looked into further. The placement, which reads the same netlist and the rebuilt
+views, gives the recorded figures to the tenth of a picosecond, and so does the clock tree stage.
