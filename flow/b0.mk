@@ -37,7 +37,7 @@ b0-timing-top:
 
 # PARTITION ROUND
 # The ECO routes only the nets that it changed; the final stage extracts the layout and writes its GDS.
-.PHONY: bank-b0-eco bank-b0 bank-b0-abstract top-b0-eco top-b0 top-b0-abstract
+.PHONY: bank-b0-eco bank-b0 bank-b0-abstract top-b0-eco top-b0-fix top-b0 top-b0-abstract
 B0_ECO_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,setup_b0.tcl eco_b0_procs.tcl)
 B0_FINAL_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,setup_b0.tcl final_b0.tcl report.tcl clock_report.tcl)
 b0_env = FLOW_LEVEL=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_REPORTS=$(dir $(3))reports CLK_PERIOD_PS=$(B0_PERIOD_PS)
@@ -81,7 +81,15 @@ TOP_B0_ECO = mkdir -p $(TOP_B0)/logs $(TOP_B0)/reports && \
   FLOW_BANK_VIEWS=$(BANK_B0)/views $(B0_RUN) $(FLOW_SCRIPTS)/eco_b0_top.tcl 2>&1 | tee $(TOP_B0)/logs/5_eco.log && \
   $(call b0_env,ctx_cache,$(TOP_B0)/5_eco_unrouted.odb,$(TOP_B0)/5_eco.odb) FLOW_BANK_VIEWS=$(BANK_B0)/views \
   $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_b0_route.tcl 2>&1 | tee $(TOP_B0)/logs/5_eco_route.log
-TOP_B0_FINAL = $(call b0_env,ctx_cache,$(TOP_B0)/5_eco.odb,$(TOP_B0)/6_final.odb) FLOW_BANK_VIEWS=$(BANK_B0)/views \
+# The second round reads the first round's routed database with its own extraction (a session of its own, as in
+# the base revision's ECO stages), repairs what is left and routes the nets that it changed.
+TOP_B0_FIX = $(call stage_env,ctx_cache,$(TOP_B0)/5_eco.odb,$(TOP_B0)/5_eco.spef) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(TOP_B0)/logs/5_eco_extract.log && \
+  $(call b0_env,ctx_cache,$(TOP_B0)/5_eco.odb,$(TOP_B0)/5_6_fix.odb) FLOW_SPEF=$(TOP_B0)/5_eco.spef \
+  FLOW_BANK_VIEWS=$(BANK_B0)/views $(B0_RUN) $(FLOW_SCRIPTS)/eco_b0_fix_top.tcl 2>&1 | tee $(TOP_B0)/logs/5_6_fix.log && \
+  $(call b0_env,ctx_cache,$(TOP_B0)/5_6_fix_unrouted.odb,$(TOP_B0)/5_6_fix.odb) FLOW_BANK_VIEWS=$(BANK_B0)/views \
+  ROUTE_REPORT=5_6_fix $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_b0_route.tcl 2>&1 | tee $(TOP_B0)/logs/5_6_fix_route.log
+TOP_B0_FINAL = $(call b0_env,ctx_cache,$(TOP_B0)/5_6_fix.odb,$(TOP_B0)/6_final.odb) FLOW_BANK_VIEWS=$(BANK_B0)/views \
   $(B0_RUN) $(FLOW_SCRIPTS)/final_b0.tcl 2>&1 | tee $(TOP_B0)/logs/6_final.log && \
   GDS_ALLOW_EMPTY='fake.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=ctx_cache -rd in_def=$(TOP_B0)/6_final.def \
     -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BANK_B0)/6_final.gds" \
@@ -93,8 +101,13 @@ top-b0-eco: bank-b0-abstract
 	$(call stage,$(TOP_B0)/5_eco.odb,$(TOP)/6_final.odb $(TOP)/6_final.spef $(BANK_B0_VIEWS) $(B0_ECO_SCRIPTS) \
 	  $(FLOW_SCRIPTS)/eco_b0_top.tcl $(FLOW_SCRIPTS)/eco_b0_route.tcl $(FLOW_SCRIPTS)/south_port_guides.tcl constraints/ctx_cache_func.sdc,CLK_PERIOD_PS=$(B0_PERIOD_PS),$(TOP_B0_ECO))
 
-top-b0: top-b0-eco bank-b0
-	$(call stage,$(TOP_B0)/6_final.odb,$(TOP_B0)/5_eco.odb $(BANK_B0_VIEWS) $(BANK_B0)/6_final.gds $(B0_FINAL_SCRIPTS) \
+top-b0-fix: top-b0-eco
+	$(call stage,$(TOP_B0)/5_6_fix.odb,$(TOP_B0)/5_eco.odb $(BANK_B0_VIEWS) $(B0_ECO_SCRIPTS) $(FLOW_SCRIPTS)/setup.tcl \
+	  $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_b0_fix_top.tcl $(FLOW_SCRIPTS)/eco_b0_route.tcl \
+	  $(FLOW_SCRIPTS)/south_port_guides.tcl constraints/ctx_cache_func.sdc,CLK_PERIOD_PS=$(B0_PERIOD_PS),$(TOP_B0_FIX))
+
+top-b0: top-b0-fix bank-b0
+	$(call stage,$(TOP_B0)/6_final.odb,$(TOP_B0)/5_6_fix.odb $(BANK_B0_VIEWS) $(BANK_B0)/6_final.gds $(B0_FINAL_SCRIPTS) \
 	  constraints/ctx_cache_func.sdc,CLK_PERIOD_PS=$(B0_PERIOD_PS),$(TOP_B0_FINAL))
 
 TOP_B0_VIEWS := $(TOP_B0)/views/ctx_cache.lef $(foreach corner,SS TT FF,$(TOP_B0)/views/ctx_cache_$(corner).lib)

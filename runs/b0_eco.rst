@@ -343,3 +343,26 @@ What failed or was not run
   replaced by ``bank_b0_eco_02``.
 - The clock nets leave the B0 database with FIXED wires. Sign-off reads them as routed, and a later round that
   must change one of them has to turn it back to ROUTED first.
+
+Second top round on the routed B0 top (make top-b0-fix)
+=======================================================
+
+The first top round (``eco_b0_top.tcl``) now repairs setup with a 22 ps margin, since ``top_b0_eco_05`` lost
+12.2 ps from its estimate once its changed nets were routed. A second round follows it in the chain, as the base
+revision's later ECO stages do: ``make top-b0-fix`` extracts the first round's routed database in a session of its
+own, repairs setup with a 10 ps margin by sizing and Vt and hold at FF with at most 0.5% of the cells as buffers
+(``eco_b0_fix_top.tcl``), and routes the nets that it changed (``eco_b0_route.tcl`` with ``ROUTE_REPORT=5_6_fix``).
+Where it changes nothing, the route session writes the database as it came, without a router pass. The final stage
+(``make top-b0``) reads its database.
+
+Neither round has run on the top in this form. A smoke run of the second round on the partition's routed B0
+database (``bank_b0_fix_smoke_01``; copies of both scripts with the partition's clock port and routing layers,
+2 threads) read setup +24.2 ps at SS and hold +8.5 ps at FF, changed 0 of 27,986 cells, and its route session
+wrote the database without routing::
+
+    [INFO FLW-0170] before the second B0 round, on the first round's extraction: setup SS 24.2 ps (TNS 0.0 ps), hold FF 8.5 ps, hold SS 12.6 ps, slew violations 0
+    [INFO FLW-0111] changed standard cells: 0 of 27986 (0.00%): added 0, removed 0, resized 0, moved 0
+    [INFO FLW-0130] 0 nets without wires are routed; 782 clock nets keep their wires
+    [INFO FLW-0133] no net to route; the database is written as it came
+
+The round's path with changed cells and routing has not run.

@@ -13,7 +13,13 @@ source $scripts/eco_b0_procs.tcl
 # The south-edge port nets get the guides of a straight route, as in the base revision (south_port_guides.tcl), so
 # that any of them that the round changed is routed on them; the router's log goes to reports/5_eco.drt.log. A
 # route that ends with violations writes its database beside the output, not as it, so that the stage fails.
+# The second round (eco_b0_fix_top.tcl) routes through this script too, with ROUTE_REPORT=5_6_fix naming its
+# reports; where that round changed nothing, the database is written as it came, with no routing.
 set reports $::env(FLOW_REPORTS)
+set report_stem 5_eco
+if {[info exists ::env(ROUTE_REPORT)]} {
+    set report_stem $::env(ROUTE_REPORT)
+}
 set block [ord::get_db_block]
 set clock_nets [b0_hold_clock_network $block {clk fclk}]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -24,12 +30,17 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 130 "$unrouted nets without wires are routed; [dict size $clock_nets] clock nets keep their wires"
+if {$unrouted == 0} {
+    utl::info FLW 133 "no net to route; the database is written as it came"
+    write_db $::env(FLOW_OUTPUT)
+    exit
+}
 source $scripts/south_port_guides.tcl
 utl::info FLW 132 "[south_port_guides $block] south-edge port nets get the guides of a straight route on M7"
-set router_log $reports/5_eco.drt.log
+set router_log $reports/$report_stem.drt.log
 file delete $router_log
 utl::redirectFileAppendBegin $router_log
-set failed [catch {detailed_route -output_drc $reports/5_eco.drc.rpt -verbose 1} message]
+set failed [catch {detailed_route -output_drc $reports/$report_stem.drc.rpt -verbose 1} message]
 utl::redirectFileEnd
 if {$failed} {
     set log [open $router_log]
@@ -39,8 +50,8 @@ if {$failed} {
 }
 
 set violations 0
-if {[file exists $reports/5_eco.drc.rpt]} {
-    set drc [open $reports/5_eco.drc.rpt]
+if {[file exists $reports/$report_stem.drc.rpt]} {
+    set drc [open $reports/$report_stem.drc.rpt]
     set violations [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
     close $drc
 }
