@@ -366,3 +366,8 @@ wrote the database without routing::
     [INFO FLW-0133] no net to route; the database is written as it came
 
 The round's path with changed cells and routing has not run.
+
+On the same database the round reads hold at FF 3.5 ps better than the final report (+8.5 ps against +5.0 ps)
+and 2.9 ps better than sign-off (``signoff_bank_b0_04``, +5.6 ps); the first round's own figures on that database
+show the same. The cause was not looked into, and the rounds' hold repair at margin 0 therefore leaves up to about
+3.5 ps that only the final report and sign-off see.
