@@ -18,8 +18,8 @@ by timing ECO.
   is commit 14fb76c (Connection context cache specification, opening section).
 - **B0 revision, 935 MHz: signed off for the partition only.** The partition's round (`bank_b0_eco_03`) gives
   SIGNOFF PASS in `signoff_bank_b0_04`. The top's round on the frozen top (`top_b0_eco_05`) misses setup by
-  2.4 ps at SS in the flow's final report; its round now repairs with a 22 ps setup margin (commit 8b41312) and
-  has not run in that form. B0 flat timing, the top's B0 sign-off, the top's views, `make handoff` and the
+  2.4 ps at SS in the flow's final report; its round now repairs with a 22 ps setup margin and is followed by a
+  second round on its own routed wires (`make top-b0-fix`, commit 35b0650). Neither has run on the top. B0 flat timing, the top's B0 sign-off, the top's views, `make handoff` and the
   release runs are open, and no v1.0 tag exists.
 - **Rebuild from an empty build folder (`clean_build_01`, commit 8b41312).** The partition, its sign-off, its B0
   round and the top up to its clock tree rebuilt with every recorded figure equal. The top's routing, its three
@@ -56,7 +56,11 @@ commit whose files made it. Figures that rest on the SRAMs' typical-only timing 
 
 - **B0 top.** The round's repair reads +9.8 ps on frozen wires with estimates on its 2,021 changed nets, and the
   final report reads -2.4 ps once those nets are routed (`top_b0_eco_05`). The round now aims 22 ps over the
-  target; this has not run. The failing paths of `top_b0_eco_05` were not read.
+  target, and a second round repairs on the routed wires; neither has run on the top, and only the second round's
+  no-change path has run (on the partition). The failing paths of `top_b0_eco_05` were not read.
+- **Hold as the B0 rounds read it.** On the partition's B0 database the rounds read hold at FF 3.5 ps better than
+  the final report and 2.9 ps better than sign-off; the cause was not looked into, and the rounds repair hold at
+  a margin of 0.
 - **The chain is long.** From an empty build folder, the partition takes about an hour and the top about ten at
   8 threads (its full route 2 h 22 min, the first ECO's full route again 3 h 16 min). `make signoff` therefore
   has not run in one go; the databases are built stage by stage through `make`, whose stages are redone only when
