@@ -74,8 +74,8 @@ Partition, B0 round
 
 These are the figures of ``bank_b0_eco_03``.
 
-Top, base revision, to the clock tree
-=====================================
+Top, base revision
+==================
 
 ``make top-final THREADS=8`` started at 18:54, once the partition's views were written. The top's synthesis ran
 beside the partition's build (67 s). Each stage's final report against its recorded run:
@@ -100,3 +100,36 @@ The synthesis netlist has the same cell count and setup slack. Its report's hold
 report times the netlist on the partition views present when it runs, and its record does not say which views
 those were; the cause was not looked into further. The placement, which reads the same netlist and the rebuilt
 views, gives the recorded figures to the tenth of a picosecond, and so does the clock tree stage.
+
+Global route (``top_grt_17``): setup -41.0 ps (TNS -191.8 ps), hold -7.8 ps at FF, 67,116 cells, as recorded.
+
+The detailed route (stage ``5_route``, 20:26 to 22:37) gave the router violations of ``top_route_03`` after every
+pass, and ended clean in 2 h 11 min of detailed routing (2 h 22 min recorded, peak 27.8 GB against 27.3 GB)::
+
+    pass         0       1      2      3    4   5  6  7  8  9
+    violations 44,141  11,151  9,553  1,076  167  70  9  4  4  0
+    [INFO DRT-0267] cpu time = 15:29:26, elapsed time = 02:10:57, memory = 21899.52 (MB), peak = 27804.72 (MB)
+    [INFO FLW-0052] router violations: 0
+
+The first ECO stage's extraction and repair on it (22:38 to 22:44) are those of ``top_eco_05``::
+
+    [INFO FLW-0090] before the top ECO: setup SS -72.9 ps, hold TT -9.7 ps, hold FF -18.3 ps, slew violations 183
+    [INFO FLW-0098] 94 delay buffers in front of 62 early leaves, floor 417.4 ps early
+    [INFO FLW-0111] changed standard cells: 1121 of 67116 (1.67%): added 567, removed 4, resized 550, moved 75
+    [INFO FLW-0092] after the repair, on extracted and estimated parasitics: setup SS 10.0 ps, hold TT 13.3 ps, hold FF 5.1 ps, slew violations 59
+    [INFO FLW-0130] 68208 nets lose their wires and are routed again from their guides
+    [INFO FLW-0132] 854 south-edge port nets get the guides of a straight route on M7
+
+Its full route from guides (3 h 16 min in ``top_eco_05``) started at 22:45. It was in its first pass when this record was
+written at 22:50, and the stages after it (the second and third ECO, the final stage, the top's sign-off
+and the B0 top) have not rebuilt.
+
+Time of the whole chain
+=======================
+
+At 8 threads on this machine the partition takes about an hour, and the top from synthesis to the first ECO's
+repair 3 h 50 min. With the recorded times of the later stages (the first ECO's full route 3 h 16 min, the second
+ECO's route 65 min, the third's 50 min, the final stage and a whole sign-off of the top of about an hour), the
+base revision takes about 10 h, and the B0 top round (its route 1 h 15 min in ``top_b0_eco_05``) and its sign-off
+about 2 h more. ``make signoff`` from an empty build folder therefore does not fit in one working session; the
+chain is built through ``make``, stage by stage, and a stage whose inputs have not changed is not run again.

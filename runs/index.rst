@@ -1270,12 +1270,12 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - clean_build.rst
    * - clean_build_01 (ctx_cache)
      - ctx_cache
-     - the top rebuilt from synthesis through the clock tree on the rebuilt partition's views, 8 threads: placement and clock tree as top_place_11 and top_cts_18
-     - +0.1
+     - the top rebuilt from synthesis on the rebuilt partition's views, 8 threads: placement, clock tree, global route, detailed route (router violations after each pass equal, 0 at the end, 2 h 11 min) and the first ECO's repair as top_place_11, top_cts_18, top_grt_17, top_route_03 and top_eco_05; the first ECO's full route and later stages not yet rebuilt
+     - +10.0 (ECO repair estimate)
      - 0
-     - +6.5
-     - n/a
-     - n/a
-     - 66,053
+     - +5.1 (ECO repair estimate)
+     - 0
+     - 0 (router, before the ECO)
+     - 67,679
      - n/a
      - clean_build.rst

@@ -21,10 +21,12 @@ by timing ECO.
   2.4 ps at SS in the flow's final report; its round now repairs with a 22 ps setup margin and is followed by a
   second round on its own routed wires (`make top-b0-fix`, commit 35b0650). Neither has run on the top. B0 flat timing, the top's B0 sign-off, the top's views, `make handoff` and the
   release runs are open, and no v1.0 tag exists.
-- **Rebuild from an empty build folder (`clean_build_01`, commit 8b41312).** The partition, its sign-off, its B0
-  round and the top up to its clock tree rebuilt with every recorded figure equal. The top's routing, its three
-  ECO rounds, the B0 top and every later step had not yet rebuilt when this was written (runs/clean_build.rst).
-  `make signoff` has not run in one go: the whole chain takes longer than one working session.
+- **Rebuild from an empty build folder (`clean_build_01`, commit 8b41312).** These rebuilt with every recorded
+  figure equal: the partition, its sign-off (`signoff_bank_10`, SIGNOFF PASS), its B0 round and B0 sign-off
+  (SIGNOFF PASS), and the top through detailed routing and the first ECO's repair. The first ECO's full route was
+  running when this was written, so the top's later stages, its sign-off and the B0 top have not rebuilt
+  (runs/clean_build.rst). `make signoff` has not run in one go: the whole chain takes about 12 h at 8 threads,
+  longer than one working session.
 
 ## Targets and measured results
 
