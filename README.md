@@ -31,8 +31,9 @@ by timing ECO.
 ## Targets and measured results
 
 Slack is at SS with 5% OCV and 35 ps setup uncertainty (8 ps hold uncertainty), from `signoff run` where a sign-off
-run is named and from the flow's final report otherwise. Every figure names its run (`runs/index.rst`) and the
-commit whose files made it. Figures that rest on the SRAMs' typical-only timing view are estimates.
+run is named and from the flow's final report otherwise. Every figure names its run (`runs/index.rst`) and a
+commit: the one whose files made it, or, for a run made before the netlist freeze was committed, the commit that
+recorded it. The partition's figures of 3619580 and 464c40c rebuilt unchanged at 8b41312 (`clean_build_01`). Figures that rest on the SRAMs' typical-only timing view are estimates.
 
 | Target | Limit | Base revision, 900 MHz | B0 revision, 935 MHz |
 |---|---|---|---|
@@ -57,11 +58,12 @@ commit whose files made it. Figures that rest on the SRAMs' typical-only timing 
 ## Known weaknesses
 
 - **B0 top.** The round's repair reads +9.8 ps on frozen wires with estimates on its 2,021 changed nets, and the
-  final report reads -2.4 ps once those nets are routed (`top_b0_eco_05`). The round now aims 22 ps over the
+  final report reads -2.4 ps once those nets are routed (`top_b0_eco_05`, 14fb76c). The round now aims 22 ps over the
   target, and a second round repairs on the routed wires; neither has run on the top, and only the second round's
   no-change path has run (on the partition). The failing paths of `top_b0_eco_05` were not read.
 - **Hold as the B0 rounds read it.** On the partition's B0 database the rounds read hold at FF 3.5 ps better than
-  the final report and 2.9 ps better than sign-off; the cause was not looked into, and the rounds repair hold at
+  the final report and 2.9 ps better than sign-off (`bank_b0_eco_03` and `signoff_bank_b0_04`, 464c40c; again in
+  `clean_build_01`, 8b41312); the cause was not looked into, and the rounds repair hold at
   a margin of 0.
 - **The chain is long.** From an empty build folder, the partition takes about an hour and the top about ten at
   8 threads (its full route 2 h 22 min, the first ECO's full route again 3 h 16 min). `make signoff` therefore
@@ -70,16 +72,17 @@ commit whose files made it. Figures that rest on the SRAMs' typical-only timing 
 - **Three ECO rounds on the top.** The top signs off only after three rounds on its routed wires, and the third
   routes one listed clock net again round V1 obstructions at an ICG pin (`top_fix_02`). That step names the net,
   so it holds only for a top that rebuilds to the same wires at the same thread count.
-- **Sampled DRC.** Sign-off's DRC runs its deck on 535 of the top's 2,673 windows. The V1.S.2 marker of earlier
+- **Sampled DRC.** Sign-off's DRC runs its deck on 535 of the top's 2,673 windows (`signoff_top_06`, 14fb76c). The V1.S.2 marker of earlier
   runs came from a spacing between the router's VIA12 and an ICG pin's own V1 cut that the router does not model;
   the same can stand in windows that the sample leaves out.
 - **Small margins at 900 MHz.** Flat timing passes with hold +8.1 ps at FF, setup +6.6 ps at SS and skew 96.2 ps
-  against 100 ps (`top_fix_02`). The partition's hold is +5.4 ps at FF in sign-off, while flat timing is known to
+  against 100 ps (`top_fix_02`, 14fb76c). The partition's hold is +5.4 ps at FF in sign-off (`signoff_bank_08`,
+  3619580, and `signoff_bank_10`, 8b41312), while flat timing is known to
   read hold inside a block 4 to 6 ps worse.
 - **Clock rule.** The trunk, H-tree, stretch and tap nets keep the minimum width with double spacing, since the kit
   forbids even multiples of the minimum width on M4 to M7.
 - **Response data wires.** The stage output registers stand at their port buffers at the east and west edges, so
-  the response data crosses the spine on their data side through 7,261 BUFx3 repair buffers.
+  the response data crosses the spine on their data side through 7,261 BUFx3 repair buffers (`top_grt_16`, recorded at fbd0768).
 - **South-edge port nets.** The global route stage takes 338 of the 862 south-edge port nets along the die's edge
   and up the channels; only the ECO's routing gives them straight guides on M7.
 - **Partition ECO.** The partition's ECO stage routes the whole partition again on the old guides of the unchanged
