@@ -120,8 +120,9 @@ The first ECO stage's extraction and repair on it (22:38 to 22:44) are those of 
     [INFO FLW-0130] 68208 nets lose their wires and are routed again from their guides
     [INFO FLW-0132] 854 south-edge port nets get the guides of a straight route on M7
 
-Its full route from guides (3 h 16 min in ``top_eco_05``) started at 22:45. It was in its first pass when this record was
-written at 22:50, and the stages after it (the second and third ECO, the final stage, the top's sign-off
+Its full route from guides (3 h 16 min in ``top_eco_05``) started at 22:45. Its router violations after the
+first four passes equal ``top_eco_05``'s (55,346, 13,092, 10,001 and 1,174); it was in its fifth pass at 01:09,
+when this record was last written, and the stages after it (the second and third ECO, the final stage, the top's sign-off
 and the B0 top) have not rebuilt.
 
 Time of the whole chain
