@@ -132,7 +132,7 @@ handoff-b0: bank-b0-abstract top-b0-abstract
 	    grep -q '^set clk_period $(B0_PERIOD_PS)$$' $(HANDOFF_B0)/$$sdc.sdc || exit 1; \
 	done
 	cp constraints/ctx_bank_shift.sdc constraints/ctx_cache_shift.sdc $(HANDOFF_B0)/
-	cp $(addprefix $(FLOW_SCRIPTS)/,eco_b0_bank.tcl eco_b0_top.tcl eco_b0_fix_top.tcl extract.tcl eco_b0_route.tcl south_port_guides.tcl eco_b0_procs.tcl setup_b0.tcl final_b0.tcl abstract_b0.tcl) \
+	cp $(addprefix $(FLOW_SCRIPTS)/,eco_b0_bank.tcl eco_b0_top.tcl eco_b0_fix_top.tcl extract.tcl eco_b0_route.tcl south_port_guides.tcl eco_b0_procs.tcl b0_parasitics.tcl setup_b0.tcl final_b0.tcl abstract_b0.tcl) \
 	  $(HANDOFF_B0)/eco/
 
 gds: bank-final top-final

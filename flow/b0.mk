@@ -38,7 +38,7 @@ b0-timing-top:
 # PARTITION ROUND
 # The ECO routes only the nets that it changed; the final stage extracts the layout and writes its GDS.
 .PHONY: bank-b0-eco bank-b0 bank-b0-abstract top-b0-eco top-b0-fix top-b0 top-b0-abstract
-B0_ECO_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,setup_b0.tcl eco_b0_procs.tcl)
+B0_ECO_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,setup_b0.tcl eco_b0_procs.tcl b0_parasitics.tcl)
 B0_FINAL_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,setup_b0.tcl final_b0.tcl report.tcl clock_report.tcl)
 b0_env = FLOW_LEVEL=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_REPORTS=$(dir $(3))reports CLK_PERIOD_PS=$(B0_PERIOD_PS)
 

@@ -371,3 +371,40 @@ On the same database the round reads hold at FF 3.5 ps better than the final rep
 and 2.9 ps better than sign-off (``signoff_bank_b0_04``, +5.6 ps); the first round's own figures on that database
 show the same. The cause was not looked into, and the rounds' hold repair at margin 0 therefore leaves up to about
 3.5 ps that only the final report and sign-off see.
+
+The rounds' hold reading: port budgets picked on estimated clock wires (sdc_reread_probe_01)
+===========================================================================================
+
+Cause
+-----
+
+The SDC's port budgets take as their reference a register clock pin near the mean clock arrival
+(``at_mean_arrival``), and the pin is picked when the SDC is read. ``setup_b0.tcl`` reads the SDC before any
+SPEF, so each round's pick rested on estimated clock wires, while the final report reads the SDC again after the
+SPEF, and sign-off times the extracted layout. ``scripts/sdc_reread_probe.tcl`` times one database both ways. On
+the frozen partition at the B0 period (``sdc_reread_probe_01``, 2 threads)::
+
+    sdc_reread_probe: SDC read before the SPEF: setup SS -31.5 ps, hold FF 8.5 ps, hold SS 12.8 ps
+    sdc_reread_probe: SDC read again after the SPEF: setup SS -31.5 ps, hold FF 5.0 ps, hold SS 12.8 ps
+
+Read after the SPEF, the worst hold path at FF ends on ``u_data.g_fill_beat[3].u_beat.q[94]`` (D pin, +5.0 ps),
+a register that the first reading did not list among its three worst. Setup and hold at SS did not change.
+
+Fix
+---
+
+Each B0 round now reads the SDC again after the SPEF and only then frees the scan controls
+(``flow/scripts/b0_parasitics.tcl``, sourced by ``eco_b0_bank.tcl``, ``eco_b0_top.tcl`` and
+``eco_b0_fix_top.tcl``). ``scripts/b0_timing.tcl`` reads it again as well. The base revision's ECO stages
+(``eco_top.tcl``, ``eco_fix_top.tcl``, ``eco_fix2_top.tcl``) read the SDC the same old way. They stay as the
+freeze built them, and their hold readings may carry the same kind of error.
+
+Result
+------
+
+On the rebuilt partition, the partition's round now reads before its repair::
+
+    [INFO FLW-0120] before the ECO: setup SS -31.5 ps (TNS -1365.8 ps), hold FF 5.0 ps, hold SS 12.8 ps
+
+``bank_b0_eco_03`` read hold at FF +8.5 ps at the same point. The rebuilt round's later figures are in the
+clean-build record.

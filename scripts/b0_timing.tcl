@@ -5,6 +5,9 @@ source $root/flow/scripts/setup_b0.tcl
 foreach corner $corners {
     read_spef -corner $corner $::env(FLOW_SPEF)
 }
+# The SDC is read again after the SPEF: its port budgets pick their reference clock pin when it is read, and
+# setup_b0.tcl read it on estimated clock wires.
+read_sdc $sdc_file
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports
 set prefix $reports/$::env(FLOW_RUN)_$level

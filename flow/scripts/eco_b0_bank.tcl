@@ -2,22 +2,20 @@ set scripts [file dirname [info script]]
 set ::clock_tree_built 1
 source $scripts/setup_b0.tcl
 source $scripts/eco_b0_procs.tcl
+source $scripts/b0_parasitics.tcl
 
 # PARTITION B0 ECO
 # At 1069.5 ps the frozen partition misses setup at SS on the lock table's issue, pinned, returned and position
 # bits and the tag array's PLRU bits, all behind the handle compare against the 32 lock entries. Hold passes.
 # The round sizes, swaps Vt and buffers on the frozen layout, and routes only the nets that it changed.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.20
 
 # FROZEN PARASITICS
-foreach corner $corners {
-    read_spef -corner $corner $::env(FLOW_SPEF)
-}
+# The SDC is read again after the SPEF, and the scan controls are then left free (b0_parasitics.tcl).
+b0_read_parasitics $corners $::env(FLOW_SPEF) $sdc_file
 proc eco_figures {} {
     return [format "setup SS %.1f ps (TNS %.1f ps), hold FF %.1f ps, hold SS %.1f ps" \
         [sta::worst_slack -scene SS -max] [sta::total_negative_slack -scene SS -max] \

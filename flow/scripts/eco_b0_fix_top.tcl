@@ -2,6 +2,7 @@ set scripts [file dirname [info script]]
 set ::clock_tree_built 1
 source $scripts/setup_b0.tcl
 source $scripts/eco_b0_procs.tcl
+source $scripts/b0_parasitics.tcl
 
 # SECOND TOP B0 ROUND, ON THE FIRST ROUND'S ROUTED WIRES (make top-b0-fix)
 # The first round (eco_b0_top.tcl) repairs on the frozen top's parasitics with estimates on the nets that it
@@ -12,17 +13,14 @@ source $scripts/eco_b0_procs.tcl
 # Where nothing is left to repair, no cell changes and the database goes on with every wire as it was.
 # The clock nets keep their FIXED wires from the first round, and b0_check_clock_cells stops the round if any cell
 # of the tree or any sink changed. The 4% limit is counted against the frozen database by make b0-changes.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.20
 
 # EXTRACTED PARASITICS
-foreach corner $corners {
-    read_spef -corner $corner $::env(FLOW_SPEF)
-}
+# The SDC is read again after the SPEF, and the scan controls are then left free (b0_parasitics.tcl).
+b0_read_parasitics $corners $::env(FLOW_SPEF) $sdc_file
 proc eco_figures {} {
     return [format "setup SS %.1f ps (TNS %.1f ps), hold FF %.1f ps, hold SS %.1f ps, slew violations %d" \
         [sta::worst_slack -scene SS -max] [sta::total_negative_slack -scene SS -max] \

@@ -2,6 +2,7 @@ set scripts [file dirname [info script]]
 set ::clock_tree_built 1
 source $scripts/setup_b0.tcl
 source $scripts/eco_b0_procs.tcl
+source $scripts/b0_parasitics.tcl
 
 # TOP B0 ECO
 # At 1069.5 ps the frozen top misses setup at SS on the AXI read valid into the miss queue's slot clock gate
@@ -10,17 +11,14 @@ source $scripts/eco_b0_procs.tcl
 # base revision. The round repairs slew, setup and hold by sizing, Vt and buffers on the frozen layout, with
 # the partition's B0 views, and routes only the nets that it changed. The RTL round for B0 takes what it can't
 # reach.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.20
 
 # FROZEN PARASITICS
-foreach corner $corners {
-    read_spef -corner $corner $::env(FLOW_SPEF)
-}
+# The SDC is read again after the SPEF, and the scan controls are then left free (b0_parasitics.tcl).
+b0_read_parasitics $corners $::env(FLOW_SPEF) $sdc_file
 proc eco_figures {} {
     return [format "setup SS %.1f ps (TNS %.1f ps), hold FF %.1f ps, hold SS %.1f ps, slew violations %d" \
         [sta::worst_slack -scene SS -max] [sta::total_negative_slack -scene SS -max] \
