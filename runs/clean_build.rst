@@ -65,7 +65,7 @@ passes on all 19.
 Partition, B0 round
 ===================
 
-``make bank-b0-abstract THREADS=4`` on the rebuilt partition::
+``make bank-b0-abstract THREADS=4`` on the rebuilt partition, at 8b41312::
 
     [INFO FLW-0120] before the ECO: setup SS -31.5 ps (TNS -1365.8 ps), hold FF 8.5 ps, hold SS 12.8 ps
     [INFO FLW-0121] after the repair, frozen parasitics with estimates on changed nets: setup SS 16.7 ps (TNS 0.0 ps), hold FF 8.5 ps, hold SS 12.8 ps
@@ -73,6 +73,23 @@ Partition, B0 round
     [INFO FLW-0122] SLVT share 12.5%
 
 These are the figures of ``bank_b0_eco_03``.
+
+The round was run again at 5de4776 (``bank_b0_eco_04``, 4 threads, 02:00 to 02:25 with the views), once the B0
+rounds read the SDC again after the SPEF (see the B0 ECO record). Its hold reading before the repair is now that of
+the final report, and the repair came out the same::
+
+    [INFO FLW-0120] before the ECO: setup SS -31.5 ps (TNS -1365.8 ps), hold FF 5.0 ps, hold SS 12.8 ps
+    [INFO FLW-0121] after the repair, frozen parasitics with estimates on changed nets: setup SS 16.7 ps (TNS 0.0 ps), hold FF 5.0 ps, hold SS 12.8 ps
+    [INFO FLW-0111] changed standard cells: 103 of 27986 (0.37%): added 0, removed 0, resized 103, moved 20
+    [INFO FLW-0123] router violations after the ECO: 0
+
+Its final report at 1069.5 ps: setup +24.2 ps at SS, hold +12.6 ps at SS and +5.0 ps at FF, 27,986 cells, SLVT
+share 12.5%. ``signoff run signoff/ctx_bank_b0.toml -j 4 --record`` on it (``signoff_bank_b0_05``, 17 min)::
+
+    SIGNOFF PASS ctx_bank-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It wrote the same 17 figures to ``runs/signoff.csv`` as ``signoff_bank_b0_04`` (the file did not change): setup
++24.2 ps, hold +5.6 ps, 22,136 synthesized cells, 34.1 mW.
 
 Top, base revision
 ==================

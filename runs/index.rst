@@ -1279,3 +1279,36 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 67,679
      - n/a
      - clean_build.rst
+   * - sdc_reread_probe_01
+     - ctx_bank
+     - ``clean_build_01``'s frozen partition timed at 1069.5 ps with the SDC read before the SPEF and again after it: hold at FF +8.5 ps, then +5.0 ps; setup unchanged
+     - -31.5
+     - n/a
+     - +8.5, +5.0
+     - n/a
+     - n/a
+     - 27,986
+     - n/a
+     - b0_eco.rst
+   * - bank_b0_eco_04
+     - ctx_bank
+     - the partition's B0 round with the SDC read again after the SPEF, 4 threads: 103 cells changed as bank_b0_eco_03, 0 router violations
+     - +24.2
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - 27,986
+     - n/a
+     - clean_build.rst
+   * - signoff_bank_b0_05
+     - ctx_bank
+     - whole B0 sign-off run of bank_b0_eco_04 with --record, 4 jobs: SIGNOFF PASS, the same figures as signoff_bank_b0_04
+     - +24.2
+     - 0
+     - +5.6
+     - n/a
+     - 0
+     - 27,986
+     - n/a
+     - clean_build.rst
