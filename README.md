@@ -61,10 +61,12 @@ recorded it. The partition's figures of 3619580 and 464c40c rebuilt unchanged at
   final report reads -2.4 ps once those nets are routed (`top_b0_eco_05`, 14fb76c). The round now aims 22 ps over the
   target, and a second round repairs on the routed wires; neither has run on the top, and only the second round's
   no-change path has run (on the partition). The failing paths of `top_b0_eco_05` were not read.
-- **Hold as the B0 rounds read it.** On the partition's B0 database the rounds read hold at FF 3.5 ps better than
-  the final report and 2.9 ps better than sign-off (`bank_b0_eco_03` and `signoff_bank_b0_04`, 464c40c; again in
-  `clean_build_01`, 8b41312); the cause was not looked into, and the rounds repair hold at
-  a margin of 0.
+- **Hold as the ECO rounds read it.** The SDC's port budgets pick their reference clock pin when the SDC is read,
+  and the rounds read it before the SPEF, on estimated clock wires. On the partition at the B0 period that read hold
+  at FF +8.5 ps where the final report reads +5.0 ps (`sdc_reread_probe_01`, 5de4776). The B0 rounds now read the
+  SDC again after the SPEF (`bank_b0_eco_04`, 5de4776, same 103 cells, SIGNOFF PASS in `signoff_bank_b0_05`). The
+  base revision's three top ECO stages still read it the old way, as frozen; their hold readings were not
+  compared with the final report's in this way.
 - **The chain is long.** From an empty build folder, the partition takes about an hour and the top about ten at
   8 threads (its full route 2 h 22 min, the first ECO's full route again 3 h 16 min). `make signoff` therefore
   has not run in one go; the databases are built stage by stage through `make`, whose stages are redone only when
