@@ -91,6 +91,27 @@ share 12.5%. ``signoff run signoff/ctx_bank_b0.toml -j 4 --record`` on it (``sig
 It wrote the same 17 figures to ``runs/signoff.csv`` as ``signoff_bank_b0_04`` (the file did not change): setup
 +24.2 ps, hold +5.6 ps, 22,136 synthesized cells, 34.1 mW.
 
+Release runs of the partition
+=============================
+
+``signoff run --release`` (the release bars, under which nothing may be open) on both partition configurations,
+4 jobs each, with their own output folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration and database
+     - Verdict
+   * - ``release_bank_01``
+     - ``signoff/ctx_bank.toml`` on the rebuilt partition (02:42 to 03:01)
+     - SIGNOFF PASS ctx_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   * - ``release_bank_b0_01``
+     - ``signoff/ctx_bank_b0.toml`` on ``bank_b0_eco_04`` (03:01 to 03:20)
+     - SIGNOFF PASS ctx_bank-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+In both, the record group compared the run's figures with ``runs/signoff.csv`` and passed on all 19.
+
 Top, base revision
 ==================
 

@@ -1312,3 +1312,25 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 27,986
      - n/a
      - clean_build.rst
+   * - release_bank_01
+     - ctx_bank
+     - ``signoff run signoff/ctx_bank.toml --release -j 4`` on clean_build_01's partition: SIGNOFF PASS, 29 passed; the record group passes on all 19 figures
+     - +10.0
+     - 0
+     - +5.4
+     - n/a
+     - 0
+     - 27,986
+     - n/a
+     - clean_build.rst
+   * - release_bank_b0_01
+     - ctx_bank
+     - ``signoff run signoff/ctx_bank_b0.toml --release -j 4`` on bank_b0_eco_04: SIGNOFF PASS, 30 passed; the record group passes on all 19 figures
+     - +24.2
+     - 0
+     - +5.6
+     - n/a
+     - 0
+     - 27,986
+     - n/a
+     - clean_build.rst
