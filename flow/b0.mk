@@ -35,6 +35,15 @@ b0-timing-top:
 	  CLK_PERIOD_PS=$(B0_PERIOD_PS) \
 	  $(B0_RUN) scripts/b0_timing.tcl 2>&1 | tee $(B0_TIMING_REPORTS)/$(B0_TIMING_RUN)_ctx_cache.log
 
+# FLAT TIMING AT THE B0 PERIOD
+# Both B0 levels' final netlists and parasitics timed flat, as make flat-timing does for the base revision; the
+# func SDC takes the B0 period from CLK_PERIOD_PS, and shift stays at 100 MHz.
+.PHONY: b0-flat-timing
+b0-flat-timing:
+	CLK_PERIOD_PS=$(B0_PERIOD_PS) TOP_NETLIST=$(TOP_B0)/6_final.v BANK_NETLIST=$(BANK_B0)/6_final.v \
+	  TOP_SPEF=$(TOP_B0)/6_final.spef BANK_SPEF=$(BANK_B0)/6_final.spef THREADS=$(THREADS) \
+	  FLAT_REPORTS=build/flat_timing_b0 scripts/flat_timing.sh
+
 # PARTITION ROUND
 # The ECO routes only the nets that it changed; the final stage extracts the layout and writes its GDS.
 .PHONY: bank-b0-eco bank-b0 bank-b0-abstract top-b0-eco top-b0-fix top-b0 top-b0-abstract
@@ -155,7 +164,7 @@ signoff-top-b0: top-b0 top-b0-abstract
 
 signoff-b0:
 	@failed=""; \
-	for step in signoff-bank-b0 signoff-top-b0 b0-changes b0-insertion b0-slvt b0-cases; do \
+	for step in signoff-bank-b0 signoff-top-b0 b0-flat-timing b0-changes b0-insertion b0-slvt b0-cases; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-b0: failed:$$failed"; exit 1; fi; \

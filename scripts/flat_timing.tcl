@@ -142,6 +142,7 @@ if {$sdc_error} {
 if {[regexp {Warning[^\n]*not found[^\n]*} $sdc_messages unmatched]} {
     stop "$sdc_file: $unmatched"
 }
+note [format "clock clk period %g ps" [get_property [get_clocks clk] period]]
 set memories [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories

@@ -128,6 +128,7 @@ and the starting utilization, and runs `signoff run --early` on both levels. Oth
 | `make flat-timing` | both levels' final netlists and parasitics timed flat, with insertion and skew |
 | `make figures` | SLVT share, starting utilization, channel widths and the partition's clock spread, with their bad inputs |
 | `make b0-timing` | both routed levels timed at the B0 period (1,069.5 ps) |
+| `make b0-flat-timing` | both B0 levels' final netlists and parasitics timed flat at the B0 period, with insertion and skew |
 | `make bank-b0`, `make top-b0`, `make signoff-b0` | the B0 ECO rounds on the frozen routed databases, their cell-change and insertion checks, and the B0 sign-off runs |
 
 `build/` may be a link to a folder elsewhere. A stage is redone when the content of its inputs changes.
