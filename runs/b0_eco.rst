@@ -365,7 +365,20 @@ wrote the database without routing::
     [INFO FLW-0130] 0 nets without wires are routed; 782 clock nets keep their wires
     [INFO FLW-0133] no net to route; the database is written as it came
 
-The round's path with changed cells and routing has not run.
+The round's path with changed cells and routing has not run on the top. It ran on the partition in a second smoke
+run (``bank_b0_fix_smoke_02``, at 5de4776, the same copies made afresh from both scripts, 2 threads), on the frozen
+partition at the B0 period, where setup misses::
+
+    [INFO FLW-0170] before the second B0 round, on the first round's extraction: setup SS -31.5 ps (TNS -1365.8 ps), hold FF 5.0 ps, hold SS 12.8 ps, slew violations 0
+    [INFO FLW-0171] after the second repair, extracted parasitics with estimates on changed nets: setup SS 16.7 ps (TNS 0.0 ps), hold FF 5.0 ps, hold SS 12.8 ps, slew violations 0
+    [INFO FLW-0111] changed standard cells: 103 of 27986 (0.37%): added 0, removed 0, resized 103, moved 20
+    [INFO FLW-0130] 329 nets without wires are routed; 782 clock nets keep their wires
+    violations 1,910  303  274  5  0 (49 min, peak 12.0 GB)
+    [INFO FLW-0123] router violations after the ECO: 0
+
+It changed the same 103 cells as the partition's own round, and the route session routed them clean. The smoke
+run's database was not timed after routing. The copies left out the south-edge port guides, which the partition
+does not have.
 
 On the same database the round reads hold at FF 3.5 ps better than the final report (+8.5 ps against +5.0 ps)
 and 2.9 ps better than sign-off (``signoff_bank_b0_04``, +5.6 ps); the first round's own figures on that database

@@ -1334,3 +1334,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 27,986
      - n/a
      - clean_build.rst
+   * - bank_b0_fix_smoke_02
+     - ctx_bank
+     - smoke run of the second B0 round's scripts (partition copies) on the frozen partition at 1069.5 ps: 103 cells changed, 329 nets routed, 0 router violations after five passes (49 min, 2 threads); not timed after routing
+     - +16.7 (repair estimate)
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - 27,986
+     - n/a
+     - b0_eco.rst
