@@ -158,10 +158,38 @@ The first ECO stage's extraction and repair on it (22:38 to 22:44) are those of 
     [INFO FLW-0130] 68208 nets lose their wires and are routed again from their guides
     [INFO FLW-0132] 854 south-edge port nets get the guides of a straight route on M7
 
-Its full route from guides (3 h 16 min in ``top_eco_05``) started at 22:45. Its router violations after the
-first four passes equal ``top_eco_05``'s (55,346, 13,092, 10,001 and 1,174); it was in its fifth pass at 01:09,
-when this record was last written, and the stages after it (the second and third ECO, the final stage, the top's sign-off
-and the B0 top) have not rebuilt.
+Its full route from guides (3 h 16 min in ``top_eco_05``) ran from 22:45 to 01:32, 2 h 47 min, with the router
+violations of ``top_eco_05`` after every pass::
+
+    violations 55,346  13,092  10,001  1,174  323  156  58  9  9  0
+    [INFO FLW-0094] router violations after the top ECO: 0
+
+The session that ran it ended at about 01:37, after the route session had written ``5_3_eco.odb`` (01:32, its
+last command) and before ``make`` wrote the stage's digest. In the next session the database was read back whole
+(407,734 instances, 70,313 of its 70,321 nets with wires), the digest was written by hand from the stage's inputs
+with the formula of the stage runner, and ``make top-final THREADS=8`` went on from the second ECO (01:58 to
+04:51). Each stage gave the lines of its record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Recorded
+     - clean_build_01
+   * - Second ECO (``top_fix_01``)
+     - 244 cells changed (223 added, 21 resized), estimate setup +5.0 ps, hold +5.0 ps at FF; router violations
+       2,720 222 167 13 6 1 1 0 in 65 min
+     - the same lines and violations; 1 h 8 min
+   * - Third ECO (``top_fix_02``)
+     - 256 cells changed (252 hold buffers), estimate setup +6.7 ps, hold +8.0 ps at FF; router violations
+       522 149 126 12 0 in 50 min
+     - the same lines and violations; 1 h 11 min
+   * - Final report (``top_fix_02``)
+     - setup +6.6 ps at SS, hold +22.1 ps at SS and +8.1 ps at FF, 68,157 cells, SLVT 10.4%
+     - setup +6.6 ps at SS, hold +22.1 ps at SS and +8.1 ps at FF, 68,157 cells, SLVT 10.4%
+
+The two routes took longer than recorded. Other runs shared the machine with them: the partition's B0 round
+and its sign-off, a smoke run and CI.
 
 Time of the whole chain
 =======================
