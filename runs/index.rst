@@ -1270,13 +1270,13 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - clean_build.rst
    * - clean_build_01 (ctx_cache)
      - ctx_cache
-     - the top rebuilt from synthesis on the rebuilt partition's views, 8 threads: placement, clock tree, global route, detailed route (router violations after each pass equal, 0 at the end, 2 h 11 min) and the first ECO's repair as top_place_11, top_cts_18, top_grt_17, top_route_03 and top_eco_05; the first ECO's full route and later stages not yet rebuilt
-     - +10.0 (ECO repair estimate)
+     - the top rebuilt from synthesis on the rebuilt partition's views, 8 threads: placement, clock tree, global route, detailed route, the three ECO stages and the final stage, each as top_place_11, top_cts_18, top_grt_17, top_route_03, top_eco_05, top_fix_01 and top_fix_02 (router violations after every pass equal, 0 at the end of each route)
+     - +6.6
      - 0
-     - +5.1 (ECO repair estimate)
+     - +8.1
      - 0
-     - 0 (router, before the ECO)
-     - 67,679
+     - 0
+     - 68,157
      - n/a
      - clean_build.rst
    * - sdc_reread_probe_01
