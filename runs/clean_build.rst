@@ -191,6 +191,41 @@ with the formula of the stage runner, and ``make top-final THREADS=8`` went on f
 The two routes took longer than recorded. Other runs shared the machine with them: the partition's B0 round
 and its sign-off, a smoke run and CI.
 
+Top, base revision: project scripts and views
+=============================================
+
+On the rebuilt final database, after ``make top-final`` (04:51 to 05:27, 2 threads each):
+
+- ``make scan-flush-top``: ``scan_flush: PASS, 44 chains, 53,706 flops`` (shift simulated in 669 s).
+- ``make top-abstract THREADS=2``: the top's LEF and one Liberty view a corner, each corner in a session of its own
+  (4 min in all). The first output pin's clock-to-output, ``ack_req_ready``, starts at 819.3 ps at SS, 639.4 ps at
+  TT and 538.1 ps at FF, so each view carries its own corner's delays.
+- ``make flat-timing THREADS=2`` (13 min, all four sessions) gives the figures of ``top_fix_02``::
+
+      flat_timing func SS: setup WNS 6.6 ps, TNS 0.0 ps
+      flat_timing func SS: hold worst 14.8 ps, TNS 0.0 ps
+      flat_timing func SS: insertion 515.5 ps at g_column[5].u_column.block_copy[12]$_DFF_P_/CLK, limit 595 ps
+      flat_timing func SS: earliest 407.5 ps at g_column[2].u_column.hold1[0]$_DFF_P_/CLK, mean 461.2 ps
+      flat_timing func SS: skew 96.2 ps (trunk to clk_trunk_1/Y shared, 11.8 ps taken back), limit 100 ps
+      flat_timing func FF: hold worst 8.1 ps, TNS 0.0 ps
+      flat_timing func FF: insertion 358.2 ps at g_column[5].u_column.block_copy[12]$_DFF_P_/CLK, limit 595 ps
+      flat_timing func FF: skew 71.6 ps (trunk to clk_trunk_1/Y shared, 7.3 ps taken back), limit 100 ps
+      flat_timing shift SS: hold worst 24.1 ps, TNS 0.0 ps
+      flat_timing shift FF: hold worst 8.5 ps, TNS 0.0 ps
+      flat_timing: PASS
+
+- ``make figures THREADS=2``: each figure passes and each bad input fails as it should::
+
+      clock_spread: insertion 217.1 ps (share 240 ps), spread 21.5 ps (share 30 ps)
+      figure_slvt: flat 292045 cells, 34590 SLVT, share 11.84%, limit 35%
+      figure_utilization: starting utilization 53.00%, target 53% +- 1
+      figure_channels: 6 channels, widest 11.92 um, limit 12 um
+
+The whole sign-off of the top in this session (``signoff run signoff/ctx_cache.toml --release``) first stopped at
+once, since ``--release`` and ``--record`` may not be combined (SIGNOFF ERROR: "CI and releases compare figures
+with the record"). A second start at 5 jobs, beside the B0 top's route, was stopped by hand at 05:36 with 4 GB of
+memory left, so that the router was not put at risk. It was started again at 2 jobs.
+
 Time of the whole chain
 =======================
 
