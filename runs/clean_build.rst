@@ -91,6 +91,16 @@ share 12.5%. ``signoff run signoff/ctx_bank_b0.toml -j 4 --record`` on it (``sig
 It wrote the same 17 figures to ``runs/signoff.csv`` as ``signoff_bank_b0_04`` (the file did not change): setup
 +24.2 ps, hold +5.6 ps, 22,136 synthesized cells, 34.1 mW.
 
+The B0 limits of the partition, from the two scripts that ``make b0-changes`` and ``make b0-insertion`` run first
+(``b0_checks_bank_01``, by hand on the partition alone, since the B0 top was still routing)::
+
+    eco_changes: ctx_bank 103 of 27986 standard cells changed (0.37%, limit 4%): added 0, removed 0, resized or Vt-swapped 103, moved 20
+    eco_changes: ctx_bank macros moved or changed 0 of 5
+    eco_changes: ctx_bank clock nets with other wires 0 of 782
+    eco_changes: PASS
+    insertion_change: ctx_bank 217.1 ps frozen, 217.0 ps after the ECO, change -0.1 ps (limit 20 ps)
+    insertion_change: PASS
+
 Release runs of the partition
 =============================
 

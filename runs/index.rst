@@ -1345,3 +1345,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 27,986
      - n/a
      - b0_eco.rst
+   * - b0_checks_bank_01
+     - ctx_bank
+     - the cell-change and insertion scripts of make b0-changes and make b0-insertion on the partition alone (bank_b0_eco_04 against the rebuilt frozen partition): 103 of 27,986 cells (0.37%), 0 clock nets rewired, insertion -0.1 ps; both pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27,986
+     - n/a
+     - clean_build.rst
