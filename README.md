@@ -15,18 +15,20 @@ by timing ECO.
 
 - **Base revision, 900 MHz: signed off at both levels.** The partition by `signoff_bank_08` on `bank_final_08`,
   the top by `signoff_top_06` on `top_fix_02`, both SIGNOFF PASS with `signoff/pending` empty. The netlist freeze
-  is commit 14fb76c (Connection context cache specification, opening section).
-- **B0 revision, 935 MHz: signed off for the partition only.** The partition's round (`bank_b0_eco_03`) gives
-  SIGNOFF PASS in `signoff_bank_b0_04`. The top's round on the frozen top (`top_b0_eco_05`) misses setup by
-  2.4 ps at SS in the flow's final report; its round now repairs with a 22 ps setup margin and is followed by a
-  second round on its own routed wires (`make top-b0-fix`, commit 35b0650). Neither has run on the top. B0 flat timing, the top's B0 sign-off, the top's views, `make handoff` and the
-  release runs are open, and no v1.0 tag exists.
-- **Rebuild from an empty build folder (`clean_build_01`, commit 8b41312).** These rebuilt with every recorded
-  figure equal: the partition, its sign-off (`signoff_bank_10`, SIGNOFF PASS), its B0 round and B0 sign-off
-  (SIGNOFF PASS), and the top through detailed routing and the first ECO's repair. The first ECO's full route was
-  running when this was written, so the top's later stages, its sign-off and the B0 top have not rebuilt
-  (runs/clean_build.rst). `make signoff` has not run in one go: the whole chain takes about 12 h at 8 threads,
-  longer than one working session.
+  is commit 14fb76c (Connection context cache specification, opening section). The partition's release run
+  passes (`release_bank_01`). The top's release run has not run: twice it was stopped to keep memory for the B0
+  top's route.
+- **B0 revision, 935 MHz: signed off for the partition only.** The partition's round (`bank_b0_eco_04`, 5de4776)
+  gives SIGNOFF PASS in `signoff_bank_b0_05` and in its release run (`release_bank_b0_01`). The top's first round
+  (`top_b0_eco_06`, 5de4776) changed 2,214 of 68,157 cells (3.25%) for an estimate of +21.4 ps at SS. Its route
+  was still running when this was written. The second round, the final stage, B0 flat timing, the top's B0
+  sign-off, the B0 top's views and `make handoff` have not run, and no v1.0 tag exists.
+- **Rebuild from an empty build folder (`clean_build_01`, commit 8b41312).** Every stage of both levels of the base
+  revision rebuilt with its recorded figures, to the tenth of a picosecond: the partition, its sign-off
+  (`signoff_bank_10`, SIGNOFF PASS), the top through its three ECO stages and its final report, and the top's flat
+  timing, scan flush and figure scripts. The top's whole sign-off was not run again on the rebuilt database.
+  `make signoff` has not run in one go: the whole chain takes about 12 h at 8 threads, longer than one working
+  session (runs/clean_build.rst).
 
 ## Targets and measured results
 
@@ -37,15 +39,15 @@ recorded it. The partition's figures of 3619580 and 464c40c rebuilt unchanged at
 
 | Target | Limit | Base revision, 900 MHz | B0 revision, 935 MHz |
 |---|---|---|---|
-| Core clock, partition | 1.111 ns; B0 1.0695 ns | setup +10.0 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_08`, 3619580; rebuilt with the same figures in `clean_build_01`, 8b41312) | setup +24.2 ps, hold +5.6 ps at FF, SIGNOFF PASS (`signoff_bank_b0_04`, 464c40c; round rebuilt with the same figures in `clean_build_01`) |
+| Core clock, partition | 1.111 ns; B0 1.0695 ns | setup +10.0 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_08`, 3619580; rebuilt with the same figures in `clean_build_01`, 8b41312) | setup +24.2 ps, hold +5.6 ps at FF, SIGNOFF PASS (`signoff_bank_b0_04`, 464c40c; again in `signoff_bank_b0_05` and the release run `release_bank_b0_01` on `bank_b0_eco_04`, 5de4776) |
 | Core clock, top | as above | setup +6.6 ps, hold +8.1 ps at FF, SIGNOFF PASS (`signoff_top_06` on `top_fix_02`, 14fb76c) | **missed**: setup -2.4 ps at SS, TNS -7.2 ps, hold +8.1 ps at FF in the final report; not signed off (`top_b0_eco_05`, 14fb76c) |
-| Flat timing over both levels | setup and hold met, func and shift, SS and FF | func: setup +6.6 ps, hold +14.8 ps at SS and +8.1 ps at FF; shift passes (`top_fix_02`, 14fb76c) | not run |
-| Insertion delay of `clk` | at most 595 ps; B0 within 20 ps of the frozen figure | 515.5 ps flat at SS, 358.2 ps at FF (`top_fix_02`, 14fb76c); partition 217.1 ps against its 240 ps share (`bank_final_08`, 3619580) | partition -0.1 ps (`bank_b0_eco_03`, 464c40c); top not measured |
+| Flat timing over both levels | setup and hold met, func and shift, SS and FF | func: setup +6.6 ps, hold +14.8 ps at SS and +8.1 ps at FF; shift passes (`top_fix_02`, 14fb76c; the same in `clean_build_01`, 8b41312) | not run |
+| Insertion delay of `clk` | at most 595 ps; B0 within 20 ps of the frozen figure | 515.5 ps flat at SS, 358.2 ps at FF (`top_fix_02`, 14fb76c); partition 217.1 ps against its 240 ps share (`bank_final_08`, 3619580) | partition -0.1 ps (`bank_b0_eco_03`, 464c40c; again in `b0_checks_bank_01` on `bank_b0_eco_04`, 5de4776); top not measured |
 | Skew | at most 100 ps | 96.2 ps flat at SS, 71.6 ps at FF (`top_fix_02`, 14fb76c); partition spread 21.5 ps (`bank_final_08`) | not measured at the top |
-| ECO cell changes | at most 4% of a level's cells | n/a | partition 103 of 27,986 (0.37%) (`bank_b0_eco_03`); top 1,075 of 68,157 (1.58%) (`top_b0_eco_05`, 14fb76c) |
-| SLVT share | at most 35% of cells | partition 12.3% (`bank_final_08`), top 10.4% (`top_fix_02`) | partition 12.5% (`bank_b0_eco_03`), top 10.6% (`top_b0_eco_05`) |
+| ECO cell changes | at most 4% of a level's cells | n/a | partition 103 of 27,986 (0.37%) (`bank_b0_eco_04`, 5de4776, counted by `b0_checks_bank_01`); top: the first round of `top_b0_eco_06` changed 2,214 of 68,157 (3.25%), by its own count (5de4776), and the second round has not run |
+| SLVT share | at most 35% of cells | partition 12.3% (`bank_final_08`), top 10.4% (`top_fix_02`) | partition 12.5% (`bank_b0_eco_04`), top 11.8% after the first round of `top_b0_eco_06` |
 | Stage, AXI4 and AHB-Lite port budgets | 430, 580 and 1,100 ps | met: sign-off's slack group passes with them (`signoff_top_06`, 14fb76c) | not signed off at the top |
-| Static IR drop | 1.0% partition, 2.0% top | both pass sign-off's ir group (`signoff_bank_08`, `signoff_top_06`) | partition passes (`signoff_bank_b0_04`) |
+| Static IR drop | 1.0% partition, 2.0% top | both pass sign-off's ir group (`signoff_bank_08`, `signoff_top_06`) | partition passes (`signoff_bank_b0_04`, `signoff_bank_b0_05`) |
 | Outline | partition at most 17,900 um2, top at most 259,000 um2 | 17,820 um2 and 258,388 um2 (`signoff_bank_08`, `signoff_top_06`) | the same outline, held by the round |
 | Idle hit latency | at most 10 edges | 10 edges (bench `+test=latency` in `signoff_top_06`) | the same netlist |
 | Throughput | 1,000 contexts per 1,000 cycles | 1,033 (bench `+test=workload` in `signoff_top_06`) | the same netlist |
@@ -53,14 +55,16 @@ recorded it. The partition's figures of 3619580 and 464c40c rebuilt unchanged at
 | Partition size | about 22,000 cells | 22,136 synthesized, 27,986 routed with the ECO's hold buffers (`clean_build_01`, 8b41312, as in `bank_final_08`) | 27,986 |
 | Top size | about 16,000 cells | 46,930 synthesized (`clean_build_01`, 8b41312, as in `top_synth_07`), 65,703 placed (`clean_build_01`), 68,157 routed (`top_fix_02`, 14fb76c) | 68,157 |
 | SRAM macros | 40 | 40: five in each of the eight partitions, 32 of 256x128 and 8 of 64x64 (`clean_build_01`, 8b41312) | 40 |
-| Channels between partitions | at most 12 um | 11.99 um (`top_place_03`, d449ef2); `make figure-channels` has not run on the rebuilt top | the same floorplan |
+| Channels between partitions | at most 12 um | 11.92 um on the final database (`make figure-channels` in `clean_build_01`, 8b41312; 11.99 um at placement in `top_place_03`, d449ef2) | the same floorplan |
 
 ## Known weaknesses
 
-- **B0 top.** The round's repair reads +9.8 ps on frozen wires with estimates on its 2,021 changed nets, and the
-  final report reads -2.4 ps once those nets are routed (`top_b0_eco_05`, 14fb76c). The round now aims 22 ps over the
-  target, and a second round repairs on the routed wires; neither has run on the top, and only the second round's
-  no-change path has run (on the partition). The failing paths of `top_b0_eco_05` were not read.
+- **B0 top.** The round's repair read +9.8 ps on frozen wires with estimates on its 2,021 changed nets, and the
+  final report read -2.4 ps once those nets were routed (`top_b0_eco_05`, 14fb76c). The round now aims 22 ps over
+  the target. At that margin it resized 2,214 cells (3.25% of the 4% allowed) and left 3,822 nets to route
+  (`top_b0_eco_06`, 5de4776), whose first router pass found 24,350 violations (14,070 in `top_b0_eco_05`). The
+  second round's change-and-route path has run only on the partition (`bank_b0_fix_smoke_02`). Its cells count
+  towards the same 4%. The failing paths of `top_b0_eco_05` were not read.
 - **Hold as the ECO rounds read it.** The SDC's port budgets pick their reference clock pin when the SDC is read,
   and the rounds read it before the SPEF, on estimated clock wires. On the partition at the B0 period that read hold
   at FF +8.5 ps where the final report reads +5.0 ps (`sdc_reread_probe_01`, 5de4776). The B0 rounds now read the
