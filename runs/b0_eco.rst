@@ -421,3 +421,28 @@ On the rebuilt partition, the partition's round now reads before its repair::
 
 ``bank_b0_eco_03`` read hold at FF +8.5 ps at the same point. The rebuilt round's later figures are in the
 clean-build record.
+
+First top round at a 22 ps margin, with the SDC read after the SPEF (top_b0_eco_06)
+===================================================================================
+
+``make top-b0 THREADS=8`` at 5de4776, on the rebuilt frozen top (``clean_build_01``, as ``top_fix_02``) and the
+partition's B0 views of ``bank_b0_eco_04``, from 04:51::
+
+    [INFO FLW-0120] before the ECO: setup SS -34.9 ps (TNS -5920.9 ps), hold FF 8.1 ps, hold SS 22.1 ps, slew violations 0
+    [INFO RSZ-0051] Resized 2491 instances: 1512 up, 0 up match, 0 down, 979 VT
+    [INFO FLW-0121] after the repair, frozen parasitics with estimates on changed nets: setup SS 21.4 ps (TNS 0.0 ps), hold FF 8.1 ps, hold SS 22.1 ps, slew violations 0
+    [INFO FLW-0111] changed standard cells: 2214 of 68157 (3.25%): added 0, removed 0, resized 2214, moved 645
+    [INFO FLW-0122] SLVT share 11.8%
+    [INFO FLW-0130] 3862 nets without wires are routed; 2303 clock nets keep their wires
+    [INFO FLW-0132] 854 south-edge port nets get the guides of a straight route on M7
+
+Before the repair the round now reads the final report's hold (+8.1 ps at FF, +22.1 ps at SS), where
+``top_b0_eco_05`` read +7.9 ps and +14.8 ps on the same kind of database. The 22 ps margin took the repair from
+1,075 resized cells (``top_b0_eco_05``, margin 10) to 2,214, and it stopped 0.6 ps short of its margin. The
+changed nets' route ran for over two hours at 8 threads, with these router violations after each pass so far::
+
+    violations 24,350  2,530  1,549  ...
+
+Pass 0 took about 50 minutes, against 14,070 violations in ``top_b0_eco_05``. The second round, the final stage
+and the cell count against the frozen top (``make b0-changes``) had not run when this was written. The second
+round's resized cells count towards the same 4% (2,726 cells).
