@@ -56,7 +56,7 @@ Clocks
        - ``top_fix_02``, 14fb76c
      * - B0, 935 MHz
        - not yet measured at the top; the partition's round moved the partition's own insertion by -0.1 ps
-       - ``bank_b0_eco_03``, 464c40c
+       - ``bank_b0_eco_03``, 464c40c; again ``b0_checks_bank_01`` on ``bank_b0_eco_04``, 5de4776
 - The stages' own clocks must be balanced against this insertion delay, so that the stage registers on the other side
   of a stage port are clocked within the block's skew of its port registers. The Liberty views carry the figure.
 - ``fclk`` serves only the AHB slave. Its insertion is small and is not balanced against ``clk``.
@@ -205,11 +205,15 @@ What is not signed off
 ======================
 
 The base revision is signed off at both levels: the partition by ``signoff_bank_08`` on ``bank_final_08`` and
-the top by ``signoff_top_06`` on ``top_fix_02`` (SIGNOFF PASS, commit 14fb76c, the netlist freeze). Flat timing
-over both levels on ``top_fix_02`` reads the insertion delay of ``clk`` at 515.5 ps at SS (358.2 ps at FF) to
-``g_column[5].u_column.block_copy[12]``, the earliest register at 407.5 ps at SS, and skew 96.2 ps at SS. The B0
-revision's top round has not completed, so B0 is not signed off at the top, and the top's own abstract and
-Liberty views of either revision have not been written from this database yet.
+the top by ``signoff_top_06`` on ``top_fix_02`` (SIGNOFF PASS, commit 14fb76c, the netlist freeze). A rebuild from
+an empty build folder (``clean_build_01``, 8b41312) gave the same databases' figures, and flat timing over both
+levels on it reads the insertion delay of ``clk`` at 515.5 ps at SS (358.2 ps at FF) to
+``g_column[5].u_column.block_copy[12]``, the earliest register at 407.5 ps at SS, and skew 96.2 ps at SS. The top's
+own LEF and Liberty views of the base revision were written from that rebuilt database, one corner a session.
+
+The B0 revision is signed off for the partition (``signoff_bank_b0_05`` and ``release_bank_b0_01`` on
+``bank_b0_eco_04``, 5de4776). The top's B0 rounds had not finished when this was written, so the B0 top is not
+signed off, its insertion delay and skew are not measured, and its views are not written.
 
 - The sizes, budgets and floorplan figures in the specification are planned figures. The first synthesis sets the
   measured cell counts and the lock table size, and the top's placement sets the partitions' port budgets.
