@@ -439,10 +439,22 @@ partition's B0 views of ``bank_b0_eco_04``, from 04:51::
 Before the repair the round now reads the final report's hold (+8.1 ps at FF, +22.1 ps at SS), where
 ``top_b0_eco_05`` read +7.9 ps and +14.8 ps on the same kind of database. The 22 ps margin took the repair from
 1,075 resized cells (``top_b0_eco_05``, margin 10) to 2,214, and it stopped 0.6 ps short of its margin. The
-changed nets' route ran for over two hours at 8 threads, with these router violations after each pass so far::
+changed nets' route (04:58 to 07:06, 2 h 8 min, peak 27.4 GB) ended clean::
 
-    violations 24,350  2,530  1,549  ...
+    violations 24,350  2,530  1,549  315  127  43  28  28  1  1  1  0
+    [INFO FLW-0123] router violations after the ECO: 0
 
-Pass 0 took about 50 minutes, against 14,070 violations in ``top_b0_eco_05``. The second round, the final stage
-and the cell count against the frozen top (``make b0-changes``) had not run when this was written. The second
-round's resized cells count towards the same 4% (2,726 cells).
+Pass 0 took about 50 minutes, against 14,070 violations in ``top_b0_eco_05``.
+
+The second round (``make top-b0-fix``) extracted the routed database in a session of its own and read it::
+
+    [INFO FLW-0170] before the second B0 round, on the first round's extraction: setup SS 1.0 ps (TNS 0.0 ps), hold FF 8.1 ps, hold SS 21.4 ps, slew violations 0
+    [INFO RSZ-0051] Resized 4 instances: 4 up, 0 up match, 0 down, 0 VT
+    [INFO FLW-0171] after the second repair, extracted parasitics with estimates on changed nets: setup SS 10.2 ps (TNS 0.0 ps), hold FF 8.1 ps, hold SS 21.4 ps, slew violations 0
+    [INFO FLW-0111] changed standard cells: 4 of 68157 (0.01%): added 0, removed 0, resized 4, moved 3
+    [INFO FLW-0130] 8 nets without wires are routed; 2303 clock nets keep their wires
+
+The first round lost 20.4 ps from its estimate to its routed wires (12.2 ps in ``top_b0_eco_05``), and still met
+setup at SS by 1.0 ps. The second round's 4 cells took the estimate to +10.2 ps. Its route of 8 nets, the final
+stage, the cell count against the frozen top (``make b0-changes``), flat timing and sign-off had not run when this
+was written. Both rounds together stand at 2,218 cells by their own counts, under the 4% (2,726 cells).

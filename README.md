@@ -20,8 +20,9 @@ by timing ECO.
   top's route.
 - **B0 revision, 935 MHz: signed off for the partition only.** The partition's round (`bank_b0_eco_04`, 5de4776)
   gives SIGNOFF PASS in `signoff_bank_b0_05` and in its release run (`release_bank_b0_01`). The top's first round
-  (`top_b0_eco_06`, 5de4776) changed 2,214 of 68,157 cells (3.25%) for an estimate of +21.4 ps at SS. Its route
-  was still running when this was written. The second round, the final stage, B0 flat timing, the top's B0
+  (`top_b0_eco_06`, 5de4776) changed 2,214 of 68,157 cells (3.25%). Its changed nets routed clean, and its own
+  extraction then read setup +1.0 ps at SS and hold +8.1 ps at FF. The second round resized 4 more cells (estimate
+  +10.2 ps). Its route and the final stage were running when this was written. B0 flat timing, the top's B0
   sign-off, the B0 top's views and `make handoff` have not run, and no v1.0 tag exists.
 - **Rebuild from an empty build folder (`clean_build_01`, commit 8b41312).** Every stage of both levels of the base
   revision rebuilt with its recorded figures, to the tenth of a picosecond: the partition, its sign-off
@@ -62,9 +63,9 @@ recorded it. The partition's figures of 3619580 and 464c40c rebuilt unchanged at
 - **B0 top.** The round's repair read +9.8 ps on frozen wires with estimates on its 2,021 changed nets, and the
   final report read -2.4 ps once those nets were routed (`top_b0_eco_05`, 14fb76c). The round now aims 22 ps over
   the target. At that margin it resized 2,214 cells (3.25% of the 4% allowed) and left 3,822 nets to route
-  (`top_b0_eco_06`, 5de4776), whose first router pass found 24,350 violations (14,070 in `top_b0_eco_05`). The
-  second round's change-and-route path has run only on the partition (`bank_b0_fix_smoke_02`). Its cells count
-  towards the same 4%. The failing paths of `top_b0_eco_05` were not read.
+  (`top_b0_eco_06`, 5de4776). Its route took 2 h 8 min and twelve passes, the first with 24,350 violations
+  (14,070 in `top_b0_eco_05`), and the routed wires took 20.4 ps of the estimate, to +1.0 ps. The failing paths of
+  `top_b0_eco_05` were not read.
 - **Hold as the ECO rounds read it.** The SDC's port budgets pick their reference clock pin when the SDC is read,
   and the rounds read it before the SPEF, on estimated clock wires. On the partition at the B0 period that read hold
   at FF +8.5 ps where the final report reads +5.0 ps (`sdc_reread_probe_01`, 5de4776). The B0 rounds now read the
