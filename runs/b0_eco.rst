@@ -455,6 +455,45 @@ The second round (``make top-b0-fix``) extracted the routed database in a sessio
     [INFO FLW-0130] 8 nets without wires are routed; 2303 clock nets keep their wires
 
 The first round lost 20.4 ps from its estimate to its routed wires (12.2 ps in ``top_b0_eco_05``), and still met
-setup at SS by 1.0 ps. The second round's 4 cells took the estimate to +10.2 ps. Its route of 8 nets, the final
-stage, the cell count against the frozen top (``make b0-changes``), flat timing and sign-off had not run when this
-was written. Both rounds together stand at 2,218 cells by their own counts, under the 4% (2,726 cells).
+setup at SS by 1.0 ps. The second round's 4 cells took the estimate to +10.2 ps. Its route of the 8 changed nets
+(07:22 to 08:24) still walked the whole die: passes 0 and 1 took about 30 minutes each::
+
+    violations 57  5  0
+    [INFO DRT-0267] cpu time = 07:47:16, elapsed time = 01:01:36, memory = 24339.76 (MB), peak = 26929.61 (MB)
+    [INFO FLW-0123] router violations after the ECO: 0
+
+The final stage (``make top-b0``, to 08:31) extracted the layout and reports, at 1069.5 ps::
+
+    stage 6_final, mode func, clk period 1069.5 ps
+    setup SS: WNS 10.2 ps, TNS 0.0 ps
+    hold SS: WNS 21.4 ps, TNS 0.0 ps
+    hold FF: WNS 8.1 ps, TNS 0.0 ps
+    unconstrained endpoints: 0
+    standard cells: 68157 (LVT 30503, RVT 29645, SLVT 8009, SLVT share 11.8%)
+
+The second round's estimate held on its routed wires to the tenth of a picosecond. Both rounds together stand at
+2,218 cells by their own counts, under the 4% (2,726 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 1069.5 ps
+     - Frozen top (``clean_build_01``)
+     - ``top_b0_eco_05`` (final)
+     - ``top_b0_eco_06`` (final)
+   * - Setup WNS at SS
+     - -34.9 ps (TNS -5,920.9 ps)
+     - -2.4 ps (TNS -7.2 ps)
+     - +10.2 ps
+   * - Hold WNS at SS, FF
+     - +22.1 ps, +8.1 ps
+     - n/a, +8.1 ps
+     - +21.4 ps, +8.1 ps
+   * - Cells changed (own count)
+     - n/a
+     - 1,075 (1.58%)
+     - 2,218 (3.25%)
+   * - SLVT share
+     - 10.4%
+     - 10.6%
+     - 11.8%

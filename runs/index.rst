@@ -1358,8 +1358,8 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - clean_build.rst
    * - top_b0_eco_06
      - ctx_cache
-     - first top B0 round at a 22 ps setup margin with the SDC read after the SPEF, on clean_build_01's frozen top and bank_b0_eco_04's views, 8 threads: 2,214 cells resized (3.25%), 3,862 nets routed among the wires that stay, 0 router violations in 2 h 8 min; on its own extraction setup +1.0 ps at SS; the second round resized 4 cells (estimate +10.2 ps), its route and the final stage still running when recorded
-     - +1.0 (extracted, before the second round)
+     - first top B0 round at a 22 ps setup margin with the SDC read after the SPEF, on clean_build_01's frozen top and bank_b0_eco_04's views, 8 threads: 2,214 cells resized (3.25%), 3,862 nets routed among the wires that stay, 0 router violations in 2 h 8 min; on its own extraction setup +1.0 ps at SS; the second round resized 4 cells, its 8 nets routed clean in 62 min; final report at 1069.5 ps: setup +10.2 ps at SS, hold +21.4 ps at SS and +8.1 ps at FF, SLVT 11.8%
+     - +10.2
      - 0
      - +8.1
      - n/a
