@@ -497,3 +497,37 @@ The second round's estimate held on its routed wires to the tenth of a picosecon
      - 10.4%
      - 10.6%
      - 11.8%
+
+B0 limits and flat timing on ``top_b0_eco_06`` (b0_checks_01, b0_flat_01)
+-------------------------------------------------------------------------
+
+Run after the final stage at 5de4776's scripts (08:31 to 08:45): ``make b0-flat-timing THREADS=3``
+(``b0_flat_01``, 7 min), then ``make b0-changes``, ``make b0-insertion`` and ``make b0-slvt`` (``b0_checks_01``).
+All pass::
+
+    flat_timing func SS: clock clk period 1069.5 ps
+    flat_timing func SS: setup WNS 10.2 ps, TNS 0.0 ps
+    flat_timing func SS: hold worst 14.6 ps, TNS 0.0 ps
+    flat_timing func SS: insertion 515.7 ps at g_column[5].u_column.block_copy[12]$_DFF_P_/CLK, limit 595 ps
+    flat_timing func SS: earliest 407.5 ps at g_column[2].u_column.hold1[0]$_DFF_P_/CLK, mean 461.5 ps
+    flat_timing func SS: skew 96.3 ps (trunk to clk_trunk_1/Y shared, 11.8 ps taken back), limit 100 ps
+    flat_timing func FF: hold worst 8.1 ps, TNS 0.0 ps
+    flat_timing func FF: insertion 358.4 ps at g_column[5].u_column.block_copy[12]$_DFF_P_/CLK, limit 595 ps
+    flat_timing func FF: skew 71.6 ps (trunk to clk_trunk_1/Y shared, 7.3 ps taken back), limit 100 ps
+    flat_timing shift SS: hold worst 24.0 ps, TNS 0.0 ps
+    flat_timing shift FF: hold worst 8.5 ps, TNS 0.0 ps
+    flat_timing: PASS
+    eco_changes: ctx_bank 103 of 27986 standard cells changed (0.37%, limit 4%): added 0, removed 0, resized or Vt-swapped 103, moved 20
+    eco_changes: ctx_cache 2216 of 68157 standard cells changed (3.25%, limit 4%): added 0, removed 0, resized or Vt-swapped 2216, moved 646
+    eco_changes: ctx_cache macros moved or changed 0 of 8
+    eco_changes: ctx_cache clock nets with other wires 0 of 2303
+    eco_changes: PASS
+    insertion_change: ctx_bank 217.1 ps frozen, 217.0 ps after the ECO, change -0.1 ps (limit 20 ps)
+    insertion_change: ctx_cache 515.5 ps frozen, 515.7 ps after the ECO, change 0.2 ps (limit 20 ps)
+    insertion_change: PASS
+    figure_slvt: flat 292045 cells, 36033 SLVT, share 12.34%, limit 35%
+    figure_slvt: PASS
+
+The project's count against the frozen top is 2,216 cells, two fewer than the rounds' own counts added up (2,214
+and 4). The two were not looked into. A cell that both rounds resized would count once against the frozen top.
+The shift sessions run at 100 MHz as in the base revision.

@@ -1367,3 +1367,25 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 68,157
      - n/a
      - b0_eco.rst
+   * - b0_flat_01
+     - ctx_cache
+     - make b0-flat-timing on top_b0_eco_06 and bank_b0_eco_04 (both levels flat, func at 1069.5 ps, shift at 100 MHz, SS and FF): PASS, insertion 515.7 ps, skew 96.3 ps at SS
+     - +10.2
+     - 0
+     - +8.1
+     - n/a
+     - n/a
+     - 292,045 (flat)
+     - n/a
+     - b0_eco.rst
+   * - b0_checks_01
+     - ctx_cache
+     - make b0-changes, b0-insertion and b0-slvt on top_b0_eco_06 and bank_b0_eco_04 against the rebuilt frozen levels: top 2,216 of 68,157 cells (3.25%), partition 103 (0.37%), no clock net rewired, insertion +0.2 ps (top) and -0.1 ps (partition), SLVT 12.34% flat; all pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 68,157
+     - n/a
+     - b0_eco.rst

@@ -21,7 +21,8 @@ by timing ECO.
 - **B0 revision, 935 MHz: signed off for the partition only.** The partition's round (`bank_b0_eco_04`, 5de4776)
   gives SIGNOFF PASS in `signoff_bank_b0_05` and in its release run (`release_bank_b0_01`). The top's first round
   (`top_b0_eco_06`, 5de4776) changed 2,214 of 68,157 cells (3.25%) and the second 4 more. Both routed clean. The
-  flow's final report then reads setup +10.2 ps at SS and hold +8.1 ps at FF at 1069.5 ps. The top's B0 sign-off
+  flow's final report then reads setup +10.2 ps at SS and hold +8.1 ps at FF at 1069.5 ps. B0 flat timing, the
+  cell count, the insertion change and the SLVT share pass (`b0_flat_01`, `b0_checks_01`). The top's B0 sign-off
   was running when this was written. `make handoff` has not run, and no v1.0 tag exists.
 - **Rebuild from an empty build folder (`clean_build_01`, commit 8b41312).** Every stage of both levels of the base
   revision rebuilt with its recorded figures, to the tenth of a picosecond: the partition, its sign-off
@@ -41,11 +42,11 @@ recorded it. The partition's figures of 3619580 and 464c40c rebuilt unchanged at
 |---|---|---|---|
 | Core clock, partition | 1.111 ns; B0 1.0695 ns | setup +10.0 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_08`, 3619580; rebuilt with the same figures in `clean_build_01`, 8b41312) | setup +24.2 ps, hold +5.6 ps at FF, SIGNOFF PASS (`signoff_bank_b0_04`, 464c40c; again in `signoff_bank_b0_05` and the release run `release_bank_b0_01` on `bank_b0_eco_04`, 5de4776) |
 | Core clock, top | as above | setup +6.6 ps, hold +8.1 ps at FF, SIGNOFF PASS (`signoff_top_06` on `top_fix_02`, 14fb76c) | setup +10.2 ps at SS, hold +8.1 ps at FF in the flow's final report (`top_b0_eco_06`, 5de4776); not signed off |
-| Flat timing over both levels | setup and hold met, func and shift, SS and FF | func: setup +6.6 ps, hold +14.8 ps at SS and +8.1 ps at FF; shift passes (`top_fix_02`, 14fb76c; the same in `clean_build_01`, 8b41312) | not run |
-| Insertion delay of `clk` | at most 595 ps; B0 within 20 ps of the frozen figure | 515.5 ps flat at SS, 358.2 ps at FF (`top_fix_02`, 14fb76c); partition 217.1 ps against its 240 ps share (`bank_final_08`, 3619580) | partition -0.1 ps (`bank_b0_eco_03`, 464c40c; again in `b0_checks_bank_01` on `bank_b0_eco_04`, 5de4776); top not measured |
-| Skew | at most 100 ps | 96.2 ps flat at SS, 71.6 ps at FF (`top_fix_02`, 14fb76c); partition spread 21.5 ps (`bank_final_08`) | not measured at the top |
-| ECO cell changes | at most 4% of a level's cells | n/a | partition 103 of 27,986 (0.37%) (`bank_b0_eco_04`, 5de4776, counted by `b0_checks_bank_01`); top 2,218 of 68,157 (3.25%) over both rounds of `top_b0_eco_06`, by the rounds' own counts (5de4776) |
-| SLVT share | at most 35% of cells | partition 12.3% (`bank_final_08`), top 10.4% (`top_fix_02`) | partition 12.5% (`bank_b0_eco_04`), top 11.8% (`top_b0_eco_06`) |
+| Flat timing over both levels | setup and hold met, func and shift, SS and FF | func: setup +6.6 ps, hold +14.8 ps at SS and +8.1 ps at FF; shift passes (`top_fix_02`, 14fb76c; the same in `clean_build_01`, 8b41312) | func at 1069.5 ps: setup +10.2 ps, hold +14.6 ps at SS and +8.1 ps at FF; shift passes (`b0_flat_01` on `top_b0_eco_06`, 5de4776) |
+| Insertion delay of `clk` | at most 595 ps; B0 within 20 ps of the frozen figure | 515.5 ps flat at SS, 358.2 ps at FF (`top_fix_02`, 14fb76c); partition 217.1 ps against its 240 ps share (`bank_final_08`, 3619580) | flat 515.7 ps at SS, +0.2 ps on the frozen figure (`b0_flat_01`, `b0_checks_01`, 5de4776); partition -0.1 ps (`b0_checks_01`) |
+| Skew | at most 100 ps | 96.2 ps flat at SS, 71.6 ps at FF (`top_fix_02`, 14fb76c); partition spread 21.5 ps (`bank_final_08`) | 96.3 ps flat at SS, 71.6 ps at FF (`b0_flat_01`, 5de4776) |
+| ECO cell changes | at most 4% of a level's cells | n/a | partition 103 of 27,986 (0.37%) (`bank_b0_eco_04`, 5de4776, counted by `b0_checks_bank_01`); top 2,216 of 68,157 (3.25%) over both rounds of `top_b0_eco_06` (`make b0-changes` in `b0_checks_01`, 5de4776) |
+| SLVT share | at most 35% of cells | partition 12.3% (`bank_final_08`), top 10.4% (`top_fix_02`) | partition 12.5%, top 11.8%, 12.34% flat (`make b0-slvt` in `b0_checks_01`, 5de4776) |
 | Stage, AXI4 and AHB-Lite port budgets | 430, 580 and 1,100 ps | met: sign-off's slack group passes with them (`signoff_top_06`, 14fb76c) | not signed off at the top |
 | Static IR drop | 1.0% partition, 2.0% top | both pass sign-off's ir group (`signoff_bank_08`, `signoff_top_06`) | partition passes (`signoff_bank_b0_04`, `signoff_bank_b0_05`) |
 | Outline | partition at most 17,900 um2, top at most 259,000 um2 | 17,820 um2 and 258,388 um2 (`signoff_bank_08`, `signoff_top_06`) | the same outline, held by the round |
