@@ -55,8 +55,9 @@ Clocks
        - 515.5 ps at SS, 358.2 ps at FF; earliest register 407.5 ps at SS; skew 96.2 ps at SS
        - ``top_fix_02``, 14fb76c
      * - B0, 935 MHz
-       - not yet measured at the top; the partition's round moved the partition's own insertion by -0.1 ps
-       - ``bank_b0_eco_03``, 464c40c; again ``b0_checks_bank_01`` on ``bank_b0_eco_04``, 5de4776
+       - 515.7 ps at SS, 358.4 ps at FF; earliest register 407.5 ps at SS; skew 96.3 ps at SS (+0.2 ps on the base
+         revision at the top, -0.1 ps inside the partition)
+       - ``b0_flat_01`` and ``b0_checks_01`` on ``top_b0_eco_06`` and ``bank_b0_eco_04``, 5de4776
 - The stages' own clocks must be balanced against this insertion delay, so that the stage registers on the other side
   of a stage port are clocked within the block's skew of its port registers. The Liberty views carry the figure.
 - ``fclk`` serves only the AHB slave. Its insertion is small and is not balanced against ``clk``.
@@ -212,8 +213,10 @@ levels on it reads the insertion delay of ``clk`` at 515.5 ps at SS (358.2 ps at
 own LEF and Liberty views of the base revision were written from that rebuilt database, one corner a session.
 
 The B0 revision is signed off for the partition (``signoff_bank_b0_05`` and ``release_bank_b0_01`` on
-``bank_b0_eco_04``, 5de4776). The top's B0 rounds had not finished when this was written, so the B0 top is not
-signed off, its insertion delay and skew are not measured, and its views are not written.
+``bank_b0_eco_04``, 5de4776). The top's two B0 rounds (``top_b0_eco_06``) meet timing in the flow's final report
+(setup +10.2 ps at SS, hold +8.1 ps at FF at 1069.5 ps) and in flat timing over both B0 levels. The top's B0 views
+were written from that database, one corner a session. Its B0 sign-off was running when this was written, so the
+B0 top is not yet signed off.
 
 - The sizes, budgets and floorplan figures in the specification are planned figures. The first synthesis sets the
   measured cell counts and the lock table size, and the top's placement sets the partitions' port budgets.
