@@ -531,3 +531,12 @@ All pass::
 The project's count against the frozen top is 2,216 cells, two fewer than the rounds' own counts added up (2,214
 and 4). The two were not looked into. A cell that both rounds resized would count once against the frozen top.
 The shift sessions run at 100 MHz as in the base revision.
+
+Hand-off views of both revisions (handoff_01)
+---------------------------------------------
+
+``make handoff`` at 08:48, once the B0 top's views were written (``make top-b0-abstract THREADS=2``, one corner a
+session, 3 min). Every stage that it depends on reported "inputs unchanged" (30 stages), so it only copied. It
+wrote ``build/handoff/`` (base revision) and ``build/handoff/b0/`` (B0), each with the GDS, LEF, Liberty at SS, TT
+and FF, netlist, SPEF and the func and shift SDC of both levels, and ``b0/eco/`` with the round scripts. The B0
+func SDC is the committed one with the B0 period written in, as the make target checks.

@@ -1389,3 +1389,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 68,157
      - n/a
      - b0_eco.rst
+   * - handoff_01
+     - both
+     - make handoff on clean_build_01's base databases and top_b0_eco_06 / bank_b0_eco_04: views of both revisions written, every stage unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - b0_eco.rst
