@@ -540,3 +540,17 @@ session, 3 min). Every stage that it depends on reported "inputs unchanged" (30 
 wrote ``build/handoff/`` (base revision) and ``build/handoff/b0/`` (B0), each with the GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF and the func and shift SDC of both levels, and ``b0/eco/`` with the round scripts. The B0
 func SDC is the committed one with the B0 period written in, as the make target checks.
+
+B0 top sign-off (signoff_top_b0_01, signoff_top_b0_crossings_01)
+-----------------------------------------------------------------
+
+``signoff run signoff/ctx_cache_b0.toml -j 8 --record`` on ``top_b0_eco_06`` from 08:34. Its crossings group
+failed::
+
+    FAIL  crossings    6 of 7 items passed, 142 s
+            fail unlisted/func: 8 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_port_tx.u_ready_reset.stage2 (clk).
+
+The B0 configuration was written before the stage ports' ready-reset synchronisers went into the RTL, and it never
+got their ``[[crossing]]`` entry, which the base configuration has. The entry was copied from it unchanged.
+``--only crossings`` then passed (``signoff_top_b0_crossings_01``, 8 of 8 items). The first whole run's other
+groups are listed below as far as they had finished.
