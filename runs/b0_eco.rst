@@ -552,5 +552,11 @@ failed::
 
 The B0 configuration was written before the stage ports' ready-reset synchronisers went into the RTL, and it never
 got their ``[[crossing]]`` entry, which the base configuration has. The entry was copied from it unchanged.
-``--only crossings`` then passed (``signoff_top_b0_crossings_01``, 8 of 8 items). The first whole run's other
-groups are listed below as far as they had finished.
+``--only crossings`` then passed (``signoff_top_b0_crossings_01``, 8 of 8 items). The first whole run ended at 09:37 (drc 3,756 s)
+with every other group passing::
+
+    SIGNOFF FAIL ctx_cache-b0 (not signed off): 29 passed; failed: crossings; not applicable: antenna, rebuilt, faults, record
+    figures: ... synth_cells=46930 ... power_mw=299.04 period_ns=1.0695 setup_slack_ns=0.010167 hold_slack_ns=0.008092 timed_endpoints=67780 ...
+
+It wrote its 18 figures to ``runs/signoff.csv``: setup +10.2 ps, hold +8.1 ps. A whole run with the corrected
+configuration has not run, so the B0 top is not signed off.

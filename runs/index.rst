@@ -1400,3 +1400,25 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - n/a
      - n/a
      - b0_eco.rst
+   * - signoff_top_b0_01
+     - ctx_cache
+     - whole B0 top sign-off of top_b0_eco_06 with --record, 8 jobs: SIGNOFF FAIL on crossings alone (the configuration lacked the ready-reset synchronisers' entry); 29 groups pass
+     - +10.2
+     - 0
+     - +8.1
+     - n/a
+     - 0
+     - 68,157
+     - n/a
+     - b0_eco.rst
+   * - signoff_top_b0_crossings_01
+     - ctx_cache
+     - --only crossings after the entry was added: 8 of 8 items pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 68,157
+     - n/a
+     - b0_eco.rst

@@ -51,3 +51,21 @@ ctx_cache,setup_slack_ns,0.006626
 ctx_cache,synth_cells,46930
 ctx_cache,timed_endpoints,67780
 ctx_cache,wire_length_um,1.86606e+06
+ctx_cache-b0,bench_contexts_per_kcycle,1033
+ctx_cache-b0,bench_cycles,4542
+ctx_cache-b0,bench_hit_latency_cycles,10
+ctx_cache-b0,bench_workload_end_ns,4987
+ctx_cache-b0,bench_workload_start_ns,1652
+ctx_cache-b0,cell_area_um2,11513.8
+ctx_cache-b0,core_area_um2,248742
+ctx_cache-b0,die_area_um2,258388
+ctx_cache-b0,excepted_endpoints,348
+ctx_cache-b0,exceptions,28
+ctx_cache-b0,hold_slack_ns,0.008092
+ctx_cache-b0,max_delays_ns,1
+ctx_cache-b0,period_ns,1.0695
+ctx_cache-b0,power_mw,299.044
+ctx_cache-b0,setup_slack_ns,0.010167
+ctx_cache-b0,synth_cells,46930
+ctx_cache-b0,timed_endpoints,67780
+ctx_cache-b0,wire_length_um,1.86627e+06

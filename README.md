@@ -22,8 +22,10 @@ by timing ECO.
   gives SIGNOFF PASS in `signoff_bank_b0_05` and in its release run (`release_bank_b0_01`). The top's first round
   (`top_b0_eco_06`, 5de4776) changed 2,214 of 68,157 cells (3.25%) and the second 4 more. Both routed clean. The
   flow's final report then reads setup +10.2 ps at SS and hold +8.1 ps at FF at 1069.5 ps. B0 flat timing, the
-  cell count, the insertion change and the SLVT share pass (`b0_flat_01`, `b0_checks_01`). The top's B0 sign-off
-  was running when this was written. `make handoff` wrote the views of both revisions (`handoff_01`). No v1.0
+  cell count, the insertion change and the SLVT share pass (`b0_flat_01`, `b0_checks_01`). The top's whole B0 sign-off
+  (`signoff_top_b0_01`) passed 29 groups and failed crossings alone: its configuration lacked an entry that the
+  base configuration has. With it added, crossings pass alone (`signoff_top_b0_crossings_01`); a whole run has not
+  run again. `make handoff` wrote the views of both revisions (`handoff_01`). No v1.0
   tag exists.
 - **Rebuild from an empty build folder (`clean_build_01`, commit 8b41312).** Every stage of both levels of the base
   revision rebuilt with its recorded figures, to the tenth of a picosecond: the partition, its sign-off
