@@ -126,7 +126,7 @@ Resets
 - A core reset alone loses every dirty context. The chip flushes what it needs (the stages' EVICT_UNLOCKs) before.
 - ``frst_n`` resets the fabric side alone and should come with the reset of the AHB master. Stage and AXI traffic
   go on through it, and no register changes.
-- Both are asynchronous at the pins and synchronised inside. The fabric side serves transfers from the second
+- Both are asynchronous at the pins and synchronised inside. The fabric side serves transfers from the third
   ``fclk`` edge after ``frst_n`` rises.
 
 The chip sees each reset at the ports as below. The full rules are in the Interface specification, section Resets.
@@ -151,7 +151,7 @@ The chip sees each reset at the ports as below. The full rules are in the Interf
      - no change
    * - AHB
      - accesses other than ``ID`` end with ERROR
-     - transfers ignored with OKAY until the second ``fclk`` edge after ``frst_n`` rises
+     - transfers ignored with OKAY up to and including the second ``fclk`` edge after ``frst_n`` rises
 
 Each stage port gates its ready with a reset synchroniser of its own, so ``rst_n`` runs from the south edge to the
 west and east ends of the spine as well as to the centre, and reaches ``*_req_ready`` through a synchroniser's

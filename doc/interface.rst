@@ -498,8 +498,8 @@ request's bank:
 
 - READ_LOCK: no free lock table entry. The table has ``LOCK_ENTRIES`` entries (32) a bank, holders and waiters
   together.
-- Miss: no victim way, because every way of the set is pinned (held) or FILLING, counting a way just taken by a miss
-  ahead of it.
+- Miss: no victim way, because every way of the set is pinned (held, or passing to a granted waiter) or FILLING,
+  counting a way just taken by a miss ahead of it.
 - Miss: both of the bank's miss entries are in use.
 - Miss whose victim is dirty, or a dirty EVICT_UNLOCK with no waiter: the bank holds no writeback credit. A bank
   holds at most one, and waits for the writeback buffer (two entries for the whole cache) to grant it one.
@@ -754,7 +754,8 @@ Disabling
 
 Clearing ``ENABLE`` lowers every ``S_req_ready`` and changes nothing else. Requests already taken are answered, fills
 and writebacks complete, and lines, locks and waiters stay. The cache holds its lines while disabled, so ``EMPTY``
-stays clear and ``CTX_BASE`` stays locked. Only a core reset empties the cache.
+stays clear and ``CTX_BASE`` stays locked. ``EMPTY`` sets again whenever no bank holds a valid line. A writeback
+still in flight when ``CTX_BASE`` is then written may go to either base.
 
 AXI4 behaviour
 ==============
@@ -869,8 +870,8 @@ After the fabric reset
 ----------------------
 
 - The fabric side leaves reset on the second rising edge of ``fclk`` after ``frst_n`` rises. A transfer sampled
-  before that edge is ignored: it ends with OKAY and no wait state, reads 0 and writes nothing.
-- From that edge on, ``ID`` is answered at once. Any other access waits until the handshake cut by the reset has
+  on or before that edge is ignored: it ends with OKAY and no wait state, reads 0 and writes nothing.
+- From the next edge on, ``ID`` is answered at once. Any other access waits until the handshake cut by the reset has
   settled, then completes as usual, within the wait states given above.
 - The registers read as before the reset, and stage and AXI traffic go on throughout.
 
@@ -880,7 +881,7 @@ Scan
 Scan is used only with ``scan_mode`` high, and the functional state is lost. In functional use ``scan_mode`` and
 ``scan_en`` are 0.
 
-- Forty-three chains, each with one clock: four in each bank, ten on ``clk`` at the top and one on ``fclk``.
+- Forty-four chains, each with one clock: four in each bank, eleven on ``clk`` at the top and one on ``fclk``.
 - A chain holds at most 1,500 flops. A chain may invert between ``scan_in`` and ``scan_out``.
 - ``scan_mode`` holds every clock gate open and every reset inactive. ``scan_en`` selects shift.
 - Shift runs at 100 MHz on both clocks.

@@ -310,9 +310,8 @@ Decisions
 Where the specification was silent we took the simplest rule that the models accept. Each of
 these belongs in the specification.
 
-* A stage keeps at most one READ or READ_LOCK open on a handle, because an answer carries only
-  the handle. A READ_LOCK right behind the same stage's UNLOCK or WRITE_UNLOCK of that handle is
-  allowed and sees the release.
+* A READ_LOCK right behind the same stage's UNLOCK or WRITE_UNLOCK of that handle is allowed and
+  sees the release.
 * A holder's READ_LOCK that merges into a FILLING line pins the line at the merge.
 * A refused lookup of a holder (its replay, or a granted waiter) is answered BUSY and releases the
   lock, like a refused first grant.
@@ -336,6 +335,11 @@ these belongs in the specification.
 * The fill buffer takes the next fill's beats from the cycle after its fill leaves S0. The write
   slot reads beat b from the buffer at t+b, one edge before the next fill can overwrite it.
 * A tag SRAM read returns the word as it was before a write at the same edge.
+
+The models give a stage at most one READ or READ_LOCK open on a handle, and so do not check two
+open requests of one stage on one handle. This is a limit of the models, not a rule of the block:
+the Interface specification allows any number of open requests and tells a READ's answer from a
+grant by ``S_rsp_op``.
 
 Counterexamples
 ---------------

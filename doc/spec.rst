@@ -313,8 +313,9 @@ The boundary therefore runs on credits:
 - The bank input queue has four entries (``BANK_QUEUE_DEPTH``). The column starts with no credit and sends only with
   one. The bank pulses ``req_credit`` when an entry frees. After reset the bank sweeps its tags and then pulses
   ``req_credit`` four times, which hands the column its four credits.
-- Each column holds two response entries (``RSP_HOLD_DEPTH``). The bank sends a beat only with a credit, and the
-  column pulses ``rsp_credit`` when an entry leaves for its merge bus.
+- Each column holds two response entries (``RSP_HOLD_DEPTH``). The bank starts after reset with both response
+  credits, sends a beat only with a credit, and gets one back when the column pulses ``rsp_credit`` as an entry
+  leaves for its merge bus.
 - The bank's fill buffer is one credit held by the miss queue, returned by ``miss_fill_done``.
 - Each column's replay FIFO gives the miss queue two credits, returned when the column's arbiter takes a replay.
 
@@ -427,8 +428,9 @@ failed fill. Every release happens in S1, so there is at most one a cycle.
 
 An entry with ``issue`` set is a pending replay. It is injected into S0 ahead of the queue head when the response
 buffer has room for four beats, clears ``issue``, and passes S1 as the holder's lookup. With several pending, their
-order is free. While a handle is held, the holder's line is pinned from its lookup to its release. Pinned and FILLING
-lines are never chosen as victims.
+order is free. While a handle is held, the holder's line is pinned from its lookup to its release. The line stays
+pinned while the lock passes to a waiter, until the last holder's release. Pinned and FILLING lines are never chosen
+as victims.
 
 ``returned`` is set when the holder's lookup hits and starts its read slot, and cleared when the entry is freed. S0
 takes a release (WRITE_UNLOCK's last beat, UNLOCK, EVICT_UNLOCK) only from a stage whose entry has ``returned`` set,
@@ -515,16 +517,17 @@ cycle on its miss path, registered on both sides of the boundary, so the message
 
    * - ``miss_kind``
      - Meaning
-   * - ``MISS_FETCH``
+   * - ``MISS_FETCH`` (1)
      - First miss on a line. Allocates the bank's entry ``miss_entry``. Carries the requesting stage and
        ``miss_lock`` (1 for READ_LOCK, 0 for READ)
-   * - ``MISS_MERGE``
+   * - ``MISS_MERGE`` (2)
      - A request that found its line FILLING joins entry ``miss_entry``
-   * - ``MISS_NONE``
+   * - ``MISS_NONE`` (0)
      - No miss. Used with ``miss_wb_valid`` alone for a dirty EVICT_UNLOCK
 
 ``miss_wb_valid`` and ``miss_wb_handle`` may come with any kind and announce a dirty line leaving the bank. Its four
-beats follow on the response lane with destination 4.
+beats follow on the response lane with destination 4. ``miss_any_valid`` is high while the bank holds a valid line,
+FILLING lines included.
 
 Miss queue
 ----------

@@ -103,8 +103,6 @@ recorded it. The partition's figures of 3619580 and 464c40c rebuilt unchanged at
 - **Surviving mutants.** Three of the top's and three of the partition's mutants survive. Each is argued in the
   bench's comments to change no outcome that the Interface specification fixes, and the partition's beat 3 case is
   asserted in its RTL; the writeback grant pointer case rests on bench runs, not on a proof.
-- **AHB after a fabric reset.** A transfer in the two `fclk` cycles after `frst_n` rises completes with OKAY and
-  no effect, while the slave is still in its synchronised reset.
 - **SRAM timing.** The SRAMs have only a typical timing view; every figure that rests on their arcs is an estimate.
 
 ## Tools
