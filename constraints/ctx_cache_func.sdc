@@ -87,9 +87,13 @@ set_output_delay {*}$fabric -max $scan_budget [get_ports "scan_out\[$fabric_chai
 set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 
 # RESETS
-# rst_n is asynchronous and reaches only the clear of its reset synchronizer. Bounded from the pin.
+# rst_n is asynchronous. It clears five reset synchronizers, the core's and each stage port's own
+# (u_port_*.u_ready_reset), and through a port's synchronizer and the ready AND it reaches rx_req_ready,
+# ack_req_ready, tx_req_ready and cmd_req_ready with no register between, so that a falling reset lowers every
+# ready at once. The bound times the pin to the ten synchronizer flops' clears and to those four outputs, which
+# get 1,000 ps less their 430 ps output delay.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
-# rst_n: no hold check against an asynchronous pin
+# rst_n: no hold check against an asynchronous pin, on the synchronizer clears and on the four ready outputs alike
 set_false_path -hold -from [get_ports rst_n]
 # frst_n is asynchronous and reaches only the clear of its reset synchronizer. Bounded from the pin.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports frst_n]

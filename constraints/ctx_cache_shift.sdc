@@ -84,7 +84,10 @@ set_output_delay {*}$fabric -max $scan_budget [get_ports "scan_out\[$fabric_chai
 set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 
 # RESETS
-# rst_n is asynchronous and reaches only the clear of its reset synchronizer. Bounded from the pin.
+# rst_n is asynchronous. It clears five reset synchronizers, the core's and each stage port's own
+# (u_port_*.u_ready_reset). In functional mode it also reaches the four stage ready outputs through a port's
+# synchronizer and the ready AND. Here scan_mode holds the synchronizer outputs high, so the bound times the pin
+# to the ten synchronizer flops' clears alone.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 # rst_n: no hold check against an asynchronous pin
 set_false_path -hold -from [get_ports rst_n]

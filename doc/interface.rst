@@ -331,7 +331,8 @@ Requests
 - A request transfer is ``S_req_valid & S_req_ready`` at a rising edge of ``clk``. The cache puts no rule on
   ``S_req_valid``: a stage may raise, change or drop a request that has not transferred.
 - ``S_req_ready`` is high only while the cache is enabled and ready (``STATUS.READY``), the core is out of reset, and
-  the port has room. The port has room for one transfer a cycle in steady state. A core reset lowers it as soon as
+  the port has room. A port whose stage is between the transfers of a WRITE_UNLOCK also keeps it high while the cache
+  is disabled, for that WRITE_UNLOCK's remaining transfers (see Disabling). The port has room for one transfer a cycle in steady state. A core reset lowers it as soon as
   ``rst_n`` falls (see Resets).
 - ``S_req_data`` and ``S_req_last`` are read only on WRITE_UNLOCK transfers.
 - A stage may have any number of requests outstanding.
@@ -595,8 +596,9 @@ Where requests meet
    * - Fabric reset against a register access
      - A write in progress takes effect whole or not at all. Stage traffic is not touched
    * - ``CONTROL.ENABLE`` cleared against traffic
-     - Transfers taken before are answered as usual. Every ``S_req_ready`` is low by the time the AHB write ends.
-       Locks, waiters and lines stay, so no stage can release a lock until the cache is enabled again
+     - Transfers taken before are answered as usual. Every ``S_req_ready`` is low by the time the AHB write ends,
+       except that of a stage between the transfers of a WRITE_UNLOCK, which falls after that WRITE_UNLOCK's last
+       transfer. Locks, waiters and lines stay, so no stage can start a release until the cache is enabled again
    * - A ``CTX_BASE`` write while enabled or not empty
      - AHB ERROR, nothing changes
    * - A counter write and a counted event in one cycle
@@ -752,7 +754,9 @@ writes take freed records ahead of a new write error, in a free order between th
 Disabling
 ---------
 
-Clearing ``ENABLE`` lowers every ``S_req_ready`` and changes nothing else. Requests already taken are answered, fills
+Clearing ``ENABLE`` lowers every ``S_req_ready`` and changes nothing else, except that a port whose stage is between
+the transfers of a WRITE_UNLOCK keeps its ready, when it has room, for that WRITE_UNLOCK's remaining transfers and
+lowers it after the last. The bank stays kept for that stage until then. Requests already taken are answered, fills
 and writebacks complete, and lines, locks and waiters stay. The cache holds its lines while disabled, so ``EMPTY``
 stays clear and ``CTX_BASE`` stays locked. ``EMPTY`` sets again whenever no bank holds a valid line. A writeback
 still in flight when ``CTX_BASE`` is then written may go to either base.

@@ -271,6 +271,13 @@ run with the turn held until taken, six port entries and no hint for kept column
 held its turn for the receive stage, whose oldest transfers were for bank 5, kept by the transmit stage, whose oldest
 transfers were for bank 4.
 
+After the kept cycle the column is open to every stage until it takes a transfer, with the turn still served first.
+The stages refused in the kept cycle are refused once more without deciding in the next cycle and offer again in the
+one after, so a column open for one cycle alone can miss them every time. Two columns whose turns point at stages
+that offer only to the other column then take nothing for good. A column that holds a credit therefore takes a
+transfer by the third consecutive cycle in which a stage that it may take offers to it, and an assertion in the
+column checks this bound.
+
 The stage select that loads the column's data register drives 128 bits. Each quarter of the data bits therefore
 takes the select through a gate of its own, with its own copy of the ``block`` register (kept apart in synthesis),
 so no select net drives more than 32 data bits. The copies leave out the replay, since the data register loads only
@@ -293,7 +300,7 @@ The crossbar keeps these registers for its order rule and refusals:
      - the column refused the stage and has not taken it since
    * - Column ``turn_kept``
      - 1
-     - a free credit was kept for the turn in the previous cycle
+     - a free credit was kept for the turn, and the column has taken no transfer since
    * - Column ``refused``
      - 4
      - any refusal of the stage's transfer in the previous cycle, to the port

@@ -126,7 +126,7 @@ module ctx_column
   logic [3:0]  waiting_above;
   logic [3:0]  turn;          // one-hot, the waiting stage served next
   logic [3:0]  turn_taken;
-  logic        turn_kept;     // a free credit was kept for the turn in the previous cycle
+  logic        turn_kept;     // a free credit was kept for the turn, and nothing taken since
   logic        open_to_all;
   logic [3:0]  round_robin;
   logic [3:0]  offered;
@@ -200,6 +200,8 @@ module ctx_column
   // Refused stages are served in round robin before any other. The column keeps a free credit for one cycle for
   // the stage whose turn it is, since a refused stage may offer only every other cycle while bank credits come back
   // at a steady pace. Keeping it longer could wait on a port that sends older transfers to other banks first.
+  // After a kept cycle the column stays open to every stage until it takes a transfer. The stages refused in the
+  // kept cycle are blocked in the next one and offer again in the one after, so one open cycle could miss them all.
   assign waiting_above = waiting & above_last;
   assign turn = (waiting_above != 4'd0) ? (waiting_above & (~waiting_above + 4'd1))
                                         : (waiting & (~waiting + 4'd1));
@@ -279,7 +281,7 @@ module ctx_column
       keep_valid <= keep_valid_next;
       keep_stage <= keep_stage_next;
       waiting <= (waiting | offered) & ~take_stage;
-      turn_kept <= credit_ok & ~take & ~open_to_all;
+      turn_kept <= ~take & (turn_kept | (credit_ok & ~open_to_all));
       refused <= bus_valid & bus_here & ~take_stage;
       bank_req_valid <= take;
       replay_taken <= take_replay;
@@ -512,6 +514,15 @@ module ctx_column
   // ASSERTIONS
   // The hint register equals the hint taken from the present state, in reset and out of it
   assert property (@(posedge clk) disable iff (!rst_n) avoid == avoid_now);
+
+  // A column with a credit takes a transfer by the third cycle of offers that it may take
+  logic [3:0] may_take;
+  logic       stalled;
+
+  assign may_take = keep_valid ? (4'd1 << keep_stage) : 4'b1111;
+  assign stalled = credit_ok & ~take & ((bus_valid & bus_here & may_take) != 4'd0);
+
+  assert property (@(posedge clk) disable iff (!rst_n || !column_rst_n) !(stalled && $past(stalled) && $past(stalled, 2)));
 
   for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n || !column_rst_n) block_copy[g] == block);

@@ -49,6 +49,8 @@ module ctx_port
   logic                 ready_sync_rst_n;
   logic                 port_rst_n;
   logic                 ready_q;
+  logic                 write_open;           // the stage is between the transfers of a WRITE_UNLOCK
+  logic                 write_open_next;
   logic                 taken;
   logic                 input_clk;
   logic                 input_valid;
@@ -179,12 +181,24 @@ module ctx_port
   end
 
   // READY
-  // A transfer may land while the input register is empty or moves into an entry at the same edge
+  // A transfer may land while the input register is empty or moves into an entry at the same edge. A stage that
+  // is between the transfers of a WRITE_UNLOCK keeps its ready after a disable until the last one, since its
+  // column stays kept for it until then and holds the requests of the other stages taken before the disable.
+  assign write_open_next = taken ? ((req_op == OP_WRITE_UNLOCK) & ~req_last) : write_open;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      write_open <= 1'b0;
+    end else begin
+      write_open <= write_open_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!ready_rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= port_rst_n & enable & (~input_valid_next | (valid_next != '1));
+      ready_q <= port_rst_n & (enable | write_open_next) & (~input_valid_next | (valid_next != '1));
     end
   end
 
