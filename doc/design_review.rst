@@ -22,6 +22,10 @@ for it as its failing cases. It was worked through the cases of DR-8, DR-10 and 
 the clock structure of both levels, rebuilt for the flat skew that the routed top showed. Row CH-14 is a second
 change after the freeze, with the global route of the rebuilt top as its failing cases.
 
+Rows CH-15 and CH-16 are faults of the request path found after the freeze, each with the traffic that showed it
+as its failing case. Both were worked through the cases of CH-2 and of the hints that they touch, and the layout
+of both revisions is rebuilt on their RTL.
+
 Rows CH-10 and CH-11 were found later by reading the plan again, case by case, against the RTL as it stood. Cases
 from that reading that the design already handled did not become rows. Their tests are listed with the rows they
 touch (CH-4 and DR-5), each run on the design as it stood, where it passed, and on a copy broken on purpose, where
@@ -189,7 +193,7 @@ runs, and each can also be run alone by its own ``+test=`` name.
        whether its transfer was taken. The port sends its oldest waiting transfer for a bank that is neither kept by
        another stage nor out of credit, which for any one bank is that bank's oldest, so a refusal costs only the
        refused transfer. Refused stages are served first, with a free credit kept one cycle for the stage whose turn
-       it is.
+       it is, after which the column is open to every stage until it takes a transfer (CH-15).
      - ``contention`` and ``backpressure``: refusals in the middle of WRITE_UNLOCKs and of streams to several banks,
        with the final values checked. ``random``, seeds 1 and 2. ``workload`` for the throughput. Passed:
        ``contention``, ``backpressure``, ``random`` and ``workload``.
@@ -333,6 +337,30 @@ runs, and each can also be run alone by its own ``+test=`` name.
        a hint taken from the present state had passed at 966 (``func_top_01``, ``func_top_02``). Global route
        ``top_grt_16``: setup -6.4 ps at SS, the worst paths now the response data into the moved output
        registers. Not yet on a routed and extracted top.
+   * - CH-15
+     - Four stages lock and read six cached handles, three in bank 0 and three in bank 1, with eight requests open
+       each. Column 0 keeps its credit for the receive stage's turn while receive offers only to column 1, and
+       refuses ACK/timer and host command, whose transfers are masked by ``block`` in the one open cycle that follows
+       and come back in the next kept cycle. Column 1 does the same with the roles crossed. The turns move only on a
+       take, so neither column takes a transfer again and every port fills up.
+     - serious
+     - ``turn_kept`` stays set from the kept cycle until the column takes a transfer, with the turn still served
+       first. A column with a credit takes a transfer by the third consecutive cycle of offers that it may take,
+       which an assertion in the column checks.
+     - ``hits_in_two_banks`` (inside ``contention``): 10,000 cycles of that traffic. On the RTL before the change no
+       port took a transfer after cycle 756 of the phase, and the run failed. On the changed RTL ``contention`` and
+       the other eleven runs pass, with the ``workload`` run at 1054 contexts per kilocycle.
+   * - CH-16
+     - Receive sends two transfers of a WRITE_UNLOCK to bank 3 and pauses, and ACK/timer's READ to bank 3 waits
+       for its fill. Software clears ``ENABLE``. Every ready falls, so receive cannot send its last two transfers,
+       column 3 stays kept for it, and the READ is not answered until the cache is enabled again.
+     - serious
+     - A port whose stage is between the transfers of a WRITE_UNLOCK keeps its ready after a disable, while it has
+       room, for that WRITE_UNLOCK's remaining transfers, and lowers it after the last.
+     - ``disable_in_write`` (inside ``registers``): the other readies low after the disable, receive's high until
+       its last transfer, then every ready low, and the READ answered OK within 300 cycles of its fill while the
+       cache is disabled. On the RTL before the change receive lost its ready and the run failed. Passed on the
+       changed RTL.
 
 The review also recorded points that were not faults:
 

@@ -55,6 +55,7 @@ package ctx_bench_pkg;
   localparam int THEN_DOUBLE_LOCK = 6;
   localparam int THEN_WRITE_EVICT = 7;
   localparam int THEN_WRITE_RELOCK = 8;
+  localparam int THEN_UNLOCK_RELOCK = 9;
 
   typedef bit [511:0] context_t;
 
@@ -187,6 +188,10 @@ package ctx_bench_pkg;
     for (int i = 0; i < 8; i++) begin
       random_state[i] = mix64(longint'(seed) * 16 + i + 1);
     end
+  endfunction
+
+  function automatic void seed_stream(int stream, int seed);
+    random_state[stream] = mix64(longint'(seed) * 16 + stream + 1);
   endfunction
 
   function automatic int unsigned random32(int stream);

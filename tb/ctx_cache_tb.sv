@@ -9,11 +9,13 @@ module ctx_cache_tb;
   localparam int AGENT_OFF = 0;
   localparam int AGENT_WORKLOAD = 1;
   localparam int AGENT_RANDOM = 2;
+  localparam int AGENT_LOCK_READ = 3;
   localparam int AHB_OKAY = 0;
   localparam int AHB_ERROR = 1;
   localparam int AHB_ABORTED = 2;
   localparam longint unsigned BASE_MAIN = 40'h8_1234_5000;
   localparam longint unsigned BASE_OTHER = 40'h3_0000_4000;
+  localparam int TRAFFIC_SEED = 26;      // stage streams of the lock traffic on hits
 
   // CLOCKS AND RESETS
   logic clk;
@@ -343,16 +345,25 @@ module ctx_cache_tb;
   int core_reset_edges;
   int reset_offers [STAGES];
   longint ready_block_cycles;
+  logic [3:0] req_write_all;
+  logic [3:0] req_last_all;
+  logic [3:0] write_open;         // stages between the transfers of a WRITE_UNLOCK
+  longint last_transfer_cycle;
 
   assign req_ready_all = {cmd_req_ready, tx_req_ready, ack_req_ready, rx_req_ready};
   assign req_valid_all = {cmd_req_valid, tx_req_valid, ack_req_valid, rx_req_valid};
   assign rsp_valid_all = {cmd_rsp_valid, tx_rsp_valid, ack_rsp_valid, rx_rsp_valid};
+  assign req_last_all = {cmd_req_last, tx_req_last, ack_req_last, rx_req_last};
+  assign req_write_all = {cmd_req_op == 3'(OP_WRITE_UNLOCK), tx_req_op == 3'(OP_WRITE_UNLOCK),
+                          ack_req_op == 3'(OP_WRITE_UNLOCK), rx_req_op == 3'(OP_WRITE_UNLOCK)};
 
   initial begin
     ready_allowed = 0;
     reset_acted = 0;
     core_reset_edges = 0;
     ready_block_cycles = 0;
+    write_open = '0;
+    last_transfer_cycle = 0;
     foreach (reset_offers[s]) reset_offers[s] = 0;
   end
 
@@ -384,10 +395,22 @@ module ctx_cache_tb;
         fail("an AXI valid or ready output is high during the core reset");
       end
     end
-    if (reset_acted && !ready_allowed && req_ready_all != 0) begin
-      fail($sformatf("stage ready %b while the cache is disabled", req_ready_all));
+    // A stage between the transfers of a WRITE_UNLOCK keeps its ready after a disable until its last transfer
+    if (reset_acted && !ready_allowed && (req_ready_all & ~write_open) != 0) begin
+      fail($sformatf("stage ready %b while the cache is disabled, with stages %b between WRITE_UNLOCK transfers",
+                     req_ready_all, write_open));
     end
     if (rx_req_valid && !rx_req_ready && ready_allowed) ready_block_cycles++;
+
+    // WRITE_UNLOCKS IN PROGRESS
+    if (!rst_n) begin
+      write_open = '0;
+    end else begin
+      for (int s = 0; s < STAGES; s++) begin
+        if (req_valid_all[s] && req_ready_all[s]) write_open[s] = req_write_all[s] && !req_last_all[s];
+      end
+    end
+    if ((req_valid_all & req_ready_all) != 0) last_transfer_cycle = cycle;
   end
 
   always @(posedge clk) begin
@@ -438,6 +461,27 @@ module ctx_cache_tb;
       1: u_ack.gap_percent = percent;
       2: u_tx.gap_percent = percent;
       default: u_cmd.gap_percent = percent;
+    endcase
+  endfunction
+
+  function automatic void set_pool(int stage, int handles [$], int relock_pct);
+    case (stage)
+      0: begin
+        u_rx.own_handles = handles;
+        u_rx.relock_percent = relock_pct;
+      end
+      1: begin
+        u_ack.own_handles = handles;
+        u_ack.relock_percent = relock_pct;
+      end
+      2: begin
+        u_tx.own_handles = handles;
+        u_tx.relock_percent = relock_pct;
+      end
+      default: begin
+        u_cmd.own_handles = handles;
+        u_cmd.relock_percent = relock_pct;
+      end
     endcase
   endfunction
 
@@ -1286,6 +1330,48 @@ module ctx_cache_tb;
     end
   endtask
 
+  // Every stage locks and reads three cached handles in bank 0 and three in bank 1 with up to twelve requests open,
+  // so that both columns run out of credits, refuse stages and keep credits for their turns. No line moves on AXI.
+  task automatic hits_in_two_banks(int traffic_cycles, int traffic_seed);
+    int working_set [$];
+    longint reads_before;
+    longint answers_before;
+    longint stop;
+    working_set = '{make_handle(1, 1, 0), make_handle(2, 2, 0), make_handle(3, 3, 0), make_handle(1, 1, 1),
+                    make_handle(2, 2, 1), make_handle(3, 3, 1)};
+    u_axi.read_latency_min = 8;
+    u_axi.read_latency_max = 16;
+    warm(working_set);
+    wait_quiet();
+    reads_before = u_axi.total_reads;
+    answers_before = reads_ok;
+    for (int s = 0; s < STAGES; s++) begin
+      configure_agent(s, 0, 0, 0, 0, 1, 12, 65, 0, 0, 0, 0, 10);
+      set_pool(s, working_set, 20);
+      seed_stream(s + 1, traffic_seed);
+    end
+
+    // Transfers wait in full ports for over a hundred cycles at this load, so a READ_LOCK of another stage sent
+    // later may reach the bank first. A stalled column never takes a transfer again, and the watchdog ends the run.
+    order_slack = 400;
+    watchdog_cycles = cycle + traffic_cycles + 4000;
+    set_all_agents(AGENT_LOCK_READ);
+    stop = cycle + traffic_cycles;
+    while (cycle < stop) begin
+      @(posedge clk);
+      if (cycle - last_transfer_cycle > 200) begin
+        fail($sformatf("hits in two banks: no port took a transfer since cycle %0d, with stages %b offering",
+                       last_transfer_cycle, req_valid_all));
+        break;
+      end
+    end
+    set_all_agents(AGENT_OFF);
+    wait_quiet();
+    order_slack = 64;
+    note($sformatf("hits in two banks: %0d answers in %0d cycles", reads_ok - answers_before, traffic_cycles));
+    if (u_axi.total_reads != reads_before) fail("bench sequence: hits in two banks made AXI reads");
+  endtask
+
   task automatic run_contention();
     int reads_before;
     int writes_before;
@@ -1298,6 +1384,10 @@ module ctx_cache_tb;
     int second;
     watchdog_cycles = 100000;
     start_up();
+
+    // steady lock traffic on hits
+    hits_in_two_banks(10000, TRAFFIC_SEED);
+    watchdog_cycles = cycle + 100000;
     u_axi.read_latency_min = 30;
     u_axi.read_latency_max = 30;
 
@@ -2324,6 +2414,79 @@ module ctx_cache_tb;
   endtask
 
   // RUN: REGISTERS
+  // Software clears ENABLE while receive is between the transfers of a WRITE_UNLOCK, and ACK/timer has a READ of
+  // the same bank waiting for its fill. Receive keeps its ready for the last two transfers, and the READ is
+  // answered while the cache stays disabled.
+  task automatic disable_in_write();
+    int h;
+    int g;
+    int holder;
+    int release_tag;
+    int miss;
+    int waited;
+    longint reads_before;
+    h = make_handle(50, 7, 3);
+    g = make_handle(51, 8, 3);
+    warm('{h});
+    wait_quiet();
+    holder = lock(0, h, THEN_NONE, 0, ALLOW_OK, 0);
+    wait_tag(holder);
+
+    // the fill of g held back, and receive paused after two transfers
+    reads_before = u_axi.total_reads;
+    u_axi.hold_reads = 1;
+    miss = read(1, g, ALLOW_OK, 0);
+    wait_reads_seen(reads_before + 1);
+    u_rx.pause_beat = 2;
+    release_tag = write(0, h, changed_context(outcome_data[holder], 0, cycle, 41));
+    waited = 0;
+    while (!(u_rx.has_current && u_rx.current.tag == release_tag && u_rx.beat_index == 2) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 200) fail("bench sequence: receive did not send the first two transfers of its WRITE_UNLOCK");
+    wait_cycles(4);
+
+    // disable between the transfers
+    disable_cache();
+    wait_cycles(8);
+    if (!rx_req_ready) fail("receive lost its ready after the disable, between the transfers of its WRITE_UNLOCK");
+    if ({cmd_req_ready, tx_req_ready, ack_req_ready} != 3'b000) begin
+      fail($sformatf("stage ready %b after the disable", req_ready_all));
+    end
+    u_rx.pause_beat = -1;
+    waited = 0;
+    while (!sent_cycle.exists(release_tag) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!sent_cycle.exists(release_tag)) fail("receive could not send the last two transfers of its WRITE_UNLOCK");
+    wait_cycles(4);
+    if (req_ready_all != 4'b0000) begin
+      fail($sformatf("stage ready %b after the last transfer, while disabled", req_ready_all));
+    end
+
+    // the fill returns, and the READ is answered while disabled
+    u_axi.hold_reads = 0;
+    waited = 0;
+    while (!outcome_final(miss) && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!outcome_final(miss)) begin
+      fail("READ taken before the disable was not answered within 300 cycles of its fill while disabled");
+    end else if (outcome_status[miss] != ST_OK) begin
+      fail($sformatf("READ taken before the disable answered %s", status_name(outcome_status[miss])));
+    end
+    reg_expect(REG_CONTROL, 32'h0);
+    reg_expect(REG_STATUS, 32'h0, 32'h3);
+
+    // enabled again, the write is seen
+    enable_cache();
+    expect_outcome(read(0, h, ALLOW_OK), ST_OK, "READ after the WRITE_UNLOCK across the disable");
+    if (outcome_data[holder] == last_value(h)) fail("the WRITE_UNLOCK across the disable left the handle unchanged");
+  endtask
+
   task automatic run_registers();
     bit [31:0] value;
     int tags [$];
@@ -2432,6 +2595,9 @@ module ctx_cache_tb;
       if (register_response[ticket] != AHB_ERROR) fail("halfword read of STATUS was not refused");
     end
     reg_expect(REG_CONTROL, 32'h1);
+
+    // disable between the transfers of a WRITE_UNLOCK
+    disable_in_write();
     finish_run();
   endtask
 
@@ -2873,6 +3039,8 @@ module ctx_cache_tb;
       "waiter_before_head": waiter_before_head();
       "victim_choice": victim_choice();
       "merges_at_fill": merges_at_fill(-6, 8);
+      "hits_in_two_banks": hits_in_two_banks(10000, TRAFFIC_SEED);
+      "disable_in_write": disable_in_write();
       default: begin
         for (int s = 0; s < STAGES; s++) begin
           configure_agent(s, 512 + s * 16, 16, make_handle(9, 0, 0), 8, 1, 6, 85, 20, 80, 0, 0, 4);
@@ -2908,7 +3076,8 @@ module ctx_cache_tb;
       "workload", "latency", "contention", "refusals", "misses", "axi_errors", "registers", "core_reset",
       "fabric_reset", "backpressure", "random", "interleaved_fills", "writebacks_held", "evict_without_credit",
       "answers_on_one_handle", "register_writes_cut", "released_together", "many_waiters_granted",
-      "victim_choice", "merges_at_fill", "waiter_before_head": begin
+      "victim_choice", "merges_at_fill", "waiter_before_head", "hits_in_two_banks",
+      "disable_in_write": begin
       end
       default: begin
         fail($sformatf("unknown run %s", test_name));
@@ -2978,7 +3147,8 @@ module ctx_cache_tb;
     #1ps;
     if (test_name inside {"interleaved_fills", "writebacks_held", "evict_without_credit", "answers_on_one_handle",
                           "register_writes_cut", "released_together", "many_waiters_granted", "victim_choice",
-                          "merges_at_fill", "waiter_before_head"}) begin
+                          "merges_at_fill", "waiter_before_head", "hits_in_two_banks",
+                          "disable_in_write"}) begin
       run_directed();
     end
   end

@@ -28,6 +28,7 @@ module ctx_stage_driver
   localparam int AGENT_OFF = 0;
   localparam int AGENT_WORKLOAD = 1;
   localparam int AGENT_RANDOM = 2;
+  localparam int AGENT_LOCK_READ = 3;
 
   int stream;
 
@@ -61,6 +62,8 @@ module ctx_stage_driver
   int error_percent;
   int hold_max;
   int gap_percent;
+  int relock_percent;
+  int pause_beat;
   int busy_tag [int];
 
   initial begin
@@ -76,6 +79,8 @@ module ctx_stage_driver
     error_percent = 0;
     hold_max = 0;
     gap_percent = 0;
+    relock_percent = 0;
+    pause_beat = -1;
     next_valid = 0;
     next_op = '0;
     next_handle = '0;
@@ -147,6 +152,16 @@ module ctx_stage_driver
       THEN_UNLOCK: begin
         item = make_item(OP_UNLOCK, granted.handle, '0, 1, 0, at, THEN_NONE);
         chain(granted.tag, item);
+      end
+      THEN_UNLOCK_RELOCK: begin
+        item_t again;
+        item = make_item(OP_UNLOCK, granted.handle, '0, 1, 0, at, THEN_NONE);
+        again = make_item(OP_READ_LOCK, granted.handle, '0, 1, 0, at, THEN_UNLOCK);
+        again.then_delay = granted.then_delay;
+        followup_tag[granted.tag] = item.tag;
+        followup_tag[item.tag] = again.tag;
+        followups.push_back(item);
+        followups.push_back(again);
       end
       THEN_EVICT: begin
         item = make_item(OP_EVICT_UNLOCK, granted.handle, '0, 1, 0, at, THEN_NONE);
@@ -230,10 +245,11 @@ module ctx_stage_driver
     outcome_cycle[tag] = now;
   endfunction
 
-  // A READ_LOCK that follows its stage's own WRITE_UNLOCK goes next, so that it meets the release in the bank
+  // A READ_LOCK that follows its stage's own WRITE_UNLOCK or UNLOCK goes next, so that it meets the release in the bank
   function automatic void send_next(int tag);
     for (int i = 0; i < followups.size(); i++) begin
-      if (followups[i].tag == tag && followups[i].then_action == THEN_WRITE_RELOCK) begin
+      if (followups[i].tag == tag && followups[i].op == OP_READ_LOCK &&
+          (followups[i].then_action == THEN_WRITE_RELOCK || followups[i].then_action == THEN_UNLOCK)) begin
         item_t item;
         item = followups[i];
         followups.delete(i);
@@ -252,7 +268,9 @@ module ctx_stage_driver
     id = model_request(current.tag, stage, current.op, current.handle, current.data, current.beats, current.expect_mask,
                        now, answer_expected);
     sent_cycle[current.tag] = now;
-    if (current.op == OP_WRITE_UNLOCK && followup_tag.exists(current.tag)) send_next(followup_tag[current.tag]);
+    if ((current.op == OP_WRITE_UNLOCK || current.op == OP_UNLOCK) && followup_tag.exists(current.tag)) begin
+      send_next(followup_tag[current.tag]);
+    end
     if (answer_expected) begin
       items[current.tag] = current;
     end else begin
@@ -310,6 +328,31 @@ module ctx_stage_driver
     end else begin
       tag = issue(stage, OP_READ, handle);
     end
+    busy_tag[handle] = tag;
+  endfunction
+
+  // Requests not yet answered, with those still to be sent
+  function automatic int open_requests();
+    return outstanding[stage].size() + int'(has_current) + retries.size() + followups.size() +
+           stage_queue[stage].size();
+  endfunction
+
+  // READs go to any handle of the list, and READ_LOCKs to one that the stage neither holds nor waits for. Every lock
+  // is released by UNLOCK, and some are taken again at once.
+  function automatic void lock_read_step();
+    int handle;
+    int tag;
+    int then_action;
+    if (stage_queue[stage].size() > 1 || followups.size() > 1) return;
+    if (open_requests() >= max_inflight) return;
+    handle = own_handles[random_range(stream, 0, own_handles.size() - 1)];
+    if (!chance(stream, lock_percent)) begin
+      tag = issue(stage, OP_READ, handle);
+      return;
+    end
+    if (busy_tag.exists(handle) && !chain_final(busy_tag[handle])) return;
+    then_action = chance(stream, relock_percent) ? THEN_UNLOCK_RELOCK : THEN_UNLOCK;
+    tag = issue(stage, OP_READ_LOCK, handle, '0, 1, 0, 1, 0, then_action, random_range(stream, 0, hold_max));
     busy_tag[handle] = tag;
   endfunction
 
@@ -401,6 +444,7 @@ module ctx_stage_driver
     case (agent_mode)
       AGENT_WORKLOAD: workload_step();
       AGENT_RANDOM: random_step();
+      AGENT_LOCK_READ: lock_read_step();
       default: begin
       end
     endcase
@@ -409,6 +453,7 @@ module ctx_stage_driver
 
     // A stage may drop a transfer that has not been taken, and pause inside a WRITE_UNLOCK
     next_valid = has_current && !(gap_percent > 0 && chance(stream, gap_percent));
+    if (has_current && current.op == OP_WRITE_UNLOCK && beat_index == pause_beat) next_valid = 0;
     if (has_current) begin
       next_op = 3'(current.op);
       next_handle = 20'(current.handle);
