@@ -345,11 +345,13 @@ runs, and each can also be run alone by its own ``+test=`` name.
        take, so neither column takes a transfer again and every port fills up.
      - serious
      - ``turn_kept`` stays set from the kept cycle until the column takes a transfer, with the turn still served
-       first. A column with a credit takes a transfer by the third consecutive cycle of offers that it may take,
-       which an assertion in the column checks.
+       first. A stage that offers with a credit free and offers again two cycles later sees a transfer taken in
+       between, which an assertion in the column checks.
      - ``hits_in_two_banks`` (inside ``contention``): 10,000 cycles of that traffic. On the RTL before the change no
-       port took a transfer after cycle 756 of the phase, and the run failed. On the changed RTL ``contention`` and
-       the other eleven runs pass, with the ``workload`` run at 1054 contexts per kilocycle.
+       port took a transfer after cycle 756 of the phase, and the run failed. The assertion fired at 625 ns on the
+       changed RTL with the old ``turn_kept`` rule put back. On the changed RTL ``contention`` and the other eleven
+       runs pass, with the ``workload`` run at 1054 contexts per kilocycle. The phase hangs the old rule only with
+       its stream seed (26) and twelve requests open a stage.
    * - CH-16
      - Receive sends two transfers of a WRITE_UNLOCK to bank 3 and pauses, and ACK/timer's READ to bank 3 waits
        for its fill. Software clears ``ENABLE``. Every ready falls, so receive cannot send its last two transfers,

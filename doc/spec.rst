@@ -275,8 +275,9 @@ After the kept cycle the column is open to every stage until it takes a transfer
 The stages refused in the kept cycle are refused once more without deciding in the next cycle and offer again in the
 one after, so a column open for one cycle alone can miss them every time. Two columns whose turns point at stages
 that offer only to the other column then take nothing for good. A column that holds a credit therefore takes a
-transfer by the third consecutive cycle in which a stage that it may take offers to it, and an assertion in the
-column checks this bound.
+transfer by the third consecutive cycle in which a stage that it may take offers to it, and a stage that offers with
+a credit free and offers again two cycles later sees a transfer taken in between. Assertions in the column check
+both bounds.
 
 The stage select that loads the column's data register drives 128 bits. Each quarter of the data bits therefore
 takes the select through a gate of its own, with its own copy of the ``block`` register (kept apart in synthesis),

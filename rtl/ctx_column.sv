@@ -524,6 +524,11 @@ module ctx_column
 
   assert property (@(posedge clk) disable iff (!rst_n || !column_rst_n) !(stalled && $past(stalled) && $past(stalled, 2)));
 
+  // A stage that offers with a credit free and offers again two cycles later sees a transfer taken in between
+  assert property (@(posedge clk) disable iff (!rst_n || !column_rst_n)
+    !(((offered & may_take & $past(offered & may_take, 2)) != 4'd0) && $past(credit_ok, 2) && !take && !$past(take)
+      && !$past(take, 2)));
+
   for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n || !column_rst_n) block_copy[g] == block);
     assert property (@(posedge clk) disable iff (!rst_n || !column_rst_n) !take_any_stage || data_select[g] == take_stage);
