@@ -1422,3 +1422,113 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 68,157
      - n/a
      - b0_eco.rst
+   * - func_top_03
+     - ctx_cache
+     - bench with the phases hits_in_two_banks and disable_in_write on 7d5f59d (10 of 12 runs pass: contention and registers fail) and on 8702220 (12 of 12, workload 1054); mutants 28 of 30 and 19 of 20, coverage 99.68% and 99.61% on 8702220
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - request_path.rst
+   * - assert_probe_01
+     - ctx_cache
+     - a95875d's column with the old turn_kept rule, +test=hits_in_two_banks under Verilator --assert: the offer-to-offer assertion fires at 625 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - request_path.rst
+   * - rebuild_02
+     - ctx_bank
+     - the partition rebuilt from an empty build folder at 8 threads (RTL unchanged since 8b41312): final report setup +10.0 ps at SS, hold +5.0 ps at FF, as bank_final_08
+     - +10.0
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - 27,986
+     - n/a
+     - request_path.rst
+   * - signoff_bank_11
+     - ctx_bank
+     - whole sign-off of rebuild_02 at 3 jobs: 28 groups pass, SIGNOFF FAIL on the record alone (bench throughput 1054 against the recorded 1033, from the top's changed arbiter)
+     - +10.0
+     - n/a
+     - n/a
+     - n/a
+     - passes
+     - 27,986
+     - n/a
+     - request_path.rst
+   * - top_synth_08
+     - ctx_cache
+     - synthesis of 8702220's RTL (the same netlist from a95875d)
+     - +347.4
+     - 0
+     - -17.1
+     - n/a
+     - n/a
+     - 47,273
+     - n/a
+     - request_path.rst
+   * - top_place_12
+     - ctx_cache
+     - placement of top_synth_08 on rebuild_02's views, 12 threads; worst path the response data from column 5's hold head to stage 1's output register, as in top_place_11
+     - -5.0
+     - -53.8
+     - -10.9
+     - n/a
+     - n/a
+     - 65,350
+     - n/a
+     - request_path.rst
+   * - top_cts_19
+     - ctx_cache
+     - designed tree stage on top_place_12, 12 threads: top registers' clk latency 417.3 to 507.1 ps, skew 89.9 ps (estimated wires)
+     - -3.2
+     - -3.2
+     - +5.3
+     - n/a
+     - n/a
+     - 65,894
+     - n/a
+     - request_path.rst
+   * - top_grt_18
+     - ctx_cache
+     - global route of top_cts_19, 12 threads: no overflow; worst setup a response data path into stage 0's output register, worst hold at FF the AXI read data inputs into the miss queue's slot data
+     - -28.6
+     - -342.5
+     - -26.6
+     - 0
+     - n/a
+     - 66,981
+     - n/a
+     - request_path.rst
+   * - signoff_bank_12
+     - ctx_bank
+     - whole sign-off of rebuild_02 with --record at 3 jobs: SIGNOFF PASS; the bench's throughput (1054), cycles and power recorded anew
+     - +10.0
+     - n/a
+     - +5.4
+     - n/a
+     - passes
+     - 27,986
+     - n/a
+     - request_path.rst
+   * - bank_b0_rebuild_01
+     - ctx_bank
+     - make bank-b0 THREADS=4 on rebuild_02: the B0 round as bank_b0_eco_04, 103 of 27,986 cells resized (0.37%), routed clean, final report at 1069.5 ps
+     - +24.2
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - 27,986
+     - n/a
+     - request_path.rst

@@ -84,3 +84,98 @@ exception covers them. Only the reasons changed.
 
 Layout
 ======
+
+The build folder was empty at the start of this round, so both levels were built again from committed files. The
+partition's RTL is unchanged, and ``make bank-final THREADS=8`` gave the final report of ``bank_final_08``
+(``rebuild_02``)::
+
+    setup SS: WNS 10.0 ps, TNS 0.0 ps
+    hold FF: WNS 5.0 ps, TNS 0.0 ps
+
+Its whole sign-off at 3 jobs (``signoff_bank_11``) passed 28 groups and failed the record alone, on the bench's
+throughput, which the partition's bench measures through the top::
+
+    FAIL  record       18 of 19 items passed, 0 s
+            fail bench_contexts_per_kcycle: 1054, recorded as 1033 (within 20.7)
+
+The partition's detailed route took 47 min here against 23 min in ``clean_build_01``, with the bench's mutant and
+coverage runs beside it.
+
+The top's stages run at 12 threads, pinned for this layout, so that the route fits the working session; the
+earlier top was built at 8. Synthesis of 8702220 gave 47,273 cells (46,930 before the change, ``top_synth_07``).
+Placement and the tree stage (``top_place_12``, ``top_cts_19``) against the same stages of the earlier top::
+
+    stage 3_place: setup SS: WNS -5.0 ps, TNS -53.8 ps   hold FF: WNS -10.9 ps   65,350 cells, SLVT 4.1%
+    stage 4_cts:   setup SS: WNS -3.2 ps, TNS -3.2 ps    hold FF: WNS 5.3 ps     65,894 cells, SLVT 7.3%
+                   clk rise: latency 417.3 to 507.1 ps, skew 89.9 ps (top registers alone, estimated wires)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Earlier top (14fb76c)
+     - Top on 8702220
+   * - placement setup, TNS, hold FF (ps)
+     - -3.2, -36.1, -10.1 (``top_place_11``)
+     - -5.0, -53.8, -10.9
+   * - tree stage setup, hold FF (ps)
+     - +0.1, +6.5 (``top_cts_18``)
+     - -3.2, +5.3
+   * - tree stage skew and latest latency of the top's registers (ps)
+     - 79.9, 512.1 (flat, ``top_cts_14``)
+     - 89.9, 507.1 (top alone)
+
+The worst placement path is the response data from column 5's hold head to stage 1's output register, through
+eleven BUFx3 wire buffers along the spine, as on the earlier top. The tree stage's earliest register is an AXI
+write data flop (417.3 ps) and its latest a west stage merge register (507.1 ps). Flat timing was not run on this
+stage, so its skew is not comparable to the flat figures.
+
+Global route (``top_grt_18``)::
+
+    Total         19269891       3273600           16.99%             0 /  0 /  0
+    [INFO FLW-0057] partition pins 326.4 329.3 321.7 322.0 326.3 329.5 321.8 322.1 ps, top's latest register 579.9 ps, target 579.9 ps: 28 delay buffers at the partition pins, 0 at the top's root
+    [INFO FLW-0058] partition pins after balancing 392.1 397.6 405.7 403.6 392.7 398.1 406.8 404.0 ps, top's latest register 579.2 ps
+    setup SS: WNS -28.6 ps, TNS -342.5 ps
+    hold FF: WNS -26.6 ps, TNS -1010.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route
+     - ``top_grt_17`` (14fb76c)
+     - ``top_grt_18`` (8702220)
+   * - overflow
+     - 0
+     - 0
+   * - top's latest register at SS
+     - 565.0 ps
+     - 579.2 ps
+   * - partition pins after balancing
+     - 338.2 to 350.1 ps
+     - 392.1 to 406.8 ps
+   * - setup at SS, WNS and TNS
+     - -41.0 ps, -191.8 ps
+     - -28.6 ps, -342.5 ps
+   * - hold at FF, WNS and TNS
+     - -7.8 ps, -13.6 ps
+     - -26.6 ps, -1010.7 ps
+
+The worst setup path runs from column 1's ``head_valid`` to stage 0's output register (response data), the next
+from an AXI read data input into the miss queue's slot data (-22.8 ps) and from ``axi_awvalid``'s register to its
+port (-17.3 ps). The hold misses at FF are the AXI read data inputs into the slot data, the class that the earlier
+top's third ECO stage repaired. Flat timing was not run on this stage. The detailed route started at 00:03 with no
+overflow, setup within 30 ps and hold left to the ECO stages, as the earlier top was routed from ``top_grt_17``.
+
+The partition's sign-off was run again with ``--record`` (``signoff_bank_12``) and passes::
+
+    SIGNOFF PASS ctx_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``make bank-b0 THREADS=4`` on the rebuilt partition repeated ``bank_b0_eco_04`` (``bank_b0_rebuild_01``)::
+
+    [INFO FLW-0111] changed standard cells: 103 of 27986 (0.37%): added 0, removed 0, resized 103, moved 20
+    [INFO FLW-0123] router violations after the ECO: 0
+    setup SS: WNS 24.2 ps, TNS 0.0 ps
+    hold FF: WNS 5.0 ps, TNS 0.0 ps
+
+Not run on the new RTL: the top's detailed route to its end, the ECO stages, the final stage, flat timing, scan
+flush, the figure scripts, the B0 top round, the top's sign-off in either revision and the hand-off.

@@ -1,6 +1,6 @@
 name,figure,value
-ctx_bank,bench_contexts_per_kcycle,1033
-ctx_bank,bench_cycles,4542
+ctx_bank,bench_contexts_per_kcycle,1054
+ctx_bank,bench_cycles,4555
 ctx_bank,bench_hit_latency_cycles,10
 ctx_bank,bench_workload_end_ns,4987
 ctx_bank,bench_workload_start_ns,1652
@@ -11,7 +11,7 @@ ctx_bank,excepted_endpoints,0
 ctx_bank,exceptions,4
 ctx_bank,hold_slack_ns,0.005366
 ctx_bank,period_ns,1.111
-ctx_bank,power_mw,33.4267
+ctx_bank,power_mw,33.3923
 ctx_bank,setup_slack_ns,0.010007
 ctx_bank,synth_cells,22136
 ctx_bank,timed_endpoints,20968

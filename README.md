@@ -13,56 +13,64 @@ by timing ECO.
 
 ## Status
 
-- **Base revision, 900 MHz: signed off at both levels.** The partition by `signoff_bank_08` on `bank_final_08`,
-  the top by `signoff_top_06` on `top_fix_02`, both SIGNOFF PASS with `signoff/pending` empty. The netlist freeze
-  is commit 14fb76c (Connection context cache specification, opening section). The partition's release run
-  passes (`release_bank_01`). The top's release run has not run: twice it was stopped to keep memory for the B0
-  top's route.
-- **B0 revision, 935 MHz: signed off for the partition only.** The partition's round (`bank_b0_eco_04`, 5de4776)
-  gives SIGNOFF PASS in `signoff_bank_b0_05` and in its release run (`release_bank_b0_01`). The top's first round
-  (`top_b0_eco_06`, 5de4776) changed 2,214 of 68,157 cells (3.25%) and the second 4 more. Both routed clean. The
-  flow's final report then reads setup +10.2 ps at SS and hold +8.1 ps at FF at 1069.5 ps. B0 flat timing, the
-  cell count, the insertion change and the SLVT share pass (`b0_flat_01`, `b0_checks_01`). The top's whole B0 sign-off
-  (`signoff_top_b0_01`) passed 29 groups and failed crossings alone: its configuration lacked an entry that the
-  base configuration has. With it added, crossings pass alone (`signoff_top_b0_crossings_01`); a whole run has not
-  run again. `make handoff` wrote the views of both revisions (`handoff_01`). No v1.0
-  tag exists.
-- **Rebuild from an empty build folder (`clean_build_01`, commit 8b41312).** Every stage of both levels of the base
-  revision rebuilt with its recorded figures, to the tenth of a picosecond: the partition, its sign-off
-  (`signoff_bank_10`, SIGNOFF PASS), the top through its three ECO stages and its final report, and the top's flat
-  timing, scan flush and figure scripts. The top's whole sign-off was not run again on the rebuilt database.
-  `make signoff` has not run in one go: the whole chain takes about 12 h at 8 threads, longer than one working
-  session (runs/clean_build.rst).
+Neither revision is signed off on the present RTL.
+
+- **Request path changed after the freeze (8702220, a95875d).** Two faults were mended in the top's RTL. A column
+  could stop taking transfers for good when its kept turn and the refused stages' resends fell out of step, which
+  hung every port under lock traffic on two banks. Clearing `ENABLE` between the transfers of a WRITE_UNLOCK held the
+  other stages' taken requests to that bank until the cache was enabled again. The bench shows each fault on the RTL
+  before (7d5f59d) and passes 12 of 12 on the new RTL, mutants and coverage pass (`func_top_03`,
+  runs/request_path.rst). The partition's RTL did not change.
+- **Layout on the new RTL (in progress).** The partition rebuilt from an empty build folder with its recorded
+  figures (`rebuild_02`) and gives SIGNOFF PASS with the bench's new throughput recorded (`signoff_bank_12`); its
+  B0 round repeated its 103 cells (`bank_b0_rebuild_01`). The top is synthesized (47,273 cells), placed, its clock
+  tree built and globally routed with no overflow, at setup -28.6 ps and hold -26.6 ps at FF (`top_grt_18`). Its
+  detailed route had not ended when this was written. The top's ECO stages, the B0 top round, flat timing, the
+  hand-off and the top's sign-off in either revision have not run on it.
+- **Layouts of the RTL before the change (netlist freeze 14fb76c).** The base revision gave SIGNOFF PASS at both
+  levels (`signoff_bank_08`, `signoff_top_06` on `top_fix_02`), and the B0 revision at the partition
+  (`signoff_bank_b0_05`), with the B0 top's whole sign-off failing only on a configuration entry since added
+  (`signoff_top_b0_01`). Those databases carry both faults. Their figures stay in the table below as the record
+  of that netlist, and they are not for hand-off. No v1.0 tag exists.
 
 ## Targets and measured results
 
 Slack is at SS with 5% OCV and 35 ps setup uncertainty (8 ps hold uncertainty), from `signoff run` where a sign-off
 run is named and from the flow's final report otherwise. Every figure names its run (`runs/index.rst`) and a
 commit: the one whose files made it, or, for a run made before the netlist freeze was committed, the commit that
-recorded it. The partition's figures of 3619580 and 464c40c rebuilt unchanged at 8b41312 (`clean_build_01`). Figures that rest on the SRAMs' typical-only timing view are estimates.
+recorded it. The partition's figures of 3619580 and 464c40c rebuilt unchanged at 8b41312 (`clean_build_01`). Figures that rest on the SRAMs' typical-only timing view are estimates. The first two result columns are
+of the layouts of the RTL before the request path change, which carry its two faults (see Status); the last one
+is of the layout on the present RTL, as far as it has gone.
 
-| Target | Limit | Base revision, 900 MHz | B0 revision, 935 MHz |
-|---|---|---|---|
-| Core clock, partition | 1.111 ns; B0 1.0695 ns | setup +10.0 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_08`, 3619580; rebuilt with the same figures in `clean_build_01`, 8b41312) | setup +24.2 ps, hold +5.6 ps at FF, SIGNOFF PASS (`signoff_bank_b0_04`, 464c40c; again in `signoff_bank_b0_05` and the release run `release_bank_b0_01` on `bank_b0_eco_04`, 5de4776) |
-| Core clock, top | as above | setup +6.6 ps, hold +8.1 ps at FF, SIGNOFF PASS (`signoff_top_06` on `top_fix_02`, 14fb76c) | setup +10.2 ps at SS, hold +8.1 ps at FF in the flow's final report (`top_b0_eco_06`, 5de4776); not signed off |
-| Flat timing over both levels | setup and hold met, func and shift, SS and FF | func: setup +6.6 ps, hold +14.8 ps at SS and +8.1 ps at FF; shift passes (`top_fix_02`, 14fb76c; the same in `clean_build_01`, 8b41312) | func at 1069.5 ps: setup +10.2 ps, hold +14.6 ps at SS and +8.1 ps at FF; shift passes (`b0_flat_01` on `top_b0_eco_06`, 5de4776) |
-| Insertion delay of `clk` | at most 595 ps; B0 within 20 ps of the frozen figure | 515.5 ps flat at SS, 358.2 ps at FF (`top_fix_02`, 14fb76c); partition 217.1 ps against its 240 ps share (`bank_final_08`, 3619580) | flat 515.7 ps at SS, +0.2 ps on the frozen figure (`b0_flat_01`, `b0_checks_01`, 5de4776); partition -0.1 ps (`b0_checks_01`) |
-| Skew | at most 100 ps | 96.2 ps flat at SS, 71.6 ps at FF (`top_fix_02`, 14fb76c); partition spread 21.5 ps (`bank_final_08`) | 96.3 ps flat at SS, 71.6 ps at FF (`b0_flat_01`, 5de4776) |
-| ECO cell changes | at most 4% of a level's cells | n/a | partition 103 of 27,986 (0.37%) (`bank_b0_eco_04`, 5de4776, counted by `b0_checks_bank_01`); top 2,216 of 68,157 (3.25%) over both rounds of `top_b0_eco_06` (`make b0-changes` in `b0_checks_01`, 5de4776) |
-| SLVT share | at most 35% of cells | partition 12.3% (`bank_final_08`), top 10.4% (`top_fix_02`) | partition 12.5%, top 11.8%, 12.34% flat (`make b0-slvt` in `b0_checks_01`, 5de4776) |
-| Stage, AXI4 and AHB-Lite port budgets | 430, 580 and 1,100 ps | met: sign-off's slack group passes with them (`signoff_top_06`, 14fb76c) | not signed off at the top |
-| Static IR drop | 1.0% partition, 2.0% top | both pass sign-off's ir group (`signoff_bank_08`, `signoff_top_06`) | partition passes (`signoff_bank_b0_04`, `signoff_bank_b0_05`) |
-| Outline | partition at most 17,900 um2, top at most 259,000 um2 | 17,820 um2 and 258,388 um2 (`signoff_bank_08`, `signoff_top_06`) | the same outline, held by the round |
-| Idle hit latency | at most 10 edges | 10 edges (bench `+test=latency` in `signoff_top_06`) | the same netlist |
-| Throughput | 1,000 contexts per 1,000 cycles | 1,033 (bench `+test=workload` in `signoff_top_06`) | the same netlist |
-| Coverage | 90% of lines and branches | 99.676% and 99.605% (`func_top_01`, 4804874) | the same RTL |
-| Partition size | about 22,000 cells | 22,136 synthesized, 27,986 routed with the ECO's hold buffers (`clean_build_01`, 8b41312, as in `bank_final_08`) | 27,986 |
-| Top size | about 16,000 cells | 46,930 synthesized (`clean_build_01`, 8b41312, as in `top_synth_07`), 65,703 placed (`clean_build_01`), 68,157 routed (`top_fix_02`, 14fb76c) | 68,157 |
-| SRAM macros | 40 | 40: five in each of the eight partitions, 32 of 256x128 and 8 of 64x64 (`clean_build_01`, 8b41312) | 40 |
-| Channels between partitions | at most 12 um | 11.92 um on the final database (`make figure-channels` in `clean_build_01`, 8b41312; 11.99 um at placement in `top_place_03`, d449ef2) | the same floorplan |
+| Target | Limit | Base revision, 900 MHz, RTL of 14fb76c | B0 revision, 935 MHz, RTL of 14fb76c | Base revision, 900 MHz, RTL of a95875d |
+|---|---|---|---|---|
+| Core clock, partition | 1.111 ns; B0 1.0695 ns | setup +10.0 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_08`, 3619580; rebuilt with the same figures in `clean_build_01`, 8b41312) | setup +24.2 ps, hold +5.6 ps at FF, SIGNOFF PASS (`signoff_bank_b0_04`, 464c40c; again in `signoff_bank_b0_05` and the release run `release_bank_b0_01` on `bank_b0_eco_04`, 5de4776) | setup +10.0 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_12` on `rebuild_02`); B0 round repeated at +24.2 ps, hold +5.0 ps in the final report (`bank_b0_rebuild_01`) |
+| Core clock, top | as above | setup +6.6 ps, hold +8.1 ps at FF, SIGNOFF PASS (`signoff_top_06` on `top_fix_02`, 14fb76c) | setup +10.2 ps at SS, hold +8.1 ps at FF in the flow's final report (`top_b0_eco_06`, 5de4776); not signed off | setup -28.6 ps, hold -26.6 ps at FF at global route with no overflow (`top_grt_18`); detailed route not finished |
+| Flat timing over both levels | setup and hold met, func and shift, SS and FF | func: setup +6.6 ps, hold +14.8 ps at SS and +8.1 ps at FF; shift passes (`top_fix_02`, 14fb76c; the same in `clean_build_01`, 8b41312) | func at 1069.5 ps: setup +10.2 ps, hold +14.6 ps at SS and +8.1 ps at FF; shift passes (`b0_flat_01` on `top_b0_eco_06`, 5de4776) | not run |
+| Insertion delay of `clk` | at most 595 ps; B0 within 20 ps of the frozen figure | 515.5 ps flat at SS, 358.2 ps at FF (`top_fix_02`, 14fb76c); partition 217.1 ps against its 240 ps share (`bank_final_08`, 3619580) | flat 515.7 ps at SS, +0.2 ps on the frozen figure (`b0_flat_01`, `b0_checks_01`, 5de4776); partition -0.1 ps (`b0_checks_01`) | not run |
+| Skew | at most 100 ps | 96.2 ps flat at SS, 71.6 ps at FF (`top_fix_02`, 14fb76c); partition spread 21.5 ps (`bank_final_08`) | 96.3 ps flat at SS, 71.6 ps at FF (`b0_flat_01`, 5de4776) | not run |
+| ECO cell changes | at most 4% of a level's cells | n/a | partition 103 of 27,986 (0.37%) (`bank_b0_eco_04`, 5de4776, counted by `b0_checks_bank_01`); top 2,216 of 68,157 (3.25%) over both rounds of `top_b0_eco_06` (`make b0-changes` in `b0_checks_01`, 5de4776) | n/a |
+| SLVT share | at most 35% of cells | partition 12.3% (`bank_final_08`), top 10.4% (`top_fix_02`) | partition 12.5%, top 11.8%, 12.34% flat (`make b0-slvt` in `b0_checks_01`, 5de4776) | partition 12.3% (`rebuild_02`), top 8.1% at global route (`top_grt_18`) |
+| Stage, AXI4 and AHB-Lite port budgets | 430, 580 and 1,100 ps | met: sign-off's slack group passes with them (`signoff_top_06`, 14fb76c) | not signed off at the top | not run |
+| Static IR drop | 1.0% partition, 2.0% top | both pass sign-off's ir group (`signoff_bank_08`, `signoff_top_06`) | partition passes (`signoff_bank_b0_04`, `signoff_bank_b0_05`) | partition passes (`signoff_bank_12`) |
+| Outline | partition at most 17,900 um2, top at most 259,000 um2 | 17,820 um2 and 258,388 um2 (`signoff_bank_08`, `signoff_top_06`) | the same outline, held by the round | the same outline |
+| Idle hit latency | at most 10 edges | 10 edges (bench `+test=latency` in `signoff_top_06`) | the same netlist | 10 edges (bench `+test=latency`, `func_top_03`) |
+| Throughput | 1,000 contexts per 1,000 cycles | 1,033 (bench `+test=workload` in `signoff_top_06`) | the same netlist | 1,054 (bench `+test=workload`, `func_top_03`) |
+| Coverage | 90% of lines and branches | 99.676% and 99.605% (`func_top_01`, 4804874) | the same RTL | 99.68% and 99.61% (`func_top_03`) |
+| Partition size | about 22,000 cells | 22,136 synthesized, 27,986 routed with the ECO's hold buffers (`clean_build_01`, 8b41312, as in `bank_final_08`) | 27,986 | 22,136 synthesized, 27,986 routed (`rebuild_02`) |
+| Top size | about 16,000 cells | 46,930 synthesized (`clean_build_01`, 8b41312, as in `top_synth_07`), 65,703 placed (`clean_build_01`), 68,157 routed (`top_fix_02`, 14fb76c) | 68,157 | 47,273 synthesized (`top_synth_08`), 65,350 placed (`top_place_12`), 66,981 at global route (`top_grt_18`) |
+| SRAM macros | 40 | 40: five in each of the eight partitions, 32 of 256x128 and 8 of 64x64 (`clean_build_01`, 8b41312) | 40 | 40 |
+| Channels between partitions | at most 12 um | 11.92 um on the final database (`make figure-channels` in `clean_build_01`, 8b41312; 11.99 um at placement in `top_place_03`, d449ef2) | the same floorplan | the same floorplan; not measured on the new layout |
 
 ## Known weaknesses
 
+- **Hang test tied to its seed.** The bench phase that hangs the old column arbiter (`hits_in_two_banks`) does so
+  only with its stream seed and twelve requests open a stage; with eight open, no seed of 30 hung within 8,000
+  cycles. The column's offer-to-offer assertion does not depend on the seed but fires only where traffic brings the
+  case about (runs/request_path.rst).
+- **ECO stages written for the earlier wires.** The top's three ECO stages were scripted on the routed top of
+  14fb76c, and the third names one clock net (`clk_delay_791_net`) and stops when that net is absent. Which of them
+  the layout on the present RTL needs is open until its detailed route has been read.
 - **B0 top.** The round's repair read +9.8 ps on frozen wires with estimates on its 2,021 changed nets, and the
   final report read -2.4 ps once those nets were routed (`top_b0_eco_05`, 14fb76c). The round now aims 22 ps over
   the target. At that margin it resized 2,214 cells (3.25% of the 4% allowed) and left 3,822 nets to route
@@ -76,7 +84,7 @@ recorded it. The partition's figures of 3619580 and 464c40c rebuilt unchanged at
   base revision's three top ECO stages still read it the old way, as frozen; their hold readings were not
   compared with the final report's in this way.
 - **The chain is long.** From an empty build folder, the partition takes about an hour and the top about ten at
-  8 threads (its full route 2 h 22 min, the first ECO's full route again 3 h 16 min). `make signoff` therefore
+  8 threads (the layout on the present RTL runs the top at 12) (its full route 2 h 22 min, the first ECO's full route again 3 h 16 min). `make signoff` therefore
   has not run in one go; the databases are built stage by stage through `make`, whose stages are redone only when
   their inputs' content changes.
 - **Three ECO rounds on the top.** The top signs off only after three rounds on its routed wires, and the third
