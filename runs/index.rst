@@ -1532,3 +1532,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 27,986
      - n/a
      - request_path.rst
+   * - signoff_bank_b0_06
+     - ctx_bank
+     - whole B0 sign-off of bank_b0_rebuild_01 with --record at 3 jobs: SIGNOFF PASS; the bench's throughput (1054), cycles and power recorded anew
+     - +24.2
+     - n/a
+     - +5.6
+     - n/a
+     - passes
+     - 27,986
+     - n/a
+     - request_path.rst

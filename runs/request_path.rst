@@ -177,5 +177,9 @@ and ``make bank-b0 THREADS=4`` on the rebuilt partition repeated ``bank_b0_eco_0
     setup SS: WNS 24.2 ps, TNS 0.0 ps
     hold FF: WNS 5.0 ps, TNS 0.0 ps
 
+Its B0 sign-off with ``--record`` (``signoff_bank_b0_06``) also passes, at setup +24.2 ps and hold +5.6 ps::
+
+    SIGNOFF PASS ctx_bank-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 Not run on the new RTL: the top's detailed route to its end, the ECO stages, the final stage, flat timing, scan
 flush, the figure scripts, the B0 top round, the top's sign-off in either revision and the hand-off.

@@ -16,8 +16,8 @@ ctx_bank,setup_slack_ns,0.010007
 ctx_bank,synth_cells,22136
 ctx_bank,timed_endpoints,20968
 ctx_bank,wire_length_um,228707
-ctx_bank-b0,bench_contexts_per_kcycle,1033
-ctx_bank-b0,bench_cycles,4542
+ctx_bank-b0,bench_contexts_per_kcycle,1054
+ctx_bank-b0,bench_cycles,4555
 ctx_bank-b0,bench_hit_latency_cycles,10
 ctx_bank-b0,bench_workload_end_ns,4987
 ctx_bank-b0,bench_workload_start_ns,1652
@@ -28,7 +28,7 @@ ctx_bank-b0,excepted_endpoints,0
 ctx_bank-b0,exceptions,4
 ctx_bank-b0,hold_slack_ns,0.005592
 ctx_bank-b0,period_ns,1.0695
-ctx_bank-b0,power_mw,34.1492
+ctx_bank-b0,power_mw,34.1457
 ctx_bank-b0,setup_slack_ns,0.024189
 ctx_bank-b0,synth_cells,22136
 ctx_bank-b0,timed_endpoints,20968

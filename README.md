@@ -23,7 +23,7 @@ Neither revision is signed off on the present RTL.
   runs/request_path.rst). The partition's RTL did not change.
 - **Layout on the new RTL (in progress).** The partition rebuilt from an empty build folder with its recorded
   figures (`rebuild_02`) and gives SIGNOFF PASS with the bench's new throughput recorded (`signoff_bank_12`); its
-  B0 round repeated its 103 cells (`bank_b0_rebuild_01`). The top is synthesized (47,273 cells), placed, its clock
+  B0 round repeated its 103 cells and gives SIGNOFF PASS at 935 MHz (`bank_b0_rebuild_01`, `signoff_bank_b0_06`). The top is synthesized (47,273 cells), placed, its clock
   tree built and globally routed with no overflow, at setup -28.6 ps and hold -26.6 ps at FF (`top_grt_18`). Its
   detailed route had not ended when this was written. The top's ECO stages, the B0 top round, flat timing, the
   hand-off and the top's sign-off in either revision have not run on it.
@@ -44,7 +44,7 @@ is of the layout on the present RTL, as far as it has gone.
 
 | Target | Limit | Base revision, 900 MHz, RTL of 14fb76c | B0 revision, 935 MHz, RTL of 14fb76c | Base revision, 900 MHz, RTL of a95875d |
 |---|---|---|---|---|
-| Core clock, partition | 1.111 ns; B0 1.0695 ns | setup +10.0 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_08`, 3619580; rebuilt with the same figures in `clean_build_01`, 8b41312) | setup +24.2 ps, hold +5.6 ps at FF, SIGNOFF PASS (`signoff_bank_b0_04`, 464c40c; again in `signoff_bank_b0_05` and the release run `release_bank_b0_01` on `bank_b0_eco_04`, 5de4776) | setup +10.0 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_12` on `rebuild_02`); B0 round repeated at +24.2 ps, hold +5.0 ps in the final report (`bank_b0_rebuild_01`) |
+| Core clock, partition | 1.111 ns; B0 1.0695 ns | setup +10.0 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_08`, 3619580; rebuilt with the same figures in `clean_build_01`, 8b41312) | setup +24.2 ps, hold +5.6 ps at FF, SIGNOFF PASS (`signoff_bank_b0_04`, 464c40c; again in `signoff_bank_b0_05` and the release run `release_bank_b0_01` on `bank_b0_eco_04`, 5de4776) | setup +10.0 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_12` on `rebuild_02`); B0 round repeated, setup +24.2 ps, hold +5.6 ps at FF, SIGNOFF PASS (`signoff_bank_b0_06` on `bank_b0_rebuild_01`) |
 | Core clock, top | as above | setup +6.6 ps, hold +8.1 ps at FF, SIGNOFF PASS (`signoff_top_06` on `top_fix_02`, 14fb76c) | setup +10.2 ps at SS, hold +8.1 ps at FF in the flow's final report (`top_b0_eco_06`, 5de4776); not signed off | setup -28.6 ps, hold -26.6 ps at FF at global route with no overflow (`top_grt_18`); detailed route not finished |
 | Flat timing over both levels | setup and hold met, func and shift, SS and FF | func: setup +6.6 ps, hold +14.8 ps at SS and +8.1 ps at FF; shift passes (`top_fix_02`, 14fb76c; the same in `clean_build_01`, 8b41312) | func at 1069.5 ps: setup +10.2 ps, hold +14.6 ps at SS and +8.1 ps at FF; shift passes (`b0_flat_01` on `top_b0_eco_06`, 5de4776) | not run |
 | Insertion delay of `clk` | at most 595 ps; B0 within 20 ps of the frozen figure | 515.5 ps flat at SS, 358.2 ps at FF (`top_fix_02`, 14fb76c); partition 217.1 ps against its 240 ps share (`bank_final_08`, 3619580) | flat 515.7 ps at SS, +0.2 ps on the frozen figure (`b0_flat_01`, `b0_checks_01`, 5de4776); partition -0.1 ps (`b0_checks_01`) | not run |
