@@ -265,9 +265,10 @@ top-fix: top-eco
 
 # THIRD TOP ECO
 # Repairs what the second ECO's route left (hold at FF on AXI read data inputs), on its own extraction, and routes
-# a listed clock net again away from a cell's own V1 cut; only the changed and listed nets are routed.
+# the nets listed in flow/ctx_cache/fix2_listed_nets.txt again away from a cell's own V1 cut; only the changed and
+# listed nets are routed.
 top-fix2: top-fix
-	$(call stage,$(TOP)/5_5_fix2.odb,$(TOP)/5_4_fix.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_fix2_top.tcl $(FLOW_SCRIPTS)/eco_fix2_route.tcl $(FLOW_SCRIPTS)/eco_b0_procs.tcl $(FLOW_SCRIPTS)/extract.tcl constraints/ctx_cache_func.sdc,,$(TOP_FIX2))
+	$(call stage,$(TOP)/5_5_fix2.odb,$(TOP)/5_4_fix.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_fix2_top.tcl $(FLOW_SCRIPTS)/eco_fix2_route.tcl $(FLOW_SCRIPTS)/fix2_listed.tcl flow/ctx_cache/fix2_listed_nets.txt $(FLOW_SCRIPTS)/eco_b0_procs.tcl $(FLOW_SCRIPTS)/extract.tcl constraints/ctx_cache_func.sdc,,$(TOP_FIX2))
 
 top-final: top-fix2 bank-final
 	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_5_fix2.odb $(BANK_VIEWS) $(BANK)/6_final.gds $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_cache_func.sdc,,$(TOP_FINAL))

@@ -1,12 +1,14 @@
 set scripts [file dirname [info script]]
 set ::clock_tree_built 1
 source $scripts/setup.tcl
+source $scripts/fix2_listed.tcl
 
 # ROUTING OF THE THIRD TOP ECO'S CHANGED NETS
 # Routes only the nets that eco_fix2_top.tcl changed or listed, among the wires that stay, as eco_fix_route.tcl
 # does for the second ECO. A pin without access (DRT-1231) stops the stage with the pin named; a route that ends with
 # violations writes its database beside the output, not as it, so that the stage fails. The V1 obstructions that
-# eco_fix2_top.tcl put around the listed nets' pins are removed once the route is clean. The router's log goes to
+# eco_fix2_top.tcl put around the listed nets' pins (flow/ctx_cache/fix2_listed_nets.txt) are removed once the route
+# is clean. The router's log goes to
 # reports/5_5_fix2.drt.log.
 set reports $::env(FLOW_REPORTS)
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -41,7 +43,8 @@ foreach obstruction [$block getObstructions] {
         incr removed
     }
 }
-if {$removed == 0} {
+set listed_nets [fix2_listed_nets $scripts/../ctx_cache/fix2_listed_nets.txt]
+if {$removed == 0 && [llength $listed_nets] > 0} {
     utl::error FLW 170 "no V1 obstruction to remove: eco_fix2_top.tcl puts one around each V1 cut of its listed nets' pins"
 }
 utl::info FLW 171 "$removed V1 obstructions removed after routing"

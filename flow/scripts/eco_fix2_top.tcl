@@ -3,6 +3,8 @@ set ::clock_tree_built 1
 source $scripts/setup.tcl
 source $scripts/eco_b0_procs.tcl
 
+source $scripts/fix2_listed.tcl
+
 # THIRD TOP ECO ON THE ROUTED DATABASE (make top-fix2)
 # Runs on the second ECO's routed database (5_4_fix.odb, eco_fix_top.tcl and eco_fix_route.tcl), on that
 # database's own extraction. The second ECO repaired hold with a 5 ps margin on estimated wires for its new buffers;
@@ -61,13 +63,15 @@ global_route -end_incremental -congestion_report_file $reports/5_5_fix2.congesti
 b0_unroute_changed $block $nets_before $changed_cells [dict create]
 
 # LISTED NETS
-# signoff_top_04 and signoff_top_diag_02 both read one V1.S.2 marker (corner-to-corner spacing of V1 cuts) at
-# (337.71, 119.71) um: the router's VIA12 of clk_delay_791_net on the M1 of the CLK pin of
-# g_column[5].u_column.u_hold0_gate.u_icg (ICGx8DC, MX) stands 4 nm across and 18 nm up from the pin's own V1 cut
-# in the cell's layout. The router's rules do not hold that spacing. Each listed net loses its wire, and every V1
-# cut of the pins that it joins gets a V1 obstruction 45 nm larger on each side, so that the router lands its via
-# elsewhere on the pin or reaches the pin's M2. eco_fix2_route.tcl removes the obstructions after routing.
-set listed_nets {clk_delay_791_net}
+# A sign-off DRC marker of V1.S.2 (corner-to-corner spacing of V1 cuts) between the router's VIA12 and a cell pin's
+# own V1 cut is one that the router's rules do not hold: on the routed top of 14fb76c, signoff_top_04 and
+# signoff_top_diag_02 read one at (337.71, 119.71) um, on clk_delay_791_net at the CLK pin of an ICGx8DC (MX).
+# The nets to route again so are named in flow/ctx_cache/fix2_listed_nets.txt (an input of this stage), since they
+# depend on the wires of one layout. Each listed net loses its wire, and every V1 cut of the pins that it joins gets
+# a V1 obstruction 45 nm larger on each side, so that the router lands its via elsewhere on the pin or reaches the
+# pin's M2. eco_fix2_route.tcl removes the obstructions after routing. A missing list file stops the stage.
+set listed_nets [fix2_listed_nets $scripts/../ctx_cache/fix2_listed_nets.txt]
+utl::info FLW 172 "[llength $listed_nets] listed nets: $listed_nets"
 if {[llength $listed_nets] > 0} {
     set v1 [[$block getTech] findLayer V1]
     foreach obstruction [$block getObstructions] {

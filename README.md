@@ -69,8 +69,10 @@ is of the layout on the present RTL, as far as it has gone.
   cycles. The column's offer-to-offer assertion does not depend on the seed but fires only where traffic brings the
   case about (runs/request_path.rst).
 - **ECO stages written for the earlier wires.** The top's three ECO stages were scripted on the routed top of
-  14fb76c, and the third names one clock net (`clk_delay_791_net`) and stops when that net is absent. Which of them
-  the layout on the present RTL needs is open until its detailed route has been read.
+  14fb76c. The third routes listed nets again round V1 obstructions; the list is now a file of its own
+  (flow/ctx_cache/fix2_listed_nets.txt), which named `clk_delay_791_net` for that layout and names no net for the
+  layout on the present RTL until a sign-off DRC run of it reads a marker. Which of the stages that layout needs is
+  open until its detailed route has been read.
 - **B0 top.** The round's repair read +9.8 ps on frozen wires with estimates on its 2,021 changed nets, and the
   final report read -2.4 ps once those nets were routed (`top_b0_eco_05`, 14fb76c). The round now aims 22 ps over
   the target. At that margin it resized 2,214 cells (3.25% of the 4% allowed) and left 3,822 nets to route
@@ -88,8 +90,8 @@ is of the layout on the present RTL, as far as it has gone.
   has not run in one go; the databases are built stage by stage through `make`, whose stages are redone only when
   their inputs' content changes.
 - **Three ECO rounds on the top.** The top signs off only after three rounds on its routed wires, and the third
-  routes one listed clock net again round V1 obstructions at an ICG pin (`top_fix_02`). That step names the net,
-  so it holds only for a top that rebuilds to the same wires at the same thread count.
+  routes one listed clock net again round V1 obstructions at an ICG pin (`top_fix_02`). The net is named in a list
+  file, so the step holds only for a top that rebuilds to the same wires at the same thread count.
 - **Sampled DRC.** Sign-off's DRC runs its deck on 535 of the top's 2,673 windows (`signoff_top_06`, 14fb76c). The V1.S.2 marker of earlier
   runs came from a spacing between the router's VIA12 and an ICG pin's own V1 cut that the router does not model;
   the same can stand in windows that the sample leaves out.
