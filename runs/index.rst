@@ -1543,3 +1543,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 27,986
      - n/a
      - request_path.rst
+   * - top_route_04
+     - ctx_cache
+     - detailed route of top_grt_18, 12 threads, started at the end of a working session: the first pass ended with 41,951 router violations after about an hour (about 27 GB), and the session's stop ended the route; no database
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 66,981
+     - n/a
+     - request_path.rst
