@@ -252,6 +252,15 @@ top-grt: top-cts
 top-route: top-grt
 	$(call stage,$(TOP)/5_route.odb,$(TOP)/5_1_grt.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/route.tcl constraints/ctx_cache_func.sdc,,$(TOP_ROUTE))
 
+# The routed top's own reports on its extraction, read ahead of the ECO: worst paths and the summary as at the
+# other stages (reports/5_route.*). No prerequisites, so that a missing database or SPEF fails.
+.PHONY: top-route-report
+top-route-report:
+	test -f $(TOP)/5_route.spef || $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_route.spef) \
+	  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(TOP)/logs/5_route_extract.log
+	$(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_route.odb) FLOW_STAGE=5_route FLOW_SPEF=$(TOP)/5_route.spef \
+	  FLOW_SCRIPT=spef_report.tcl $(OPENROAD_RUN) $(FLOW_SCRIPTS)/report_stage.tcl 2>&1 | tee $(TOP)/logs/5_route_report.log
+
 # The top's ECO extracts the routed database in a session of its own (extract.tcl), repairs it on that SPEF
 # (eco_top.tcl) and routes the nets that it changed (eco_route.tcl), in a new session after each pin that the router
 # finds no access to, six sessions at most; the final stage takes the repaired database.
