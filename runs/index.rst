@@ -1554,3 +1554,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 66,981
      - n/a
      - request_path.rst
+   * - top_route_05
+     - ctx_cache
+     - detailed route of top_grt_18, 12 threads, after a synthesis run again that gave the same netlist byte for byte: clean after nine passes, 3 h 14 min, 30.0 GB at its peak; reports on its extraction (make top-route-report): worst setup stage 3's merge valid into its output payload through twelve wire buffers, worst hold at FF the AXI read data into the miss queue's slot data
+     - -59.8
+     - -9,364.2
+     - -18.7
+     - 0
+     - 0 router violations
+     - 66,981
+     - n/a
+     - request_path.rst

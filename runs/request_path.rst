@@ -181,5 +181,40 @@ Its B0 sign-off with ``--record`` (``signoff_bank_b0_06``) also passes, at setup
 
     SIGNOFF PASS ctx_bank-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Not run on the new RTL: the top's detailed route to its end, the ECO stages, the final stage, flat timing, scan
-flush, the figure scripts, the B0 top round, the top's sign-off in either revision and the hand-off.
+The first detailed route of ``top_grt_18`` (``top_route_04``) was stopped by the end of its working session after
+the first pass (41,951 router violations) and left no database. In the next session the top's synthesis ran again,
+since the input digest recorded with its netlist did not match the present RTL's, and gave the same ``1_synth.v``
+byte for byte; every later stage up to global route then had unchanged inputs. The detailed route
+(``top_route_05``, ``make top-route THREADS=12``) ended clean after nine passes, in 3 h 14 min (31 h 27 min of CPU,
+30.0 GB at its peak)::
+
+    passes 0 to 8: 41,951  9,931  7,973  592  92  17  2  2  0 router violations
+    [INFO FLW-0052] router violations: 0
+
+Its own reports on its extraction (``make top-route-report``, which reads the SPEF of the ECO stage's extraction
+session with every corner and reads the SDC again after it)::
+
+    stage 5_route, mode func, clk period 1111 ps
+    setup SS: WNS -59.8 ps, TNS -9364.2 ps
+    hold SS: WNS -15.3 ps, TNS -125.3 ps
+    hold FF: WNS -18.7 ps, TNS -397.6 ps
+    standard cells: 66981 (LVT 31261, RVT 30297, SLVT 5423, SLVT share 8.1%)
+
+The worst setup paths run from stage 3's merge ``out_valid`` through its select buffers (fanout 16 to 23) to the
+output payload register, the last 460 ps through twelve BUFx3 wire buffers across the spine, eleven of them LVT;
+the capture register's clock arrives 13 ps later than the launch's. The worst hold paths at FF are the AXI read
+data inputs into the miss queue's slot data (-18.7 ps on ``axi_rdata[47]``), as at global route. The ECO stage,
+which reads the SDC before the SPEF, reads the same database as::
+
+    [INFO FLW-0090] before the top ECO: setup SS -59.8 ps, hold TT -25.5 ps, hold FF -28.8 ps, slew violations 228
+    [INFO FLW-0096] before the clock step: latest partition pin 325.9 ps (partition 537.8 ps), top's latest register
+      517.7 ps, top's earliest 406.2 ps early, 8.6 ps shared, skew about 123.1 ps at SS
+
+against -72.9 ps, -18.3 ps at FF, 183 slew violations and a skew of about 114.1 ps on the earlier top's route
+(``top_eco_05``, top_rebuild.rst). The three ECO stages read the new wires as the earlier ones, with nothing named
+from the earlier layout: their clock steps find the early leaves and the partition pins by arrival, and the third
+stage's listed nets now come from a file that names none for this layout. They therefore run unchanged, with the
+final stage after them (``make top-final THREADS=12``), started at the end of the route.
+
+Not run on the new RTL: the top's ECO stages to their end, the final stage, flat timing, scan flush, the figure
+scripts, the B0 top round, the top's sign-off in either revision and the hand-off.
