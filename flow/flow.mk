@@ -217,11 +217,11 @@ TOP_ROUTE_TIMEOUT ?= 6h
 TOP_ROUTE_RUN = timeout $(TOP_ROUTE_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
 TOP_ROUTE = $(call stage_env,ctx_cache,$(TOP)/5_1_grt.odb,$(TOP)/5_route.odb) \
   $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
-TOP_ECO = $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_route.spef) \
-  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(TOP)/logs/5_route_extract.log && \
-  $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_3_eco.odb) FLOW_SPEF=$(TOP)/5_route.spef \
-  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_top.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log && \
-  $(call stage_env,ctx_cache,$(TOP)/5_3_eco_unrouted.odb,$(TOP)/5_3_eco.odb) \
+TOP_ROUTE_EXTRACT = $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_route.spef) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(TOP)/logs/5_route_extract.log
+TOP_ECO_REPAIR = $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_3_eco.odb) FLOW_SPEF=$(TOP)/5_route.spef \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_top.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
+TOP_ECO = $(call stage_env,ctx_cache,$(TOP)/5_3_eco_unrouted.odb,$(TOP)/5_3_eco.odb) \
   $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_route.tcl 2>&1 | tee $(TOP)/logs/5_3_eco_route.log
 TOP_FIX = $(call stage_env,ctx_cache,$(TOP)/5_3_eco.odb,$(TOP)/5_3_eco.spef) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(TOP)/logs/5_3_eco_extract.log && \
@@ -253,19 +253,25 @@ top-route: top-grt
 	$(call stage,$(TOP)/5_route.odb,$(TOP)/5_1_grt.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/route.tcl constraints/ctx_cache_func.sdc,,$(TOP_ROUTE))
 
 # The routed top's own reports on its extraction, read ahead of the ECO: worst paths and the summary as at the
-# other stages (reports/5_route.*). No prerequisites, so that a missing database or SPEF fails.
+# other stages (reports/5_route.*).
 .PHONY: top-route-report
-top-route-report:
-	test -f $(TOP)/5_route.spef || $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_route.spef) \
-	  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(TOP)/logs/5_route_extract.log
+top-route-report: top-route-extract
 	$(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_route.odb) FLOW_STAGE=5_route FLOW_SPEF=$(TOP)/5_route.spef \
 	  FLOW_SCRIPT=spef_report.tcl $(OPENROAD_RUN) $(FLOW_SCRIPTS)/report_stage.tcl 2>&1 | tee $(TOP)/logs/5_route_report.log
 
-# The top's ECO extracts the routed database in a session of its own (extract.tcl), repairs it on that SPEF
-# (eco_top.tcl) and routes the nets that it changed (eco_route.tcl), in a new session after each pin that the router
-# finds no access to, six sessions at most; the final stage takes the repaired database.
-top-eco: top-route
-	$(call stage,$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_top.tcl $(FLOW_SCRIPTS)/eco_top_clock.tcl $(FLOW_SCRIPTS)/eco_b0_procs.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/south_port_guides.tcl constraints/ctx_cache_func.sdc,,$(TOP_ECO))
+# The top's ECO extracts the routed database in a session of its own (extract.tcl, top-route-extract), repairs it on
+# that SPEF (eco_top.tcl, top-eco-repair, which writes the repaired database with the changed nets unrouted) and
+# routes the top again (eco_route.tcl, top-eco); the final stage takes the repaired database. Each step keeps its
+# output, so that a stopped route starts again from the repair.
+.PHONY: top-route-extract top-eco-repair
+top-route-extract: top-route
+	$(call stage,$(TOP)/5_route.spef,$(TOP)/5_route.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/extract.tcl,,$(TOP_ROUTE_EXTRACT))
+
+top-eco-repair: top-route-extract
+	$(call stage,$(TOP)/5_3_eco_unrouted.odb,$(TOP)/5_route.odb $(TOP)/5_route.spef $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_top.tcl $(FLOW_SCRIPTS)/eco_top_clock.tcl $(FLOW_SCRIPTS)/eco_b0_procs.tcl constraints/ctx_cache_func.sdc,,$(TOP_ECO_REPAIR))
+
+top-eco: top-eco-repair
+	$(call stage,$(TOP)/5_3_eco.odb,$(TOP)/5_3_eco_unrouted.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/south_port_guides.tcl constraints/ctx_cache_func.sdc,,$(TOP_ECO))
 
 # SECOND TOP ECO
 # Repairs what the ECO's full route left, on that route's own extraction, and routes only the nets that it changed.

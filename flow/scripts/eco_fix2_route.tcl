@@ -45,7 +45,7 @@ foreach obstruction [$block getObstructions] {
 }
 set listed_nets [fix2_listed_nets $scripts/../ctx_cache/fix2_listed_nets.txt]
 if {$removed == 0 && [llength $listed_nets] > 0} {
-    utl::error FLW 170 "no V1 obstruction to remove: eco_fix2_top.tcl puts one around each V1 cut of its listed nets' pins"
+    utl::error FLW 179 "no V1 obstruction to remove: eco_fix2_top.tcl puts one around each V1 cut of its listed nets' pins"
 }
-utl::info FLW 171 "$removed V1 obstructions removed after routing"
+utl::info FLW 180 "$removed V1 obstructions removed after routing"
 write_db $::env(FLOW_OUTPUT)

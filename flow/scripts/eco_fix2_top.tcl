@@ -71,7 +71,7 @@ b0_unroute_changed $block $nets_before $changed_cells [dict create]
 # a V1 obstruction 45 nm larger on each side, so that the router lands its via elsewhere on the pin or reaches the
 # pin's M2. eco_fix2_route.tcl removes the obstructions after routing. A missing list file stops the stage.
 set listed_nets [fix2_listed_nets $scripts/../ctx_cache/fix2_listed_nets.txt]
-utl::info FLW 172 "[llength $listed_nets] listed nets: $listed_nets"
+utl::info FLW 178 "[llength $listed_nets] listed nets: $listed_nets"
 if {[llength $listed_nets] > 0} {
     set v1 [[$block getTech] findLayer V1]
     foreach obstruction [$block getObstructions] {

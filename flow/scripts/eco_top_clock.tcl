@@ -93,9 +93,36 @@ foreach iterm $bank_pins {
         lappend removed {*}[lrange $delays end-[expr {$count - 1}] end]
     }
 }
-# remove_buffers with no name strips every buffer, the clock tree too, so it runs only with names found here.
-if {[llength $removed]} {
-    remove_buffers {*}$removed
+# The buffers are taken out by hand: each load of the buffer's output net joins its input net, and the buffer and
+# its output net are destroyed. remove_buffers, with the incremental global route started, merges the two nets'
+# global routes at the buffer and stopped on this top's routed database with GRT-0703 (no segment that connects to
+# the pin position) on two of nine buffers (clk_pin_delay_u_bank1_242022 and clk_pin_delay_u_bank6_242039, in a
+# trial on top_route_05). Done by hand, the input net is marked changed, and the incremental route gives it new
+# guides; the ECO routes every net again on its guides.
+proc clock_bypass {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 176 "no instance $name to take out"
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] > 0} {
+        utl::error FLW 177 "$name is not a buffer between two nets of the block"
+    }
+    set loads [lmap iterm [$out_net getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    foreach iterm $loads {
+        $iterm connect $in_net
+    }
+    return [llength $loads]
+}
+foreach name $removed {
+    clock_bypass $name
 }
 utl::info FLW 97 "[llength $removed] delay buffers taken from in front of the partition pins: $removed"
 
