@@ -1565,3 +1565,47 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 66,981
      - n/a
      - request_path.rst
+   * - top_eco_06
+     - ctx_cache
+     - make top-final THREADS=12 on top_route_05: extraction, then the ECO's clock step stopped with GRT-0703 in remove_buffers under the incremental global route, before any repair; no database
+     - -59.8
+     - n/a
+     - -28.8
+     - n/a
+     - n/a
+     - 66,981
+     - n/a
+     - request_path.rst
+   * - clock_bypass_probe_01
+     - ctx_cache
+     - trial session on top_route_05 (extracted, incremental global route started): the nine partition pin delay buffers that the clock step takes out, removed one at a time with remove_buffers; seven went through, clk_pin_delay_u_bank1_242022 and clk_pin_delay_u_bank6_242039 stopped with GRT-0703
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 66,981
+     - n/a
+     - request_path.rst
+   * - top_eco_07
+     - ctx_cache
+     - make top-eco-repair THREADS=12 at 2010cec on top_route_05: the clock step with the buffers taken out by hand (9 from the partition pins, 102 in front of 75 early leaves, skew about 98.3 ps at SS), then repair; 1,497 cells changed (2.23%), 2,789 nets left to route, 64 slew violations on estimated nets; figures on extracted and estimated parasitics
+     - +10.0
+     - n/a
+     - +5.0
+     - n/a
+     - n/a
+     - 67,764
+     - n/a
+     - request_path.rst
+   * - top_eco_08
+     - ctx_cache
+     - make top-eco THREADS=12 on top_eco_07: the whole top routed again on its guides, started at the end of a working session, whose stop ends it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 67,764
+     - n/a
+     - request_path.rst

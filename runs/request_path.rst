@@ -211,10 +211,62 @@ which reads the SDC before the SPEF, reads the same database as::
       517.7 ps, top's earliest 406.2 ps early, 8.6 ps shared, skew about 123.1 ps at SS
 
 against -72.9 ps, -18.3 ps at FF, 183 slew violations and a skew of about 114.1 ps on the earlier top's route
-(``top_eco_05``, top_rebuild.rst). The three ECO stages read the new wires as the earlier ones, with nothing named
-from the earlier layout: their clock steps find the early leaves and the partition pins by arrival, and the third
-stage's listed nets now come from a file that names none for this layout. They therefore run unchanged, with the
-final stage after them (``make top-final THREADS=12``), started at the end of the route.
+(``top_eco_05``, top_rebuild.rst). The three ECO stages find what they change by arrival and slack, with nothing
+named from the earlier layout except the third stage's listed nets, which now come from a file that names none
+for this layout.
 
-Not run on the new RTL: the top's ECO stages to their end, the final stage, flat timing, scan flush, the figure
-scripts, the B0 top round, the top's sign-off in either revision and the hand-off.
+First ECO
+---------
+
+``make top-final THREADS=12`` started at the end of the route (``top_eco_06``) and stopped in the ECO's clock
+step, where it takes delay buffers from in front of partition pins that land later than the top's latest
+register::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco_top.tcl, 42 GRT-0703
+
+The earlier top took two such buffers out; this one has all eight partitions 7 to 20 ps over the top's latest
+register (517.7 ps) and takes nine. A trial session on ``top_route_05`` (``clock_bypass_probe_01``) removed them one
+at a time with ``remove_buffers`` after ``global_route -start_incremental``: seven went through, and
+``clk_pin_delay_u_bank1_242022`` and ``clk_pin_delay_u_bank6_242039`` stopped with GRT-0703, raised where the
+incremental global route joins the routes of the buffer's two nets. The clock step now takes each buffer out by
+hand: the loads of its output net join its input net, and the buffer and its output net are destroyed, so that
+the input net is only marked changed and gets new guides from the incremental route. A name that is no instance
+stops the step (FLW 176, seen once on a bad name); a name that is an instance without a buffer's pins stops it
+with a Tcl error. The ECO is now three stages that each keep their output: the extraction (``make
+top-route-extract``), the repair (``make top-eco-repair``, which writes the repaired database with the changed nets
+unrouted) and the route (``make top-eco``).
+
+The repair on 2010cec (``top_eco_07``)::
+
+    [INFO FLW-0097] 9 delay buffers taken from in front of the partition pins: clk_pin_delay_u_bank0_242019 ...
+    [INFO FLW-0098] 102 delay buffers in front of 75 early leaves, floor 422.6 ps early
+    [INFO FLW-0096] after the clock step, with the changed nets unannotated until they are routed: latest partition
+      pin 309.2 ps (partition 521.2 ps), top's latest register 517.7 ps, top's earliest 414.3 ps early, 8.6 ps
+      shared, skew about 98.3 ps at SS
+    [INFO FLW-0091] after the tie and slew repair: setup SS -57.9 ps, hold TT -25.5 ps, hold FF -28.8 ps, slew violations 64
+    [INFO RSZ-0032] Inserted 282 hold buffers.
+    [INFO RSZ-0051] Resized 583 instances: 102 up, 0 up match, 0 down, 481 VT
+    [INFO FLW-0111] changed standard cells: 1497 of 66981 (2.23%): added 794, removed 11, resized 692, moved 83
+    [INFO FLW-0092] after the repair, on extracted and estimated parasitics: setup SS 10.0 ps, hold TT 12.5 ps, hold FF 5.0 ps, slew violations 64
+    [INFO FLW-0113] 2789 nets changed, 0 of them lose their wires and are routed again
+
+The earlier top's repair (``top_eco_05``) changed 1,121 cells and 2,101 nets to the same setup and hold figures and
+left 59 slew violations. The 64 left here are at the inputs of new hold and wire buffers on estimated nets, up to
+724 ps; on the earlier top the ECO's full route, with straight M7 guides for the south-edge port nets, left none
+that sign-off saw. The incremental global route gave four of the partition pins' clock nets, the input nets that the
+clock step joined, no non-default rule::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_pin_delay_u_bank0_1_net41975
+
+and likewise ``clk_pin_delay_u_bank2_2_net41982``, ``clk_pin_delay_u_bank3_2_net41986`` and
+``clk_pin_delay_u_bank1_1_net41978``. Each joins one of the delay buffers that the global route stage put beside
+a partition's clock pin to that pin, and is routed without the clock rule's double spacing. Sign-off has not read
+them.
+
+The ECO's route (``make top-eco THREADS=12``, ``top_eco_08``) started at 06:40 on the repaired database. The
+earlier top's ECO route took 3 h 16 min at 8 threads against 2 h 22 min for its first route, so this one was not
+expected to end within its working session, whose stop ends it.
+
+Not run on the new RTL: the ECO's route to its end, the second and third ECO stages, the final stage, flat timing,
+scan flush, the figure scripts, the B0 top round, the top's sign-off in either revision and the hand-off.
