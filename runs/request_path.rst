@@ -264,7 +264,7 @@ and likewise ``clk_pin_delay_u_bank2_2_net41982``, ``clk_pin_delay_u_bank3_2_net
 a partition's clock pin to that pin, and is routed without the clock rule's double spacing. Sign-off has not read
 them.
 
-The ECO's route (``make top-eco THREADS=12``, ``top_eco_08``) started at 06:40 on the repaired database. The
+The ECO's route (``make top-eco THREADS=12``, ``top_eco_08``) started at 06:35 on the repaired database. The
 earlier top's ECO route took 3 h 16 min at 8 threads against 2 h 22 min for its first route, so this one was not
 expected to end within its working session, whose stop ends it. It took up the wires of 67,603 nets and gave 854
 south-edge port nets straight guides on M7, and its first pass ended after about 40 minutes with 52,811 router
