@@ -1600,7 +1600,7 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - request_path.rst
    * - top_eco_08
      - ctx_cache
-     - make top-eco THREADS=12 on top_eco_07: the whole top routed again on its guides (67,603 nets), started at the end of a working session, whose stop ends it; first pass 52,811 router violations after about 40 minutes
+     - make top-eco THREADS=12 on top_eco_07: the whole top routed again on its guides (67,603 nets), started at the end of a working session, whose stop ends it; first pass 52,811 router violations after about 40 minutes, second 12,680 after about another hour
      - n/a
      - n/a
      - n/a

@@ -268,7 +268,8 @@ The ECO's route (``make top-eco THREADS=12``, ``top_eco_08``) started at 06:35 o
 earlier top's ECO route took 3 h 16 min at 8 threads against 2 h 22 min for its first route, so this one was not
 expected to end within its working session, whose stop ends it. It took up the wires of 67,603 nets and gave 854
 south-edge port nets straight guides on M7, and its first pass ended after about 40 minutes with 52,811 router
-violations (41,951 in the first pass of ``top_route_05``).
+violations (41,951 in the first pass of ``top_route_05``), and its second with 12,680 (9,931) after about another
+hour.
 
 Not run on the new RTL: the ECO's route to its end, the second and third ECO stages, the final stage, flat timing,
 scan flush, the figure scripts, the B0 top round, the top's sign-off in either revision and the hand-off.
