@@ -1600,7 +1600,29 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - request_path.rst
    * - top_eco_08
      - ctx_cache
-     - make top-eco THREADS=12 on top_eco_07: the whole top routed again on its guides (67,603 nets), started at the end of a working session, whose stop ends it; first pass 52,811 router violations after about 40 minutes, second 12,680 after about another hour
+     - make top-eco THREADS=12 on top_eco_07: the whole top routed again on its guides (67,603 nets), started at the end of a working session and ended by its stop; first pass 52,811 router violations after about 40 minutes, second 12,680 after about another hour
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 67,764
+     - n/a
+     - request_path.rst
+   * - clock_ndr_probe_01
+     - ctx_cache
+     - query session on the database of top_eco_07: the non-default rule of the four partition pin clock nets that the incremental global route reported with GRT-0273, and the count of CLOCK nets with a rule; all four keep clock_tree_spaced, 89 of 2,185 clock nets have a rule
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 67,764
+     - n/a
+     - request_path.rst
+   * - top_eco_09
+     - ctx_cache
+     - make top-final THREADS=12 at f89fa3a, on top_eco_07 (kept as a stage): the first ECO's route of the whole top again, from 09:56; the later stages follow in the same make
      - n/a
      - n/a
      - n/a

@@ -254,15 +254,24 @@ The repair on 2010cec (``top_eco_07``)::
 The earlier top's repair (``top_eco_05``) changed 1,121 cells and 2,101 nets to the same setup and hold figures and
 left 59 slew violations. The 64 left here are at the inputs of new hold and wire buffers on estimated nets, up to
 724 ps; on the earlier top the ECO's full route, with straight M7 guides for the south-edge port nets, left none
-that sign-off saw. The incremental global route gave four of the partition pins' clock nets, the input nets that the
-clock step joined, no non-default rule::
+that sign-off saw. The incremental global route disabled the clock rule for four of the partition pins' clock nets, the input nets
+that the clock step joined, while it made their guides::
 
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_pin_delay_u_bank0_1_net41975
 
 and likewise ``clk_pin_delay_u_bank2_2_net41982``, ``clk_pin_delay_u_bank3_2_net41986`` and
-``clk_pin_delay_u_bank1_1_net41978``. Each joins one of the delay buffers that the global route stage put beside
-a partition's clock pin to that pin, and is routed without the clock rule's double spacing. Sign-off has not read
-them.
+``clk_pin_delay_u_bank1_1_net41978``. Each joins one of the delay buffers that the global route stage put beside a
+partition's clock pin to that pin. A query session on the repaired database (``clock_ndr_probe_01``:
+``[$net getNonDefaultRule]`` for each of the four, and a count over every net of signal type CLOCK) read::
+
+    clk_pin_delay_u_bank0_1_net41975 ndr=clock_tree_spaced iterms=2 guides=6
+    clk_pin_delay_u_bank2_2_net41982 ndr=clock_tree_spaced iterms=2 guides=6
+    clk_pin_delay_u_bank3_2_net41986 ndr=clock_tree_spaced iterms=2 guides=7
+    clk_pin_delay_u_bank1_1_net41978 ndr=clock_tree_spaced iterms=2 guides=6
+    clock nets 2185 with ndr 89
+
+So the four nets keep the rule in the database, which the detailed router reads; only their guides were made
+without the room that the rule's double spacing takes.
 
 The ECO's route (``make top-eco THREADS=12``, ``top_eco_08``) started at 06:35 on the repaired database. The
 earlier top's ECO route took 3 h 16 min at 8 threads against 2 h 22 min for its first route, so this one was not
@@ -270,6 +279,10 @@ expected to end within its working session, whose stop ends it. It took up the w
 south-edge port nets straight guides on M7, and its first pass ended after about 40 minutes with 52,811 router
 violations (41,951 in the first pass of ``top_route_05``), and its second with 12,680 (9,931) after about another
 hour.
+
+The working session's stop ended that route. The next session ran ``make top-final THREADS=12`` (``top_eco_09``)
+from 09:56: every stage up to the repair read its inputs unchanged, so it began again at the ECO's route on the
+repaired database.
 
 Not run on the new RTL: the ECO's route to its end, the second and third ECO stages, the final stage, flat timing,
 scan flush, the figure scripts, the B0 top round, the top's sign-off in either revision and the hand-off.

@@ -76,8 +76,9 @@ is of the layout on the present RTL, as far as it has gone.
   (flow/ctx_cache/fix2_listed_nets.txt), which named `clk_delay_791_net` for that layout and names no net for the
   layout on the present RTL until a sign-off DRC run of it reads a marker. On that layout the first ECO's clock
   step stopped in `remove_buffers` with GRT-0703 (`top_eco_06`), and now takes its delay buffers out by hand. The
-  incremental global route then gave four partition pin clock nets no clock rule (GRT-0273); sign-off has not read
-  them (runs/request_path.rst).
+  incremental global route then made the guides of four partition pin clock nets without the clock rule's room
+  (GRT-0273); the nets keep the rule in the database (`clock_ndr_probe_01`), so the detailed router spaces them on
+  guides that did not allow for it (runs/request_path.rst).
 - **B0 top.** The round's repair read +9.8 ps on frozen wires with estimates on its 2,021 changed nets, and the
   final report read -2.4 ps once those nets were routed (`top_b0_eco_05`, 14fb76c). The round now aims 22 ps over
   the target. At that margin it resized 2,214 cells (3.25% of the 4% allowed) and left 3,822 nets to route
