@@ -39,11 +39,11 @@ detailed_placement
 # CLOCK
 # Flat timing on top_eco_05 read skew 107.5 ps at SS: the stage output registers earliest at 396.0 ps, a column's
 # block copy latest at 515.3 ps, 11.8 ps of the shared trunk taken back. The first ECO's clock step
-# (eco_top_clock.tcl) scales the late arrival to an early one, which on this database reads the earliest register
-# at 414.2 ps, 18 ps later than flat timing; run again here, it added one buffer. This step reads each register's early and late
-# arrival at SS from report_arrival -scene SS, which gives 396.0 ps for the same register, and puts delay buffers in
-# front of each leaf whose earliest register arrives more than the goal before the latest one, as far as the leaf's
-# own latest register allows. The partitions' registers are not read here: on top_eco_05 the latest over both levels
+# (eco_top_clock.tcl) scales the late arrival to an early one, which on top_eco_05's database read the earliest
+# register at 414.2 ps, 18 ps later than flat timing; run again there, it added one buffer. This step reads each
+# register's early and late arrival at SS from report_arrival -scene SS, which gave 396.0 ps for the same register
+# there, and puts delay buffers in front of each leaf whose earliest register arrives more than the goal before the
+# latest one, as far as the leaf's own latest register allows. The partitions' registers are not read here: on top_eco_05 the latest over both levels
 # was a top register, and flat timing judges the result.
 set clock_goal 92.0
 set clock_step 13.0
