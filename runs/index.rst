@@ -1622,12 +1622,12 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - request_path.rst
    * - top_eco_09
      - ctx_cache
-     - make top-final THREADS=12 at f89fa3a, on top_eco_07 (kept as a stage): the first ECO's route of the whole top again, from 09:56; the later stages follow in the same make
+     - make top-final THREADS=12 at f89fa3a, on top_eco_07 (kept as a stage): the first ECO's route of the whole top again (67,603 nets, 854 south-edge port nets on straight M7 guides), from 09:56: 0 router violations after 17 passes in 3 h 52 min, peak 44.7 GB; the later stages follow in the same make
      - n/a
      - n/a
      - n/a
      - n/a
-     - n/a
+     - 0
      - 67,764
      - n/a
      - request_path.rst

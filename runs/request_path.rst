@@ -282,7 +282,17 @@ hour.
 
 The working session's stop ended that route. The next session ran ``make top-final THREADS=12`` (``top_eco_09``)
 from 09:56: every stage up to the repair read its inputs unchanged, so it began again at the ECO's route on the
-repaired database.
+repaired database. It took up the wires of the same 67,603 nets, gave the same 854 south-edge port nets straight
+guides, and ended with no router violation after 17 passes in 3 h 52 min at 12 threads::
+
+    pass        0       1      2      3    4    5    6    7    8    9   10   11   12   13   14   15   16
+    violations  52,811  12,680 9,962  1,402 529 351  227  187  146  105  65   22   12   8    8    8    0
+    [INFO DRT-0267] cpu time = 36:51:28, elapsed time = 03:51:48, memory = 21746.12 (MB), peak = 44749.89 (MB)
+    [INFO FLW-0094] router violations after the top ECO: 0
+
+The first two passes repeat ``top_eco_08``'s counts exactly, as a route at a fixed thread count should. The peak of
+44.7 GB came in pass 11, the first on guide tiles, against 29.1 GB through pass 10 and 47 GB on the machine, so
+nothing else can run beside this route.
 
 Not run on the new RTL: the ECO's route to its end, the second and third ECO stages, the final stage, flat timing,
 scan flush, the figure scripts, the B0 top round, the top's sign-off in either revision and the hand-off.
