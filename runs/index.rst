@@ -1631,3 +1631,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 67,764
      - n/a
      - request_path.rst
+   * - top_fix_03
+     - ctx_cache
+     - second ECO (make top-fix in the same make as top_eco_09) on the routed top's own extraction: before it setup -19.1 ps, hold -22.0 ps at FF, 5 slew violations, skew 103.0 ps at SS; clock step with 66 delay buffers in front of 66 early leaves, slew repair (60 buffers), hold repair (143 buffers); 287 cells changed (0.42%), 515 nets left to route; figures on extracted and estimated parasitics
+     - +5.4
+     - n/a
+     - +5.1
+     - n/a
+     - n/a
+     - 68,033
+     - n/a
+     - request_path.rst

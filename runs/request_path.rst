@@ -294,5 +294,29 @@ The first two passes repeat ``top_eco_08``'s counts exactly, as a route at a fix
 44.7 GB came in pass 11, the first on guide tiles, against 29.1 GB through pass 10 and 47 GB on the machine, so
 nothing else can run beside this route.
 
+Second ECO
+----------
+
+In the same make, the extraction of the routed top (``5_3_eco.spef``) and the second ECO's repair
+(``eco_fix_top.tcl``, ``top_fix_03``) followed. The repair reads the routed database's own extraction, so its
+first line is the routed first ECO's timing::
+
+    [INFO FLW-0140] before the second top ECO: setup SS -19.1 ps, hold SS -10.5 ps, hold TT -14.8 ps, hold FF -22.0 ps, slew violations 5
+    [INFO FLW-0145] before the clock step: top registers 400.9 to 515.5 ps at SS, 11.6 ps shared, skew 103.0 ps, floor 411.9 ps
+    [INFO FLW-0146] 66 delay buffers in front of 66 early leaves
+    [INFO RSZ-0038] Inserted 60 buffers in 292 nets.
+    [INFO FLW-0141] after the slew repair: setup SS -4.5 ps, hold SS -13.9 ps, hold TT -14.8 ps, hold FF -22.0 ps, slew violations 1
+    [INFO RSZ-0032] Inserted 143 hold buffers.
+    [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+    [INFO FLW-0111] changed standard cells: 287 of 67764 (0.42%): added 269, removed 0, resized 18, moved 6
+    [INFO FLW-0142] after the second repair, on extracted and estimated parasitics: setup SS 5.4 ps, hold SS 15.3 ps, hold TT 12.7 ps, hold FF 5.1 ps, slew violations 1
+    [INFO FLW-0113] 515 nets changed, 0 of them lose their wires and are routed again
+
+The full route took the first repair's +10.0 ps of setup to -19.1 ps and its +5.0 ps of hold at FF to -22.0 ps,
+as the earlier top's did (top_eco_05 read -17.1 ps and -21.2 ps in its final report). After this repair the
+worst setup is again stage 3's output payload (``g_stage_merge[3].u_port_output.out_payload[46]``, +5.4 ps), on
+extracted wires with the changed nets estimated. The earlier top's second ECO changed 244 cells and routed 467
+nets alone in 65 minutes at 8 threads (``top_fix_01``).
+
 Not run on the new RTL: the ECO's route to its end, the second and third ECO stages, the final stage, flat timing,
 scan flush, the figure scripts, the B0 top round, the top's sign-off in either revision and the hand-off.
