@@ -26,10 +26,11 @@ Neither revision is signed off on the present RTL.
   B0 round repeated its 103 cells and gives SIGNOFF PASS at 935 MHz (`bank_b0_rebuild_01`, `signoff_bank_b0_06`). The top is synthesized (47,273 cells), placed, its clock
   tree built, globally routed with no overflow (`top_grt_18`) and routed in detail with no router violation
   (`top_route_05`). On its own extraction the routed top reads setup -59.8 ps at SS and hold -18.7 ps at FF. The
-  first ECO's repair reads +10.0 ps and +5.0 ps at FF on extracted and estimated wires, with 1,497 cells changed
-  (`top_eco_07`). Its route of the whole top had not ended when this was written. The second and third ECO
-  stages, the final stage, the B0 top round, flat timing, the hand-off and the top's sign-off in either revision
-  have not run on it.
+  first ECO changed 1,497 cells (`top_eco_07`) and routed the whole top again with no router violation
+  (`top_eco_09`); on its extraction it reads setup -19.1 ps and hold -22.0 ps at FF. The second ECO's repair
+  reads +5.4 ps and +5.1 ps at FF on extracted and estimated wires, with 287 cells changed (`top_fix_03`). Its
+  route had not ended when this was written. The third ECO stage, the final stage, the B0 top round, flat timing,
+  the hand-off and the top's sign-off in either revision have not run on it.
 - **Layouts of the RTL before the change (netlist freeze 14fb76c).** The base revision gave SIGNOFF PASS at both
   levels (`signoff_bank_08`, `signoff_top_06` on `top_fix_02`), and the B0 revision at the partition
   (`signoff_bank_b0_05`), with the B0 top's whole sign-off failing only on a configuration entry since added
@@ -48,7 +49,7 @@ is of the layout on the present RTL, as far as it has gone.
 | Target | Limit | Base revision, 900 MHz, RTL of 14fb76c | B0 revision, 935 MHz, RTL of 14fb76c | Base revision, 900 MHz, RTL of a95875d |
 |---|---|---|---|---|
 | Core clock, partition | 1.111 ns; B0 1.0695 ns | setup +10.0 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_08`, 3619580; rebuilt with the same figures in `clean_build_01`, 8b41312) | setup +24.2 ps, hold +5.6 ps at FF, SIGNOFF PASS (`signoff_bank_b0_04`, 464c40c; again in `signoff_bank_b0_05` and the release run `release_bank_b0_01` on `bank_b0_eco_04`, 5de4776) | setup +10.0 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_12` on `rebuild_02`); B0 round repeated, setup +24.2 ps, hold +5.6 ps at FF, SIGNOFF PASS (`signoff_bank_b0_06` on `bank_b0_rebuild_01`) |
-| Core clock, top | as above | setup +6.6 ps, hold +8.1 ps at FF, SIGNOFF PASS (`signoff_top_06` on `top_fix_02`, 14fb76c) | setup +10.2 ps at SS, hold +8.1 ps at FF in the flow's final report (`top_b0_eco_06`, 5de4776); not signed off | setup -28.6 ps, hold -26.6 ps at FF at global route with no overflow (`top_grt_18`); routed with no router violation, setup -59.8 ps and hold -18.7 ps at FF on its extraction before the ECO stages (`top_route_05`); first ECO's repair +10.0 ps and +5.0 ps at FF on estimated changed nets, not yet routed (`top_eco_07`); not signed off |
+| Core clock, top | as above | setup +6.6 ps, hold +8.1 ps at FF, SIGNOFF PASS (`signoff_top_06` on `top_fix_02`, 14fb76c) | setup +10.2 ps at SS, hold +8.1 ps at FF in the flow's final report (`top_b0_eco_06`, 5de4776); not signed off | setup -28.6 ps, hold -26.6 ps at FF at global route with no overflow (`top_grt_18`); routed with no router violation, setup -59.8 ps and hold -18.7 ps at FF on its extraction before the ECO stages (`top_route_05`); first ECO routed with no router violation, setup -19.1 ps and hold -22.0 ps at FF on its extraction (`top_eco_09`); second ECO's repair +5.4 ps and +5.1 ps at FF on estimated changed nets, not yet routed (`top_fix_03`); not signed off |
 | Flat timing over both levels | setup and hold met, func and shift, SS and FF | func: setup +6.6 ps, hold +14.8 ps at SS and +8.1 ps at FF; shift passes (`top_fix_02`, 14fb76c; the same in `clean_build_01`, 8b41312) | func at 1069.5 ps: setup +10.2 ps, hold +14.6 ps at SS and +8.1 ps at FF; shift passes (`b0_flat_01` on `top_b0_eco_06`, 5de4776) | not run |
 | Insertion delay of `clk` | at most 595 ps; B0 within 20 ps of the frozen figure | 515.5 ps flat at SS, 358.2 ps at FF (`top_fix_02`, 14fb76c); partition 217.1 ps against its 240 ps share (`bank_final_08`, 3619580) | flat 515.7 ps at SS, +0.2 ps on the frozen figure (`b0_flat_01`, `b0_checks_01`, 5de4776); partition -0.1 ps (`b0_checks_01`) | not run |
 | Skew | at most 100 ps | 96.2 ps flat at SS, 71.6 ps at FF (`top_fix_02`, 14fb76c); partition spread 21.5 ps (`bank_final_08`) | 96.3 ps flat at SS, 71.6 ps at FF (`b0_flat_01`, 5de4776) | not run |
@@ -93,7 +94,8 @@ is of the layout on the present RTL, as far as it has gone.
   compared with the final report's in this way.
 - **The chain is long.** From an empty build folder, the partition takes about an hour and the top about ten at
   8 threads (its full route 2 h 22 min, the first ECO's full route again 3 h 16 min). The layout on the present RTL
-  runs the top at 12 threads, and its full route took 3 h 14 min there (`top_route_05`). `make signoff` therefore
+  runs the top at 12 threads, and its full route took 3 h 14 min there (`top_route_05`), the first ECO's 3 h 52 min
+  with a 44.7 GB peak of the machine's 47 GB (`top_eco_09`). `make signoff` therefore
   has not run in one go; the databases are built stage by stage through `make`, whose stages are redone only when
   their inputs' content changes.
 - **Three ECO rounds on the top.** The top signs off only after three rounds on its routed wires, and the third
