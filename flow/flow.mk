@@ -15,7 +15,7 @@ OPENROAD_RUN = timeout $(STAGE_TIMEOUT) openroad -exit -no_init -threads $(THREA
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-gpl bank-place bank-abstract bank-check-floorplan
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place
-.PHONY: bank-cts bank-grt bank-route bank-eco bank-final top-cts top-grt top-route top-eco top-fix top-fix2 top-final top-abstract
+.PHONY: bank-cts bank-grt bank-route bank-eco bank-final top-cts top-grt top-route top-eco top-fix-repair top-fix top-fix2 top-final top-abstract
 
 # STAGE RUNNER
 # $(call stage,OUTPUT,INPUTS,SETTINGS,COMMAND) runs COMMAND unless OUTPUT exists and OUTPUT.sha256 holds the
@@ -223,11 +223,11 @@ TOP_ECO_REPAIR = $(call stage_env,ctx_cache,$(TOP)/5_route.odb,$(TOP)/5_3_eco.od
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_top.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
 TOP_ECO = $(call stage_env,ctx_cache,$(TOP)/5_3_eco_unrouted.odb,$(TOP)/5_3_eco.odb) \
   $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_route.tcl 2>&1 | tee $(TOP)/logs/5_3_eco_route.log
-TOP_FIX = $(call stage_env,ctx_cache,$(TOP)/5_3_eco.odb,$(TOP)/5_3_eco.spef) \
+TOP_FIX_REPAIR = $(call stage_env,ctx_cache,$(TOP)/5_3_eco.odb,$(TOP)/5_3_eco.spef) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(TOP)/logs/5_3_eco_extract.log && \
   $(call stage_env,ctx_cache,$(TOP)/5_3_eco.odb,$(TOP)/5_4_fix.odb) FLOW_SPEF=$(TOP)/5_3_eco.spef \
-  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_fix_top.tcl 2>&1 | tee $(TOP)/logs/5_4_fix.log && \
-  $(call stage_env,ctx_cache,$(TOP)/5_4_fix_unrouted.odb,$(TOP)/5_4_fix.odb) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_fix_top.tcl 2>&1 | tee $(TOP)/logs/5_4_fix.log
+TOP_FIX = $(call stage_env,ctx_cache,$(TOP)/5_4_fix_unrouted.odb,$(TOP)/5_4_fix.odb) \
   $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_fix_route.tcl 2>&1 | tee $(TOP)/logs/5_4_fix_route.log
 TOP_FIX2 = $(call stage_env,ctx_cache,$(TOP)/5_4_fix.odb,$(TOP)/5_4_fix.spef) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(TOP)/logs/5_4_fix_extract.log && \
@@ -274,9 +274,14 @@ top-eco: top-eco-repair
 	$(call stage,$(TOP)/5_3_eco.odb,$(TOP)/5_3_eco_unrouted.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/south_port_guides.tcl constraints/ctx_cache_func.sdc,,$(TOP_ECO))
 
 # SECOND TOP ECO
-# Repairs what the ECO's full route left, on that route's own extraction, and routes only the nets that it changed.
-top-fix: top-eco
-	$(call stage,$(TOP)/5_4_fix.odb,$(TOP)/5_3_eco.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_fix_top.tcl $(FLOW_SCRIPTS)/eco_fix_route.tcl $(FLOW_SCRIPTS)/eco_b0_procs.tcl $(FLOW_SCRIPTS)/extract.tcl constraints/ctx_cache_func.sdc,,$(TOP_FIX))
+# Repairs what the ECO's full route left, on that route's own extraction (top-fix-repair, which keeps the repaired
+# database with the changed nets unrouted), and routes only the nets that it changed, with the nets of the pins
+# listed in flow/ctx_cache/fix_access_pins.txt (top-fix).
+top-fix-repair: top-eco
+	$(call stage,$(TOP)/5_4_fix_unrouted.odb,$(TOP)/5_3_eco.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_fix_top.tcl $(FLOW_SCRIPTS)/eco_b0_procs.tcl $(FLOW_SCRIPTS)/extract.tcl constraints/ctx_cache_func.sdc,,$(TOP_FIX_REPAIR))
+
+top-fix: top-fix-repair
+	$(call stage,$(TOP)/5_4_fix.odb,$(TOP)/5_4_fix_unrouted.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_fix_route.tcl $(FLOW_SCRIPTS)/access_pins.tcl flow/ctx_cache/fix_access_pins.txt constraints/ctx_cache_func.sdc,,$(TOP_FIX))
 
 # THIRD TOP ECO
 # Repairs what the second ECO's route left (hold at FF on AXI read data inputs), on its own extraction, and routes

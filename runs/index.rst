@@ -1633,10 +1633,21 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - request_path.rst
    * - top_fix_03
      - ctx_cache
-     - second ECO (make top-fix in the same make as top_eco_09) on the routed top's own extraction: before it setup -19.1 ps, hold -22.0 ps at FF, 5 slew violations, skew 103.0 ps at SS; clock step with 66 delay buffers in front of 66 early leaves, slew repair (60 buffers), hold repair (143 buffers); 287 cells changed (0.42%), 515 nets left to route; figures on extracted and estimated parasitics
+     - second ECO (make top-fix in the same make as top_eco_09) on the routed top's own extraction: before it setup -19.1 ps, hold -22.0 ps at FF, 5 slew violations, skew 103.0 ps at SS; clock step with 66 delay buffers in front of 66 early leaves, slew repair (60 buffers), hold repair (143 buffers); 287 cells changed (0.42%), 515 nets left to route; figures on extracted and estimated parasitics; its route stopped on DRT-1231 at a scan enable pin of an unchanged port entry register (u_port_cmd.g_entry[1].entry[59]/SE) 60% into its first pass, with 1,617 violations there
      - +5.4
      - n/a
      - +5.1
+     - n/a
+     - n/a
+     - 68,033
+     - n/a
+     - request_path.rst
+   * - top_fix_04
+     - ctx_cache
+     - make top-final THREADS=12 with the second ECO split into top-fix-repair and top-fix, and the stopped pin's net listed in flow/ctx_cache/fix_access_pins.txt to lose its wires before the route; the repair runs again, since its stage is new
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - n/a
      - 68,033

@@ -318,5 +318,24 @@ worst setup is again stage 3's output payload (``g_stage_merge[3].u_port_output.
 extracted wires with the changed nets estimated. The earlier top's second ECO changed 244 cells and routed 467
 nets alone in 65 minutes at 8 threads (``top_fix_01``).
 
+Its route of the 515 changed nets among the wires that stay stopped 60% into its first pass, about 25 minutes in,
+on a pin of a cell that the round had not changed::
+
+    Completing 10% with 2 violations.
+    Completing 20% with 891 violations.
+    ...
+    Completing 60% with 1617 violations.
+    [ERROR DRT-1231] Pin u_port_cmd.g_entry\[1\].entry\[59\]$_DFF_P_/SE does not have access point
+
+The earlier top met the same error on scan enable pins in its first ECO (``top_eco_03``) and its B0 round
+(``top_b0_eco_01``). The route now reads a list of such pins (flow/ctx_cache/fix_access_pins.txt, through
+access_pins.tcl), and each listed pin's net loses its wires before the route, so that the router reaches the pin
+afresh. A missing list (FLW 181) and a line that is not one instance/pin name (FLW 182) each stop the stage, and
+each was seen to fail once on a bad file; a listed pin that the block lacks stops it with FLW 183, which has not
+yet been seen to fail. The second ECO is now two stages, ``make top-fix-repair`` (the extraction and the repair,
+which keeps ``5_4_fix_unrouted.odb``) and ``make top-fix`` (the route), so that a change to the list routes again
+without repairing again. The split stage has no recorded digest yet, so the repair runs once more
+(``top_fix_04``, from 15:11).
+
 Not run on the new RTL: the ECO's route to its end, the second and third ECO stages, the final stage, flat timing,
 scan flush, the figure scripts, the B0 top round, the top's sign-off in either revision and the hand-off.

@@ -29,7 +29,8 @@ Neither revision is signed off on the present RTL.
   first ECO changed 1,497 cells (`top_eco_07`) and routed the whole top again with no router violation
   (`top_eco_09`); on its extraction it reads setup -19.1 ps and hold -22.0 ps at FF. The second ECO's repair
   reads +5.4 ps and +5.1 ps at FF on extracted and estimated wires, with 287 cells changed (`top_fix_03`). Its
-  route had not ended when this was written. The third ECO stage, the final stage, the B0 top round, flat timing,
+  route stopped on a pin without access (DRT-1231); that pin's net now loses its wires before the route, which
+  runs again (`top_fix_04`) and had not ended when this was written. The third ECO stage, the final stage, the B0 top round, flat timing,
   the hand-off and the top's sign-off in either revision have not run on it.
 - **Layouts of the RTL before the change (netlist freeze 14fb76c).** The base revision gave SIGNOFF PASS at both
   levels (`signoff_bank_08`, `signoff_top_06` on `top_fix_02`), and the B0 revision at the partition
