@@ -331,8 +331,8 @@ The earlier top met the same error on scan enable pins in its first ECO (``top_e
 (``top_b0_eco_01``). The route now reads a list of such pins (flow/ctx_cache/fix_access_pins.txt, through
 access_pins.tcl), and each listed pin's net loses its wires before the route, so that the router reaches the pin
 afresh. A missing list (FLW 181) and a line that is not one instance/pin name (FLW 182) each stop the stage, and
-each was seen to fail once on a bad file; a listed pin that the block lacks stops it with FLW 183, which has not
-yet been seen to fail. The second ECO is now two stages, ``make top-fix-repair`` (the extraction and the repair,
+each was seen to fail once on a bad file; a listed pin that the block lacks stops it with FLW 183, seen to fail
+once on an instance name and once on a pin name that the partition's final database lacks. The second ECO is now two stages, ``make top-fix-repair`` (the extraction and the repair,
 which keeps ``5_4_fix_unrouted.odb``) and ``make top-fix`` (the route), so that a change to the list routes again
 without repairing again. The split stage has no recorded digest yet, so the repair runs once more
 (``top_fix_04``, from 15:11).
