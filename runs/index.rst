@@ -1644,7 +1644,7 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - request_path.rst
    * - top_fix_04
      - ctx_cache
-     - make top-final THREADS=12 with the second ECO split into top-fix-repair and top-fix, and the stopped pin's net listed in flow/ctx_cache/fix_access_pins.txt to lose its wires before the route; the repair runs again, since its stage is new
+     - make top-final THREADS=12 with the second ECO split into top-fix-repair and top-fix, and the stopped pin's net listed in flow/ctx_cache/fix_access_pins.txt to lose its wires before the route; the repair ran again, since its stage is new, with the same 287 cells and 515 nets; the route, with net29832 taken up, started at 15:24 and had not ended when recorded
      - n/a
      - n/a
      - n/a

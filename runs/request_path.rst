@@ -334,8 +334,14 @@ afresh. A missing list (FLW 181) and a line that is not one instance/pin name (F
 each was seen to fail once on a bad file; a listed pin that the block lacks stops it with FLW 183, seen to fail
 once on an instance name and once on a pin name that the partition's final database lacks. The second ECO is now two stages, ``make top-fix-repair`` (the extraction and the repair,
 which keeps ``5_4_fix_unrouted.odb``) and ``make top-fix`` (the route), so that a change to the list routes again
-without repairing again. The split stage has no recorded digest yet, so the repair runs once more
-(``top_fix_04``, from 15:11).
+without repairing again. The split stage has no recorded digest yet, so the repair ran once more
+(``top_fix_04``, from 15:11). It gave the same figures and the same 287 changed cells and 515 nets, and the
+route session took up the listed pin's net before routing::
+
+    [INFO FLW-0184] net29832 loses its wires for the listed pin u_port_cmd.g_entry\[1\].entry\[59\]$_DFF_P_/SE
+    [INFO FLW-0185] 1 of 1 listed pins' nets lose their wires
+
+The route started at 15:24 and had not ended when this was written.
 
 Not run on the new RTL: the ECO's route to its end, the second and third ECO stages, the final stage, flat timing,
 scan flush, the figure scripts, the B0 top round, the top's sign-off in either revision and the hand-off.
