@@ -46,7 +46,7 @@ b0-flat-timing:
 
 # PARTITION ROUND
 # The ECO routes only the nets that it changed; the final stage extracts the layout and writes its GDS.
-.PHONY: bank-b0-eco bank-b0 bank-b0-abstract top-b0-eco top-b0-fix top-b0 top-b0-abstract
+.PHONY: bank-b0-eco bank-b0 bank-b0-abstract top-b0-eco-repair top-b0-eco top-b0-fix-repair top-b0-fix top-b0 top-b0-abstract
 B0_ECO_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,setup_b0.tcl eco_b0_procs.tcl b0_parasitics.tcl)
 B0_FINAL_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,setup_b0.tcl final_b0.tcl report.tcl clock_report.tcl)
 b0_env = FLOW_LEVEL=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_REPORTS=$(dir $(3))reports CLK_PERIOD_PS=$(B0_PERIOD_PS)
@@ -85,18 +85,18 @@ bank-b0-abstract: bank-b0
 
 # TOP ROUND
 # The top reads the partition's B0 views, and its GDS takes the partition's B0 GDS.
-TOP_B0_ECO = mkdir -p $(TOP_B0)/logs $(TOP_B0)/reports && \
+TOP_B0_ECO_REPAIR = mkdir -p $(TOP_B0)/logs $(TOP_B0)/reports && \
   $(call b0_env,ctx_cache,$(TOP)/6_final.odb,$(TOP_B0)/5_eco.odb) FLOW_SPEF=$(TOP)/6_final.spef \
-  FLOW_BANK_VIEWS=$(BANK_B0)/views $(B0_RUN) $(FLOW_SCRIPTS)/eco_b0_top.tcl 2>&1 | tee $(TOP_B0)/logs/5_eco.log && \
-  $(call b0_env,ctx_cache,$(TOP_B0)/5_eco_unrouted.odb,$(TOP_B0)/5_eco.odb) FLOW_BANK_VIEWS=$(BANK_B0)/views \
+  FLOW_BANK_VIEWS=$(BANK_B0)/views $(B0_RUN) $(FLOW_SCRIPTS)/eco_b0_top.tcl 2>&1 | tee $(TOP_B0)/logs/5_eco.log
+TOP_B0_ECO = $(call b0_env,ctx_cache,$(TOP_B0)/5_eco_unrouted.odb,$(TOP_B0)/5_eco.odb) FLOW_BANK_VIEWS=$(BANK_B0)/views \
   $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_b0_route.tcl 2>&1 | tee $(TOP_B0)/logs/5_eco_route.log
 # The second round reads the first round's routed database with its own extraction (a session of its own, as in
 # the base revision's ECO stages), repairs what is left and routes the nets that it changed.
-TOP_B0_FIX = $(call stage_env,ctx_cache,$(TOP_B0)/5_eco.odb,$(TOP_B0)/5_eco.spef) \
+TOP_B0_FIX_REPAIR = $(call stage_env,ctx_cache,$(TOP_B0)/5_eco.odb,$(TOP_B0)/5_eco.spef) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(TOP_B0)/logs/5_eco_extract.log && \
   $(call b0_env,ctx_cache,$(TOP_B0)/5_eco.odb,$(TOP_B0)/5_6_fix.odb) FLOW_SPEF=$(TOP_B0)/5_eco.spef \
-  FLOW_BANK_VIEWS=$(BANK_B0)/views $(B0_RUN) $(FLOW_SCRIPTS)/eco_b0_fix_top.tcl 2>&1 | tee $(TOP_B0)/logs/5_6_fix.log && \
-  $(call b0_env,ctx_cache,$(TOP_B0)/5_6_fix_unrouted.odb,$(TOP_B0)/5_6_fix.odb) FLOW_BANK_VIEWS=$(BANK_B0)/views \
+  FLOW_BANK_VIEWS=$(BANK_B0)/views $(B0_RUN) $(FLOW_SCRIPTS)/eco_b0_fix_top.tcl 2>&1 | tee $(TOP_B0)/logs/5_6_fix.log
+TOP_B0_FIX = $(call b0_env,ctx_cache,$(TOP_B0)/5_6_fix_unrouted.odb,$(TOP_B0)/5_6_fix.odb) FLOW_BANK_VIEWS=$(BANK_B0)/views \
   ROUTE_REPORT=5_6_fix $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_b0_route.tcl 2>&1 | tee $(TOP_B0)/logs/5_6_fix_route.log
 TOP_B0_FINAL = $(call b0_env,ctx_cache,$(TOP_B0)/5_6_fix.odb,$(TOP_B0)/6_final.odb) FLOW_BANK_VIEWS=$(BANK_B0)/views \
   $(B0_RUN) $(FLOW_SCRIPTS)/final_b0.tcl 2>&1 | tee $(TOP_B0)/logs/6_final.log && \
@@ -106,14 +106,25 @@ TOP_B0_FINAL = $(call b0_env,ctx_cache,$(TOP_B0)/5_6_fix.odb,$(TOP_B0)/6_final.o
     -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_B0)/logs/6_gds.log && \
   test -s $(TOP_B0)/6_final.gds
 
-top-b0-eco: bank-b0-abstract
-	$(call stage,$(TOP_B0)/5_eco.odb,$(TOP)/6_final.odb $(TOP)/6_final.spef $(BANK_B0_VIEWS) $(B0_ECO_SCRIPTS) \
-	  $(FLOW_SCRIPTS)/eco_b0_top.tcl $(FLOW_SCRIPTS)/eco_b0_route.tcl $(FLOW_SCRIPTS)/south_port_guides.tcl constraints/ctx_cache_func.sdc,CLK_PERIOD_PS=$(B0_PERIOD_PS),$(TOP_B0_ECO))
+# Each round is two stages: the repair, which keeps its database with the changed nets unrouted, and the route, so
+# that a pin listed in flow/ctx_cache/b0_access_pins.txt after a route stopped on it routes again without a repair.
+B0_ROUTE_INPUTS = $(BANK_B0_VIEWS) $(FLOW_SCRIPTS)/setup_b0.tcl $(FLOW_SCRIPTS)/eco_b0_procs.tcl \
+  $(FLOW_SCRIPTS)/eco_b0_route.tcl $(FLOW_SCRIPTS)/south_port_guides.tcl $(FLOW_SCRIPTS)/access_pins.tcl \
+  flow/ctx_cache/b0_access_pins.txt constraints/ctx_cache_func.sdc
 
-top-b0-fix: top-b0-eco
-	$(call stage,$(TOP_B0)/5_6_fix.odb,$(TOP_B0)/5_eco.odb $(BANK_B0_VIEWS) $(B0_ECO_SCRIPTS) $(FLOW_SCRIPTS)/setup.tcl \
-	  $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_b0_fix_top.tcl $(FLOW_SCRIPTS)/eco_b0_route.tcl \
-	  $(FLOW_SCRIPTS)/south_port_guides.tcl constraints/ctx_cache_func.sdc,CLK_PERIOD_PS=$(B0_PERIOD_PS),$(TOP_B0_FIX))
+top-b0-eco-repair: bank-b0-abstract
+	$(call stage,$(TOP_B0)/5_eco_unrouted.odb,$(TOP)/6_final.odb $(TOP)/6_final.spef $(BANK_B0_VIEWS) $(B0_ECO_SCRIPTS) \
+	  $(FLOW_SCRIPTS)/eco_b0_top.tcl constraints/ctx_cache_func.sdc,CLK_PERIOD_PS=$(B0_PERIOD_PS),$(TOP_B0_ECO_REPAIR))
+
+top-b0-eco: top-b0-eco-repair
+	$(call stage,$(TOP_B0)/5_eco.odb,$(TOP_B0)/5_eco_unrouted.odb $(B0_ROUTE_INPUTS),CLK_PERIOD_PS=$(B0_PERIOD_PS),$(TOP_B0_ECO))
+
+top-b0-fix-repair: top-b0-eco
+	$(call stage,$(TOP_B0)/5_6_fix_unrouted.odb,$(TOP_B0)/5_eco.odb $(BANK_B0_VIEWS) $(B0_ECO_SCRIPTS) $(FLOW_SCRIPTS)/setup.tcl \
+	  $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_b0_fix_top.tcl constraints/ctx_cache_func.sdc,CLK_PERIOD_PS=$(B0_PERIOD_PS),$(TOP_B0_FIX_REPAIR))
+
+top-b0-fix: top-b0-fix-repair
+	$(call stage,$(TOP_B0)/5_6_fix.odb,$(TOP_B0)/5_6_fix_unrouted.odb $(B0_ROUTE_INPUTS),CLK_PERIOD_PS=$(B0_PERIOD_PS),$(TOP_B0_FIX))
 
 top-b0: top-b0-fix bank-b0
 	$(call stage,$(TOP_B0)/6_final.odb,$(TOP_B0)/5_6_fix.odb $(BANK_B0_VIEWS) $(BANK_B0)/6_final.gds $(B0_FINAL_SCRIPTS) \

@@ -9,7 +9,8 @@ source $scripts/eco_b0_procs.tcl
 # nets did not converge after the base revision's first ECO (top_eco_04, 2,101 nets), where the full route from
 # guides did (top_eco_05, 3 h 16 min); it did converge for the base revision's two later rounds on the same top
 # (top_fix_01, 467 nets in 65 min; top_fix_02, 512 nets in 50 min, eco_fix_route.tcl and eco_fix2_route.tcl),
-# and the B0 repair changes a few hundred cells. A pin without access (DRT-1231) stops the stage, with the pin named.
+# and the B0 repair changes a few hundred cells. A pin without access (DRT-1231) stops the stage, with the pin named;
+# a pin so named is listed in flow/ctx_cache/b0_access_pins.txt, and its net is routed afresh.
 # The south-edge port nets get the guides of a straight route, as in the base revision (south_port_guides.tcl), so
 # that any of them that the round changed is routed on them; the router's log goes to reports/5_eco.drt.log. A
 # route that ends with violations writes its database beside the output, not as it, so that the stage fails.
@@ -23,6 +24,13 @@ if {[info exists ::env(ROUTE_REPORT)]} {
 set block [ord::get_db_block]
 set clock_nets [b0_hold_clock_network $block {clk fclk}]
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# PINS WITHOUT ACCESS
+# The nets of the pins listed in flow/ctx_cache/b0_access_pins.txt lose their wires and are routed with the
+# changed nets (access_pins.tcl), in both rounds.
+source $scripts/access_pins.tcl
+set access_pins [access_pins_read [file join [file dirname $scripts] ctx_cache b0_access_pins.txt]]
+utl::info FLW 186 "[access_pins_unroute $block $access_pins] of [llength $access_pins] listed pins' nets lose their wires"
 set unrouted 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

@@ -5,10 +5,11 @@ source $scripts/eco_b0_procs.tcl
 source $scripts/b0_parasitics.tcl
 
 # TOP B0 ECO
-# At 1069.5 ps the frozen top misses setup at SS on the AXI read valid into the miss queue's slot clock gate
-# enable, on the port request data through the ports' read selects into the column request registers, on the
-# ACK/timer request ready and on the AXI write address outputs. Hold at FF and the slew limit miss as in the
-# base revision. The round repairs slew, setup and hold by sizing, Vt and buffers on the frozen layout, with
+# At 1069.5 ps the frozen top of top_fix_02 (the netlist freeze, 14fb76c) missed setup at SS on the AXI read valid
+# into the miss queue's slot clock gate enable, on the port request data through the ports' read selects into the
+# column request registers, on the ACK/timer request ready and on the AXI write address outputs, and hold at FF
+# and the slew limit as in the base revision. The figures of the frozen top that the round reads come first in its
+# log (FLW 120). The round repairs slew, setup and hold by sizing, Vt and buffers on the frozen layout, with
 # the partition's B0 views, and routes only the nets that it changed. The RTL round for B0 takes what it can't
 # reach.
 set reports $::env(FLOW_REPORTS)
