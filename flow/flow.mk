@@ -15,7 +15,7 @@ OPENROAD_RUN = timeout $(STAGE_TIMEOUT) openroad -exit -no_init -threads $(THREA
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-gpl bank-place bank-abstract bank-check-floorplan
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place
-.PHONY: bank-cts bank-grt bank-route bank-eco bank-final top-cts top-grt top-route top-eco top-fix-repair top-fix top-fix2 top-final top-abstract
+.PHONY: bank-cts bank-grt bank-route bank-eco bank-final top-cts top-grt top-route top-eco top-fix-repair top-fix top-fix2-repair top-fix2 top-final top-abstract
 
 # STAGE RUNNER
 # $(call stage,OUTPUT,INPUTS,SETTINGS,COMMAND) runs COMMAND unless OUTPUT exists and OUTPUT.sha256 holds the
@@ -229,11 +229,11 @@ TOP_FIX_REPAIR = $(call stage_env,ctx_cache,$(TOP)/5_3_eco.odb,$(TOP)/5_3_eco.sp
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_fix_top.tcl 2>&1 | tee $(TOP)/logs/5_4_fix.log
 TOP_FIX = $(call stage_env,ctx_cache,$(TOP)/5_4_fix_unrouted.odb,$(TOP)/5_4_fix.odb) \
   $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_fix_route.tcl 2>&1 | tee $(TOP)/logs/5_4_fix_route.log
-TOP_FIX2 = $(call stage_env,ctx_cache,$(TOP)/5_4_fix.odb,$(TOP)/5_4_fix.spef) \
+TOP_FIX2_REPAIR = $(call stage_env,ctx_cache,$(TOP)/5_4_fix.odb,$(TOP)/5_4_fix.spef) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(TOP)/logs/5_4_fix_extract.log && \
   $(call stage_env,ctx_cache,$(TOP)/5_4_fix.odb,$(TOP)/5_5_fix2.odb) FLOW_SPEF=$(TOP)/5_4_fix.spef \
-  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_fix2_top.tcl 2>&1 | tee $(TOP)/logs/5_5_fix2.log && \
-  $(call stage_env,ctx_cache,$(TOP)/5_5_fix2_unrouted.odb,$(TOP)/5_5_fix2.odb) \
+  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_fix2_top.tcl 2>&1 | tee $(TOP)/logs/5_5_fix2.log
+TOP_FIX2 = $(call stage_env,ctx_cache,$(TOP)/5_5_fix2_unrouted.odb,$(TOP)/5_5_fix2.odb) \
   $(TOP_ROUTE_RUN) $(FLOW_SCRIPTS)/eco_fix2_route.tcl 2>&1 | tee $(TOP)/logs/5_5_fix2_route.log
 TOP_FINAL = $(call stage_env,ctx_cache,$(TOP)/5_5_fix2.odb,$(TOP)/6_final.odb) \
   $(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log && \
@@ -286,9 +286,14 @@ top-fix: top-fix-repair
 # THIRD TOP ECO
 # Repairs what the second ECO's route left (hold at FF on AXI read data inputs), on its own extraction, and routes
 # the nets listed in flow/ctx_cache/fix2_listed_nets.txt again away from a cell's own V1 cut; only the changed and
-# listed nets are routed.
-top-fix2: top-fix
-	$(call stage,$(TOP)/5_5_fix2.odb,$(TOP)/5_4_fix.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_fix2_top.tcl $(FLOW_SCRIPTS)/eco_fix2_route.tcl $(FLOW_SCRIPTS)/fix2_listed.tcl flow/ctx_cache/fix2_listed_nets.txt $(FLOW_SCRIPTS)/eco_b0_procs.tcl $(FLOW_SCRIPTS)/extract.tcl constraints/ctx_cache_func.sdc,,$(TOP_FIX2))
+# listed nets are routed, with the nets of the pins listed in flow/ctx_cache/fix2_access_pins.txt. As for the
+# second ECO, the repair (top-fix2-repair, which keeps 5_5_fix2_unrouted.odb) and the route (top-fix2) are stages
+# of their own.
+top-fix2-repair: top-fix
+	$(call stage,$(TOP)/5_5_fix2_unrouted.odb,$(TOP)/5_4_fix.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_fix2_top.tcl $(FLOW_SCRIPTS)/fix2_listed.tcl flow/ctx_cache/fix2_listed_nets.txt $(FLOW_SCRIPTS)/eco_b0_procs.tcl $(FLOW_SCRIPTS)/extract.tcl constraints/ctx_cache_func.sdc,,$(TOP_FIX2_REPAIR))
+
+top-fix2: top-fix2-repair
+	$(call stage,$(TOP)/5_5_fix2.odb,$(TOP)/5_5_fix2_unrouted.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_fix2_route.tcl $(FLOW_SCRIPTS)/fix2_listed.tcl flow/ctx_cache/fix2_listed_nets.txt $(FLOW_SCRIPTS)/access_pins.tcl flow/ctx_cache/fix2_access_pins.txt constraints/ctx_cache_func.sdc,,$(TOP_FIX2))
 
 top-final: top-fix2 bank-final
 	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_5_fix2.odb $(BANK_VIEWS) $(BANK)/6_final.gds $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_cache_func.sdc,,$(TOP_FINAL))

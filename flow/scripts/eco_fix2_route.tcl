@@ -6,12 +6,20 @@ source $scripts/fix2_listed.tcl
 # ROUTING OF THE THIRD TOP ECO'S CHANGED NETS
 # Routes only the nets that eco_fix2_top.tcl changed or listed, among the wires that stay, as eco_fix_route.tcl
 # does for the second ECO. A pin without access (DRT-1231) stops the stage with the pin named; a route that ends with
-# violations writes its database beside the output, not as it, so that the stage fails. The V1 obstructions that
+# violations writes its database beside the output, not as it, so that the stage fails; a pin so named is listed in
+# flow/ctx_cache/fix2_access_pins.txt, and its net is routed afresh. The V1 obstructions that
 # eco_fix2_top.tcl put around the listed nets' pins (flow/ctx_cache/fix2_listed_nets.txt) are removed once the route
 # is clean. The router's log goes to
 # reports/5_5_fix2.drt.log.
 set reports $::env(FLOW_REPORTS)
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# PINS WITHOUT ACCESS
+# The nets of the pins listed in flow/ctx_cache/fix2_access_pins.txt lose their wires and are routed with the
+# changed nets (access_pins.tcl).
+source $scripts/access_pins.tcl
+set access_pins [access_pins_read [file join [file dirname $scripts] ctx_cache fix2_access_pins.txt]]
+utl::info FLW 187 "[access_pins_unroute [ord::get_db_block] $access_pins] of [llength $access_pins] listed pins' nets lose their wires"
 set router_log $reports/5_5_fix2.drt.log
 file delete $router_log
 utl::redirectFileAppendBegin $router_log
