@@ -1644,12 +1644,23 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - request_path.rst
    * - top_fix_04
      - ctx_cache
-     - make top-final THREADS=12 with the second ECO split into top-fix-repair and top-fix, and the stopped pin's net listed in flow/ctx_cache/fix_access_pins.txt to lose its wires before the route; the repair ran again, since its stage is new, with the same 287 cells and 515 nets; the route, with net29832 taken up, started at 15:24 and had not ended when recorded
+     - make top-final THREADS=12 with the second ECO split into top-fix-repair and top-fix, and the stopped pin's net listed in flow/ctx_cache/fix_access_pins.txt to lose its wires before the route; the repair ran again, since its stage is new, with the same 287 cells and 515 nets; the route, with net29832 taken up, started at 15:24 and was stopped with the session in its pin access step, before its first pass; no database
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
+     - 68,033
+     - n/a
+     - request_path.rst
+   * - top_fix_05
+     - ctx_cache
+     - make top-final THREADS=12 at eb32baf, with the second ECO's repair kept from top_fix_04 (its stage unchanged): the route of the 515 changed nets and net29832 among the wires that stay passed the stopped pin and ended with 0 router violations after 9 passes (3,013, 357, 257, 74, 21, 20, 20, 1, 0) in 1 h 52 min at 12 threads, peak 28.4 GB
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
      - 68,033
      - n/a
      - request_path.rst

@@ -341,7 +341,21 @@ route session took up the listed pin's net before routing::
     [INFO FLW-0184] net29832 loses its wires for the listed pin u_port_cmd.g_entry\[1\].entry\[59\]$_DFF_P_/SE
     [INFO FLW-0185] 1 of 1 listed pins' nets lose their wires
 
-The route started at 15:24 and had not ended when this was written.
+That route started at 15:24 and was stopped with the session in its pin access step, before its first pass. The
+next ``make top-final THREADS=12`` (``top_fix_05``, at eb32baf) read the repair stage as unchanged and routed again.
+It passed the stopped pin and ended with no router violation after nine passes, in 1 h 52 min at 12 threads (peak
+28.4 GB), against 65 minutes for the earlier top's 467 nets (``top_fix_01``)::
 
-Not run on the new RTL: the ECO's route to its end, the second and third ECO stages, the final stage, flat timing,
-scan flush, the figure scripts, the B0 top round, the top's sign-off in either revision and the hand-off.
+    Completing 60% with 1624 violations.
+    ...
+    [INFO DRT-0199]   Number of violations = 3013.
+    (passes 1 to 8: 357, 257, 74, 21, 20, 20, 1, 0)
+    [INFO FLW-0143] router violations after the second top ECO: 0
+
+The third ECO is now split in the same way (``make top-fix2-repair`` and ``make top-fix2``, with its own list,
+flow/ctx_cache/fix2_access_pins.txt), and so are both rounds of the B0 top (flow/ctx_cache/b0_access_pins.txt).
+The make of ``top_fix_05`` was stopped once the second ECO's route had recorded its digest and started again with
+the split stages, which read every stage up to that route as unchanged.
+
+Not run on the new RTL when this was written: the third ECO stage, the final stage, flat timing, scan flush, the
+figure scripts, the B0 top round, the top's sign-off in either revision and the hand-off.
