@@ -4,13 +4,15 @@ source $scripts/setup.tcl
 source $scripts/eco_b0_procs.tcl
 
 source $scripts/fix2_listed.tcl
+source $scripts/slew_split.tcl
 
 # THIRD TOP ECO ON THE ROUTED DATABASE (make top-fix2)
 # Runs on the second ECO's routed database (5_4_fix.odb, eco_fix_top.tcl and eco_fix_route.tcl), on that
 # database's own extraction. The second ECO repaired hold with a 5 ps margin on estimated wires for its new buffers;
 # once they were routed, the final report of top_fix_01 read hold -1.6 ps at FF on axi_rdata[188], and sign-off
 # (signoff_top_diag_02) read -1.4 ps on axi_rdata[191], both AXI read data inputs into the miss queue's slot data,
-# behind a BUFx16f port buffer and a BUFx2 hold buffer. This round has no clock step. It repairs slew, then hold
+# behind a BUFx16f port buffer and a BUFx2 hold buffer. This round has no clock step. It repairs slew, splits each
+# wire that still breaks the slew limit on the extraction with a buffer at its midpoint (slew_split.tcl), then hold
 # with an 8 ps margin (the second ECO's buffers lost 6.6 ps of hold at FF from estimated to routed wires), then
 # setup with a 5 ps margin, legalises the new and resized cells with the others locked, routes one listed clock net
 # again (LISTED NETS), and leaves the changed nets unrouted for eco_fix2_route.tcl.
@@ -43,6 +45,7 @@ detailed_placement
 # REPAIR
 repair_design {*}$repair_margins
 utl::info FLW 161 "after the slew repair: [eco_figures]"
+utl::info FLW 191 "[slew_split_nets $block [slew_split_pins] BUFx4f_ASAP7_75t_R] wires split at their midpoints: [eco_figures]"
 repair_timing -hold -hold_margin 8 -max_buffer_percent 1 -max_iterations 200 -verbose
 repair_timing -setup -setup_margin 5 -sequence "sizeup,vt_swap,buffer" -repair_tns 100 -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap -verbose
