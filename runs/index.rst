@@ -1664,3 +1664,25 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 68,033
      - n/a
      - request_path.rst
+   * - top_fix_06
+     - ctx_cache
+     - third ECO (make top-final THREADS=12 after top_fix_05, with the third ECO split into top-fix2-repair and top-fix2) on the second ECO's routed database and its own extraction: before it setup -10.8 ps at g_column[4].u_column.avoid[2], hold +4.7 ps at FF, 1 slew violation (net8535, 378.9 ps at SS) that repair_design left; 34 hold buffers, 2 cells resized, 44 cells changed; its route was stopped by hand 26 minutes in, before its first pass ended, to add the slew split; no database
+     - +5.4
+     - n/a
+     - +8.0
+     - n/a
+     - n/a
+     - 68,077
+     - n/a
+     - request_path.rst
+   * - top_fix_07
+     - ctx_cache
+     - third ECO again at 1b4ac8b, with slew_split.tcl: net8535 split by one BUFx4f at its midpoint, slew violations 0; 34 hold buffers, 2 cells resized, 45 cells changed (0.07%), 92 nets to route; figures on extracted and estimated parasitics; route from 19:39
+     - +5.4
+     - n/a
+     - +8.0
+     - n/a
+     - n/a
+     - 68,078
+     - n/a
+     - request_path.rst

@@ -357,5 +357,40 @@ flow/ctx_cache/fix2_access_pins.txt), and so are both rounds of the B0 top (flow
 The make of ``top_fix_05`` was stopped once the second ECO's route had recorded its digest and started again with
 the split stages, which read every stage up to that route as unchanged.
 
+Third ECO
+---------
+
+The third ECO's repair (``eco_fix2_top.tcl``, ``top_fix_06``) read the second ECO's routed database with its own
+extraction. The route had cost the second repair 16.2 ps of setup on one endpoint that the repair's estimate had
+not shown as worst, and one slew miss had stayed through both slew repairs::
+
+    [INFO FLW-0160] before the third top ECO: setup SS -10.8 ps, hold SS 19.4 ps, hold TT 8.7 ps, hold FF 4.7 ps, slew violations 1
+
+The setup miss is ``g_column[4].u_column.avoid[2]`` (-10.8 ps), from ``u_port_tx.bus_valid`` through the column's
+offer logic and two BUFx2 wire buffers with 13.1 and 17.8 fF loads; the next endpoints are stage 3's output payload
+at +5.4 ps and up. The slew miss is at ``place28921/A``, 378.9 ps at SS against the 320 ps limit, at the end of
+net8535, 148.5 um of wire from the BUFx16f port buffer of ``rx_req_data[73]`` (39.5 fF of wire). repair_design
+left that net in the second ECO and again here, since its own wire estimate reads the net under the limit; sign-off
+reads Liberty's limit on the extraction. The repair then found 34 hold endpoints under its 8 ps margin and the one
+setup endpoint, and changed 44 cells; its route was stopped by hand about 25 minutes in, before its first pass
+ended, so that the slew miss went into the same round.
+
+The round now splits each wire that still breaks the slew limit on the extraction after repair_design with a
+BUFx4f at its midpoint (slew_split.tcl), which quarters each half's RC. In a scratch session on the routed
+database the split took the count to 0 with the new wires estimated; FLW 188 (a report that names no pin while
+the count is not zero) and FLW 189 (a pin that the block lacks, a net with more than one load) were each seen to
+fail there on a bad input. The repair ran again (``top_fix_07``)::
+
+    [INFO FLW-0190] place28921/A: slew_split_044175 at (79.57, 178.20) um splits net net8535 of 148.5 um
+    [INFO FLW-0191] 1 wires split at their midpoints: setup SS -10.8 ps, hold SS 19.4 ps, hold TT 8.7 ps, hold FF 4.7 ps, slew violations 0
+    [INFO RSZ-0032] Inserted 34 hold buffers.
+    [INFO RSZ-0051] Resized 2 instances: 1 up, 0 up match, 0 down, 1 VT
+    [INFO FLW-0111] changed standard cells: 45 of 68033 (0.07%): added 43, removed 0, resized 2, moved 1
+    [INFO FLW-0162] after the third repair, on extracted and estimated parasitics: setup SS 5.4 ps, hold SS 24.2 ps, hold TT 14.7 ps, hold FF 8.0 ps, slew violations 0
+    [INFO FLW-0113] 92 nets changed, 0 of them lose their wires and are routed again
+
+No net is listed for a route round V1 obstructions (flow/ctx_cache/fix2_listed_nets.txt), since no sign-off DRC
+run of this layout exists yet. The route of the 92 changed nets started at 19:39.
+
 Not run on the new RTL when this was written: the third ECO stage, the final stage, flat timing, scan flush, the
 figure scripts, the B0 top round, the top's sign-off in either revision and the hand-off.
