@@ -1672,7 +1672,7 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - +8.0
      - n/a
      - n/a
-     - 68,077
+     - 68,075
      - n/a
      - request_path.rst
    * - top_fix_07
@@ -1683,6 +1683,6 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - +8.0
      - n/a
      - n/a
-     - 68,078
+     - 68,076
      - n/a
      - request_path.rst
