@@ -1677,12 +1677,12 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - request_path.rst
    * - top_fix_07
      - ctx_cache
-     - third ECO again at 1b4ac8b, with slew_split.tcl: net8535 split by one BUFx4f at its midpoint, slew violations 0; 34 hold buffers, 2 cells resized, 45 cells changed (0.07%), 92 nets to route; figures on extracted and estimated parasitics; route from 19:39
+     - third ECO again at 1b4ac8b, with slew_split.tcl: net8535 split by one BUFx4f at its midpoint, slew violations 0; 34 hold buffers, 2 cells resized, 45 cells changed (0.07%), 92 nets to route; figures on extracted and estimated parasitics; the route of the 92 nets ended with 0 router violations after 6 passes (530, 45, 34, 1, 1, 0) in 1 h 37 min at 12 threads, peak 31.5 GB
      - +5.4
      - n/a
      - +8.0
      - n/a
-     - n/a
+     - 0
      - 68,076
      - n/a
      - request_path.rst

@@ -390,7 +390,12 @@ fail there on a bad input. The repair ran again (``top_fix_07``)::
     [INFO FLW-0113] 92 nets changed, 0 of them lose their wires and are routed again
 
 No net is listed for a route round V1 obstructions (flow/ctx_cache/fix2_listed_nets.txt), since no sign-off DRC
-run of this layout exists yet. The route of the 92 changed nets started at 19:39.
+run of this layout exists yet. The route of the 92 changed nets started at 19:39 and ended with no router violation
+after six passes (530, 45, 34, 1, 1, 0) in 1 h 37 min at 12 threads, peak 31.5 GB::
+
+    [INFO FLW-0168] router violations after the third top ECO: 0
+
+The final stage (``make top-final``) followed at 21:27 in the same make.
 
 Not run on the new RTL when this was written: the third ECO stage, the final stage, flat timing, scan flush, the
 figure scripts, the B0 top round, the top's sign-off in either revision and the hand-off.
