@@ -1677,10 +1677,10 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - request_path.rst
    * - top_fix_07
      - ctx_cache
-     - third ECO again at 1b4ac8b, with slew_split.tcl: net8535 split by one BUFx4f at its midpoint, slew violations 0; 34 hold buffers, 2 cells resized, 45 cells changed (0.07%), 92 nets to route; figures on extracted and estimated parasitics; the route of the 92 nets ended with 0 router violations after 6 passes (530, 45, 34, 1, 1, 0) in 1 h 37 min at 12 threads, peak 31.5 GB
+     - third ECO again at 1b4ac8b, with slew_split.tcl: net8535 split by one BUFx4f at its midpoint, slew violations 0; 34 hold buffers, 2 cells resized, 45 cells changed (0.07%), 92 nets to route; the repair read setup +5.4 ps and hold +8.0 ps at FF on extracted and estimated parasitics; the route of the 92 nets ended with 0 router violations after 6 passes (530, 45, 34, 1, 1, 0) in 1 h 37 min at 12 threads, peak 31.5 GB; the final stage's report on its own extraction: setup +5.4 ps at SS, hold +12.5 ps at SS and +6.0 ps at FF, top registers' clock latency 408.4 to 515.7 ps at SS (107.3 ps), 68,076 cells, SLVT 9.0%; the figures in the next columns are the final report's
      - +5.4
-     - n/a
-     - +8.0
+     - 0
+     - +6.0
      - n/a
      - 0
      - 68,076

@@ -395,7 +395,18 @@ after six passes (530, 45, 34, 1, 1, 0) in 1 h 37 min at 12 threads, peak 31.5 G
 
     [INFO FLW-0168] router violations after the third top ECO: 0
 
-The final stage (``make top-final``) followed at 21:27 in the same make.
+The final stage (``make top-final``) followed at 21:27 in the same make. Its report, on its own extraction of the
+routed top (6_final.summary.rpt and 6_final.clock.rpt)::
+
+    setup SS: WNS 5.4 ps, TNS 0.0 ps
+    hold SS: WNS 12.5 ps, TNS 0.0 ps
+    hold FF: WNS 6.0 ps, TNS 0.0 ps
+    standard cells: 68076 (LVT 31271, RVT 30655, SLVT 6150, SLVT share 9.0%)
+    Clock clk, rise: latency 408.4 to 515.7 ps at SS, skew 107.3 ps
+
+The clock figures are of the top's own registers, with the partitions as views; the skew target is the flat one,
+which ``make flat-timing`` reads over both levels and which had not run when this was written. The top alone read
+103.0 ps before the second ECO's clock step, so the flat figure may miss the 100 ps target.
 
 Not run on the new RTL when this was written: the third ECO stage, the final stage, flat timing, scan flush, the
 figure scripts, the B0 top round, the top's sign-off in either revision and the hand-off.
