@@ -27,11 +27,12 @@ Neither revision is signed off on the present RTL.
   tree built, globally routed with no overflow (`top_grt_18`) and routed in detail with no router violation
   (`top_route_05`). On its own extraction the routed top reads setup -59.8 ps at SS and hold -18.7 ps at FF. The
   first ECO changed 1,497 cells (`top_eco_07`) and routed the whole top again with no router violation
-  (`top_eco_09`); on its extraction it reads setup -19.1 ps and hold -22.0 ps at FF. The second ECO's repair
-  reads +5.4 ps and +5.1 ps at FF on extracted and estimated wires, with 287 cells changed (`top_fix_03`). Its
-  route stopped on a pin without access (DRT-1231); that pin's net now loses its wires before the route, which
-  runs again (`top_fix_04`) and had not ended when this was written. The third ECO stage, the final stage, the B0 top round, flat timing,
-  the hand-off and the top's sign-off in either revision have not run on it.
+  (`top_eco_09`); on its extraction it reads setup -19.1 ps and hold -22.0 ps at FF. The second ECO changed 287
+  cells and routed its nets with no router violation once the net of one pin without access (DRT-1231) lost its
+  wires first (`top_fix_05`). The third changed 45 cells, among them one buffer that splits a 148.5 um port wire
+  over the slew limit, and routed with no router violation (`top_fix_07`). The final stage reads setup +5.4 ps at
+  SS and hold +6.0 ps at FF on its own extraction, with 68,076 cells. The top's sign-off, its views, scan flush,
+  flat timing, the B0 top round and the hand-off had not ended on it when this was written.
 - **Layouts of the RTL before the change (netlist freeze 14fb76c).** The base revision gave SIGNOFF PASS at both
   levels (`signoff_bank_08`, `signoff_top_06` on `top_fix_02`), and the B0 revision at the partition
   (`signoff_bank_b0_05`), with the B0 top's whole sign-off failing only on a configuration entry since added
@@ -50,12 +51,12 @@ is of the layout on the present RTL, as far as it has gone.
 | Target | Limit | Base revision, 900 MHz, RTL of 14fb76c | B0 revision, 935 MHz, RTL of 14fb76c | Base revision, 900 MHz, RTL of a95875d |
 |---|---|---|---|---|
 | Core clock, partition | 1.111 ns; B0 1.0695 ns | setup +10.0 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_08`, 3619580; rebuilt with the same figures in `clean_build_01`, 8b41312) | setup +24.2 ps, hold +5.6 ps at FF, SIGNOFF PASS (`signoff_bank_b0_04`, 464c40c; again in `signoff_bank_b0_05` and the release run `release_bank_b0_01` on `bank_b0_eco_04`, 5de4776) | setup +10.0 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_12` on `rebuild_02`); B0 round repeated, setup +24.2 ps, hold +5.6 ps at FF, SIGNOFF PASS (`signoff_bank_b0_06` on `bank_b0_rebuild_01`) |
-| Core clock, top | as above | setup +6.6 ps, hold +8.1 ps at FF, SIGNOFF PASS (`signoff_top_06` on `top_fix_02`, 14fb76c) | setup +10.2 ps at SS, hold +8.1 ps at FF in the flow's final report (`top_b0_eco_06`, 5de4776); not signed off | setup -28.6 ps, hold -26.6 ps at FF at global route with no overflow (`top_grt_18`); routed with no router violation, setup -59.8 ps and hold -18.7 ps at FF on its extraction before the ECO stages (`top_route_05`); first ECO routed with no router violation, setup -19.1 ps and hold -22.0 ps at FF on its extraction (`top_eco_09`); second ECO's repair +5.4 ps and +5.1 ps at FF on estimated changed nets, not yet routed (`top_fix_03`); not signed off |
+| Core clock, top | as above | setup +6.6 ps, hold +8.1 ps at FF, SIGNOFF PASS (`signoff_top_06` on `top_fix_02`, 14fb76c) | setup +10.2 ps at SS, hold +8.1 ps at FF in the flow's final report (`top_b0_eco_06`, 5de4776); not signed off | setup -28.6 ps, hold -26.6 ps at FF at global route with no overflow (`top_grt_18`); routed with no router violation, setup -59.8 ps and hold -18.7 ps at FF on its extraction before the ECO stages (`top_route_05`); first ECO routed with no router violation, setup -19.1 ps and hold -22.0 ps at FF on its extraction (`top_eco_09`); final stage's report after three ECO rounds: setup +5.4 ps, hold +6.0 ps at FF (`top_fix_07`, 1b4ac8b); not signed off |
 | Flat timing over both levels | setup and hold met, func and shift, SS and FF | func: setup +6.6 ps, hold +14.8 ps at SS and +8.1 ps at FF; shift passes (`top_fix_02`, 14fb76c; the same in `clean_build_01`, 8b41312) | func at 1069.5 ps: setup +10.2 ps, hold +14.6 ps at SS and +8.1 ps at FF; shift passes (`b0_flat_01` on `top_b0_eco_06`, 5de4776) | not run |
 | Insertion delay of `clk` | at most 595 ps; B0 within 20 ps of the frozen figure | 515.5 ps flat at SS, 358.2 ps at FF (`top_fix_02`, 14fb76c); partition 217.1 ps against its 240 ps share (`bank_final_08`, 3619580) | flat 515.7 ps at SS, +0.2 ps on the frozen figure (`b0_flat_01`, `b0_checks_01`, 5de4776); partition -0.1 ps (`b0_checks_01`) | not run |
 | Skew | at most 100 ps | 96.2 ps flat at SS, 71.6 ps at FF (`top_fix_02`, 14fb76c); partition spread 21.5 ps (`bank_final_08`) | 96.3 ps flat at SS, 71.6 ps at FF (`b0_flat_01`, 5de4776) | not run |
 | ECO cell changes | at most 4% of a level's cells | n/a | partition 103 of 27,986 (0.37%) (`bank_b0_eco_04`, 5de4776, counted by `b0_checks_bank_01`); top 2,216 of 68,157 (3.25%) over both rounds of `top_b0_eco_06` (`make b0-changes` in `b0_checks_01`, 5de4776) | n/a |
-| SLVT share | at most 35% of cells | partition 12.3% (`bank_final_08`), top 10.4% (`top_fix_02`) | partition 12.5%, top 11.8%, 12.34% flat (`make b0-slvt` in `b0_checks_01`, 5de4776) | partition 12.3% (`rebuild_02`), top 8.1% at global route (`top_grt_18`) |
+| SLVT share | at most 35% of cells | partition 12.3% (`bank_final_08`), top 10.4% (`top_fix_02`) | partition 12.5%, top 11.8%, 12.34% flat (`make b0-slvt` in `b0_checks_01`, 5de4776) | partition 12.3% (`rebuild_02`), top 8.1% at global route (`top_grt_18`) and 9.0% in the final stage's report (`top_fix_07`) |
 | Stage, AXI4 and AHB-Lite port budgets | 430, 580 and 1,100 ps | met: sign-off's slack group passes with them (`signoff_top_06`, 14fb76c) | not signed off at the top | not run |
 | Static IR drop | 1.0% partition, 2.0% top | both pass sign-off's ir group (`signoff_bank_08`, `signoff_top_06`) | partition passes (`signoff_bank_b0_04`, `signoff_bank_b0_05`) | partition passes (`signoff_bank_12`) |
 | Outline | partition at most 17,900 um2, top at most 259,000 um2 | 17,820 um2 and 258,388 um2 (`signoff_bank_08`, `signoff_top_06`) | the same outline, held by the round | the same outline |
@@ -63,7 +64,7 @@ is of the layout on the present RTL, as far as it has gone.
 | Throughput | 1,000 contexts per 1,000 cycles | 1,033 (bench `+test=workload` in `signoff_top_06`) | the same netlist | 1,054 (bench `+test=workload`, `func_top_03`) |
 | Coverage | 90% of lines and branches | 99.676% and 99.605% (`func_top_01`, 4804874) | the same RTL | 99.68% and 99.61% (`func_top_03`) |
 | Partition size | about 22,000 cells | 22,136 synthesized, 27,986 routed with the ECO's hold buffers (`clean_build_01`, 8b41312, as in `bank_final_08`) | 27,986 | 22,136 synthesized, 27,986 routed (`rebuild_02`) |
-| Top size | about 16,000 cells | 46,930 synthesized (`clean_build_01`, 8b41312, as in `top_synth_07`), 65,703 placed (`clean_build_01`), 68,157 routed (`top_fix_02`, 14fb76c) | 68,157 | 47,273 synthesized (`top_synth_08`), 65,350 placed (`top_place_12`), 66,981 at global route (`top_grt_18`) |
+| Top size | about 16,000 cells | 46,930 synthesized (`clean_build_01`, 8b41312, as in `top_synth_07`), 65,703 placed (`clean_build_01`), 68,157 routed (`top_fix_02`, 14fb76c) | 68,157 | 47,273 synthesized (`top_synth_08`), 65,350 placed (`top_place_12`), 66,981 at global route (`top_grt_18`), 68,076 routed after three ECO rounds (`top_fix_07`) |
 | SRAM macros | 40 | 40: five in each of the eight partitions, 32 of 256x128 and 8 of 64x64 (`clean_build_01`, 8b41312) | 40 | 40 |
 | Channels between partitions | at most 12 um | 11.92 um on the final database (`make figure-channels` in `clean_build_01`, 8b41312; 11.99 um at placement in `top_place_03`, d449ef2) | the same floorplan | the same floorplan; not measured on the new layout |
 
@@ -80,7 +81,13 @@ is of the layout on the present RTL, as far as it has gone.
   step stopped in `remove_buffers` with GRT-0703 (`top_eco_06`), and now takes its delay buffers out by hand. The
   incremental global route then made the guides of four partition pin clock nets without the clock rule's room
   (GRT-0273); the nets keep the rule in the database (`clock_ndr_probe_01`), so the detailed router spaces them on
-  guides that did not allow for it (runs/request_path.rst).
+  guides that did not allow for it (runs/request_path.rst). Routing only an ECO's changed nets stopped once on a
+  pin of an unchanged cell without access (DRT-1231); each ECO route now reads a list of such pins, whose nets
+  lose their wires first, and the list names one pin for that layout's second ECO (flow/ctx_cache/fix_access_pins.txt).
+- **Wires that repair_design leaves over the slew limit.** repair_design judges a wire by its own estimate, which
+  read a routed 148.5 um port wire under the 320 ps limit where its extraction read 378.9 ps, and it left the
+  wire in two rounds. The third ECO splits each such wire at its midpoint (slew_split.tcl), but only wires from one
+  driver to one load; a net with more loads over the limit stops that stage.
 - **B0 top.** The round's repair read +9.8 ps on frozen wires with estimates on its 2,021 changed nets, and the
   final report read -2.4 ps once those nets were routed (`top_b0_eco_05`, 14fb76c). The round now aims 22 ps over
   the target. At that margin it resized 2,214 cells (3.25% of the 4% allowed) and left 3,822 nets to route
@@ -99,9 +106,10 @@ is of the layout on the present RTL, as far as it has gone.
   with a 44.7 GB peak of the machine's 47 GB (`top_eco_09`). `make signoff` therefore
   has not run in one go; the databases are built stage by stage through `make`, whose stages are redone only when
   their inputs' content changes.
-- **Three ECO rounds on the top.** The top signs off only after three rounds on its routed wires, and the third
-  routes one listed clock net again round V1 obstructions at an ICG pin (`top_fix_02`). The net is named in a list
-  file, so the step holds only for a top that rebuilds to the same wires at the same thread count.
+- **Three ECO rounds on the top.** The top takes three rounds on its routed wires. On the layout of 14fb76c the
+  third routed one listed clock net again round V1 obstructions at an ICG pin (`top_fix_02`). That net, the pins
+  without access and the split wires are named by list files or found on one layout's wires, so these steps hold
+  only for a top that rebuilds to the same wires at the same thread count.
 - **Sampled DRC.** Sign-off's DRC runs its deck on 535 of the top's 2,673 windows (`signoff_top_06`, 14fb76c). The V1.S.2 marker of earlier
   runs came from a spacing between the router's VIA12 and an ICG pin's own V1 cut that the router does not model;
   the same can stand in windows that the sample leaves out.
