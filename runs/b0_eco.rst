@@ -560,3 +560,25 @@ with every other group passing::
 
 It wrote its 18 figures to ``runs/signoff.csv``: setup +10.2 ps, hold +8.1 ps. A whole run with the corrected
 configuration has not run, so the B0 top is not signed off.
+
+B0 top round on the layout of the present RTL (top_b0_eco_07)
+-------------------------------------------------------------
+
+The round now runs as four stages (``make top-b0-eco-repair``, ``top-b0-eco``, ``top-b0-fix-repair``,
+``top-b0-fix``), so that a route that stops on a pin without access routes again without a repair. Its first repair
+ran at 4 threads on the base top of ``top_fix_07`` (final report +5.4 ps at 1111 ps) with the partition's B0 views,
+beside that top's sign-off, and ended at 22:50::
+
+    [INFO FLW-0120] before the ECO: setup SS -36.1 ps (TNS -6703.5 ps), hold FF 6.0 ps, hold SS 12.5 ps, slew violations 0
+    [INFO RSZ-0099] Repairing 766 out of 766 (100.00%) violating endpoints...
+    [INFO RSZ-0051] Resized 3100 instances: 2103 up, 5 up match, 0 down, 992 VT
+    [INFO FLW-0121] after the repair, frozen parasitics with estimates on changed nets: setup SS 21.4 ps (TNS 0.0 ps), hold FF 6.0 ps, hold SS 12.5 ps, slew violations 0
+    [INFO FLW-0111] changed standard cells: 2633 of 68076 (3.87%): added 0, removed 0, resized 2633, moved 857
+    [INFO FLW-0122] SLVT share 10.5%
+    [INFO FLW-0113] 4173 nets changed, 0 of them lose their wires and are routed again
+
+The frozen top misses by 36.1 ps at 1069.5 ps, where the top of 14fb76c missed by 94.4 ps before its round. The
+2,633 resized cells are 3.87% of the top's cells, against 3.25% in ``top_b0_eco_06``; 4% is 2,723 cells, so the
+second round has 90 cells left under the limit, counted over both rounds with ``make b0-changes``. The 4,173
+changed nets' route (``make top-b0-eco``) had not run when this was written; ``top_b0_eco_06`` routed 3,862 such
+nets in 2 h 8 min and lost 20.4 ps of its estimate there.

@@ -1686,3 +1686,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 68,076
      - n/a
      - request_path.rst
+   * - top_b0_eco_07
+     - ctx_cache
+     - first top B0 round's repair (make top-b0-eco-repair THREADS=4, at 1b4ac8b's flow) on top_fix_07 with the partition's B0 views: before it setup -36.1 ps at SS at 1069.5 ps; 2,633 cells resized (3.87%), 4,173 nets to route; figures on frozen parasitics with estimates on changed nets, SLVT 10.5%; the route had not run when recorded
+     - +21.4
+     - 0
+     - +6.0
+     - n/a
+     - n/a
+     - 68,076
+     - n/a
+     - b0_eco.rst
