@@ -1697,3 +1697,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 68,076
      - n/a
      - b0_eco.rst
+   * - signoff_top_07
+     - ctx_cache
+     - signoff run on top_fix_07 from 21:52, -j 8: every group but the DRC passed by 23:53 (electrical 13 of 13, slack 36 of 36, clocks 16 of 16, lvs, ir); the DRC had not ended, so no verdict; scan flush passed on the same netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 68,076
+     - n/a
+     - top_signoff.rst

@@ -342,3 +342,15 @@ Every group that it leaves open stands in ``signoff/pending``:
 
 The router's checker and the DRC deck (535 of 2,673 windows) find no marker on the repaired top: the M4 spacing
 marker of ``signoff_top_02`` went with the routing again.
+
+Sign-off of the top on the present RTL (signoff_top_07, not ended)
+-------------------------------------------------------------------
+
+``signoff run signoff/ctx_cache.toml -j 8 --record --out build/signoff/ctx_cache`` on ``top_fix_07`` from 21:52,
+beside ``make top-abstract``, ``make scan-flush-top`` and the B0 top round's repair. By 23:53 every group but the
+DRC had ended, and each passed: lock, size, design, structure, crossings, bench, equiv, placement, coverage, grid,
+macros, rtl, gatesim, power, parasitics, electrical (13 of 13, with the split port wire), slack (36 of 36), corners,
+mutants, lvs, ir, exceptions, clocks (16 of 16), constrained, sdc and routing; frozen, rebuilt and antenna were not
+applicable. The DRC was still running, so the run has no verdict and the top is not signed off. ``make
+scan-flush-top`` passed on the same netlist (44 chains, 53,710 flops, shift simulated in 1,542 s), and ``make
+top-abstract`` wrote the top's views.
