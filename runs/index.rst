@@ -1699,7 +1699,7 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - b0_eco.rst
    * - signoff_top_07
      - ctx_cache
-     - signoff run on top_fix_07 from 21:52, -j 8: every group but the DRC passed by 23:53 (electrical 13 of 13, slack 36 of 36, clocks 16 of 16, lvs, ir); the DRC had not ended, so no verdict; scan flush passed on the same netlist
+     - signoff run on top_fix_07 from 21:52, -j 8: SIGNOFF FAIL on one DRC marker, V1.S.2 at (326.27, 157.31) um, in 535 of 2,673 windows (drc 8,228 s); the 28 other groups passed (electrical 13 of 13, slack 36 of 36, clocks 16 of 16, lvs, ir); scan flush passed on the same netlist
      - n/a
      - n/a
      - n/a

@@ -33,24 +33,24 @@ ctx_bank-b0,setup_slack_ns,0.024189
 ctx_bank-b0,synth_cells,22136
 ctx_bank-b0,timed_endpoints,20968
 ctx_bank-b0,wire_length_um,228680
-ctx_cache,bench_contexts_per_kcycle,1033
-ctx_cache,bench_cycles,4542
+ctx_cache,bench_contexts_per_kcycle,1054
+ctx_cache,bench_cycles,4555
 ctx_cache,bench_hit_latency_cycles,10
 ctx_cache,bench_workload_end_ns,4987
 ctx_cache,bench_workload_start_ns,1652
-ctx_cache,cell_area_um2,11464.6
+ctx_cache,cell_area_um2,11496.4
 ctx_cache,core_area_um2,248742
 ctx_cache,die_area_um2,258388
 ctx_cache,excepted_endpoints,348
 ctx_cache,exceptions,28
-ctx_cache,hold_slack_ns,0.008093
+ctx_cache,hold_slack_ns,0.006558
 ctx_cache,max_delays_ns,1
 ctx_cache,period_ns,1.111
-ctx_cache,power_mw,292.218
-ctx_cache,setup_slack_ns,0.006626
-ctx_cache,synth_cells,46930
-ctx_cache,timed_endpoints,67780
-ctx_cache,wire_length_um,1.86606e+06
+ctx_cache,power_mw,291.967
+ctx_cache,setup_slack_ns,0.005396
+ctx_cache,synth_cells,47265
+ctx_cache,timed_endpoints,67794
+ctx_cache,wire_length_um,1.87718e+06
 ctx_cache-b0,bench_contexts_per_kcycle,1033
 ctx_cache-b0,bench_cycles,4542
 ctx_cache-b0,bench_hit_latency_cycles,10

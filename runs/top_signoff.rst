@@ -343,14 +343,23 @@ Every group that it leaves open stands in ``signoff/pending``:
 The router's checker and the DRC deck (535 of 2,673 windows) find no marker on the repaired top: the M4 spacing
 marker of ``signoff_top_02`` went with the routing again.
 
-Sign-off of the top on the present RTL (signoff_top_07, not ended)
--------------------------------------------------------------------
+Sign-off of the top on the present RTL (signoff_top_07)
+-------------------------------------------------------
 
 ``signoff run signoff/ctx_cache.toml -j 8 --record --out build/signoff/ctx_cache`` on ``top_fix_07`` from 21:52,
 beside ``make top-abstract``, ``make scan-flush-top`` and the B0 top round's repair. By 23:53 every group but the
 DRC had ended, and each passed: lock, size, design, structure, crossings, bench, equiv, placement, coverage, grid,
 macros, rtl, gatesim, power, parasitics, electrical (13 of 13, with the split port wire), slack (36 of 36), corners,
 mutants, lvs, ir, exceptions, clocks (16 of 16), constrained, sdc and routing; frozen, rebuilt and antenna were not
-applicable. The DRC was still running, so the run has no verdict and the top is not signed off. ``make
+applicable. The DRC ended at 00:09 (8,228 s) and failed on one marker::
+
+    FAIL  drc          3 of 4 items passed, 8228 s
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (326.27, 157.31) in ctx_cache; stock blocks have none
+    SIGNOFF FAIL ctx_cache (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+It is the kind of marker that the third ECO's listed nets are for (flow/ctx_cache/fix2_listed_nets.txt): on the
+top of 14fb76c, one such marker stood between the router's VIA12 and an ICG pin's own V1 cut. The net at this
+marker was not read when this was written. The run wrote its 18 figures to runs/signoff.csv. The top is not
+signed off. ``make
 scan-flush-top`` passed on the same netlist (44 chains, 53,710 flops, shift simulated in 1,542 s), and ``make
 top-abstract`` wrote the top's views.

@@ -31,9 +31,9 @@ Neither revision is signed off on the present RTL.
   cells and routed its nets with no router violation once the net of one pin without access (DRT-1231) lost its
   wires first (`top_fix_05`). The third changed 45 cells, among them one buffer that splits a 148.5 um port wire
   over the slew limit, and routed with no router violation (`top_fix_07`). The final stage reads setup +5.4 ps at
-  SS and hold +6.0 ps at FF on its own extraction, with 68,076 cells. Its sign-off run passed every group that
-  had ended, among them electrical, slack, clocks, lvs and ir, with the DRC still running and so no verdict
-  (`signoff_top_07`); scan flush passes on it. Flat timing, the B0 top round (its first repair resized 2,633
+  SS and hold +6.0 ps at FF on its own extraction, with 68,076 cells. Its sign-off run fails on one DRC
+  marker (V1.S.2, a via-to-via corner spacing) and passes the 28 other groups, among them electrical, slack,
+  clocks, lvs and ir (`signoff_top_07`); scan flush passes on it. Flat timing, the B0 top round (its first repair resized 2,633
   cells, 3.87%, `top_b0_eco_07`) and the hand-off had not ended on it when this was written.
 - **Layouts of the RTL before the change (netlist freeze 14fb76c).** The base revision gave SIGNOFF PASS at both
   levels (`signoff_bank_08`, `signoff_top_06` on `top_fix_02`), and the B0 revision at the partition
