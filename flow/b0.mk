@@ -64,7 +64,8 @@ BANK_B0_FINAL = $(call b0_env,ctx_bank,$(BANK_B0)/5_eco.odb,$(BANK_B0)/6_final.o
 
 bank-b0-eco:
 	$(call stage,$(BANK_B0)/5_eco.odb,$(BANK)/6_final.odb $(BANK)/6_final.spef $(B0_ECO_SCRIPTS) \
-	  $(FLOW_SCRIPTS)/eco_b0_bank.tcl constraints/ctx_bank_func.sdc,CLK_PERIOD_PS=$(B0_PERIOD_PS),$(BANK_B0_ECO))
+	  $(FLOW_SCRIPTS)/eco_b0_bank.tcl $(FLOW_SCRIPTS)/access_pins.tcl flow/ctx_bank/b0_access_pins.txt constraints/ctx_bank_func.sdc,\
+	  CLK_PERIOD_PS=$(B0_PERIOD_PS),$(BANK_B0_ECO))
 
 bank-b0: bank-b0-eco
 	$(call stage,$(BANK_B0)/6_final.odb,$(BANK_B0)/5_eco.odb $(B0_FINAL_SCRIPTS) constraints/ctx_bank_func.sdc,\
@@ -109,7 +110,7 @@ TOP_B0_FINAL = $(call b0_env,ctx_cache,$(TOP_B0)/5_6_fix.odb,$(TOP_B0)/6_final.o
 # Each round is two stages: the repair, which keeps its database with the changed nets unrouted, and the route, so
 # that a pin listed in flow/ctx_cache/b0_access_pins.txt after a route stopped on it routes again without a repair.
 B0_ROUTE_INPUTS = $(BANK_B0_VIEWS) $(FLOW_SCRIPTS)/setup_b0.tcl $(FLOW_SCRIPTS)/eco_b0_procs.tcl \
-  $(FLOW_SCRIPTS)/eco_b0_route.tcl $(FLOW_SCRIPTS)/south_port_guides.tcl $(FLOW_SCRIPTS)/access_pins.tcl \
+  $(FLOW_SCRIPTS)/eco_b0_route.tcl $(FLOW_SCRIPTS)/v1_corner.tcl $(FLOW_SCRIPTS)/south_port_guides.tcl $(FLOW_SCRIPTS)/access_pins.tcl \
   flow/ctx_cache/b0_access_pins.txt constraints/ctx_cache_func.sdc
 
 top-b0-eco-repair: bank-b0-abstract

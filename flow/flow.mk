@@ -290,10 +290,10 @@ top-fix: top-fix-repair
 # second ECO, the repair (top-fix2-repair, which keeps 5_5_fix2_unrouted.odb) and the route (top-fix2) are stages
 # of their own.
 top-fix2-repair: top-fix
-	$(call stage,$(TOP)/5_5_fix2_unrouted.odb,$(TOP)/5_4_fix.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_fix2_top.tcl $(FLOW_SCRIPTS)/slew_split.tcl $(FLOW_SCRIPTS)/fix2_listed.tcl flow/ctx_cache/fix2_listed_nets.txt $(FLOW_SCRIPTS)/eco_b0_procs.tcl $(FLOW_SCRIPTS)/extract.tcl constraints/ctx_cache_func.sdc,,$(TOP_FIX2_REPAIR))
+	$(call stage,$(TOP)/5_5_fix2_unrouted.odb,$(TOP)/5_4_fix.odb $(BANK_VIEWS) $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_fix2_top.tcl $(FLOW_SCRIPTS)/slew_split.tcl $(FLOW_SCRIPTS)/v1_corner.tcl $(FLOW_SCRIPTS)/fix2_listed.tcl flow/ctx_cache/fix2_listed_nets.txt $(FLOW_SCRIPTS)/eco_b0_procs.tcl $(FLOW_SCRIPTS)/extract.tcl constraints/ctx_cache_func.sdc,,$(TOP_FIX2_REPAIR))
 
 top-fix2: top-fix2-repair
-	$(call stage,$(TOP)/5_5_fix2.odb,$(TOP)/5_5_fix2_unrouted.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_fix2_route.tcl $(FLOW_SCRIPTS)/fix2_listed.tcl flow/ctx_cache/fix2_listed_nets.txt $(FLOW_SCRIPTS)/access_pins.tcl flow/ctx_cache/fix2_access_pins.txt constraints/ctx_cache_func.sdc,,$(TOP_FIX2))
+	$(call stage,$(TOP)/5_5_fix2.odb,$(TOP)/5_5_fix2_unrouted.odb $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/eco_fix2_route.tcl $(FLOW_SCRIPTS)/v1_corner.tcl $(FLOW_SCRIPTS)/fix2_listed.tcl flow/ctx_cache/fix2_listed_nets.txt $(FLOW_SCRIPTS)/access_pins.tcl flow/ctx_cache/fix2_access_pins.txt constraints/ctx_cache_func.sdc,,$(TOP_FIX2))
 
 top-final: top-fix2 bank-final
 	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_5_fix2.odb $(BANK_VIEWS) $(BANK)/6_final.gds $(POST_PLACE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl constraints/ctx_cache_func.sdc,,$(TOP_FINAL))

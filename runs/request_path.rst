@@ -410,3 +410,59 @@ which ``make flat-timing`` reads over both levels and which had not run when thi
 
 Not run on the new RTL when this was written: the third ECO stage, the final stage, flat timing, scan flush, the
 figure scripts, the B0 top round, the top's sign-off in either revision and the hand-off.
+
+Rebuild on a replaced machine
+-----------------------------
+
+The build folder of the layout above did not survive a change of machine, so every database is built again from
+committed files into an empty build folder (``make bank-abstract THREADS=8``, ``make top-final THREADS=12``, from
+21:22). The partition repeats its recorded figures up to the global route (``rebuild_03``): setup +3.9 ps at SS,
+hold -2.1 ps at FF, 25,344 cells, as ``bank_grt_04``. Its detailed route does not: the first pass left 9,193
+violations, and the route ended clean after eight passes in 13 min 53 s at 8 threads (22 min 56 s in
+``clean_build_01``). The ECO then read setup -12.5 ps and hold -9.7 ps at FF before its repair (-15.1 ps and
+-10.2 ps recorded), added 2,295 and 289 hold buffers (2,348 and 286 recorded), and the final report reads::
+
+    stage 6_final, mode func, clk period 1111 ps
+    setup SS: WNS 0.7 ps, TNS 0.0 ps
+    hold SS: WNS 13.6 ps, TNS 0.0 ps
+    hold FF: WNS 4.3 ps, TNS 0.0 ps
+    standard cells: 27935 (LVT 7037, RVT 17464, SLVT 3434, SLVT share 12.3%)
+
+The detailed router of this machine gives other wires from the same guides at the same thread count, so the
+partition's figures are new, and so will be the top's: the lists that name pins or nets of one layout
+(flow/ctx_cache/fix_access_pins.txt and the others) were written for the wires of the earlier machine.
+
+The partition's B0 round on ``rebuild_03`` (``bank_b0_rebuild_02``, 4 threads) read setup -40.8 ps at SS (TNS
+-2,367.8 ps) at 1069.5 ps, resized 120 of 27,935 cells (0.43%) to +14.1 ps on estimates, and its route stopped with
+DRT-1231 at ``u_lock_table.way[1][1]$_DFFE_PP_/SI``, an unchanged flop's scan input beside a resized cell. The round
+now reads a list of such pins, as the top's ECO routes do (flow/ctx_bank/b0_access_pins.txt, eco_b0_bank.tcl), and
+the pin's net loses its wires before the route.
+
+V1 corner scan
+--------------
+
+Both top layouts that reached sign-off read one V1.S.2 marker (corner-to-corner spacing of two V1 cuts, 23 nm) at a
+router VIA12 beside a cell pin's own V1 cut: ``signoff_top_04`` at (337.71, 119.71) um on the layout of 14fb76c, and
+``signoff_top_07`` at (326.27, 157.31) um on ``top_fix_07``. The detailed router keeps the technology LEF's 18 nm edge
+spacing of V1 cuts and does not model the rule's corner distance. Listing one net by hand after a sign-off run
+repairs one marker of one layout, and the DRC reads only a sample of the top's windows. The flow now finds every
+such pair itself (flow/scripts/v1_corner.tcl): each router V1 cut whose corner lies less than 30 nm (the larger of
+V1.S.2 and V1.S.3) from a corner of a cell pin's own V1 cut, with no overlap of their projections on either axis.
+The third top ECO's repair scans the wires that stay and routes each pair's net again round a V1 obstruction 45 nm
+larger than the pin's cut; its route, and each route of the B0 top round, scans the routed block again and routes
+the nets of any new pair in up to two extra rounds, each with its own obstructions. The pairs left are written to
+the stage's ``v1_corner.rpt`` and warned of (FLW 200); the sign-off DRC remains the judge.
+
+``v1_corner_probe_01``: on the routed partition of ``rebuild_03`` the scan read 76,409 router V1 cuts and 19,349
+pin V1 cuts in 2.7 s and found no pair, which agrees with the partition's sign-off DRC passing on earlier layouts.
+With one VIA12 planted 14 nm right and 14 nm above the upper-right corner of the pin cut of ``_22343_/A``, it found
+that one pair at 19.8 nm::
+
+    [INFO FLW-0193] V1 corner scan: 76410 router V1 cuts, 19349 cell pin V1 cuts, 1 pairs closer than 30 nm corner to corner
+    found planted: net probe_planted_net router {130886 83372 130904 83390} inst _22343_ pin A pin_box {130854 83340 130872 83358} gap 19.79898987322333
+
+``v1_corner_probe_02``: on the same database at 4 threads, three signal nets at flop pins with V1 cuts were given
+as made-up pairs; each round took their wires and put obstructions round the pins' cuts, and the router routed them
+in the same session twice, with no violation either time (1,052 s and 912 s, most of it the router's pin access
+over the whole partition), after which the obstructions were removed and the scan found no pair. The nets' guides
+from the global route were still in the database after the route.

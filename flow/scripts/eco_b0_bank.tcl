@@ -67,13 +67,31 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
+# PINS WITHOUT ACCESS
+# The router can stop on a pin of an unchanged cell that it finds no access point to (DRT-1231), where a resized
+# cell now stands beside it. The nets of the pins listed in flow/ctx_bank/b0_access_pins.txt lose their wires and are
+# routed with the changed nets (access_pins.tcl); a stopped route names its pin.
+source $scripts/access_pins.tcl
+set access_pins [access_pins_read [file join [file dirname $scripts] ctx_bank b0_access_pins.txt]]
+utl::info FLW 201 "[access_pins_unroute $block $access_pins] of [llength $access_pins] listed pins' nets lose their wires"
+
 set fixed 0
 dict for {name held} $clock_nets {
     incr fixed [b0_fix_wire [$block findNet $name]]
 }
 utl::info FLW 125 "$fixed clock nets keep their wires as FIXED"
 
-detailed_route -output_drc $reports/5_eco.drc.rpt -verbose 1
+set router_log $reports/5_eco.drt.log
+file delete $router_log
+utl::redirectFileAppendBegin $router_log
+set failed [catch {detailed_route -output_drc $reports/5_eco.drc.rpt -verbose 1} message]
+utl::redirectFileEnd
+if {$failed} {
+    set log [open $router_log]
+    set pins [regexp -all -inline {Pin \S+ does not have access point} [read $log]]
+    close $log
+    utl::error FLW 202 "detailed routing stopped: $message [lindex $pins end]"
+}
 set violations 0
 if {[file exists $reports/5_eco.drc.rpt]} {
     set drc [open $reports/5_eco.drc.rpt]

@@ -2,6 +2,7 @@ set scripts [file dirname [info script]]
 set ::clock_tree_built 1
 source $scripts/setup_b0.tcl
 source $scripts/eco_b0_procs.tcl
+source $scripts/v1_corner.tcl
 
 # ROUTING OF THE TOP B0 ROUND
 # Reads the round's database (FLOW_INPUT), with its clock nets' wires FIXED and the nets that the round changed
@@ -15,7 +16,8 @@ source $scripts/eco_b0_procs.tcl
 # that any of them that the round changed is routed on them; the router's log goes to reports/5_eco.drt.log. A
 # route that ends with violations writes its database beside the output, not as it, so that the stage fails.
 # The second round (eco_b0_fix_top.tcl) routes through this script too, with ROUTE_REPORT=5_6_fix naming its
-# reports; where that round changed nothing, the database is written as it came, with no routing.
+# reports; where that round changed nothing, the database is written as it came, with no routing. After a clean
+# route, the nets of router V1 cuts at a corner of a cell pin's own V1 cut are routed again (v1_corner.tcl).
 set reports $::env(FLOW_REPORTS)
 set report_stem 5_eco
 if {[info exists ::env(ROUTE_REPORT)]} {
@@ -68,4 +70,8 @@ if {$violations > 0} {
     write_db [file rootname $::env(FLOW_OUTPUT)]_violations.odb
     utl::error FLW 99 "$violations router violations after the top B0 round; the database is written as [file rootname $::env(FLOW_OUTPUT)]_violations.odb"
 }
+
+# V1 CORNER SCAN
+# The route may land new vias at a corner of a cell pin's own V1 cut; their nets are routed again (v1_corner.tcl).
+v1_corner_route_rounds $block $reports $report_stem
 write_db $::env(FLOW_OUTPUT)

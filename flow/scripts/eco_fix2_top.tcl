@@ -5,6 +5,7 @@ source $scripts/eco_b0_procs.tcl
 
 source $scripts/fix2_listed.tcl
 source $scripts/slew_split.tcl
+source $scripts/v1_corner.tcl
 
 # THIRD TOP ECO ON THE ROUTED DATABASE (make top-fix2)
 # Runs on the second ECO's routed database (5_4_fix.odb, eco_fix_top.tcl and eco_fix_route.tcl), on that
@@ -126,6 +127,17 @@ if {[llength $listed_nets] > 0} {
         }
     }
     utl::info FLW 165 "listed nets lose their wires; $obstructions V1 obstructions around their pins' own V1 cuts"
+}
+
+# V1 CORNER SCAN
+# Every router V1 cut of the wires that stay that meets a cell pin's own V1 cut corner to corner closer than the
+# rules allow (v1_corner.tcl) has its net routed again round a V1 obstruction at that pin cut, whichever layout it
+# is found in; the listed nets above stand for markers that the scan does not find. eco_fix2_route.tcl removes these
+# obstructions with the others and scans again after its route.
+set corner_pairs [v1_corner_pairs $block]
+v1_corner_report $block $corner_pairs $reports/5_5_fix2.v1_corner_before.rpt "on the second ECO's routed wires that stay"
+if {[llength $corner_pairs] > 0} {
+    v1_corner_keepout $block $corner_pairs
 }
 
 set fill_masters {}
