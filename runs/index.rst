@@ -1708,3 +1708,113 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 68,076
      - n/a
      - top_signoff.rst
+   * - rebuild_03
+     - ctx_bank
+     - the partition rebuilt from an empty build folder on a replaced machine at 8 threads (make bank-abstract, 41 min): as bank_grt_04 up to the global route, then other wires from the detailed route (9,193 violations after the first pass, clean after eight in 13 min 53 s); ECO 2,295 and 289 hold buffers; final report setup +0.7 ps at SS, hold +13.6 ps at SS and +4.3 ps at FF, SLVT 12.3%
+     - +0.7
+     - 0
+     - +4.3
+     - n/a
+     - 0
+     - 27,935
+     - n/a
+     - request_path.rst
+   * - signoff_bank_13
+     - ctx_bank
+     - whole sign-off of rebuild_03 with --record at 3 jobs (20 min): SIGNOFF PASS, 28 groups; setup +0.7 ps, hold +5.4 ps; figures recorded anew
+     - +0.7
+     - n/a
+     - +5.4
+     - n/a
+     - passes
+     - 27,935
+     - n/a
+     - request_path.rst
+   * - v1_corner_probe_01
+     - ctx_bank
+     - V1 corner scan on rebuild_03's routed database: 76,409 router V1 cuts, 19,349 pin V1 cuts, no pair in 2.7 s; a VIA12 planted 19.8 nm corner to corner from _22343_/A's cut found as the one pair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - request_path.rst
+   * - v1_corner_probe_02
+     - ctx_bank
+     - extra-route rounds of the V1 corner scan on rebuild_03's routed database, 4 threads: three nets with made-up pairs lose their wires round obstructions and are routed twice in one session, 0 router violations each time (1,052 s, 912 s), no pair after
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - request_path.rst
+   * - bank_b0_rebuild_02
+     - ctx_bank
+     - make bank-b0-abstract THREADS=4 on rebuild_03: before the round setup -40.8 ps at SS at 1069.5 ps; 120 of 27,935 cells resized (0.43%), +14.1 ps on estimates; the route stopped with DRT-1231 at u_lock_table.way[1][1]$_DFFE_PP_/SI; no database
+     - +14.1
+     - 0
+     - +4.3
+     - n/a
+     - n/a
+     - 27,935
+     - n/a
+     - request_path.rst
+   * - bank_b0_rebuild_03
+     - ctx_bank
+     - the same round with that pin listed in flow/ctx_bank/b0_access_pins.txt (its net _00931_ routed afresh): the same 120 cells, 0 router violations; final report at 1069.5 ps setup +10.9 ps at SS, hold +13.7 ps at SS and +4.2 ps at FF, SLVT 12.5%
+     - +10.9
+     - 0
+     - +4.2
+     - n/a
+     - 0
+     - 27,935
+     - n/a
+     - request_path.rst
+   * - signoff_bank_b0_07
+     - ctx_bank
+     - whole B0 sign-off of bank_b0_rebuild_03 with --record at 3 jobs (19 min): SIGNOFF PASS, 29 groups; setup +10.9 ps, hold +5.3 ps at 1069.5 ps; figures recorded anew
+     - +10.9
+     - n/a
+     - +5.3
+     - n/a
+     - passes
+     - 27,935
+     - n/a
+     - request_path.rst
+   * - top_place_13
+     - ctx_cache
+     - placement of the top (make top-final THREADS=12 from an empty build folder, on rebuild_03's views); the top's synthesis report reads 47,265 cells (47,273 in top_synth_08)
+     - -5.4
+     - -41.7
+     - -9.6
+     - n/a
+     - n/a
+     - 64,635
+     - n/a
+     - request_path.rst
+   * - top_cts_20
+     - ctx_cache
+     - designed tree stage on top_place_13, 12 threads: top registers' clk latency 421.6 to 515.6 ps (estimated wires)
+     - +1.8
+     - 0
+     - +6.5
+     - n/a
+     - n/a
+     - 65,545
+     - n/a
+     - request_path.rst
+   * - top_grt_19
+     - ctx_cache
+     - global route of top_cts_20, 12 threads: no overflow
+     - -17.0
+     - -360.4
+     - -15.3
+     - 0
+     - n/a
+     - 66,383
+     - n/a
+     - request_path.rst

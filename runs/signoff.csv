@@ -4,35 +4,35 @@ ctx_bank,bench_cycles,4555
 ctx_bank,bench_hit_latency_cycles,10
 ctx_bank,bench_workload_end_ns,4987
 ctx_bank,bench_workload_start_ns,1652
-ctx_bank,cell_area_um2,3984.92
+ctx_bank,cell_area_um2,3981.17
 ctx_bank,core_area_um2,17232.6
 ctx_bank,die_area_um2,17819.5
 ctx_bank,excepted_endpoints,0
 ctx_bank,exceptions,4
-ctx_bank,hold_slack_ns,0.005366
+ctx_bank,hold_slack_ns,0.005421
 ctx_bank,period_ns,1.111
-ctx_bank,power_mw,33.3923
-ctx_bank,setup_slack_ns,0.010007
+ctx_bank,power_mw,33.3905
+ctx_bank,setup_slack_ns,0.000738
 ctx_bank,synth_cells,22136
 ctx_bank,timed_endpoints,20968
-ctx_bank,wire_length_um,228707
+ctx_bank,wire_length_um,228789
 ctx_bank-b0,bench_contexts_per_kcycle,1054
 ctx_bank-b0,bench_cycles,4555
 ctx_bank-b0,bench_hit_latency_cycles,10
 ctx_bank-b0,bench_workload_end_ns,4987
 ctx_bank-b0,bench_workload_start_ns,1652
-ctx_bank-b0,cell_area_um2,3986.62
+ctx_bank-b0,cell_area_um2,3983.9
 ctx_bank-b0,core_area_um2,17232.6
 ctx_bank-b0,die_area_um2,17819.5
 ctx_bank-b0,excepted_endpoints,0
 ctx_bank-b0,exceptions,4
-ctx_bank-b0,hold_slack_ns,0.005592
+ctx_bank-b0,hold_slack_ns,0.005299
 ctx_bank-b0,period_ns,1.0695
-ctx_bank-b0,power_mw,34.1457
-ctx_bank-b0,setup_slack_ns,0.024189
+ctx_bank-b0,power_mw,34.1426
+ctx_bank-b0,setup_slack_ns,0.010854
 ctx_bank-b0,synth_cells,22136
 ctx_bank-b0,timed_endpoints,20968
-ctx_bank-b0,wire_length_um,228680
+ctx_bank-b0,wire_length_um,228805
 ctx_cache,bench_contexts_per_kcycle,1054
 ctx_cache,bench_cycles,4555
 ctx_cache,bench_hit_latency_cycles,10

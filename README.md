@@ -13,7 +13,8 @@ by timing ECO.
 
 ## Status
 
-Neither revision is signed off on the present RTL.
+Neither revision is signed off on the present RTL. The last layout signed off in full is the base revision of
+14fb76c (`signoff_top_06` on `top_fix_02`), and it carries both faults below; no B0 top has been signed off.
 
 - **Request path changed after the freeze (8702220, a95875d).** Two faults were mended in the top's RTL. A column
   could stop taking transfers for good when its kept turn and the refused stages' resends fell out of step, which
@@ -21,20 +22,17 @@ Neither revision is signed off on the present RTL.
   other stages' taken requests to that bank until the cache was enabled again. The bench shows each fault on the RTL
   before (7d5f59d) and passes 12 of 12 on the new RTL, mutants and coverage pass (`func_top_03`,
   runs/request_path.rst). The partition's RTL did not change.
-- **Layout on the new RTL (in progress).** The partition rebuilt from an empty build folder with its recorded
-  figures (`rebuild_02`) and gives SIGNOFF PASS with the bench's new throughput recorded (`signoff_bank_12`); its
-  B0 round repeated its 103 cells and gives SIGNOFF PASS at 935 MHz (`bank_b0_rebuild_01`, `signoff_bank_b0_06`). The top is synthesized (47,273 cells), placed, its clock
-  tree built, globally routed with no overflow (`top_grt_18`) and routed in detail with no router violation
-  (`top_route_05`). On its own extraction the routed top reads setup -59.8 ps at SS and hold -18.7 ps at FF. The
-  first ECO changed 1,497 cells (`top_eco_07`) and routed the whole top again with no router violation
-  (`top_eco_09`); on its extraction it reads setup -19.1 ps and hold -22.0 ps at FF. The second ECO changed 287
-  cells and routed its nets with no router violation once the net of one pin without access (DRT-1231) lost its
-  wires first (`top_fix_05`). The third changed 45 cells, among them one buffer that splits a 148.5 um port wire
-  over the slew limit, and routed with no router violation (`top_fix_07`). The final stage reads setup +5.4 ps at
-  SS and hold +6.0 ps at FF on its own extraction, with 68,076 cells. Its sign-off run fails on one DRC
-  marker (V1.S.2, a via-to-via corner spacing) and passes the 28 other groups, among them electrical, slack,
-  clocks, lvs and ir (`signoff_top_07`); scan flush passes on it. Flat timing, the B0 top round (its first repair resized 2,633
-  cells, 3.87%, `top_b0_eco_07`) and the hand-off had not ended on it when this was written.
+- **Layout on the new RTL (being rebuilt).** The build folder was lost with a change of machine, and every database
+  is being built again from the repository (runs/request_path.rst, "Rebuild on a replaced machine"). The detailed
+  router of this machine gives other wires than the earlier one from the same guides, so the figures are new. The
+  partition (`rebuild_03`) gives SIGNOFF PASS with setup +0.7 ps at SS and hold +5.4 ps at FF (`signoff_bank_13`),
+  and its B0 round resized 120 cells (0.43%) for setup +10.9 ps at 1069.5 ps (`bank_b0_rebuild_02`). The top is
+  STATUS_TOP
+- **The earlier layout of the new RTL (`top_fix_07`, before the change of machine).** It reached a final report of
+  setup +5.4 ps at SS and hold +6.0 ps at FF after three ECO rounds, and its sign-off run failed on one DRC marker
+  (V1.S.2, a via-to-via corner spacing) and passed the 28 other groups (`signoff_top_07`). The marker stood between a
+  router VIA12 and a cell pin's own V1 cut, which the detailed router does not model; the flow now finds every such
+  via itself and routes its net again (flow/scripts/v1_corner.tcl). That layout no longer exists.
 - **Layouts of the RTL before the change (netlist freeze 14fb76c).** The base revision gave SIGNOFF PASS at both
   levels (`signoff_bank_08`, `signoff_top_06` on `top_fix_02`), and the B0 revision at the partition
   (`signoff_bank_b0_05`), with the B0 top's whole sign-off failing only on a configuration entry since added
@@ -77,15 +75,14 @@ is of the layout on the present RTL, as far as it has gone.
   cycles. The column's offer-to-offer assertion does not depend on the seed but fires only where traffic brings the
   case about (runs/request_path.rst).
 - **ECO stages written for the earlier wires.** The top's three ECO stages were scripted on the routed top of
-  14fb76c. The third routes listed nets again round V1 obstructions; the list is now a file of its own
-  (flow/ctx_cache/fix2_listed_nets.txt), which named `clk_delay_791_net` for that layout and names no net for the
-  layout on the present RTL until a sign-off DRC run of it reads a marker. On that layout the first ECO's clock
-  step stopped in `remove_buffers` with GRT-0703 (`top_eco_06`), and now takes its delay buffers out by hand. The
-  incremental global route then made the guides of four partition pin clock nets without the clock rule's room
-  (GRT-0273); the nets keep the rule in the database (`clock_ndr_probe_01`), so the detailed router spaces them on
-  guides that did not allow for it (runs/request_path.rst). Routing only an ECO's changed nets stopped once on a
-  pin of an unchanged cell without access (DRT-1231); each ECO route now reads a list of such pins, whose nets
-  lose their wires first, and the list names one pin for that layout's second ECO (flow/ctx_cache/fix_access_pins.txt).
+  14fb76c, and their lists of pins without access were written for the wires of the earlier machine: one pin for
+  the second ECO (flow/ctx_cache/fix_access_pins.txt), none for the third or the B0 top. On this machine the
+  partition's B0 round stopped on such a pin and now reads a list of its own (flow/ctx_bank/b0_access_pins.txt). A
+  route that stops on a pin is started again by hand with the pin listed. On the layout of the new RTL the first
+  ECO's clock step stopped in `remove_buffers` with GRT-0703 (`top_eco_06`), and now takes its delay buffers out by
+  name pattern. The incremental global route then made the guides of four partition pin clock nets without the
+  clock rule's room (GRT-0273); the nets keep the rule in the database (`clock_ndr_probe_01`), so the detailed
+  router spaces them on guides that did not allow for it (runs/request_path.rst).
 - **Wires that repair_design leaves over the slew limit.** repair_design judges a wire by its own estimate, which
   read a routed 148.5 um port wire under the 320 ps limit where its extraction read 378.9 ps, and it left the
   wire in two rounds. The third ECO splits each such wire at its midpoint (slew_split.tcl), but only wires from one
@@ -108,13 +105,14 @@ is of the layout on the present RTL, as far as it has gone.
   with a 44.7 GB peak of the machine's 47 GB (`top_eco_09`). `make signoff` therefore
   has not run in one go; the databases are built stage by stage through `make`, whose stages are redone only when
   their inputs' content changes.
-- **Three ECO rounds on the top.** The top takes three rounds on its routed wires. On the layout of 14fb76c the
-  third routed one listed clock net again round V1 obstructions at an ICG pin (`top_fix_02`). That net, the pins
-  without access and the split wires are named by list files or found on one layout's wires, so these steps hold
-  only for a top that rebuilds to the same wires at the same thread count.
-- **Sampled DRC.** Sign-off's DRC runs its deck on 535 of the top's 2,673 windows (`signoff_top_06`, 14fb76c). The V1.S.2 marker of earlier
-  runs came from a spacing between the router's VIA12 and an ICG pin's own V1 cut that the router does not model;
-  the same can stand in windows that the sample leaves out.
+- **Three ECO rounds on the top.** The top takes three rounds on its routed wires. The pins without access and
+  the split wires are named by list files or found on one layout's wires, so these steps hold only for a top that
+  rebuilds to the same wires; a new machine's router did not (runs/request_path.rst).
+- **Sampled DRC.** Sign-off's DRC runs its deck on 535 of the top's 2,673 windows (`signoff_top_06`, 14fb76c). Both
+  top layouts that reached sign-off read one V1.S.2 marker, between a router VIA12 and a cell pin's own V1 cut,
+  which the router does not model. The flow's V1 corner scan (flow/scripts/v1_corner.tcl) now finds such vias over
+  the whole top in the third ECO and in each later route, but it is the flow's own reading of the rule's corner
+  distance, not the deck's: a marker of another kind can still stand in windows that the sample leaves out.
 - **Small margins at 900 MHz.** Flat timing passes with hold +8.1 ps at FF, setup +6.6 ps at SS and skew 96.2 ps
   against 100 ps (`top_fix_02`, 14fb76c). The partition's hold is +5.4 ps at FF in sign-off (`signoff_bank_08`,
   3619580, and `signoff_bank_10`, 8b41312), while flat timing is known to
