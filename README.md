@@ -27,7 +27,9 @@ Neither revision is signed off on the present RTL. The last layout signed off in
   router of this machine gives other wires than the earlier one from the same guides, so the figures are new. The
   partition (`rebuild_03`) gives SIGNOFF PASS with setup +0.7 ps at SS and hold +5.4 ps at FF (`signoff_bank_13`),
   and its B0 round resized 120 cells (0.43%) for setup +10.9 ps at 1069.5 ps (`bank_b0_rebuild_02`). The top is
-  STATUS_TOP
+  synthesized (47,265 cells), placed, its tree built and globally routed with no overflow (`top_grt_19`: setup
+  -17.0 ps at SS, hold -15.3 ps at FF on estimated wires); its detailed route, three ECO rounds, the B0 top round,
+  sign-off, flat timing and the hand-off of both revisions have not run on this machine.
 - **The earlier layout of the new RTL (`top_fix_07`, before the change of machine).** It reached a final report of
   setup +5.4 ps at SS and hold +6.0 ps at FF after three ECO rounds, and its sign-off run failed on one DRC marker
   (V1.S.2, a via-to-via corner spacing) and passed the 28 other groups (`signoff_top_07`). The marker stood between a
