@@ -1818,3 +1818,36 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 66,383
      - n/a
      - request_path.rst
+   * - top_route_06
+     - ctx_cache
+     - detailed route of top_grt_19 at 12 threads from 23:13: 0 router violations after eight passes (37,754, 8,036, 6,673, 344, 18, 2, 2, 0), 1 h 11 min of routing passes, peak 29.0 GB; on its own extraction, before the first ECO: setup -62.8 ps at SS, hold -20.7 ps at FF, 156 slew violations (from the ECO's log; make top-route-report was not run)
+     - -62.8
+     - n/a
+     - -20.7
+     - 0
+     - 0
+     - 66,383
+     - n/a
+     - request_path.rst
+   * - top_eco_10
+     - ctx_cache
+     - first ECO's repair on top_route_06 (make top-final, 12 threads): 16 partition pin delay buffers taken out and 83 put in front of 59 early leaves, skew about 137.2 ps before and 97.4 ps after at SS; 151 hold buffers, 466 cells resized; 1,148 cells changed (1.73%), 2,097 nets changed; after the repair setup +10.1 ps, hold -1.0 ps at FF, 33 slew violations on extracted and estimated parasitics; the whole top (67,453 nets) routed again from 00:55
+     - +10.1
+     - n/a
+     - -1.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - request_path.rst
+   * - rebuild_03_figures
+     - ctx_bank
+     - on rebuild_03: make clock-spread-bank insertion 216.8 ps (share 240 ps), spread 21.2 ps (share 30 ps), PASS; make scan-flush-bank PASS, 4 chains, 4,821 flops, and the cut chain fails as it should; make figure-utilization 53.00%, PASS
+     - +0.7
+     - n/a
+     - +4.3
+     - n/a
+     - n/a
+     - 27,935
+     - n/a
+     - request_path.rst
