@@ -1837,7 +1837,7 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - -1.0
      - n/a
      - n/a
-     - n/a
+     - 66,922
      - n/a
      - request_path.rst
    * - rebuild_03_figures
@@ -1849,5 +1849,27 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - n/a
      - n/a
      - 27,935
+     - n/a
+     - request_path.rst
+   * - top_eco_11
+     - ctx_cache
+     - the first ECO's route of top_eco_10 (67,453 nets from their guides, 854 south-edge port nets on straight M7 guides), 12 threads, from 00:55: 0 router violations after 13 passes (48,681, 9,328, 6,840, 601, 98, 8, 7, 5, 4, 4, 1, 1, 0) in 56 min, peak 45.7 GB
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 66,922
+     - n/a
+     - request_path.rst
+   * - top_fix_08
+     - ctx_cache
+     - second ECO's repair on top_eco_11's own extraction (same make): before it setup -5.7 ps, hold -15.9 ps at FF, 3 slew violations, top registers 390.9 to 509.0 ps at SS (skew 106.6 ps); 180 delay buffers in front of 176 early leaves, 87 hold buffers; 342 cells changed (0.51%), 568 nets to route; after it setup +5.7 ps, hold +5.1 ps at FF, 1 slew violation on extracted and estimated parasitics; its route (with net28945 of the listed pin u_port_cmd.g_entry[1].entry[59]/SE) started at about 02:00
+     - +5.7
+     - n/a
+     - +5.1
+     - n/a
+     - n/a
+     - 67,249
      - n/a
      - request_path.rst

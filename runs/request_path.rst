@@ -438,6 +438,59 @@ DRT-1231 at ``u_lock_table.way[1][1]$_DFFE_PP_/SI``, an unchanged flop's scan in
 now reads a list of such pins, as the top's ECO routes do (flow/ctx_bank/b0_access_pins.txt, eco_b0_bank.tcl), and
 the pin's net loses its wires before the route.
 
+The partition's sign-off on ``rebuild_03`` (``signoff_bank_13``, 3 jobs, 20 min) and on its B0 round
+(``signoff_bank_b0_07``, 19 min), each with ``--record``::
+
+    SIGNOFF PASS ctx_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ctx_bank-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +0.7 ps and hold +5.4 ps at 1111 ps, and setup +10.9 ps and hold +5.3 ps at 1069.5 ps. Both wrote their
+figures to runs/signoff.csv. On the same partition ``make clock-spread-bank`` reads insertion 216.8 ps and spread
+21.2 ps (PASS), ``make scan-flush-bank`` passes on 4 chains and 4,821 flops, and ``make figure-utilization`` reads
+53.00% (PASS).
+
+The top, in the same ``make top-final THREADS=12``, each stage on the rebuilt partition's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Earlier machine
+     - This machine
+   * - Synthesis report
+     - 47,273 cells (``top_synth_08``)
+     - 47,265 cells
+   * - Placement
+     - setup -5.0 ps, 65,350 cells (``top_place_12``)
+     - setup -5.4 ps, hold -9.6 ps at FF, 64,635 cells (``top_place_13``)
+   * - Clock tree
+     - setup -3.2 ps, hold +5.3 ps at FF, 65,894 cells (``top_cts_19``)
+     - setup +1.8 ps, hold +6.5 ps at FF, 65,545 cells (``top_cts_20``)
+   * - Global route
+     - setup -28.6 ps, hold -26.6 ps at FF, no overflow (``top_grt_18``)
+     - setup -17.0 ps, hold -15.3 ps at FF, no overflow (``top_grt_19``)
+   * - Detailed route
+     - clean after nine passes, 3 h 14 min, peak 30.0 GB (``top_route_05``)
+     - clean after eight passes, 1 h 11 min of passes, peak 29.0 GB (``top_route_06``)
+   * - First ECO, before its repair
+     - setup -59.8 ps, hold -18.7 ps at FF
+     - setup -62.8 ps, hold -20.7 ps at FF, 156 slew violations
+   * - First ECO's repair
+     - 1,497 cells changed, 2,789 nets (``top_eco_07``)
+     - 1,148 cells changed (1.73%), 2,097 nets, setup +10.1 ps and hold -1.0 ps at FF on estimates (``top_eco_10``)
+   * - First ECO's route of the whole top
+     - clean after 17 passes, 3 h 52 min, peak 44.7 GB (``top_eco_09``)
+     - clean after 13 passes, 56 min, peak 45.7 GB (``top_eco_11``)
+   * - Second ECO's repair
+     - before it setup -19.1 ps, hold -22.0 ps at FF; 287 cells, 515 nets (``top_fix_03``)
+     - before it setup -5.7 ps, hold -15.9 ps at FF, 3 slew violations; 180 clock delay buffers, 87 hold buffers,
+       342 cells, 568 nets; after it setup +5.7 ps, hold +5.1 ps at FF, 1 slew violation on estimates
+       (``top_fix_08``)
+
+The first ECO's clock step took out 16 delay buffers in front of the partition pins and put 83 in front of 59
+early leaves; it read the skew at about 137.2 ps before and 97.4 ps after at SS. The second ECO's clock step read
+the top registers at 390.9 to 509.0 ps at SS (106.6 ps) on the routed wires, before its 180 buffers.
+
 V1 corner scan
 --------------
 
