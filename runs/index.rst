@@ -1873,3 +1873,14 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate) a
      - 67,249
      - n/a
      - request_path.rst
+   * - top_fix_09
+     - ctx_cache
+     - route of top_fix_08's 568 changed nets (make top-final, 12 threads): stopped 30% into its first pass (879 violations there) with DRT-1231 at u_port_ack.port_rst_n$_DFF_P_/SE, an unchanged flop's scan enable beside the ECO's cells; no database; the pin is listed in flow/ctx_cache/fix_access_pins.txt and the route started again at 02:27 with the repair kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 67,249
+     - n/a
+     - request_path.rst
