@@ -491,6 +491,25 @@ The first ECO's clock step took out 16 delay buffers in front of the partition p
 early leaves; it read the skew at about 137.2 ps before and 97.4 ps after at SS. The second ECO's clock step read
 the top registers at 390.9 to 509.0 ps at SS (106.6 ps) on the routed wires, before its 180 buffers.
 
+The second ECO's route stopped 30% into its first pass with DRT-1231 at ``u_port_ack.port_rst_n$_DFF_P_/SE``, an
+unchanged flop's scan enable beside the ECO's cells (``top_fix_09``). With that pin listed in
+flow/ctx_cache/fix_access_pins.txt, the route of the 568 changed nets and the two listed pins' nets ended clean after
+seven passes (2,309, 264, 167, 8, 2, 2, 0) in 53 min (``top_fix_10``). The third ECO's repair on that route's own
+extraction (``top_fix2_08``)::
+
+    [INFO FLW-0160] before the third top ECO: setup SS -1.4 ps, hold SS 7.8 ps, hold TT 7.1 ps, hold FF -3.2 ps, slew violations 1
+    [INFO FLW-0190] place28528/A: slew_split_042647 at (78.46, 183.19) um splits net net8493 of 142.0 um
+    [INFO RSZ-0032] Inserted 146 hold buffers.
+    [INFO FLW-0111] changed standard cells: 152 of 67249 (0.23%): added 150, removed 0, resized 2, moved 1
+    [INFO FLW-0162] after the third repair, on extracted and estimated parasitics: setup SS 5.6 ps, hold SS 14.2 ps, hold TT 13.3 ps, hold FF 8.0 ps, slew violations 0
+    [INFO FLW-0193] V1 corner scan: 189052 router V1 cuts, 61578 cell pin V1 cuts, 1 pairs closer than 30 nm corner to corner
+    [INFO FLW-0195] V1 corner scan: 1 nets lose their wires; 1 V1 obstructions round the pins' cuts
+
+The one pair (reports/5_5_fix2.v1_corner_before.rpt) is of the same kind as both earlier markers: a clock net's
+VIA12 at an ICG's CLK pin::
+
+    clk_delay_581_net (427.689, 129.951) u_writeback.g_record\[1\].u_record_gate.u_icg/CLK 18.4
+
 V1 corner scan
 --------------
 
