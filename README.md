@@ -30,9 +30,11 @@ Neither revision is signed off on the present RTL. The last layout signed off in
   synthesized (47,265 cells), placed, its tree built, globally routed with no overflow (`top_grt_19`) and routed in
   detail with no router violation (`top_route_06`: setup -62.8 ps at SS, hold -20.7 ps at FF on its extraction). The
   first ECO changed 1,148 cells and routed the whole top again with no router violation (`top_eco_11`); the second
-  ECO's repair changed 342 cells for setup +5.7 ps and hold +5.1 ps at FF on estimates (`top_fix_08`). The rest of
-  the chain (the second and third ECO routes, the final stage), the B0 top round, the top's sign-off in either
-  revision, flat timing and the hand-off have not ended on this machine.
+  ECO changed 342 cells and routed them with no router violation once one pin without access was listed
+  (`top_fix_10`). The third ECO's repair changed 152 cells for setup +5.6 ps and hold +8.0 ps at FF on estimates,
+  and its V1 corner scan found one router via at an ICG's own V1 cut over the whole top, whose net it routes again
+  (`top_fix2_08`). The third ECO's route, the final stage, the B0 top round, the top's sign-off in either revision,
+  flat timing and the hand-off have not ended on this machine.
 - **The earlier layout of the new RTL (`top_fix_07`, before the change of machine).** It reached a final report of
   setup +5.4 ps at SS and hold +6.0 ps at FF after three ECO rounds, and its sign-off run failed on one DRC marker
   (V1.S.2, a via-to-via corner spacing) and passed the 28 other groups (`signoff_top_07`). The marker stood between a
