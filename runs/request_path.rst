@@ -510,6 +510,14 @@ VIA12 at an ICG's CLK pin::
 
     clk_delay_581_net (427.689, 129.951) u_writeback.g_record\[1\].u_record_gate.u_icg/CLK 18.4
 
+The third ECO's route of the 299 changed nets and that clock net ended clean after six passes (456, 98, 78, 1, 1,
+0) in about 50 min, peak 32.1 GB (``top_fix2_09``). Its scan of the routed top then found no pair, so no extra
+route ran (reports/5_5_fix2.v1_corner.rpt)::
+
+    [INFO FLW-0168] router violations after the third top ECO: 0
+    [INFO FLW-0180] 1 V1 obstructions removed after routing
+    [INFO FLW-0193] V1 corner scan: 189655 router V1 cuts, 61578 cell pin V1 cuts, 0 pairs closer than 30 nm corner to corner
+
 V1 corner scan
 --------------
 

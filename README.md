@@ -33,8 +33,9 @@ Neither revision is signed off on the present RTL. The last layout signed off in
   ECO changed 342 cells and routed them with no router violation once one pin without access was listed
   (`top_fix_10`). The third ECO's repair changed 152 cells for setup +5.6 ps and hold +8.0 ps at FF on estimates,
   and its V1 corner scan found one router via at an ICG's own V1 cut over the whole top, whose net it routes again
-  (`top_fix2_08`). The third ECO's route, the final stage, the B0 top round, the top's sign-off in either revision,
-  flat timing and the hand-off have not ended on this machine.
+  (`top_fix2_08`). Its route ended with no router violation and no such via left (`top_fix2_09`). The final stage,
+  the B0 top round, the top's sign-off in either revision, flat timing and the hand-off have not ended on this
+  machine.
 - **The earlier layout of the new RTL (`top_fix_07`, before the change of machine).** It reached a final report of
   setup +5.4 ps at SS and hold +6.0 ps at FF after three ECO rounds, and its sign-off run failed on one DRC marker
   (V1.S.2, a via-to-via corner spacing) and passed the 28 other groups (`signoff_top_07`). The marker stood between a
