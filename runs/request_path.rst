@@ -518,6 +518,19 @@ route ran (reports/5_5_fix2.v1_corner.rpt)::
     [INFO FLW-0180] 1 V1 obstructions removed after routing
     [INFO FLW-0193] V1 corner scan: 189655 router V1 cuts, 61578 cell pin V1 cuts, 0 pairs closer than 30 nm corner to corner
 
+The final stage followed in the same make and ended at 04:31 (``top_final_10``). Its report on its own extraction
+(6_final.summary.rpt and 6_final.clock.rpt)::
+
+    setup SS: WNS 5.6 ps, TNS 0.0 ps
+    hold SS: WNS 19.6 ps, TNS 0.0 ps
+    hold FF: WNS 7.6 ps, TNS 0.0 ps
+    standard cells: 67399 (LVT 31179, RVT 30215, SLVT 6005, SLVT share 8.9%)
+    latency 401.5 to 509.4 ps at SS
+
+The clock figures are of the top's own registers, with the partitions as views (107.9 ps); the skew target is the
+flat one, which ``make flat-timing`` reads over both levels. Sign-off, flat timing, scan flush and the B0 top round
+had not ended on this database when this was written.
+
 V1 corner scan
 --------------
 

@@ -33,9 +33,9 @@ Neither revision is signed off on the present RTL. The last layout signed off in
   ECO changed 342 cells and routed them with no router violation once one pin without access was listed
   (`top_fix_10`). The third ECO's repair changed 152 cells for setup +5.6 ps and hold +8.0 ps at FF on estimates,
   and its V1 corner scan found one router via at an ICG's own V1 cut over the whole top, whose net it routes again
-  (`top_fix2_08`). Its route ended with no router violation and no such via left (`top_fix2_09`). The final stage,
-  the B0 top round, the top's sign-off in either revision, flat timing and the hand-off have not ended on this
-  machine.
+  (`top_fix2_08`). Its route ended with no router violation and no such via left (`top_fix2_09`). The final stage
+  reads setup +5.6 ps at SS and hold +7.6 ps at FF on its own extraction, with 67,399 cells (`top_final_10`). The
+  top's sign-off, flat timing, the B0 top round and the hand-off have not ended on this machine.
 - **The earlier layout of the new RTL (`top_fix_07`, before the change of machine).** It reached a final report of
   setup +5.4 ps at SS and hold +6.0 ps at FF after three ECO rounds, and its sign-off run failed on one DRC marker
   (V1.S.2, a via-to-via corner spacing) and passed the 28 other groups (`signoff_top_07`). The marker stood between a
@@ -59,12 +59,12 @@ is of the layout on the present RTL, as far as it has gone.
 | Target | Limit | Base revision, 900 MHz, RTL of 14fb76c | B0 revision, 935 MHz, RTL of 14fb76c | Base revision, 900 MHz, RTL of a95875d, rebuilt on the replaced machine (flow of 605fd07) |
 |---|---|---|---|---|
 | Core clock, partition | 1.111 ns; B0 1.0695 ns | setup +10.0 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_08`, 3619580; rebuilt with the same figures in `clean_build_01`, 8b41312) | setup +24.2 ps, hold +5.6 ps at FF, SIGNOFF PASS (`signoff_bank_b0_04`, 464c40c; again in `signoff_bank_b0_05` and the release run `release_bank_b0_01` on `bank_b0_eco_04`, 5de4776) | setup +0.7 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_13` on `rebuild_03`); B0 round setup +10.9 ps, hold +5.3 ps at FF at 1.0695 ns, SIGNOFF PASS (`signoff_bank_b0_07` on `bank_b0_rebuild_03`) |
-| Core clock, top | as above | setup +6.6 ps, hold +8.1 ps at FF, SIGNOFF PASS (`signoff_top_06` on `top_fix_02`, 14fb76c) | setup +10.2 ps at SS, hold +8.1 ps at FF in the flow's final report (`top_b0_eco_06`, 5de4776); not signed off | setup -17.0 ps, hold -15.3 ps at FF at global route with no overflow (`top_grt_19`); routed with no router violation, setup -62.8 ps and hold -20.7 ps at FF on its extraction before the ECO stages (`top_route_06`); first ECO routed with no router violation (`top_eco_11`); second ECO's repair: setup +5.7 ps, hold +5.1 ps at FF on estimates (`top_fix_08`); not signed off. The earlier machine's layout read +5.4 ps and +6.0 ps in its final report (`top_fix_07`) and failed sign-off on one DRC marker (`signoff_top_07`) |
+| Core clock, top | as above | setup +6.6 ps, hold +8.1 ps at FF, SIGNOFF PASS (`signoff_top_06` on `top_fix_02`, 14fb76c) | setup +10.2 ps at SS, hold +8.1 ps at FF in the flow's final report (`top_b0_eco_06`, 5de4776); not signed off | setup -17.0 ps, hold -15.3 ps at FF at global route with no overflow (`top_grt_19`); routed with no router violation, setup -62.8 ps and hold -20.7 ps at FF on its extraction before the ECO stages (`top_route_06`); first ECO routed with no router violation (`top_eco_11`); final stage's report after three ECO rounds: setup +5.6 ps, hold +7.6 ps at FF (`top_final_10`); not signed off. The earlier machine's layout read +5.4 ps and +6.0 ps in its final report (`top_fix_07`) and failed sign-off on one DRC marker (`signoff_top_07`) |
 | Flat timing over both levels | setup and hold met, func and shift, SS and FF | func: setup +6.6 ps, hold +14.8 ps at SS and +8.1 ps at FF; shift passes (`top_fix_02`, 14fb76c; the same in `clean_build_01`, 8b41312) | func at 1069.5 ps: setup +10.2 ps, hold +14.6 ps at SS and +8.1 ps at FF; shift passes (`b0_flat_01` on `top_b0_eco_06`, 5de4776) | not run |
 | Insertion delay of `clk` | at most 595 ps; B0 within 20 ps of the frozen figure | 515.5 ps flat at SS, 358.2 ps at FF (`top_fix_02`, 14fb76c); partition 217.1 ps against its 240 ps share (`bank_final_08`, 3619580) | flat 515.7 ps at SS, +0.2 ps on the frozen figure (`b0_flat_01`, `b0_checks_01`, 5de4776); partition -0.1 ps (`b0_checks_01`) | not run |
 | Skew | at most 100 ps | 96.2 ps flat at SS, 71.6 ps at FF (`top_fix_02`, 14fb76c); partition spread 21.5 ps (`bank_final_08`) | 96.3 ps flat at SS, 71.6 ps at FF (`b0_flat_01`, 5de4776) | not run |
 | ECO cell changes | at most 4% of a level's cells | n/a | partition 103 of 27,986 (0.37%) (`bank_b0_eco_04`, 5de4776, counted by `b0_checks_bank_01`); top 2,216 of 68,157 (3.25%) over both rounds of `top_b0_eco_06` (`make b0-changes` in `b0_checks_01`, 5de4776) | partition's B0 round 120 of 27,935 (0.43%) (`bank_b0_rebuild_03`, the flow's count); the top's B0 round not run |
-| SLVT share | at most 35% of cells | partition 12.3% (`bank_final_08`), top 10.4% (`top_fix_02`) | partition 12.5%, top 11.8%, 12.34% flat (`make b0-slvt` in `b0_checks_01`, 5de4776) | partition 12.3% (`rebuild_03`), 12.5% after its B0 round; top 8.1% at global route (`top_grt_19`) |
+| SLVT share | at most 35% of cells | partition 12.3% (`bank_final_08`), top 10.4% (`top_fix_02`) | partition 12.5%, top 11.8%, 12.34% flat (`make b0-slvt` in `b0_checks_01`, 5de4776) | partition 12.3% (`rebuild_03`), 12.5% after its B0 round; top 8.1% at global route (`top_grt_19`) and 8.9% in the final stage's report (`top_final_10`) |
 | Stage, AXI4 and AHB-Lite port budgets | 430, 580 and 1,100 ps | met: sign-off's slack group passes with them (`signoff_top_06`, 14fb76c) | not signed off at the top | not run |
 | Static IR drop | 1.0% partition, 2.0% top | both pass sign-off's ir group (`signoff_bank_08`, `signoff_top_06`) | partition passes (`signoff_bank_b0_04`, `signoff_bank_b0_05`) | partition passes (`signoff_bank_13`, `signoff_bank_b0_07`) |
 | Outline | partition at most 17,900 um2, top at most 259,000 um2 | 17,820 um2 and 258,388 um2 (`signoff_bank_08`, `signoff_top_06`) | the same outline, held by the round | the same outline |
@@ -72,7 +72,7 @@ is of the layout on the present RTL, as far as it has gone.
 | Throughput | 1,000 contexts per 1,000 cycles | 1,033 (bench `+test=workload` in `signoff_top_06`) | the same netlist | 1,054 (bench `+test=workload`, `func_top_03`) |
 | Coverage | 90% of lines and branches | 99.676% and 99.605% (`func_top_01`, 4804874) | the same RTL | 99.68% and 99.61% (`func_top_03`) |
 | Partition size | about 22,000 cells | 22,136 synthesized, 27,986 routed with the ECO's hold buffers (`clean_build_01`, 8b41312, as in `bank_final_08`) | 27,986 | 22,136 synthesized, 27,935 routed (`rebuild_03`) |
-| Top size | about 16,000 cells | 46,930 synthesized (`clean_build_01`, 8b41312, as in `top_synth_07`), 65,703 placed (`clean_build_01`), 68,157 routed (`top_fix_02`, 14fb76c) | 68,157 | 47,265 synthesized, 64,635 placed (`top_place_13`), 66,383 at global route (`top_grt_19`), 67,249 after the second ECO's repair (`top_fix_08`) |
+| Top size | about 16,000 cells | 46,930 synthesized (`clean_build_01`, 8b41312, as in `top_synth_07`), 65,703 placed (`clean_build_01`), 68,157 routed (`top_fix_02`, 14fb76c) | 68,157 | 47,265 synthesized, 64,635 placed (`top_place_13`), 66,383 at global route (`top_grt_19`), 67,399 routed after three ECO rounds (`top_final_10`) |
 | SRAM macros | 40 | 40: five in each of the eight partitions, 32 of 256x128 and 8 of 64x64 (`clean_build_01`, 8b41312) | 40 | 40 |
 | Channels between partitions | at most 12 um | 11.92 um on the final database (`make figure-channels` in `clean_build_01`, 8b41312; 11.99 um at placement in `top_place_03`, d449ef2) | the same floorplan | the same floorplan; not measured on the new layout |
 
