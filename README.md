@@ -9,7 +9,7 @@ a 16-entry miss queue that merges repeat misses, a two-entry writeback buffer, a
 registers on the fabric clock. The base revision runs at 900 MHz; the B0 revision takes the same netlist to 935 MHz
 by timing ECO.
 
-![ctx_cache routed on the present RTL (top_fix_07, the make of commit 1b4ac8b, after three ECO rounds): eight partitions in two rows about the spine, the spine routed on M4 and M6, the south-edge port nets crossing the south row straight on M7 (drawn by scripts/layout_picture.py --wires)](doc/images/ctx_cache_routed.png)
+![ctx_cache routed on the present RTL (top_final_10, rebuilt on the replaced machine with the flow of d499d5d, after three ECO rounds): eight partitions in two rows about the spine, the spine routed on M4 and M6, the south-edge port nets crossing the south row straight on M7 (drawn by scripts/layout_picture.py --wires)](doc/images/ctx_cache_routed.png)
 
 ## Status
 
