@@ -528,8 +528,21 @@ The final stage followed in the same make and ended at 04:31 (``top_final_10``).
     latency 401.5 to 509.4 ps at SS
 
 The clock figures are of the top's own registers, with the partitions as views (107.9 ps); the skew target is the
-flat one, which ``make flat-timing`` reads over both levels. Sign-off, flat timing, scan flush and the B0 top round
-had not ended on this database when this was written.
+flat one, which ``make flat-timing`` reads over both levels (``flat_timing_10``, 4 threads, 8 min)::
+
+    flat_timing func SS: setup WNS 0.7 ps, TNS 0.0 ps
+    flat_timing func SS: hold worst 14.4 ps, TNS 0.0 ps
+    flat_timing func SS: insertion 509.4 ps at u_writeback_merge.out_payload[51]$_DFF_P_/CLK, limit 595 ps
+    flat_timing func SS: skew 96.4 ps (trunk to clk_trunk_1/Y shared, 11.5 ps taken back), limit 100 ps
+    flat_timing func FF: hold worst 7.4 ps, TNS 0.0 ps
+    flat_timing func FF: skew 73.3 ps (trunk to clk_trunk_1/Y shared, 7.6 ps taken back), limit 100 ps
+    flat_timing shift SS: hold worst 25.7 ps, TNS 0.0 ps
+    flat_timing shift FF: hold worst 8.4 ps, TNS 0.0 ps
+    flat_timing: PASS
+
+The flat setup slack is the partition's own (+0.7 ps in ``rebuild_03``). ``make scan-flush-top`` passes (44 chains,
+53,710 flops) and ``make top-abstract`` wrote the top's views. The top's sign-off and the B0 top round had not run
+on this database when this was written.
 
 V1 corner scan
 --------------

@@ -35,7 +35,8 @@ Neither revision is signed off on the present RTL. The last layout signed off in
   and its V1 corner scan found one router via at an ICG's own V1 cut over the whole top, whose net it routes again
   (`top_fix2_08`). Its route ended with no router violation and no such via left (`top_fix2_09`). The final stage
   reads setup +5.6 ps at SS and hold +7.6 ps at FF on its own extraction, with 67,399 cells (`top_final_10`). The
-  top's sign-off, flat timing, the B0 top round and the hand-off have not ended on this machine.
+  flat timing passes over both levels (setup +0.7 ps at SS, skew 96.4 ps) and scan flush passes. The top's
+  sign-off, the B0 top round and the hand-off have not ended on this machine.
 - **The earlier layout of the new RTL (`top_fix_07`, before the change of machine).** It reached a final report of
   setup +5.4 ps at SS and hold +6.0 ps at FF after three ECO rounds, and its sign-off run failed on one DRC marker
   (V1.S.2, a via-to-via corner spacing) and passed the 28 other groups (`signoff_top_07`). The marker stood between a
@@ -60,9 +61,9 @@ is of the layout on the present RTL, as far as it has gone.
 |---|---|---|---|---|
 | Core clock, partition | 1.111 ns; B0 1.0695 ns | setup +10.0 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_08`, 3619580; rebuilt with the same figures in `clean_build_01`, 8b41312) | setup +24.2 ps, hold +5.6 ps at FF, SIGNOFF PASS (`signoff_bank_b0_04`, 464c40c; again in `signoff_bank_b0_05` and the release run `release_bank_b0_01` on `bank_b0_eco_04`, 5de4776) | setup +0.7 ps, hold +5.4 ps at FF, SIGNOFF PASS (`signoff_bank_13` on `rebuild_03`); B0 round setup +10.9 ps, hold +5.3 ps at FF at 1.0695 ns, SIGNOFF PASS (`signoff_bank_b0_07` on `bank_b0_rebuild_03`) |
 | Core clock, top | as above | setup +6.6 ps, hold +8.1 ps at FF, SIGNOFF PASS (`signoff_top_06` on `top_fix_02`, 14fb76c) | setup +10.2 ps at SS, hold +8.1 ps at FF in the flow's final report (`top_b0_eco_06`, 5de4776); not signed off | setup -17.0 ps, hold -15.3 ps at FF at global route with no overflow (`top_grt_19`); routed with no router violation, setup -62.8 ps and hold -20.7 ps at FF on its extraction before the ECO stages (`top_route_06`); first ECO routed with no router violation (`top_eco_11`); final stage's report after three ECO rounds: setup +5.6 ps, hold +7.6 ps at FF (`top_final_10`); not signed off. The earlier machine's layout read +5.4 ps and +6.0 ps in its final report (`top_fix_07`) and failed sign-off on one DRC marker (`signoff_top_07`) |
-| Flat timing over both levels | setup and hold met, func and shift, SS and FF | func: setup +6.6 ps, hold +14.8 ps at SS and +8.1 ps at FF; shift passes (`top_fix_02`, 14fb76c; the same in `clean_build_01`, 8b41312) | func at 1069.5 ps: setup +10.2 ps, hold +14.6 ps at SS and +8.1 ps at FF; shift passes (`b0_flat_01` on `top_b0_eco_06`, 5de4776) | not run |
-| Insertion delay of `clk` | at most 595 ps; B0 within 20 ps of the frozen figure | 515.5 ps flat at SS, 358.2 ps at FF (`top_fix_02`, 14fb76c); partition 217.1 ps against its 240 ps share (`bank_final_08`, 3619580) | flat 515.7 ps at SS, +0.2 ps on the frozen figure (`b0_flat_01`, `b0_checks_01`, 5de4776); partition -0.1 ps (`b0_checks_01`) | not run |
-| Skew | at most 100 ps | 96.2 ps flat at SS, 71.6 ps at FF (`top_fix_02`, 14fb76c); partition spread 21.5 ps (`bank_final_08`) | 96.3 ps flat at SS, 71.6 ps at FF (`b0_flat_01`, 5de4776) | not run |
+| Flat timing over both levels | setup and hold met, func and shift, SS and FF | func: setup +6.6 ps, hold +14.8 ps at SS and +8.1 ps at FF; shift passes (`top_fix_02`, 14fb76c; the same in `clean_build_01`, 8b41312) | func at 1069.5 ps: setup +10.2 ps, hold +14.6 ps at SS and +8.1 ps at FF; shift passes (`b0_flat_01` on `top_b0_eco_06`, 5de4776) | func: setup +0.7 ps, hold +14.4 ps at SS and +7.4 ps at FF; shift passes (`flat_timing_10` on `top_final_10`) |
+| Insertion delay of `clk` | at most 595 ps; B0 within 20 ps of the frozen figure | 515.5 ps flat at SS, 358.2 ps at FF (`top_fix_02`, 14fb76c); partition 217.1 ps against its 240 ps share (`bank_final_08`, 3619580) | flat 515.7 ps at SS, +0.2 ps on the frozen figure (`b0_flat_01`, `b0_checks_01`, 5de4776); partition -0.1 ps (`b0_checks_01`) | 509.4 ps flat at SS, 355.1 ps at FF (`flat_timing_10`); partition 216.8 ps against its 240 ps share (`rebuild_03`) |
+| Skew | at most 100 ps | 96.2 ps flat at SS, 71.6 ps at FF (`top_fix_02`, 14fb76c); partition spread 21.5 ps (`bank_final_08`) | 96.3 ps flat at SS, 71.6 ps at FF (`b0_flat_01`, 5de4776) | 96.4 ps flat at SS, 73.3 ps at FF (`flat_timing_10`); partition spread 21.2 ps (`rebuild_03`) |
 | ECO cell changes | at most 4% of a level's cells | n/a | partition 103 of 27,986 (0.37%) (`bank_b0_eco_04`, 5de4776, counted by `b0_checks_bank_01`); top 2,216 of 68,157 (3.25%) over both rounds of `top_b0_eco_06` (`make b0-changes` in `b0_checks_01`, 5de4776) | partition's B0 round 120 of 27,935 (0.43%) (`bank_b0_rebuild_03`, the flow's count); the top's B0 round not run |
 | SLVT share | at most 35% of cells | partition 12.3% (`bank_final_08`), top 10.4% (`top_fix_02`) | partition 12.5%, top 11.8%, 12.34% flat (`make b0-slvt` in `b0_checks_01`, 5de4776) | partition 12.3% (`rebuild_03`), 12.5% after its B0 round; top 8.1% at global route (`top_grt_19`) and 8.9% in the final stage's report (`top_final_10`) |
 | Stage, AXI4 and AHB-Lite port budgets | 430, 580 and 1,100 ps | met: sign-off's slack group passes with them (`signoff_top_06`, 14fb76c) | not signed off at the top | not run |
