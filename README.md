@@ -65,7 +65,7 @@ is of the layout on the present RTL, as far as it has gone.
 | Insertion delay of `clk` | at most 595 ps; B0 within 20 ps of the frozen figure | 515.5 ps flat at SS, 358.2 ps at FF (`top_fix_02`, 14fb76c); partition 217.1 ps against its 240 ps share (`bank_final_08`, 3619580) | flat 515.7 ps at SS, +0.2 ps on the frozen figure (`b0_flat_01`, `b0_checks_01`, 5de4776); partition -0.1 ps (`b0_checks_01`) | 509.4 ps flat at SS, 355.1 ps at FF (`flat_timing_10`); partition 216.8 ps against its 240 ps share (`rebuild_03`) |
 | Skew | at most 100 ps | 96.2 ps flat at SS, 71.6 ps at FF (`top_fix_02`, 14fb76c); partition spread 21.5 ps (`bank_final_08`) | 96.3 ps flat at SS, 71.6 ps at FF (`b0_flat_01`, 5de4776) | 96.4 ps flat at SS, 73.3 ps at FF (`flat_timing_10`); partition spread 21.2 ps (`rebuild_03`) |
 | ECO cell changes | at most 4% of a level's cells | n/a | partition 103 of 27,986 (0.37%) (`bank_b0_eco_04`, 5de4776, counted by `b0_checks_bank_01`); top 2,216 of 68,157 (3.25%) over both rounds of `top_b0_eco_06` (`make b0-changes` in `b0_checks_01`, 5de4776) | partition's B0 round 120 of 27,935 (0.43%) (`bank_b0_rebuild_03`, the flow's count); the top's B0 round not run |
-| SLVT share | at most 35% of cells | partition 12.3% (`bank_final_08`), top 10.4% (`top_fix_02`) | partition 12.5%, top 11.8%, 12.34% flat (`make b0-slvt` in `b0_checks_01`, 5de4776) | partition 12.3% (`rebuild_03`), 12.5% after its B0 round; top 8.1% at global route (`top_grt_19`) and 8.9% in the final stage's report (`top_final_10`) |
+| SLVT share | at most 35% of cells | partition 12.3% (`bank_final_08`), top 10.4% (`top_fix_02`) | partition 12.5%, top 11.8%, 12.34% flat (`make b0-slvt` in `b0_checks_01`, 5de4776) | partition 12.3% (`rebuild_03`), 12.5% after its B0 round; top 8.1% at global route (`top_grt_19`) and 8.9% in the final stage's report (`top_final_10`); 11.51% flat (`figures_10`) |
 | Stage, AXI4 and AHB-Lite port budgets | 430, 580 and 1,100 ps | met: sign-off's slack group passes with them (`signoff_top_06`, 14fb76c) | not signed off at the top | not run |
 | Static IR drop | 1.0% partition, 2.0% top | both pass sign-off's ir group (`signoff_bank_08`, `signoff_top_06`) | partition passes (`signoff_bank_b0_04`, `signoff_bank_b0_05`) | partition passes (`signoff_bank_13`, `signoff_bank_b0_07`) |
 | Outline | partition at most 17,900 um2, top at most 259,000 um2 | 17,820 um2 and 258,388 um2 (`signoff_bank_08`, `signoff_top_06`) | the same outline, held by the round | the same outline |
@@ -75,7 +75,7 @@ is of the layout on the present RTL, as far as it has gone.
 | Partition size | about 22,000 cells | 22,136 synthesized, 27,986 routed with the ECO's hold buffers (`clean_build_01`, 8b41312, as in `bank_final_08`) | 27,986 | 22,136 synthesized, 27,935 routed (`rebuild_03`) |
 | Top size | about 16,000 cells | 46,930 synthesized (`clean_build_01`, 8b41312, as in `top_synth_07`), 65,703 placed (`clean_build_01`), 68,157 routed (`top_fix_02`, 14fb76c) | 68,157 | 47,265 synthesized, 64,635 placed (`top_place_13`), 66,383 at global route (`top_grt_19`), 67,399 routed after three ECO rounds (`top_final_10`) |
 | SRAM macros | 40 | 40: five in each of the eight partitions, 32 of 256x128 and 8 of 64x64 (`clean_build_01`, 8b41312) | 40 | 40 |
-| Channels between partitions | at most 12 um | 11.92 um on the final database (`make figure-channels` in `clean_build_01`, 8b41312; 11.99 um at placement in `top_place_03`, d449ef2) | the same floorplan | the same floorplan; not measured on the new layout |
+| Channels between partitions | at most 12 um | 11.92 um on the final database (`make figure-channels` in `clean_build_01`, 8b41312; 11.99 um at placement in `top_place_03`, d449ef2) | the same floorplan | 11.92 um on the final database (`figures_10`) |
 
 ## Known weaknesses
 
